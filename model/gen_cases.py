@@ -468,6 +468,175 @@ def build_err_brow_range(generator):
     return case
 
 
+def random_rows(case, generator, rows, b_choices, entries):
+    for row in rows:
+        b_indices = [generator.choice(b_choices) for _ in range(generator.randint(*entries))]
+        case.add_a_row(row, b_indices, [moderate(generator) for _ in b_indices])
+
+
+def fill_b(case, generator, indices, lengths):
+    for index in indices:
+        case.b.set_row(index, *plain_row(generator, generator.randint(*lengths)))
+
+
+def build_shared_beats(generator):
+    case = Case("shared_beats", 600, 100)
+    fill_b(case, generator, range(100), (1, 3))
+    random_rows(case, generator, range(600), list(range(100)), (1, 2))
+    for row in range(7, 600, 53):
+        case.add_a_row(row, [], [])
+    return case
+
+
+def build_big_panel(generator):
+    b_rows = 3000
+    case = Case("big_panel", 400, b_rows, 0, 2)
+    fill_b(case, generator, range(b_rows), (1, 40))
+    hot = generator.sample(range(b_rows), 100)
+    for row in range(case.a.row_count):
+        choices = hot if row % 2 else range(b_rows)
+        b_indices = [generator.choice(choices) for _ in range(generator.randint(4, 10))]
+        if row < 64:
+            b_indices[:4] = [4 * row + k + 256 * generator.randrange(11) for k in range(4)]
+        case.add_a_row(row, b_indices, [moderate(generator) for _ in b_indices])
+    return case
+
+
+def build_self_conflict(generator):
+    case = Case("self_conflict", 80, 1024)
+    fill_b(case, generator, range(256), (4, 20))
+    for index in (261, 517, 773):
+        case.b.set_row(index, *plain_row(generator, generator.randint(4, 20)))
+    # six rows of 125 blocks each, more than one batch holds
+    large = list(range(900, 906))
+    for index in large:
+        case.b.set_row(index, *plain_row(generator, 1000))
+    ordinary = list(range(256))
+    random_rows(case, generator, range(case.a.row_count), ordinary, (2, 6))
+    conflicts = {
+        20: [5, 261],
+        31: [5, 261, 517, 773],
+        42: [261, 5, 261],
+        53: [7, 5, 9, 261, 11],
+        64: large,
+    }
+    for row, b_indices in conflicts.items():
+        case.add_a_row(row, b_indices, [moderate(generator) for _ in b_indices])
+    return case
+
+
+def build_alias(generator):
+    b_rows = 600000
+    case = Case("alias", 60, b_rows)
+    fill_b(case, generator, [k for k in range(200) if k not in (5, 7)], (2, 12))
+    aliases = [5, 261, 7, 5 + (1 << 18), 5 + (1 << 19), 261 + (1 << 19), 7 + (1 << 19), b_rows - 1]
+    fill_b(case, generator, aliases, (6, 14))
+    ordinary = [k for k in range(200)]
+    random_rows(case, generator, range(case.a.row_count), ordinary, (2, 5))
+    pairs = {
+        10: [5, 524293],
+        11: [524293],
+        12: [5],
+        20: [524293, 5],
+        21: [261, 524549, 5],
+        30: [262149, 5, 524293],
+        31: [7, 524295],
+        40: [524295, 7, b_rows - 1],
+    }
+    for row, b_indices in pairs.items():
+        case.add_a_row(row, b_indices, [moderate(generator) for _ in b_indices])
+    return case
+
+
+def build_long_row(generator):
+    case = Case("long_row", 40, 200)
+    fill_b(case, generator, range(200), (1, 6))
+    random_rows(case, generator, range(case.a.row_count), list(range(200)), (3, 8))
+    for row, count in ((10, 300), (20, 256), (30, 257)):
+        b_indices = [generator.randrange(200) for _ in range(count)]
+        case.add_a_row(row, b_indices, [moderate(generator) for _ in b_indices])
+    return case
+
+
+def build_slot_distance(generator):
+    case = Case("slot_distance", 30, 20)
+    column = 3
+
+    # B row d has 4d entries, column 3 first, so it returns to slot 0 every d groups
+    for distance in range(1, 7):
+        others = random_columns(generator, 4 * distance - 1, range(column + 1, model.PANEL_COLS))
+        columns = [column] + others
+        case.b.set_row(distance, columns, [moderate(generator, 110, 140) for _ in columns])
+    case.b.set_row(7, [column], [moderate(generator, 110, 140)])
+    case.b.set_row(8, [0, 1, column], [moderate(generator, 110, 140) for _ in range(3)])
+    case.b.set_row(9, [0, 1, 2, column, 4, 5], [moderate(generator, 110, 140) for _ in range(6)])
+
+    rows = [[distance] * 8 for distance in range(1, 7)]
+    rows.append([7] * 24)
+    rows.append([7, 8] * 8)
+    rows.append([9, 7, 8, 9, 9, 7] * 3)
+    rows.append([1, 2, 3, 4, 5, 6, 6, 5, 4, 3, 2, 1])
+    rows.append([4, 1, 6, 2, 5, 3, 1, 1, 6, 6])
+    fill_b(case, generator, range(10, 20), (3, 12))
+    random_rows(case, generator, range(case.a.row_count), list(range(10, 20)), (2, 6))
+    for number, b_indices in enumerate(rows):
+        row = 2 * number + 2
+        case.add_a_row(row, b_indices, [moderate(generator, 110, 140) for _ in b_indices])
+    return case
+
+
+def build_lane_conflict(generator):
+    case = Case("lane_conflict", 40, 40)
+    narrow = random_columns(generator, 32)
+    wide = random_columns(generator, 600)
+
+    def by_rank(columns, ranks):
+        return [columns[rank] for rank in ranks]
+
+    # slot s is in bank s mod 4, so these ranks collide within a group
+    shapes = {
+        0: (narrow, range(32)),
+        1: (narrow, [0, 4, 8, 12]),
+        2: (narrow, [1, 2, 5, 6]),
+        3: (narrow, [3, 7, 11, 15, 19, 23, 27, 31]),
+        4: (narrow, [0, 1, 4, 5]),
+        5: (narrow, range(0, 32, 2)),
+        6: (wide, range(600)),
+        7: (wide, [0, 4, 512, 516]),
+        8: (wide, [1, 513, 514, 515]),
+        9: (wide, [2, 6, 10, 14, 514, 518, 522, 526]),
+    }
+    for index, (columns, ranks) in shapes.items():
+        chosen = by_rank(columns, ranks)
+        case.b.set_row(index, chosen, [moderate(generator) for _ in chosen])
+    fill_b(case, generator, range(10, 40), (3, 12))
+    random_rows(case, generator, range(case.a.row_count), list(range(10, 40)), (2, 6))
+    conflicts = {
+        5: [0, 1, 2, 3, 4, 5],
+        10: [1, 3, 0, 5, 2, 4, 1, 1],
+        15: [5, 5, 5, 0, 3, 3],
+        20: [6, 7, 8, 9, 7, 8, 9],
+        25: [9, 8, 7, 6, 9, 9],
+    }
+    for row, b_indices in conflicts.items():
+        case.add_a_row(row, b_indices, [moderate(generator) for _ in b_indices])
+    return case
+
+
+def build_dense_row(generator):
+    case = Case("dense_row", 200, 300)
+    full = list(range(model.PANEL_COLS))
+    case.b.set_row(0, full, [moderate(generator) for _ in full])
+    for quarter in range(4):
+        columns = full[256 * quarter:256 * (quarter + 1)]
+        case.b.set_row(1 + quarter, columns, [moderate(generator) for _ in columns])
+    fill_b(case, generator, range(5, 300), (1, 8))
+    random_rows(case, generator, range(case.a.row_count), list(range(5, 300)), (1, 4))
+    for row, b_indices in ((60, [1, 0, 2, 3, 0]), (130, [1, 2, 3, 4]), (131, [0, 1, 0, 2, 3, 4, 0])):
+        case.add_a_row(row, b_indices, [moderate(generator) for _ in b_indices])
+    return case
+
+
 BUILDERS = collections.OrderedDict([
     ("workload", (1, build_workload)),
     ("rand0", (10, build_rand(0))),
@@ -475,6 +644,14 @@ BUILDERS = collections.OrderedDict([
     ("rand2", (12, build_rand(2))),
     ("rand3", (13, build_rand(3))),
     ("even_rows", (2, build_even_rows)),
+    ("shared_beats", (20, build_shared_beats)),
+    ("big_panel", (30, build_big_panel)),
+    ("self_conflict", (40, build_self_conflict)),
+    ("alias", (50, build_alias)),
+    ("long_row", (60, build_long_row)),
+    ("slot_distance", (70, build_slot_distance)),
+    ("lane_conflict", (80, build_lane_conflict)),
+    ("dense_row", (90, build_dense_row)),
     ("err_long_brow", (100, build_err_long_brow)),
     ("err_brow_range", (110, build_err_brow_range)),
 ])
