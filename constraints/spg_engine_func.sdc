@@ -1,0 +1,26 @@
+create_clock -name clk -period 900 [get_ports clk]
+create_clock -name reg_clk -period 20000 [get_ports reg_clk]
+
+# mission mode: scan and reset bypass off
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] spg_engine_common.sdc]
+
+# axi ports, the fabric router stop abuts the north edge
+set core [at_mean_arrival clk]
+set_input_delay {*}$core -max 360 $axi_inputs
+set_input_delay {*}$core -min 0 $axi_inputs
+set_output_delay {*}$core -max 360 $axi_outputs
+set_output_delay {*}$core -min 0 $axi_outputs
+
+# register port, management controller
+set host [at_mean_arrival reg_clk]
+set_input_delay {*}$host -max 10000 $reg_inputs
+set_input_delay {*}$host -min 0 $reg_inputs
+set_output_delay {*}$host -max 10000 $reg_outputs
+set_output_delay {*}$host -min 0 $reg_outputs
+
+# scan data moves only in shift mode, so the scan ports carry no budget here
+set_input_delay {*}$core 0 [get_ports scan_in*]
+set_output_delay {*}$core 0 [get_ports scan_out*]
