@@ -3,6 +3,7 @@ package spg_pkg;
   // tile size
   localparam int LANES = 4;
   localparam int TILES = 4;
+  localparam int FMUL_STAGES = 2;
 
   // panel and row buffers
   localparam int PANEL_COLS = 1024;
