@@ -605,18 +605,22 @@ def build_lane_conflict(generator):
         7: (wide, [0, 4, 512, 516]),
         8: (wide, [1, 513, 514, 515]),
         9: (wide, [2, 6, 10, 14, 514, 518, 522, 526]),
+        10: (wide, list(range(16)) + [512, 513, 514, 515]),
+        11: (wide, list(range(20, 36)) + [532, 533, 534, 535, 536, 537, 538, 539]),
     }
     for index, (columns, ranks) in shapes.items():
         chosen = by_rank(columns, ranks)
         case.b.set_row(index, chosen, [moderate(generator) for _ in chosen])
-    fill_b(case, generator, range(10, 40), (3, 12))
-    random_rows(case, generator, range(case.a.row_count), list(range(10, 40)), (2, 6))
+    fill_b(case, generator, range(12, 40), (3, 12))
+    random_rows(case, generator, range(case.a.row_count), list(range(12, 40)), (2, 6))
     conflicts = {
         5: [0, 1, 2, 3, 4, 5],
         10: [1, 3, 0, 5, 2, 4, 1, 1],
         15: [5, 5, 5, 0, 3, 3],
         20: [6, 7, 8, 9, 7, 8, 9],
         25: [9, 8, 7, 6, 9, 9],
+        30: [6, 10, 11, 10, 11],
+        35: [10, 6, 10, 10],
     }
     for row, b_indices in conflicts.items():
         case.add_a_row(row, b_indices, [moderate(generator) for _ in b_indices])
