@@ -1,11 +1,12 @@
 Okushiri-SPG interface
 ======================
 
-The engine computes one panel of C = A x B per job. A is an FP32 CSR matrix, and B is the panel of B that
-holds 1,024 of its columns, also in CSR form with panel-local column indices (0 to 1,023). The host writes
-the job registers through the register port and starts the job. The engine reads A and B from memory over
-its AXI4 read port and writes C (row pointers, column indices and values) over its AXI4 write port. This
-document gives what is seen at the engine's ports and registers, and the tile partition's ports.
+The engine computes one panel of C = A x B a job. A is an FP32 matrix in CSR form, and B is the panel
+that holds 1,024 of B's columns, also in CSR form with panel-local column indices (0 to 1,023). The host
+writes the job registers through the register port and starts the job. The engine reads A and B over its
+AXI4 read port and writes C (row pointers, column indices and values) over its AXI4 write port. This
+document specifies what is seen at the engine's ports and registers and at the ports of the tile
+partition.
 
 Clocks and resets
 -----------------
@@ -18,28 +19,28 @@ Clocks and resets
      - description
    * - ``clk``
      - in
-     - core clock, 1.11 GHz (0.900 ns); clocks the AXI ports and all core logic
+     - core clock, 1.11 GHz (0.900 ns), for the AXI ports and all core logic
    * - ``rst_n``
      - in
-     - core reset, active low, asserted asynchronously, released through a two-flop synchronizer on
-       ``clk``; it is also ARESETn of both AXI interfaces
+     - core reset, active low, asserted asynchronously and released through a two-flop synchronizer on
+       ``clk``. It is also ARESETn of both AXI interfaces.
    * - ``reg_clk``
      - in
      - register port clock, 50 MHz (20 ns), asynchronous to ``clk``
    * - ``reg_rst_n``
      - in
-     - register port reset, active low, asserted asynchronously, released through a two-flop synchronizer
-       on ``reg_clk``
+     - register port reset, active low, asserted asynchronously and released through a two-flop
+       synchronizer on ``reg_clk``
    * - ``test_mode``
      - in
-     - 1 in scan test: the reset synchronizers are bypassed so that ``rst_n`` and ``reg_rst_n`` drive the
-       reset nets directly
+     - 1 in scan test, when the reset synchronizers are bypassed so that ``rst_n`` and ``reg_rst_n``
+       drive the reset nets directly
    * - ``scan_en``
      - in
      - scan shift enable, also the test enable of every clock gate
    * - ``scan_in[19:0]``
      - in
-     - scan chain inputs: chains 4t to 4t+3 pass through tile t, chains 16 to 19 are the top's own
+     - scan chain inputs. Chains 4t to 4t+3 pass through tile t, and chains 16 to 19 are the top's own.
    * - ``scan_out[19:0]``
      - out
      - scan chain outputs, in the same order
@@ -51,10 +52,10 @@ While ``rst_n`` is low, no AXI channel is valid (``axi_rd_arvalid``, ``axi_wr_aw
 ``axi_wr_wvalid`` are low) and none is ready (``axi_rd_rready`` and ``axi_wr_bready`` are low). A job in
 flight is abandoned and the job registers return to their reset values. The fabric's side of both AXI
 interfaces must be reset with the same ``rst_n``, as the AXI protocol requires of the two ends of an
-interface. A register request that arrives while the core is in reset is held by the register front end and
-is executed once the core is out of reset. After ``rst_n`` rises, every tile
-writes zero to every word of its row-buffer banks (128 cycles) and accepts no A entry until that is done.
-``STATUS.busy`` reads 1 during that time and a start written then is executed when it ends.
+interface. A register request that arrives while the core is in reset is held by the register front end
+and is executed once the core is out of reset. After ``rst_n`` rises, every tile writes zero to every
+word of its row-buffer banks (128 cycles) and accepts no A entry until that is done. ``STATUS.busy`` reads
+1 during that time, and a start written then is executed when it ends.
 
 While ``reg_rst_n`` is low, ``reg_ack`` is low. A request that the core side has already taken is completed
 by the core (a write is performed once), but its acknowledge is not passed to the register port. A request
@@ -90,17 +91,17 @@ Register port
      - read data, valid while ``reg_ack`` is high after a read
 
 The protocol is a four-phase handshake on ``reg_clk``. The host raises ``reg_req`` with the address, the
-direction and the write data, waits for ``reg_ack``, takes ``reg_req`` low, and waits for ``reg_ack`` to fall
-before it raises ``reg_req`` again. Accesses are executed in the order in which they are requested, one at
-a time. Input and output delays of the register port are 10 ns of ``reg_clk``.
+direction and the write data, waits for ``reg_ack``, takes ``reg_req`` low, and waits for ``reg_ack`` to
+fall before it raises ``reg_req`` again. Accesses are executed one at a time in the order in which they
+are requested. The input and output delays of the register port are 10 ns of ``reg_clk``.
 
 Register map
 ~~~~~~~~~~~~
 
 Addresses are byte addresses. An address not listed reads 0, and a write to it has no effect. Registers
-marked RW can be written at any time. A job copies them when it starts, so a write while ``STATUS.busy`` is
-1 affects only the next job. A 40-bit base address is written as two registers: LO holds bits 31:0 and HI
-holds bits 39:32 in its bits 7:0.
+marked RW can be written at any time. A job copies them when it starts, so a write while ``STATUS.busy``
+is 1 affects only the next job. A 40-bit base address is written as two registers. LO holds bits 31:0, and
+HI holds bits 39:32 in its bits 7:0.
 
 .. list-table::
    :header-rows: 1
@@ -119,16 +120,16 @@ holds bits 39:32 in its bits 7:0.
      - ``CTRL``
      - WO
      - 0
-     - bit 0 ``start``: writing 1 starts a job when ``STATUS.busy`` is 0, and is ignored otherwise;
-       reads 0
+     - bit 0 ``start``. Writing 1 starts a job when ``STATUS.busy`` is 0 and is ignored otherwise.
+       Reads 0.
    * - 0x008
      - ``STATUS``
      - RO, W1C
      - 0
-     - bit 0 ``busy``; bit 1 ``done``, set when a job ends without error; bit 2 ``error``, set when a job
-       ends with an error; bits 6:4 ``cause`` of the last error (1 AXI read error response, 2 AXI write
-       error response, 3 a B row longer than 1,024 entries, 4 a B row index not below ``B_ROWS``).
-       Writing 1 to bit 1 or 2 clears it, and clearing ``error`` clears ``cause``
+     - Bit 0 is ``busy``. Bit 1 ``done`` is set when a job ends without error, and bit 2 ``error`` when a
+       job ends with an error. Bits 6:4 hold the ``cause`` of the last error (1 an AXI read error
+       response, 2 an AXI write error response, 3 a B row longer than 1,024 entries, 4 a B row index not
+       below ``B_ROWS``). Writing 1 to bit 1 or 2 clears it, and clearing ``error`` clears ``cause``.
    * - 0x010, 0x014
      - ``A_ROWPTR_LO``, ``_HI``
      - RW
@@ -193,8 +194,8 @@ holds bits 39:32 in its bits 7:0.
      - ``PRODUCTS``
      - RO
      - 0
-     - products retired by all tiles since the last start; a read also copies ``CYCLES`` into
-       ``CYCLES_SNAP`` in the same core cycle
+     - products retired by all tiles since the last start. A read also copies ``CYCLES`` into
+       ``CYCLES_SNAP`` in the same core cycle.
    * - 0x084
      - ``CYCLES``
      - RO
@@ -209,8 +210,8 @@ holds bits 39:32 in its bits 7:0.
      - ``TILE_FLAGS``
      - RO, W1C
      - 0
-     - reserved for stepping B (bit t: tile t retired a product whose column had no bitmap bit); reads 0 in
-       stepping A
+     - reserved for stepping B, where bit t is set when tile t retires a product whose column has no
+       bitmap bit. Reads 0 in stepping A.
    * - 0x100 + 16t
      - ``TILE_PRODUCTS[t]``
      - RO
@@ -220,15 +221,16 @@ holds bits 39:32 in its bits 7:0.
      - ``TILE_STATUS[t]``
      - RO
      - 0
-     - bit 0: tile t is busy (holds a queued entry, a row in its accumulators or a request in flight)
+     - bit 0 is set while tile t is busy (it holds a queued entry, a row in its accumulators or a request
+       in flight)
 
 Data in memory
 --------------
 
 Every array is little-endian and aligned to its element size. Row pointers are absolute element indices
-into the column and value arrays (A's and B's own pointers may start at any value; C's first pointer is 0).
-The column indices of a B row are strictly ascending. A's column index selects a row of B. An A row may
-select the same B row more than once; each entry counts.
+into the column and value arrays. A's and B's own pointers may start at any value, and C's first pointer
+is 0. The column indices of a B row are strictly ascending. A's column index selects a row of B. An A row
+may select the same B row more than once, and each entry counts.
 
 C's row i holds, in ascending column order, every column that appears in the B rows selected by A's row i,
 so an entry can be an exact zero (cancellation). ``C_ROWPTR[i]`` is the number of C entries of the rows
@@ -247,8 +249,8 @@ rules, which the reference model and the RTL share:
   same sign.
 - An exact zero sum is +0.0 unless both operands are -0.0. A zero product has the sign of the operands'
   signs combined by exclusive or.
-- Infinity times zero, the sum of infinities of opposite sign, and any operation with a NaN operand give the
-  quiet NaN 0x7FC00000.
+- Infinity times zero, the sum of infinities of opposite sign, and any operation with a NaN operand give
+  the quiet NaN 0x7FC00000.
 
 The products of one C entry are added in program order: A entries in row order and, for one A entry, B
 entries in row order. C is therefore bit-exact against the reference model whatever the timing.
@@ -267,7 +269,7 @@ AXI4 read port
      - read address handshake
    * - ``axi_rd_arid[3:0]``
      - out
-     - stream: 0 A row pointers, 1 A columns, 2 A values, 3 B row pointers, 4 B columns, 5 B values
+     - stream (0 A row pointers, 1 A columns, 2 A values, 3 B row pointers, 4 B columns, 5 B values)
    * - ``axi_rd_araddr[39:0]``
      - out
      - byte address, always a multiple of 32
@@ -287,9 +289,9 @@ AXI4 read port
      - in
      - read data
 
-A burst never crosses a 4 KB boundary. Responses of one ID return in order; responses of different IDs can
-interleave in any order, beat by beat. An RRESP of SLVERR or DECERR stops the job with ``cause`` 1. The
-engine still takes every beat of every burst that it has issued before it ends the job.
+A burst never crosses a 4 KB boundary. Responses of one ID return in order, and responses of different
+IDs can interleave in any order, beat by beat. An RRESP of SLVERR or DECERR stops the job with ``cause``
+1. The engine still takes every beat of every burst that it has issued before it ends the job.
 
 AXI4 write port
 ---------------
@@ -305,16 +307,16 @@ AXI4 write port
      - write address handshake
    * - ``axi_wr_awid[3:0]``
      - out
-     - stream: 0 C values, 1 C column indices, 2 C row pointers
+     - stream (0 C values, 1 C column indices, 2 C row pointers)
    * - ``axi_wr_awaddr[39:0]``, ``axi_wr_awlen[7:0]``, ``axi_wr_awsize[2:0]``, ``axi_wr_awburst[1:0]``
      - out
-     - as for reads: 32-byte aligned, 1 to 16 beats, size 5, INCR
+     - as for reads (32-byte aligned, 1 to 16 beats, size 5, INCR)
    * - ``axi_wr_wvalid``, ``axi_wr_wready``
      - out, in
      - write data handshake
    * - ``axi_wr_wdata[255:0]``, ``axi_wr_wstrb[31:0]``, ``axi_wr_wlast``
      - out
-     - write data; bytes outside C's arrays are never strobed
+     - write data. Bytes outside C's arrays are never strobed.
    * - ``axi_wr_bvalid``, ``axi_wr_bready``
      - in, out
      - write response handshake
@@ -415,11 +417,11 @@ between the levels runs from a register to a register.
    * - ``stat_products``, ``stat_busy``
      - out
      - 32, 1
-     - products retired since the last clear; the tile is busy
+     - products retired since the last clear, and the tile's busy flag
    * - ``spare_in``, ``spare_out``
      - in, out
      - 2, 2
-     - spare pins; ``spare_in`` is tied low by the top and ``spare_out`` is low in stepping A
+     - spare pins. The top ties ``spare_in`` low, and ``spare_out`` is low in stepping A.
 
 A entry
 ~~~~~~~
@@ -488,12 +490,74 @@ bank takes the bank ahead of tile requests in that cycle.
 Ordering and meeting requests
 -----------------------------
 
-- Two register accesses never overlap, because the handshake admits one at a time. A read of a register
-  that a previous write changed returns the new value.
-- Each A row goes to the tile with the fewest queued A entries (``load_count``), the lowest index on a tie.
-- Two lanes of one tile never update one C entry in the same cycle, and updates of one C entry are added in
-  program order.
-- When two lanes of a tile address one row-buffer bank in the same cycle, the lower-numbered lane goes first
-  in stepping A.
-- When several tiles request one B bank in a cycle, the bank grants them round robin.
-- C entries are written in an order that is free. Every byte of C is written exactly once.
+Where two requests can meet on one address or resource, the outcome is as follows. Where an order is
+not listed, it is free.
+
+Register accesses
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests that meet
+     - outcome
+   * - two register accesses
+     - They never overlap, because the handshake admits one at a time. A read of a register that a
+       previous write changed returns the new value.
+   * - a write of an RW register while ``STATUS.busy`` is 1
+     - The register takes the value, and a read returns it. The running job keeps the copy that it took
+       at its start.
+   * - a read of a register that the core changes (``STATUS``, ``C_NNZ``, ``PRODUCTS``, ``CYCLES``,
+       ``TILE_PRODUCTS[t]``, ``TILE_STATUS[t]``)
+     - The value is taken in the one core cycle in which the read is executed and is held in the
+       read-data register until ``reg_ack`` falls, so all 32 bits belong to one cycle.
+   * - a write of 1 to ``STATUS.done`` or ``STATUS.error`` in the core cycle in which a job ends
+     - Setting wins. The bit reads 1 afterwards, and ``cause`` holds the new cause.
+   * - a write of ``CTRL.start`` while a job runs
+     - The start is ignored, and the running job is not affected.
+   * - a write of ``CTRL.start`` in the core cycle in which ``busy`` falls
+     - ``busy`` is still 1 in that cycle, so the start is ignored.
+   * - a read of ``PRODUCTS``
+     - ``CYCLES_SNAP`` takes ``CYCLES`` in the same core cycle, so the two values belong together.
+   * - ``rst_n`` during a register access that the core has not executed
+     - The front end holds the request, and the core executes it once after ``rst_n`` rises.
+   * - ``rst_n`` after the core has executed and acknowledged an access
+     - The core-side acknowledge and request synchronizer are not reset, and the acknowledge clears only
+       when the synchronized request is low. The access is not repeated, and a written register has its
+       reset value after the reset.
+   * - ``reg_rst_n`` during a register access
+     - ``reg_ack`` stays low. An access that the core side has taken is completed once, and one that it
+       has not taken is dropped.
+
+Engine resources
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests that meet
+     - outcome
+   * - two or more tiles with the same ``load_count`` when the dispatcher sends a row
+     - The row goes to the tile with the fewest queued A entries (``load_count``), the lowest index on a
+       tie.
+   * - two lookups of one B row, or of one set, in one cycle
+     - They are handled in row order. A B row that misses is fetched once.
+   * - several tiles request one B bank in a cycle
+     - The bank grants them round robin, one a cycle. A fetcher write takes the bank ahead of them.
+   * - two lanes of a tile on one C entry
+     - They never update it in the same cycle, and updates of one C entry are added in program order.
+   * - two lanes of a tile on one row-buffer bank in the same cycle
+     - The lower-numbered lane goes first in stepping A. The other lane issues in a later cycle, and the
+       next group waits for it.
+   * - an update of a slot one to six cycles after another update of the same slot
+     - The later update stalls at distances 1 and 2, and takes the earlier sum by forwarding at
+       distances 3 and 4. Every update is added.
+   * - four tiles report a count in the same cycle
+     - The allocator takes all four.
+   * - two rows of different tiles in one write beat
+     - The beat is written so that every byte is written once, merged or with strobes.
+   * - an error while other bursts are outstanding
+     - The engine takes every outstanding read beat and write response before ``busy`` falls.
+
+C entries are written in an order that is free. Every byte of C is written exactly once in a job that
+ends without error.
