@@ -73,19 +73,19 @@ Register port
      - description
    * - ``reg_req``
      - in
-     - request; held high until ``reg_ack`` is high, then taken low
+     - request, held high until ``reg_ack`` is high and then taken low
    * - ``reg_we``
      - in
-     - 1 for a write, 0 for a read; stable while ``reg_req`` is high
+     - 1 for a write and 0 for a read, stable while ``reg_req`` is high
    * - ``reg_addr[11:0]``
      - in
-     - byte address of a 32-bit register; bits 1:0 are ignored; stable while ``reg_req`` is high
+     - byte address of a 32-bit register, stable while ``reg_req`` is high. Bits 1:0 are ignored.
    * - ``reg_wdata[31:0]``
      - in
-     - write data; stable while ``reg_req`` is high
+     - write data, stable while ``reg_req`` is high
    * - ``reg_ack``
      - out
-     - acknowledge; rises when the access is complete and falls after ``reg_req`` falls
+     - acknowledge, which rises when the access is complete and falls after ``reg_req`` falls
    * - ``reg_rdata[31:0]``
      - out
      - read data, valid while ``reg_ack`` is high after a read
@@ -252,8 +252,8 @@ rules, which the reference model and the RTL share:
 - Infinity times zero, the sum of infinities of opposite sign, and any operation with a NaN operand give
   the quiet NaN 0x7FC00000.
 
-The products of one C entry are added in program order: A entries in row order and, for one A entry, B
-entries in row order. C is therefore bit-exact against the reference model whatever the timing.
+The products of one C entry are added in program order, which is A entries in row order and, for one A
+entry, B entries in row order. C is therefore bit-exact against the reference model whatever the timing.
 
 AXI4 read port
 --------------
@@ -393,7 +393,7 @@ between the levels runs from a register to a register.
    * - ``xbar_rsp_ready``
      - out
      - 1
-     - low while the tile's lanes are stalled; the crossbar then grants no new request of the tile
+     - low while the tile's lanes are stalled. The crossbar then grants no new request of the tile.
    * - ``alloc_valid``, ``alloc_tag``, ``alloc_count``
      - out
      - 1, 6, 11
@@ -413,7 +413,7 @@ between the levels runs from a register to a register.
    * - ``cfg_clear``
      - in
      - 1
-     - clears ``stat_products``; pulsed by the top at each start
+     - clears ``stat_products``, pulsed by the top at each start
    * - ``stat_products``, ``stat_busy``
      - out
      - 32, 1
@@ -455,18 +455,18 @@ A entry
      - 0
 
 A row is sent to one tile, entry after entry in row order, with one tag. In pass 0 each entry serves both
-phases. A row that cannot be served in one batch of the B-panel cache, or that has more entries than a tile's
-queue, is sent twice to the same tile: first every entry in pass 1, then every entry in pass 2, with the same
-tag. The tile reports the count when the symbolic phase of the row's last entry is done, and drains the row
+phases. A row that cannot be served in one batch of the B-panel cache, or that has more entries than a
+tile's queue, is sent twice to the same tile with the same tag, first every entry in pass 1 and then every
+entry in pass 2. The tile reports the count when the symbolic phase of the row's last entry is done, and drains the row
 when the numeric phase of its last entry is done. A row with no entry is not sent to a tile. A row whose
 count is 0 is not drained.
 
 B-panel banks and words
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The eight banks hold 2,048 words of 128 bits. Word address w is word w / 8 of bank w mod 8. Entries are kept
-in blocks of eight: block k is words 3k and 3k + 1, each holding four FP32 values (entry 4j + i in bits
-32i+31:32i), and word 3k + 2, holding eight 16-bit column indices (entry i in bits 16i+15:16i). A B row
+The eight banks hold 2,048 words of 128 bits. Word address w is word w / 8 of bank w mod 8. Entries are
+kept in blocks of eight. Block k is words 3k and 3k + 1, each holding four FP32 values (entry 4j + i in
+bits 32i+31:32i), and word 3k + 2, holding eight 16-bit column indices (entry i in bits 16i+15:16i). A B row
 starts at a block boundary, so entry e of the row that starts at block k has its value in word
 3(k + e / 8) + (e / 4) mod 2 and its column in word 3(k + e / 8) + 2. Blocks 0 to 681 are used.
 
@@ -485,7 +485,7 @@ register four cycles after it left the tile's ``xbar_req`` port register, and it
 cycle later. Requests of several tiles for one bank are granted round robin, one a cycle. A fetcher write to a
 bank takes the bank ahead of tile requests in that cycle.
 
-``alloc_valid`` has no ready: the allocator takes a count from every tile in every cycle.
+``alloc_valid`` has no ready, because the allocator takes a count from every tile in every cycle.
 
 Ordering and meeting requests
 -----------------------------

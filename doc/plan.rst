@@ -193,9 +193,11 @@ Dispatcher
 Tile choice and tags
 ~~~~~~~~~~~~~~~~~~~~
 
-The dispatcher handles rows in row order, one row at a time. Each row goes to the tile with the fewest
-queued A entries (``load_count``), the lowest tile index on a tie. A row in pass 1 and pass 2 goes to the
-tile chosen for pass 1 in both passes, and the next row is sent only after its pass 2 has been sent.
+The dispatcher takes rows in row order. Each row goes to the tile with the fewest queued A entries
+(``load_count``), the lowest tile index on a tie. The entries of one row go to one tile, one a cycle, and
+the dispatcher can send to two tiles in the same cycle, which matches its two lookups a cycle. A row in
+pass 1 and pass 2 goes to the tile chosen for pass 1 in both passes, and no later row is sent until its
+pass 2 has been sent.
 
 The tag of row r is r mod 64. Row r is not sent before row r - 64 has been retired, which means that the
 allocator has given its offset and the write merge has taken its last drain beat (a row of count 0 has
@@ -248,8 +250,8 @@ written and read.
 Slots
 ~~~~~
 
-The slot of a product is the rank of its column in the active row's bitmap: the prefix count of the
-column's 64-bit word plus the number of bits below the column in that word. A product whose column has
+The slot of a product is the rank of its column in the active row's bitmap, which is the prefix count
+of the column's 64-bit word plus the number of bits below the column in that word. A product whose column has
 no bit in the active bitmap is dropped and writes no slot, but counts as retired.
 
 Slot s (0 to 1,023) of an accumulator is stored as follows.
@@ -293,11 +295,11 @@ Each update passes six stages.
    * - stage
      - work
    * - I
-     - issue check; the read address is registered into the RAM at the end of the cycle
+     - issue check, with the read address registered into the RAM at the end of the cycle
    * - R
      - RAM data out
    * - A1, A2, A3
-     - FP32 add; the A3 register holds the rounded sum
+     - FP32 add, with the rounded sum in the A3 register
    * - W
      - the A3 sum is written with the write mask of its half
 
@@ -362,8 +364,8 @@ sum of an abandoned job can reach a sum.
 Order of additions
 ------------------
 
-The products of one C entry are added in program order: A entries in row order and, for one A entry, B
-entries in row order. The distance rules keep the order within a slot, and a group never overtakes the
+The products of one C entry are added in program order, which is A entries in row order and, for one A
+entry, B entries in row order. The distance rules keep the order within a slot, and a group never overtakes the
 one before it. Bank arbitration only orders lanes of one group, which have different slots. Stepping B's
 rotating priority therefore gives the same bits as stepping A, and C is bit-exact against the reference
 model.
@@ -551,6 +553,10 @@ A B row of L entries costs ceil(L / 4) value words and ceil(L / 8) column words 
 + 2 ceil(L / 8) words in all. For L a multiple of 8 that is L / 2 words, one word a port for every four
 entries, and the lanes are never short of data.
 
+The engine uses 16 / L A entries a cycle, two at B rows of 8 entries. The dispatcher's two lookups and two
+sends a cycle cover that. Two A entries take 16 bytes a cycle of the read port, half its width, and the
+rest serves B fetches.
+
 A slot takes a new update every third cycle. In a stream whose A entries each cover the C row, the same
 slot returns after n / 4 groups for a C row of n entries, so n must be at least 12.
 
@@ -702,8 +708,8 @@ Power grid and IR drop
 ----------------------
 
 The static IR-drop limit is 3% a rail. A cell in a tile sees the drop of the top's grid at the tile's
-pins plus the drop of the tile's own grid, so the limit is shared: 1.0% for the tile and 2.0% for the
-top. The top takes the larger share because its grid carries the current of all four tiles as well as
+pins plus the drop of the tile's own grid, so the limit is shared between the levels, 1.0% for the tile
+and 2.0% for the top. The top takes the larger share because its grid carries the current of all four tiles as well as
 its own over longer straps. The macro figures for the analysis are these.
 
 .. list-table::
@@ -723,7 +729,7 @@ its own over longer straps. The macro figures for the analysis are these.
      - 127 mW
 
 Standard-cell power comes from the activity of the sustained workload. The tile has its supply pins on
-its M6 straps, the top's grid runs to M7 for signals and continues on M8 and M9.
+its M6 straps. The top routes signals to M7, and its grid continues on M8 and M9.
 
 Spare cells and stepping B
 --------------------------
@@ -814,8 +820,8 @@ sends its output north through one pipeline register. The tile routes M1 to M6.
 Top
 ~~~
 
-The four tiles sit in a row along the south edge with channels of 12 um: 4 x 136 + 3 x 12 = 580 um, and
-584 um with the edge margins. The spine above them is 120 um high, so the top is 584 x 266 um (2.2:1).
+The four tiles sit in a row along the south edge with channels of 12 um, which takes 4 x 136 + 3 x 12 =
+580 um, and 584 um with the edge margins. The spine above them is 120 um high, so the top is 584 x 266 um (2.2:1).
 Both AXI ports take the north edge in the pin order of the fabric's router stop, the read port in the
 west half and the write port in the east half. The register port, the test pins, the clocks and the
 resets take the west edge.
