@@ -1,0 +1,88 @@
+set block_name $::env(DESIGN)
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
+
+proc run_hook {point} {
+  set file [file join $::env(HOOK_DIR) $point.tcl]
+  if {[file exists $file]} {
+    puts "hook $point"
+    uplevel #0 [list source $file]
+  }
+}
+
+proc read_corner_libraries {} {
+  if {[llength $::corners] == 1} {
+    foreach lib [concat $::env(LIBS_$::corner) $::env(MACRO_LIBS) $::env(BLOCK_LIBS_$::corner)] {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$::corners
+  foreach corner $::corners {
+    foreach lib [concat $::env(LIBS_$corner) $::env(MACRO_LIBS) $::env(BLOCK_LIBS_$corner)] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc read_physical_libraries {} {
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS) $::env(BLOCK_LEFS)] {
+    read_lef $lef
+  }
+}
+
+proc load_design {} {
+  read_corner_libraries
+  if {[string match *.v $::env(IN_DB)]} {
+    read_physical_libraries
+    read_verilog $::env(IN_DB)
+    link_design $::block_name
+  } else {
+    read_db $::env(IN_DB)
+  }
+  if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+    set ::clock_tree_built 1
+    set_propagated_clock [all_clocks]
+  }
+  read_sdc $::env(SDC_FUNC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_dont_use $::env(DONT_USE)
+  set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  run_hook post_read
+}
+
+proc save_design {} {
+  write_db $::env(OUT_DB)
+  write_def [file rootname $::env(OUT_DB)].def
+}
+
+proc report_file {name} {
+  file mkdir $::env(BUILD_DIR)/reports
+  return $::env(BUILD_DIR)/reports/$name
+}
+
+proc block_instances {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc core_box {} {
+  set core [[ord::get_db_block] getCoreArea]
+  set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { expr {double($value) / $unit} }]
+}
+
+proc report_stage {stage} {
+  check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > [report_file $stage.check_setup]
+  report_worst_slack -max > [report_file $stage.wns]
+  report_tns > [report_file $stage.tns]
+  report_design_area > [report_file $stage.area]
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+    -digits 1 > [report_file $stage.timing]
+}

@@ -1,0 +1,22 @@
+source $::env(FLOW_DIR)/common.tcl
+load_design
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+run_hook pre_route
+global_route -congestion_report_file [report_file route.congestion]
+estimate_parasitics -global_routing
+repair_timing -setup
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+
+detailed_route -output_drc [report_file route.drc] -droute_end_iter 64
+filler_placement $::env(FILL_CELLS)
+global_connect
+run_hook post_route
+check_placement -verbose
+estimate_parasitics -placement
+report_stage route
+report_worst_slack -min > [report_file route.hold]
+save_design

@@ -1,0 +1,181 @@
+source $::env(FLOW_DIR)/common.tcl
+load_design
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+set clock_net [[$block findBTerm clk] getNet]
+set scan_enable [[$block findBTerm scan_en] getNet]
+set spare_cells {}
+
+proc cell_area {master} {
+  expr {double([$master getWidth]) * [$master getHeight] / $::unit / $::unit}
+}
+
+# free sites of the rows, by row, around the taps and the cells already placed
+set row_sites {}
+set row_list {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend row_list [list $row [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  dict set row_sites $row {}
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+proc take_site {box} {
+  foreach entry $::row_list {
+    lassign $entry row x0 y0 x1 y1
+    if {[$box yMin] >= $y1 || [$box yMax] <= $y0 || [$box xMin] >= $x1 || [$box xMax] <= $x0} continue
+    dict lappend ::row_sites $row [list [$box xMin] [$box xMax]]
+  }
+}
+
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
+    take_site [$inst getBBox]
+  }
+}
+
+# nearest free stretch of a row for a cell of this width (dbu)
+proc free_site {width x y} {
+  set best {}
+  set best_cost inf
+  foreach entry $::row_list {
+    lassign $entry row x0 y0 x1 y1
+    set row_cost [expr {abs($y0 - $y)}]
+    if {$row_cost >= $best_cost} continue
+    set taken [lsort -integer -index 0 [dict get $::row_sites $row]]
+    set start [expr {$x0 + $::site_width * max(0, round(double($x - $x0) / $::site_width))}]
+    foreach direction {1 -1} {
+      set cell_x $start
+      while {$cell_x >= $x0 && $cell_x + $width <= $x1} {
+        set clash 0
+        foreach span $taken {
+          if {[lindex $span 0] < $cell_x + $width && [lindex $span 1] > $cell_x} {
+            set clash 1
+            break
+          }
+        }
+        if {!$clash} {
+          set cost [expr {$row_cost + abs($cell_x - $x)}]
+          if {$cost < $best_cost} {
+            set best_cost $cost
+            set best [list $cell_x $y0 [$row getOrient]]
+          }
+          break
+        }
+        incr cell_x [expr {$direction * $::site_width}]
+      }
+    }
+  }
+  if {![llength $best]} {
+    error "no free site for a spare cell near $x $y"
+  }
+  return $best
+}
+
+# one group of spare cells around x y (um). Every input is tied low by the group's own tie cell, and the
+# flops sit on the clock and scan enable so that the tree and the chains take them in.
+proc spare_group {name x y cells} {
+  set block $::block
+  set tie [odb::dbInst_create $block [$::db findMaster $::env(TIE_LO)] ${name}_tie]
+  set low [odb::dbNet_create $block ${name}_low]
+  [$tie findITerm L] connect $low
+  set members [list $tie]
+  set index 0
+  foreach {master_name count} $cells {
+    set master [$::db findMaster $master_name]
+    if {$master eq "NULL"} {
+      error "spare group names a missing cell: $master_name"
+    }
+    for {set k 0} {$k < $count} {incr k} {
+      set inst [odb::dbInst_create $block $master ${name}_cell$index]
+      incr index
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        set pin [$mterm getName]
+        set iterm [$inst findITerm $pin]
+        if {[$mterm getIoType] eq "OUTPUT"} {
+          set output [odb::dbNet_create $block ${name}_[$inst getName]_$pin]
+          $iterm connect $output
+        } elseif {[$mterm getSigType] eq "CLOCK" || $pin eq "CLK"} {
+          $iterm connect $::clock_net
+        } elseif {$pin eq "SE"} {
+          $iterm connect $::scan_enable
+        } else {
+          $iterm connect $low
+        }
+      }
+      lappend members $inst
+    }
+  }
+
+  # place the group as a small cluster around its point
+  foreach inst $members {
+    lassign [free_site [[$inst getMaster] getWidth] [expr {round($x * $::unit)}] [expr {round($y * $::unit)}]] \
+      cell_x cell_y orient
+    $inst setOrient $orient
+    $inst setLocation $cell_x $cell_y
+    $inst setPlacementStatus FIRM
+    take_site [$inst getBBox]
+  }
+  foreach inst $members {
+    lappend ::spare_cells $inst
+  }
+  $low setDoNotTouch 1
+  return $members
+}
+
+# grid of groups that holds the spare share of the cell area
+set logic_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+  set logic_area [expr {$logic_area + [cell_area $master]}]
+}
+set group_area [cell_area [$db findMaster $::env(TIE_LO)]]
+foreach {master_name count} $::env(SPARE_GROUP) {
+  set group_area [expr {$group_area + $count * [cell_area [$db findMaster $master_name]]}]
+}
+lassign [core_box] core_x0 core_y0 core_x1 core_y1
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+set wanted [expr {int(ceil($logic_area * $::env(SPARE_AREA_PCT) / 100.0 / $group_area))}]
+set columns [expr {max(int(ceil($core_width / $::env(SPARE_PITCH))), int(ceil(sqrt($wanted * $core_width / $core_height))))}]
+set rows [expr {max(int(ceil($core_height / $::env(SPARE_PITCH))), int(ceil(double($wanted) / $columns)))}]
+set pitch_x [expr {$core_width / $columns}]
+set pitch_y [expr {$core_height / $rows}]
+
+set placed 0
+for {set row 0} {$row < $rows} {incr row} {
+  for {set column 0} {$column < $columns} {incr column} {
+    set x [expr {$core_x0 + ($column + 0.5) * $pitch_x}]
+    set y [expr {$core_y0 + ($row + 0.5) * $pitch_y}]
+    spare_group spare_${row}_${column} $x $y $::env(SPARE_GROUP)
+    incr placed
+  }
+}
+puts [format "spare groups: %d on a %d x %d grid, pitch %.1f x %.1f um, for %.1f um2 of logic" \
+  $placed $columns $rows $pitch_x $pitch_y $logic_area]
+
+# level groups
+if {[file exists $::env(LEVEL_DIR)/spares.tcl]} {
+  source $::env(LEVEL_DIR)/spares.tcl
+}
+
+# the flops stay free for the tree builder, which refuses fixed sinks with dont_touch
+foreach inst $spare_cells {
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+set spare_area 0.0
+foreach inst $spare_cells {
+  set spare_area [expr {$spare_area + [cell_area [$inst getMaster]]}]
+}
+set report [open [report_file spares.rpt] w]
+puts $report [format "spare cells %d, area %.2f um2, %.2f %% of %.1f um2 of logic" \
+  [llength $spare_cells] $spare_area [expr {100.0 * $spare_area / $logic_area}] $logic_area]
+close $report
+global_connect
+save_design

@@ -1,0 +1,258 @@
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS) $::env(BLOCK_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(IN_DEF)
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set unit [$tech getDbUnitsPerMicron]
+set failures 0
+set lines {}
+
+proc result {name ok text} {
+  lappend ::lines [format "%-5s %-18s %s" [expr {$ok ? "pass" : "FAIL"}] $name $text]
+  if {!$ok} {
+    incr ::failures
+  }
+}
+
+proc microns {value} {
+  expr {double($value) / $::unit}
+}
+
+proc box_area {box} {
+  expr {[microns [expr {[$box xMax] - [$box xMin]}]] * [microns [expr {[$box yMax] - [$box yMin]}]]}
+}
+
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set macros {}
+set cells {}
+set used 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isFiller]} continue
+  set used [expr {$used + [box_area [$inst getBBox]]}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  } else {
+    lappend cells $inst
+  }
+}
+
+# utilization over the core, macros and taps included
+set utilization [expr {$used / [box_area $core]}]
+if {[info exists ::env(UTIL_TARGET)] && $::env(UTIL_TARGET) ne ""} {
+  set target $::env(UTIL_TARGET)
+  set tolerance $::env(UTIL_TOLERANCE)
+  result utilization [expr {abs($utilization - $target) <= $tolerance}] \
+    [format "%.3f against %.2f +- %.2f" $utilization $target $tolerance]
+} else {
+  result utilization 1 [format "%.3f, no target at this level" $utilization]
+}
+
+# macros: inside the core, R0 or MY, and no cell inside their keep-out
+lassign $::env(MACRO_HALO) halo_x halo_y
+set halo_x [expr {round($halo_x * $unit)}]
+set halo_y [expr {round($halo_y * $unit)}]
+set outside {}
+set turned {}
+set intruders {}
+foreach macro $macros {
+  set box [$macro getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend outside [$macro getName]
+  }
+  if {[$macro getOrient] ni {R0 MY}} {
+    lappend turned "[$macro getName] [$macro getOrient]"
+  }
+  set x0 [expr {[$box xMin] - $halo_x}]
+  set y0 [expr {[$box yMin] - $halo_y}]
+  set x1 [expr {[$box xMax] + $halo_x}]
+  set y1 [expr {[$box yMax] + $halo_y}]
+  foreach inst $cells {
+    set cell [$inst getBBox]
+    if {[$cell xMax] <= $x0 || [$cell xMin] >= $x1 || [$cell yMax] <= $y0 || [$cell yMin] >= $y1} continue
+    if {[[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
+    lappend intruders "[$inst getName] by [$macro getName]"
+  }
+}
+result macro_placement [expr {![llength $outside]}] "[llength $macros] macros, [llength $outside] outside the core [lrange $outside 0 3]"
+result macro_orientation [expr {![llength $turned]}] "[llength $turned] not in R0 or MY [lrange $turned 0 3]"
+result macro_keepout [expr {![llength $intruders]}] \
+  "[llength $intruders] cells within [lindex $::env(MACRO_HALO) 0] um of a macro [lrange $intruders 0 3]"
+
+# ports: side of the die and layer
+set wrong_side {}
+set wrong_layer {}
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  set pins [$bterm getBPins]
+  if {![llength $pins]} {
+    lappend unplaced $name
+    continue
+  }
+  set layer [[[lindex [[lindex $pins 0] getBoxes] 0] getTechLayer] getName]
+  set box [lindex [[lindex $pins 0] getBoxes] 0]
+  set side ?
+  if {[$box yMax] >= [$die yMax]} {
+    set side N
+  } elseif {[$box yMin] <= [$die yMin]} {
+    set side S
+  } elseif {[$box xMin] <= [$die xMin]} {
+    set side W
+  } elseif {[$box xMax] >= [$die xMax]} {
+    set side E
+  }
+  set expected ""
+  foreach rule $::env(PIN_SIDES) {
+    lassign [split $rule :] pattern rule_side
+    if {[string match $pattern $name]} {
+      set expected $rule_side
+      break
+    }
+  }
+  if {$side ne $expected} {
+    lappend wrong_side "$name $side"
+  }
+  if {$layer ni $::env(PIN_LAYERS)} {
+    lappend wrong_layer "$name $layer"
+  }
+}
+set ports [llength [$block getBTerms]]
+result pin_sides [expr {![llength $wrong_side] && ![llength $unplaced]}] \
+  "$ports ports, [llength $wrong_side] on the wrong side [lrange $wrong_side 0 3], [llength $unplaced] unplaced"
+result pin_layers [expr {![llength $wrong_layer]}] \
+  "[llength $wrong_layer] off $::env(PIN_LAYERS) [lrange $wrong_layer 0 3]"
+
+# scan: every flop a scan flop, and once stitched every chain from scan_in to scan_out
+set plain {}
+set scan_flops {}
+foreach inst $cells {
+  set master [[$inst getMaster] getName]
+  if {[string match SDF* $master]} {
+    lappend scan_flops $inst
+  } elseif {[regexp {^(DFF|DHL|DLL)} $master]} {
+    lappend plain "[$inst getName] $master"
+  }
+}
+result scan_flops [expr {[llength $scan_flops] > 0 && ![llength $plain]}] \
+  "[llength $scan_flops] scan flops, [llength $plain] without scan [lrange $plain 0 3]"
+
+if {[info exists ::env(SCAN_STITCHED)] && $::env(SCAN_STITCHED)} {
+  set reached 0
+  set broken {}
+  for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+    set net [[$block findBTerm scan_in\[$chain\]] getNet]
+    set length 0
+    set seen {}
+    while {1} {
+      set next ""
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          set next [$iterm getInst]
+          break
+        }
+      }
+      if {$next eq "" || [dict exists $seen $next]} break
+      dict set seen $next 1
+      incr length
+      set net [[$next findITerm QN] getNet]
+    }
+    set ends [lmap bterm [$net getBTerms] { $bterm getName }]
+    if {"scan_out\[$chain\]" ni $ends} {
+      lappend broken $chain
+    }
+    incr reached $length
+  }
+  result scan_chains [expr {![llength $broken] && $reached == [llength $scan_flops]}] \
+    "$::env(SCAN_CHAINS) chains hold $reached of [llength $scan_flops] flops, broken [lrange $broken 0 3]"
+} else {
+  result scan_chains 1 "not stitched yet at this stage"
+}
+
+# spares: share of the cell area, and a group within 40 um of every point of the core
+set spare_area 0.0
+set logic_area 0.0
+set groups {}
+foreach inst $cells {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
+  set area [box_area [$inst getBBox]]
+  if {[regexp {^spare_[^_]+_[^_]+_} [$inst getName] prefix]} {
+    set spare_area [expr {$spare_area + $area}]
+    dict lappend groups $prefix [$inst getBBox]
+  } else {
+    set logic_area [expr {$logic_area + $area}]
+  }
+}
+set centres {}
+dict for {prefix boxes} $groups {
+  set box [lindex $boxes 0]
+  lappend centres [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+set farthest 0.0
+for {set x [microns [$core xMin]]} {$x <= [microns [$core xMax]]} {set x [expr {$x + 2.0}]} {
+  for {set y [microns [$core yMin]]} {$y <= [microns [$core yMax]]} {set y [expr {$y + 2.0}]} {
+    set nearest inf
+    foreach centre $centres {
+      lassign $centre cx cy
+      set nearest [expr {min($nearest, hypot($x - $cx, $y - $cy))}]
+    }
+    set farthest [expr {max($farthest, $nearest)}]
+  }
+}
+set share [expr {100.0 * $spare_area / max($logic_area, 1.0)}]
+result spare_area [expr {$share >= $::env(SPARE_AREA_PCT)}] \
+  [format "%.2f %% of the cell area in %d groups, against %s %%" $share [dict size $groups] $::env(SPARE_AREA_PCT)]
+result spare_reach [expr {$farthest <= 40.0}] [format "farthest point %.1f um from a group, against 40 um" $farthest]
+
+# supplies: every supply pin of every cell on a net
+set floating {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+result supplies [expr {![llength $floating]}] "[llength $floating] supply pins unconnected [lrange $floating 0 3]"
+
+# routing layers of the settings against the level's limits
+set limits [open signoff/$::env(DESIGN).limits.toml]
+set top_layer ""
+regexp {top_layer\s*=\s*"([^"]+)"} [read $limits] -> top_layer
+close $limits
+result routing_layers [expr {$::env(MAX_ROUTING_LAYER) eq $top_layer && $::env(MIN_ROUTING_LAYER) eq "M2"}] \
+  "signals on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), the limits allow up to $top_layer"
+set allowed {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]} {
+    lappend allowed [$layer getName]
+  }
+}
+set high_wires 0
+set def [open $::env(IN_DEF)]
+set in_nets 0
+while {[gets $def line] >= 0} {
+  if {[regexp {^NETS } $line]} {
+    set in_nets 1
+  } elseif {[regexp {^END NETS} $line]} {
+    set in_nets 0
+  } elseif {$in_nets && [regexp {(?:ROUTED|NEW)\s+(\S+)} $line -> layer] && $layer ni $allowed} {
+    incr high_wires
+  }
+}
+close $def
+result routing_wires [expr {$high_wires == 0}] "$high_wires signal wires above $::env(MAX_ROUTING_LAYER)"
+
+set report [open $::env(REPORT) w]
+puts $report [join $lines \n]
+close $report
+if {$failures} {
+  puts "layout check: $failures failed"
+  exit 1
+}

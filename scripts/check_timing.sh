@@ -1,0 +1,48 @@
+#!/bin/sh
+# usage: check_timing.sh LEVEL REPORT LOG TARGET_PS
+level=$1
+stage=$2
+log=build/$level/logs/$3.log
+target=$4
+reports=build/$level/reports
+failures=0
+
+pending() {
+  [ -f signoff/pending ] && grep -q "^$1[[:space:]]" signoff/pending
+}
+
+fail() {
+  if pending "$1"; then
+    echo "open  $1: $2 (listed in signoff/pending)"
+  else
+    echo "FAIL  $1: $2"
+    failures=$((failures + 1))
+  fi
+}
+
+wns=$(awk '/worst slack max/ { print $4 }' "$reports/$stage.wns")
+if [ -z "$wns" ]; then
+  fail "${level}_${stage}_setup" "no slack in $reports/$stage.wns"
+elif awk -v wns="$wns" -v target="$target" 'BEGIN { exit !(wns < target) }'; then
+  fail "${level}_${stage}_setup" "worst setup slack $wns ps, target $target ps"
+else
+  echo "pass  ${level}_${stage}_setup: worst setup slack $wns ps, target $target ps"
+fi
+
+unconstrained=$(grep -ci 'unconstrained' "$reports/$stage.check_setup")
+if [ "$unconstrained" -gt 0 ]; then
+  fail "${level}_${stage}_constrained" "check_setup reports unconstrained endpoints or unclocked registers"
+  sed -n 1,20p "$reports/$stage.check_setup"
+else
+  echo "pass  ${level}_${stage}_constrained: check_setup is clean"
+fi
+
+unmatched=$(grep -E 'STA-0(3[0-9][0-9]|4[0-9][0-9])' "$log" | grep -ci 'not found')
+if [ "$unmatched" -gt 0 ]; then
+  fail "${level}_${stage}_sdc" "$unmatched constraint objects match nothing"
+  grep -E 'not found' "$log" | sort -u | head -10
+else
+  echo "pass  ${level}_${stage}_sdc: every constraint object matches"
+fi
+
+[ "$failures" -eq 0 ]
