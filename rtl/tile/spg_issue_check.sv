@@ -1,0 +1,232 @@
+module spg_issue_check
+  import spg_pkg::*;
+#(
+  localparam int SLOT_ENTRY_W = 2 + 2 * LANES + LANES * SLOT_W + 32
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    cfg_clear_q,
+
+  // slot queue and value words
+  input  logic                    slot_valid,
+  input  logic [SLOT_ENTRY_W-1:0] slot_entry,
+  output logic                    slot_pop,
+  input  logic                    value_available,
+  output logic                    value_take,
+
+  // lanes
+  output logic                    advance,
+  output logic                    operand_load,
+  output logic [31:0]             operand_a_value,
+  output logic [SLOT_W-1:0]       operand_slot [LANES],
+  output logic [LANES-1:0]        operand_live,
+  input  logic [LANES-1:0]        pending,
+  input  logic [SLOT_W-1:0]       pending_slot [LANES],
+  input  logic [31:0]             product [LANES],
+  output logic [LANES-1:0]        grant,
+
+  // bank pipelines of the filling accumulator
+  output logic [LANES-1:0]        issue,
+  output logic [SLOT_W-1:0]       issue_slot [LANES],
+  output logic [31:0]             issue_product [LANES],
+  output logic                    fill_accumulator,
+  input  logic [LANES-1:0]        read_valid,
+  input  logic [SLOT_W-1:0]       read_slot [LANES],
+  input  logic [LANES-1:0]        read_accumulator,
+  input  logic [LANES-1:0]        add_valid,
+  input  logic [SLOT_W-1:0]       add_slot [LANES],
+  input  logic [LANES-1:0]        add_accumulator,
+
+  // drain
+  input  logic                    drain_free,
+  input  logic                    accumulator_clean,
+  input  logic                    clean_accumulator,
+  output logic                    row_swap,
+  output logic                    swap_accumulator,
+
+  // status
+  output logic                    stall,
+  output logic                    operand_hold,
+  output logic                    busy,
+  output logic [31:0]             products
+);
+
+  if (LANES != 4) begin : g_lanes_check
+    $error("the lanes are matched one to one with the four banks of an accumulator");
+  end
+
+  // slot queue entry
+  logic [31:0]             entry_a_value;
+  logic [LANES*SLOT_W-1:0] entry_slots;
+  logic [LANES-1:0]        entry_live;
+  logic [LANES-1:0]        entry_exist;
+  logic                    entry_row_end;
+  logic                    entry_has_value;
+
+  assign entry_a_value = slot_entry[31:0];
+  assign entry_slots = slot_entry[32 +: LANES*SLOT_W];
+  assign entry_live = slot_entry[32 + LANES*SLOT_W +: LANES];
+  assign entry_exist = slot_entry[32 + LANES*SLOT_W + LANES +: LANES];
+  assign entry_row_end = slot_entry[32 + LANES*SLOT_W + 2*LANES];
+  assign entry_has_value = slot_entry[32 + LANES*SLOT_W + 2*LANES + 1];
+
+  // operand stage
+  assign operand_load = advance && slot_valid && (!entry_has_value || value_available);
+  assign slot_pop = operand_load;
+  assign value_take = operand_load && entry_has_value;
+  assign operand_a_value = entry_a_value;
+  assign operand_hold = stall || !slot_valid || !entry_has_value;
+  assign operand_live = entry_live;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_operand
+    assign operand_slot[lane] = entry_slots[SLOT_W*lane +: SLOT_W];
+  end
+
+  // group bookkeeping alongside the multipliers
+  logic       group_valid [FMUL_STAGES+1];
+  logic       group_row_end [FMUL_STAGES+1];
+  logic [2:0] group_exist [FMUL_STAGES+1];
+  logic [2:0] entry_exist_count;
+
+  always_comb begin
+    entry_exist_count = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      entry_exist_count = entry_exist_count + 3'(entry_exist[lane]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int stage = 0; stage <= FMUL_STAGES; stage++) begin
+        group_valid[stage] <= 1'b0;
+      end
+    end else if (advance) begin
+      group_valid[0] <= operand_load;
+      for (int stage = 1; stage <= FMUL_STAGES; stage++) begin
+        group_valid[stage] <= group_valid[stage-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      group_row_end[0] <= entry_row_end;
+      group_exist[0] <= entry_exist_count;
+      for (int stage = 1; stage <= FMUL_STAGES; stage++) begin
+        group_row_end[stage] <= group_row_end[stage-1];
+        group_exist[stage] <= group_exist[stage-1];
+      end
+    end
+  end
+
+  logic       issue_group;
+  logic       issue_row_end;
+  logic [2:0] issue_exist;
+
+  assign issue_group = group_valid[FMUL_STAGES];
+  assign issue_row_end = group_row_end[FMUL_STAGES];
+  assign issue_exist = group_exist[FMUL_STAGES];
+
+  // hazards against the updates issued one and two cycles ago
+  logic [1:0]       accumulator_dirty;
+  logic             hold_row_end;
+  logic [LANES-1:0] hazard;
+  logic [LANES-1:0] request;
+  logic [1:0]       bank [LANES];
+
+  assign hold_row_end = issue_group && issue_row_end && (!drain_free || row_swap);
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_hazard
+    logic [LANES-1:0] near;
+    assign bank[lane] = pending_slot[lane][1:0];
+    for (genvar pipe = 0; pipe < LANES; pipe++) begin : g_pipe
+      assign near[pipe] = bank[lane] == 2'(pipe)
+                          && ((read_valid[pipe] && read_accumulator[pipe] == fill_accumulator
+                               && read_slot[pipe][SLOT_W-1:2] == pending_slot[lane][SLOT_W-1:2])
+                              || (add_valid[pipe] && add_accumulator[pipe] == fill_accumulator
+                                  && add_slot[pipe][SLOT_W-1:2] == pending_slot[lane][SLOT_W-1:2]));
+    end
+    assign hazard[lane] = |near;
+    assign request[lane] = pending[lane] && !hazard[lane]
+                           && !accumulator_dirty[fill_accumulator] && !hold_row_end;
+  end
+
+  // bank arbitration, lower lane first
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      grant[lane] = request[lane];
+      for (int lower = 0; lower < lane; lower++) begin
+        if (request[lower] && bank[lower] == bank[lane]) begin
+          grant[lane] = 1'b0;
+        end
+      end
+    end
+  end
+
+  assign stall = |(pending & ~grant) || hold_row_end;
+  assign advance = !stall;
+
+  always_comb begin
+    for (int pipe = 0; pipe < LANES; pipe++) begin
+      issue[pipe] = 1'b0;
+      issue_slot[pipe] = '0;
+      issue_product[pipe] = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (grant[lane] && bank[lane] == 2'(pipe)) begin
+          issue[pipe] = 1'b1;
+          issue_slot[pipe] = issue_slot[pipe] | pending_slot[lane];
+          issue_product[pipe] = issue_product[pipe] | product[lane];
+        end
+      end
+    end
+  end
+
+  // accumulator swap at the end of each row
+  logic group_done;
+
+  assign group_done = issue_group && advance;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_accumulator <= 1'b0;
+      accumulator_dirty <= '0;
+      row_swap <= 1'b0;
+    end else begin
+      row_swap <= group_done && issue_row_end;
+      if (group_done && issue_row_end) begin
+        fill_accumulator <= !fill_accumulator;
+      end
+      for (int accumulator = 0; accumulator < 2; accumulator++) begin
+        if (group_done && issue_row_end && fill_accumulator == 1'(accumulator)) begin
+          accumulator_dirty[accumulator] <= 1'b1;
+        end else if (accumulator_clean && clean_accumulator == 1'(accumulator)) begin
+          accumulator_dirty[accumulator] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (group_done && issue_row_end) begin
+      swap_accumulator <= fill_accumulator;
+    end
+  end
+
+  // products retired, dropped ones included
+  always_ff @(posedge clk) begin
+    if (!rst_n || cfg_clear_q) begin
+      products <= '0;
+    end else if (group_done) begin
+      products <= products + 32'(issue_exist);
+    end
+  end
+
+  always_comb begin
+    busy = |accumulator_dirty || row_swap;
+    for (int stage = 0; stage <= FMUL_STAGES; stage++) begin
+      busy = busy || group_valid[stage];
+    end
+    busy = busy || |read_valid || |add_valid;
+  end
+
+endmodule
