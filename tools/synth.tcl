@@ -12,6 +12,11 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# a counting run keeps the units apart, so that each reports its own cells
+if {[info exists ::env(SYNTH_UNITS)] && $::env(SYNTH_UNITS) ne ""} {
+  set_keep_hierarchy -in_place $::env(SYNTH_UNITS)
+}
+
 set boxes {}
 foreach box $::env(SYNTH_BLACKBOXES) {
   lappend boxes -blackbox $box
@@ -26,3 +31,4 @@ synthesize -effort $::env(SYNTH_EFFORT)
 write_netlist $::env(SYNTH_NETLIST)
 report_results
 report_cell_usage
+report_checks -path_delay max -group_path_count 3 -digits 1
