@@ -13,7 +13,7 @@ export FLOW_DIR := flow
 export LEVEL_DIR := flow/$(LEVEL)
 export BUILD_DIR := $(BUILD)
 
-.PHONY: synth floorplan place cts route eco abstract images check timing-check ci ci-flow clean FORCE
+.PHONY: synth unit-counts floorplan place cts route eco abstract images check timing-check ci ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
 # a stage reruns only when the content of one of its inputs changes: each stamp holds the hashes of the
@@ -41,6 +41,14 @@ $(BUILD)/synth.v: $(STAMPS)/synth.sha $(LEVEL_DEPS)
 	$(call run_synth,$@.tmp,$(BUILD)/logs/synth.log) && mv $@.tmp $@
 	@grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(BUILD)/logs/synth.log \
 	  > $(BUILD)/reports/synth.summary
+
+# cells of each unit, from a run that keeps the units apart
+unit-counts: $(BUILD)/reports/unit_counts.txt
+
+$(BUILD)/reports/unit_counts.txt: $(STAMPS)/synth.sha
+	@mkdir -p $(BUILD)/logs $(BUILD)/units
+	SYNTH_UNITS="$(UNITS)" $(call run_synth,$(BUILD)/units/synth.v,$(BUILD)/logs/unit_counts.log)
+	scripts/unit_counts.sh $(BUILD)/logs/unit_counts.log > $@
 
 # layout stages, each reading the database of the one before
 STAGES := floorplan taps pdn scan spares gplace repair dplace cts route eco

@@ -23,8 +23,12 @@ foreach pair $::env(SCAN_FLOP_MAP) {
       dict set nets $pin [[$inst findITerm $pin] getNet]
     }
     set dont_touch [$inst isDoNotTouch]
+    set region [$inst getRegion]
     odb::dbInst_destroy $inst
     set twin [odb::dbInst_create $block $scan $name]
+    if {$region ne "NULL"} {
+      $region addInst $twin
+    }
     dict for {pin net} $nets {
       if {$net ne "NULL"} {
         [$twin findITerm $pin] connect $net

@@ -40,12 +40,12 @@ foreach inst [$block getInsts] {
 proc free_site {width x y} {
   set best {}
   set best_cost inf
-  foreach entry $::row_list {
-    lassign $entry row x0 y0 x1 y1
-    set row_cost [expr {abs($y0 - $y)}]
-    if {$row_cost >= $best_cost} continue
+  set nearby [lsort -integer -index 0 [lmap entry $::row_list { list [expr {abs([lindex $entry 2] - $y)}] {*}$entry }]]
+  foreach entry $nearby {
+    lassign $entry row_cost row x0 y0 x1 y1
+    if {$row_cost >= $best_cost} break
     set taken [lsort -integer -index 0 [dict get $::row_sites $row]]
-    set start [expr {$x0 + $::site_width * max(0, round(double($x - $x0) / $::site_width))}]
+    set start [expr {$x0 + $::site_width * max(0, min(round(double($x - $x0) / $::site_width), ($x1 - $x0 - $width) / $::site_width))}]
     foreach direction {1 -1} {
       set cell_x $start
       while {$cell_x >= $x0 && $cell_x + $width <= $x1} {

@@ -4,6 +4,8 @@ export SYNTH_BLACKBOXES :=
 export SDC_FUNC := constraints/spg_tile_func.sdc
 export SDC_SHIFT := constraints/spg_tile_shift.sdc
 export SDC_COMMON := constraints/spg_tile_common.sdc
+UNITS := spg_tile_ports spg_a_queue spg_symbolic spg_b_request spg_rank spg_issue_check spg_lane spg_drain \
+         spg_row_buffers
 
 # macros
 export MACRO_MASTERS := fakeregfile_128x64 fakeram_256x64
@@ -16,8 +18,8 @@ export BLOCK_LIBS_FF :=
 LEVEL_DEPS :=
 
 # floorplan
-export DIE_AREA := 0 0 136 146
-export CORE_AREA := 1.08 1.08 134.92 144.92
+export DIE_AREA := 0 0 180 146
+export CORE_AREA := 1.08 1.08 178.92 144.92
 export MACRO_HALO := 2.0 2.0
 export PIN_LAYERS := M5 M3
 export PIN_SIDES := *:N

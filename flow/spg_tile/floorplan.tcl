@@ -47,7 +47,7 @@ for {set k 0} {$k < 4} {incr k} {
 
 # a-queue RAM west and bitmap RAM east of the symbolic unit, pins towards the centre
 set queue_y [expr {$core_y1 - $band_height - $queue_height}]
-set queue_ram [lindex [lsearch -inline -all -regexp [lmap inst $queues { $inst getName }] {queue|aq}] 0]
+set queue_ram [lindex [lsearch -inline -all -regexp [lmap inst $queues { $inst getName }] {a_queue}] 0]
 foreach inst $queues {
   if {[$inst getName] eq $queue_ram} {
     place_at $inst [expr {$core_x0 + $bank_width + $channel}] $queue_y MY
@@ -55,6 +55,30 @@ foreach inst $queues {
     place_at $inst [expr {$core_x1 - $bank_width - $channel - $queue_width}] $queue_y R0
   }
 }
+
+# The issue check's registers are fenced in the centre of the lanes so that its spare group lies within a
+# few microns of the bank arbiter and the stall drivers. The fence keeps other cells out, so it is sized
+# for the registers and the spare group at half density.
+set issue_registers {}
+set issue_area 12.0
+foreach inst [$block getInsts] {
+  if {[string match u_issue_check.* [$inst getName]]} {
+    lappend issue_registers $inst
+    set master [$inst getMaster]
+    set issue_area [expr {$issue_area + double([$master getWidth]) * [$master getHeight] / $unit / $unit}]
+  }
+}
+set issue_side [expr {sqrt($issue_area / 0.5)}]
+set centre_x [expr {($core_x0 + $core_x1) / 2.0}]
+set centre_y [expr {($core_y0 + $queue_y) / 2.0}]
+set region [odb::dbRegion_create $block issue_check]
+odb::dbBox_create $region {*}[lmap value [list [expr {$centre_x - $issue_side / 2}] [expr {$centre_y - $issue_side / 2}] \
+  [expr {$centre_x + $issue_side / 2}] [expr {$centre_y + $issue_side / 2}]] { expr {round($value * $unit)} }]
+$region setRegionType INCLUSIVE
+foreach inst $issue_registers {
+  $region addInst $inst
+}
+puts [format "issue check fence: %d registers, %.1f um square" [llength $issue_registers] $issue_side]
 
 # every port on the north edge, buses kept together
 set groups {}
