@@ -552,7 +552,7 @@ def build_long_row(generator):
     case = Case("long_row", 40, 200)
     fill_b(case, generator, range(200), (1, 6))
     random_rows(case, generator, range(case.a.row_count), list(range(200)), (3, 8))
-    for row, count in ((10, 300), (20, 256), (30, 257)):
+    for row, count in ((5, 56), (10, 300), (15, 57), (20, 256), (30, 257)):
         b_indices = [generator.randrange(200) for _ in range(count)]
         case.add_a_row(row, b_indices, [moderate(generator) for _ in b_indices])
     return case
