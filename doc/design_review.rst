@@ -4,7 +4,7 @@ Okushiri-SPG design review
 The plan was reviewed before design work by reviewers who had no part in it and had only the
 requirements and the plan. Each finding below has a failing case worked through the plan, and the plan
 was fixed as shown. Findings R1 to R15 come from that review, S1 to S6 from a second review of the fixed
-plan, and R16 to R19 were found while the specification was written. Test cases are those of tests/cases.
+plan, and R16 to R20 were found while the specification was written. Test cases are those of tests/cases.
 
 Most failing cases of R1 to R15 use one reference row that met every rate condition the plan first gave:
 an A row of 4 entries whose B rows have 8 entries on the same 8 columns, 32 products, a C row of 8
@@ -224,3 +224,10 @@ Later findings
      - high
      - The dispatcher gives the allocator a count of zero for such a row.
      - ``rand0`` to ``rand3``, ``shared_beats``
+   * - R20
+     - The review's reference row has B rows of 8 entries, so the four tiles need two A entries a
+       cycle. The dispatcher sends one A entry a cycle, and the engine reaches 8 products a cycle (50%).
+     - medium
+     - B rows of at least 16 entries are added to the rate conditions, and the sustained workload has
+       B rows of 16. A second send path would restore B rows of 8 and has not been taken.
+     - ``workload`` figure

@@ -175,11 +175,14 @@ The batch rules keep every tile able to finish what it holds.
 - A pass 0 row is sent only when all its B rows are resident. The dispatcher looks up and fetches every
   entry of the row before it sends the first one. A conflict with a B row of an earlier row closes the
   batch, and the row is tried again in the new batch.
-- A batch is closed only before such a row, never between two of its entries.
+- The dispatcher holds the A column indices of up to 56 entries for these lookups (a ring of 64 entries,
+  less up to 7 for the alignment of the row's start). A longer row is sent in pass 1 and pass 2, which
+  also covers every row longer than a tile's queue of 256 entries.
+- A batch is closed only before a pass 0 row, never between two of its entries.
 - A row that cannot be resident in one batch is sent in pass 1 and then in pass 2. This is a row that
   meets a conflict in a batch that holds only its own B rows, because its B rows conflict among
-  themselves (B rows 5 and 261 share set 5), or differ in upper bits, or need more
-  than 682 blocks together. In these two passes the dispatcher may close a batch between two entries,
+  themselves (B rows 5 and 261 share set 5), differ in upper bits, or need more than 682 blocks
+  together. In these two passes the dispatcher may close a batch between two entries,
   because an entry in pass 1 or pass 2 needs only its own B row resident.
 - The write merge always admits a row whose offset is known (see Write merge and allocator).
 
@@ -193,11 +196,11 @@ Dispatcher
 Tile choice and tags
 ~~~~~~~~~~~~~~~~~~~~
 
-The dispatcher takes rows in row order. Each row goes to the tile with the fewest queued A entries
-(``load_count``), the lowest tile index on a tie. The entries of one row go to one tile, one a cycle, and
-the dispatcher can send to two tiles in the same cycle, which matches its two lookups a cycle. A row in
-pass 1 and pass 2 goes to the tile chosen for pass 1 in both passes, and no later row is sent until its
-pass 2 has been sent.
+The dispatcher takes rows in row order and sends one A entry a cycle. Each row goes to the tile with the
+fewest queued A entries, the lowest tile index on a tie. The count is the tile's ``load_count`` plus the
+entries sent to it in the last eight cycles, which ``load_count`` does not show yet because of the round
+trip through the port registers. The entries of one row go to one tile. A row in pass 1 and pass 2 goes
+to the tile chosen for pass 1 in both passes, and no later row is sent until its pass 2 has been sent.
 
 The tag of row r is r mod 64. Row r is not sent before row r - 64 has been retired, which means that the
 allocator has given its offset and the write merge has taken its last drain beat (a row of count 0 has
@@ -216,11 +219,11 @@ Passes
      - sent when
      - the tile
    * - 0
-     - the row has at most 256 entries and all its B rows are resident in the current batch
+     - the row has at most 56 entries and all its B rows are resident in the current batch
      - queues each entry and takes it for the symbolic phase from the arrival register, then uses it
        again for the numeric phase
    * - 1
-     - the row has more than 256 entries (more than a tile's queue) or cannot be resident in one batch
+     - the row has more than 56 entries or cannot be resident in one batch
      - takes each entry for the symbolic phase only and does not queue it
    * - 2
      - after every entry of the row has been sent in pass 1
@@ -401,7 +404,7 @@ Errors
    * - 4
      - the dispatcher reads an A column index not below ``B_ROWS``
 
-The first error of a job sets ``cause``. The engine then issues no new AXI address, completes every
+The first error of a job sets ``cause``, the lowest cause on a tie in one cycle. The engine then issues no new AXI address, completes every
 write burst whose address it has sent, and takes every outstanding read beat and write response. It
 then resets the tiles (clearing their row buffers), the dispatcher, fetcher, allocator, crossbar and
 write merge. ``busy`` falls when the tiles have finished zeroing, so that no partial row of the stopped
@@ -553,9 +556,10 @@ A B row of L entries costs ceil(L / 4) value words and ceil(L / 8) column words 
 + 2 ceil(L / 8) words in all. For L a multiple of 8 that is L / 2 words, one word a port for every four
 entries, and the lanes are never short of data.
 
-The engine uses 16 / L A entries a cycle, two at B rows of 8 entries. The dispatcher's two lookups and two
-sends a cycle cover that. Two A entries take 16 bytes a cycle of the read port, half its width, and the
-rest serves B fetches.
+The engine uses 16 / L A entries a cycle. The dispatcher sends one a cycle, so the full rate needs B rows
+of at least 16 entries. At B rows of 8 entries the engine is limited to 8 products a cycle. The two
+lookups a cycle give the lookahead room to fetch misses ahead of the sender. One A entry takes 8 bytes a
+cycle of the read port, a quarter of its width, and the rest serves B fetches.
 
 A slot takes a new update every third cycle. In a stream whose A entries each cover the C row, the same
 slot returns after n / 4 groups for a C row of n entries, so n must be at least 12.
@@ -577,8 +581,8 @@ that meets every condition below.
      - reason
    * - no crossbar or row-buffer bank conflicts
      - the crossbar has no margin and a bank conflict stalls a group
-   * - B rows whose length in the panel is a multiple of 8 entries
-     - other lengths waste part of a word
+   * - B rows whose length in the panel is a multiple of 8 entries, and at least 16
+     - other lengths waste part of a word, and the dispatcher sends one A entry a cycle
    * - C rows of at least 12 entries
      - a slot takes an update every third cycle
    * - at least 5 products for every C entry
@@ -862,7 +866,8 @@ PRODUCTS.
    * - ``alias``
      - B rows of one set and tag that differ in the upper bits
    * - ``long_row``
-     - a row of 300 entries, and rows of 256 and 257 entries at the queue limit
+     - a row of 300 entries, rows of 256 and 257 entries at the queue limit, and rows of 56 and 57
+       entries at the dispatcher's lookahead
    * - ``slot_distance``
      - updates of one slot at distances of 1 to 6 groups, and back-to-back updates
    * - ``lane_conflict``
