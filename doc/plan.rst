@@ -52,7 +52,7 @@ A job runs in these steps, most of them overlapped.
 #. ``dispatcher`` looks up two A entries a cycle in the B row extent table. On a miss ``fetcher`` reads
    the B row's pointers, column indices and values (IDs 3, 4 and 5) and appends the row to the B-panel
    banks.
-#. When every B row of an A row is resident, ``dispatcher`` sends the row, entry after entry, to the
+#. When every B row of an A row is resident, ``dispatcher`` sends the row in pass 0, entry after entry, to the
    least-loaded tile on ``arow``.
 #. In the tile, ``symbolic`` requests the B column words of each entry, ORs them into the row's bitmap
    and sends the count on ``alloc``. ``b_request`` then requests the value and column words again for
@@ -368,10 +368,10 @@ Order of additions
 ------------------
 
 The products of one C entry are added in program order, which is A entries in row order and, for one A
-entry, B entries in row order. The distance rules keep the order within a slot, and a group never overtakes the
-one before it. Bank arbitration only orders lanes of one group, which have different slots. Stepping B's
-rotating priority therefore gives the same bits as stepping A, and C is bit-exact against the reference
-model.
+entry, B entries in row order. The distance rules keep the order within a slot, and a group never
+overtakes the one before it. Bank arbitration only orders lanes of one group, which have different slots.
+Stepping B's rotating priority therefore gives the same bits as stepping A, and C is bit-exact against the
+reference model.
 
 Write merge and allocator
 -------------------------
@@ -404,11 +404,11 @@ Errors
    * - 4
      - the dispatcher reads an A column index not below ``B_ROWS``
 
-The first error of a job sets ``cause``, the lowest cause on a tie in one cycle. The engine then issues no new AXI address, completes every
-write burst whose address it has sent, and takes every outstanding read beat and write response. It
-then resets the tiles (clearing their row buffers), the dispatcher, fetcher, allocator, crossbar and
-write merge. ``busy`` falls when the tiles have finished zeroing, so that no partial row of the stopped
-job is left for the next one.
+The first error of a job sets ``cause``, the lowest cause on a tie in one cycle. The engine then issues no
+new AXI address, completes every write burst whose address it has sent, and takes every outstanding read
+beat and write response. It then resets the tiles (clearing their row buffers), the dispatcher, fetcher,
+allocator, crossbar and write merge. ``busy`` falls when the tiles have finished zeroing, so that no
+partial row of the stopped job is left for the next one.
 
 Clocks, resets and modes
 ------------------------
@@ -711,10 +711,10 @@ The planned figures keep about 60 ps for wire growth after routing and for hold 
 Power grid and IR drop
 ----------------------
 
-The static IR-drop limit is 3% a rail. A cell in a tile sees the drop of the top's grid at the tile's
-pins plus the drop of the tile's own grid, so the limit is shared between the levels, 1.0% for the tile
-and 2.0% for the top. The top takes the larger share because its grid carries the current of all four tiles as well as
-its own over longer straps. The macro figures for the analysis are these.
+The static IR-drop limit is 3% a rail. A cell in a tile sees the drop of the top's grid at the tile's pins
+plus the drop of the tile's own grid, so the limit is shared between the levels, 1.0% for the tile and
+2.0% for the top. The top takes the larger share because its grid carries the current of all four tiles as
+well as its own over longer straps. The macro figures for the analysis are these.
 
 .. list-table::
    :header-rows: 1
@@ -825,9 +825,9 @@ Top
 ~~~
 
 The four tiles sit in a row along the south edge with channels of 12 um, which takes 4 x 136 + 3 x 12 =
-580 um, and 584 um with the edge margins. The spine above them is 120 um high, so the top is 584 x 266 um (2.2:1).
-Both AXI ports take the north edge in the pin order of the fabric's router stop, the read port in the
-west half and the write port in the east half. The register port, the test pins, the clocks and the
+580 um, and 584 um with the edge margins. The spine above them is 120 um high, so the top is 584 x 266 um
+(2.2:1). Both AXI ports take the north edge in the pin order of the fabric's router stop, the read port in
+the west half and the write port in the east half. The register port, the test pins, the clocks and the
 resets take the west edge.
 
 In the spine the AXI, fetcher and dispatcher logic lies along the north edge. Below it the eight B banks
