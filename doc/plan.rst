@@ -341,8 +341,7 @@ Issue check
 In one cycle the issue check compares the group's remaining slots with every in-flight update at a
 stall distance, arbitrates the four banks of the filling accumulator, and produces one stall. The stall
 distances are 1 and 2 for the same slot, and, for the other half of the same word, the distance at which
-V's read meets the earlier write (4 in the stages above, 5 if the write is registered once more before
-the RAM). In stepping A the lower lane wins a bank. The stall holds the lane
+V's read meets the earlier write of that word. In stepping A the lower lane wins a bank. The stall holds the lane
 operand registers and everything before them, and drives ``xbar_rsp_ready`` low through a register. Its
 inputs come from registers and its outputs go to registers.
 
