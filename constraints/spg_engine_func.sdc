@@ -1,8 +1,9 @@
 create_clock -name clk -period 900 [get_ports clk]
 create_clock -name reg_clk -period 20000 [get_ports reg_clk]
 
-# mission mode: scan and reset bypass off
+# mission mode, reset synchronizers in use
 set_case_analysis 0 [get_ports test_mode]
+# mission mode, scan muxes and clock gate test enables off
 set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] spg_engine_common.sdc]

@@ -1,8 +1,9 @@
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 
-# scan shift with the reset synchronizers bypassed
+# scan test, reset synchronizers bypassed
 set_case_analysis 1 [get_ports test_mode]
+# scan shift, chains and clock gates enabled
 set_case_analysis 1 [get_ports scan_en]
 
 source [file join [file dirname [info script]] spg_engine_common.sdc]
