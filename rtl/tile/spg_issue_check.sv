@@ -36,6 +36,9 @@ module spg_issue_check
   input  logic [LANES-1:0]        add_valid,
   input  logic [SLOT_W-1:0]       add_slot [LANES],
   input  logic [LANES-1:0]        add_accumulator,
+  input  logic [LANES-1:0]        write_valid,
+  input  logic [SLOT_W-1:0]       write_slot [LANES],
+  input  logic [LANES-1:0]        write_accumulator,
 
   // drain
   input  logic                    drain_free,
@@ -127,7 +130,8 @@ module spg_issue_check
   assign issue_row_end = group_row_end[FMUL_STAGES];
   assign issue_exist = group_exist[FMUL_STAGES];
 
-  // hazards against the updates issued one and two cycles ago
+  // hazards: the same slot issued one or two cycles ago, and the other half of the same word
+  // issued five cycles ago, whose write meets this read in the same edge
   logic [1:0]       accumulator_dirty;
   logic             hold_row_end;
   logic [LANES-1:0] hazard;
@@ -144,7 +148,10 @@ module spg_issue_check
                           && ((read_valid[pipe] && read_accumulator[pipe] == fill_accumulator
                                && read_slot[pipe][SLOT_W-1:2] == pending_slot[lane][SLOT_W-1:2])
                               || (add_valid[pipe] && add_accumulator[pipe] == fill_accumulator
-                                  && add_slot[pipe][SLOT_W-1:2] == pending_slot[lane][SLOT_W-1:2]));
+                                  && add_slot[pipe][SLOT_W-1:2] == pending_slot[lane][SLOT_W-1:2])
+                              || (write_valid[pipe] && write_accumulator[pipe] == fill_accumulator
+                                  && write_slot[pipe][SLOT_W-2:2] == pending_slot[lane][SLOT_W-2:2]
+                                  && write_slot[pipe][SLOT_W-1] != pending_slot[lane][SLOT_W-1]));
     end
     assign hazard[lane] = |near;
     assign request[lane] = pending[lane] && !hazard[lane]

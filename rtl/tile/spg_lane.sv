@@ -101,24 +101,34 @@ module spg_lane
     read_product <= issue_product;
   end
 
-  // first add stage, with the sums of the two previous updates of the same slot forwarded
+  // first add stage, with the sums of the three previous updates of the same slot forwarded.
+  // the update issued five cycles earlier is written in the edge that samples this read, which the
+  // register file does not define, so its sum comes from the second hold register
   logic [63:0] read_word;
   logic [31:0] add_memory;
   logic [31:0] add_product;
   logic        add_from_sum;
   logic        add_from_held;
+  logic        add_from_older;
   logic        stage2_valid;
   logic [SLOT_W-1:0] stage2_slot;
   logic        stage2_accumulator;
   logic [31:0] held_sum;
+  logic [31:0] older_sum;
+  logic        held_valid;
+  logic [SLOT_W-1:0] held_slot;
+  logic        held_accumulator;
   logic        match_stage2;
   logic        match_write;
+  logic        match_held;
 
   assign read_word = read_data[read_accumulator];
   assign match_stage2 = stage2_valid && stage2_slot == read_slot
                         && stage2_accumulator == read_accumulator;
   assign match_write = write_valid && write_slot == read_slot
                        && write_accumulator == read_accumulator;
+  assign match_held = held_valid && held_slot == read_slot
+                      && held_accumulator == read_accumulator;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -135,11 +145,22 @@ module spg_lane
     add_memory <= read_slot[SLOT_W-1] ? read_word[63:32] : read_word[31:0];
     add_from_sum <= match_stage2;
     add_from_held <= match_write;
+    add_from_older <= match_held;
   end
 
   logic [31:0] addend;
 
-  assign addend = add_from_sum ? write_sum : add_from_held ? held_sum : add_memory;
+  always_comb begin
+    if (add_from_sum) begin
+      addend = write_sum;
+    end else if (add_from_held) begin
+      addend = held_sum;
+    end else if (add_from_older) begin
+      addend = older_sum;
+    end else begin
+      addend = add_memory;
+    end
+  end
 
   spg_fadd u_fadd (
     .clk (clk),
@@ -158,10 +179,12 @@ module spg_lane
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
       write_valid <= 1'b0;
+      held_valid <= 1'b0;
     end else begin
       stage1_valid <= add_valid;
       stage2_valid <= stage1_valid;
       write_valid <= stage2_valid;
+      held_valid <= write_valid;
     end
   end
 
@@ -173,6 +196,9 @@ module spg_lane
     write_slot <= stage2_slot;
     write_accumulator <= stage2_accumulator;
     held_sum <= write_sum;
+    held_slot <= write_slot;
+    held_accumulator <= write_accumulator;
+    older_sum <= held_sum;
   end
 
 endmodule

@@ -81,10 +81,11 @@ module spg_rank
 
   assign handoff_direct_ok = next_state == NEXT_EMPTY && ram_rows == '0 && !writing;
   assign direct_load = handoff_valid && handoff_direct_ok;
-  assign write_start = handoff_valid && !handoff_direct_ok && !writing;
+  assign write_start = handoff_valid && !handoff_direct_ok && !writing && ram_rows != 5'd16;
 
   // ram port, reads first
   logic       load_start;
+  logic       load_finish;
   logic       read_word;
   logic       write_word;
   logic [3:0] read_index;
@@ -104,10 +105,11 @@ module spg_rank
     .index (write_index)
   );
 
-  assign load_start = next_state == NEXT_EMPTY && ram_rows != '0;
+  assign load_start = next_state == NEXT_EMPTY && ram_rows != '0 && !direct_load;
   assign read_word = next_state == NEXT_LOAD && read_found;
   assign write_word = writing && write_found && !read_word;
   assign write_finish = writing && !write_found;
+  assign load_finish = next_state == NEXT_LOAD && !read_found && !return_valid;
   assign handoff_done = direct_load || write_finish;
 
   logic [63:0] ram_read_data;
@@ -137,10 +139,10 @@ module spg_rank
       if (write_finish) begin
         ram_write_row <= ram_write_row + 1'b1;
       end
-      if (load_start) begin
+      if (load_finish) begin
         ram_read_row <= ram_read_row + 1'b1;
       end
-      ram_rows <= ram_rows + 5'(write_finish) - 5'(load_start);
+      ram_rows <= ram_rows + 5'(write_finish) - 5'(load_finish);
       return_valid <= read_word;
     end
   end
@@ -184,7 +186,7 @@ module spg_rank
           end
         end
         NEXT_LOAD: begin
-          if (!read_found && !return_valid) begin
+          if (load_finish) begin
             next_state <= NEXT_PREFIX;
           end
         end
