@@ -120,16 +120,19 @@ HI holds bits 39:32 in its bits 7:0.
      - ``CTRL``
      - WO
      - 0
-     - bit 0 ``start``. Writing 1 starts a job when ``STATUS.busy`` is 0 and is ignored otherwise.
+     - bit 0 ``start``. Writing 1 starts a job when no job runs and is ignored while one runs. A start
+       written during the row-buffer clear after a core reset is held and executed when the clear ends.
        Reads 0.
    * - 0x008
      - ``STATUS``
      - RO, W1C
      - 0
      - Bit 0 is ``busy``. Bit 1 ``done`` is set when a job ends without error, and bit 2 ``error`` when a
-       job ends with an error. Bits 6:4 hold the ``cause`` of the last error (1 an AXI read error
+       job ends with an error. Bits 6:4 hold the ``cause`` of the first error of the last job that
+       ended in error (1 an AXI read error
        response, 2 an AXI write error response, 3 a B row longer than 1,024 entries, 4 a B row index not
        below ``B_ROWS``). Writing 1 to bit 1 or 2 clears it, and clearing ``error`` clears ``cause``.
+       ``C_NNZ`` and ``PRODUCTS`` are not defined after a job that ends in error.
    * - 0x010, 0x014
      - ``A_ROWPTR_LO``, ``_HI``
      - RW
@@ -455,8 +458,8 @@ A entry
      - 0
 
 A row is sent to one tile, entry after entry in row order, with one tag. In pass 0 each entry serves both
-phases. A row that cannot be served in one batch of the B-panel cache, or that has more entries than a
-tile's queue, is sent twice to the same tile with the same tag, first every entry in pass 1 and then every
+phases. A row that cannot be served in one batch of the B-panel cache, or that has more entries than the
+dispatcher's lookahead of 56, is sent twice to the same tile with the same tag, first every entry in pass 1 and then every
 entry in pass 2. The tile reports the count when the symbolic phase of the row's last entry is done, and
 drains the row when the numeric phase of its last entry is done. A row with no entry is not sent to a
 tile. A row whose count is 0 is not drained.
@@ -480,9 +483,9 @@ transfer is taken in each cycle in which valid is high, and ready is not part of
 
 Responses on ``xbar_rsp`` have no handshake. A tile requests a word only when it has room for it, so that
 every response is taken in the cycle in which it arrives. Responses on one port return in the order of that
-port's requests. A request that meets no other request for its bank reaches the tile's ``xbar_rsp`` port
-register four cycles after it left the tile's ``xbar_req`` port register, and its lane's operand register one
-cycle later. Requests of several tiles for one bank are granted round robin, one a cycle. A fetcher write to a
+port's requests. A request that meets no other request for its bank is in the tile's ``xbar_rsp`` port
+register five cycles after it was in the tile's ``xbar_req`` port register (cycles 0 and 5 of the latency
+table in the specification), and in its lane's operand register one cycle later. Requests of several tiles for one bank are granted round robin, one a cycle. A fetcher write to a
 bank takes the bank ahead of tile requests in that cycle.
 
 ``alloc_valid`` has no ready, because the allocator takes a count from every tile in every cycle.
@@ -538,8 +541,9 @@ Engine resources
    * - requests that meet
      - outcome
    * - two or more tiles with the same ``load_count`` when the dispatcher sends a row
-     - The row goes to the tile with the fewest queued A entries (``load_count``), the lowest index on a
-       tie.
+     - The row goes to the tile with the fewest queued A entries, counting its ``load_count`` and the
+       entries sent to it in the last eight cycles, which ``load_count`` does not show yet. The lowest
+       index wins a tie.
    * - two lookups of one B row, or of one set, in one cycle
      - They are handled in row order. A B row that misses is fetched once.
    * - several tiles request one B bank in a cycle
