@@ -116,7 +116,6 @@ module spg_b_request
   logic                   numeric_request;
   logic                   numeric_grant;
   logic                   port1_open;
-  logic                   prefer_numeric;
   logic                   zero_take;
   logic                   entry_ok;
 
@@ -126,7 +125,8 @@ module spg_b_request
   assign numeric_request = current_valid && port1_open
                            && meta_count < 4'(META_DEPTH)
                            && 4'(task_count) + 4'(delay_count) < 4'(TASK_DEPTH);
-  assign numeric_grant = numeric_request && (!symbolic_request || prefer_numeric);
+  // numeric words come first: they are limited by their own credits, and the symbolic unit runs ahead
+  assign numeric_grant = numeric_request;
   assign symbolic_grant = symbolic_request && port1_open && !numeric_grant;
 
   // a zero-length entry moves only when no word is being requested, and a row-ending one leaves a marker
@@ -140,7 +140,6 @@ module spg_b_request
       current_valid <= 1'b0;
       row_open <= 1'b0;
       rows_ready <= '0;
-      prefer_numeric <= 1'b0;
     end else begin
       if (entry_pop && head_length != '0) begin
         current_valid <= 1'b1;
@@ -151,9 +150,6 @@ module spg_b_request
         row_open <= !head_last;
       end
       rows_ready <= rows_ready + 5'(row_ready) - 5'(entry_pop && !row_open);
-      if (symbolic_request && numeric_request) begin
-        prefer_numeric <= !numeric_grant;
-      end
     end
   end
 
