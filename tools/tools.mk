@@ -17,3 +17,6 @@ run_view = QT_QPA_PLATFORM=offscreen $(VIEW_EXE) -no_init -no_splash -exit $(1) 
 
 # session with the tool's own commands enabled at the hook points
 export HOOK_DIR := $(CURDIR)/tools/hooks
+
+# a session on a stage database, printing to the terminal
+open_pnr = $(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit $(1)
