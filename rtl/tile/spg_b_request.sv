@@ -55,7 +55,7 @@ module spg_b_request
   localparam int META_DEPTH = 8;
   localparam int ORDER_DEPTH = 16;
   localparam int TASK_DEPTH = 8;
-  localparam int TASK_DELAY = 4;
+  localparam int TASK_DELAY = 5;
   localparam int VALUE_DEPTH = 8;
   localparam int META_W = 32 + 4 + 2;
   localparam int TASK_W = WORD_ADDR_W + 2;

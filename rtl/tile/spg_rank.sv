@@ -12,7 +12,6 @@ module spg_rank
   input  logic [PANEL_COLS-1:0]   handoff_bitmap,
   input  logic [TAG_W-1:0]        handoff_tag,
   output logic                    handoff_done,
-  output logic                    handoff_direct_ok,
 
   // column groups of the numeric phase
   input  logic                    group_valid,
@@ -75,13 +74,14 @@ module spg_rank
   end
 
   // handoff, straight into the next row or through the bitmap ram
+  logic direct_ok;
   logic direct_load;
   logic write_start;
   logic write_finish;
 
-  assign handoff_direct_ok = next_state == NEXT_EMPTY && ram_rows == '0 && !writing;
-  assign direct_load = handoff_valid && handoff_direct_ok;
-  assign write_start = handoff_valid && !handoff_direct_ok && !writing && ram_rows != 5'd16;
+  assign direct_ok = next_state == NEXT_EMPTY && ram_rows == '0 && !writing;
+  assign direct_load = handoff_valid && direct_ok;
+  assign write_start = handoff_valid && !direct_ok && !writing && ram_rows != 5'd16;
 
   // ram port, reads first
   logic       load_start;
@@ -244,7 +244,7 @@ module spg_rank
 
   for (genvar word = 0; word < 16; word++) begin : g_word_count
     logic [6:0] count;
-    spg_popcount64 u_popcount (
+    spg_popcount #(.WIDTH (64)) u_popcount (
       .bits  (next_bitmap[64*word +: 64]),
       .count (count)
     );
@@ -327,21 +327,41 @@ module spg_rank
     end
   end
 
-  // lookup, stage 1: the column's word below the column and its prefix
+  // input register, so that the lookup starts from flops
   logic                  look_ready;
   logic [PANEL_COLS-1:0] look_bitmap;
   logic [SLOT_W-1:0]     look_prefix [16];
   logic [$clog2(SLOT_DEPTH+1)-1:0] slot_count;
+  logic                  stage0_valid;
   logic                  stage1_valid;
   logic                  stage2_valid;
   logic [1:0]            in_flight;
+  logic                  look;
+  logic [31:0]           stage0_a_value;
+  logic [LANES*COL_W-1:0] stage0_columns;
+  logic [LANES-1:0]      stage0_exist;
+  logic                  stage0_row_end;
+  logic                  stage0_has_value;
 
   assign look_ready = look_next ? next_state == NEXT_READY && !next_looked
                                 : active_valid && !active_looked;
-  assign in_flight = 2'(stage1_valid) + 2'(stage2_valid);
-  assign group_take = group_valid && look_ready
+  assign look = stage0_valid && look_ready;
+  assign in_flight = 2'(stage0_valid) + 2'(stage1_valid) + 2'(stage2_valid);
+  assign group_take = group_valid && (!stage0_valid || look)
                       && 5'(slot_count) + 5'(in_flight) < 5'(SLOT_DEPTH);
-  assign take_row_end = group_take && group_row_end;
+  assign take_row_end = look && stage0_row_end;
+
+  always_ff @(posedge clk) begin
+    if (group_take) begin
+      stage0_a_value <= group_a_value;
+      stage0_columns <= group_columns;
+      stage0_exist <= group_exist;
+      stage0_row_end <= group_row_end;
+      stage0_has_value <= group_has_value;
+    end
+  end
+
+  // stage 1: the column's word below the column and its prefix
   assign look_bitmap = look_next ? next_bitmap : active_bitmap;
 
   always_comb begin
@@ -361,10 +381,10 @@ module spg_rank
   for (genvar lane = 0; lane < LANES; lane++) begin : g_stage1
     logic [COL_W-1:0] column;
     logic [63:0]      word_bits;
-    assign column = group_columns[COL_W*lane +: COL_W];
+    assign column = stage0_columns[COL_W*lane +: COL_W];
     assign word_bits = look_bitmap[64*column[9:6] +: 64];
     always_ff @(posedge clk) begin
-      if (group_take) begin
+      if (look) begin
         stage1_below[lane] <= word_bits & ((64'd1 << column[5:0]) - 64'd1);
         stage1_has[lane] <= word_bits[column[5:0]];
         stage1_prefix[lane] <= look_prefix[column[9:6]];
@@ -373,11 +393,11 @@ module spg_rank
   end
 
   always_ff @(posedge clk) begin
-    if (group_take) begin
-      stage1_a_value <= group_a_value;
-      stage1_exist <= group_exist;
-      stage1_row_end <= group_row_end;
-      stage1_has_value <= group_has_value;
+    if (look) begin
+      stage1_a_value <= stage0_a_value;
+      stage1_exist <= stage0_exist;
+      stage1_row_end <= stage0_row_end;
+      stage1_has_value <= stage0_has_value;
     end
   end
 
@@ -392,7 +412,7 @@ module spg_rank
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_stage2
     logic [6:0] below;
-    spg_popcount64 u_popcount (
+    spg_popcount #(.WIDTH (64)) u_popcount (
       .bits  (stage1_below[lane]),
       .count (below)
     );
@@ -412,10 +432,16 @@ module spg_rank
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      stage0_valid <= 1'b0;
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
     end else begin
-      stage1_valid <= group_take;
+      if (group_take) begin
+        stage0_valid <= 1'b1;
+      end else if (look) begin
+        stage0_valid <= 1'b0;
+      end
+      stage1_valid <= look;
       stage2_valid <= stage1_valid;
     end
   end
@@ -444,6 +470,6 @@ module spg_rank
   assign slot_valid = slot_count != '0;
 
   assign busy = next_state != NEXT_EMPTY || active_valid || ram_rows != '0 || writing
-                || stage1_valid || stage2_valid || slot_valid;
+                || stage0_valid || stage1_valid || stage2_valid || slot_valid;
 
 endmodule

@@ -23,7 +23,6 @@ module spg_symbolic
   output logic [PANEL_COLS-1:0]       handoff_bitmap,
   output logic [TAG_W-1:0]            handoff_tag,
   input  logic                        handoff_done,
-  input  logic                        handoff_direct_ok,
 
   // row count to the allocator
   output logic                        alloc_valid_d,
@@ -35,7 +34,7 @@ module spg_symbolic
   output logic                        busy
 );
 
-  localparam int META_DEPTH = 16;
+  localparam int META_DEPTH = 8;
   localparam int META_W = TAG_W + 6;
 
   // entry fields
@@ -61,24 +60,18 @@ module spg_symbolic
   logic                   final_word;
 
   // row bookkeeping
-  logic                   row_open;
-  logic [1:0]             open_rows;
   logic                   close_pending;
   logic [TAG_W-1:0]       close_tag;
   logic [$clog2(META_DEPTH+1)-1:0] meta_count;
 
   assign final_word = current_remaining <= 11'd8;
-  assign request_valid = current_valid && meta_count < 5'(META_DEPTH);
+  assign request_valid = current_valid && meta_count < 4'(META_DEPTH);
   assign request_address = current_address;
 
-  // a new row may overlap the previous one only if that one is sure to move straight into the rank unit
-  logic new_row_ok;
   logic slot_free;
 
-  assign new_row_ok = open_rows == 2'd0
-                      || (open_rows == 2'd1 && handoff_direct_ok && !close_pending);
   assign slot_free = !current_valid || (request_grant && final_word);
-  assign entry_take = entry_valid && slot_free && !close_pending && (row_open || new_row_ok);
+  assign entry_take = entry_valid && slot_free && !close_pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -103,10 +96,28 @@ module spg_symbolic
     end
   end
 
-  // outstanding words, in request order
+  // outstanding words, in request order; responses wait while a finished row moves out
   logic [META_W-1:0] meta_push;
   logic [META_W-1:0] meta_head;
   logic [3:0]        word_entries;
+  logic              consume;
+  logic [8*COL_W-1:0] columns;
+  logic [$clog2(META_DEPTH+1)-1:0] columns_count;
+
+  assign consume = columns_count != '0 && !handoff_valid;
+
+  spg_fifo #(
+    .WIDTH (8 * COL_W),
+    .DEPTH (META_DEPTH)
+  ) u_columns_fifo (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (response_valid),
+    .push_data (response_columns),
+    .pop       (consume),
+    .head      (columns),
+    .count     (columns_count)
+  );
 
   assign word_entries = final_word ? current_remaining[3:0] : 4'd8;
   assign meta_push = {current_tag, word_entries, current_last && final_word,
@@ -120,7 +131,7 @@ module spg_symbolic
     .rst_n     (rst_n),
     .push      (request_grant),
     .push_data (meta_push),
-    .pop       (response_valid),
+    .pop       (consume),
     .head      (meta_head),
     .count     (meta_count)
   );
@@ -140,24 +151,18 @@ module spg_symbolic
   logic complete_q;
   logic [TAG_W-1:0] complete_tag;
 
-  assign complete = (response_valid && response_row_last)
+  assign complete = (consume && response_row_last)
                     || (close_pending && meta_count == '0 && !current_valid && !handoff_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      row_open <= 1'b0;
-      open_rows <= '0;
       close_pending <= 1'b0;
       complete_q <= 1'b0;
       handoff_valid <= 1'b0;
     end else begin
-      if (entry_take) begin
-        row_open <= !entry_last;
-      end
-      open_rows <= open_rows + 2'(entry_take && !row_open) - 2'(handoff_done);
       if (entry_take && entry_last && entry_length == '0) begin
         close_pending <= 1'b1;
-      end else if (complete && !response_valid) begin
+      end else if (complete && !consume) begin
         close_pending <= 1'b0;
       end
       complete_q <= complete;
@@ -175,7 +180,7 @@ module spg_symbolic
       close_tag <= entry_tag;
     end
     if (complete) begin
-      complete_tag <= response_valid ? response_tag : close_tag;
+      complete_tag <= consume ? response_tag : close_tag;
     end
   end
 
@@ -190,8 +195,8 @@ module spg_symbolic
   for (genvar column = 0; column < 8; column++) begin : g_predecode
     logic [COL_W-1:0] index;
     logic             present;
-    assign index = response_columns[COL_W*column +: COL_W];
-    assign present = response_valid && 4'(column) < response_entries;
+    assign index = columns[COL_W*column +: COL_W];
+    assign present = consume && 4'(column) < response_entries;
     assign high_select[column] = present ? 32'd1 << index[9:5] : 32'd0;
     assign low_select[column] = 32'd1 << index[4:0];
   end
@@ -219,31 +224,35 @@ module spg_symbolic
 
   assign handoff_bitmap = working;
 
-  // row count
-  logic [6:0]        word_count [16];
+  // row count, from the counts of 32-bit halves
+  logic [5:0]        half_count [32];
   logic [8:0]        quarter_count [4];
   logic              count_valid;
   logic [TAG_W-1:0]  count_tag;
   logic              sum_valid;
   logic [TAG_W-1:0]  sum_tag;
 
-  for (genvar word = 0; word < 16; word++) begin : g_word_count
-    logic [6:0] count;
-    spg_popcount64 u_popcount (
-      .bits  (working[64*word +: 64]),
+  for (genvar half = 0; half < 32; half++) begin : g_half_count
+    logic [5:0] count;
+    spg_popcount #(.WIDTH (32)) u_popcount (
+      .bits  (working[32*half +: 32]),
       .count (count)
     );
     always_ff @(posedge clk) begin
       if (complete_q) begin
-        word_count[word] <= count;
+        half_count[half] <= count;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int quarter = 0; quarter < 4; quarter++) begin
-      quarter_count[quarter] <= 9'(word_count[4*quarter]) + 9'(word_count[4*quarter+1])
-                                + 9'(word_count[4*quarter+2]) + 9'(word_count[4*quarter+3]);
+      logic [8:0] sum;
+      sum = '0;
+      for (int half = 0; half < 8; half++) begin
+        sum = sum + 9'(half_count[8*quarter+half]);
+      end
+      quarter_count[quarter] <= sum;
     end
     alloc_count_d <= 11'(quarter_count[0]) + 11'(quarter_count[1])
                      + 11'(quarter_count[2]) + 11'(quarter_count[3]);
@@ -267,10 +276,10 @@ module spg_symbolic
   end
 
   // load count
-  assign done_count = 2'(response_valid && response_done)
+  assign done_count = 2'(consume && response_done)
                       + 2'(entry_take && entry_symbolic_only && entry_length == '0);
 
-  assign busy = current_valid || open_rows != '0 || handoff_valid || complete_q
+  assign busy = current_valid || meta_count != '0 || close_pending || handoff_valid || complete_q
                 || count_valid || sum_valid || alloc_valid_d;
 
 endmodule

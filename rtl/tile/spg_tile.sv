@@ -172,7 +172,6 @@ module spg_tile
   logic [PANEL_COLS-1:0]  handoff_bitmap;
   logic [TAG_W-1:0]       handoff_tag;
   logic                   handoff_done;
-  logic                   handoff_direct_ok;
   logic                   symbolic_busy;
 
   spg_symbolic u_symbolic (
@@ -190,7 +189,6 @@ module spg_tile
     .handoff_bitmap    (handoff_bitmap),
     .handoff_tag       (handoff_tag),
     .handoff_done      (handoff_done),
-    .handoff_direct_ok (handoff_direct_ok),
     .alloc_valid_d     (alloc_valid_d),
     .alloc_tag_d       (alloc_tag_d),
     .alloc_count_d     (alloc_count_d),
@@ -263,7 +261,6 @@ module spg_tile
     .handoff_bitmap    (handoff_bitmap),
     .handoff_tag       (handoff_tag),
     .handoff_done      (handoff_done),
-    .handoff_direct_ok (handoff_direct_ok),
     .group_valid       (group_valid),
     .group_a_value     (group_a_value),
     .group_columns     (group_columns),
