@@ -191,7 +191,7 @@ module spg_rank
           end
         end
         NEXT_PREFIX: begin
-          if (prefix_step == 2'd2) begin
+          if (prefix_step == 2'd3) begin
             next_state <= NEXT_READY;
           end
         end
@@ -237,19 +237,26 @@ module spg_rank
     assign next_bitmap[64*word +: 64] = bits;
   end
 
-  // prefix counts of the next row
+  // prefix counts of the next row, from the counts of 32-bit halves
+  logic [5:0] half_count [32];
   logic [6:0] word_count [16];
   logic [8:0] local_prefix [16];
   logic [8:0] group_total [4];
 
-  for (genvar word = 0; word < 16; word++) begin : g_word_count
-    logic [6:0] count;
-    spg_popcount #(.WIDTH (64)) u_popcount (
-      .bits  (next_bitmap[64*word +: 64]),
+  for (genvar half = 0; half < 32; half++) begin : g_half_count
+    logic [5:0] count;
+    spg_popcount #(.WIDTH (32)) u_popcount (
+      .bits  (next_bitmap[32*half +: 32]),
       .count (count)
     );
     always_ff @(posedge clk) begin
-      word_count[word] <= count;
+      half_count[half] <= count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int word = 0; word < 16; word++) begin
+      word_count[word] <= 7'(half_count[2*word]) + 7'(half_count[2*word+1]);
     end
   end
 
@@ -266,7 +273,7 @@ module spg_rank
   end
 
   always_ff @(posedge clk) begin
-    if (next_state == NEXT_PREFIX && prefix_step == 2'd2) begin
+    if (next_state == NEXT_PREFIX && prefix_step == 2'd3) begin
       for (int word = 0; word < 16; word++) begin
         logic [SLOT_W-1:0] base;
         base = '0;
