@@ -51,7 +51,7 @@ module spg_b_request
   output logic                        busy
 );
 
-  localparam int ENTRY_DEPTH = 2;
+  localparam int ENTRY_DEPTH = 8;
   localparam int META_DEPTH = 8;
   localparam int ORDER_DEPTH = 16;
   localparam int TASK_DEPTH = 8;
@@ -69,7 +69,7 @@ module spg_b_request
   logic [ENTRY_W-1:0]               entry_head;
   logic                             entry_pop;
 
-  assign queue_read = queue_nonempty && 2'(entry_count) + 2'(read_pending) < 2'(ENTRY_DEPTH);
+  assign queue_read = queue_nonempty && 5'(entry_count) + 5'(read_pending) < 5'(ENTRY_DEPTH);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

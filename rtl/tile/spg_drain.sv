@@ -61,10 +61,13 @@ module spg_drain
     copy_accumulator <= swap_accumulator;
   end
 
-  // walk in column order, one 16-column chunk at a time
+  // walk in column order through a window of two 16-column chunks, so that a sparse row still gives
+  // two entries a cycle
   logic                  walking;
-  logic [15:0]           chunk;
-  logic [5:0]            chunk_index;
+  logic [15:0]           low_chunk;
+  logic [15:0]           high_chunk;
+  logic [5:0]            low_index;
+  logic [5:0]            high_index;
   logic [63:0]           remaining;
   logic [SLOT_W-1:0]     next_slot;
   logic [$clog2(OUT_DEPTH+1)-1:0] out_count;
@@ -72,63 +75,79 @@ module spg_drain
   logic                  beat2_valid;
   logic                  step;
   logic                  walk_start;
+  logic [31:0]           window;
 
   assign walk_start = copy_loaded && !walking && settle == '0;
   assign step = walking && 3'(out_count) + 3'(beat1_valid) + 3'(beat2_valid) < 3'(OUT_DEPTH);
+  assign window = {high_chunk, low_chunk};
 
-  // up to four lowest set bits of the chunk, from prefix counts that saturate at four
-  logic [2:0]  prefix [5][16] /* verilator split_var */;
-  logic [15:0] pick [4];
-  logic [3:0]  pick_index [4];
+  // up to four lowest set bits of the window, from prefix counts that saturate at four
+  logic [2:0]  prefix [6][32] /* verilator split_var */;
+  logic [31:0] pick [4];
+  logic [4:0]  pick_position [4];
   logic [3:0]  picked;
-  logic [15:0] chunk_after;
+  logic [31:0] window_after;
   logic [2:0]  pick_count;
 
-  for (genvar bit_index = 0; bit_index < 16; bit_index++) begin : g_prefix
-    assign prefix[0][bit_index] = 3'(chunk[bit_index]);
-    for (genvar level = 0; level < 4; level++) begin : g_level
-      if (bit_index >= (1 << level)) begin : g_add
+  for (genvar position = 0; position < 32; position++) begin : g_prefix
+    assign prefix[0][position] = 3'(window[position]);
+    for (genvar level = 0; level < 5; level++) begin : g_level
+      if (position >= (1 << level)) begin : g_add
         logic [3:0] sum;
-        assign sum = 4'(prefix[level][bit_index]) + 4'(prefix[level][bit_index - (1 << level)]);
-        assign prefix[level+1][bit_index] = sum > 4'd4 ? 3'd4 : sum[2:0];
+        assign sum = 4'(prefix[level][position]) + 4'(prefix[level][position - (1 << level)]);
+        assign prefix[level+1][position] = sum > 4'd4 ? 3'd4 : sum[2:0];
       end else begin : g_pass
-        assign prefix[level+1][bit_index] = prefix[level][bit_index];
+        assign prefix[level+1][position] = prefix[level][position];
       end
     end
     for (genvar entry = 0; entry < 4; entry++) begin : g_entry
-      if (bit_index == 0) begin : g_first
-        assign pick[entry][bit_index] = chunk[bit_index] && entry == 0;
+      if (position == 0) begin : g_first
+        assign pick[entry][position] = window[position] && entry == 0;
       end else begin : g_rest
-        assign pick[entry][bit_index] = chunk[bit_index] && prefix[4][bit_index-1] == 3'(entry);
+        assign pick[entry][position] = window[position] && prefix[5][position-1] == 3'(entry);
       end
     end
   end
 
   for (genvar entry = 0; entry < 4; entry++) begin : g_pick
-    spg_find_first #(.WIDTH (16)) u_index (
+    spg_find_first #(.WIDTH (32)) u_position (
       .bits  (pick[entry]),
       .found (picked[entry]),
-      .index (pick_index[entry])
+      .index (pick_position[entry])
     );
   end
 
-  assign chunk_after = chunk & ~(pick[0] | pick[1] | pick[2] | pick[3]);
+  assign window_after = window & ~(pick[0] | pick[1] | pick[2] | pick[3]);
   assign pick_count = 3'(picked[0]) + 3'(picked[1]) + 3'(picked[2]) + 3'(picked[3]);
 
-  // next nonzero chunk
-  logic       next_found;
-  logic [5:0] next_index;
-  logic       chunk_done;
+  // the next two nonzero chunks
+  logic       first_found;
+  logic [5:0] first_index;
+  logic       second_found;
+  logic [5:0] second_index;
+  logic [15:0] first_chunk;
+  logic [15:0] second_chunk;
+  logic       low_done;
+  logic       high_done;
   logic       row_done;
 
-  spg_find_first #(.WIDTH (64)) u_next_chunk (
+  spg_find_first #(.WIDTH (64)) u_first_chunk (
     .bits  (remaining),
-    .found (next_found),
-    .index (next_index)
+    .found (first_found),
+    .index (first_index)
   );
 
-  assign chunk_done = chunk_after == '0;
-  assign row_done = chunk_done && !next_found;
+  spg_find_first #(.WIDTH (64)) u_second_chunk (
+    .bits  (remaining & (remaining - 64'd1)),
+    .found (second_found),
+    .index (second_index)
+  );
+
+  assign first_chunk = first_found ? copy_bitmap[16*first_index +: 16] : 16'd0;
+  assign second_chunk = second_found ? copy_bitmap[16*second_index +: 16] : 16'd0;
+  assign low_done = window_after[15:0] == '0;
+  assign high_done = window_after[31:16] == '0;
+  assign row_done = low_done && high_done && !first_found;
 
   for (genvar index = 0; index < 64; index++) begin : g_nonzero
     assign chunk_nonzero[index] = |copy_bitmap[16*index +: 16];
@@ -157,16 +176,27 @@ module spg_drain
 
   always_ff @(posedge clk) begin
     if (walk_start) begin
-      chunk <= '0;
+      low_chunk <= '0;
+      high_chunk <= '0;
       remaining <= chunk_nonzero;
       next_slot <= '0;
     end else if (step) begin
-      if (chunk_done) begin
-        chunk <= copy_bitmap[16*next_index +: 16];
-        chunk_index <= next_index;
-        remaining[next_index] <= 1'b0;
+      if (!low_done) begin
+        low_chunk <= window_after[15:0];
+        high_chunk <= window_after[31:16];
+      end else if (!high_done) begin
+        low_chunk <= window_after[31:16];
+        low_index <= high_index;
+        high_chunk <= first_chunk;
+        high_index <= first_index;
+        remaining[first_index] <= 1'b0;
       end else begin
-        chunk <= chunk_after;
+        low_chunk <= first_chunk;
+        low_index <= first_index;
+        high_chunk <= second_chunk;
+        high_index <= second_index;
+        remaining[first_index] <= 1'b0;
+        remaining[second_index] <= 1'b0;
       end
       next_slot <= next_slot + SLOT_W'(pick_count);
     end
@@ -200,7 +230,9 @@ module spg_drain
     beat1_tag <= copy_tag;
     beat1_accumulator <= copy_accumulator;
     for (int entry = 0; entry < 4; entry++) begin
-      beat1_columns[COL_W*entry +: COL_W] <= {chunk_index, pick_index[entry]};
+      beat1_columns[COL_W*entry +: COL_W] <= pick_position[entry][4]
+                                             ? {high_index, pick_position[entry][3:0]}
+                                             : {low_index, pick_position[entry][3:0]};
     end
   end
 

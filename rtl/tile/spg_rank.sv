@@ -12,6 +12,7 @@ module spg_rank
   input  logic [PANEL_COLS-1:0]   handoff_bitmap,
   input  logic [TAG_W-1:0]        handoff_tag,
   output logic                    handoff_done,
+  input  logic                    handoff_spill,
 
   // column groups of the numeric phase
   input  logic                    group_valid,
@@ -73,15 +74,18 @@ module spg_rank
     assign handoff_occupancy[word] = |handoff_bitmap[64*word +: 64];
   end
 
-  // handoff, straight into the next row or through the bitmap ram
+  // handoff, straight into the next row or through the bitmap ram. A row waits for the next-row
+  // register while it can, because a round trip through the ram takes longer than a short row, and a
+  // write still in progress is dropped when that register frees up
   logic direct_ok;
   logic direct_load;
   logic write_start;
   logic write_finish;
 
-  assign direct_ok = next_state == NEXT_EMPTY && ram_rows == '0 && !writing;
+  assign direct_ok = next_state == NEXT_EMPTY && ram_rows == '0;
   assign direct_load = handoff_valid && direct_ok;
-  assign write_start = handoff_valid && !direct_ok && !writing && ram_rows != 5'd16;
+  assign write_start = handoff_valid && !direct_ok && !writing && ram_rows != 5'd16
+                       && (ram_rows != '0 || handoff_spill);
 
   // ram port, reads first
   logic       load_start;
@@ -108,7 +112,7 @@ module spg_rank
   assign load_start = next_state == NEXT_EMPTY && ram_rows != '0 && !direct_load;
   assign read_word = next_state == NEXT_LOAD && read_found;
   assign write_word = writing && write_found && !read_word;
-  assign write_finish = writing && !write_found;
+  assign write_finish = writing && !write_found && !direct_load;
   assign load_finish = next_state == NEXT_LOAD && !read_found && !return_valid;
   assign handoff_done = direct_load || write_finish;
 
@@ -133,7 +137,7 @@ module spg_rank
     end else begin
       if (write_start) begin
         writing <= 1'b1;
-      end else if (write_finish) begin
+      end else if (write_finish || direct_load) begin
         writing <= 1'b0;
       end
       if (write_finish) begin

@@ -23,6 +23,8 @@ module spg_symbolic
   output logic [PANEL_COLS-1:0]       handoff_bitmap,
   output logic [TAG_W-1:0]            handoff_tag,
   input  logic                        handoff_done,
+  output logic                        handoff_spill,
+  output logic                        row_complete,
 
   // row count to the allocator
   output logic                        alloc_valid_d,
@@ -185,6 +187,10 @@ module spg_symbolic
   end
 
   assign handoff_tag = complete_tag;
+  assign row_complete = complete;
+
+  // a finished row waits for the next-row register unless the symbolic unit has run out of credits
+  assign handoff_spill = meta_count == 4'(META_DEPTH);
 
   // column decode into the working bitmap
   logic [31:0]           high_select [8];

@@ -172,6 +172,8 @@ module spg_tile
   logic [PANEL_COLS-1:0]  handoff_bitmap;
   logic [TAG_W-1:0]       handoff_tag;
   logic                   handoff_done;
+  logic                   handoff_spill;
+  logic                   row_complete;
   logic                   symbolic_busy;
 
   spg_symbolic u_symbolic (
@@ -189,6 +191,8 @@ module spg_tile
     .handoff_bitmap    (handoff_bitmap),
     .handoff_tag       (handoff_tag),
     .handoff_done      (handoff_done),
+    .handoff_spill     (handoff_spill),
+    .row_complete      (row_complete),
     .alloc_valid_d     (alloc_valid_d),
     .alloc_tag_d       (alloc_tag_d),
     .alloc_count_d     (alloc_count_d),
@@ -217,7 +221,7 @@ module spg_tile
     .queue_read        (queue_read),
     .queue_read_grant  (queue_read_grant),
     .queue_read_data   (queue_read_data),
-    .row_ready         (handoff_done),
+    .row_ready         (row_complete),
     .symbolic_request  (symbolic_request),
     .symbolic_address  (symbolic_address),
     .symbolic_grant    (symbolic_grant),
@@ -261,6 +265,7 @@ module spg_tile
     .handoff_bitmap    (handoff_bitmap),
     .handoff_tag       (handoff_tag),
     .handoff_done      (handoff_done),
+    .handoff_spill     (handoff_spill),
     .group_valid       (group_valid),
     .group_a_value     (group_a_value),
     .group_columns     (group_columns),
