@@ -51,14 +51,15 @@ $(BUILD)/reports/unit_counts.txt: $(STAMPS)/synth.sha
 	scripts/unit_counts.sh $(BUILD)/logs/unit_counts.log > $@
 
 # layout stages, each reading the database of the one before
-STAGES := floorplan taps pdn scan spares gplace repair dplace cts route eco
+STAGES := floorplan taps pdn scan spares gplace stitch repair dplace cts route eco
 previous_floorplan := synth.v
 previous_taps := floorplan.odb
 previous_pdn := taps.odb
 previous_scan := pdn.odb
 previous_spares := scan.odb
 previous_gplace := spares.odb
-previous_repair := gplace.odb
+previous_stitch := gplace.odb
+previous_repair := stitch.odb
 previous_dplace := repair.odb
 previous_cts := place.odb
 previous_route := cts.odb

@@ -75,7 +75,8 @@ proc free_site {width x y} {
 }
 
 # one group of spare cells around x y (um). Every input is tied low by the group's own tie cell, and the
-# flops sit on the clock and scan enable so that the tree and the chains take them in.
+# flops sit on the clock and scan enable so that the tree and the chains take them in. Scan inputs loop
+# back from the flop's own output until the chains are stitched, since the tie net is dont_touch.
 proc spare_group {name x y cells} {
   set block $::block
   set tie [odb::dbInst_create $block [$::db findMaster $::env(TIE_LO)] ${name}_tie]
@@ -91,17 +92,23 @@ proc spare_group {name x y cells} {
     for {set k 0} {$k < $count} {incr k} {
       set inst [odb::dbInst_create $block $master ${name}_cell$index]
       incr index
+      set output NULL
       foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] in {POWER GROUND}} continue
+        if {[$mterm getIoType] eq "OUTPUT"} {
+          set output [odb::dbNet_create $block ${name}_[$inst getName]_[$mterm getName]]
+          [$inst findITerm [$mterm getName]] connect $output
+        }
+      }
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] eq "OUTPUT"} continue
         set pin [$mterm getName]
         set iterm [$inst findITerm $pin]
-        if {[$mterm getIoType] eq "OUTPUT"} {
-          set output [odb::dbNet_create $block ${name}_[$inst getName]_$pin]
-          $iterm connect $output
-        } elseif {[$mterm getSigType] eq "CLOCK" || $pin eq "CLK"} {
+        if {[$mterm getSigType] eq "CLOCK" || $pin eq "CLK"} {
           $iterm connect $::clock_net
         } elseif {$pin eq "SE"} {
           $iterm connect $::scan_enable
+        } elseif {$pin eq "SI"} {
+          $iterm connect $output
         } else {
           $iterm connect $low
         }

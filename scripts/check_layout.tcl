@@ -47,7 +47,7 @@ if {[info exists ::env(UTIL_TARGET)] && $::env(UTIL_TARGET) ne ""} {
   set target $::env(UTIL_TARGET)
   set tolerance $::env(UTIL_TOLERANCE)
   result utilization [expr {abs($utilization - $target) <= $tolerance}] \
-    [format "%.3f against %.2f +- %.2f" $utilization $target $tolerance]
+    [format "%.3f of %.1f um2 against %.2f +- %.2f" $utilization [box_area $core] $target $tolerance]
 } else {
   result utilization 1 [format "%.3f, no target at this level" $utilization]
 }
@@ -142,31 +142,54 @@ foreach inst $cells {
 result scan_flops [expr {[llength $scan_flops] > 0 && ![llength $plain]}] \
   "[llength $scan_flops] scan flops, [llength $plain] without scan [lrange $plain 0 3]"
 
+# the next scan input or port on a net, through the buffers that repair puts on the way
+proc scan_successor {net} {
+  set nets [list $net]
+  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    set next_nets {}
+    foreach net $nets {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+          return [list port [$bterm getName]]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          return [list flop $inst]
+        }
+        if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next_nets [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next_nets
+  }
+  return {}
+}
+
 if {[info exists ::env(SCAN_STITCHED)] && $::env(SCAN_STITCHED)} {
+  set first_port [expr {[info exists ::env(SCAN_FIRST_PORT)] ? $::env(SCAN_FIRST_PORT) : 0}]
   set reached 0
   set broken {}
   for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
-    set net [[$block findBTerm scan_in\[$chain\]] getNet]
-    set length 0
+    set port [expr {$first_port + $chain}]
+    set step [scan_successor [[$block findBTerm "scan_in\[$port\]"] getNet]]
     set seen {}
-    while {1} {
-      set next ""
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-          set next [$iterm getInst]
-          break
-        }
-      }
-      if {$next eq "" || [dict exists $seen $next]} break
-      dict set seen $next 1
-      incr length
-      set net [[$next findITerm QN] getNet]
+    while {[lindex $step 0] eq "flop" && ![dict exists $seen [lindex $step 1]]} {
+      set flop [lindex $step 1]
+      dict set seen $flop 1
+      set step [scan_successor [[$flop findITerm QN] getNet]]
     }
-    set ends [lmap bterm [$net getBTerms] { $bterm getName }]
-    if {"scan_out\[$chain\]" ni $ends} {
+    if {$step ne [list port "scan_out\[$port\]"]} {
       lappend broken $chain
     }
-    incr reached $length
+    incr reached [dict size $seen]
   }
   result scan_chains [expr {![llength $broken] && $reached == [llength $scan_flops]}] \
     "$::env(SCAN_CHAINS) chains hold $reached of [llength $scan_flops] flops, broken [lrange $broken 0 3]"

@@ -35,7 +35,7 @@ export MAX_ROUTING_LAYER := M6
 export SPARE_AREA_PCT := 3
 export SPARE_PITCH := 56
 export SCAN_CHAINS := 4
-export SCAN_STITCHED := 0
+export SCAN_STITCHED := 1
 
 # placement
 export PLACE_DENSITY := 0.72
