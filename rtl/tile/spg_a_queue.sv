@@ -59,7 +59,7 @@ module spg_a_queue
 
   assign symbolic_valid = symbolic_count != '0;
 
-  // a-queue ram, written on arrival and read once for the numeric phase
+  // a-queue ram
   logic [7:0] write_pointer;
   logic [7:0] read_pointer;
   logic [8:0] queue_count;
@@ -92,7 +92,7 @@ module spg_a_queue
     .read_data    (read_data)
   );
 
-  // the dispatcher may still send for a few cycles after ready falls
+  // the dispatcher may still send for up to four cycles after ready falls, plus the two port registers
   assign arow_ready_d = !clearing
                         && symbolic_count <= 5'(SYMBOLIC_DEPTH - ARRIVAL_MARGIN)
                         && queue_count <= 9'(QUEUE_ENTRIES - ARRIVAL_MARGIN);

@@ -125,7 +125,7 @@ module spg_b_request
   assign numeric_request = current_valid && port1_open
                            && meta_count < 4'(META_DEPTH)
                            && 4'(task_count) + 4'(delay_count) < 4'(TASK_DEPTH);
-  // numeric words come first: they are limited by their own credits, and the symbolic unit runs ahead
+  // numeric words come first because their own credits limit them and the symbolic unit runs ahead
   assign numeric_grant = numeric_request;
   assign symbolic_grant = symbolic_request && port1_open && !numeric_grant;
 
@@ -375,7 +375,7 @@ module spg_b_request
     end
   end
 
-  // load count: an entry is done when its last value word and its last column word have both arrived
+  // an entry is done when its last value word and its last column word have both arrived
   logic       value_event;
   logic       column_event;
   logic [4:0] lead;

@@ -130,8 +130,9 @@ module spg_issue_check
   assign issue_row_end = group_row_end[FMUL_STAGES];
   assign issue_exist = group_exist[FMUL_STAGES];
 
-  // hazards: the same slot issued one or two cycles ago, and the other half of the same word
-  // issued five cycles ago, whose write meets this read in the same edge
+  // hazards
+  // the same slot issued one or two cycles ago stalls, and so does the other half of a word issued five
+  // cycles ago, whose write meets this read in the same edge
   logic [1:0]       accumulator_dirty;
   logic             hold_row_end;
   logic [LANES-1:0] hazard;

@@ -101,9 +101,10 @@ module spg_lane
     read_product <= issue_product;
   end
 
-  // first add stage, with the sums of the three previous updates of the same slot forwarded.
-  // the update issued five cycles earlier is written in the edge that samples this read, which the
-  // register file does not define, so its sum comes from the second hold register
+  // first add stage
+  // updates of the same slot issued three, four and five cycles earlier pass their sums forward, because
+  // the one at five is written in the very edge that samples this read, which the register file leaves
+  // undefined
   logic [63:0] read_word;
   logic [31:0] add_memory;
   logic [31:0] add_product;

@@ -74,9 +74,9 @@ module spg_rank
     assign handoff_occupancy[word] = |handoff_bitmap[64*word +: 64];
   end
 
-  // handoff, straight into the next row or through the bitmap ram. A row waits for the next-row
-  // register while it can, because a round trip through the ram takes longer than a short row, and a
-  // write still in progress is dropped when that register frees up
+  // handoff from the symbolic unit
+  // a row waits for the next-row register while it can, because a round trip through the bitmap ram
+  // takes longer than a short row, and a ram write still in progress is dropped once that register frees
   logic direct_ok;
   logic direct_load;
   logic write_start;

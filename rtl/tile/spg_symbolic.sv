@@ -98,7 +98,8 @@ module spg_symbolic
     end
   end
 
-  // outstanding words, in request order; responses wait while a finished row moves out
+  // outstanding words in request order
+  // responses wait here while a finished row moves out
   logic [META_W-1:0] meta_push;
   logic [META_W-1:0] meta_head;
   logic [3:0]        word_entries;
