@@ -231,52 +231,58 @@ module spg_symbolic
 
   assign handoff_bitmap = working;
 
-  // row count, from the counts of 32-bit halves
-  logic [5:0]        half_count [32];
+  // row count, from the counts of 16-bit pieces
+  logic [4:0]        piece_count [64];
+  logic [6:0]        word_count [16];
   logic [8:0]        quarter_count [4];
+  logic              piece_valid;
+  logic [TAG_W-1:0]  piece_tag;
   logic              count_valid;
   logic [TAG_W-1:0]  count_tag;
   logic              sum_valid;
   logic [TAG_W-1:0]  sum_tag;
 
-  for (genvar half = 0; half < 32; half++) begin : g_half_count
-    logic [5:0] count;
-    spg_popcount #(.WIDTH (32)) u_popcount (
-      .bits  (working[32*half +: 32]),
+  for (genvar piece = 0; piece < 64; piece++) begin : g_piece_count
+    logic [4:0] count;
+    spg_popcount #(.WIDTH (16)) u_popcount (
+      .bits  (working[16*piece +: 16]),
       .count (count)
     );
     always_ff @(posedge clk) begin
       if (complete_q) begin
-        half_count[half] <= count;
+        piece_count[piece] <= count;
       end
     end
   end
 
   always_ff @(posedge clk) begin
+    for (int word = 0; word < 16; word++) begin
+      word_count[word] <= 7'(piece_count[4*word]) + 7'(piece_count[4*word+1])
+                          + 7'(piece_count[4*word+2]) + 7'(piece_count[4*word+3]);
+    end
     for (int quarter = 0; quarter < 4; quarter++) begin
-      logic [8:0] sum;
-      sum = '0;
-      for (int half = 0; half < 8; half++) begin
-        sum = sum + 9'(half_count[8*quarter+half]);
-      end
-      quarter_count[quarter] <= sum;
+      quarter_count[quarter] <= 9'(word_count[4*quarter]) + 9'(word_count[4*quarter+1])
+                                + 9'(word_count[4*quarter+2]) + 9'(word_count[4*quarter+3]);
     end
     alloc_count_d <= 11'(quarter_count[0]) + 11'(quarter_count[1])
                      + 11'(quarter_count[2]) + 11'(quarter_count[3]);
     if (complete_q) begin
-      count_tag <= complete_tag;
+      piece_tag <= complete_tag;
     end
+    count_tag <= piece_tag;
     sum_tag <= count_tag;
     alloc_tag_d <= sum_tag;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      piece_valid <= 1'b0;
       count_valid <= 1'b0;
       sum_valid <= 1'b0;
       alloc_valid_d <= 1'b0;
     end else begin
-      count_valid <= complete_q;
+      piece_valid <= complete_q;
+      count_valid <= piece_valid;
       sum_valid <= count_valid;
       alloc_valid_d <= sum_valid;
     end
@@ -287,6 +293,6 @@ module spg_symbolic
                       + 2'(entry_take && entry_symbolic_only && entry_length == '0);
 
   assign busy = current_valid || meta_count != '0 || close_pending || handoff_valid || complete_q
-                || count_valid || sum_valid || alloc_valid_d;
+                || piece_valid || count_valid || sum_valid || alloc_valid_d;
 
 endmodule
