@@ -65,9 +65,9 @@ previous_cts := place.odb
 previous_route := cts.odb
 previous_eco := route.odb
 output_dplace := place.odb
-stage_env_cts := CORNERS="SS FF"
-stage_env_route := CORNERS="SS FF" CLOCK_TREE_BUILT=1
-stage_env_eco := CORNERS="SS FF" CLOCK_TREE_BUILT=1
+stage_env_cts := CORNERS="SS FF" FREE_SCAN_ENABLE=1
+stage_env_route := CORNERS="SS FF" CLOCK_TREE_BUILT=1 FREE_SCAN_ENABLE=1
+stage_env_eco := CORNERS="SS FF" CLOCK_TREE_BUILT=1 FREE_SCAN_ENABLE=1
 
 define stage_rules
 $(STAMPS)/$(1).sha: $(BUILD)/$(previous_$(1)) FORCE
@@ -123,12 +123,13 @@ doc/images/$(LEVEL)_placed.png: $(BUILD)/images/place.png
 doc-image: doc/images/$(LEVEL)_placed.png
 
 # floorplan and scan rules of the placed level
-check: $(BUILD)/reports/check.rpt
+check: $(BUILD)/reports/check.ok
 
-$(BUILD)/reports/check.rpt: $(BUILD)/place.odb scripts/check_layout.tcl
-	IN_DEF=$(BUILD)/place.def REPORT=$@ $(call run_view,scripts/check_layout.tcl,$(BUILD)/logs/check.log) || \
-	  { cat $@; exit 1; }
-	@cat $@
+$(BUILD)/reports/check.ok: $(BUILD)/place.odb scripts/check_layout.tcl
+	IN_DEF=$(BUILD)/place.def REPORT=$(BUILD)/reports/check.rpt \
+	  $(call run_view,scripts/check_layout.tcl,$(BUILD)/logs/check.log) || { cat $(BUILD)/reports/check.rpt; exit 1; }
+	@cat $(BUILD)/reports/check.rpt
+	@touch $@
 
 # the placed level against its timing target and its constraints
 timing-check: $(BUILD)/place.odb

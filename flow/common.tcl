@@ -46,6 +46,11 @@ proc load_design {} {
     set_propagated_clock [all_clocks]
   }
   read_sdc $::env(SDC_FUNC)
+
+  # From the clock tree on, scan enable is left free, so that hold repair also covers the shift paths.
+  if {[info exists ::env(FREE_SCAN_ENABLE)]} {
+    unset_case_analysis [get_ports scan_en]
+  }
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_dont_use $::env(DONT_USE)
   set_dont_use [get_lib_cells *_ASAP7_75t_SL]

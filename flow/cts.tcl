@@ -12,6 +12,7 @@ detailed_placement
 # port budgets count from the built tree, so the constraints are read again
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 run_hook post_cts
 

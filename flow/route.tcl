@@ -14,9 +14,11 @@ global_route -end_incremental
 detailed_route -output_drc [report_file route.drc] -droute_end_iter 64
 filler_placement $::env(FILL_CELLS)
 global_connect
-run_hook post_route
 check_placement -verbose
-estimate_parasitics -placement
+estimate_parasitics -global_routing
+
+# the hook may extract the routed wires in place of the estimate
+run_hook post_route
 report_stage route
 report_worst_slack -min > [report_file route.hold]
 save_design
