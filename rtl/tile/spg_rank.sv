@@ -241,27 +241,26 @@ module spg_rank
     assign next_bitmap[64*word +: 64] = bits;
   end
 
-  // prefix counts of the next row, from the counts of 16-bit pieces
-  logic [4:0] piece_count [64];
+  // prefix counts of the next row, from the counts of 32-bit halves
+  logic [5:0] half_count [32];
   logic [6:0] word_count [16];
   logic [8:0] local_prefix [16];
   logic [8:0] group_total [4];
 
-  for (genvar piece = 0; piece < 64; piece++) begin : g_piece_count
-    logic [4:0] count;
-    spg_popcount #(.WIDTH (16)) u_popcount (
-      .bits  (next_bitmap[16*piece +: 16]),
+  for (genvar half = 0; half < 32; half++) begin : g_half_count
+    logic [5:0] count;
+    spg_popcount #(.WIDTH (32)) u_popcount (
+      .bits  (next_bitmap[32*half +: 32]),
       .count (count)
     );
     always_ff @(posedge clk) begin
-      piece_count[piece] <= count;
+      half_count[half] <= count;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int word = 0; word < 16; word++) begin
-      word_count[word] <= 7'(piece_count[4*word]) + 7'(piece_count[4*word+1])
-                          + 7'(piece_count[4*word+2]) + 7'(piece_count[4*word+3]);
+      word_count[word] <= 7'(half_count[2*word]) + 7'(half_count[2*word+1]);
     end
   end
 
