@@ -87,7 +87,9 @@ eco: $(BUILD)/eco.odb
 
 # timing and physical views of a hardened level, one session per corner
 ABSTRACT := $(BUILD)/abstract
-ABSTRACT_SOURCE ?= place.odb
+# the views carry the tile's clock insertion delay, which the top's tree is balanced to
+ABSTRACT_SOURCE ?= cts.odb
+abstract_env := $(if $(filter place.odb,$(ABSTRACT_SOURCE)),,CLOCK_TREE_BUILT=1)
 abstract: $(ABSTRACT)/$(DESIGN).lef $(foreach c,SS TT FF,$(ABSTRACT)/$(DESIGN)_$(c).lib)
 
 # the views are written without the port driver, which the top's own timing brings
@@ -98,11 +100,11 @@ $(ABSTRACT_SDC): $(SDC_FUNC) $(SDC_COMMON)
 
 $(ABSTRACT)/$(DESIGN).lef: $(BUILD)/$(ABSTRACT_SOURCE) flow/abstract.tcl
 	@mkdir -p $(@D) $(BUILD)/logs
-	IN_DB=$< CORNER=SS VIEW=lef OUT_VIEW=$@ $(call run_pnr,flow/abstract.tcl,$(BUILD)/logs/abstract_lef.log)
+	IN_DB=$< CORNER=SS VIEW=lef OUT_VIEW=$@ $(abstract_env) $(call run_pnr,flow/abstract.tcl,$(BUILD)/logs/abstract_lef.log)
 
 $(ABSTRACT)/$(DESIGN)_%.lib: $(BUILD)/$(ABSTRACT_SOURCE) $(ABSTRACT_SDC) flow/abstract.tcl
 	@mkdir -p $(BUILD)/logs
-	IN_DB=$< CORNER=$* VIEW=lib OUT_VIEW=$@ SDC_FUNC=$(ABSTRACT_SDC) \
+	IN_DB=$< CORNER=$* VIEW=lib OUT_VIEW=$@ SDC_FUNC=$(ABSTRACT_SDC) $(abstract_env) \
 	  $(call run_pnr,flow/abstract.tcl,$(BUILD)/logs/abstract_$*.log)
 
 # pictures

@@ -78,7 +78,19 @@ foreach macro $macros {
     lappend intruders "[$inst getName] by [$macro getName]"
   }
 }
-result macro_placement [expr {![llength $outside]}] "[llength $macros] macros, [llength $outside] outside the core [lrange $outside 0 3]"
+set overlaps {}
+for {set i 0} {$i < [llength $macros]} {incr i} {
+  set a [[lindex $macros $i] getBBox]
+  for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+    set b [[lindex $macros $j] getBBox]
+    if {[$a xMax] > [$b xMin] && [$b xMax] > [$a xMin] && [$a yMax] > [$b yMin] && [$b yMax] > [$a yMin]} {
+      lappend overlaps "[[lindex $macros $i] getName] [[lindex $macros $j] getName]"
+    }
+  }
+}
+result macro_placement [expr {![llength $outside] && ![llength $overlaps]}] \
+  "[llength $macros] macros, [llength $outside] outside the core [lrange $outside 0 3], [llength $overlaps] overlapping"
+
 result macro_orientation [expr {![llength $turned]}] "[llength $turned] not in R0 or MY [lrange $turned 0 3]"
 result macro_keepout [expr {![llength $intruders]}] \
   "[llength $intruders] cells within [lindex $::env(MACRO_HALO) 0] um of a macro [lrange $intruders 0 3]"

@@ -29,18 +29,18 @@ else
   echo "pass  ${level}_${stage}_setup: worst setup slack $wns ps, target $target ps"
 fi
 
-unconstrained=$(grep -ci 'unconstrained' "$reports/$stage.check_setup")
+unconstrained=$(grep -c 'Warning' "$reports/$stage.check_setup")
 if [ "$unconstrained" -gt 0 ]; then
-  fail "${level}_${stage}_constrained" "check_setup reports unconstrained endpoints or unclocked registers"
+  fail "${level}_${stage}_constrained" "check_setup warns of unconstrained endpoints, unclocked registers or loops"
   sed -n 1,20p "$reports/$stage.check_setup"
 else
   echo "pass  ${level}_${stage}_constrained: check_setup is clean"
 fi
 
-unmatched=$(grep -E 'STA-0(3[0-9][0-9]|4[0-9][0-9])' "$log" | grep -ci 'not found')
+unmatched=$(grep -E 'STA-[0-9]+' "$log" | grep -ciE 'not found|does nothing')
 if [ "$unmatched" -gt 0 ]; then
   fail "${level}_${stage}_sdc" "$unmatched constraint objects match nothing"
-  grep -E 'not found' "$log" | sort -u | head -10
+  grep -E 'STA-[0-9]+' "$log" | grep -iE 'not found|does nothing' | sort -u | head -10
 else
   echo "pass  ${level}_${stage}_sdc: every constraint object matches"
 fi
