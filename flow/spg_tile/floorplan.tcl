@@ -56,29 +56,58 @@ foreach inst $queues {
   }
 }
 
-# The issue check's registers are fenced in the centre of the lanes so that its spare group lies within a
-# few microns of the bank arbiter and the stall drivers. The fence keeps other cells out, so it is sized
-# for the registers and the spare group at half density.
-set issue_registers {}
-set issue_area 12.0
-foreach inst [$block getInsts] {
-  if {[string match u_issue_check.* [$inst getName]]} {
-    lappend issue_registers $inst
-    set master [$inst getMaster]
-    set issue_area [expr {$issue_area + double([$master getWidth]) * [$master getHeight] / $unit / $unit}]
+# Unit registers by name, since only registers keep their unit's name in the flat netlist. A fence keeps
+# other cells out, so each is sized for its registers at the given density.
+proc fence {name pattern x0 y0 x1 y1 {extra_area 0.0}} {
+  set members {}
+  foreach inst [$::block getInsts] {
+    if {[string match $pattern [$inst getName]] && ![[$inst getMaster] isBlock]} {
+      lappend members $inst
+    }
   }
+  set region [odb::dbRegion_create $::block $name]
+  odb::dbBox_create $region {*}[lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $::unit)} }]
+  $region setRegionType INCLUSIVE
+  foreach inst $members {
+    $region addInst $inst
+  }
+  puts [format "fence %s: %d registers in %.1f x %.1f um" $name [llength $members] [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
 }
-set issue_side [expr {sqrt($issue_area / 0.5)}]
+
+proc register_area {pattern} {
+  set area 0.0
+  foreach inst [$::block getInsts] {
+    if {[string match $pattern [$inst getName]] && ![[$inst getMaster] isBlock]} {
+      set master [$inst getMaster]
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $::unit / $::unit}]
+    }
+  }
+  return $area
+}
+
+# port registers in a band along the north edge
+set port_density 0.5
+set port_band [expr {0.27 * ceil([register_area u_ports.*] / $port_density / ($core_x1 - $core_x0) / 0.27)}]
+fence ports u_ports.* $core_x0 [expr {$core_y1 - $port_band}] $core_x1 $core_y1
+
+# the symbolic unit between the queue RAMs under the band, and the drain in the south centre between the
+# bank columns
+set unit_density 0.6
+set between_x0 [expr {$core_x0 + $bank_width + $channel + $queue_width + 2.0}]
+set between_x1 [expr {$core_x1 - $bank_width - $channel - $queue_width - 2.0}]
+set symbolic_height [expr {[register_area u_symbolic.*] / $unit_density / ($between_x1 - $between_x0)}]
+set symbolic_y1 [expr {$core_y1 - $port_band - 1.0}]
+fence symbolic u_symbolic.* $between_x0 [expr {$symbolic_y1 - $symbolic_height}] $between_x1 $symbolic_y1
+set drain_height [expr {[register_area u_drain.*] / $unit_density / ($between_x1 - $between_x0)}]
+fence drain u_drain.* $between_x0 $core_y0 $between_x1 [expr {$core_y0 + $drain_height}]
+
+# The issue check sits in the centre of the lanes with room for its spare group, which must lie within a
+# few microns of the bank arbiter and the stall drivers.
+set issue_side [expr {sqrt(([register_area u_issue_check.*] + 12.0) / 0.5)}]
 set centre_x [expr {($core_x0 + $core_x1) / 2.0}]
 set centre_y [expr {($core_y0 + $queue_y) / 2.0}]
-set region [odb::dbRegion_create $block issue_check]
-odb::dbBox_create $region {*}[lmap value [list [expr {$centre_x - $issue_side / 2}] [expr {$centre_y - $issue_side / 2}] \
-  [expr {$centre_x + $issue_side / 2}] [expr {$centre_y + $issue_side / 2}]] { expr {round($value * $unit)} }]
-$region setRegionType INCLUSIVE
-foreach inst $issue_registers {
-  $region addInst $inst
-}
-puts [format "issue check fence: %d registers, %.1f um square" [llength $issue_registers] $issue_side]
+fence issue_check u_issue_check.* [expr {$centre_x - $issue_side / 2}] [expr {$centre_y - $issue_side / 2}] \
+  [expr {$centre_x + $issue_side / 2}] [expr {$centre_y + $issue_side / 2}]
 
 # every port on the north edge, buses kept together
 set groups {}
