@@ -84,7 +84,7 @@ module spg_rank
 
   assign direct_ok = next_state == NEXT_EMPTY && ram_rows == '0;
   assign direct_load = handoff_valid && direct_ok;
-  assign write_start = handoff_valid && !direct_ok && !writing && ram_rows != 5'd16
+  assign write_start = handoff_valid && !direct_ok && !writing && ram_rows != 5'(QUEUE_ROWS)
                        && (ram_rows != '0 || handoff_spill);
 
   // ram port, reads first

@@ -35,7 +35,7 @@ module spg_row_buffers
       clear_address <= '0;
     end else if (clearing) begin
       clear_address <= clear_address + 1'b1;
-      if (clear_address == 7'd127) begin
+      if (clear_address == 7'(ROWBUF_WORDS - 1)) begin
         clearing <= 1'b0;
       end
     end
