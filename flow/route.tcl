@@ -15,10 +15,11 @@ detailed_route -output_drc [report_file route.drc] -droute_end_iter 64
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-estimate_parasitics -global_routing
+save_design
 
-# the hook may extract the routed wires in place of the estimate
+# Extraction drops the router's patches, so the database is written first. The hook may extract the
+# routed wires in place of the estimate.
+estimate_parasitics -global_routing
 run_hook post_route
 report_stage route
 report_worst_slack -min > [report_file route.hold]
-save_design
