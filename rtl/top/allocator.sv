@@ -1,0 +1,185 @@
+module allocator
+  import spg_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic job_start,
+  input  logic [23:0] a_rows,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [39:0] c_rowptr_base,
+  // verilator lint_on UNUSEDSIGNAL
+
+  input  logic alloc_valid [TILES],
+  input  logic [TAG_W-1:0] alloc_tag [TILES],
+  input  logic [COUNT_W-1:0] alloc_count [TILES],
+  input  logic zero_valid,
+  input  logic [TAG_W-1:0] zero_tag,
+
+  output logic [63:0] window_valid,
+  output logic [COUNT_W-1:0] window_count [64],
+  output logic offset_valid,
+  output logic [TAG_W-1:0] offset_tag,
+  output logic [31:0] offset_value,
+  output logic [31:0] offset_total,
+  output logic count_done_valid,
+  output logic [TAG_W-1:0] count_done_tag,
+
+  output logic pointer_beat_valid,
+  output logic [39:0] pointer_beat_addr,
+  output logic [255:0] pointer_beat_data,
+  output logic [31:0] pointer_beat_strobe,
+  input  logic pointer_beat_ready,
+  output logic pointers_done
+);
+
+  logic count_port_valid [TILES];
+  logic [TAG_W-1:0] count_port_tag [TILES];
+  logic [COUNT_W-1:0] count_port_value [TILES];
+
+  logic [24:0] head_row;
+  logic [TAG_W-1:0] head_tag;
+  logic [31:0] total;
+  logic emit_row;
+  logic emit_final;
+  logic final_placed;
+  logic [2:0] lane;
+  logic [34:0] beat_addr;
+  logic [31:0] words [8];
+  logic [7:0] word_strobe;
+  logic beat_pending;
+  logic active;
+
+  // counts are registered above the tile before they reach the window
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int t = 0; t < TILES; t++) begin
+        count_port_valid[t] <= 1'b0;
+      end
+    end else begin
+      for (int t = 0; t < TILES; t++) begin
+        count_port_valid[t] <= alloc_valid[t];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < TILES; t++) begin
+      count_port_tag[t] <= alloc_tag[t];
+      count_port_value[t] <= alloc_count[t];
+    end
+  end
+
+  // reorder window, one slot a tag
+  assign head_tag = head_row[TAG_W-1:0];
+  assign emit_row = active && !beat_pending && head_row < {1'b0, a_rows} && window_valid[head_tag];
+  assign emit_final = active && !beat_pending && head_row == {1'b0, a_rows} && !final_placed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window_valid <= '0;
+    end else begin
+      if (emit_row) begin
+        window_valid[head_tag] <= 1'b0;
+      end
+      for (int t = 0; t < TILES; t++) begin
+        if (count_port_valid[t]) begin
+          window_valid[count_port_tag[t]] <= 1'b1;
+        end
+      end
+      if (zero_valid) begin
+        window_valid[zero_tag] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < TILES; t++) begin
+      if (count_port_valid[t]) begin
+        window_count[count_port_tag[t]] <= count_port_value[t];
+      end
+    end
+    if (zero_valid) begin
+      window_count[zero_tag] <= '0;
+    end
+  end
+
+  // prefix sum in row order
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      head_row <= '0;
+      total <= '0;
+      final_placed <= 1'b0;
+      offset_valid <= 1'b0;
+      count_done_valid <= 1'b0;
+    end else begin
+      offset_valid <= emit_row;
+      count_done_valid <= emit_row && window_count[head_tag] == '0;
+      if (job_start) begin
+        active <= 1'b1;
+        head_row <= '0;
+        total <= '0;
+        final_placed <= 1'b0;
+      end else if (emit_row) begin
+        head_row <= head_row + 1'b1;
+        total <= total + 32'(window_count[head_tag]);
+      end else if (emit_final) begin
+        final_placed <= 1'b1;
+        active <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (emit_row) begin
+      offset_tag <= head_tag;
+      offset_value <= total;
+      count_done_tag <= head_tag;
+    end
+  end
+
+  assign offset_total = total;
+
+  // row pointer beats, eight pointers a beat
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_pending <= 1'b0;
+      word_strobe <= '0;
+      pointers_done <= 1'b0;
+    end else if (job_start) begin
+      beat_pending <= 1'b0;
+      word_strobe <= '0;
+      pointers_done <= 1'b0;
+      lane <= c_rowptr_base[4:2];
+      beat_addr <= c_rowptr_base[39:5];
+    end else begin
+      if (emit_row || emit_final) begin
+        words[lane] <= total;
+        word_strobe[lane] <= 1'b1;
+        lane <= lane + 1'b1;
+        if (lane == 3'd7 || emit_final) begin
+          beat_pending <= 1'b1;
+        end
+      end
+      if (beat_pending && pointer_beat_ready) begin
+        beat_pending <= 1'b0;
+        word_strobe <= '0;
+        beat_addr <= beat_addr + 1'b1;
+        if (final_placed) begin
+          pointers_done <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      pointer_beat_data[32*i +: 32] = words[i];
+      pointer_beat_strobe[4*i +: 4] = {4{word_strobe[i]}};
+    end
+  end
+
+  assign pointer_beat_valid = beat_pending;
+  assign pointer_beat_addr = {beat_addr, 5'd0};
+
+endmodule

@@ -1,0 +1,104 @@
+module dispatch_stream (
+  input  logic clk,
+  input  logic rst_n,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [39:0] base,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic active,
+  input  logic restart,
+  input  logic [31:0] restart_entry,
+  input  logic [31:0] limit_entry,
+  input  logic [31:0] free_entry,
+
+  output logic req_valid,
+  output logic [39:0] req_addr,
+  output logic [3:0] req_len,
+  input  logic req_ready,
+
+  input  logic beat_valid,
+  input  logic [255:0] beat_data,
+  output logic quiet,
+
+  input  logic [31:0] read_entry [2],
+  output logic [31:0] read_data [2],
+  output logic read_ready [2]
+);
+
+  localparam int RING_BEATS = 8;
+
+  logic [255:0] ring [RING_BEATS];
+  logic [29:0] issue_beat;
+  logic [29:0] arrive_beat;
+  logic [34:0] issue_addr;
+  logic [29:0] limit_beat;
+  logic [29:0] free_beat;
+  logic [29:0] restart_beat;
+  logic [29:0] room;
+  logic [4:0] burst;
+  logic [2:0] offset;
+  logic [29:0] span;
+
+  assign offset = base[4:2];
+  assign restart_beat = 30'(({1'b0, restart_entry} + {30'd0, offset}) >> 3);
+  assign limit_beat = 30'(({1'b0, limit_entry} + {30'd0, offset} + 33'd7) >> 3);
+  assign free_beat = 30'(({1'b0, free_entry} + {30'd0, offset}) >> 3);
+  assign room = free_beat + 30'(RING_BEATS) - issue_beat;
+
+  // as many beats as the ring and the page allow, at most 16
+  always_comb begin
+    burst = 5'd16;
+    if (limit_beat - issue_beat < 30'd16) begin
+      burst = 5'(limit_beat - issue_beat);
+    end
+    if (room < 30'(burst)) begin
+      burst = 5'(room);
+    end
+    if ({1'b0, issue_addr[6:0]} + 8'(burst) > 8'd128) begin
+      burst = 5'(8'd128 - {1'b0, issue_addr[6:0]});
+    end
+  end
+
+  assign req_valid = active && issue_beat < limit_beat && room != '0 && room <= 30'(RING_BEATS);
+  assign req_addr = {issue_addr, 5'd0};
+  assign req_len = 4'(burst - 5'd1);
+  assign quiet = (issue_beat == arrive_beat);
+  assign span = arrive_beat - free_beat;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_beat <= '0;
+      arrive_beat <= '0;
+      issue_addr <= '0;
+    end else if (restart) begin
+      issue_beat <= restart_beat;
+      arrive_beat <= restart_beat;
+      issue_addr <= base[39:5] + 35'(restart_beat);
+    end else begin
+      if (req_valid && req_ready) begin
+        issue_beat <= issue_beat + 30'(burst);
+        issue_addr <= issue_addr + 35'(burst);
+      end
+      if (beat_valid) begin
+        arrive_beat <= arrive_beat + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_valid) begin
+      ring[arrive_beat[2:0]] <= beat_data;
+    end
+  end
+
+  // a read is valid between the oldest needed beat and the last arrived one
+  for (genvar i = 0; i < 2; i++) begin : g_read
+    logic [8:0] position;
+    logic [5:0] distance;
+
+    assign position = read_entry[i][8:0] + {6'd0, offset};
+    assign distance = position[8:3] - free_beat[5:0];
+    assign read_ready[i] = span <= 30'(RING_BEATS) && distance < span[5:0];
+    assign read_data[i] = ring[position[5:3]][32*position[2:0] +: 32];
+  end
+
+endmodule

@@ -1,0 +1,56 @@
+module top_fifo #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 4
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic push,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic pop,
+  output logic [WIDTH-1:0] head,
+  output logic empty,
+  output logic full,
+  output logic [$clog2(DEPTH+1)-1:0] count
+);
+
+  localparam int INDEX_W = (DEPTH > 1) ? $clog2(DEPTH) : 1;
+  localparam int COUNT_W = $clog2(DEPTH+1);
+
+  logic [WIDTH-1:0] slots [DEPTH];
+  logic [INDEX_W-1:0] read_index;
+  logic [INDEX_W-1:0] write_index;
+
+  function automatic logic [INDEX_W-1:0] next_index(input logic [INDEX_W-1:0] index);
+    if (index == INDEX_W'(DEPTH - 1)) begin
+      return '0;
+    end
+    return index + 1'b1;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_index <= '0;
+      write_index <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        write_index <= next_index(write_index);
+      end
+      if (pop) begin
+        read_index <= next_index(read_index);
+      end
+      count <= count + COUNT_W'(push) - COUNT_W'(pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      slots[write_index] <= push_data;
+    end
+  end
+
+  assign head = slots[read_index];
+  assign empty = (count == '0);
+  assign full = (count == COUNT_W'(DEPTH));
+
+endmodule

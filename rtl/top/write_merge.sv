@@ -1,0 +1,595 @@
+module write_merge
+  import spg_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic abort,
+  // arrays are aligned to their element size
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [39:0] c_col_base,
+  input  logic [39:0] c_val_base,
+  // verilator lint_on UNUSEDSIGNAL
+
+  input  logic drain_valid [TILES],
+  output logic drain_ready [TILES],
+  input  logic [TAG_W-1:0] drain_tag [TILES],
+  input  logic [2:0] drain_count [TILES],
+  input  logic drain_last [TILES],
+  input  logic [DRAIN_ENTRIES*COL_W-1:0] drain_col [TILES],
+  input  logic [DRAIN_ENTRIES*32-1:0] drain_value [TILES],
+
+  input  logic [63:0] window_valid,
+  input  logic [COUNT_W-1:0] window_count [64],
+  input  logic offset_valid,
+  input  logic [TAG_W-1:0] offset_tag,
+  // the upper offset bits are taken from the running total
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [31:0] offset_value,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic [31:0] offset_total,
+  input  logic pointer_beat_valid,
+  input  logic [39:0] pointer_beat_addr,
+  input  logic [255:0] pointer_beat_data,
+  input  logic [31:0] pointer_beat_strobe,
+  output logic pointer_beat_ready,
+
+  output logic write_done_valid,
+  output logic [TAG_W-1:0] write_done_tag,
+
+  output logic burst_valid,
+  output logic [3:0] burst_id,
+  output logic [39:0] burst_addr,
+  output logic [3:0] burst_len,
+  input  logic burst_ready,
+  output logic data_valid,
+  output logic [255:0] data_word,
+  output logic [31:0] data_strobe,
+  output logic data_last,
+  input  logic data_ready,
+
+  output logic merge_idle
+);
+
+  localparam int INPUT_DEPTH = 6;
+  localparam int BEAT_W = TAG_W + 3 + 1 + DRAIN_ENTRIES * COL_W + DRAIN_ENTRIES * 32;
+  localparam int HOLD_ENTRIES = 8;
+  localparam int OFFSET_LOW_W = 17;
+
+  typedef enum logic [3:0] {
+    CORE_IDLE,
+    CORE_OFFSET,
+    CORE_PLACE,
+    CORE_ROW,
+    CORE_REPLAY_READ,
+    CORE_REPLAY_LOW,
+    CORE_REPLAY_HIGH,
+    CORE_FLUSH,
+    CORE_HOLD,
+    CORE_HOLD_WRITE
+  } core_state_t;
+
+  typedef enum logic [1:0] {
+    ISSUE_IDLE,
+    ISSUE_ADDRESS,
+    ISSUE_DATA
+  } issue_state_t;
+
+  // input queues
+  logic input_push [TILES];
+  logic input_pop [TILES];
+  logic [BEAT_W-1:0] input_head [TILES];
+  logic input_empty [TILES];
+  logic [2:0] input_count [TILES];
+  // verilator lint_off UNUSEDSIGNAL
+  logic input_full [TILES];
+  // verilator lint_on UNUSEDSIGNAL
+  logic [TAG_W-1:0] head_tag [TILES];
+  logic [TILES-1:0] row_candidate;
+  logic [TILES-1:0] hold_candidate;
+
+  // offsets and held rows by tag
+  logic [63:0] known;
+  logic [63:0] held;
+  logic [OFFSET_LOW_W-1:0] offset_low [64];
+  logic [63:0] replay_candidate;
+  logic [TAG_W-1:0] replay_tag;
+
+  // core
+  core_state_t state;
+  logic [1:0] round_robin;
+  logic [1:0] current_tile;
+  logic [TAG_W-1:0] current_tag;
+  logic [COUNT_W-1:0] current_count;
+  logic [31:0] row_offset;
+  logic [31:0] value_position;
+  logic [31:0] column_position;
+
+  logic in_valid;
+  logic [2:0] in_count;
+  logic in_end;
+  logic [COL_W-1:0] in_col [DRAIN_ENTRIES];
+  logic [31:0] in_value [DRAIN_ENTRIES];
+  logic in_accept;
+
+  logic [2:0] value_lane;
+  logic [34:0] value_beat;
+  logic [31:0] value_words [8];
+  logic [7:0] value_strobe;
+  logic [3:0] column_lane;
+  logic [34:0] column_beat;
+  logic [15:0] column_words [16];
+  logic [15:0] column_strobe;
+  logic value_flush;
+  logic column_flush;
+  logic [31:0] merged_values [8];
+  logic [7:0] merged_value_strobe;
+  logic [31:0] spill_values [8];
+  logic [7:0] spill_value_strobe;
+  logic [15:0] merged_columns [16];
+  logic [15:0] merged_column_strobe;
+  logic [15:0] spill_columns [16];
+  logic [15:0] spill_column_strobe;
+  logic [3:0] value_reach;
+  logic [4:0] column_reach;
+  logic row_finish;
+
+  logic [31:0] hold_values [HOLD_ENTRIES];
+  logic [COL_W-1:0] hold_cols [HOLD_ENTRIES];
+  logic [2:0] hold_position;
+  logic ram_enable;
+  logic ram_write;
+  logic [255:0] value_ram_word;
+  logic [255:0] column_ram_word;
+  logic [255:0] value_ram_data;
+  logic [255:0] column_ram_data;
+
+  // write queues and bursts
+  logic value_push;
+  logic [255:0] value_push_data;
+  logic [31:0] value_push_strobe;
+  logic [34:0] value_push_beat;
+  logic column_push;
+  logic [255:0] column_push_data;
+  logic [31:0] column_push_strobe;
+  logic [34:0] column_push_beat;
+  logic value_pop;
+  logic column_pop;
+  logic [34:0] value_head_beat;
+  logic [255:0] value_head_data;
+  logic [31:0] value_head_strobe;
+  logic [2:0] value_count;
+  logic [4:0] value_run;
+  logic [34:0] column_head_beat;
+  logic [255:0] column_head_data;
+  logic [31:0] column_head_strobe;
+  logic [1:0] column_count;
+  logic [4:0] column_run;
+  logic producing;
+  logic value_burst_ready;
+  logic column_burst_ready;
+  issue_state_t issue_state;
+  logic [1:0] issue_stream;
+  logic [4:0] issue_left;
+
+  // drain beats are registered into a queue a tile, with room for the four that follow a falling ready
+  for (genvar t = 0; t < TILES; t++) begin : g_input
+    assign input_push[t] = drain_valid[t];
+
+    top_fifo #(.WIDTH(BEAT_W), .DEPTH(INPUT_DEPTH)) u_queue (
+      .clk(clk),
+      .rst_n(rst_n),
+      .push(input_push[t]),
+      .push_data({drain_tag[t], drain_count[t], drain_last[t], drain_col[t], drain_value[t]}),
+      .pop(input_pop[t]),
+      .head(input_head[t]),
+      .empty(input_empty[t]),
+      .full(input_full[t]),
+      .count(input_count[t])
+    );
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        drain_ready[t] <= 1'b0;
+      end else begin
+        drain_ready[t] <= (input_count[t] + (input_push[t] ? 3'd1 : 3'd0) - (input_pop[t] ? 3'd1 : 3'd0)) <= 3'd1;
+      end
+    end
+
+    assign head_tag[t] = input_head[t][BEAT_W-1 -: TAG_W];
+    assign row_candidate[t] = !input_empty[t] && known[head_tag[t]];
+    assign hold_candidate[t] = !input_empty[t] && !known[head_tag[t]] && window_valid[head_tag[t]]
+        && window_count[head_tag[t]] <= COUNT_W'(HOLD_ENTRIES) && !held[head_tag[t]];
+    assign input_pop[t] = (state == CORE_ROW || state == CORE_HOLD) && current_tile == 2'(t) && in_accept;
+  end
+
+  // offsets by tag, the upper bits are taken from the running total
+  always_ff @(posedge clk) begin
+    if (offset_valid) begin
+      offset_low[offset_tag] <= offset_value[OFFSET_LOW_W-1:0];
+    end
+  end
+
+  assign replay_candidate = held & known;
+
+  always_comb begin
+    replay_tag = '0;
+    for (int i = 63; i >= 0; i--) begin
+      if (replay_candidate[i]) begin
+        replay_tag = TAG_W'(i);
+      end
+    end
+  end
+
+  // core input
+  always_comb begin
+    in_valid = 1'b0;
+    in_count = input_head[current_tile][BEAT_W-TAG_W-1 -: 3];
+    in_end = input_head[current_tile][BEAT_W-TAG_W-4];
+    for (int k = 0; k < DRAIN_ENTRIES; k++) begin
+      in_col[k] = input_head[current_tile][DRAIN_ENTRIES*32 + COL_W*k +: COL_W];
+      in_value[k] = input_head[current_tile][32*k +: 32];
+    end
+    if (state == CORE_ROW || state == CORE_HOLD) begin
+      in_valid = !input_empty[current_tile];
+    end else if (state == CORE_REPLAY_LOW || state == CORE_REPLAY_HIGH) begin
+      in_valid = 1'b1;
+      for (int k = 0; k < DRAIN_ENTRIES; k++) begin
+        in_col[k] = column_ram_data[COL_W*(k + (state == CORE_REPLAY_HIGH ? 4 : 0)) +: COL_W];
+        in_value[k] = value_ram_data[32*(k + (state == CORE_REPLAY_HIGH ? 4 : 0)) +: 32];
+      end
+      if (state == CORE_REPLAY_LOW) begin
+        in_count = (current_count > 11'd4) ? 3'd4 : 3'(current_count);
+        in_end = (current_count <= 11'd4);
+      end else begin
+        in_count = 3'(current_count - 11'd4);
+        in_end = 1'b1;
+      end
+    end
+  end
+
+  assign in_accept = in_valid && (state == CORE_HOLD || (value_count != 3'd4 && column_count != 2'd2));
+
+  // entries land in the current beat, and any that pass its last lane start the next one
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      logic [2:0] k;
+      k = 3'(i) - value_lane;
+      merged_values[i] = value_words[i];
+      merged_value_strobe[i] = value_strobe[i];
+      spill_values[i] = in_value[k[1:0]];
+      spill_value_strobe[i] = 1'b0;
+      if (k < in_count) begin
+        if (3'(i) >= value_lane) begin
+          merged_values[i] = in_value[k[1:0]];
+          merged_value_strobe[i] = 1'b1;
+        end else begin
+          spill_value_strobe[i] = 1'b1;
+        end
+      end
+    end
+    for (int i = 0; i < 16; i++) begin
+      logic [3:0] k;
+      k = 4'(i) - column_lane;
+      merged_columns[i] = column_words[i];
+      merged_column_strobe[i] = column_strobe[i];
+      spill_columns[i] = 16'(in_col[k[1:0]]);
+      spill_column_strobe[i] = 1'b0;
+      if (k < 4'(in_count)) begin
+        if (4'(i) >= column_lane) begin
+          merged_columns[i] = 16'(in_col[k[1:0]]);
+          merged_column_strobe[i] = 1'b1;
+        end else begin
+          spill_column_strobe[i] = 1'b1;
+        end
+      end
+    end
+  end
+
+  assign value_reach = {1'b0, value_lane} + {1'b0, in_count};
+  assign column_reach = {1'b0, column_lane} + {2'b0, in_count};
+
+  always_comb begin
+    value_push = 1'b0;
+    column_push = 1'b0;
+    value_flush = 1'b0;
+    column_flush = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      value_push_data[32*i +: 32] = (state == CORE_FLUSH) ? value_words[i] : merged_values[i];
+      value_push_strobe[4*i +: 4] = {4{(state == CORE_FLUSH) ? value_strobe[i] : merged_value_strobe[i]}};
+    end
+    for (int i = 0; i < 16; i++) begin
+      column_push_data[16*i +: 16] = (state == CORE_FLUSH) ? column_words[i] : merged_columns[i];
+      column_push_strobe[2*i +: 2] = {2{(state == CORE_FLUSH) ? column_strobe[i] : merged_column_strobe[i]}};
+    end
+    if (state == CORE_FLUSH) begin
+      value_push = (value_strobe != '0) && value_count != 3'd4 && column_count != 2'd2;
+      column_push = (column_strobe != '0) && value_count != 3'd4 && column_count != 2'd2;
+    end else if (in_accept && state != CORE_HOLD) begin
+      value_push = value_reach >= 4'd8 || in_end;
+      column_push = column_reach >= 5'd16 || in_end;
+      value_flush = in_end && value_reach > 4'd8;
+      column_flush = in_end && column_reach > 5'd16;
+    end
+  end
+
+  assign value_push_beat = value_beat;
+  assign column_push_beat = column_beat;
+  assign value_position = {29'd0, c_val_base[4:2]} + row_offset;
+  assign column_position = {28'd0, c_col_base[4:1]} + row_offset;
+  assign row_finish = (state == CORE_FLUSH && value_count != 3'd4 && column_count != 2'd2)
+      || (in_accept && in_end && state != CORE_HOLD && !value_flush && !column_flush);
+
+  // core
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= CORE_IDLE;
+      round_robin <= '0;
+      known <= '0;
+      held <= '0;
+      write_done_valid <= 1'b0;
+      value_strobe <= '0;
+      column_strobe <= '0;
+    end else begin
+      write_done_valid <= 1'b0;
+      if (offset_valid) begin
+        known[offset_tag] <= 1'b1;
+      end
+
+      case (state)
+        CORE_IDLE: begin
+          if (replay_candidate != '0) begin
+            current_tag <= replay_tag;
+            current_count <= window_count[replay_tag];
+            state <= CORE_OFFSET;
+          end else begin
+            for (int i = TILES - 1; i >= 0; i--) begin
+              if (row_candidate[2'(round_robin + 2'(i))] || hold_candidate[2'(round_robin + 2'(i))]) begin
+                current_tile <= round_robin + 2'(i);
+                current_tag <= head_tag[2'(round_robin + 2'(i))];
+                current_count <= window_count[head_tag[2'(round_robin + 2'(i))]];
+                hold_position <= '0;
+                state <= row_candidate[2'(round_robin + 2'(i))] ? CORE_OFFSET : CORE_HOLD;
+              end
+            end
+          end
+        end
+        CORE_OFFSET: begin
+          row_offset <= offset_total - 32'(OFFSET_LOW_W'(offset_total[OFFSET_LOW_W-1:0] - offset_low[current_tag]));
+          state <= CORE_PLACE;
+        end
+        CORE_PLACE: begin
+          value_lane <= value_position[2:0];
+          value_beat <= c_val_base[39:5] + 35'(value_position[31:3]);
+          column_lane <= column_position[3:0];
+          column_beat <= c_col_base[39:5] + 35'(column_position[31:4]);
+          value_strobe <= '0;
+          column_strobe <= '0;
+          state <= held[current_tag] ? CORE_REPLAY_READ : CORE_ROW;
+        end
+        CORE_REPLAY_READ: begin
+          state <= CORE_REPLAY_LOW;
+        end
+        CORE_HOLD: begin
+          if (in_accept) begin
+            for (int k = 0; k < DRAIN_ENTRIES; k++) begin
+              if (3'(k) < in_count) begin
+                hold_values[hold_position + 3'(k)] <= in_value[k];
+                hold_cols[hold_position + 3'(k)] <= in_col[k];
+              end
+            end
+            hold_position <= hold_position + in_count;
+            if (in_end) begin
+              state <= CORE_HOLD_WRITE;
+            end
+          end
+        end
+        CORE_HOLD_WRITE: begin
+          held[current_tag] <= 1'b1;
+          round_robin <= current_tile + 1'b1;
+          state <= CORE_IDLE;
+        end
+        default: begin
+          if (state != CORE_FLUSH && in_accept) begin
+            value_lane <= value_reach[2:0];
+            column_lane <= column_reach[3:0];
+            if (value_push) begin
+              value_beat <= value_beat + 1'b1;
+            end
+            if (column_push) begin
+              column_beat <= column_beat + 1'b1;
+            end
+            for (int i = 0; i < 8; i++) begin
+              if (value_reach >= 4'd8) begin
+                value_words[i] <= spill_values[i];
+                value_strobe[i] <= spill_value_strobe[i];
+              end else if (in_end) begin
+                value_strobe[i] <= 1'b0;
+              end else begin
+                value_words[i] <= merged_values[i];
+                value_strobe[i] <= merged_value_strobe[i];
+              end
+            end
+            for (int i = 0; i < 16; i++) begin
+              if (column_reach >= 5'd16) begin
+                column_words[i] <= spill_columns[i];
+                column_strobe[i] <= spill_column_strobe[i];
+              end else if (in_end) begin
+                column_strobe[i] <= 1'b0;
+              end else begin
+                column_words[i] <= merged_columns[i];
+                column_strobe[i] <= merged_column_strobe[i];
+              end
+            end
+            if (state == CORE_REPLAY_LOW && !in_end) begin
+              state <= CORE_REPLAY_HIGH;
+            end
+            if (in_end && (value_flush || column_flush)) begin
+              state <= CORE_FLUSH;
+            end
+          end
+          if (state == CORE_FLUSH && row_finish) begin
+            value_strobe <= '0;
+            column_strobe <= '0;
+          end
+          if (row_finish) begin
+            write_done_valid <= 1'b1;
+            write_done_tag <= current_tag;
+            known[current_tag] <= 1'b0;
+            held[current_tag] <= 1'b0;
+            if (state == CORE_ROW || (state == CORE_FLUSH && !held[current_tag])) begin
+              round_robin <= current_tile + 1'b1;
+            end
+            state <= CORE_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // held rows, one slot a tag in each buffer
+  assign ram_enable = state == CORE_HOLD_WRITE || state == CORE_REPLAY_READ || state == CORE_REPLAY_LOW
+      || state == CORE_REPLAY_HIGH;
+  assign ram_write = (state == CORE_HOLD_WRITE);
+
+  always_comb begin
+    value_ram_word = '0;
+    column_ram_word = '0;
+    for (int k = 0; k < HOLD_ENTRIES; k++) begin
+      value_ram_word[32*k +: 32] = hold_values[k];
+      column_ram_word[COL_W*k +: COL_W] = hold_cols[k];
+    end
+  end
+
+  spg_sram_64x256 u_value_buffer (
+    .clk(clk),
+    .chip_enable(ram_enable),
+    .write_enable(ram_write),
+    .address(current_tag),
+    .write_data(value_ram_word),
+    .read_data(value_ram_data)
+  );
+
+  spg_sram_64x256 u_column_buffer (
+    .clk(clk),
+    .chip_enable(ram_enable),
+    .write_enable(ram_write),
+    .address(current_tag),
+    .write_data(column_ram_word),
+    .read_data(column_ram_data)
+  );
+
+  // write queues
+  merge_queue #(.DEPTH(4)) u_value_queue (
+    .clk(clk),
+    .rst_n(rst_n),
+    .push(value_push),
+    .push_beat(value_push_beat),
+    .push_data(value_push_data),
+    .push_strobe(value_push_strobe),
+    .pop(value_pop),
+    .head_beat(value_head_beat),
+    .head_data(value_head_data),
+    .head_strobe(value_head_strobe),
+    .count(value_count),
+    .run(value_run)
+  );
+
+  merge_queue #(.DEPTH(2)) u_column_queue (
+    .clk(clk),
+    .rst_n(rst_n),
+    .push(column_push),
+    .push_beat(column_push_beat),
+    .push_data(column_push_data),
+    .push_strobe(column_push_strobe),
+    .pop(column_pop),
+    .head_beat(column_head_beat),
+    .head_data(column_head_data),
+    .head_strobe(column_head_strobe),
+    .count(column_count),
+    .run(column_run)
+  );
+
+  // bursts: a queue waits for more beats only while the core may still add to its run
+  assign producing = state != CORE_IDLE && state != CORE_HOLD && state != CORE_HOLD_WRITE;
+  assign value_burst_ready = value_count != '0 && (value_run < 5'(value_count) || value_count == 3'd4 || !producing);
+  assign column_burst_ready = column_count != '0 && (column_run < 5'(column_count) || column_count == 2'd2 || !producing);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_state <= ISSUE_IDLE;
+      issue_stream <= '0;
+      issue_left <= '0;
+    end else begin
+      case (issue_state)
+        ISSUE_IDLE: begin
+          if (!abort) begin
+            if (pointer_beat_valid) begin
+              issue_stream <= 2'd2;
+              issue_left <= 5'd1;
+              issue_state <= ISSUE_ADDRESS;
+            end else if (value_burst_ready) begin
+              issue_stream <= 2'd0;
+              issue_left <= value_run;
+              issue_state <= ISSUE_ADDRESS;
+            end else if (column_burst_ready) begin
+              issue_stream <= 2'd1;
+              issue_left <= column_run;
+              issue_state <= ISSUE_ADDRESS;
+            end
+          end
+        end
+        ISSUE_ADDRESS: begin
+          if (burst_ready) begin
+            issue_state <= ISSUE_DATA;
+          end
+        end
+        default: begin
+          if (data_ready) begin
+            issue_left <= issue_left - 1'b1;
+            if (issue_left == 5'd1) begin
+              issue_state <= ISSUE_IDLE;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  always_comb begin
+    burst_valid = (issue_state == ISSUE_ADDRESS);
+    burst_id = {2'd0, issue_stream};
+    burst_len = 4'(issue_left - 5'd1);
+    data_valid = (issue_state == ISSUE_DATA);
+    data_last = (issue_left == 5'd1);
+    case (issue_stream)
+      2'd0: begin
+        burst_addr = {value_head_beat, 5'd0};
+        data_word = value_head_data;
+        data_strobe = value_head_strobe;
+      end
+      2'd1: begin
+        burst_addr = {column_head_beat, 5'd0};
+        data_word = column_head_data;
+        data_strobe = column_head_strobe;
+      end
+      default: begin
+        burst_addr = pointer_beat_addr;
+        data_word = pointer_beat_data;
+        data_strobe = pointer_beat_strobe;
+      end
+    endcase
+  end
+
+  assign value_pop = data_valid && data_ready && issue_stream == 2'd0;
+  assign column_pop = data_valid && data_ready && issue_stream == 2'd1;
+  assign pointer_beat_ready = data_valid && data_ready && issue_stream == 2'd2;
+
+  always_comb begin
+    merge_idle = state == CORE_IDLE && value_count == '0 && column_count == '0 && issue_state == ISSUE_IDLE
+        && !pointer_beat_valid && held == '0;
+    for (int t = 0; t < TILES; t++) begin
+      merge_idle = merge_idle && input_empty[t];
+    end
+  end
+
+endmodule

@@ -1,0 +1,288 @@
+module xbar
+  import spg_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic [1:0] xbar_req_valid [TILES],
+  input  logic [2*WORD_ADDR_W-1:0] xbar_req_addr [TILES],
+  output logic [1:0] xbar_req_ready [TILES],
+  output logic [1:0] xbar_rsp_valid [TILES],
+  output logic [2*BWORD_W-1:0] xbar_rsp_data [TILES],
+  input  logic xbar_rsp_ready [TILES],
+
+  input  logic fetch_write,
+  input  logic [WORD_ADDR_W-1:0] fetch_word,
+  input  logic [BWORD_W-1:0] fetch_data
+);
+
+  localparam int PORTS = 2 * TILES;
+  localparam int QUEUE_DEPTH = 8;
+  localparam int BANK_ADDR_W = WORD_ADDR_W - 3;
+
+  // port side
+  logic in_valid [PORTS];
+  logic [WORD_ADDR_W-1:0] in_addr [PORTS];
+  logic queue_empty [PORTS];
+  logic [3:0] queue_count [PORTS];
+  // verilator lint_off UNUSEDSIGNAL
+  logic queue_full [PORTS];
+  // verilator lint_on UNUSEDSIGNAL
+  logic [WORD_ADDR_W-1:0] queue_head [PORTS];
+  logic queue_push [PORTS];
+  logic queue_pop [PORTS];
+  logic head_valid [PORTS];
+  logic [WORD_ADDR_W-1:0] head_addr [PORTS];
+  logic [PORTS-1:0] granted;
+  logic req_ready_q [PORTS];
+  logic rsp_ready_q [TILES];
+
+  // bank side
+  logic [PORTS-1:0] bank_request [BANKS];
+  logic [PORTS-1:0] bank_grant [BANKS];
+  logic [2:0] rr_pointer [BANKS];
+  logic write_valid_q;
+  logic [WORD_ADDR_W-1:0] write_word_q;
+  logic [BWORD_W-1:0] write_data_q;
+  logic [BWORD_W-1:0] pair_data_q [BANKS/2];
+  logic bank_enable_q [BANKS];
+  logic bank_write_q [BANKS];
+  logic [BANK_ADDR_W-1:0] bank_addr_q [BANKS];
+  logic bank_read_q [BANKS];
+  logic [2:0] bank_port_q [BANKS];
+  logic [BWORD_W-1:0] sram_data [BANKS];
+  logic sram_valid_q [BANKS];
+  logic [2:0] sram_port_q [BANKS];
+  logic out_valid_q [BANKS];
+  logic [2:0] out_port_q [BANKS];
+  logic [BWORD_W-1:0] out_data_q [BANKS];
+  logic rsp_valid_q [PORTS];
+  logic [BWORD_W-1:0] rsp_data_q [PORTS];
+
+  function automatic logic [PORTS-1:0] round_robin(input logic [PORTS-1:0] request, input logic [2:0] pointer);
+    logic [2*PORTS-1:0] doubled;
+    logic [PORTS-1:0] grant;
+    grant = '0;
+    doubled = {request, request} >> pointer;
+    for (int i = PORTS - 1; i >= 0; i--) begin
+      if (doubled[i]) begin
+        grant = '0;
+        grant[(i + int'(pointer)) % PORTS] = 1'b1;
+      end
+    end
+    return grant;
+  endfunction
+
+  // request queues; an empty queue passes its request straight to the arbiters
+  for (genvar p = 0; p < PORTS; p++) begin : g_port
+    assign in_valid[p] = xbar_req_valid[p/2][p%2];
+    assign in_addr[p] = xbar_req_addr[p/2][(p%2)*WORD_ADDR_W +: WORD_ADDR_W];
+    assign head_valid[p] = queue_empty[p] ? in_valid[p] : 1'b1;
+    assign head_addr[p] = queue_empty[p] ? in_addr[p] : queue_head[p];
+    assign queue_pop[p] = !queue_empty[p] && granted[p];
+    assign queue_push[p] = in_valid[p] && (!queue_empty[p] || !granted[p]);
+
+    top_fifo #(.WIDTH(WORD_ADDR_W), .DEPTH(QUEUE_DEPTH)) u_queue (
+      .clk(clk),
+      .rst_n(rst_n),
+      .push(queue_push[p]),
+      .push_data(in_addr[p]),
+      .pop(queue_pop[p]),
+      .head(queue_head[p]),
+      .empty(queue_empty[p]),
+      .full(queue_full[p]),
+      .count(queue_count[p])
+    );
+
+    // Ready is registered on both sides, so up to four more requests arrive after it falls. It falls at
+    // three queued, which leaves room for them and one more.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        req_ready_q[p] <= 1'b0;
+      end else begin
+        req_ready_q[p] <= (queue_count[p] + (queue_push[p] ? 4'd1 : 4'd0) - (queue_pop[p] ? 4'd1 : 4'd0)) <= 4'd2;
+      end
+    end
+  end
+
+  for (genvar t = 0; t < TILES; t++) begin : g_tile
+    assign xbar_req_ready[t] = {req_ready_q[2*t+1], req_ready_q[2*t]};
+    assign xbar_rsp_valid[t] = {rsp_valid_q[2*t+1], rsp_valid_q[2*t]};
+    assign xbar_rsp_data[t] = {rsp_data_q[2*t+1], rsp_data_q[2*t]};
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        rsp_ready_q[t] <= 1'b0;
+      end else begin
+        rsp_ready_q[t] <= xbar_rsp_ready[t];
+      end
+    end
+  end
+
+  // fetcher writes, one stage along the spine
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid_q <= 1'b0;
+    end else begin
+      write_valid_q <= fetch_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_write) begin
+      write_word_q <= fetch_word;
+      write_data_q <= fetch_data;
+    end
+  end
+
+  // arbitration, a fetcher write takes the bank first
+  always_comb begin
+    granted = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        bank_request[b][p] = head_valid[p] && rsp_ready_q[p/2] && head_addr[p][2:0] == 3'(b);
+      end
+      if (write_valid_q && write_word_q[2:0] == 3'(b)) begin
+        bank_grant[b] = '0;
+      end else begin
+        bank_grant[b] = round_robin(bank_request[b], rr_pointer[b]);
+      end
+      granted = granted | bank_grant[b];
+    end
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    logic [2:0] grant_port;
+    logic [BANK_ADDR_W-1:0] grant_addr;
+
+    always_comb begin
+      grant_port = '0;
+      grant_addr = '0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (bank_grant[b][p]) begin
+          grant_port = 3'(p);
+          grant_addr = head_addr[p][WORD_ADDR_W-1:3];
+        end
+      end
+    end
+
+    // crossbar request register beside the bank
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        bank_enable_q[b] <= 1'b0;
+        bank_write_q[b] <= 1'b0;
+        bank_read_q[b] <= 1'b0;
+        rr_pointer[b] <= '0;
+      end else begin
+        bank_enable_q[b] <= 1'b0;
+        bank_write_q[b] <= 1'b0;
+        bank_read_q[b] <= 1'b0;
+        if (write_valid_q && write_word_q[2:0] == 3'(b)) begin
+          bank_enable_q[b] <= 1'b1;
+          bank_write_q[b] <= 1'b1;
+        end else if (|bank_grant[b]) begin
+          bank_enable_q[b] <= 1'b1;
+          bank_read_q[b] <= 1'b1;
+          rr_pointer[b] <= grant_port + 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (write_valid_q && write_word_q[2:0] == 3'(b)) begin
+        bank_addr_q[b] <= write_word_q[WORD_ADDR_W-1:3];
+      end else if (|bank_grant[b]) begin
+        bank_addr_q[b] <= grant_addr;
+        bank_port_q[b] <= grant_port;
+      end
+    end
+
+    spg_sram_256x128 u_sram (
+      .clk(clk),
+      .chip_enable(bank_enable_q[b]),
+      .write_enable(bank_write_q[b]),
+      .address(bank_addr_q[b]),
+      .write_data(pair_data_q[b/2]),
+      .read_data(sram_data[b])
+    );
+
+    // bank output register
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        sram_valid_q[b] <= 1'b0;
+        out_valid_q[b] <= 1'b0;
+      end else begin
+        sram_valid_q[b] <= bank_read_q[b];
+        out_valid_q[b] <= sram_valid_q[b];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      sram_port_q[b] <= bank_port_q[b];
+      out_port_q[b] <= sram_port_q[b];
+      if (sram_valid_q[b]) begin
+        out_data_q[b] <= sram_data[b];
+      end
+    end
+  end
+
+  // write data register above each bank pair
+  for (genvar i = 0; i < BANKS / 2; i++) begin : g_pair
+    always_ff @(posedge clk) begin
+      if (write_valid_q && write_word_q[2:1] == 2'(i)) begin
+        pair_data_q[i] <= write_data_q;
+      end
+    end
+  end
+
+  // return register after the 8:1 select, above the tile
+  for (genvar p = 0; p < PORTS; p++) begin : g_return
+    logic select_valid;
+    logic [BWORD_W-1:0] select_data;
+
+    always_comb begin
+      select_valid = 1'b0;
+      select_data = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        if (out_valid_q[b] && out_port_q[b] == 3'(p)) begin
+          select_valid = 1'b1;
+          select_data = select_data | out_data_q[b];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        rsp_valid_q[p] <= 1'b0;
+      end else begin
+        rsp_valid_q[p] <= select_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (select_valid) begin
+        rsp_data_q[p] <= select_data;
+      end
+    end
+
+`ifndef SYNTHESIS
+    // a request granted in the cycle it reaches the top is returned four cycles later
+    logic granted_on_arrival;
+    logic [3:0] arrival_history;
+
+    assign granted_on_arrival = queue_empty[p] && in_valid[p] && granted[p];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        arrival_history <= '0;
+      end else begin
+        arrival_history <= {arrival_history[2:0], granted_on_arrival};
+      end
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n) arrival_history[3] |-> rsp_valid_q[p])
+      else $error("xbar port %0d: uncontended request not returned after four cycles", p);
+`endif
+  end
+
+endmodule
