@@ -25,3 +25,11 @@ set_output_delay {*}$host -min 0 $reg_outputs
 # scan data moves only in shift mode, so the scan ports carry no budget here
 set_input_delay {*}$core 0 [get_ports scan_in*]
 set_output_delay {*}$core 0 [get_ports scan_out*]
+set_input_delay {*}$host 0 $reg_scan_in
+set_output_delay {*}$host 0 $reg_scan_out
+
+# With test_mode low the reset ports reach only the synchronizer flops, whose asynchronous pins keep the bound
+# of the common constraints. Synthesis merges the test_mode bypass into the logic behind the synchronizers,
+# where case analysis cannot cut it, so the paths through the bypass are cut here.
+set_false_path -from [get_ports {rst_n reg_rst_n}] -to [all_registers -data_pins]
+set_false_path -from [get_ports {rst_n reg_rst_n}] -to [all_outputs]

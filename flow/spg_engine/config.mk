@@ -5,6 +5,7 @@ export SYNTH_BLACKBOXES := spg_tile
 export SDC_FUNC := constraints/spg_engine_func.sdc
 export SDC_SHIFT := constraints/spg_engine_shift.sdc
 export SDC_COMMON := constraints/spg_engine_common.sdc
+UNITS := reg_front csr axi_rd dispatcher fetcher xbar allocator write_merge axi_wr
 
 # macros and the hardened tile
 export MACRO_MASTERS := fakeram_256x128 fakeram7_256x32 fakeram7_64x256
@@ -20,6 +21,7 @@ LEVEL_DEPS := spg_tile-abstract
 # floorplan: outline from the tile abstract, see outline.tcl
 export DIE_AREA :=
 export CORE_AREA :=
+export ASPECT_RATIO := 2.2
 export CORE_MARGIN := 2.16
 export TILE_CHANNEL := 10.8
 export BANK_CHANNEL := 14.04
@@ -28,7 +30,6 @@ export WEST_BAND := 10.8
 export SLICE_WIDTH := 30.24
 export PIN_CHANNEL := 8.64
 export MACRO_GAP := 2.16
-export BANK_CHANNEL_DENSITY := 40
 export PIN_EDGE_GAP := 4.32
 export MACRO_HALO := 2.16 2.16
 export PIN_LAYERS := M5 M4
@@ -45,7 +46,8 @@ export MAX_ROUTING_LAYER := M7
 export SPARE_AREA_PCT := 2
 export SPARE_PITCH := 56
 export SCAN_CHAINS := 4
-export SCAN_STITCHED := 0
+export SCAN_FIRST_PORT := 16
+export SCAN_STITCHED := 1
 
 # placement
 export PLACE_DENSITY := 0.60

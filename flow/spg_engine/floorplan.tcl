@@ -29,12 +29,10 @@ proc place {inst x y orientation} {
   $inst setPlacementStatus FIRM
 }
 
-proc blockage {x0 y0 x1 y1 {density 0}} {
+proc soft_blockage {x0 y0 x1 y1} {
   set shape [odb::dbBlockage_create $::block [expr {round($x0 * $::unit)}] [expr {round($y0 * $::unit)}] \
     [expr {round($x1 * $::unit)}] [expr {round($y1 * $::unit)}]]
-  if {$density > 0} {
-    $shape setMaxDensity $density
-  }
+  $shape setSoft
 }
 
 proc size_of {master_name} {
@@ -45,7 +43,7 @@ proc size_of {master_name} {
 # tiles in a row along the south edge
 set tiles [instances_of spg_tile]
 lassign [size_of spg_tile] tile_width tile_height
-set tile_pitch [expr {(($core_x1 - $core_x0) - $tile_width) / 3}]
+set tile_pitch [expr {floor((($core_x1 - $core_x0) - $tile_width) / 3 / $site + 1e-6) * $site}]
 set tile_channel [expr {$tile_pitch - $tile_width}]
 if {[llength $tiles] != 4 || $tile_channel > 12.0 || $tile_channel < 0} {
   error [format "four tiles with channels of at most 12 um expected, found %d and %.2f um" [llength $tiles] $tile_channel]
@@ -59,22 +57,24 @@ foreach tile $tiles {
 set tile_top [expr {$core_y0 + $tile_height}]
 set bank_y [expr {$tile_top + $::env(BANK_CHANNEL)}]
 
-# extent-table RAMs stacked by the west edge, pins east towards the dispatcher
+# extent-table RAMs stacked down from the north edge by the west edge, pins east towards the dispatcher
 lassign [size_of fakeram7_256x32] extent_width extent_height
 set extent_x [expr {$core_x0 + $::env(WEST_BAND)}]
-set y $bank_y
+set y [expr {$core_y1 - $::env(PIN_EDGE_GAP)}]
 foreach ram [instances_of fakeram7_256x32] {
+  set y [expr {$y - $extent_height}]
   place $ram $extent_x $y MY
-  set y [expr {$y + $extent_height + $::env(MACRO_GAP)}]
+  set y [expr {$y - $::env(MACRO_GAP)}]
 }
 
-# write-combining buffers stacked at the east edge, pins west towards the write merge
+# write-combining buffers stacked down from the north edge at the east edge, pins west towards the write merge
 lassign [size_of fakeram7_64x256] combine_width combine_height
 set combine_x [expr {$core_x1 - $combine_width}]
-set y $bank_y
+set y [expr {$core_y1 - $::env(PIN_EDGE_GAP)}]
 foreach ram [instances_of fakeram7_64x256] {
+  set y [expr {$y - $combine_height}]
   place $ram $combine_x $y R0
-  set y [expr {$y + $combine_height + $::env(MACRO_GAP)}]
+  set y [expr {$y - $::env(MACRO_GAP)}]
 }
 
 # B banks, a mirrored pair over each tile with the crossbar slice between them. The end pairs move inwards
@@ -95,7 +95,8 @@ foreach x $tile_x {
   lappend slices $centre
 }
 
-# pin-side keep-outs so that the router reaches every RAM pin
+# Pin-side keep-outs let the router reach every RAM pin. They are soft because the taps and spares are fixed
+# before placement and may stand in them.
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock] || [$master getName] eq "spg_tile"} continue
@@ -105,17 +106,17 @@ foreach inst [$block getInsts] {
   set y0 [microns [$box yMin]]
   set y1 [microns [$box yMax]]
   if {[$inst getOrient] eq "MY"} {
-    blockage $x1 $y0 [expr {$x1 + $pin_channel / 2}] $y1
+    soft_blockage $x1 $y0 [expr {$x1 + $pin_channel / 2}] $y1
   } else {
-    blockage [expr {$x0 - $pin_channel / 2}] $y0 $x0 $y1
+    soft_blockage [expr {$x0 - $pin_channel / 2}] $y0 $x0 $y1
   }
 }
 
-# channels between tiles stay empty, and the bank bus channel stays open for routing
+# the bank bus channel and the channels between tiles stay open for routing
+soft_blockage $core_x0 $tile_top $core_x1 $bank_y
 foreach x [lrange $tile_x 1 end] {
-  blockage [expr {$x - $tile_channel}] $core_y0 $x $tile_top
+  soft_blockage [expr {$x - $tile_channel}] $core_y0 $x $tile_top
 }
-blockage $core_x0 $tile_top $core_x1 $bank_y $::env(BANK_CHANNEL_DENSITY)
 
 # pins
 proc port_bits {name} {
