@@ -134,7 +134,7 @@ foreach bterm [$block getBTerms] {
     lappend wrong_layer "$name $layer"
   }
 }
-set ports [llength [$block getBTerms]]
+set ports [llength [lsearch -all -inline -not [lmap bterm [$block getBTerms] { [$bterm getNet] getSigType }] {[PG]*}]]
 result pin_sides [expr {![llength $wrong_side] && ![llength $unplaced]}] \
   "$ports ports, [llength $wrong_side] on the wrong side [lrange $wrong_side 0 3], [llength $unplaced] unplaced"
 result pin_layers [expr {![llength $wrong_layer]}] \
