@@ -139,8 +139,10 @@ timing-check: $(BUILD)/place.odb
 
 # every level as far as the flow goes today
 ci-flow:
-	$(MAKE) LEVEL=spg_tile place check timing-check abstract
-	$(MAKE) LEVEL=spg_engine place check timing-check
+	status=0; \
+	$(MAKE) -k LEVEL=spg_tile place check timing-check abstract || status=1; \
+	$(MAKE) -k LEVEL=spg_engine place check timing-check || status=1; \
+	exit $$status
 
 # level-qualified forms, such as spg_engine-place
 $(foreach level,$(LEVELS),$(foreach target,synth floorplan place cts route eco abstract images check timing-check,\
