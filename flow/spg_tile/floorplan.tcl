@@ -117,5 +117,6 @@ foreach bus {arow_data xbar_req_addr xbar_rsp_data drain_col drain_value stat_pr
     lappend groups -group_pins [lmap port $ports { get_full_name $port }]
   }
 }
+set_pin_length -ver_length 0.5
 place_pins -hor_layers M4 -ver_layers $::env(PIN_LAYERS) -min_distance 2 -min_distance_in_tracks \
   -exclude left:* -exclude right:* -exclude bottom:* {*}$groups
