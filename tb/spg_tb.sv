@@ -1,0 +1,901 @@
+module spg_tb;
+  import spg_pkg::*;
+  import spg_tb_pkg::*;
+
+  localparam int REG_CLK_HALF_PS = 10000;
+  localparam realtime WATCHDOG = 10ms;
+
+  logic clk = 0;
+  logic reg_clk = 0;
+  logic rst_n = 0;
+  logic reg_rst_n = 0;
+  logic checks_on = 0;
+  realtime clk_half = 0.45ns;
+  longint unsigned core_cycle = 0;
+  bit completed = 0;
+  int job_timeout_cycles = 100000;
+
+  logic         reg_req;
+  logic         reg_we;
+  logic [11:0]  reg_addr;
+  logic [31:0]  reg_wdata;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic [19:0]  scan_out;
+
+  logic         axi_rd_arvalid;
+  logic         axi_rd_arready;
+  logic [3:0]   axi_rd_arid;
+  logic [39:0]  axi_rd_araddr;
+  logic [7:0]   axi_rd_arlen;
+  logic [2:0]   axi_rd_arsize;
+  logic [1:0]   axi_rd_arburst;
+  logic         axi_rd_rvalid;
+  logic         axi_rd_rready;
+  logic [3:0]   axi_rd_rid;
+  logic [255:0] axi_rd_rdata;
+  logic [1:0]   axi_rd_rresp;
+  logic         axi_rd_rlast;
+  logic         axi_wr_awvalid;
+  logic         axi_wr_awready;
+  logic [3:0]   axi_wr_awid;
+  logic [39:0]  axi_wr_awaddr;
+  logic [7:0]   axi_wr_awlen;
+  logic [2:0]   axi_wr_awsize;
+  logic [1:0]   axi_wr_awburst;
+  logic         axi_wr_wvalid;
+  logic         axi_wr_wready;
+  logic [255:0] axi_wr_wdata;
+  logic [31:0]  axi_wr_wstrb;
+  logic         axi_wr_wlast;
+  logic         axi_wr_bvalid;
+  logic         axi_wr_bready;
+  logic [3:0]   axi_wr_bid;
+  logic [1:0]   axi_wr_bresp;
+
+  spg_engine dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .reg_clk        (reg_clk),
+    .reg_rst_n      (reg_rst_n),
+    .test_mode      (1'b0),
+    .scan_en        (1'b0),
+    .scan_in        (20'b0),
+    .scan_out       (scan_out),
+    .reg_req        (reg_req),
+    .reg_we         (reg_we),
+    .reg_addr       (reg_addr),
+    .reg_wdata      (reg_wdata),
+    .reg_ack        (reg_ack),
+    .reg_rdata      (reg_rdata),
+    .axi_rd_arvalid (axi_rd_arvalid),
+    .axi_rd_arready (axi_rd_arready),
+    .axi_rd_arid    (axi_rd_arid),
+    .axi_rd_araddr  (axi_rd_araddr),
+    .axi_rd_arlen   (axi_rd_arlen),
+    .axi_rd_arsize  (axi_rd_arsize),
+    .axi_rd_arburst (axi_rd_arburst),
+    .axi_rd_rvalid  (axi_rd_rvalid),
+    .axi_rd_rready  (axi_rd_rready),
+    .axi_rd_rid     (axi_rd_rid),
+    .axi_rd_rdata   (axi_rd_rdata),
+    .axi_rd_rresp   (axi_rd_rresp),
+    .axi_rd_rlast   (axi_rd_rlast),
+    .axi_wr_awvalid (axi_wr_awvalid),
+    .axi_wr_awready (axi_wr_awready),
+    .axi_wr_awid    (axi_wr_awid),
+    .axi_wr_awaddr  (axi_wr_awaddr),
+    .axi_wr_awlen   (axi_wr_awlen),
+    .axi_wr_awsize  (axi_wr_awsize),
+    .axi_wr_awburst (axi_wr_awburst),
+    .axi_wr_wvalid  (axi_wr_wvalid),
+    .axi_wr_wready  (axi_wr_wready),
+    .axi_wr_wdata   (axi_wr_wdata),
+    .axi_wr_wstrb   (axi_wr_wstrb),
+    .axi_wr_wlast   (axi_wr_wlast),
+    .axi_wr_bvalid  (axi_wr_bvalid),
+    .axi_wr_bready  (axi_wr_bready),
+    .axi_wr_bid     (axi_wr_bid),
+    .axi_wr_bresp   (axi_wr_bresp)
+  );
+
+  spg_tb_axi_fabric fabric (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .axi_rd_arvalid (axi_rd_arvalid),
+    .axi_rd_arready (axi_rd_arready),
+    .axi_rd_arid    (axi_rd_arid),
+    .axi_rd_araddr  (axi_rd_araddr),
+    .axi_rd_arlen   (axi_rd_arlen),
+    .axi_rd_rvalid  (axi_rd_rvalid),
+    .axi_rd_rready  (axi_rd_rready),
+    .axi_rd_rid     (axi_rd_rid),
+    .axi_rd_rdata   (axi_rd_rdata),
+    .axi_rd_rresp   (axi_rd_rresp),
+    .axi_rd_rlast   (axi_rd_rlast),
+    .axi_wr_awvalid (axi_wr_awvalid),
+    .axi_wr_awready (axi_wr_awready),
+    .axi_wr_awid    (axi_wr_awid),
+    .axi_wr_awaddr  (axi_wr_awaddr),
+    .axi_wr_awlen   (axi_wr_awlen),
+    .axi_wr_wvalid  (axi_wr_wvalid),
+    .axi_wr_wready  (axi_wr_wready),
+    .axi_wr_wdata   (axi_wr_wdata),
+    .axi_wr_wstrb   (axi_wr_wstrb),
+    .axi_wr_wlast   (axi_wr_wlast),
+    .axi_wr_bvalid  (axi_wr_bvalid),
+    .axi_wr_bready  (axi_wr_bready),
+    .axi_wr_bid     (axi_wr_bid),
+    .axi_wr_bresp   (axi_wr_bresp)
+  );
+
+  spg_tb_axi_checker axi_checker (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .enable         (checks_on),
+    .axi_rd_arvalid (axi_rd_arvalid),
+    .axi_rd_arready (axi_rd_arready),
+    .axi_rd_arid    (axi_rd_arid),
+    .axi_rd_araddr  (axi_rd_araddr),
+    .axi_rd_arlen   (axi_rd_arlen),
+    .axi_rd_arsize  (axi_rd_arsize),
+    .axi_rd_arburst (axi_rd_arburst),
+    .axi_rd_rready  (axi_rd_rready),
+    .axi_wr_awvalid (axi_wr_awvalid),
+    .axi_wr_awready (axi_wr_awready),
+    .axi_wr_awid    (axi_wr_awid),
+    .axi_wr_awaddr  (axi_wr_awaddr),
+    .axi_wr_awlen   (axi_wr_awlen),
+    .axi_wr_awsize  (axi_wr_awsize),
+    .axi_wr_awburst (axi_wr_awburst),
+    .axi_wr_wvalid  (axi_wr_wvalid),
+    .axi_wr_wready  (axi_wr_wready),
+    .axi_wr_wdata   (axi_wr_wdata),
+    .axi_wr_wstrb   (axi_wr_wstrb),
+    .axi_wr_wlast   (axi_wr_wlast),
+    .axi_wr_bready  (axi_wr_bready)
+  );
+
+  spg_tb_reg_host host (
+    .reg_clk   (reg_clk),
+    .reg_rst_n (reg_rst_n),
+    .reg_req   (reg_req),
+    .reg_we    (reg_we),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata)
+  );
+
+  spg_tb_reg_checker reg_checker (
+    .reg_clk   (reg_clk),
+    .reg_rst_n (reg_rst_n),
+    .enable    (checks_on),
+    .reg_req   (reg_req),
+    .reg_we    (reg_we),
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata)
+  );
+
+  always @(posedge clk)
+    core_cycle <= core_cycle + 1;
+
+  // case files
+  bit [63:0] case_writes [256];
+  int case_write_count = 0;
+  bit [31:0] summary [6];
+  bit [31:0] case_regs [1024];
+  string case_name = "";
+  random_source rng;
+
+  function automatic bit readable(string path);
+    int handle = $fopen(path, "r");
+    if (handle == 0)
+      return 0;
+    $fclose(handle);
+    return 1;
+  endfunction
+
+  function automatic longint base_of(logic [11:0] low);
+    return {longint'(case_regs[(low >> 2) + 1][7:0]), case_regs[low >> 2]};
+  endfunction
+
+  function automatic longint next_base(longint base);
+    longint limit = longint'(MEM_WORDS) * 32;
+    for (logic [11:0] low = REG_A_ROWPTR_LO; low <= REG_C_VAL_LO; low += 8) begin
+      if (base_of(low) > base && base_of(low) < limit)
+        limit = base_of(low);
+    end
+    return limit;
+  endfunction
+
+  task automatic load_case(string name);
+    string folder = {"tests/cases/", name, "/"};
+
+    foreach (case_writes[index])
+      case_writes[index] = '1;
+    foreach (summary[index])
+      summary[index] = '1;
+    foreach (case_regs[index])
+      case_regs[index] = 0;
+    if (!readable({folder, "regs.hex"}) || !readable({folder, "summary.hex"}) || !readable({folder, "mem.hex"}) ||
+        !readable({folder, "expect.hex"}))
+      bench_error($sformatf("case %s is incomplete in %s", name, folder));
+
+    $readmemh({folder, "regs.hex"}, case_writes);
+    $readmemh({folder, "summary.hex"}, summary);
+    fabric.load_image({folder, "mem.hex"}, {folder, "expect.hex"});
+
+    case_write_count = 0;
+    while (case_write_count < 256 && case_writes[case_write_count] != '1) begin
+      if (case_writes[case_write_count][63:44] != 0)
+        bench_error($sformatf("case %s: register write %0d has address %h", name, case_write_count,
+                              case_writes[case_write_count][63:32]));
+      case_regs[case_writes[case_write_count][43:34]] = case_writes[case_write_count][31:0];
+      case_write_count++;
+    end
+    if (summary[5] != 0)
+      bench_error($sformatf("case %s: summary.hex is not six words", name));
+
+    fabric.set_c_arrays(base_of(REG_C_ROWPTR_LO), longint'(case_regs[REG_A_ROWS >> 2]), base_of(REG_C_COL_LO),
+                        base_of(REG_C_VAL_LO), longint'(summary[4]));
+
+    // a case that ends in error gives no C size, so its columns and values may reach the next array
+    if (summary[0] != STATUS_DONE && summary[4] == 0) begin
+      fabric.c_high[1] = next_base(base_of(REG_C_COL_LO));
+      fabric.c_high[2] = next_base(base_of(REG_C_VAL_LO));
+    end
+    case_name = name;
+  endtask
+
+  task automatic program_case();
+    for (int index = 0; index < case_write_count; index++)
+      host.write(case_writes[index][43:32], case_writes[index][31:0]);
+  endtask
+
+  // job control
+  task automatic start_job(traffic_t traffic, bit exactly_once);
+    logic [31:0] status;
+    host.write(REG_STATUS, STATUS_DONE | STATUS_ERROR);
+    host.read(REG_STATUS, status);
+    if ((status & ~STATUS_BUSY) != 0)
+      bench_error($sformatf("%s: STATUS 0x%08h after clearing done and error", case_name, status));
+    fabric.begin_job(traffic, exactly_once);
+    host.write(REG_CTRL, 1);
+  endtask
+
+  task automatic wait_job(output logic [31:0] status);
+    longint unsigned started = core_cycle;
+    do begin
+      host.read(REG_STATUS, status);
+      if ((status & (STATUS_BUSY | STATUS_DONE | STATUS_ERROR)) == 0)
+        bench_error($sformatf("%s: STATUS 0x%08h after the start, the job neither runs nor ended", case_name, status));
+      if (core_cycle - started > job_timeout_cycles) begin
+        fabric.describe();
+        bench_error($sformatf("%s: job still busy after %0d cycles", case_name, job_timeout_cycles));
+      end
+    end while (status[0]);
+  endtask
+
+  task automatic check_job(logic [31:0] status, logic [31:0] expected_status);
+    longint mismatches;
+
+    if (status !== expected_status)
+      bench_error($sformatf("%s: STATUS 0x%08h at the end of the job, expected 0x%08h", case_name, status,
+                            expected_status));
+    fabric.end_job();
+    if (expected_status != STATUS_DONE)
+      return;
+
+    host.expect_read(REG_C_NNZ, summary[1], {case_name, " C_NNZ"});
+    host.expect_read(REG_PRODUCTS, summary[2], {case_name, " PRODUCTS"});
+    host.expect_read(REG_A_ROWS, summary[3], {case_name, " A_ROWS"});
+    mismatches = fabric.check_memory(8);
+    if (mismatches != 0)
+      bench_error($sformatf("%s: %0d memory words differ from expect.hex", case_name, mismatches));
+    mismatches = fabric.unwritten_c_bytes();
+    if (mismatches != 0)
+      bench_error($sformatf("%s: %0d bytes of C were not written", case_name, mismatches));
+    $display("[%t] %s: done, C_NNZ %0d, PRODUCTS %0d", $time, case_name, summary[1], summary[2]);
+  endtask
+
+  // the case's own outcome, from summary.hex
+  task automatic run_case(string name, traffic_t traffic);
+    logic [31:0] status;
+    load_case(name);
+    program_case();
+    start_job(traffic, summary[0] == STATUS_DONE);
+    wait_job(status);
+    check_job(status, summary[0]);
+  endtask
+
+  task automatic run_cases(string names [$], traffic_t traffic);
+    foreach (names[index])
+      run_case(names[index], traffic);
+  endtask
+
+  // resets, asserted at arbitrary times
+  task automatic core_reset(realtime length);
+    rst_n = 0;
+    fabric.abandon_job();
+    #(length);
+    rst_n = 1;
+  endtask
+
+  task automatic reg_port_reset(realtime length);
+    reg_rst_n = 0;
+    #(length);
+    reg_rst_n = 1;
+  endtask
+
+  function automatic realtime any_time(realtime low, realtime high);
+    return low + 1ps * rng.range(0, int'((high - low) / 1ps));
+  endfunction
+
+  task automatic wait_idle();
+    logic [31:0] status;
+    do
+      host.read(REG_STATUS, status);
+    while (status[0]);
+  endtask
+
+  task automatic wait_cycles(int cycles);
+    repeat (cycles)
+      @(posedge clk);
+  endtask
+
+  // rate over a window inside the job, from PRODUCTS and its CYCLES_SNAP snapshot
+  task automatic measure_rate(string figure, bit per_lane_too);
+    longint total = 4 * longint'(summary[4]);
+    longint target [2];
+    logic [31:0] products [2];
+    logic [31:0] snapshot [2];
+    realtime taken [2];
+    longint window_products;
+    longint window_cycles;
+
+    target[0] = total / 5;
+    target[1] = total * 7 / 10;
+    for (int sample = 0; sample < 2; sample++) begin
+      while (fabric.value_bytes < target[sample]) begin
+        @(posedge clk);
+        if (!fabric.job_open)
+          bench_error({figure, ": job ended before the measurement window"});
+      end
+      taken[sample] = $realtime;
+      host.read(REG_PRODUCTS, products[sample]);
+      host.read(REG_CYCLES_SNAP, snapshot[sample]);
+    end
+
+    window_products = longint'(products[1]) - longint'(products[0]);
+    window_cycles = longint'(snapshot[1]) - longint'(snapshot[0]);
+    if (window_cycles <= 0 || window_products <= 0 || products[1] >= summary[2])
+      bench_error($sformatf("%s: window of %0d products in %0d cycles is not inside the job", figure,
+                            window_products, window_cycles));
+    $display("[%t] %s: %0d products in %0d cycles, from %0d to %0d", $time, figure, window_products, window_cycles,
+             products[0], products[1]);
+    if (per_lane_too) begin
+      $display("FIGURE lane_products_per_kcycle %0d", window_products * 1000 / (window_cycles * LANES * TILES));
+      $display("FIGURE window_start_ns %0d", longint'(taken[0] / 1ns));
+      $display("FIGURE window_end_ns %0d", longint'(taken[1] / 1ns));
+    end
+    $display("FIGURE %s %0d", figure, window_products * 1000 / window_cycles);
+  endtask
+
+  task automatic run_injected(string name, traffic_t traffic, int cause);
+    logic [31:0] status;
+    load_case(name);
+    program_case();
+    start_job(traffic, 0);
+    wait_job(status);
+    check_job(status, STATUS_ERROR | (cause << 4));
+    $display("[%t] %s: stopped by the injected error response, STATUS 0x%08h", $time, name, status);
+  endtask
+
+  task automatic expect_tiles_idle();
+    logic [31:0] value;
+    logic [31:0] products;
+    longint sum = 0;
+    host.read(REG_PRODUCTS, products);
+    for (int tile = 0; tile < TILES; tile++) begin
+      host.read(REG_TILE_BASE + 12'(16 * tile), value);
+      sum += value;
+      host.expect_read(REG_TILE_BASE + 12'(16 * tile + 4), 0, "TILE_STATUS after the job");
+    end
+    if (sum != products)
+      bench_error($sformatf("TILE_PRODUCTS add up to %0d, PRODUCTS is %0d", sum, products));
+    host.expect_read(REG_TILE_FLAGS, 0, "TILE_FLAGS in stepping A");
+  endtask
+
+  // runs
+  task automatic run_workload();
+    logic [31:0] status;
+    load_case("workload");
+    program_case();
+    start_job(traffic_ideal(16), 1);
+    measure_rate("engine_products_per_kcycle", 1);
+    wait_job(status);
+    check_job(status, summary[0]);
+    expect_tiles_idle();
+  endtask
+
+  task automatic run_even_rows();
+    logic [31:0] status;
+    load_case("even_rows");
+    program_case();
+    start_job(traffic_ideal(16), 1);
+    measure_rate("even_rows_products_per_kcycle", 0);
+    wait_job(status);
+    check_job(status, summary[0]);
+  endtask
+
+  task automatic run_random();
+    run_cases('{"rand0", "rand1", "rand2", "rand3", "shared_beats", "dense_row"}, traffic_ordinary());
+  endtask
+
+  task automatic run_batches();
+    run_cases('{"big_panel", "self_conflict", "alias", "long_row"}, traffic_ordinary());
+  endtask
+
+  task automatic run_slots();
+    run_cases('{"slot_distance", "lane_conflict"}, traffic_ideal(4));
+  endtask
+
+  task automatic run_axi_extremes();
+    traffic_t traffic;
+
+    // data the cycle new_value the address, nothing held back
+    traffic = traffic_ideal(0);
+    run_case("rand1", traffic);
+
+    // every channel throttled
+    traffic = traffic_throttled(traffic_ordinary(), 10);
+    run_case("shared_beats", traffic);
+
+    // long and widely spread latency, out of order between ids
+    traffic = traffic_ordinary();
+    traffic.ar_ready_pct = 100;
+    traffic.r_valid_pct = 100;
+    traffic.read_latency_min = 150;
+    traffic.read_latency_max = 600;
+    traffic.write_latency_min = 100;
+    traffic.write_latency_max = 500;
+    run_case("rand2", traffic);
+
+    // one read burst outstanding at a time
+    traffic = traffic_ordinary();
+    traffic.read_outstanding_max = 1;
+    run_case("rand3", traffic);
+
+    // half rate on every channel with latency from 0 to 200 cycles
+    traffic = traffic_throttled(traffic_ordinary(), 50);
+    traffic.read_latency_min = 0;
+    traffic.read_latency_max = 200;
+    traffic.write_latency_min = 0;
+    traffic.write_latency_max = 200;
+    run_case("dense_row", traffic);
+  endtask
+
+  task automatic run_errors();
+    traffic_t traffic;
+
+    // read error response in mid-burst, half way through the job
+    run_case("rand1", traffic_ordinary());
+    traffic = traffic_ordinary();
+    traffic.read_error_burst = fabric.read_bursts / 2;
+    traffic.read_error_beat = 1;
+    traffic.read_error_resp = RESP_SLVERR;
+    run_injected("rand1", traffic, 1);
+
+    // write error response
+    run_case("rand2", traffic_ordinary());
+    traffic = traffic_ordinary();
+    traffic.write_error_burst = fabric.write_bursts / 2;
+    traffic.write_error_resp = RESP_DECERR;
+    run_injected("rand2", traffic, 2);
+
+    run_case("rand3", traffic_ordinary());
+
+    // errors found in the data, in mid-job
+    run_case("err_long_brow", traffic_ordinary());
+    run_case("rand0", traffic_ordinary());
+    run_case("err_brow_range", traffic_ordinary());
+    run_case("rand0", traffic_ordinary());
+  endtask
+
+  // the first access new_value a core reset finds the job registers at their reset values
+  task automatic access_after_core_reset();
+    logic [31:0] value;
+    host.expect_read(REG_A_ROWS, 0, "first access after rst_n rises");
+    host.read(REG_STATUS, value);
+    if ((value & ~STATUS_BUSY) != 0)
+      bench_error($sformatf("STATUS 0x%08h after a core reset", value));
+  endtask
+
+  // a start that the core has executed must not run again after a core reset
+  task automatic start_under_reset(bit while_acknowledged);
+    load_case("rand0");
+    program_case();
+    host.write(REG_STATUS, STATUS_DONE | STATUS_ERROR);
+    fabric.begin_job(traffic_ideal(4), 1);
+    fork
+      host.write(REG_CTRL, 1);
+      begin
+        if (while_acknowledged) begin
+          wait (reg_ack === 1'b1);
+          #(any_time(0ns, 5ns));
+        end else begin
+          wait (axi_rd_arvalid === 1'b1);
+          if (reg_ack === 1'b1)
+            bench_error("the start was acknowledged before the job's first read, so the reset cannot fall between");
+          #(any_time(0ns, 0.8ns));
+        end
+        core_reset(any_time(2ns, 8ns));
+      end
+    join
+    wait_cycles(2000);
+    host.expect_read(REG_STATUS, 0, "STATUS after a core reset during an executed start");
+  endtask
+
+  task automatic run_core_reset();
+    logic [31:0] value;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    longint unsigned waited;
+
+    // in mid-burst on the write data channel
+    load_case("dense_row");
+    program_case();
+    start_job(traffic_ordinary(), 1);
+    waited = core_cycle;
+    while (fabric.burst_beats == 0) begin
+      @(posedge clk);
+      if (core_cycle - waited > job_timeout_cycles)
+        bench_error("dense_row: no write burst of more than one beat");
+    end
+    #(any_time(0ns, 0.8ns));
+    $display("[%t] core reset after beat %0d of a write burst", $time, fabric.burst_beats);
+    core_reset(any_time(2ns, 40ns));
+    access_after_core_reset();
+    run_case("rand0", traffic_ordinary());
+
+    // in mid-row, while the tiles hold partial sums
+    load_case("rand2");
+    program_case();
+    start_job(traffic_ordinary(), 1);
+    waited = core_cycle;
+    while (fabric.read_beats[ARID_B_VALUES] == 0 || fabric.write_beats != 0) begin
+      @(posedge clk);
+      if (core_cycle - waited > job_timeout_cycles || fabric.write_beats != 0)
+        bench_error("rand2: no B value arrived before the first write");
+    end
+    wait_cycles(rng.range(0, 30));
+    #(any_time(0ns, 0.8ns));
+    $display("[%t] core reset after %0d B value beats, before any write", $time,
+             fabric.read_beats[ARID_B_VALUES]);
+    core_reset(any_time(2ns, 40ns));
+    access_after_core_reset();
+    run_case("rand2", traffic_ordinary());
+
+    // during register reads, which return the whole old or the whole reset value
+    for (int trial = 0; trial < 4; trial++) begin
+      old_value = rng.next() & ~32'h3 | 32'h100;
+      host.write(REG_A_ROWPTR_LO, old_value);
+      host.expect_read(REG_A_ROWPTR_LO, old_value, "A_ROWPTR_LO before the core reset");
+      fork
+        host.read(REG_A_ROWPTR_LO, value);
+        begin
+          wait (reg_req === 1'b1);
+          #(any_time(0ns, 30ns * (trial + 1)));
+          core_reset(any_time(2ns, 30ns));
+        end
+      join
+      if (value !== old_value && value !== 0)
+        bench_error($sformatf("read during a core reset returned 0x%08h, neither 0x%08h nor 0", value, old_value));
+      $display("[%t] read during a core reset returned the %s value", $time, value === old_value ? "old" : "reset");
+      wait_idle();
+    end
+
+    // during a register write
+    new_value = rng.next() & 32'hFFFFFF | 32'h1;
+    fork
+      host.write(REG_A_ROWS, new_value);
+      begin
+        wait (reg_req === 1'b1);
+        #(any_time(0ns, 100ns));
+        core_reset(any_time(2ns, 30ns));
+      end
+    join
+    host.read(REG_A_ROWS, value);
+    if (value !== new_value && value !== 0)
+      bench_error($sformatf("A_ROWS 0x%08h after a write during a core reset, neither 0x%08h nor 0", value, new_value));
+    wait_idle();
+
+    // during the start, once the job has begun, and again while reg_ack is high
+    start_under_reset(0);
+    start_under_reset(1);
+    run_case("rand0", traffic_ordinary());
+  endtask
+
+  task automatic run_reg_reset();
+    logic [31:0] value;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] status;
+    bit completed;
+
+    // in mid-write, the write is either done once or dropped
+    old_value = 32'h00123456;
+    host.write(REG_A_ROWS, old_value);
+    for (int trial = 0; trial < 3; trial++) begin
+      new_value = rng.next() & 32'hFFFFFF;
+      fork
+        host.access(1, REG_A_ROWS, new_value, value, completed);
+        begin
+          wait (reg_req === 1'b1);
+          #(any_time(0ns, 40ns * (trial + 1)));
+          reg_port_reset(any_time(5ns, 60ns));
+        end
+      join
+      host.read(REG_A_ROWS, value);
+      if (value !== old_value && value !== new_value)
+        bench_error($sformatf("A_ROWS 0x%08h after a write cut by reg_rst_n, neither 0x%08h nor 0x%08h", value, old_value,
+                              new_value));
+      $display("[%t] write cut by reg_rst_n was %s", $time, value === new_value ? "performed" : "dropped");
+      old_value = value;
+    end
+
+    // in mid-read, the next read must get its own data
+    fork
+      host.access(0, REG_ID, 0, value, completed);
+      begin
+        wait (reg_req === 1'b1);
+        #(any_time(20ns, 100ns));
+        reg_port_reset(any_time(5ns, 60ns));
+      end
+    join
+    host.expect_read(REG_A_ROWS, old_value, "first read after reg_rst_n rises");
+
+    // in mid-job, the job goes on
+    load_case("rand2");
+    program_case();
+    start_job(traffic_ordinary(), 1);
+    wait_cycles(150);
+    fork
+      host.access(0, REG_STATUS, 0, value, completed);
+      begin
+        wait (reg_req === 1'b1);
+        #(any_time(0ns, 80ns));
+        reg_port_reset(any_time(5ns, 60ns));
+      end
+    join
+    host.expect_read(REG_ID, ID_VALUE, "first read after reg_rst_n rises in mid-job");
+    wait_job(status);
+    check_job(status, summary[0]);
+  endtask
+
+  // cases by name, for debugging: +test=case +case=NAME[,NAME] [+traffic=ideal|ordinary|slow] [+interleave=0]
+  task automatic run_named_case();
+    string name;
+    string kind;
+    int interleave;
+    int first;
+    traffic_t traffic;
+
+    name = "rand0";
+    kind = "ordinary";
+    void'($value$plusargs("case=%s", name));
+    void'($value$plusargs("traffic=%s", kind));
+    case (kind)
+      "ideal": traffic = traffic_ideal(8);
+      "slow": traffic = traffic_throttled(traffic_ordinary(), 20);
+      default: traffic = traffic_ordinary();
+    endcase
+    if ($value$plusargs("interleave=%d", interleave))
+      traffic.interleave = interleave != 0;
+    first = 0;
+    for (int index = 0; index <= name.len(); index++) begin
+      if (index == name.len() || name[index] == ",") begin
+        run_case(name.substr(first, index - 1), traffic);
+        first = index + 1;
+      end
+    end
+  endtask
+
+  task automatic run_registers();
+    logic [11:0] writable [$];
+    logic [11:0] unmapped [$];
+    logic [11:0] read_only [$];
+    logic [31:0] patterns [$];
+    logic [31:0] value;
+    logic [31:0] products;
+    logic [31:0] snapshot;
+    logic [31:0] status;
+    bit [63:0] next_writes [$];
+    traffic_t slow;
+
+    for (logic [11:0] address = 12'h010; address <= 12'h054; address += 4)
+      writable.push_back(address);
+    writable.push_back(REG_A_ROWS);
+    writable.push_back(REG_B_ROWS);
+    unmapped = '{12'h00C, 12'h058, 12'h05C, 12'h068, 12'h06C, 12'h074, 12'h07C, 12'h08C, 12'h0EC, 12'h0F4, 12'h0FC,
+                 12'h108, 12'h10C, 12'h118, 12'h13C, 12'h100 + 12'(16 * TILES), 12'h104 + 12'(16 * TILES), 12'h800,
+                 12'hFFC};
+    read_only = '{REG_ID, REG_C_NNZ, REG_PRODUCTS, REG_CYCLES, REG_CYCLES_SNAP, REG_TILE_FLAGS};
+    for (int tile = 0; tile < TILES; tile++) begin
+      read_only.push_back(REG_TILE_BASE + 12'(16 * tile));
+      read_only.push_back(REG_TILE_BASE + 12'(16 * tile + 4));
+    end
+
+    // reset values, once the row buffers are cleared
+    wait_idle();
+    host.expect_read(REG_ID, ID_VALUE, "ID");
+    host.expect_read(REG_CTRL, 0, "CTRL reads 0");
+    host.expect_read(REG_STATUS, 0, "STATUS after reset");
+    foreach (writable[index])
+      host.expect_read(writable[index], 0, "reset value");
+    foreach (read_only[index]) begin
+      if (read_only[index] != REG_ID)
+        host.expect_read(read_only[index], 0, "reset value");
+    end
+
+    // every writable register, back to back
+    host.idle_max = 0;
+    foreach (writable[index]) begin
+      if (writable[index][2] && writable[index] < REG_A_ROWS)
+        patterns.push_back(rng.next() & 32'hFF);
+      else if (writable[index] >= REG_A_ROWS)
+        patterns.push_back(rng.next() & 32'hFFFFFF);
+      else
+        patterns.push_back(rng.next() & ~32'h3);
+      host.write(writable[index], patterns[index]);
+    end
+    foreach (writable[index])
+      host.expect_read(writable[index], patterns[index], "read back");
+
+    // unmapped and read-only addresses
+    foreach (unmapped[index]) begin
+      host.write(unmapped[index], rng.next());
+      host.expect_read(unmapped[index], 0, "unmapped address");
+    end
+    foreach (read_only[index])
+      host.write(read_only[index], rng.next());
+    host.write(REG_STATUS, STATUS_BUSY);
+    host.expect_read(REG_ID, ID_VALUE, "ID after a write to it");
+    host.expect_read(REG_STATUS, 0, "STATUS after writing its busy bit");
+    foreach (read_only[index]) begin
+      if (read_only[index] != REG_ID)
+        host.expect_read(read_only[index], 0, "read-only register after a write");
+    end
+    foreach (writable[index])
+      host.expect_read(writable[index], patterns[index], "read back after writes elsewhere");
+
+    // address bits 1:0 are ignored
+    host.expect_read(REG_ID | 12'h3, ID_VALUE, "ID at byte 3");
+    host.write(REG_A_ROWS | 12'h2, 32'h0000ABCD);
+    host.expect_read(REG_A_ROWS | 12'h1, 32'h0000ABCD, "A_ROWS written and read at unaligned bytes");
+
+    // the next job's registers, written while this one runs
+    load_case("rand3");
+    for (int index = 0; index < case_write_count; index++)
+      next_writes.push_back(case_writes[index]);
+    slow = traffic_ordinary();
+    slow.ar_ready_pct = 40;
+    slow.r_valid_pct = 40;
+    load_case("big_panel");
+    program_case();
+    start_job(slow, 1);
+    host.read(REG_PRODUCTS, products);
+    host.read(REG_CYCLES_SNAP, snapshot);
+    host.expect_read(REG_CYCLES_SNAP, snapshot, "CYCLES_SNAP with no PRODUCTS read between");
+    host.read(REG_CYCLES, value);
+    if (value <= snapshot)
+      bench_error($sformatf("CYCLES %0d not past the snapshot %0d while busy", value, snapshot));
+    foreach (next_writes[index])
+      host.write(next_writes[index][43:32], next_writes[index][31:0]);
+    host.write(REG_CTRL, 1);
+    host.read(REG_STATUS, status);
+    if (!status[0])
+      bench_error("big_panel ended before the writes for the next job, so they were not made while busy");
+    host.read(REG_PRODUCTS, value);
+    if (value < products)
+      bench_error($sformatf("PRODUCTS went down from %0d to %0d in a job", products, value));
+    host.read(REG_CYCLES_SNAP, value);
+    if (value <= snapshot)
+      bench_error($sformatf("CYCLES_SNAP %0d not past the earlier snapshot %0d", value, snapshot));
+    wait_job(status);
+    check_job(status, summary[0]);
+
+    // the start written while busy was ignored
+    wait_cycles(1000);
+    host.expect_read(REG_STATUS, STATUS_DONE, "STATUS after a start written while busy");
+    host.read(REG_CYCLES, value);
+    host.expect_read(REG_CYCLES, value, "CYCLES while idle");
+    expect_tiles_idle();
+
+    // write-1-to-clear
+    host.write(REG_STATUS, STATUS_ERROR | STATUS_BUSY);
+    host.expect_read(REG_STATUS, STATUS_DONE, "STATUS after clearing error alone");
+    host.write(REG_STATUS, STATUS_DONE);
+    host.expect_read(REG_STATUS, 0, "STATUS after clearing done");
+
+    // those registers serve the next job
+    load_case("rand3");
+    start_job(traffic_ordinary(), 1);
+    wait_job(status);
+    check_job(status, summary[0]);
+
+    // error and cause clear together
+    run_case("err_brow_range", traffic_ordinary());
+    host.write(REG_STATUS, STATUS_DONE);
+    host.expect_read(REG_STATUS, summary[0], "STATUS after clearing done alone");
+    host.write(REG_STATUS, STATUS_ERROR);
+    host.expect_read(REG_STATUS, 0, "STATUS after clearing error");
+  endtask
+
+  initial begin
+    string test;
+    real period_ns;
+
+    test = "workload";
+    period_ns = 0.9;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("timeout_cycles=%d", job_timeout_cycles));
+    rng = new(run_seed() * 13 + 1);
+    $timeformat(-9, 1, " ns", 0);
+    clk_half = period_ns * 1ns / 2;
+    $display("test %s, seed %0d, clk period %0.3f ns", test, run_seed(), period_ns);
+
+    fork
+      forever #(clk_half) clk = ~clk;
+      begin
+        #(1ps * rng.range(1, 2 * REG_CLK_HALF_PS));
+        forever #(1ps * REG_CLK_HALF_PS) reg_clk = ~reg_clk;
+      end
+      begin
+        #(WATCHDOG);
+        bench_error($sformatf("watchdog: run %s still going at %0t", test, $time));
+      end
+    join_none
+
+    // power-on reset, released at arbitrary times
+    #(any_time(60ns, 90ns));
+    checks_on = 1;
+    #(any_time(1ns, 20ns));
+    reg_rst_n = 1;
+    #(any_time(1ns, 20ns));
+    rst_n = 1;
+
+    case (test)
+      "workload": run_workload();
+      "random": run_random();
+      "batches": run_batches();
+      "slots": run_slots();
+      "even_rows": run_even_rows();
+      "axi_extremes": run_axi_extremes();
+      "errors": run_errors();
+      "core_reset": run_core_reset();
+      "reg_reset": run_reg_reset();
+      "registers": run_registers();
+      "case": run_named_case();
+      default: bench_error({"unknown test ", test});
+    endcase
+
+    completed = 1;
+    $finish;
+  end
+
+  final begin
+    if (failures == 0 && completed) begin
+      $display("BENCH PASS");
+    end else begin
+      if (failures == 0)
+        $display("the run stopped before its sequence was complete");
+      else
+        $display("first failure: %s", first_failure);
+      $display("BENCH FAIL");
+    end
+  end
+
+endmodule
