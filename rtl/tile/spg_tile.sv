@@ -467,7 +467,7 @@ module spg_tile
   value_word_latency : assert property (
     @(posedge clk) disable iff (!core_rst_n)
     xbar_rsp_valid_q[0] && !value_waiting && !operand_hold
-    |=> operand_word == $past(xbar_rsp_data_q[BWORD_W-1:0])
+    |=> operand_word === $past(xbar_rsp_data_q[BWORD_W-1:0])
   );
 
 endmodule
