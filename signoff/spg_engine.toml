@@ -1,0 +1,52 @@
+include = "signoff/spg_engine.limits.toml"
+design = "designs/spg_engine.json"
+patience = 3
+
+[files]
+synth = "build/spg_engine/synth.v"
+def = "build/spg_engine/final.def"
+gds = "build/spg_engine/final.gds"
+
+[limits]
+# the planned size is 32,000 cells at the top level, so the synthesized netlist may hold 48,000
+size_ratio = 0.75
+
+[[mode]]
+name = "func"
+sdc = ["constraints/spg_engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/spg_engine_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "spg_tile"
+lef = "build/spg_tile/abstract/spg_tile.lef"
+gds = "build/spg_tile/final.gds"
+lib = { slow = "build/spg_tile/abstract/spg_tile_SS.lib", typical = "build/spg_tile/abstract/spg_tile_TT.lib", fast = "build/spg_tile/abstract/spg_tile_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis"

@@ -1,0 +1,57 @@
+include = "signoff/spg_tile.limits.toml"
+design = "designs/spg_tile.json"
+patience = 3
+
+[files]
+synth = "build/spg_tile/synth.v"
+def = "build/spg_tile/final.def"
+gds = "build/spg_tile/final.gds"
+
+[limits]
+# the planned size is 72,000 cells a tile, so the synthesized netlist may hold 108,000
+size_ratio = 0.75
+
+[[mode]]
+name = "func"
+sdc = ["constraints/spg_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/spg_tile_shift.sdc"]
+
+# tile ports have half the period on each side of the pin
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis"
+
+[[allow]]
+what = "unread_input"
+names = ["spare_in", "test_mode", "scan_in"]
+reason = "spare pins for a metal-only change, the test mode that the tile does not use, and scan inputs that only the stitched netlist reads"
