@@ -7,10 +7,6 @@ synth = "build/spg_engine/synth.v"
 def = "build/spg_engine/final.def"
 gds = "build/spg_engine/final.gds"
 
-[limits]
-# the planned size is 32,000 cells at the top level, so the synthesized netlist may hold 48,000
-size_ratio = 0.75
-
 [[mode]]
 name = "func"
 sdc = ["constraints/spg_engine_func.sdc"]

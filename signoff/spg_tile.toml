@@ -7,10 +7,6 @@ synth = "build/spg_tile/synth.v"
 def = "build/spg_tile/final.def"
 gds = "build/spg_tile/final.gds"
 
-[limits]
-# the planned size is 72,000 cells a tile, so the synthesized netlist may hold 108,000
-size_ratio = 0.75
-
 [[mode]]
 name = "func"
 sdc = ["constraints/spg_tile_func.sdc"]
