@@ -38,7 +38,13 @@ set axi_outputs [get_ports {axi_rd_arvalid axi_rd_arid* axi_rd_araddr* axi_rd_ar
   axi_wr_wvalid axi_wr_wdata* axi_wr_wstrb* axi_wr_wlast axi_wr_bready}]
 set reg_inputs [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
 set reg_outputs [get_ports {reg_ack reg_rdata*}]
-# the last of the top's own chains holds the register-port flops, the later delay on it replaces the core one
+# the last of the top's own chains holds the register-port flops, every other chain shifts on the core clock
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 19} {incr chain} {
+  lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
 set reg_scan_in [get_ports {scan_in[19]}]
 set reg_scan_out [get_ports {scan_out[19]}]
 

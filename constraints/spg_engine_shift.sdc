@@ -14,8 +14,8 @@ source [file join [file dirname [info script]] spg_engine_common.sdc]
 
 # every port at 40% of the shift period, chains on the core clock
 set core [at_mean_arrival clk]
-set core_inputs [concat $axi_inputs [get_ports scan_in*]]
-set core_outputs [concat $axi_outputs [get_ports scan_out*]]
+set core_inputs [concat $axi_inputs $core_scan_in]
+set core_outputs [concat $axi_outputs $core_scan_out]
 set_input_delay {*}$core -max 4000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 4000 $core_outputs

@@ -50,5 +50,5 @@ export SCAN_FIRST_PORT := 16
 export SCAN_STITCHED := 1
 
 # placement
-export PLACE_DENSITY := 0.60
+export PLACE_DENSITY := 0.75
 export SETUP_TARGET_PS := -45
