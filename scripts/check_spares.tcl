@@ -87,7 +87,7 @@ for {set x $core_x0} {$x <= $core_x1} {set x [expr {$x + $step}]} {
     set inside 0
     foreach hole $holes {
       lassign $hole x0 y0 x1 y1
-      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
         set inside 1
         break
       }

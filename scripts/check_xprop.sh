@@ -1,29 +1,60 @@
 #!/bin/sh
-# usage: check_xprop.sh [RTL_DIR]
+# usage: check_xprop.sh [RTL_DIR [TILE_NETLIST]]
+# PLATFORM_DIR comes from the environment of make when a netlist is given
 rtl=${1:-rtl}
-work=build/checks/xprop/$(echo "$rtl" | tr / _)
-key=spg_engine_xprop
-outputs=7
+tile_netlist=$2
+work=build/checks/xprop
+failures=0
 
-fail() {
-  echo "FAIL  xprop: $1"
-  scripts/pending_row.sh set $key "$1"
-  exit 1
+# run one harness in the four-state simulator and hold its control outputs to no unknown cycle
+check() {
+  key=$1
+  kind=$2
+  top=$3
+  outputs=$4
+  shift 4
+  log=$work/$key.log
+  for file in "$@"; do
+    if [ ! -s "$file" ]; then
+      result "$key" 1 "missing input $file"
+      return
+    fi
+  done
+  if ! tools/four_state_sim.sh "$kind" "$top" "$work/$key" "$@" > "$log" 2>&1; then
+    result "$key" 1 "the simulator stopped, see $log"
+    return
+  fi
+  grep '^output \|^unknown ' "$log"
+  checked=$(grep -c '^output .* unknown in [0-9]* of [1-9][0-9]* ' "$log")
+  unknown=$(awk '/^output .* unknown in/ && $5 > 0 { printf "%s%s in %s of %s cycles", sep, $2, $5, $7; sep = ", " }' "$log")
+  if [ "$checked" -ne "$outputs" ]; then
+    result "$key" 1 "$checked of $outputs control outputs reported in $log"
+  elif [ -n "$unknown" ]; then
+    result "$key" 1 "unknown after reset: $unknown"
+  else
+    result "$key" 0 "no control output unknown once the resets have been released for 8 cycles"
+  fi
 }
 
-for file in "$rtl/spg_pkg.sv" "$rtl/spg_engine.sv"; do
-  [ -f "$file" ] || fail "missing input $file"
-done
+result() {
+  if [ "$2" -eq 0 ]; then
+    echo "PASS  $1: $3"
+    scripts/pending_row.sh clear "$1"
+  else
+    echo "FAIL  $1: $3"
+    scripts/pending_row.sh set "$1" "$3"
+    failures=$((failures + 1))
+  fi
+}
 
-sources="$rtl/spg_pkg.sv $(ls $rtl/lib/*.sv $rtl/tile/*.sv $rtl/top/*.sv) $rtl/spg_engine.sv $(ls $rtl/models/*.v)"
-tools/four_state_sim.sh rtl xprop_harness "$work" $sources tests/checks/icg_cell.v tests/checks/xprop_harness.sv \
-  > "$work.log" 2>&1 || fail "the simulator stopped, see $work.log"
-grep '^output \|^unknown ' "$work.log"
+mkdir -p $work
+check spg_engine_xprop rtl xprop_harness 7 "$rtl/spg_pkg.sv" $(ls $rtl/lib/*.sv $rtl/tile/*.sv $rtl/top/*.sv) \
+  "$rtl/spg_engine.sv" $(ls $rtl/models/*.v) tests/checks/icg_cell.v tests/checks/xprop_monitor.sv tests/checks/xprop_harness.sv
 
-checked=$(grep -c '^output .* unknown in [0-9]* of [1-9][0-9]* ' "$work.log")
-[ "$checked" -eq $outputs ] || fail "$checked of $outputs control outputs reported in $work.log"
-unknown=$(awk '/^output .* unknown in/ && $5 > 0 { printf "%s%s in %s of %s cycles", sep, $2, $5, $7; sep = ", " }' "$work.log")
-[ -z "$unknown" ] || fail "unknown after reset: $unknown"
+if [ -n "$tile_netlist" ]; then
+  scripts/kit_cells.sh $work/cells tables || result spg_tile_xprop 1 "no cell models under $PLATFORM_DIR"
+  check spg_tile_xprop netlist xprop_tile_harness 7 $work/cells/*.v $(ls $rtl/models/*.v) "$tile_netlist" \
+    tests/checks/xprop_monitor.sv tests/checks/xprop_tile_harness.sv
+fi
 
-echo "PASS  xprop: no control output unknown once the resets have been released for 8 cycles"
-scripts/pending_row.sh clear $key
+[ "$failures" -eq 0 ]

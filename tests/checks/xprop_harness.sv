@@ -4,7 +4,6 @@ module xprop_harness
   import spg_pkg::*;
 ;
   localparam int RESET_REG_CYCLES = 4;
-  localparam int SETTLE_CYCLES = 8;
   localparam int RUN_CYCLES = 600;
 
   logic clk = 1'b0;
@@ -59,58 +58,30 @@ module xprop_harness
 
   spg_engine dut (.*);
 
-  // control outputs, sampled at each edge of their own clock once its reset has been released for
-  // SETTLE_CYCLES of that clock
-  localparam int CORE_OUTPUTS = 6;
-  string core_names [CORE_OUTPUTS] = '{"axi_rd_arvalid", "axi_rd_rready", "axi_wr_awvalid", "axi_wr_wvalid",
-                                       "axi_wr_wlast", "axi_wr_bready"};
-  logic [CORE_OUTPUTS-1:0] core_outputs;
-  int core_unknown [CORE_OUTPUTS];
-  int reg_ack_unknown = 0;
-  int core_checked = 0;
-  int reg_checked = 0;
-  int core_released = 0;
-  int reg_released = 0;
+  // control outputs, each sampled on its own clock once its reset has been released for 8 cycles
+  xprop_monitor #(
+    .OUTPUTS(6),
+    .NAMES("axi_rd_arvalid axi_rd_rready axi_wr_awvalid axi_wr_wvalid axi_wr_wlast axi_wr_bready")
+  ) u_core (
+    .clk(clk),
+    .reset_n(rst_n),
+    .outputs({axi_wr_bready, axi_wr_wlast, axi_wr_wvalid, axi_wr_awvalid, axi_rd_rready, axi_rd_arvalid})
+  );
 
-  assign core_outputs = {axi_wr_bready, axi_wr_wlast, axi_wr_wvalid, axi_wr_awvalid, axi_rd_rready, axi_rd_arvalid};
-
-  always @(posedge clk) begin
-    if (rst_n)
-      core_released <= core_released + 1;
-    if (core_released >= SETTLE_CYCLES) begin
-      core_checked <= core_checked + 1;
-      for (int index = 0; index < CORE_OUTPUTS; index++)
-        if ($isunknown(core_outputs[index])) begin
-          if (core_unknown[index] == 0)
-            $display("unknown %s at %0t", core_names[index], $time);
-          core_unknown[index]++;
-        end
-    end
-  end
-
-  always @(posedge reg_clk) begin
-    if (reg_rst_n)
-      reg_released <= reg_released + 1;
-    if (reg_released >= SETTLE_CYCLES) begin
-      reg_checked <= reg_checked + 1;
-      if ($isunknown(reg_ack)) begin
-        if (reg_ack_unknown == 0)
-          $display("unknown reg_ack at %0t", $time);
-        reg_ack_unknown++;
-      end
-    end
-  end
+  xprop_monitor #(
+    .CLOCK("reg_clk"),
+    .NAMES("reg_ack")
+  ) u_register (
+    .clk(reg_clk),
+    .reset_n(reg_rst_n),
+    .outputs(reg_ack)
+  );
 
   initial begin
-    foreach (core_unknown[index])
-      core_unknown[index] = 0;
     repeat (RESET_REG_CYCLES) @(posedge reg_clk);
     rst_n <= 1'b1;
     reg_rst_n <= 1'b1;
     repeat (RUN_CYCLES) @(posedge clk);
-    foreach (core_names[index])
-      $display("output %s unknown in %0d of %0d clk cycles", core_names[index], core_unknown[index], core_checked);
-    $display("output reg_ack unknown in %0d of %0d reg_clk cycles", reg_ack_unknown, reg_checked);
     $finish;
   end
 
