@@ -6,7 +6,8 @@ include flow/common.mk
 include tools/tools.mk
 include flow/$(LEVEL)/config.mk
 
-BUILD := build/$(LEVEL)
+BUILD_ROOT ?= build
+BUILD := $(BUILD_ROOT)/$(LEVEL)
 STAMPS := $(BUILD)/.stamps
 export LEVEL
 export FLOW_DIR := flow
@@ -137,16 +138,21 @@ $(BUILD)/reports/check.ok: $(BUILD)/place.odb scripts/check_layout.tcl
 timing-check: $(BUILD)/place.odb
 	@scripts/check_timing.sh $(LEVEL) place dplace $(SETUP_TARGET_PS)
 
+# A make of another level must not inherit this level's exported settings, so they are taken out of its
+# environment.
+level_variables := $(sort $(shell sed -n 's/^export \([A-Z_0-9]*\) .*/\1/p' flow/common.mk flow/*/config.mk))
+level_make = env $(addprefix -u ,$(level_variables)) $(MAKE)
+
 # every level as far as the flow goes today
 ci-flow:
 	status=0; \
-	$(MAKE) -k LEVEL=spg_tile place check timing-check abstract || status=1; \
-	$(MAKE) -k LEVEL=spg_engine place check timing-check || status=1; \
+	$(level_make) -k LEVEL=spg_tile place check timing-check abstract || status=1; \
+	$(level_make) -k LEVEL=spg_engine place check timing-check || status=1; \
 	exit $$status
 
 # level-qualified forms, such as spg_engine-place
 $(foreach level,$(LEVELS),$(foreach target,synth floorplan place cts route eco abstract images check timing-check,\
-  $(eval $(level)-$(target): ; $$(MAKE) LEVEL=$(level) $(target))))
+  $(eval $(level)-$(target): ; $$(level_make) LEVEL=$(level) $(target))))
 
 # a script of one's own on a stage database, such as make session SCRIPT=paths.tcl DB=cts.odb
 DB ?= place.odb

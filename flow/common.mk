@@ -22,9 +22,9 @@ export LIBS_FF := $(call corner_libs,FF)
 export SYNTH_LIBS := $(filter %_LVT_SS_nldm_211120.lib.gz %_LVT_SS_nldm_220122.lib.gz %_LVT_SS_nldm_220123.lib \
                       %_RVT_SS_nldm_220122.lib.gz,$(LIBS_SS))
 
-# DFFHQx4 and DFFLQx4 have no scan twin, and the scan cells come in only at the flop swap
-# the RVT buffers are loaded only as the port driver of the constraints
-export DONT_USE := *_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* SDF* ICGx*DC*
+# DFFHQx4 and DFFLQx4 have no scan twin, the scan cells come in only at the flop swap, and the RVT
+# buffers are loaded only as the port driver of the constraints
+export DONT_USE := *_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICGx*DC*
 export DONT_USE_SLVT := DFF*_SL SDF*_SL ICG*_SL DHL*_SL DLL*_SL
 
 # cells the stages use
@@ -36,6 +36,8 @@ export CLOCK_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
 export HOLD_BUFFER := BUFx2_ASAP7_75t_L
 export FILL_CELLS := $(foreach vt,L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
                      DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+# the reset synchronizers keep their flops with asynchronous clear, which have no scan twin
+export NONSCAN_FLOPS := DFFASRHQNx1_ASAP7_75t_L
 export SCAN_FLOP_MAP := DFFHQNx1_ASAP7_75t_L:SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L:SDFHx2_ASAP7_75t_L \
                         DFFHQNx3_ASAP7_75t_L:SDFHx3_ASAP7_75t_L DFFLQNx1_ASAP7_75t_L:SDFLx1_ASAP7_75t_L \
                         DFFLQNx2_ASAP7_75t_L:SDFLx2_ASAP7_75t_L DFFLQNx3_ASAP7_75t_L:SDFLx3_ASAP7_75t_L

@@ -49,7 +49,7 @@ foreach pair $::env(SCAN_FLOP_MAP) {
 set left {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[regexp {^(DFF|DHL|DLL)} $master]} {
+  if {[regexp {^(DFF|DHL|DLL)} $master] && $master ni $::env(NONSCAN_FLOPS)} {
     lappend left "[$inst getName] ($master)"
   }
 }

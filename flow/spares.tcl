@@ -147,23 +147,56 @@ foreach {master_name count} $::env(SPARE_GROUP) {
 lassign [core_box] core_x0 core_y0 core_x1 core_y1
 set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
-set wanted [expr {int(ceil($logic_area * $::env(SPARE_AREA_PCT) / 100.0 / $group_area))}]
-set columns [expr {max(int(ceil($core_width / $::env(SPARE_PITCH))), int(ceil(sqrt($wanted * $core_width / $core_height))))}]
-set rows [expr {max(int(ceil($core_height / $::env(SPARE_PITCH))), int(ceil(double($wanted) / $columns)))}]
-set pitch_x [expr {$core_width / $columns}]
-set pitch_y [expr {$core_height / $rows}]
+# repair and the clock tree add some tenth to the logic after this step, and the share counts against that
+set wanted [expr {int(ceil(1.1 * $logic_area * $::env(SPARE_AREA_PCT) / 100.0 / $group_area))}]
 
-set placed 0
-for {set row 0} {$row < $rows} {incr row} {
-  for {set column 0} {$column < $columns} {incr column} {
-    set x [expr {$core_x0 + ($column + 0.5) * $pitch_x}]
-    set y [expr {$core_y0 + ($row + 0.5) * $pitch_y}]
-    spare_group spare_${row}_${column} $x $y $::env(SPARE_GROUP)
-    incr placed
+# Points inside a macro and its halo need no spare, so the grid is made finer until enough points lie
+# outside the macros.
+lassign $::env(MACRO_HALO) halo_x halo_y
+set macro_boxes {}
+foreach inst [block_instances] {
+  set box [$inst getBBox]
+  lappend macro_boxes [list [expr {[$box xMin] / double($unit) - $halo_x}] [expr {[$box yMin] / double($unit) - $halo_y}] \
+    [expr {[$box xMax] / double($unit) + $halo_x}] [expr {[$box yMax] / double($unit) + $halo_y}]]
+}
+set pitch $::env(SPARE_PITCH)
+while {1} {
+  set columns [expr {int(ceil($core_width / $pitch))}]
+  set rows [expr {int(ceil($core_height / $pitch))}]
+  set pitch_x [expr {$core_width / $columns}]
+  set pitch_y [expr {$core_height / $rows}]
+  set points {}
+  for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+      set x [expr {$core_x0 + ($column + 0.5) * $pitch_x}]
+      set y [expr {$core_y0 + ($row + 0.5) * $pitch_y}]
+      set inside 0
+      foreach box $macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside} {
+        lappend points [list $row $column $x $y]
+      }
+    }
   }
+  if {[llength $points] >= $wanted} break
+  set pitch [expr {0.97 * $pitch}]
+}
+set chosen {}
+for {set k 0} {$k < $wanted} {incr k} {
+  lappend chosen [lindex $points [expr {$k * [llength $points] / $wanted}]]
+}
+
+foreach point $chosen {
+  lassign $point row column x y
+  spare_group spare_${row}_${column} $x $y $::env(SPARE_GROUP)
 }
 puts [format "spare groups: %d on a %d x %d grid, pitch %.1f x %.1f um, for %.1f um2 of logic" \
-  $placed $columns $rows $pitch_x $pitch_y $logic_area]
+  [llength $chosen] $columns $rows $pitch_x $pitch_y $logic_area]
 
 # level groups
 if {[file exists $::env(LEVEL_DIR)/spares.tcl]} {

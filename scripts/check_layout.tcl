@@ -147,12 +147,24 @@ foreach inst $cells {
   set master [[$inst getMaster] getName]
   if {[string match SDF* $master]} {
     lappend scan_flops $inst
-  } elseif {[regexp {^(DFF|DHL|DLL)} $master]} {
+  } elseif {[regexp {^(DFF|DHL|DLL)} $master] && $master ni $::env(NONSCAN_FLOPS)} {
     lappend plain "[$inst getName] $master"
   }
 }
 result scan_flops [expr {[llength $scan_flops] > 0 && ![llength $plain]}] \
   "[llength $scan_flops] scan flops, [llength $plain] without scan [lrange $plain 0 3]"
+
+# buffers and inverters of any kind, as repair uses them
+proc single_input {master} {
+  set inputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    if {[$mterm getIoType] eq "INPUT"} {
+      incr inputs
+    }
+  }
+  expr {$inputs == 1 && ![$master isSequential]}
+}
 
 # the next scan input or port on a net, through the buffers that repair puts on the way
 proc scan_successor {net} {
@@ -171,7 +183,7 @@ proc scan_successor {net} {
         if {[[$iterm getMTerm] getName] eq "SI"} {
           return [list flop $inst]
         }
-        if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        if {[single_input [$inst getMaster]]} {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
               lappend next_nets [$output getNet]
@@ -229,21 +241,37 @@ dict for {prefix boxes} $groups {
   set box [lindex $boxes 0]
   lappend centres [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
+# points inside a macro need no spare, and a hardened block holds its own
+set macro_boxes [lmap macro $macros { set box [$macro getBBox]; list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]] }]
 set farthest 0.0
+set farthest_point none
 for {set x [microns [$core xMin]]} {$x <= [microns [$core xMax]]} {set x [expr {$x + 2.0}]} {
   for {set y [microns [$core yMin]]} {$y <= [microns [$core yMax]]} {set y [expr {$y + 2.0}]} {
+    set covered 0
+    foreach box $macro_boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+        set covered 1
+        break
+      }
+    }
+    if {$covered} continue
     set nearest inf
     foreach centre $centres {
       lassign $centre cx cy
       set nearest [expr {min($nearest, hypot($x - $cx, $y - $cy))}]
     }
-    set farthest [expr {max($farthest, $nearest)}]
+    if {$nearest > $farthest} {
+      set farthest $nearest
+      set farthest_point [format "%.0f %.0f" $x $y]
+    }
   }
 }
 set share [expr {100.0 * $spare_area / max($logic_area, 1.0)}]
 result spare_area [expr {$share >= $::env(SPARE_AREA_PCT)}] \
   [format "%.2f %% of the cell area in %d groups, against %s %%" $share [dict size $groups] $::env(SPARE_AREA_PCT)]
-result spare_reach [expr {$farthest <= 40.0}] [format "farthest point %.1f um from a group, against 40 um" $farthest]
+result spare_reach [expr {$farthest <= 40.0}] \
+  [format "farthest point %.1f um from a group (at %s), against 40 um" $farthest $farthest_point]
 
 # supplies: every supply pin of every cell on a net
 set floating {}
