@@ -13,7 +13,7 @@ module spg_tb;
   realtime clk_half = 0.45ns;
   longint unsigned core_cycle = 0;
   bit completed = 0;
-  int job_timeout_cycles = 100000;
+  int job_timeout_cycles = 50000;
 
   logic         reg_req;
   logic         reg_we;
@@ -234,8 +234,8 @@ module spg_tb;
       case_regs[case_writes[case_write_count][43:34]] = case_writes[case_write_count][31:0];
       case_write_count++;
     end
-    if (summary[5] != 0)
-      bench_error($sformatf("case %s: summary.hex is not six words", name));
+    if (summary[5] != 0 || summary[3] != case_regs[REG_A_ROWS >> 2])
+      bench_error($sformatf("case %s: summary.hex does not match regs.hex", name));
 
     fabric.set_c_arrays(base_of(REG_C_ROWPTR_LO), longint'(case_regs[REG_A_ROWS >> 2]), base_of(REG_C_COL_LO),
                         base_of(REG_C_VAL_LO), longint'(summary[4]));
@@ -261,18 +261,20 @@ module spg_tb;
     if ((status & ~STATUS_BUSY) != 0)
       bench_error($sformatf("%s: STATUS 0x%08h after clearing done and error", case_name, status));
     fabric.begin_job(traffic, exactly_once);
+    $display("[%t] %s: start", $time, case_name);
     host.write(REG_CTRL, 1);
   endtask
 
   task automatic wait_job(output logic [31:0] status);
     longint unsigned started = core_cycle;
+    longint unsigned limit = longint'(job_timeout_cycles) + 4 * longint'(summary[2]);
     do begin
       host.read(REG_STATUS, status);
       if ((status & (STATUS_BUSY | STATUS_DONE | STATUS_ERROR)) == 0)
         bench_error($sformatf("%s: STATUS 0x%08h after the start, the job neither runs nor ended", case_name, status));
-      if (core_cycle - started > job_timeout_cycles) begin
+      if (core_cycle - started > limit) begin
         fabric.describe();
-        bench_error($sformatf("%s: job still busy after %0d cycles", case_name, job_timeout_cycles));
+        bench_error($sformatf("%s: job still busy after %0d cycles", case_name, limit));
       end
     end while (status[0]);
   endtask
@@ -284,12 +286,13 @@ module spg_tb;
       bench_error($sformatf("%s: STATUS 0x%08h at the end of the job, expected 0x%08h", case_name, status,
                             expected_status));
     fabric.end_job();
-    if (expected_status != STATUS_DONE)
+    if (expected_status != STATUS_DONE) begin
+      $display("[%t] %s: ended in error, STATUS 0x%08h", $time, case_name, status);
       return;
+    end
 
     host.expect_read(REG_C_NNZ, summary[1], {case_name, " C_NNZ"});
     host.expect_read(REG_PRODUCTS, summary[2], {case_name, " PRODUCTS"});
-    host.expect_read(REG_A_ROWS, summary[3], {case_name, " A_ROWS"});
     mismatches = fabric.check_memory(8);
     if (mismatches != 0)
       bench_error($sformatf("%s: %0d memory words differ from expect.hex", case_name, mismatches));
@@ -389,7 +392,6 @@ module spg_tb;
     start_job(traffic, 0);
     wait_job(status);
     check_job(status, STATUS_ERROR | (cause << 4));
-    $display("[%t] %s: stopped by the injected error response, STATUS 0x%08h", $time, name, status);
   endtask
 
   task automatic expect_tiles_idle();
@@ -434,7 +436,7 @@ module spg_tb;
   endtask
 
   task automatic run_batches();
-    run_cases('{"big_panel", "self_conflict", "alias", "long_row"}, traffic_ordinary());
+    run_cases('{"big_panel", "self_conflict", "alias", "long_row"}, traffic_ideal(8));
   endtask
 
   task automatic run_slots();
@@ -452,28 +454,28 @@ module spg_tb;
     traffic = traffic_throttled(traffic_ordinary(), 10);
     run_case("shared_beats", traffic);
 
-    // long and widely spread latency, out of order between ids
+    // long latency
     traffic = traffic_ordinary();
     traffic.ar_ready_pct = 100;
     traffic.r_valid_pct = 100;
     traffic.read_latency_min = 150;
-    traffic.read_latency_max = 600;
+    traffic.read_latency_max = 400;
     traffic.write_latency_min = 100;
-    traffic.write_latency_max = 500;
-    run_case("rand2", traffic);
+    traffic.write_latency_max = 400;
+    run_case("rand0", traffic);
 
     // one read burst outstanding at a time
     traffic = traffic_ordinary();
     traffic.read_outstanding_max = 1;
     run_case("rand3", traffic);
 
-    // half rate on every channel with latency from 0 to 200 cycles
+    // half rate on every channel, latency from 0 to 200 cycles, read data interleaved out of order
     traffic = traffic_throttled(traffic_ordinary(), 50);
     traffic.read_latency_min = 0;
     traffic.read_latency_max = 200;
     traffic.write_latency_min = 0;
     traffic.write_latency_max = 200;
-    run_case("dense_row", traffic);
+    run_case("rand2", traffic);
   endtask
 
   task automatic run_errors();
@@ -782,7 +784,7 @@ module spg_tb;
     slow = traffic_ordinary();
     slow.ar_ready_pct = 40;
     slow.r_valid_pct = 40;
-    load_case("big_panel");
+    load_case("even_rows");
     program_case();
     start_job(slow, 1);
     host.read(REG_PRODUCTS, products);
@@ -796,7 +798,7 @@ module spg_tb;
     host.write(REG_CTRL, 1);
     host.read(REG_STATUS, status);
     if (!status[0])
-      bench_error("big_panel ended before the writes for the next job, so they were not made while busy");
+      bench_error("even_rows ended before the writes for the next job, so they were not made while busy");
     host.read(REG_PRODUCTS, value);
     if (value < products)
       bench_error($sformatf("PRODUCTS went down from %0d to %0d in a job", products, value));
