@@ -75,10 +75,13 @@ module spg_drain
   logic                  beat2_valid;
   logic                  step;
   logic                  walk_start;
+  logic [1:0]            held_count;
+  logic                  flush;
   logic [31:0]           window;
 
   assign walk_start = copy_loaded && !walking && settle == '0;
-  assign step = walking && 3'(out_count) + 3'(beat1_valid) + 3'(beat2_valid) < 3'(OUT_DEPTH);
+  assign step = walking && 3'(out_count) + 3'(beat1_valid) + 3'(beat2_valid) + 3'(held_count != '0 || flush)
+                          < 3'(OUT_DEPTH);
   assign window = {high_chunk, low_chunk};
 
   // up to four lowest set bits of the window, from prefix counts that saturate at four
@@ -303,6 +306,92 @@ module spg_drain
     assign beat2_values[32*entry +: 32] = beat2_high[bank] ? word[63:32] : word[31:0];
   end
 
+  // full beats, so that a sparse row leaves in as few beats as a dense one
+  localparam int ENTRY_W = COL_W + 32;
+
+  logic [ENTRY_W-1:0] incoming [DRAIN_ENTRIES];
+  logic [ENTRY_W-1:0] combined [2*DRAIN_ENTRIES-1];
+  logic [ENTRY_W-1:0] held [DRAIN_ENTRIES-1];
+  logic [TAG_W-1:0]   held_tag;
+  logic [2:0]         total;
+  logic               push;
+  logic [2:0]         push_count;
+  logic               push_last;
+  logic [TAG_W-1:0]   push_tag;
+  logic [DRAIN_ENTRIES*COL_W-1:0] push_columns;
+  logic [DRAIN_ENTRIES*32-1:0]    push_values;
+
+  for (genvar entry = 0; entry < DRAIN_ENTRIES; entry++) begin : g_incoming
+    assign incoming[entry] = {beat2_columns[COL_W*entry +: COL_W], beat2_values[32*entry +: 32]};
+  end
+
+  assign total = 3'(held_count) + beat2_count;
+
+  always_comb begin
+    for (int position = 0; position < 2 * DRAIN_ENTRIES - 1; position++) begin
+      combined[position] = '0;
+      if (position < 3 && 2'(position) < held_count) begin
+        combined[position] = held[position];
+      end else begin
+        for (int entry = 0; entry < DRAIN_ENTRIES; entry++) begin
+          if (3'(position) == 3'(held_count) + 3'(entry)) begin
+            combined[position] = incoming[entry];
+          end
+        end
+      end
+    end
+  end
+
+  // a row that ends with more than four entries in hand sends the rest in the next cycle, well before the
+  // next row's first beat can arrive
+  always_comb begin
+    push = 1'b0;
+    push_count = total > 3'd4 ? 3'd4 : total;
+    push_last = beat2_last && total <= 3'd4;
+    push_tag = beat2_tag;
+    if (flush) begin
+      push = 1'b1;
+      push_count = 3'(held_count);
+      push_last = 1'b1;
+      push_tag = held_tag;
+    end else if (beat2_valid) begin
+      push = total >= 3'd4 || beat2_last;
+    end
+    for (int entry = 0; entry < DRAIN_ENTRIES; entry++) begin
+      if (flush) begin
+        {push_columns[COL_W*entry +: COL_W], push_values[32*entry +: 32]} = entry < 3 ? held[entry] : '0;
+      end else begin
+        {push_columns[COL_W*entry +: COL_W], push_values[32*entry +: 32]} = combined[entry];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_count <= '0;
+      flush <= 1'b0;
+    end else if (flush) begin
+      held_count <= '0;
+      flush <= 1'b0;
+    end else if (beat2_valid) begin
+      if (total >= 3'd4) begin
+        held_count <= 2'(total - 3'd4);
+        flush <= beat2_last && total > 3'd4;
+      end else begin
+        held_count <= beat2_last ? 2'd0 : 2'(total);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat2_valid) begin
+      held_tag <= beat2_tag;
+      for (int entry = 0; entry < DRAIN_ENTRIES - 1; entry++) begin
+        held[entry] <= total >= 3'd4 ? combined[entry + DRAIN_ENTRIES] : combined[entry];
+      end
+    end
+  end
+
   // beats to the write merge
   logic [BEAT_W-1:0] out_head;
   logic              out_pop;
@@ -315,8 +404,8 @@ module spg_drain
   ) u_out_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
-    .push      (beat2_valid),
-    .push_data ({beat2_tag, beat2_count, beat2_last, beat2_columns, beat2_values}),
+    .push      (push),
+    .push_data ({push_tag, push_count, push_last, push_columns, push_values}),
     .pop       (out_pop),
     .head      (out_head),
     .count     (out_count)
@@ -325,6 +414,7 @@ module spg_drain
   assign drain_valid_d = out_pop;
   assign {drain_tag_d, drain_count_d, drain_last_d, drain_col_d, drain_value_d} = out_head;
 
-  assign busy = copy_loaded || beat1_valid || beat2_valid || out_count != '0;
+  assign busy = copy_loaded || beat1_valid || beat2_valid || held_count != '0 || flush
+                || out_count != '0;
 
 endmodule
