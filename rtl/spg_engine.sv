@@ -108,6 +108,8 @@ module spg_engine
   logic [31:0] fetch_row;
   logic fetch_done;
   logic fetch_fit;
+  logic fetch_idle;
+  logic [BLOCK_W-1:0] ready_block;
   logic ext_write;
   logic [7:0] ext_set;
   logic [31:0] ext_word;
@@ -304,6 +306,8 @@ module spg_engine
     .fetch_row(fetch_row),
     .fetch_done(fetch_done),
     .fetch_fit(fetch_fit),
+    .fetch_idle(fetch_idle),
+    .ready_block(ready_block),
     .ext_write(ext_write),
     .ext_set(ext_set),
     .ext_word(ext_word),
@@ -336,6 +340,8 @@ module spg_engine
     .batch_clear(batch_clear),
     .fetch_done(fetch_done),
     .fetch_fit(fetch_fit),
+    .fetch_idle(fetch_idle),
+    .ready_block(ready_block),
     .ext_write(ext_write),
     .ext_set(ext_set),
     .ext_word(ext_word),

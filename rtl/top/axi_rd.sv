@@ -60,7 +60,7 @@ module axi_rd (
   logic beat_pop;
   logic [BEAT_W-1:0] beat_head;
   logic beat_empty;
-  logic [1:0] beat_count;
+  logic beat_count;
   logic beat_error;
   logic beat_last;
   logic rready_q;
@@ -94,10 +94,11 @@ module axi_rd (
   assign axi_rd_arsize = 3'd5;
   assign axi_rd_arburst = 2'd1;
 
-  // data channel, two beats deep behind a registered ready
+  // Data channel, one beat deep behind a registered ready, so R runs at half rate at most. That is twice
+  // what the A streams need at one entry a cycle, and the fetcher takes a beat in two cycles anyway.
   assign beat_push = axi_rd_rvalid && axi_rd_rready;
 
-  top_fifo #(.WIDTH(BEAT_W), .DEPTH(2)) u_beat (
+  top_fifo #(.WIDTH(BEAT_W), .DEPTH(1)) u_beat (
     .clk(clk),
     .rst_n(rst_n),
     .push(beat_push),
@@ -123,7 +124,7 @@ module axi_rd (
       outstanding <= '0;
       err_read <= 1'b0;
     end else begin
-      rready_q <= ({1'b0, beat_count} + (beat_push ? 3'd1 : 3'd0) - (beat_pop ? 3'd1 : 3'd0)) <= 3'd1;
+      rready_q <= (beat_count == beat_pop) && !beat_push;
       outstanding <= outstanding + 8'(address_push) - 8'(beat_pop && beat_last);
       err_read <= beat_pop && beat_error;
     end

@@ -24,7 +24,7 @@ module dispatch_stream (
   output logic read_ready [2]
 );
 
-  localparam int RING_BEATS = 8;
+  localparam int RING_BEATS = 4;
 
   logic [255:0] ring [RING_BEATS];
   logic [29:0] issue_beat;
@@ -37,6 +37,7 @@ module dispatch_stream (
   logic [4:0] burst;
   logic [2:0] offset;
   logic [29:0] span;
+  logic address_stale;
 
   assign offset = base[4:2];
   assign restart_beat = 30'(({1'b0, restart_entry} + {30'd0, offset}) >> 3);
@@ -58,7 +59,7 @@ module dispatch_stream (
     end
   end
 
-  assign req_valid = active && issue_beat < limit_beat && room != '0 && room <= 30'(RING_BEATS);
+  assign req_valid = active && !address_stale && issue_beat < limit_beat && room != '0 && room <= 30'(RING_BEATS);
   assign req_addr = {issue_addr, 5'd0};
   assign req_len = 4'(burst - 5'd1);
   assign quiet = (issue_beat == arrive_beat);
@@ -69,10 +70,15 @@ module dispatch_stream (
       issue_beat <= '0;
       arrive_beat <= '0;
       issue_addr <= '0;
+      address_stale <= 1'b0;
     end else if (restart) begin
       issue_beat <= restart_beat;
       arrive_beat <= restart_beat;
-      issue_addr <= base[39:5] + 35'(restart_beat);
+      address_stale <= 1'b1;
+    end else if (address_stale) begin
+      // the address is formed a cycle after a restart to keep the add off the restart path
+      issue_addr <= base[39:5] + 35'(issue_beat);
+      address_stale <= 1'b0;
     end else begin
       if (req_valid && req_ready) begin
         issue_beat <= issue_beat + 30'(burst);
@@ -86,7 +92,7 @@ module dispatch_stream (
 
   always_ff @(posedge clk) begin
     if (beat_valid) begin
-      ring[arrive_beat[2:0]] <= beat_data;
+      ring[arrive_beat[1:0]] <= beat_data;
     end
   end
 
@@ -98,7 +104,7 @@ module dispatch_stream (
     assign position = read_entry[i][8:0] + {6'd0, offset};
     assign distance = position[8:3] - free_beat[5:0];
     assign read_ready[i] = span <= 30'(RING_BEATS) && distance < span[5:0];
-    assign read_data[i] = ring[position[5:3]][32*position[2:0] +: 32];
+    assign read_data[i] = ring[position[4:3]][32*position[2:0] +: 32];
   end
 
 endmodule

@@ -26,6 +26,8 @@ module dispatcher
   output logic [31:0] fetch_row,
   input  logic fetch_done,
   input  logic fetch_fit,
+  input  logic fetch_idle,
+  input  logic [BLOCK_W-1:0] ready_block,
   input  logic ext_write,
   input  logic [7:0] ext_set,
   input  logic [31:0] ext_word,
@@ -50,7 +52,7 @@ module dispatcher
 );
 
   // a pass 0 row must fit the column ring whole, whatever its alignment
-  localparam int LOOKAHEAD = 56;
+  localparam int LOOKAHEAD = 24;
   // arow register to load_count register, round trip through the tile
   localparam int INFLIGHT_CYCLES = 8;
   localparam int PREP_DEPTH = 4;
@@ -58,6 +60,7 @@ module dispatcher
   localparam int PREP_W = AROW_W + 1;
 
   logic running;
+  logic live;
   logic primed;
 
   // queue status and table fields that this side does not need
@@ -200,22 +203,27 @@ module dispatcher
   logic [1:0] row_tile;
   logic [1:0] target_tile;
   logic send_fire;
+  logic [10:0] head_end_block;
+  logic head_resident;
   logic send_valid_q;
   logic [1:0] send_tile_q;
   logic [AROW_W-1:0] send_data_q;
   logic loads_zero;
   logic inflight_zero;
 
+  // nothing moves in the start cycle, which still sees the last job's pointers
+  assign live = running && !job_start && !abort;
+
   // row pointers, one beat at a time into a ring of two
   assign primed = (walk_index != '0);
   assign pointer_last = 22'(({1'b0, a_rows} + {22'd0, a_rowptr_base[4:2]}) >> 3);
   assign walk_position = walk_index + {22'd0, a_rowptr_base[4:2]};
   assign walk_done = walk_index > {1'b0, a_rows};
-  assign walk_ready = running && !abort && !walk_done && walk_position[24:3] < pointer_arrive;
+  assign walk_ready = live && !walk_done && walk_position[24:3] < pointer_arrive;
   assign walk_word = pointer_ring[walk_position[3]][32*walk_position[2:0] +: 32];
   assign walk_step = walk_ready && (!primed || !row_full);
   assign row_push = walk_ready && primed && !row_full;
-  assign pointer_req = running && !abort && pointer_issue <= pointer_last
+  assign pointer_req = live && pointer_issue <= pointer_last
       && pointer_issue < walk_position[24:3] + 22'd2;
 
   always_ff @(posedge clk) begin
@@ -297,7 +305,7 @@ module dispatcher
     .clk(clk),
     .rst_n(rst_n),
     .base(a_col_base),
-    .active(running && primed && !abort && check_state != CHECK_SECOND),
+    .active(live && primed && check_state != CHECK_SECOND),
     .restart(column_restart),
     .restart_entry(column_restart_entry),
     .limit_entry(entry_end),
@@ -318,7 +326,7 @@ module dispatcher
     .clk(clk),
     .rst_n(rst_n),
     .base(a_val_base),
-    .active(running && primed && !abort),
+    .active(live && primed),
     .restart(walk_step && !primed),
     .restart_entry(walk_word),
     .limit_entry(entry_end),
@@ -365,12 +373,12 @@ module dispatcher
   assign conflict_state = (!check_streaming && began_empty) ? CHECK_CONVERT : CHECK_CLOSE;
   assign close_now = check_state == CHECK_CLOSE && close_ready;
   assign batch_clear = close_now || job_start;
-  assign row_pop = check_state == CHECK_IDLE && running && primed && !abort && !row_empty && !item_full;
+  assign row_pop = check_state == CHECK_IDLE && live && primed && !row_empty && !item_full;
 
   assign sender_idle = !send_active && item_empty && prep_empty && !p1_valid && !send_valid_q;
   assign sender_drained = item_empty && prep_empty && !p1_valid && !send_valid_q
       && (!send_active || (send_streaming && prep_ptr == resolved_ptr));
-  assign close_ready = sender_drained && inflight_zero && loads_zero;
+  assign close_ready = sender_drained && inflight_zero && loads_zero && fetch_idle;
   assign second_ready = sender_idle && column_quiet && !item_full;
 
   always_comb begin
@@ -666,7 +674,10 @@ module dispatcher
   end
 
   assign target_tile = prep_head[PREP_W-1] ? best_tile : row_tile;
-  assign send_fire = !prep_empty && ready_q[target_tile] && !abort;
+  // an entry waits until the fetcher has written its B row
+  assign head_end_block = 11'(prep_head[41:32]) + 11'((prep_head[52:42] + 11'd7) >> 3);
+  assign head_resident = prep_head[52:42] == '0 || head_end_block <= 11'(ready_block);
+  assign send_fire = !prep_empty && head_resident && ready_q[target_tile] && !abort;
   assign prep_pop = send_fire;
 
   always_ff @(posedge clk) begin

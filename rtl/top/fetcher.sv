@@ -13,6 +13,8 @@ module fetcher
   input  logic batch_clear,
   output logic fetch_done,
   output logic fetch_fit,
+  output logic fetch_idle,
+  output logic [BLOCK_W-1:0] ready_block,
   output logic ext_write,
   output logic [7:0] ext_set,
   output logic [31:0] ext_word,
@@ -37,74 +39,229 @@ module fetcher
   localparam logic [3:0] ID_POINTERS = 4'd3;
   localparam logic [3:0] ID_COLUMNS = 4'd4;
   localparam logic [3:0] ID_VALUES = 4'd5;
+  // fetcher register, spine register and bank request register lie between a word and its bank
+  localparam int WRITE_DELAY = 3;
 
-  typedef enum logic [2:0] {
-    STATE_IDLE,
-    STATE_POINTERS,
-    STATE_SIZE,
-    STATE_SETUP,
-    STATE_DATA,
-    STATE_EXTENT
-  } state_t;
+  typedef enum logic [1:0] {
+    POINTER_IDLE,
+    POINTER_READ,
+    POINTER_SIZE,
+    POINTER_HANDOFF
+  } pointer_state_t;
 
-  state_t state;
+  typedef enum logic [1:0] {
+    DATA_IDLE,
+    DATA_RANGE,
+    DATA_START,
+    DATA_RUN
+  } data_state_t;
+
+  // pointer engine: reads a row's two pointers and places its extent
+  pointer_state_t pointer_state;
   logic [31:0] row;
   logic [BLOCK_W-1:0] next_block;
-
-  // pointer read
   // verilator lint_off UNUSEDSIGNAL
   logic [39:0] pointer_addr;
-  logic [39:0] phase_start;
-  logic [39:0] phase_last;
   // verilator lint_on UNUSEDSIGNAL
   logic two_beats;
   logic [2:0] next_lane;
   logic [1:0] pointer_issued;
-  logic [1:0] pointer_received;
+  logic pointer_received;
   logic [31:0] row_begin;
   logic [31:0] row_end;
   logic [31:0] length;
   logic [7:0] blocks;
+  logic pointer_req;
 
-  // data phases
-  logic value_phase;
+  // data engine: reads columns and values of the placed row into the banks
+  data_state_t data_state;
+  logic [31:0] data_begin;
+  logic [10:0] data_length;
+  logic [BLOCK_W-1:0] data_block;
+  logic [7:0] data_blocks;
+  logic [BLOCK_W-1:0] written_block;
+  logic [BLOCK_W-1:0] written_stage [WRITE_DELAY];
+  // verilator lint_off UNUSEDSIGNAL
+  logic [39:0] column_first;
+  logic [39:0] column_last;
+  logic [39:0] value_first;
+  logic [39:0] value_last;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [34:0] column_issue;
+  logic [34:0] value_issue;
+  logic column_left;
+  logic value_left;
   logic [34:0] issue_beat;
   logic [34:0] end_beat;
   logic [8:0] issue_len;
-  logic [8:0] word_total;
-  logic [8:0] word_count;
-  logic [2:0] shift;
-  logic skip_half;
-  logic first_beat;
-  logic last_needs_next;
-  logic [WORD_ADDR_W-1:0] word_addr;
-  logic [BWORD_W-1:0] half [4];
-  logic [2:0] half_count;
-  logic emit;
-  logic take;
-  logic [2:0] halves_in;
-  logic [2:0] kept;
-  logic [255:0] pair;
-  logic last_word;
+  logic data_req;
+  logic align_start;
+  logic [8:0] column_words;
+  logic [8:0] value_words;
+  logic [11:0] column_last16;
+  logic [11:0] value_last16;
 
-  logic [11:0] phase_last16;
+  logic column_accept;
+  logic column_emit;
+  logic [WORD_ADDR_W-1:0] column_addr;
+  logic [BWORD_W-1:0] column_data;
+  logic column_grant;
+  logic column_busy;
+  logic value_accept;
+  logic value_emit;
+  logic [WORD_ADDR_W-1:0] value_addr;
+  logic [BWORD_W-1:0] value_data;
+  logic value_grant;
+  logic value_busy;
 
   assign pointer_addr = b_rowptr_base + {6'd0, row, 2'b00};
   assign two_beats = (pointer_addr[4:2] == 3'd7);
   assign next_lane = pointer_addr[4:2] + 3'd1;
+  assign length = row_end - row_begin;
+  assign blocks = 8'((length + 32'd7) >> 3);
 
-  // byte range of the current phase
-  always_comb begin
-    if (value_phase) begin
-      phase_start = b_val_base + {6'd0, row_begin, 2'b00};
-      phase_last = b_val_base + {6'd0, row_end, 2'b00} - 40'd1;
-      phase_last16 = {8'd0, phase_start[4:1]} + {length[10:0], 1'b0} - 12'd1;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pointer_state <= POINTER_IDLE;
+      next_block <= '0;
+      fetch_done <= 1'b0;
+      fetch_fit <= 1'b0;
+      ext_write <= 1'b0;
+      err_long <= 1'b0;
+      pointer_issued <= '0;
+      pointer_received <= 1'b0;
     end else begin
-      phase_start = b_col_base + {7'd0, row_begin, 1'b0};
-      phase_last = b_col_base + {7'd0, row_end, 1'b0} - 40'd1;
-      phase_last16 = {8'd0, phase_start[4:1]} + {1'b0, length[10:0]} - 12'd1;
+      fetch_done <= 1'b0;
+      ext_write <= 1'b0;
+      err_long <= 1'b0;
+      if (batch_clear) begin
+        next_block <= '0;
+      end
+
+      if (abort) begin
+        pointer_state <= POINTER_IDLE;
+      end else begin
+        case (pointer_state)
+          POINTER_IDLE: begin
+            if (fetch_start) begin
+              row <= fetch_row;
+              pointer_issued <= '0;
+              pointer_received <= 1'b0;
+              pointer_state <= POINTER_READ;
+            end
+          end
+          POINTER_READ: begin
+            if (pointer_req && req_ready) begin
+              pointer_issued <= pointer_issued + 1'b1;
+            end
+            if (beat_valid && beat_id == ID_POINTERS) begin
+              pointer_received <= 1'b1;
+              if (!pointer_received) begin
+                row_begin <= beat_data[32*pointer_addr[4:2] +: 32];
+                if (!two_beats) begin
+                  row_end <= beat_data[32*next_lane +: 32];
+                  pointer_state <= POINTER_SIZE;
+                end
+              end else begin
+                row_end <= beat_data[31:0];
+                pointer_state <= POINTER_SIZE;
+              end
+            end
+          end
+          POINTER_SIZE: begin
+            if (length > 32'd1024) begin
+              err_long <= 1'b1;
+              pointer_state <= POINTER_IDLE;
+            end else if ({2'd0, next_block} + {4'd0, blocks} > 12'(BLOCKS)) begin
+              fetch_done <= 1'b1;
+              fetch_fit <= 1'b0;
+              pointer_state <= POINTER_IDLE;
+            end else begin
+              pointer_state <= POINTER_HANDOFF;
+            end
+          end
+          default: begin
+            // the extent is published before its data, the sender waits for ready_block
+            if (data_state == DATA_IDLE) begin
+              ext_write <= 1'b1;
+              ext_set <= row[7:0];
+              ext_word <= {row[18:8], next_block, length[10:0]};
+              next_block <= next_block + BLOCK_W'(blocks);
+              fetch_done <= 1'b1;
+              fetch_fit <= 1'b1;
+              pointer_state <= POINTER_IDLE;
+            end
+          end
+        endcase
+      end
     end
   end
+
+  assign pointer_req = !abort && pointer_state == POINTER_READ && pointer_issued != (two_beats ? 2'd2 : 2'd1);
+
+  // data engine
+  assign column_first = b_col_base + {7'd0, data_begin, 1'b0};
+  assign column_last = b_col_base + {7'd0, data_begin + 32'(data_length), 1'b0} - 40'd1;
+  assign value_first = b_val_base + {6'd0, data_begin, 2'b00};
+  assign value_last = b_val_base + {6'd0, data_begin + 32'(data_length), 2'b00} - 40'd1;
+  assign column_words = 9'((data_length + 11'd7) >> 3);
+  assign value_words = 9'((data_length + 11'd3) >> 2);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_state <= DATA_IDLE;
+      written_block <= '0;
+    end else begin
+      if (batch_clear) begin
+        written_block <= '0;
+      end
+      if (abort) begin
+        data_state <= DATA_IDLE;
+      end else begin
+        case (data_state)
+          DATA_IDLE: begin
+            if (pointer_state == POINTER_HANDOFF && length != '0) begin
+              data_begin <= row_begin;
+              data_length <= length[10:0];
+              data_block <= next_block;
+              data_blocks <= blocks;
+              data_state <= DATA_RANGE;
+            end
+          end
+          DATA_RANGE: begin
+            column_issue <= column_first[39:5];
+            value_issue <= value_first[39:5];
+            column_last16 <= {8'd0, column_first[4:1]} + {1'b0, data_length} - 12'd1;
+            value_last16 <= {8'd0, value_first[4:1]} + {data_length, 1'b0} - 12'd1;
+            data_state <= DATA_START;
+          end
+          DATA_START: begin
+            data_state <= DATA_RUN;
+          end
+          default: begin
+            if (data_req && req_ready && !pointer_req) begin
+              if (column_left) begin
+                column_issue <= column_issue + 35'(issue_len);
+              end else begin
+                value_issue <= value_issue + 35'(issue_len);
+              end
+            end
+            if (!column_left && !value_left && !column_busy && !value_busy) begin
+              written_block <= data_block + BLOCK_W'(data_blocks);
+              data_state <= DATA_IDLE;
+            end
+          end
+        endcase
+      end
+    end
+  end
+
+  assign align_start = (data_state == DATA_START);
+  assign column_left = column_issue <= column_last[39:5];
+  assign value_left = value_issue <= value_last[39:5];
+  assign issue_beat = column_left ? column_issue : value_issue;
+  assign end_beat = column_left ? column_last[39:5] : value_last[39:5];
+  assign data_req = !abort && data_state == DATA_RUN && (column_left || value_left);
 
   // bursts of up to 16 beats that stay inside a 4 KB page
   always_comb begin
@@ -118,196 +275,112 @@ module fetcher
   end
 
   always_comb begin
-    req_valid = 1'b0;
+    req_valid = pointer_req || data_req;
     req_id = ID_POINTERS;
     req_addr = {pointer_addr[39:5], 5'd0};
     req_len = '0;
-    if (!abort && state == STATE_POINTERS && pointer_issued != (two_beats ? 2'd2 : 2'd1)) begin
-      req_valid = 1'b1;
+    if (pointer_req) begin
       if (pointer_issued != 2'd0) begin
         req_addr = {pointer_addr[39:5] + 35'd1, 5'd0};
       end
-    end else if (!abort && state == STATE_DATA && issue_beat <= end_beat) begin
-      req_valid = 1'b1;
-      req_id = value_phase ? ID_VALUES : ID_COLUMNS;
+    end else begin
+      req_id = column_left ? ID_COLUMNS : ID_VALUES;
       req_addr = {issue_beat, 5'd0};
       req_len = 4'(issue_len - 9'd1);
     end
   end
 
-  // beats into the half queue, one bank word out a cycle
-  assign last_word = (word_count == word_total - 9'd1);
-  assign emit = state == STATE_DATA && word_count != word_total
-      && half_count >= ((shift != 3'd0 && (!last_word || last_needs_next)) ? 3'd2 : 3'd1);
-  assign kept = half_count - (emit ? 3'd1 : 3'd0);
-  assign halves_in = (first_beat && skip_half) ? 3'd1 : 3'd2;
-  assign take = state == STATE_DATA && beat_valid && beat_id == (value_phase ? ID_VALUES : ID_COLUMNS)
-      && kept + halves_in <= 3'd4;
-  assign pair = {half[1], half[0]};
+  fetch_align u_columns (
+    .clk(clk),
+    .rst_n(rst_n),
+    .clear(abort),
+    .start(align_start),
+    .value_words(1'b0),
+    .start_shift(column_first[3:1]),
+    .start_skip(column_first[4]),
+    .start_total(column_words),
+    .start_needs_next((column_last16 >> 3) > {11'd0, column_first[4]} + {3'd0, column_words} - 12'd1),
+    .start_addr(11'(3 * data_block) + 11'd2),
+    .beat_valid(beat_valid && beat_id == ID_COLUMNS),
+    .beat_data(beat_data),
+    .accept(column_accept),
+    .emit_valid(column_emit),
+    .emit_addr(column_addr),
+    .emit_data(column_data),
+    .emit_grant(column_grant),
+    .busy(column_busy)
+  );
+
+  fetch_align u_values (
+    .clk(clk),
+    .rst_n(rst_n),
+    .clear(abort),
+    .start(align_start),
+    .value_words(1'b1),
+    .start_shift(value_first[3:1]),
+    .start_skip(value_first[4]),
+    .start_total(value_words),
+    .start_needs_next((value_last16 >> 3) > {11'd0, value_first[4]} + {3'd0, value_words} - 12'd1),
+    .start_addr(11'(3 * data_block)),
+    .beat_valid(beat_valid && beat_id == ID_VALUES),
+    .beat_data(beat_data),
+    .accept(value_accept),
+    .emit_valid(value_emit),
+    .emit_addr(value_addr),
+    .emit_data(value_data),
+    .emit_grant(value_grant),
+    .busy(value_busy)
+  );
+
+  // one bank word a cycle, columns first
+  assign column_grant = column_emit;
+  assign value_grant = value_emit && !column_emit;
 
   always_comb begin
-    fetch_accept = 1'b0;
     if (abort) begin
       fetch_accept = 1'b1;
-    end else if (state == STATE_POINTERS) begin
-      fetch_accept = (beat_id == ID_POINTERS);
+    end else if (beat_id == ID_POINTERS) begin
+      fetch_accept = (pointer_state == POINTER_READ);
+    end else if (beat_id == ID_COLUMNS) begin
+      fetch_accept = column_accept;
     end else begin
-      fetch_accept = take;
+      fetch_accept = value_accept;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= STATE_IDLE;
-      next_block <= '0;
-      fetch_done <= 1'b0;
-      fetch_fit <= 1'b0;
-      ext_write <= 1'b0;
-      err_long <= 1'b0;
       fetch_write <= 1'b0;
-      half_count <= '0;
-      word_count <= '0;
-      pointer_issued <= '0;
-      pointer_received <= '0;
     end else begin
-      fetch_done <= 1'b0;
-      ext_write <= 1'b0;
-      err_long <= 1'b0;
-      fetch_write <= emit;
-
-      if (batch_clear) begin
-        next_block <= '0;
-      end
-
-      if (abort) begin
-        state <= STATE_IDLE;
-        half_count <= '0;
-      end else begin
-        case (state)
-          STATE_IDLE: begin
-            if (fetch_start) begin
-              row <= fetch_row;
-              pointer_issued <= '0;
-              pointer_received <= '0;
-              state <= STATE_POINTERS;
-            end
-          end
-          STATE_POINTERS: begin
-            if (req_valid && req_ready) begin
-              pointer_issued <= pointer_issued + 1'b1;
-            end
-            if (beat_valid && beat_id == ID_POINTERS) begin
-              pointer_received <= pointer_received + 1'b1;
-              if (pointer_received == 2'd0) begin
-                row_begin <= beat_data[32*pointer_addr[4:2] +: 32];
-                if (!two_beats) begin
-                  row_end <= beat_data[32*next_lane +: 32];
-                  state <= STATE_SIZE;
-                end
-              end else begin
-                row_end <= beat_data[31:0];
-                state <= STATE_SIZE;
-              end
-            end
-          end
-          STATE_SIZE: begin
-            if (length > 32'd1024) begin
-              err_long <= 1'b1;
-              state <= STATE_IDLE;
-            end else if ({2'd0, next_block} + {4'd0, blocks} > 12'(BLOCKS)) begin
-              fetch_done <= 1'b1;
-              fetch_fit <= 1'b0;
-              state <= STATE_IDLE;
-            end else if (length == '0) begin
-              state <= STATE_EXTENT;
-            end else begin
-              value_phase <= 1'b0;
-              state <= STATE_SETUP;
-            end
-          end
-          STATE_SETUP: begin
-            issue_beat <= phase_start[39:5];
-            end_beat <= phase_last[39:5];
-            shift <= phase_start[3:1];
-            skip_half <= phase_start[4];
-            first_beat <= 1'b1;
-            half_count <= '0;
-            word_count <= '0;
-            if (value_phase) begin
-              word_total <= 9'((length + 32'd3) >> 2);
-              last_needs_next <= (phase_last16 >> 3) > {11'd0, phase_start[4]} + 12'((length + 32'd3) >> 2) - 12'd1;
-              word_addr <= 11'(3 * next_block);
-            end else begin
-              word_total <= 9'((length + 32'd7) >> 3);
-              last_needs_next <= (phase_last16 >> 3) > {11'd0, phase_start[4]} + 12'((length + 32'd7) >> 3) - 12'd1;
-              word_addr <= 11'(3 * next_block) + 11'd2;
-            end
-            state <= STATE_DATA;
-          end
-          STATE_DATA: begin
-            if (req_valid && req_ready) begin
-              issue_beat <= issue_beat + 35'(issue_len);
-            end
-            if (take) begin
-              first_beat <= 1'b0;
-            end
-            if (emit) begin
-              word_count <= word_count + 1'b1;
-              if (value_phase) begin
-                word_addr <= word_addr + (word_count[0] ? 11'd2 : 11'd1);
-              end else begin
-                word_addr <= word_addr + 11'd3;
-              end
-              if (last_word) begin
-                if (value_phase) begin
-                  state <= STATE_EXTENT;
-                end else begin
-                  value_phase <= 1'b1;
-                  state <= STATE_SETUP;
-                end
-              end
-            end
-            half_count <= (emit && last_word) ? 3'd0 : kept + (take ? halves_in : 3'd0);
-          end
-          default: begin
-            ext_write <= 1'b1;
-            ext_set <= row[7:0];
-            ext_word <= {row[18:8], next_block, length[10:0]};
-            next_block <= next_block + BLOCK_W'(blocks);
-            fetch_done <= 1'b1;
-            fetch_fit <= 1'b1;
-            state <= STATE_IDLE;
-          end
-        endcase
-      end
-    end
-  end
-
-  assign length = row_end - row_begin;
-  assign blocks = 8'((length + 32'd7) >> 3);
-
-  // half queue: drop the used half, then append the new beat
-  always_ff @(posedge clk) begin
-    if (emit) begin
-      half[0] <= half[1];
-      half[1] <= half[2];
-      half[2] <= half[3];
-    end
-    if (take) begin
-      if (first_beat && skip_half) begin
-        half[kept[1:0]] <= beat_data[255:128];
-      end else begin
-        half[kept[1:0]] <= beat_data[127:0];
-        half[kept[1:0] + 2'd1] <= beat_data[255:128];
-      end
+      fetch_write <= column_emit || value_emit;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (emit) begin
-      fetch_word <= word_addr;
-      fetch_data <= 128'(pair >> (16 * shift));
+    if (column_emit) begin
+      fetch_word <= column_addr;
+      fetch_data <= column_data;
+    end else if (value_emit) begin
+      fetch_word <= value_addr;
+      fetch_data <= value_data;
     end
   end
+
+  // blocks below ready_block are in the banks
+  always_ff @(posedge clk) begin
+    if (!rst_n || batch_clear) begin
+      for (int i = 0; i < WRITE_DELAY; i++) begin
+        written_stage[i] <= '0;
+      end
+    end else begin
+      written_stage[0] <= written_block;
+      for (int i = 1; i < WRITE_DELAY; i++) begin
+        written_stage[i] <= written_stage[i-1];
+      end
+    end
+  end
+
+  assign ready_block = written_stage[WRITE_DELAY-1];
+  assign fetch_idle = pointer_state == POINTER_IDLE && data_state == DATA_IDLE && ready_block == written_block;
 
 endmodule

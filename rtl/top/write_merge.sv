@@ -68,11 +68,6 @@ module write_merge
     CORE_HOLD_WRITE
   } core_state_t;
 
-  typedef enum logic [1:0] {
-    ISSUE_IDLE,
-    ISSUE_ADDRESS,
-    ISSUE_DATA
-  } issue_state_t;
 
   // input queues
   logic input_push [TILES];
@@ -167,7 +162,10 @@ module write_merge
   logic producing;
   logic value_burst_ready;
   logic column_burst_ready;
-  issue_state_t issue_state;
+  logic issuing;
+  logic address_pending;
+  logic [39:0] issue_addr;
+  logic [4:0] issue_length;
   logic [1:0] issue_stream;
   logic [4:0] issue_left;
 
@@ -514,66 +512,68 @@ module write_merge
   assign value_burst_ready = value_count != '0 && (value_run < 5'(value_count) || value_count == 3'd4 || !producing);
   assign column_burst_ready = column_count != '0 && (column_run < 5'(column_count) || column_count == 2'd2 || !producing);
 
+  // the address and the beats of a burst go out together, the write port keeps them in order
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      issue_state <= ISSUE_IDLE;
+      issuing <= 1'b0;
+      address_pending <= 1'b0;
       issue_stream <= '0;
       issue_left <= '0;
+    end else if (!issuing) begin
+      if (!abort) begin
+        if (pointer_beat_valid) begin
+          issuing <= 1'b1;
+          address_pending <= 1'b1;
+          issue_stream <= 2'd2;
+          issue_left <= 5'd1;
+          issue_length <= 5'd1;
+          issue_addr <= pointer_beat_addr;
+        end else if (value_burst_ready) begin
+          issuing <= 1'b1;
+          address_pending <= 1'b1;
+          issue_stream <= 2'd0;
+          issue_left <= value_run;
+          issue_length <= value_run;
+          issue_addr <= {value_head_beat, 5'd0};
+        end else if (column_burst_ready) begin
+          issuing <= 1'b1;
+          address_pending <= 1'b1;
+          issue_stream <= 2'd1;
+          issue_left <= column_run;
+          issue_length <= column_run;
+          issue_addr <= {column_head_beat, 5'd0};
+        end
+      end
     end else begin
-      case (issue_state)
-        ISSUE_IDLE: begin
-          if (!abort) begin
-            if (pointer_beat_valid) begin
-              issue_stream <= 2'd2;
-              issue_left <= 5'd1;
-              issue_state <= ISSUE_ADDRESS;
-            end else if (value_burst_ready) begin
-              issue_stream <= 2'd0;
-              issue_left <= value_run;
-              issue_state <= ISSUE_ADDRESS;
-            end else if (column_burst_ready) begin
-              issue_stream <= 2'd1;
-              issue_left <= column_run;
-              issue_state <= ISSUE_ADDRESS;
-            end
-          end
-        end
-        ISSUE_ADDRESS: begin
-          if (burst_ready) begin
-            issue_state <= ISSUE_DATA;
-          end
-        end
-        default: begin
-          if (data_ready) begin
-            issue_left <= issue_left - 1'b1;
-            if (issue_left == 5'd1) begin
-              issue_state <= ISSUE_IDLE;
-            end
-          end
-        end
-      endcase
+      if (burst_ready) begin
+        address_pending <= 1'b0;
+      end
+      if (data_valid && data_ready) begin
+        issue_left <= issue_left - 1'b1;
+      end
+      if ((!address_pending || burst_ready) && (issue_left == '0 || (issue_left == 5'd1 && data_valid && data_ready))) begin
+        issuing <= 1'b0;
+      end
     end
   end
 
   always_comb begin
-    burst_valid = (issue_state == ISSUE_ADDRESS);
+    burst_valid = issuing && address_pending;
+    burst_addr = issue_addr;
     burst_id = {2'd0, issue_stream};
-    burst_len = 4'(issue_left - 5'd1);
-    data_valid = (issue_state == ISSUE_DATA);
+    burst_len = 4'(issue_length - 5'd1);
+    data_valid = issuing && issue_left != '0;
     data_last = (issue_left == 5'd1);
     case (issue_stream)
       2'd0: begin
-        burst_addr = {value_head_beat, 5'd0};
         data_word = value_head_data;
         data_strobe = value_head_strobe;
       end
       2'd1: begin
-        burst_addr = {column_head_beat, 5'd0};
         data_word = column_head_data;
         data_strobe = column_head_strobe;
       end
       default: begin
-        burst_addr = pointer_beat_addr;
         data_word = pointer_beat_data;
         data_strobe = pointer_beat_strobe;
       end
@@ -585,7 +585,7 @@ module write_merge
   assign pointer_beat_ready = data_valid && data_ready && issue_stream == 2'd2;
 
   always_comb begin
-    merge_idle = state == CORE_IDLE && value_count == '0 && column_count == '0 && issue_state == ISSUE_IDLE
+    merge_idle = state == CORE_IDLE && value_count == '0 && column_count == '0 && !issuing
         && !pointer_beat_valid && held == '0;
     for (int t = 0; t < TILES; t++) begin
       merge_idle = merge_idle && input_empty[t];

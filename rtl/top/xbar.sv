@@ -44,7 +44,7 @@ module xbar
   logic write_valid_q;
   logic [WORD_ADDR_W-1:0] write_word_q;
   logic [BWORD_W-1:0] write_data_q;
-  logic [BWORD_W-1:0] pair_data_q [BANKS/2];
+  logic [BWORD_W-1:0] bank_data_q;
   logic bank_enable_q [BANKS];
   logic bank_write_q [BANKS];
   logic [BANK_ADDR_W-1:0] bank_addr_q [BANKS];
@@ -202,7 +202,7 @@ module xbar
       .chip_enable(bank_enable_q[b]),
       .write_enable(bank_write_q[b]),
       .address(bank_addr_q[b]),
-      .write_data(pair_data_q[b/2]),
+      .write_data(bank_data_q),
       .read_data(sram_data[b])
     );
 
@@ -226,12 +226,10 @@ module xbar
     end
   end
 
-  // write data register above each bank pair
-  for (genvar i = 0; i < BANKS / 2; i++) begin : g_pair
-    always_ff @(posedge clk) begin
-      if (write_valid_q && write_word_q[2:1] == 2'(i)) begin
-        pair_data_q[i] <= write_data_q;
-      end
+  // one write data register drives every bank, in step with the request registers
+  always_ff @(posedge clk) begin
+    if (write_valid_q) begin
+      bank_data_q <= write_data_q;
     end
   end
 
