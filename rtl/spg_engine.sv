@@ -122,10 +122,9 @@ module spg_engine
   logic zero_valid;
   logic [TAG_W-1:0] zero_tag;
   logic [63:0] window_valid;
-  logic [COUNT_W-1:0] window_count [64];
+  logic [16:0] window_entry [64];
   logic offset_valid;
   logic [TAG_W-1:0] offset_tag;
-  logic [31:0] offset_value;
   logic [31:0] offset_total;
   logic count_done_valid;
   logic [TAG_W-1:0] count_done_tag;
@@ -386,10 +385,9 @@ module spg_engine
     .zero_valid(zero_valid),
     .zero_tag(zero_tag),
     .window_valid(window_valid),
-    .window_count(window_count),
+    .window_entry(window_entry),
     .offset_valid(offset_valid),
     .offset_tag(offset_tag),
-    .offset_value(offset_value),
     .offset_total(offset_total),
     .count_done_valid(count_done_valid),
     .count_done_tag(count_done_tag),
@@ -415,10 +413,9 @@ module spg_engine
     .drain_col(drain_col),
     .drain_value(drain_value),
     .window_valid(window_valid),
-    .window_count(window_count),
+    .window_entry(window_entry),
     .offset_valid(offset_valid),
     .offset_tag(offset_tag),
-    .offset_value(offset_value),
     .offset_total(offset_total),
     .pointer_beat_valid(pointer_beat_valid),
     .pointer_beat_addr(pointer_beat_addr),

@@ -1,6 +1,8 @@
 module allocator
   import spg_pkg::*;
-(
+#(
+  parameter int WINDOW_W = 17
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic job_start,
@@ -16,10 +18,9 @@ module allocator
   input  logic [TAG_W-1:0] zero_tag,
 
   output logic [63:0] window_valid,
-  output logic [COUNT_W-1:0] window_count [64],
+  output logic [WINDOW_W-1:0] window_entry [64],
   output logic offset_valid,
   output logic [TAG_W-1:0] offset_tag,
-  output logic [31:0] offset_value,
   output logic [31:0] offset_total,
   output logic count_done_valid,
   output logic [TAG_W-1:0] count_done_tag,
@@ -33,6 +34,7 @@ module allocator
 );
 
   logic count_port_valid [TILES];
+  logic [COUNT_W-1:0] head_count;
   logic [TAG_W-1:0] count_port_tag [TILES];
   logic [COUNT_W-1:0] count_port_value [TILES];
 
@@ -92,16 +94,22 @@ module allocator
     end
   end
 
+  // a slot holds the row's count until the row is placed, then the low bits of its offset
   always_ff @(posedge clk) begin
     for (int t = 0; t < TILES; t++) begin
       if (count_port_valid[t]) begin
-        window_count[count_port_tag[t]] <= count_port_value[t];
+        window_entry[count_port_tag[t]] <= WINDOW_W'(count_port_value[t]);
       end
     end
     if (zero_valid) begin
-      window_count[zero_tag] <= '0;
+      window_entry[zero_tag] <= '0;
+    end
+    if (emit_row) begin
+      window_entry[head_tag] <= total[WINDOW_W-1:0];
     end
   end
+
+  assign head_count = window_entry[head_tag][COUNT_W-1:0];
 
   // prefix sum in row order
   always_ff @(posedge clk) begin
@@ -114,7 +122,7 @@ module allocator
       count_done_valid <= 1'b0;
     end else begin
       offset_valid <= emit_row;
-      count_done_valid <= emit_row && window_count[head_tag] == '0;
+      count_done_valid <= emit_row && head_count == '0;
       if (job_start) begin
         active <= 1'b1;
         head_row <= '0;
@@ -122,7 +130,7 @@ module allocator
         final_placed <= 1'b0;
       end else if (emit_row) begin
         head_row <= head_row + 1'b1;
-        total <= total + 32'(window_count[head_tag]);
+        total <= total + 32'(head_count);
       end else if (emit_final) begin
         final_placed <= 1'b1;
         active <= 1'b0;
@@ -133,7 +141,6 @@ module allocator
   always_ff @(posedge clk) begin
     if (emit_row) begin
       offset_tag <= head_tag;
-      offset_value <= total;
       count_done_tag <= head_tag;
     end
   end

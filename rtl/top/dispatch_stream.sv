@@ -38,10 +38,11 @@ module dispatch_stream (
   logic [2:0] offset;
   logic [29:0] span;
   logic address_stale;
+  logic restart_pending;
+  logic [31:0] restart_held;
 
   assign offset = base[4:2];
-  assign restart_beat = 30'(({1'b0, restart_entry} + {30'd0, offset}) >> 3);
-  assign limit_beat = 30'(({1'b0, limit_entry} + {30'd0, offset} + 33'd7) >> 3);
+  assign restart_beat = 30'(({1'b0, restart_held} + {30'd0, offset}) >> 3);
   assign free_beat = 30'(({1'b0, free_entry} + {30'd0, offset}) >> 3);
   assign room = free_beat + 30'(RING_BEATS) - issue_beat;
 
@@ -59,7 +60,12 @@ module dispatch_stream (
     end
   end
 
-  assign req_valid = active && !address_stale && issue_beat < limit_beat && room != '0 && room <= 30'(RING_BEATS);
+  // the limit may lag a cycle, which only delays a burst
+  always_ff @(posedge clk) begin
+    limit_beat <= 30'(({1'b0, limit_entry} + {30'd0, offset} + 33'd7) >> 3);
+  end
+
+  assign req_valid = active && !address_stale && !restart_pending && issue_beat < limit_beat && room != '0 && room <= 30'(RING_BEATS);
   assign req_addr = {issue_addr, 5'd0};
   assign req_len = 4'(burst - 5'd1);
   assign quiet = (issue_beat == arrive_beat);
@@ -71,9 +77,15 @@ module dispatch_stream (
       arrive_beat <= '0;
       issue_addr <= '0;
       address_stale <= 1'b0;
+      restart_pending <= 1'b0;
     end else if (restart) begin
+      restart_pending <= 1'b1;
+      restart_held <= restart_entry;
+    end else if (restart_pending) begin
+      // a restart takes three cycles: entry, beat, address
       issue_beat <= restart_beat;
       arrive_beat <= restart_beat;
+      restart_pending <= 1'b0;
       address_stale <= 1'b1;
     end else if (address_stale) begin
       // the address is formed a cycle after a restart to keep the add off the restart path
@@ -103,7 +115,7 @@ module dispatch_stream (
 
     assign position = read_entry[i][8:0] + {6'd0, offset};
     assign distance = position[8:3] - free_beat[5:0];
-    assign read_ready[i] = span <= 30'(RING_BEATS) && distance < span[5:0];
+    assign read_ready[i] = !restart_pending && !address_stale && span <= 30'(RING_BEATS) && distance < span[5:0];
     assign read_data[i] = ring[position[4:3]][32*position[2:0] +: 32];
   end
 

@@ -200,6 +200,7 @@ module dispatcher
   logic [INFLIGHT_CYCLES-1:0] recent [TILES];
   logic [LOAD_W:0] effective_load [TILES];
   logic [1:0] best_tile;
+  logic [1:0] best_next;
   logic [1:0] row_tile;
   logic [1:0] target_tile;
   logic send_fire;
@@ -660,17 +661,22 @@ module dispatcher
     end
   end
 
-  // least-loaded tile, counting entries sent but not yet in load_count
+  // Least-loaded tile, counting entries sent but not yet in load_count. The choice is registered, so it
+  // is one cycle old, which the load figures already are.
   always_comb begin
     for (int t = 0; t < TILES; t++) begin
       effective_load[t] = {1'b0, load_q[t]} + (LOAD_W+1)'($countones(recent[t]));
     end
-    best_tile = 2'd0;
+    best_next = 2'd0;
     for (int t = 1; t < TILES; t++) begin
-      if (effective_load[t] < effective_load[best_tile]) begin
-        best_tile = 2'(t);
+      if (effective_load[t] < effective_load[best_next]) begin
+        best_next = 2'(t);
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    best_tile <= best_next;
   end
 
   assign target_tile = prep_head[PREP_W-1] ? best_tile : row_tile;

@@ -49,9 +49,10 @@ module fetcher
     POINTER_HANDOFF
   } pointer_state_t;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     DATA_IDLE,
-    DATA_RANGE,
+    DATA_FIRST,
+    DATA_LAST,
     DATA_START,
     DATA_RUN
   } data_state_t;
@@ -81,18 +82,23 @@ module fetcher
   logic [7:0] data_blocks;
   logic [BLOCK_W-1:0] written_block;
   logic [BLOCK_W-1:0] written_stage [WRITE_DELAY];
+  logic [31:0] data_end;
+  logic [4:1] column_first;
+  logic [4:1] value_first;
   // verilator lint_off UNUSEDSIGNAL
-  logic [39:0] column_first;
-  logic [39:0] column_last;
-  logic [39:0] value_first;
-  logic [39:0] value_last;
+  logic [39:0] column_start;
+  logic [39:0] value_start;
   // verilator lint_on UNUSEDSIGNAL
   logic [34:0] column_issue;
   logic [34:0] value_issue;
+  logic [34:0] column_end;
+  logic [34:0] value_end;
+  logic [7:0] column_beats;
+  logic [7:0] value_beats;
   logic column_left;
   logic value_left;
   logic [34:0] issue_beat;
-  logic [34:0] end_beat;
+  logic [7:0] issue_beats;
   logic [8:0] issue_len;
   logic data_req;
   logic align_start;
@@ -200,10 +206,6 @@ module fetcher
   assign pointer_req = !abort && pointer_state == POINTER_READ && pointer_issued != (two_beats ? 2'd2 : 2'd1);
 
   // data engine
-  assign column_first = b_col_base + {7'd0, data_begin, 1'b0};
-  assign column_last = b_col_base + {7'd0, data_begin + 32'(data_length), 1'b0} - 40'd1;
-  assign value_first = b_val_base + {6'd0, data_begin, 2'b00};
-  assign value_last = b_val_base + {6'd0, data_begin + 32'(data_length), 2'b00} - 40'd1;
   assign column_words = 9'((data_length + 11'd7) >> 3);
   assign value_words = 9'((data_length + 11'd3) >> 2);
 
@@ -225,25 +227,38 @@ module fetcher
               data_length <= length[10:0];
               data_block <= next_block;
               data_blocks <= blocks;
-              data_state <= DATA_RANGE;
+              data_state <= DATA_FIRST;
             end
           end
-          DATA_RANGE: begin
-            column_issue <= column_first[39:5];
-            value_issue <= value_first[39:5];
-            column_last16 <= {8'd0, column_first[4:1]} + {1'b0, data_length} - 12'd1;
-            value_last16 <= {8'd0, value_first[4:1]} + {data_length, 1'b0} - 12'd1;
+          // byte ranges, one add a cycle
+          DATA_FIRST: begin
+            column_issue <= column_start[39:5];
+            column_first <= column_start[4:1];
+            value_issue <= value_start[39:5];
+            value_first <= value_start[4:1];
+            data_end <= data_begin + 32'(data_length);
+            column_last16 <= {8'd0, column_start[4:1]} + {1'b0, data_length} - 12'd1;
+            value_last16 <= {8'd0, value_start[4:1]} + {data_length, 1'b0} - 12'd1;
+            data_state <= DATA_LAST;
+          end
+          DATA_LAST: begin
+            column_end <= 35'((b_col_base + {7'd0, data_end, 1'b0} - 40'd1) >> 5);
+            value_end <= 35'((b_val_base + {6'd0, data_end, 2'b00} - 40'd1) >> 5);
             data_state <= DATA_START;
           end
           DATA_START: begin
+            column_beats <= 8'(column_end - column_issue) + 8'd1;
+            value_beats <= 8'(value_end - value_issue) + 8'd1;
             data_state <= DATA_RUN;
           end
           default: begin
             if (data_req && req_ready && !pointer_req) begin
               if (column_left) begin
                 column_issue <= column_issue + 35'(issue_len);
+                column_beats <= column_beats - 8'(issue_len);
               end else begin
                 value_issue <= value_issue + 35'(issue_len);
+                value_beats <= value_beats - 8'(issue_len);
               end
             end
             if (!column_left && !value_left && !column_busy && !value_busy) begin
@@ -257,17 +272,19 @@ module fetcher
   end
 
   assign align_start = (data_state == DATA_START);
-  assign column_left = column_issue <= column_last[39:5];
-  assign value_left = value_issue <= value_last[39:5];
+  assign column_start = b_col_base + {7'd0, data_begin, 1'b0};
+  assign value_start = b_val_base + {6'd0, data_begin, 2'b00};
+  assign column_left = (column_beats != '0);
+  assign value_left = (value_beats != '0);
   assign issue_beat = column_left ? column_issue : value_issue;
-  assign end_beat = column_left ? column_last[39:5] : value_last[39:5];
+  assign issue_beats = column_left ? column_beats : value_beats;
   assign data_req = !abort && data_state == DATA_RUN && (column_left || value_left);
 
   // bursts of up to 16 beats that stay inside a 4 KB page
   always_comb begin
     issue_len = 9'd16;
-    if (end_beat - issue_beat < 35'd16) begin
-      issue_len = 9'(end_beat - issue_beat) + 9'd1;
+    if (issue_beats < 8'd16) begin
+      issue_len = {1'b0, issue_beats};
     end
     if (9'd128 - {2'd0, issue_beat[6:0]} < issue_len) begin
       issue_len = 9'd128 - {2'd0, issue_beat[6:0]};

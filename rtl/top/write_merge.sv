@@ -1,6 +1,8 @@
 module write_merge
   import spg_pkg::*;
-(
+#(
+  parameter int WINDOW_W = 17
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic abort,
@@ -19,13 +21,9 @@ module write_merge
   input  logic [DRAIN_ENTRIES*32-1:0] drain_value [TILES],
 
   input  logic [63:0] window_valid,
-  input  logic [COUNT_W-1:0] window_count [64],
+  input  logic [WINDOW_W-1:0] window_entry [64],
   input  logic offset_valid,
   input  logic [TAG_W-1:0] offset_tag,
-  // the upper offset bits are taken from the running total
-  // verilator lint_off UNUSEDSIGNAL
-  input  logic [31:0] offset_value,
-  // verilator lint_on UNUSEDSIGNAL
   input  logic [31:0] offset_total,
   input  logic pointer_beat_valid,
   input  logic [39:0] pointer_beat_addr,
@@ -53,7 +51,6 @@ module write_merge
   localparam int INPUT_DEPTH = 6;
   localparam int BEAT_W = TAG_W + 3 + 1 + DRAIN_ENTRIES * COL_W + DRAIN_ENTRIES * 32;
   localparam int HOLD_ENTRIES = 8;
-  localparam int OFFSET_LOW_W = 17;
 
   typedef enum logic [3:0] {
     CORE_IDLE,
@@ -79,13 +76,15 @@ module write_merge
   logic input_full [TILES];
   // verilator lint_on UNUSEDSIGNAL
   logic [TAG_W-1:0] head_tag [TILES];
+  logic [TILES-1:0] row_ready;
+  logic [TILES-1:0] hold_ready;
   logic [TILES-1:0] row_candidate;
   logic [TILES-1:0] hold_candidate;
+  logic [TAG_W-1:0] head_tag_q [TILES];
 
   // offsets and held rows by tag
   logic [63:0] known;
   logic [63:0] held;
-  logic [OFFSET_LOW_W-1:0] offset_low [64];
   logic [63:0] replay_candidate;
   logic [TAG_W-1:0] replay_tag;
 
@@ -94,7 +93,7 @@ module write_merge
   logic [1:0] round_robin;
   logic [1:0] current_tile;
   logic [TAG_W-1:0] current_tag;
-  logic [COUNT_W-1:0] current_count;
+  logic [3:0] replay_count;
   logic [31:0] row_offset;
   logic [31:0] value_position;
   logic [31:0] column_position;
@@ -130,7 +129,7 @@ module write_merge
 
   logic [31:0] hold_values [HOLD_ENTRIES];
   logic [COL_W-1:0] hold_cols [HOLD_ENTRIES];
-  logic [2:0] hold_position;
+  logic [3:0] hold_position;
   logic ram_enable;
   logic ram_write;
   logic [255:0] value_ram_word;
@@ -152,14 +151,16 @@ module write_merge
   logic [34:0] value_head_beat;
   logic [255:0] value_head_data;
   logic [31:0] value_head_strobe;
-  logic [2:0] value_count;
+  logic [1:0] value_count;
   logic [4:0] value_run;
   logic [34:0] column_head_beat;
   logic [255:0] column_head_data;
   logic [31:0] column_head_strobe;
-  logic [1:0] column_count;
+  logic column_count;
   logic [4:0] column_run;
   logic producing;
+  logic value_full;
+  logic column_full;
   logic value_burst_ready;
   logic column_burst_ready;
   logic issuing;
@@ -194,17 +195,26 @@ module write_merge
     end
 
     assign head_tag[t] = input_head[t][BEAT_W-1 -: TAG_W];
-    assign row_candidate[t] = !input_empty[t] && known[head_tag[t]];
-    assign hold_candidate[t] = !input_empty[t] && !known[head_tag[t]] && window_valid[head_tag[t]]
-        && window_count[head_tag[t]] <= COUNT_W'(HOLD_ENTRIES) && !held[head_tag[t]];
-    assign input_pop[t] = (state == CORE_ROW || state == CORE_HOLD) && current_tile == 2'(t) && in_accept;
-  end
+    assign row_ready[t] = !input_empty[t] && known[head_tag[t]];
+    assign hold_ready[t] = !input_empty[t] && !known[head_tag[t]] && window_valid[head_tag[t]]
+        && window_entry[head_tag[t]][COUNT_W-1:0] <= COUNT_W'(HOLD_ENTRIES) && !held[head_tag[t]];
 
-  // offsets by tag, the upper bits are taken from the running total
-  always_ff @(posedge clk) begin
-    if (offset_valid) begin
-      offset_low[offset_tag] <= offset_value[OFFSET_LOW_W-1:0];
+    // Candidates are registered to keep the queue read out of the selection. A queue popped in a cycle
+    // drops out for the next one, so a stale head is never chosen.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        row_candidate[t] <= 1'b0;
+        hold_candidate[t] <= 1'b0;
+      end else begin
+        row_candidate[t] <= row_ready[t] && !input_pop[t];
+        hold_candidate[t] <= hold_ready[t] && !input_pop[t];
+      end
     end
+
+    always_ff @(posedge clk) begin
+      head_tag_q[t] <= head_tag[t];
+    end
+    assign input_pop[t] = (state == CORE_ROW || state == CORE_HOLD) && current_tile == 2'(t) && in_accept;
   end
 
   assign replay_candidate = held & known;
@@ -236,16 +246,17 @@ module write_merge
         in_value[k] = value_ram_data[32*(k + (state == CORE_REPLAY_HIGH ? 4 : 0)) +: 32];
       end
       if (state == CORE_REPLAY_LOW) begin
-        in_count = (current_count > 11'd4) ? 3'd4 : 3'(current_count);
-        in_end = (current_count <= 11'd4);
+        in_count = (replay_count > 4'd4) ? 3'd4 : 3'(replay_count);
+        in_end = (replay_count <= 4'd4);
       end else begin
-        in_count = 3'(current_count - 11'd4);
+        in_count = 3'(replay_count - 4'd4);
         in_end = 1'b1;
       end
     end
   end
 
-  assign in_accept = in_valid && (state == CORE_HOLD || (value_count != 3'd4 && column_count != 2'd2));
+  assign replay_count = column_ram_data[HOLD_ENTRIES*COL_W +: 4];
+  assign in_accept = in_valid && (state == CORE_HOLD || (!value_full && !column_full));
 
   // entries land in the current beat, and any that pass its last lane start the next one
   always_comb begin
@@ -300,8 +311,8 @@ module write_merge
       column_push_strobe[2*i +: 2] = {2{(state == CORE_FLUSH) ? column_strobe[i] : merged_column_strobe[i]}};
     end
     if (state == CORE_FLUSH) begin
-      value_push = (value_strobe != '0) && value_count != 3'd4 && column_count != 2'd2;
-      column_push = (column_strobe != '0) && value_count != 3'd4 && column_count != 2'd2;
+      value_push = (value_strobe != '0) && !value_full && !column_full;
+      column_push = (column_strobe != '0) && !value_full && !column_full;
     end else if (in_accept && state != CORE_HOLD) begin
       value_push = value_reach >= 4'd8 || in_end;
       column_push = column_reach >= 5'd16 || in_end;
@@ -314,7 +325,7 @@ module write_merge
   assign column_push_beat = column_beat;
   assign value_position = {29'd0, c_val_base[4:2]} + row_offset;
   assign column_position = {28'd0, c_col_base[4:1]} + row_offset;
-  assign row_finish = (state == CORE_FLUSH && value_count != 3'd4 && column_count != 2'd2)
+  assign row_finish = (state == CORE_FLUSH && !value_full && !column_full)
       || (in_accept && in_end && state != CORE_HOLD && !value_flush && !column_flush);
 
   // core
@@ -337,14 +348,12 @@ module write_merge
         CORE_IDLE: begin
           if (replay_candidate != '0) begin
             current_tag <= replay_tag;
-            current_count <= window_count[replay_tag];
             state <= CORE_OFFSET;
           end else begin
             for (int i = TILES - 1; i >= 0; i--) begin
               if (row_candidate[2'(round_robin + 2'(i))] || hold_candidate[2'(round_robin + 2'(i))]) begin
                 current_tile <= round_robin + 2'(i);
-                current_tag <= head_tag[2'(round_robin + 2'(i))];
-                current_count <= window_count[head_tag[2'(round_robin + 2'(i))]];
+                current_tag <= head_tag_q[2'(round_robin + 2'(i))];
                 hold_position <= '0;
                 state <= row_candidate[2'(round_robin + 2'(i))] ? CORE_OFFSET : CORE_HOLD;
               end
@@ -352,7 +361,8 @@ module write_merge
           end
         end
         CORE_OFFSET: begin
-          row_offset <= offset_total - 32'(OFFSET_LOW_W'(offset_total[OFFSET_LOW_W-1:0] - offset_low[current_tag]));
+          // rows in the window are less than 64 x 1,024 entries apart, so the low bits give the offset
+          row_offset <= offset_total - 32'(WINDOW_W'(offset_total[WINDOW_W-1:0] - window_entry[current_tag]));
           state <= CORE_PLACE;
         end
         CORE_PLACE: begin
@@ -371,11 +381,11 @@ module write_merge
           if (in_accept) begin
             for (int k = 0; k < DRAIN_ENTRIES; k++) begin
               if (3'(k) < in_count) begin
-                hold_values[hold_position + 3'(k)] <= in_value[k];
-                hold_cols[hold_position + 3'(k)] <= in_col[k];
+                hold_values[hold_position[2:0] + 3'(k)] <= in_value[k];
+                hold_cols[hold_position[2:0] + 3'(k)] <= in_col[k];
               end
             end
-            hold_position <= hold_position + in_count;
+            hold_position <= hold_position + 4'(in_count);
             if (in_end) begin
               state <= CORE_HOLD_WRITE;
             end
@@ -456,6 +466,7 @@ module write_merge
       value_ram_word[32*k +: 32] = hold_values[k];
       column_ram_word[COL_W*k +: COL_W] = hold_cols[k];
     end
+    column_ram_word[HOLD_ENTRIES*COL_W +: 4] = hold_position;
   end
 
   spg_sram_64x256 u_value_buffer (
@@ -477,7 +488,7 @@ module write_merge
   );
 
   // write queues
-  merge_queue #(.DEPTH(4)) u_value_queue (
+  merge_queue #(.DEPTH(2)) u_value_queue (
     .clk(clk),
     .rst_n(rst_n),
     .push(value_push),
@@ -492,7 +503,7 @@ module write_merge
     .run(value_run)
   );
 
-  merge_queue #(.DEPTH(2)) u_column_queue (
+  merge_queue #(.DEPTH(1)) u_column_queue (
     .clk(clk),
     .rst_n(rst_n),
     .push(column_push),
@@ -508,9 +519,11 @@ module write_merge
   );
 
   // bursts: a queue waits for more beats only while the core may still add to its run
+  assign value_full = (value_count == 2'd2);
+  assign column_full = column_count;
   assign producing = state != CORE_IDLE && state != CORE_HOLD && state != CORE_HOLD_WRITE;
-  assign value_burst_ready = value_count != '0 && (value_run < 5'(value_count) || value_count == 3'd4 || !producing);
-  assign column_burst_ready = column_count != '0 && (column_run < 5'(column_count) || column_count == 2'd2 || !producing);
+  assign value_burst_ready = value_count != '0 && (value_run < 5'(value_count) || value_full || !producing);
+  assign column_burst_ready = column_count;
 
   // the address and the beats of a burst go out together, the write port keeps them in order
   always_ff @(posedge clk) begin

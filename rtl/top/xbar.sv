@@ -94,13 +94,14 @@ module xbar
       .count(queue_count[p])
     );
 
-    // Ready is registered on both sides, so up to four more requests arrive after it falls. It falls at
-    // three queued, which leaves room for them and one more.
+    // Ready comes from the registered count alone, to keep it off the arbitration path. It is high for a
+    // count of one or less, and a tile may still send for four cycles after it falls, so at most seven
+    // requests are ever queued.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         req_ready_q[p] <= 1'b0;
       end else begin
-        req_ready_q[p] <= (queue_count[p] + (queue_push[p] ? 4'd1 : 4'd0) - (queue_pop[p] ? 4'd1 : 4'd0)) <= 4'd2;
+        req_ready_q[p] <= queue_count[p] <= 4'd1;
       end
     end
   end
