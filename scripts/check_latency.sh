@@ -7,8 +7,10 @@ key=spg_engine_b_latency
 limit=7
 threads=${THREADS:-4}
 
+echo "note: value words of port 0 in one job only, column words and contended words are not bounded"
+
 fail() {
-  echo "FAIL  b_latency: $1"
+  echo "FAIL  $key: $1"
   scripts/pending_row.sh set $key "$1"
   exit 1
 }
@@ -40,5 +42,5 @@ grep -q 'Assertion failed\|^error' "$work/run.log" && fail "assertion or harness
 [ "$mismatched" -eq 0 ] || fail "$mismatched value words reached the lanes changed or out of order"
 [ "$worst" -le $limit ] || fail "worst uncontended B latency $worst cycles over $uncontended words, limit $limit"
 
-echo "PASS  b_latency: worst uncontended B latency $worst cycles over $uncontended words, limit $limit"
+echo "PASS  $key: worst uncontended B latency $worst cycles over $uncontended words, limit $limit"
 scripts/pending_row.sh clear $key

@@ -40,4 +40,5 @@ result tile_channels [expr {[llength $tiles] == $tile_count && ![llength $apart]
   [format "%d tiles (%s), channels %s um, widest %.2f um, limit %.0f um%s" [llength $tiles] \
     [join [lmap tile $tiles {lindex $tile 4}] { }] [join $gaps { }] $widest $channel_limit \
     [expr {[llength $apart] ? ", not in one row: $apart" : ""}]]
+puts "note: only the die outline and the gaps between the spg_tile instances are checked, not the spine"
 finish

@@ -1,14 +1,15 @@
 #!/bin/bash
-# usage: check_scan.sh LEVEL NETLIST STITCH_REPORT [TILE_RESULT]
-# LEVEL, TECH_LEF and PLATFORM_DIR come from the environment of make
+# usage: check_scan.sh LEVEL NETLIST [TILE_RESULT]
+# PLATFORM_DIR and THREADS come from the environment of make
 level=$1
 netlist=$2
-stitch_report=$3
-tile_result=$4
+tile_result=$3
 work=$(dirname "$netlist")
 cells=build/checks/scan/cells
 key=${level}_scan_shift
 threads=${THREADS:-4}
+
+echo "note: shift only, without capture or timing, both clocks as one shift clock, and at the top each tile as shift registers of the lengths and polarities that its own run measured"
 
 fail() {
   echo "FAIL  $key: $1"
@@ -16,7 +17,7 @@ fail() {
   exit 1
 }
 
-for file in "$netlist" "$stitch_report" ${tile_result:+"$tile_result"}; do
+for file in "$netlist" ${tile_result:+"$tile_result"}; do
   [ -s "$file" ] || fail "missing input $file"
 done
 mkdir -p "$work" "$cells"
@@ -68,6 +69,11 @@ if [ -n "$tile_result" ]; then
   sources="$sources $work/tile_chains.v"
 fi
 
+# expected lengths traced in the netlist, and every scan flop on a chain
+tclsh scripts/scan_chains.tcl "$netlist" $tile_result > "$work/expected.txt" || fail "the chains of $netlist do not trace"
+set -- $(sed -n 's/^scan flops: \([0-9]*\) of \([0-9]*\) on the chains$/\1 \2/p' "$work/expected.txt")
+[ -n "$2" ] && [ "$1" = "$2" ] || fail "the chains hold ${1:-no} of ${2:-the} scan flops of $netlist"
+
 ports=$(sed -n 's/^ *output \[\([0-9]*\):0\] scan_out;/\1/p' "$netlist" | head -1)
 [ -n "$ports" ] || fail "no scan_out bus in $netlist"
 ports=$((ports + 1))
@@ -85,25 +91,22 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wn
 grep '^chain ' "$work/run.log" > "$work/result.txt"
 cat "$work/result.txt"
 
-# expected lengths: the stitcher's own chains by port, and at the top each tile chain k on port 4t + k
-summary=$(awk -v tile_chains=4 -v own_first=$((ports > 4 ? 16 : 0)) '
+summary=$(awk '
   FILENAME == ARGV[1] && /^chain [0-9]+: [0-9]+ flops/ { sub(":", "", $2); expected[$2] = $3; next }
-  FILENAME == ARGV[2] && /^chain [0-9]+ length/ { tile[$2] = $4; next }
-  FILENAME == ARGV[3] && /^chain [0-9]+ length/ {
+  FILENAME == ARGV[2] && /^chain [0-9]+ length/ {
     chains++
-    want = ($2 in expected) ? expected[$2] : ($2 < own_first ? tile[$2 % tile_chains] : -1)
+    want = ($2 in expected) ? expected[$2] : -1
     if ($4 <= 0 || $4 != want || $8 != 0 || $12 != 0 || $6 == "unknown") {
       bad++
       list = list sprintf(" %d (length %d, %s, %d bits wrong, expected %d)", $2, $4, $6, $8, want)
     }
-    total += $4
   }
-  END { printf "%d %d%s\n", chains, bad, list }' "$stitch_report" "${tile_result:-/dev/null}" "$work/result.txt")
+  END { printf "%d %d%s\n", chains, bad + 0, list }' "$work/expected.txt" "$work/result.txt")
 set -- $summary
 chains=$1
 bad=$2
 shift 2
 [ "$chains" = "$ports" ] || fail "$chains of $ports chains reported in $work/run.log"
 [ "$bad" -eq 0 ] || fail "$bad of $chains chains wrong:$*"
-echo "PASS  $key: $chains chains shift a pattern through after exactly their stitched length"
+echo "PASS  $key: $chains chains shift a pattern through after exactly their traced length"
 scripts/pending_row.sh clear "$key"

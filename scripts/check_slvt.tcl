@@ -15,4 +15,5 @@ foreach inst [$block getInsts] {
 set share [expr {100.0 * $slvt / max($cells, 1)}]
 result slvt_share [expr {$cells > 0 && $share <= $limit}] \
   [format "%.1f %% SLVT (%d of %d standard cells), limit %.0f %%" $share $slvt $cells $limit]
+puts "note: cells are counted, not their area, in this one layout, and taps, fill, macros and blocks are left out"
 finish

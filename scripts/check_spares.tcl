@@ -124,6 +124,8 @@ result spare_reach [expr {$points > 0 && $farthest <= $reach_limit}] \
   [format "farthest point %s is %.1f um from a spare group, %d of %d points beyond %.0f um (grid %.0f um, %d points in macros or hard blockages left out)" \
     $farthest_point $farthest $beyond $points $reach_limit $step $skipped]
 
+puts "note: points in macros, blocks and hard placement blockages are left out of the reach, and soft blockages count"
+puts "note: whether the spare flops sit on clock leaves is not checked, and their chains are the scan check's"
 if {!$tile} {
   finish
 }
