@@ -50,6 +50,7 @@ module allocator
   logic [7:0] word_strobe;
   logic beat_pending;
   logic active;
+  logic rows_left;
 
   // counts are registered above the tile before they reach the window
   always_ff @(posedge clk) begin
@@ -73,7 +74,9 @@ module allocator
 
   // reorder window, one slot a tag
   assign head_tag = head_row[TAG_W-1:0];
-  assign emit_row = active && !beat_pending && head_row < {1'b0, a_rows} && window_valid[head_tag];
+  // A registered "rows left" is one cycle late after the last row, when the slot of the next tag is empty
+  // anyway, because no row of that number was sent.
+  assign emit_row = active && !beat_pending && rows_left && window_valid[head_tag];
   assign emit_final = active && !beat_pending && head_row == {1'b0, a_rows} && !final_placed;
 
   always_ff @(posedge clk) begin
@@ -146,6 +149,10 @@ module allocator
   end
 
   assign offset_total = total;
+
+  always_ff @(posedge clk) begin
+    rows_left <= head_row < {1'b0, a_rows};
+  end
 
   // row pointer beats, eight pointers a beat
   always_ff @(posedge clk) begin

@@ -34,7 +34,10 @@ module dispatch_stream (
   logic [29:0] free_beat;
   logic [29:0] restart_beat;
   logic [29:0] room;
-  logic [4:0] burst;
+  logic [2:0] burst;
+  logic [2:0] room_q;
+  logic [2:0] gap_q;
+  logic issued;
   logic [2:0] offset;
   logic [29:0] span;
   logic address_stale;
@@ -46,28 +49,30 @@ module dispatch_stream (
   assign free_beat = 30'(({1'b0, free_entry} + {30'd0, offset}) >> 3);
   assign room = free_beat + 30'(RING_BEATS) - issue_beat;
 
-  // as many beats as the ring and the page allow, at most 16
-  always_comb begin
-    burst = 5'd16;
-    if (limit_beat - issue_beat < 30'd16) begin
-      burst = 5'(limit_beat - issue_beat);
-    end
-    if (room < 30'(burst)) begin
-      burst = 5'(room);
-    end
-    if ({1'b0, issue_addr[6:0]} + 8'(burst) > 8'd128) begin
-      burst = 5'(8'd128 - {1'b0, issue_addr[6:0]});
-    end
-  end
-
-  // the limit may lag a cycle, which only delays a burst
+  // The room in the ring and the rows still to read are registered, capped at the ring's size. A burst
+  // is issued at most every other cycle so that both figures are current when one goes out.
   always_ff @(posedge clk) begin
     limit_beat <= 30'(({1'b0, limit_entry} + {30'd0, offset} + 33'd7) >> 3);
+    room_q <= (room <= 30'(RING_BEATS)) ? 3'(room) : 3'd0;
+    if (limit_beat <= issue_beat) begin
+      gap_q <= 3'd0;
+    end else if (limit_beat - issue_beat >= 30'(RING_BEATS)) begin
+      gap_q <= 3'(RING_BEATS);
+    end else begin
+      gap_q <= 3'(limit_beat - issue_beat);
+    end
   end
 
-  assign req_valid = active && !address_stale && !restart_pending && issue_beat < limit_beat && room != '0 && room <= 30'(RING_BEATS);
+  always_comb begin
+    burst = (gap_q < room_q) ? gap_q : room_q;
+    if ({1'b0, issue_addr[6:0]} + 8'(burst) > 8'd128) begin
+      burst = 3'(8'd128 - {1'b0, issue_addr[6:0]});
+    end
+  end
+
+  assign req_valid = active && !address_stale && !restart_pending && !issued && burst != '0;
   assign req_addr = {issue_addr, 5'd0};
-  assign req_len = 4'(burst - 5'd1);
+  assign req_len = 4'(burst - 3'd1);
   assign quiet = (issue_beat == arrive_beat);
   assign span = arrive_beat - free_beat;
 
@@ -78,7 +83,9 @@ module dispatch_stream (
       issue_addr <= '0;
       address_stale <= 1'b0;
       restart_pending <= 1'b0;
+      issued <= 1'b0;
     end else if (restart) begin
+      issued <= 1'b0;
       restart_pending <= 1'b1;
       restart_held <= restart_entry;
     end else if (restart_pending) begin
@@ -92,6 +99,7 @@ module dispatch_stream (
       issue_addr <= base[39:5] + 35'(issue_beat);
       address_stale <= 1'b0;
     end else begin
+      issued <= req_valid && req_ready;
       if (req_valid && req_ready) begin
         issue_beat <= issue_beat + 30'(burst);
         issue_addr <= issue_addr + 35'(burst);

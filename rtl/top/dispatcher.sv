@@ -76,6 +76,7 @@ module dispatcher
   // row pointers
   logic [255:0] pointer_ring [2];
   logic [21:0] pointer_issue;
+  logic [34:0] pointer_addr;
   logic [21:0] pointer_arrive;
   logic [21:0] pointer_last;
   logic [24:0] walk_index;
@@ -216,7 +217,6 @@ module dispatcher
   assign live = running && !job_start && !abort;
 
   // row pointers, one beat at a time into a ring of two
-  assign primed = (walk_index != '0);
   assign pointer_last = 22'(({1'b0, a_rows} + {22'd0, a_rowptr_base[4:2]}) >> 3);
   assign walk_position = walk_index + {22'd0, a_rowptr_base[4:2]};
   assign walk_done = walk_index > {1'b0, a_rows};
@@ -230,6 +230,7 @@ module dispatcher
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       running <= 1'b0;
+      primed <= 1'b0;
       pointer_issue <= '0;
       pointer_arrive <= '0;
       walk_index <= '0;
@@ -237,17 +238,21 @@ module dispatcher
       entry_end <= '0;
     end else if (job_start) begin
       running <= 1'b1;
+      primed <= 1'b0;
       pointer_issue <= '0;
+      pointer_addr <= a_rowptr_base[39:5];
       pointer_arrive <= '0;
       walk_index <= '0;
     end else begin
       if (pointer_req && req_ready) begin
         pointer_issue <= pointer_issue + 1'b1;
+        pointer_addr <= pointer_addr + 1'b1;
       end
       if (beat_valid && beat_id == 4'd0) begin
         pointer_arrive <= pointer_arrive + 1'b1;
       end
       if (walk_step) begin
+        primed <= 1'b1;
         walk_index <= walk_index + 1'b1;
         walk_previous <= walk_word;
         entry_end <= walk_word;
@@ -277,7 +282,7 @@ module dispatcher
   always_comb begin
     req_valid = 1'b1;
     req_id = 4'd0;
-    req_addr = {a_rowptr_base[39:5] + 35'(pointer_issue), 5'd0};
+    req_addr = {pointer_addr, 5'd0};
     req_len = 4'd0;
     if (pointer_req) begin
       req_id = 4'd0;
@@ -661,12 +666,15 @@ module dispatcher
     end
   end
 
-  // Least-loaded tile, counting entries sent but not yet in load_count. The choice is registered, so it
-  // is one cycle old, which the load figures already are.
-  always_comb begin
+  // Least-loaded tile, counting entries sent but not yet in load_count. The sums and the choice are each
+  // registered, so the choice is two cycles old, as the load figures already are.
+  always_ff @(posedge clk) begin
     for (int t = 0; t < TILES; t++) begin
-      effective_load[t] = {1'b0, load_q[t]} + (LOAD_W+1)'($countones(recent[t]));
+      effective_load[t] <= {1'b0, load_q[t]} + (LOAD_W+1)'($countones(recent[t]));
     end
+  end
+
+  always_comb begin
     best_next = 2'd0;
     for (int t = 1; t < TILES; t++) begin
       if (effective_load[t] < effective_load[best_next]) begin

@@ -46,7 +46,8 @@ module fetch_align
   assign pop = emit_valid && emit_grant;
   assign kept = half_count - 3'(pop);
   assign halves_in = (first_beat && skip_half) ? 3'd1 : 3'd2;
-  assign accept = busy && beat_valid && kept + halves_in <= 3'd4;
+  // room is judged before this cycle's pop, to keep the bank write arbitration off the read path
+  assign accept = busy && beat_valid && half_count + halves_in <= 3'd4;
   assign pair = {half[1], half[0]};
   assign emit_addr = word_addr;
   assign emit_data = 128'(pair >> (16 * shift));

@@ -54,7 +54,9 @@ module write_merge
 
   typedef enum logic [3:0] {
     CORE_IDLE,
+    CORE_SLOT,
     CORE_OFFSET,
+    CORE_POSITION,
     CORE_PLACE,
     CORE_ROW,
     CORE_REPLAY_READ,
@@ -81,11 +83,14 @@ module write_merge
   logic [TILES-1:0] row_candidate;
   logic [TILES-1:0] hold_candidate;
   logic [TAG_W-1:0] head_tag_q [TILES];
+  logic [WINDOW_W-1:0] head_slot_q [TILES];
 
   // offsets and held rows by tag
   logic [63:0] known;
   logic [63:0] held;
-  logic [63:0] replay_candidate;
+  logic [63:0] replay_ready;
+  logic [TAG_W-1:0] replay_next;
+  logic replay_candidate;
   logic [TAG_W-1:0] replay_tag;
 
   // core
@@ -94,6 +99,8 @@ module write_merge
   logic [1:0] current_tile;
   logic [TAG_W-1:0] current_tag;
   logic [3:0] replay_count;
+  logic current_held;
+  logic [WINDOW_W-1:0] current_slot;
   logic [31:0] row_offset;
   logic [31:0] value_position;
   logic [31:0] column_position;
@@ -104,6 +111,12 @@ module write_merge
   logic [COL_W-1:0] in_col [DRAIN_ENTRIES];
   logic [31:0] in_value [DRAIN_ENTRIES];
   logic in_accept;
+  logic assembling;
+  logic row_loaded;
+  logic load_queue;
+  logic load_ram;
+  logic load_high;
+  logic stage_free;
 
   logic [2:0] value_lane;
   logic [34:0] value_beat;
@@ -213,50 +226,89 @@ module write_merge
 
     always_ff @(posedge clk) begin
       head_tag_q[t] <= head_tag[t];
+      head_slot_q[t] <= window_entry[head_tag[t]];
     end
-    assign input_pop[t] = (state == CORE_ROW || state == CORE_HOLD) && current_tile == 2'(t) && in_accept;
+    assign input_pop[t] = load_queue && current_tile == 2'(t);
   end
 
-  assign replay_candidate = held & known;
+  // the row in the core is left out, so that its held bit, cleared as it ends, is never seen again
+  assign replay_ready = held & known & ~((state == CORE_IDLE) ? 64'd0 : (64'd1 << current_tag));
 
   always_comb begin
-    replay_tag = '0;
+    replay_next = '0;
     for (int i = 63; i >= 0; i--) begin
-      if (replay_candidate[i]) begin
-        replay_tag = TAG_W'(i);
+      if (replay_ready[i]) begin
+        replay_next = TAG_W'(i);
       end
     end
   end
 
-  // core input
-  always_comb begin
-    in_valid = 1'b0;
-    in_count = input_head[current_tile][BEAT_W-TAG_W-1 -: 3];
-    in_end = input_head[current_tile][BEAT_W-TAG_W-4];
-    for (int k = 0; k < DRAIN_ENTRIES; k++) begin
-      in_col[k] = input_head[current_tile][DRAIN_ENTRIES*32 + COL_W*k +: COL_W];
-      in_value[k] = input_head[current_tile][32*k +: 32];
-    end
-    if (state == CORE_ROW || state == CORE_HOLD) begin
-      in_valid = !input_empty[current_tile];
-    end else if (state == CORE_REPLAY_LOW || state == CORE_REPLAY_HIGH) begin
-      in_valid = 1'b1;
-      for (int k = 0; k < DRAIN_ENTRIES; k++) begin
-        in_col[k] = column_ram_data[COL_W*(k + (state == CORE_REPLAY_HIGH ? 4 : 0)) +: COL_W];
-        in_value[k] = value_ram_data[32*(k + (state == CORE_REPLAY_HIGH ? 4 : 0)) +: 32];
-      end
-      if (state == CORE_REPLAY_LOW) begin
-        in_count = (replay_count > 4'd4) ? 3'd4 : 3'(replay_count);
-        in_end = (replay_count <= 4'd4);
-      end else begin
-        in_count = 3'(replay_count - 4'd4);
-        in_end = 1'b1;
-      end
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_candidate <= 1'b0;
+    end else begin
+      replay_candidate <= replay_ready != '0 && !(state == CORE_IDLE && replay_candidate);
     end
   end
 
+  always_ff @(posedge clk) begin
+    replay_tag <= replay_next;
+  end
+
+  // Core input stage: one beat from the current tile's queue, or half a held row from the buffers. It is
+  // loaded only while the row still has beats to come, so it never holds the next row.
+  assign assembling = state == CORE_ROW || state == CORE_REPLAY_LOW || state == CORE_REPLAY_HIGH;
+  assign stage_free = !in_valid || in_accept;
+  assign load_queue = stage_free && !row_loaded && !input_empty[current_tile]
+      && (state == CORE_HOLD || state == CORE_ROW
+          || ((state == CORE_OFFSET || state == CORE_POSITION || state == CORE_PLACE) && !current_held));
+  assign load_ram = stage_free && (state == CORE_REPLAY_LOW || state == CORE_REPLAY_HIGH);
+  assign load_high = (state == CORE_REPLAY_HIGH);
   assign replay_count = column_ram_data[HOLD_ENTRIES*COL_W +: 4];
-  assign in_accept = in_valid && (state == CORE_HOLD || (!value_full && !column_full));
+  assign in_accept = in_valid && (state == CORE_HOLD || (assembling && !value_full && !column_full));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+      row_loaded <= 1'b0;
+    end else begin
+      if (state == CORE_IDLE) begin
+        row_loaded <= 1'b0;
+      end
+      if (load_queue) begin
+        in_valid <= 1'b1;
+        row_loaded <= input_head[current_tile][BEAT_W-TAG_W-4];
+      end else if (load_ram) begin
+        in_valid <= 1'b1;
+        row_loaded <= load_high || replay_count <= 4'd4;
+      end else if (in_accept) begin
+        in_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_queue) begin
+      in_count <= input_head[current_tile][BEAT_W-TAG_W-1 -: 3];
+      in_end <= input_head[current_tile][BEAT_W-TAG_W-4];
+      for (int k = 0; k < DRAIN_ENTRIES; k++) begin
+        in_col[k] <= input_head[current_tile][DRAIN_ENTRIES*32 + COL_W*k +: COL_W];
+        in_value[k] <= input_head[current_tile][32*k +: 32];
+      end
+    end else if (load_ram) begin
+      for (int k = 0; k < DRAIN_ENTRIES; k++) begin
+        in_col[k] <= column_ram_data[COL_W*(k + (load_high ? 4 : 0)) +: COL_W];
+        in_value[k] <= value_ram_data[32*(k + (load_high ? 4 : 0)) +: 32];
+      end
+      if (load_high) begin
+        in_count <= 3'(replay_count - 4'd4);
+        in_end <= 1'b1;
+      end else begin
+        in_count <= (replay_count > 4'd4) ? 3'd4 : 3'(replay_count);
+        in_end <= (replay_count <= 4'd4);
+      end
+    end
+  end
 
   // entries land in the current beat, and any that pass its last lane start the next one
   always_comb begin
@@ -313,7 +365,7 @@ module write_merge
     if (state == CORE_FLUSH) begin
       value_push = (value_strobe != '0) && !value_full && !column_full;
       column_push = (column_strobe != '0) && !value_full && !column_full;
-    end else if (in_accept && state != CORE_HOLD) begin
+    end else if (in_accept && assembling) begin
       value_push = value_reach >= 4'd8 || in_end;
       column_push = column_reach >= 5'd16 || in_end;
       value_flush = in_end && value_reach > 4'd8;
@@ -323,10 +375,8 @@ module write_merge
 
   assign value_push_beat = value_beat;
   assign column_push_beat = column_beat;
-  assign value_position = {29'd0, c_val_base[4:2]} + row_offset;
-  assign column_position = {28'd0, c_col_base[4:1]} + row_offset;
   assign row_finish = (state == CORE_FLUSH && !value_full && !column_full)
-      || (in_accept && in_end && state != CORE_HOLD && !value_flush && !column_flush);
+      || (in_accept && in_end && assembling && !value_flush && !column_flush);
 
   // core
   always_ff @(posedge clk) begin
@@ -346,23 +396,37 @@ module write_merge
 
       case (state)
         CORE_IDLE: begin
-          if (replay_candidate != '0) begin
+          if (replay_candidate) begin
             current_tag <= replay_tag;
-            state <= CORE_OFFSET;
+            current_held <= 1'b1;
+            state <= CORE_SLOT;
           end else begin
             for (int i = TILES - 1; i >= 0; i--) begin
               if (row_candidate[2'(round_robin + 2'(i))] || hold_candidate[2'(round_robin + 2'(i))]) begin
                 current_tile <= round_robin + 2'(i);
                 current_tag <= head_tag_q[2'(round_robin + 2'(i))];
+                current_slot <= head_slot_q[2'(round_robin + 2'(i))];
+                current_held <= 1'b0;
                 hold_position <= '0;
                 state <= row_candidate[2'(round_robin + 2'(i))] ? CORE_OFFSET : CORE_HOLD;
               end
             end
           end
         end
+        CORE_SLOT: begin
+          current_slot <= window_entry[current_tag];
+          state <= CORE_OFFSET;
+        end
         CORE_OFFSET: begin
-          // rows in the window are less than 64 x 1,024 entries apart, so the low bits give the offset
-          row_offset <= offset_total - 32'(WINDOW_W'(offset_total[WINDOW_W-1:0] - window_entry[current_tag]));
+          // Rows in the window are less than 64 x 1,024 entries apart, so the slot holds the offset's low bits
+          // and the upper bits are the running total's, less one where the low bits have wrapped since.
+          row_offset <= {offset_total[31:WINDOW_W] - (32-WINDOW_W)'(current_slot > offset_total[WINDOW_W-1:0]),
+                         current_slot};
+          state <= CORE_POSITION;
+        end
+        CORE_POSITION: begin
+          value_position <= {29'd0, c_val_base[4:2]} + row_offset;
+          column_position <= {28'd0, c_col_base[4:1]} + row_offset;
           state <= CORE_PLACE;
         end
         CORE_PLACE: begin
@@ -372,7 +436,7 @@ module write_merge
           column_beat <= c_col_base[39:5] + 35'(column_position[31:4]);
           value_strobe <= '0;
           column_strobe <= '0;
-          state <= held[current_tag] ? CORE_REPLAY_READ : CORE_ROW;
+          state <= current_held ? CORE_REPLAY_READ : CORE_ROW;
         end
         CORE_REPLAY_READ: begin
           state <= CORE_REPLAY_LOW;
@@ -428,12 +492,12 @@ module write_merge
                 column_strobe[i] <= merged_column_strobe[i];
               end
             end
-            if (state == CORE_REPLAY_LOW && !in_end) begin
-              state <= CORE_REPLAY_HIGH;
-            end
             if (in_end && (value_flush || column_flush)) begin
               state <= CORE_FLUSH;
             end
+          end
+          if (load_ram) begin
+            state <= (!load_high && replay_count > 4'd4) ? CORE_REPLAY_HIGH : CORE_ROW;
           end
           if (state == CORE_FLUSH && row_finish) begin
             value_strobe <= '0;
@@ -444,7 +508,7 @@ module write_merge
             write_done_tag <= current_tag;
             known[current_tag] <= 1'b0;
             held[current_tag] <= 1'b0;
-            if (state == CORE_ROW || (state == CORE_FLUSH && !held[current_tag])) begin
+            if (!current_held) begin
               round_robin <= current_tile + 1'b1;
             end
             state <= CORE_IDLE;
@@ -455,6 +519,7 @@ module write_merge
   end
 
   // held rows, one slot a tag in each buffer
+  // a read is repeated until its half is taken, because the buffer's output is kept for one cycle only
   assign ram_enable = state == CORE_HOLD_WRITE || state == CORE_REPLAY_READ || state == CORE_REPLAY_LOW
       || state == CORE_REPLAY_HIGH;
   assign ram_write = (state == CORE_HOLD_WRITE);
