@@ -57,7 +57,12 @@ module spg_engine
   logic reg_reset_n;
   logic reset_stage;
   logic csr_rst_n;
-  logic unit_rst_n;
+  logic axi_rst_n;
+  logic dispatch_rst_n;
+  logic fetch_rst_n;
+  logic xbar_rst_n;
+  logic allocate_rst_n;
+  logic merge_rst_n;
   logic tile_rst_n [TILES];
   logic flush;
 
@@ -194,7 +199,12 @@ module spg_engine
   always_ff @(posedge clk) begin
     reset_stage <= core_reset_n;
     csr_rst_n <= reset_stage;
-    unit_rst_n <= reset_stage && !flush;
+    axi_rst_n <= reset_stage && !flush;
+    dispatch_rst_n <= reset_stage && !flush;
+    fetch_rst_n <= reset_stage && !flush;
+    xbar_rst_n <= reset_stage && !flush;
+    allocate_rst_n <= reset_stage && !flush;
+    merge_rst_n <= reset_stage && !flush;
     for (int t = 0; t < TILES; t++) begin
       tile_rst_n[t] <= reset_stage && !flush;
     end
@@ -250,7 +260,7 @@ module spg_engine
 
   axi_rd u_axi_rd (
     .clk(clk),
-    .rst_n(unit_rst_n),
+    .rst_n(axi_rst_n),
     .port_enable(core_reset_n),
     .dispatch_req_valid(dispatch_req_valid),
     .dispatch_req_id(dispatch_req_id),
@@ -285,7 +295,7 @@ module spg_engine
 
   dispatcher u_dispatcher (
     .clk(clk),
-    .rst_n(unit_rst_n),
+    .rst_n(dispatch_rst_n),
     .abort(job_abort),
     .job_start(job_start),
     .a_rowptr_base(job_base[0]),
@@ -329,7 +339,7 @@ module spg_engine
 
   fetcher u_fetcher (
     .clk(clk),
-    .rst_n(unit_rst_n),
+    .rst_n(fetch_rst_n),
     .abort(job_abort),
     .b_rowptr_base(job_base[3]),
     .b_col_base(job_base[4]),
@@ -361,7 +371,7 @@ module spg_engine
 
   xbar u_xbar (
     .clk(clk),
-    .rst_n(unit_rst_n),
+    .rst_n(xbar_rst_n),
     .xbar_req_valid(xbar_req_valid),
     .xbar_req_addr(xbar_req_addr),
     .xbar_req_ready(xbar_req_ready),
@@ -375,7 +385,7 @@ module spg_engine
 
   allocator u_allocator (
     .clk(clk),
-    .rst_n(unit_rst_n),
+    .rst_n(allocate_rst_n),
     .job_start(job_start),
     .a_rows(job_a_rows),
     .c_rowptr_base(job_base[6]),
@@ -401,7 +411,7 @@ module spg_engine
 
   write_merge u_write_merge (
     .clk(clk),
-    .rst_n(unit_rst_n),
+    .rst_n(merge_rst_n),
     .abort(job_abort),
     .c_col_base(job_base[7]),
     .c_val_base(job_base[8]),
@@ -439,7 +449,7 @@ module spg_engine
 
   axi_wr u_axi_wr (
     .clk(clk),
-    .rst_n(unit_rst_n),
+    .rst_n(axi_rst_n),
     .port_enable(core_reset_n),
     .burst_valid(burst_valid),
     .burst_id(burst_id),

@@ -51,6 +51,8 @@ module allocator
   logic beat_pending;
   logic active;
   logic rows_left;
+  logic head_valid;
+  logic emitted;
 
   // counts are registered above the tile before they reach the window
   always_ff @(posedge clk) begin
@@ -74,9 +76,9 @@ module allocator
 
   // reorder window, one slot a tag
   assign head_tag = head_row[TAG_W-1:0];
-  // A registered "rows left" is one cycle late after the last row, when the slot of the next tag is empty
-  // anyway, because no row of that number was sent.
-  assign emit_row = active && !beat_pending && rows_left && window_valid[head_tag];
+  // The head slot and "rows left" are read into registers, so a row is placed at most every other cycle
+  // and never from a stale read. After the last row the next tag's slot is empty, since no such row was sent.
+  assign emit_row = active && !beat_pending && rows_left && head_valid && !emitted;
   assign emit_final = active && !beat_pending && head_row == {1'b0, a_rows} && !final_placed;
 
   always_ff @(posedge clk) begin
@@ -112,7 +114,6 @@ module allocator
     end
   end
 
-  assign head_count = window_entry[head_tag][COUNT_W-1:0];
 
   // prefix sum in row order
   always_ff @(posedge clk) begin
@@ -152,6 +153,9 @@ module allocator
 
   always_ff @(posedge clk) begin
     rows_left <= head_row < {1'b0, a_rows};
+    head_valid <= window_valid[head_tag];
+    head_count <= window_entry[head_tag][COUNT_W-1:0];
+    emitted <= emit_row;
   end
 
   // row pointer beats, eight pointers a beat
