@@ -12,10 +12,10 @@ export MACRO_MASTERS := fakeram_256x128 fakeram7_256x32 fakeram7_64x256
 export MACRO_LEFS := $(foreach m,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef)
 export MACRO_LIBS := $(foreach m,$(MACRO_MASTERS),$(LIB_DIR)/$(m).lib)
 TILE_ABSTRACT := build/spg_tile/abstract
-export BLOCK_LEFS ?= $(TILE_ABSTRACT)/spg_tile.lef
-export BLOCK_LIBS_SS ?= $(TILE_ABSTRACT)/spg_tile_SS.lib
-export BLOCK_LIBS_TT ?= $(TILE_ABSTRACT)/spg_tile_TT.lib
-export BLOCK_LIBS_FF ?= $(TILE_ABSTRACT)/spg_tile_FF.lib
+export BLOCK_LEFS := $(TILE_ABSTRACT)/spg_tile.lef
+export BLOCK_LIBS_SS := $(TILE_ABSTRACT)/spg_tile_SS.lib
+export BLOCK_LIBS_TT := $(TILE_ABSTRACT)/spg_tile_TT.lib
+export BLOCK_LIBS_FF := $(TILE_ABSTRACT)/spg_tile_FF.lib
 LEVEL_DEPS := spg_tile-abstract
 
 # floorplan: outline from the tile abstract, see outline.tcl
