@@ -261,6 +261,7 @@ module spg_engine
   axi_rd u_axi_rd (
     .clk(clk),
     .rst_n(axi_rst_n),
+    .scan_en(scan_en),
     .port_enable(core_reset_n),
     .dispatch_req_valid(dispatch_req_valid),
     .dispatch_req_id(dispatch_req_id),
@@ -296,6 +297,7 @@ module spg_engine
   dispatcher u_dispatcher (
     .clk(clk),
     .rst_n(dispatch_rst_n),
+    .scan_en(scan_en),
     .abort(job_abort),
     .job_start(job_start),
     .a_rowptr_base(job_base[0]),
@@ -372,6 +374,7 @@ module spg_engine
   xbar u_xbar (
     .clk(clk),
     .rst_n(xbar_rst_n),
+    .scan_en(scan_en),
     .xbar_req_valid(xbar_req_valid),
     .xbar_req_addr(xbar_req_addr),
     .xbar_req_ready(xbar_req_ready),
@@ -412,6 +415,7 @@ module spg_engine
   write_merge u_write_merge (
     .clk(clk),
     .rst_n(merge_rst_n),
+    .scan_en(scan_en),
     .abort(job_abort),
     .c_col_base(job_base[7]),
     .c_val_base(job_base[8]),
@@ -450,6 +454,7 @@ module spg_engine
   axi_wr u_axi_wr (
     .clk(clk),
     .rst_n(axi_rst_n),
+    .scan_en(scan_en),
     .port_enable(core_reset_n),
     .burst_valid(burst_valid),
     .burst_id(burst_id),

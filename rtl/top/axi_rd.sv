@@ -1,6 +1,7 @@
 module axi_rd (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic port_enable,
 
   input  logic dispatch_req_valid,
@@ -78,6 +79,7 @@ module axi_rd (
   top_fifo #(.WIDTH(REQUEST_W), .DEPTH(2)) u_address (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(scan_en),
     .push(address_push),
     .push_data(address_in),
     .pop(address_pop),
@@ -101,6 +103,7 @@ module axi_rd (
   top_fifo #(.WIDTH(BEAT_W), .DEPTH(1)) u_beat (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(scan_en),
     .push(beat_push),
     .push_data({axi_rd_rid, axi_rd_rdata, axi_rd_rresp[1], axi_rd_rlast}),
     .pop(beat_pop),

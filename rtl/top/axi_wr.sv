@@ -1,6 +1,7 @@
 module axi_wr (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic port_enable,
 
   input  logic burst_valid,
@@ -68,6 +69,7 @@ module axi_wr (
   top_fifo #(.WIDTH(REQUEST_W), .DEPTH(2)) u_address (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(scan_en),
     .push(burst_valid && !address_full),
     .push_data({burst_id, burst_addr, burst_len}),
     .pop(address_pop),
@@ -80,6 +82,7 @@ module axi_wr (
   top_fifo #(.WIDTH(DATA_W), .DEPTH(2)) u_data (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(scan_en),
     .push(data_valid && !data_full),
     .push_data({data_word, data_strobe, data_last}),
     .pop(data_pop),

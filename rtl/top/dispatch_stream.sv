@@ -1,6 +1,7 @@
 module dispatch_stream (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   // verilator lint_off UNUSEDSIGNAL
   input  logic [39:0] base,
   // verilator lint_on UNUSEDSIGNAL
@@ -110,10 +111,23 @@ module dispatch_stream (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_valid) begin
-      ring[arrive_beat[1:0]] <= beat_data;
+  for (genvar i = 0; i < RING_BEATS; i++) begin : g_ring
+    logic ring_clk;
+
+    spg_clock_gate u_gate (
+      .clk(clk),
+      .enable(beat_valid && arrive_beat[1:0] == 2'(i)),
+      .test_enable(scan_en),
+      .gated_clk(ring_clk)
+    );
+
+    logic [255:0] beat_q;
+
+    always_ff @(posedge ring_clk) begin
+      beat_q <= beat_data;
     end
+
+    assign ring[i] = beat_q;
   end
 
   // a read is valid between the oldest needed beat and the last arrived one

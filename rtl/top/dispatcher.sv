@@ -3,6 +3,7 @@ module dispatcher
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic abort,
   input  logic job_start,
   // verilator lint_off UNUSEDSIGNAL
@@ -260,15 +261,28 @@ module dispatcher
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_valid && beat_id == 4'd0) begin
-      pointer_ring[pointer_arrive[0]] <= beat_data;
+  for (genvar i = 0; i < 2; i++) begin : g_pointer_ring
+    logic ring_clk;
+    logic [255:0] beat_q;
+
+    spg_clock_gate u_gate (
+      .clk(clk),
+      .enable(beat_valid && beat_id == 4'd0 && pointer_arrive[0] == 1'(i)),
+      .test_enable(scan_en),
+      .gated_clk(ring_clk)
+    );
+
+    always_ff @(posedge ring_clk) begin
+      beat_q <= beat_data;
     end
+
+    assign pointer_ring[i] = beat_q;
   end
 
   top_fifo #(.WIDTH(32), .DEPTH(4)) u_rows (
     .clk(clk),
     .rst_n(rst_n && !job_start),
+    .test_enable(scan_en),
     .push(row_push),
     .push_data(walk_word - walk_previous),
     .pop(row_pop),
@@ -310,6 +324,7 @@ module dispatcher
   dispatch_stream u_columns (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .base(a_col_base),
     .active(live && primed && check_state != CHECK_SECOND),
     .restart(column_restart),
@@ -331,6 +346,7 @@ module dispatcher
   dispatch_stream u_values (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .base(a_val_base),
     .active(live && primed),
     .restart(walk_step && !primed),
@@ -552,6 +568,7 @@ module dispatcher
   top_fifo #(.WIDTH(ITEM_W), .DEPTH(2)) u_items (
     .clk(clk),
     .rst_n(rst_n && !job_start),
+    .test_enable(scan_en),
     .push(item_push),
     .push_data(item_in),
     .pop(item_pop),
@@ -638,6 +655,7 @@ module dispatcher
   top_fifo #(.WIDTH(PREP_W), .DEPTH(PREP_DEPTH)) u_prepared (
     .clk(clk),
     .rst_n(rst_n && !job_start),
+    .test_enable(scan_en),
     .push(p1_valid),
     .push_data({p1_first, 2'b00, p1_pass, p1_last, p1_tag, prep_word[10:0], prep_word[20:11], p1_value}),
     .pop(prep_pop),

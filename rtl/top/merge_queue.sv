@@ -3,6 +3,7 @@ module merge_queue #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_enable,
   input  logic push,
   input  logic [34:0] push_beat,
   input  logic [255:0] push_data,
@@ -32,18 +33,45 @@ module merge_queue #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (push && kept == COUNT_W'(i)) begin
-        beats[i] <= push_beat;
-        data[i] <= push_data;
-        strobes[i] <= push_strobe;
-      end else if (pop && i < DEPTH - 1) begin
-        beats[i] <= beats[i+1];
-        data[i] <= data[i+1];
-        strobes[i] <= strobes[i+1];
-      end
+  for (genvar i = 0; i < DEPTH; i++) begin : g_slot
+    logic load;
+    logic slot_clk;
+    logic [34:0] beat_q;
+    logic [255:0] data_q;
+    logic [31:0] strobe_q;
+    logic [34:0] next_beat;
+    logic [255:0] next_data;
+    logic [31:0] next_strobe;
+
+    assign load = push && kept == COUNT_W'(i);
+
+    // a slot takes the pushed beat or, on a pop, its neighbour's
+    if (i == DEPTH - 1) begin : g_last
+      assign next_beat = push_beat;
+      assign next_data = push_data;
+      assign next_strobe = push_strobe;
+    end else begin : g_inner
+      assign next_beat = load ? push_beat : beats[i+1];
+      assign next_data = load ? push_data : data[i+1];
+      assign next_strobe = load ? push_strobe : strobes[i+1];
     end
+
+    spg_clock_gate u_gate (
+      .clk(clk),
+      .enable(load || pop),
+      .test_enable(test_enable),
+      .gated_clk(slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      beat_q <= next_beat;
+      data_q <= next_data;
+      strobe_q <= next_strobe;
+    end
+
+    assign beats[i] = beat_q;
+    assign data[i] = data_q;
+    assign strobes[i] = strobe_q;
   end
 
   assign head_beat = beats[0];

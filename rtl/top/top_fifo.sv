@@ -4,6 +4,7 @@ module top_fifo #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_enable,
   input  logic push,
   input  logic [WIDTH-1:0] push_data,
   input  logic pop,
@@ -43,10 +44,24 @@ module top_fifo #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      slots[write_index] <= push_data;
+  // each slot has its own clock gate in place of a load multiplexer on every bit
+  for (genvar i = 0; i < DEPTH; i++) begin : g_slot
+    logic slot_clk;
+
+    spg_clock_gate u_gate (
+      .clk(clk),
+      .enable(push && write_index == INDEX_W'(i)),
+      .test_enable(test_enable),
+      .gated_clk(slot_clk)
+    );
+
+    logic [WIDTH-1:0] slot_q;
+
+    always_ff @(posedge slot_clk) begin
+      slot_q <= push_data;
     end
+
+    assign slots[i] = slot_q;
   end
 
   assign head = slots[read_index];

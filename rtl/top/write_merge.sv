@@ -5,6 +5,7 @@ module write_merge
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic abort,
   // arrays are aligned to their element size
   // verilator lint_off UNUSEDSIGNAL
@@ -190,6 +191,7 @@ module write_merge
     top_fifo #(.WIDTH(BEAT_W), .DEPTH(INPUT_DEPTH)) u_queue (
       .clk(clk),
       .rst_n(rst_n),
+      .test_enable(scan_en),
       .push(input_push[t]),
       .push_data({drain_tag[t], drain_count[t], drain_last[t], drain_col[t], drain_value[t]}),
       .pop(input_pop[t]),
@@ -556,6 +558,7 @@ module write_merge
   merge_queue #(.DEPTH(2)) u_value_queue (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(scan_en),
     .push(value_push),
     .push_beat(value_push_beat),
     .push_data(value_push_data),
@@ -571,6 +574,7 @@ module write_merge
   merge_queue #(.DEPTH(1)) u_column_queue (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(scan_en),
     .push(column_push),
     .push_beat(column_push_beat),
     .push_data(column_push_data),

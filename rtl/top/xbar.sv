@@ -3,6 +3,7 @@ module xbar
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  logic [1:0] xbar_req_valid [TILES],
   input  logic [2*WORD_ADDR_W-1:0] xbar_req_addr [TILES],
@@ -45,6 +46,8 @@ module xbar
   logic [WORD_ADDR_W-1:0] write_word_q;
   logic [BWORD_W-1:0] write_data_q;
   logic [BWORD_W-1:0] bank_data_q;
+  logic write_clk;
+  logic bank_data_clk;
   logic bank_enable_q [BANKS];
   logic bank_write_q [BANKS];
   logic [BANK_ADDR_W-1:0] bank_addr_q [BANKS];
@@ -85,6 +88,7 @@ module xbar
     top_fifo #(.WIDTH(WORD_ADDR_W), .DEPTH(QUEUE_DEPTH)) u_queue (
       .clk(clk),
       .rst_n(rst_n),
+      .test_enable(scan_en),
       .push(queue_push[p]),
       .push_data(in_addr[p]),
       .pop(queue_pop[p]),
@@ -129,11 +133,16 @@ module xbar
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fetch_write) begin
-      write_word_q <= fetch_word;
-      write_data_q <= fetch_data;
-    end
+  spg_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(fetch_write),
+    .test_enable(scan_en),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_word_q <= fetch_word;
+    write_data_q <= fetch_data;
   end
 
   // arbitration, a fetcher write takes the bank first
@@ -218,20 +227,38 @@ module xbar
       end
     end
 
+    logic out_clk;
+    logic [BWORD_W-1:0] out_word;
+
     always_ff @(posedge clk) begin
       sram_port_q[b] <= bank_port_q[b];
       out_port_q[b] <= sram_port_q[b];
-      if (sram_valid_q[b]) begin
-        out_data_q[b] <= sram_data[b];
-      end
     end
+
+    spg_clock_gate u_out_gate (
+      .clk(clk),
+      .enable(sram_valid_q[b]),
+      .test_enable(scan_en),
+      .gated_clk(out_clk)
+    );
+
+    always_ff @(posedge out_clk) begin
+      out_word <= sram_data[b];
+    end
+
+    assign out_data_q[b] = out_word;
   end
 
   // one write data register drives every bank, in step with the request registers
-  always_ff @(posedge clk) begin
-    if (write_valid_q) begin
-      bank_data_q <= write_data_q;
-    end
+  spg_clock_gate u_bank_data_gate (
+    .clk(clk),
+    .enable(write_valid_q),
+    .test_enable(scan_en),
+    .gated_clk(bank_data_clk)
+  );
+
+  always_ff @(posedge bank_data_clk) begin
+    bank_data_q <= write_data_q;
   end
 
   // return register after the 8:1 select, above the tile
@@ -258,11 +285,21 @@ module xbar
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (select_valid) begin
-        rsp_data_q[p] <= select_data;
-      end
+    logic return_clk;
+    logic [BWORD_W-1:0] return_word;
+
+    spg_clock_gate u_return_gate (
+      .clk(clk),
+      .enable(select_valid),
+      .test_enable(scan_en),
+      .gated_clk(return_clk)
+    );
+
+    always_ff @(posedge return_clk) begin
+      return_word <= select_data;
     end
+
+    assign rsp_data_q[p] = return_word;
 
 `ifndef SYNTHESIS
     // a request granted in the cycle it reaches the top is returned four cycles later
