@@ -550,13 +550,14 @@ module spg_tb;
     program_case();
     start_job(traffic_ordinary(), 1);
     waited = core_cycle;
+    // sampled between edges, so that the reset falls before the burst's next beat
     while (fabric.burst_beats == 0) begin
-      @(posedge clk);
+      @(negedge clk);
       if (core_cycle - waited > job_timeout_cycles)
         bench_error("dense_row: no write burst of more than one beat");
     end
-    #(any_time(0ns, 0.8ns));
     $display("[%t] core reset after beat %0d of a write burst", $time, fabric.burst_beats);
+    #(any_time(0ns, clk_half - 0.05ns));
     core_reset(any_time(2ns, 40ns));
     access_after_core_reset();
     run_case("rand0", traffic_ordinary());
@@ -579,7 +580,8 @@ module spg_tb;
     access_after_core_reset();
     run_case("rand2", traffic_ordinary());
 
-    // during register reads, which return the whole old or the whole reset value
+    // during register reads, which return the whole old or the whole reset value; the first request
+    // rises while rst_n is low and must wait for the core
     for (int trial = 0; trial < 4; trial++) begin
       old_value = rng.next() & ~32'h3 | 32'h100;
       host.write(REG_A_ROWPTR_LO, old_value);
@@ -587,9 +589,13 @@ module spg_tb;
       fork
         host.read(REG_A_ROWPTR_LO, value);
         begin
-          wait (reg_req === 1'b1);
-          #(any_time(0ns, 30ns * (trial + 1)));
-          core_reset(any_time(2ns, 30ns));
+          if (trial == 0) begin
+            core_reset(any_time(35ns, 60ns));
+          end else begin
+            wait (reg_req === 1'b1);
+            #(any_time(0ns, 30ns * trial));
+            core_reset(any_time(2ns, 30ns));
+          end
         end
       join
       if (value !== old_value && value !== 0)
@@ -635,7 +641,7 @@ module spg_tb;
         host.access(1, REG_A_ROWS, new_value, value, completed);
         begin
           wait (reg_req === 1'b1);
-          #(any_time(0ns, 40ns * (trial + 1)));
+          #(trial == 0 ? any_time(0.1ns, 5ns) : any_time(0ns, 40ns * trial));
           reg_port_reset(any_time(5ns, 60ns));
         end
       join
