@@ -20,7 +20,7 @@
     "rtl/tile/spg_fp_round.sv",
     "rtl/tile/spg_issue_check.sv",
     "rtl/tile/spg_lane.sv",
-    "rtl/tile/spg_popcount64.sv",
+    "rtl/tile/spg_popcount.sv",
     "rtl/tile/spg_rank.sv",
     "rtl/tile/spg_row_buffers.sv",
     "rtl/tile/spg_symbolic.sv",
@@ -32,6 +32,7 @@
     "rtl/top/csr.sv",
     "rtl/top/dispatch_stream.sv",
     "rtl/top/dispatcher.sv",
+    "rtl/top/fetch_align.sv",
     "rtl/top/fetcher.sv",
     "rtl/top/merge_queue.sv",
     "rtl/top/reg_front.sv",

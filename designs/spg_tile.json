@@ -49,6 +49,7 @@
       "rtl/top/csr.sv",
       "rtl/top/dispatch_stream.sv",
       "rtl/top/dispatcher.sv",
+      "rtl/top/fetch_align.sv",
       "rtl/top/fetcher.sv",
       "rtl/top/merge_queue.sv",
       "rtl/top/reg_front.sv",

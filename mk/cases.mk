@@ -8,3 +8,9 @@ cases:
 	python3 model/gen_cases.py
 
 .PHONY: cases cases-check
+
+# the design descriptions list every source file
+designs-check:
+	python3 scripts/design_files.py --check
+
+.PHONY: designs-check

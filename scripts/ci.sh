@@ -24,6 +24,7 @@ step() {
 
 step model python3 model/test_model.py
 step cases make cases-check
+step designs make designs-check
 step signoff-engine signoff run signoff/spg_engine.toml --only lock,design,bench,mutants --out build/signoff/ci_engine -j 8
 step signoff-tile signoff run signoff/spg_tile.toml --only lock,design --out build/signoff/ci_tile
 step flow make ci-flow
