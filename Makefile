@@ -136,7 +136,7 @@ $(BUILD)/reports/check.ok: $(BUILD)/place.odb scripts/check_layout.tcl
 
 # the placed level against its timing target and its constraints
 timing-check: $(BUILD)/place.odb
-	@scripts/check_timing.sh $(LEVEL) place dplace $(SETUP_TARGET_PS)
+	@scripts/check_timing.sh $(LEVEL) $(BUILD) place dplace $(SETUP_TARGET_PS)
 
 # A make of another level must not inherit this level's exported settings, so they are taken out of its
 # environment.

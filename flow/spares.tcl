@@ -191,12 +191,42 @@ for {set k 0} {$k < $wanted} {incr k} {
   lappend chosen [lindex $points [expr {$k * [llength $points] / $wanted}]]
 }
 
+set centres {}
 foreach point $chosen {
   lassign $point row column x y
   spare_group spare_${row}_${column} $x $y $::env(SPARE_GROUP)
+  lappend centres [list $x $y]
 }
-puts [format "spare groups: %d on a %d x %d grid, pitch %.1f x %.1f um, for %.1f um2 of logic" \
-  [llength $chosen] $columns $rows $pitch_x $pitch_y $logic_area]
+
+# Narrow channels between macros can miss the grid, so a group is added wherever a point outside the
+# macros lies farther than the reach from every group.
+set reach 36.0
+set added 0
+for {set x [expr {$core_x0 + 1.0}]} {$x < $core_x1} {set x [expr {$x + 4.0}]} {
+  for {set y [expr {$core_y0 + 1.0}]} {$y < $core_y1} {set y [expr {$y + 4.0}]} {
+    set inside 0
+    foreach box $macro_boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        set inside 1
+        break
+      }
+    }
+    if {$inside} continue
+    set nearest inf
+    foreach centre $centres {
+      lassign $centre cx cy
+      set nearest [expr {min($nearest, hypot($x - $cx, $y - $cy))}]
+    }
+    if {$nearest > $reach} {
+      spare_group spare_reach_$added $x $y $::env(SPARE_GROUP)
+      lappend centres [list $x $y]
+      incr added
+    }
+  }
+}
+puts [format "spare groups: %d on a %d x %d grid, pitch %.1f x %.1f um, and %d for reach, for %.1f um2 of logic" \
+  [llength $chosen] $columns $rows $pitch_x $pitch_y $added $logic_area]
 
 # level groups
 if {[file exists $::env(LEVEL_DIR)/spares.tcl]} {

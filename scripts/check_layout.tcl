@@ -241,8 +241,13 @@ dict for {prefix boxes} $groups {
   set box [lindex $boxes 0]
   lappend centres [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
-# points inside a macro need no spare, and a hardened block holds its own
-set macro_boxes [lmap macro $macros { set box [$macro getBBox]; list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]] }]
+# points inside a macro or its halo need no spare, and a hardened block holds its own
+set macro_boxes {}
+foreach macro $macros {
+  set box [$macro getBBox]
+  lappend macro_boxes [list [expr {[microns [$box xMin]] - [microns $halo_x]}] [expr {[microns [$box yMin]] - [microns $halo_y]}] \
+    [expr {[microns [$box xMax]] + [microns $halo_x]}] [expr {[microns [$box yMax]] + [microns $halo_y]}]]
+}
 set farthest 0.0
 set farthest_point none
 for {set x [microns [$core xMin]]} {$x <= [microns [$core xMax]]} {set x [expr {$x + 2.0}]} {
@@ -250,7 +255,7 @@ for {set x [microns [$core xMin]]} {$x <= [microns [$core xMax]]} {set x [expr {
     set covered 0
     foreach box $macro_boxes {
       lassign $box x0 y0 x1 y1
-      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
         set covered 1
         break
       }

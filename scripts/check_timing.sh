@@ -1,10 +1,11 @@
 #!/bin/sh
-# usage: check_timing.sh LEVEL REPORT LOG TARGET_PS
+# usage: check_timing.sh LEVEL BUILD_DIR REPORT LOG TARGET_PS
 level=$1
-stage=$2
-log=build/$level/logs/$3.log
-target=$4
-reports=build/$level/reports
+build=$2
+stage=$3
+log=$build/logs/$4.log
+target=$5
+reports=$build/reports
 failures=0
 
 pending() {

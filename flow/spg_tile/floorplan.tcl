@@ -17,10 +17,18 @@ proc master_size {master_name} {
   list [expr {double([$master getWidth]) / $::unit}] [expr {double([$master getHeight]) / $::unit}]
 }
 
-# macro lower left corners on the placement grid
+# The macro pins sit on one vertical edge, 12 nm in from it, under an M3 obstruction, so they are reached
+# on M4 and by vias to M5. Each macro is moved so that its pin column lies halfway between two M5 tracks
+# (offset 0.012, pitch 0.048), which keeps the vias off the pins and clear of the macro's own straps, and
+# its pins on M4 tracks.
 proc place_at {inst x y orient} {
-  set x [expr {0.054 * floor(($x - $::core_x0) / 0.054 + 1e-6) + $::core_x0}]
-  set y [expr {0.270 * floor(($y - $::core_y0) / 0.270 + 1e-6) + $::core_y0}]
+  set width [expr {double([[$inst getMaster] getWidth]) / $::unit}]
+  set pin [expr {$orient eq "MY" ? $width - 0.012 : 0.012}]
+  set x [expr {0.036 + 0.048 * floor(($x + $pin - 0.036) / 0.048 + 1e-6) - $pin}]
+  if {$x < $::core_x0} {
+    set x [expr {$x + 0.048}]
+  }
+  set y [expr {0.048 * ceil($y / 0.048 - 1e-6)}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
 }
 
@@ -89,17 +97,6 @@ proc register_area {pattern} {
 set port_density 0.5
 set port_band [expr {0.27 * ceil([register_area u_ports.*] / $port_density / ($core_x1 - $core_x0) / 0.27)}]
 fence ports u_ports.* $core_x0 [expr {$core_y1 - $port_band}] $core_x1 $core_y1
-
-# the symbolic unit between the queue RAMs under the band, and the drain in the south centre between the
-# bank columns
-set unit_density 0.6
-set between_x0 [expr {$core_x0 + $bank_width + $channel + $queue_width + 2.0}]
-set between_x1 [expr {$core_x1 - $bank_width - $channel - $queue_width - 2.0}]
-set symbolic_height [expr {[register_area u_symbolic.*] / $unit_density / ($between_x1 - $between_x0)}]
-set symbolic_y1 [expr {$core_y1 - $port_band - 1.0}]
-fence symbolic u_symbolic.* $between_x0 [expr {$symbolic_y1 - $symbolic_height}] $between_x1 $symbolic_y1
-set drain_height [expr {[register_area u_drain.*] / $unit_density / ($between_x1 - $between_x0)}]
-fence drain u_drain.* $between_x0 $core_y0 $between_x1 [expr {$core_y0 + $drain_height}]
 
 # The issue check sits in the centre of the lanes with room for its spare group, which must lie within a
 # few microns of the bank arbiter and the stall drivers.
