@@ -540,6 +540,7 @@ module spg_tb;
   endtask
 
   task automatic run_core_reset();
+    logic [31:0] status;
     logic [31:0] value;
     logic [31:0] old_value;
     logic [31:0] new_value;
@@ -618,6 +619,19 @@ module spg_tb;
     if (value !== new_value && value !== 0)
       bench_error($sformatf("A_ROWS 0x%08h after a write during a core reset, neither 0x%08h nor 0", value, new_value));
     wait_idle();
+
+    // a start held through the row-buffer clear runs with the reset values, so A_ROWS is 0 and the job
+    // writes only C_ROWPTR[0] = 0 at address 0
+    case_name = "start during the clear";
+    summary = '{STATUS_DONE, 0, 0, 0, 0, 0};
+    fabric.expect_unchanged();
+    fabric.expected[0][31:0] = 0;
+    fabric.set_c_arrays(0, 0, 0, 0, 0);
+    core_reset(any_time(2ns, 40ns));
+    fabric.begin_job(traffic_ideal(8), 1);
+    host.write(REG_CTRL, 1);
+    wait_job(status);
+    check_job(status, STATUS_DONE);
 
     // during the start, once the job has begun, and again while reg_ack is high
     start_under_reset(0);

@@ -133,6 +133,12 @@ module spg_tb_axi_fabric
     $readmemh(expect_file, expected);
   endtask
 
+  // the expected image is memory as it stands, for a job without case files
+  function automatic void expect_unchanged();
+    for (int word = 0; word < MEM_WORDS; word++)
+      expected[word] = mem[word];
+  endfunction
+
   function automatic void set_c_arrays(longint rowptr_base, longint rows, longint col_base, longint val_base,
                                        longint entries);
     c_low[0] = rowptr_base;

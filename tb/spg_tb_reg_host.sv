@@ -16,8 +16,7 @@ module spg_tb_reg_host
   random_source rng;
   logic request = 0;
   int reset_count = 0;
-  int idle_max = 0;
-  int accesses = 0;
+  int idle_max = 1;
   realtime ended_at = -1.0;
 
   // the host shares reg_rst_n, so its request drops as soon as the reset is asserted
@@ -59,15 +58,17 @@ module spg_tb_reg_host
   task automatic access(input bit write, input logic [11:0] address, input logic [31:0] data,
                         output logic [31:0] read_data, output bit completed);
     int epoch = reset_count;
+    int idle;
     realtime first;
     realtime second;
 
     completed = 0;
     read_data = 'x;
-    if ($realtime != ended_at || idle_max > 0) begin
-      repeat (1 + rng.range(0, idle_max))
-        @(posedge reg_clk);
-    end
+    idle = rng.range(0, idle_max);
+    if ($realtime != ended_at && idle == 0)
+      idle = 1;
+    repeat (idle)
+      @(posedge reg_clk);
     if (reset_count != epoch || reg_rst_n !== 1'b1)
       return;
 
@@ -82,7 +83,6 @@ module spg_tb_reg_host
     if (reset_count != epoch)
       return;
     request = 1;
-    accesses++;
 
     wait_ack(1, epoch, $sformatf("%s of 0x%03h", write ? "write" : "read", address));
     if (reset_count != epoch)
