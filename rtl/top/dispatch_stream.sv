@@ -1,4 +1,6 @@
-module dispatch_stream (
+module dispatch_stream #(
+  parameter int RING_BEATS = 8
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
@@ -25,7 +27,7 @@ module dispatch_stream (
   output logic read_ready [2]
 );
 
-  localparam int RING_BEATS = 4;
+  localparam int SLOT_W = $clog2(RING_BEATS);
 
   logic [255:0] ring [RING_BEATS];
   logic [29:0] issue_beat;
@@ -35,9 +37,9 @@ module dispatch_stream (
   logic [29:0] free_beat;
   logic [29:0] restart_beat;
   logic [29:0] room;
-  logic [2:0] burst;
-  logic [2:0] room_q;
-  logic [2:0] gap_q;
+  logic [3:0] burst;
+  logic [3:0] room_q;
+  logic [3:0] gap_q;
   logic issued;
   logic [2:0] offset;
   logic [29:0] span;
@@ -54,26 +56,26 @@ module dispatch_stream (
   // is issued at most every other cycle so that both figures are current when one goes out.
   always_ff @(posedge clk) begin
     limit_beat <= 30'(({1'b0, limit_entry} + {30'd0, offset} + 33'd7) >> 3);
-    room_q <= (room <= 30'(RING_BEATS)) ? 3'(room) : 3'd0;
+    room_q <= (room <= 30'(RING_BEATS)) ? 4'(room) : 4'd0;
     if (limit_beat <= issue_beat) begin
-      gap_q <= 3'd0;
+      gap_q <= 4'd0;
     end else if (limit_beat - issue_beat >= 30'(RING_BEATS)) begin
-      gap_q <= 3'(RING_BEATS);
+      gap_q <= 4'(RING_BEATS);
     end else begin
-      gap_q <= 3'(limit_beat - issue_beat);
+      gap_q <= 4'(limit_beat - issue_beat);
     end
   end
 
   always_comb begin
     burst = (gap_q < room_q) ? gap_q : room_q;
     if ({1'b0, issue_addr[6:0]} + 8'(burst) > 8'd128) begin
-      burst = 3'(8'd128 - {1'b0, issue_addr[6:0]});
+      burst = 4'(8'd128 - {1'b0, issue_addr[6:0]});
     end
   end
 
   assign req_valid = active && !address_stale && !restart_pending && !issued && burst != '0;
   assign req_addr = {issue_addr, 5'd0};
-  assign req_len = 4'(burst - 3'd1);
+  assign req_len = burst - 4'd1;
   assign quiet = (issue_beat == arrive_beat);
   assign span = arrive_beat - free_beat;
 
@@ -116,7 +118,7 @@ module dispatch_stream (
 
     spg_clock_gate u_gate (
       .clk(clk),
-      .enable(beat_valid && arrive_beat[1:0] == 2'(i)),
+      .enable(beat_valid && arrive_beat[SLOT_W-1:0] == SLOT_W'(i)),
       .test_enable(scan_en),
       .gated_clk(ring_clk)
     );
@@ -138,7 +140,7 @@ module dispatch_stream (
     assign position = read_entry[i][8:0] + {6'd0, offset};
     assign distance = position[8:3] - free_beat[5:0];
     assign read_ready[i] = !restart_pending && !address_stale && span <= 30'(RING_BEATS) && distance < span[5:0];
-    assign read_data[i] = ring[position[4:3]][32*position[2:0] +: 32];
+    assign read_data[i] = ring[position[3 +: SLOT_W]][32*position[2:0] +: 32];
   end
 
 endmodule

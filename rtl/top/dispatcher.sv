@@ -53,7 +53,7 @@ module dispatcher
 );
 
   // a pass 0 row must fit the column ring whole, whatever its alignment
-  localparam int LOOKAHEAD = 24;
+  localparam int LOOKAHEAD = 56;
   // arow register to load_count register, round trip through the tile
   localparam int INFLIGHT_CYCLES = 8;
   localparam int PREP_DEPTH = 4;
@@ -158,6 +158,8 @@ module dispatcher
   logic c1_miss;
   check_state_t conflict_state;
   logic sender_drained;
+  logic row_done;
+  logic row_chain;
   logic sender_idle;
   logic second_ready;
   logic close_ready;
@@ -188,6 +190,11 @@ module dispatcher
   logic [31:0] p1_value;
   logic [63:0] tag_busy;
   logic [TAG_W-1:0] send_tag;
+  logic last_prep;
+  logic head_zero;
+  logic [1:0] head_pass;
+  logic [TAG_W-1:0] head_tag;
+  logic head_acquire;
 
   logic prep_empty;
   logic [2:0] prep_count;
@@ -321,7 +328,7 @@ module dispatcher
   assign value_read[0] = value_ptr;
   assign value_read[1] = value_ptr;
 
-  dispatch_stream u_columns (
+  dispatch_stream #(.RING_BEATS(8)) u_columns (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
@@ -343,7 +350,8 @@ module dispatcher
     .read_ready(column_ready)
   );
 
-  dispatch_stream u_values (
+  // values are only read by the sender, so their ring needs no lookahead
+  dispatch_stream #(.RING_BEATS(4)) u_values (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
@@ -395,7 +403,11 @@ module dispatcher
   assign conflict_state = (!check_streaming && began_empty) ? CHECK_CONVERT : CHECK_CLOSE;
   assign close_now = check_state == CHECK_CLOSE && close_ready;
   assign batch_clear = close_now || job_start;
-  assign row_pop = check_state == CHECK_IDLE && live && primed && !row_empty && !item_full;
+  // a pass 0 row is complete once its last lookup hits; the next ordinary row is then taken at once
+  assign row_done = check_state == CHECK_RUN && !check_streaming && check_ptr == check_end
+      && (!c1_valid || (c1_hit && !c1_range)) && !item_full;
+  assign row_chain = row_done && live && primed && !row_empty && row_head != '0 && row_head <= 32'(LOOKAHEAD);
+  assign row_pop = (check_state == CHECK_IDLE && live && primed && !row_empty && !item_full) || row_chain;
 
   assign sender_idle = !send_active && item_empty && prep_empty && !p1_valid && !send_valid_q;
   assign sender_drained = item_empty && prep_empty && !p1_valid && !send_valid_q
@@ -406,11 +418,10 @@ module dispatcher
   always_comb begin
     item_push = 1'b0;
     item_in = {1'b0, 2'd0, 1'b0, check_row, check_start, check_end};
-    if (row_pop) begin
+    if (row_pop && !row_chain) begin
       item_push = (row_head == '0) || (row_head > 32'(LOOKAHEAD));
       item_in = {row_head == '0, 2'd1, 1'b1, row_number, row_cursor, row_cursor + row_head};
-    end else if (check_state == CHECK_RUN && !check_streaming && check_ptr == check_end && !c1_valid
-        && !item_full) begin
+    end else if (row_done) begin
       item_push = 1'b1;
     end else if (check_state == CHECK_CONVERT && !item_full) begin
       item_push = 1'b1;
@@ -467,21 +478,6 @@ module dispatcher
 
         case (check_state)
           CHECK_IDLE: begin
-            if (row_pop) begin
-              row_number <= row_number + 1'b1;
-              row_cursor <= row_cursor + row_head;
-              check_row <= row_number;
-              check_start <= row_cursor;
-              check_end <= row_cursor + row_head;
-              check_ptr <= row_cursor;
-              resolved_ptr <= row_cursor;
-              began_empty <= batch_empty;
-              check_pass <= (row_head > 32'(LOOKAHEAD)) ? 2'd1 : 2'd0;
-              check_streaming <= row_head > 32'(LOOKAHEAD);
-              if (row_head != '0) begin
-                check_state <= CHECK_RUN;
-              end
-            end
           end
           CHECK_RUN: begin
             if (c1_valid && c1_range) begin
@@ -505,9 +501,7 @@ module dispatcher
                 restart_row <= !check_streaming;
               end
             end else if (check_ptr == check_end) begin
-              if (!check_streaming && !item_full) begin
-                check_state <= CHECK_IDLE;
-              end else if (check_streaming && resolved_ptr == check_end) begin
+              if (check_streaming && resolved_ptr == check_end) begin
                 check_state <= (check_pass == 2'd1) ? CHECK_SECOND : CHECK_IDLE;
               end
             end
@@ -551,6 +545,23 @@ module dispatcher
           default: begin
           end
         endcase
+
+        if (row_done) begin
+          check_state <= CHECK_IDLE;
+        end
+        if (row_pop) begin
+          row_number <= row_number + 1'b1;
+          row_cursor <= row_cursor + row_head;
+          check_row <= row_number;
+          check_start <= row_cursor;
+          check_end <= row_cursor + row_head;
+          check_ptr <= row_cursor;
+          resolved_ptr <= row_cursor;
+          began_empty <= batch_empty;
+          check_pass <= (row_head > 32'(LOOKAHEAD)) ? 2'd1 : 2'd0;
+          check_streaming <= row_head > 32'(LOOKAHEAD);
+          check_state <= (row_head != '0) ? CHECK_RUN : CHECK_IDLE;
+        end
       end
     end
   end
@@ -578,7 +589,14 @@ module dispatcher
     .count(item_count)
   );
 
-  assign item_pop = !send_active && !item_empty && !abort;
+  // the next row is taken in the cycle the last entry of the current one is prepared, and its tag with it
+  // when that tag is free
+  assign last_prep = prep_fire && (prep_ptr + 1'b1 == send_end);
+  assign item_pop = (!send_active || last_prep) && !item_empty && !abort;
+  assign head_zero = item_head[ITEM_W-1];
+  assign head_pass = item_head[ITEM_W-2 -: 2];
+  assign head_tag = item_head[64 +: TAG_W];
+  assign head_acquire = item_pop && !head_zero && head_pass != 2'd2 && !tag_busy[head_tag];
   assign need_value = (send_pass != 2'd1);
   assign prep_enable = send_active && !send_zero && tag_held && !abort && prep_ptr != send_end
       && column_ready[1] && (!need_value || value_ready[0]) && (!send_streaming || prep_ptr != resolved_ptr)
@@ -617,7 +635,10 @@ module dispatcher
         prep_ptr <= item_head[63:32];
         send_end <= item_head[31:0];
         send_first <= 1'b1;
-        tag_held <= (item_head[ITEM_W-2 -: 2] == 2'd2);
+        tag_held <= head_pass == 2'd2 || head_acquire;
+        if (head_acquire) begin
+          tag_busy[head_tag] <= 1'b1;
+        end
       end else if (send_active && !tag_held && !abort) begin
         // a tag is used again only after its previous row is written
         if (!tag_busy[send_tag]) begin
@@ -632,12 +653,12 @@ module dispatcher
       end else if (prep_fire) begin
         prep_ptr <= prep_ptr + 1'b1;
         send_first <= 1'b0;
-        if (need_value) begin
-          value_ptr <= value_ptr + 1'b1;
-        end
-        if (prep_ptr + 1'b1 == send_end) begin
+        if (last_prep) begin
           send_active <= 1'b0;
         end
+      end
+      if (prep_fire && need_value) begin
+        value_ptr <= value_ptr + 1'b1;
       end
     end
   end

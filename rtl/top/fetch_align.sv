@@ -33,6 +33,7 @@ module fetch_align
   logic [8:0] word_count;
   logic [WORD_ADDR_W-1:0] word_addr;
   logic [BWORD_W-1:0] half [4];
+  logic [BWORD_W-1:0] extended [5];
   logic [2:0] half_count;
   logic [2:0] kept;
   logic [2:0] halves_in;
@@ -85,19 +86,23 @@ module fetch_align
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      half[0] <= half[1];
-      half[1] <= half[2];
-      half[2] <= half[3];
-    end
-    if (accept) begin
-      if (first_beat && skip_half) begin
-        half[kept[1:0]] <= beat_data[255:128];
-      end else begin
-        half[kept[1:0]] <= beat_data[127:0];
-        half[kept[1:0] + 2'd1] <= beat_data[255:128];
+  // The beat is appended behind the halves held now, and a pop then shifts the whole queue, so the pop
+  // decision meets the data only in the last multiplexer.
+  always_comb begin
+    for (int i = 0; i < 5; i++) begin
+      extended[i] = (i < 4) ? half[i] : half[3];
+      if (accept && 3'(i) == half_count) begin
+        extended[i] = (first_beat && skip_half) ? beat_data[255:128] : beat_data[127:0];
       end
+      if (accept && !(first_beat && skip_half) && 3'(i) == half_count + 3'd1) begin
+        extended[i] = beat_data[255:128];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      half[i] <= pop ? extended[i+1] : extended[i];
     end
   end
 

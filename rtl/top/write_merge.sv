@@ -84,6 +84,7 @@ module write_merge
   logic [TILES-1:0] row_candidate;
   logic [TILES-1:0] hold_candidate;
   logic [TAG_W-1:0] head_tag_q [TILES];
+  logic head_valid_q [TILES];
   logic [WINDOW_W-1:0] head_slot_q [TILES];
 
   // offsets and held rows by tag
@@ -165,12 +166,12 @@ module write_merge
   logic [34:0] value_head_beat;
   logic [255:0] value_head_data;
   logic [31:0] value_head_strobe;
-  logic [1:0] value_count;
+  logic [2:0] value_count;
   logic [4:0] value_run;
   logic [34:0] column_head_beat;
   logic [255:0] column_head_data;
   logic [31:0] column_head_strobe;
-  logic column_count;
+  logic [1:0] column_count;
   logic [4:0] column_run;
   logic producing;
   logic value_full;
@@ -178,6 +179,11 @@ module write_merge
   logic value_burst_ready;
   logic column_burst_ready;
   logic issuing;
+  logic issue_end;
+  logic choose_open;
+  logic pick_pointer;
+  logic pick_value;
+  logic pick_column;
   logic address_pending;
   logic [39:0] issue_addr;
   logic [4:0] issue_length;
@@ -210,26 +216,30 @@ module write_merge
     end
 
     assign head_tag[t] = input_head[t][BEAT_W-1 -: TAG_W];
-    assign row_ready[t] = !input_empty[t] && known[head_tag[t]];
-    assign hold_ready[t] = !input_empty[t] && !known[head_tag[t]] && window_valid[head_tag[t]]
-        && window_entry[head_tag[t]][COUNT_W-1:0] <= COUNT_W'(HOLD_ENTRIES) && !held[head_tag[t]];
 
-    // Candidates are registered to keep the queue read out of the selection. A queue popped in a cycle
-    // drops out for the next one, so a stale head is never chosen.
+    // The head tag is registered first and the candidates from it, to keep the queue read and the tag
+    // lookups in separate cycles. A pop in either cycle drops the tile out, so a stale head is never chosen.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
+        head_valid_q[t] <= 1'b0;
         row_candidate[t] <= 1'b0;
         hold_candidate[t] <= 1'b0;
       end else begin
-        row_candidate[t] <= row_ready[t] && !input_pop[t];
-        hold_candidate[t] <= hold_ready[t] && !input_pop[t];
+        head_valid_q[t] <= !input_empty[t] && !input_pop[t];
+        row_candidate[t] <= row_ready[t];
+        hold_candidate[t] <= hold_ready[t];
       end
     end
 
     always_ff @(posedge clk) begin
       head_tag_q[t] <= head_tag[t];
-      head_slot_q[t] <= window_entry[head_tag[t]];
+      head_slot_q[t] <= window_entry[head_tag_q[t]];
     end
+
+    assign row_ready[t] = head_valid_q[t] && !input_pop[t] && known[head_tag_q[t]];
+    assign hold_ready[t] = head_valid_q[t] && !input_pop[t] && !known[head_tag_q[t]] && window_valid[head_tag_q[t]]
+        && window_entry[head_tag_q[t]][COUNT_W-1:0] <= COUNT_W'(HOLD_ENTRIES) && !held[head_tag_q[t]];
+
     assign input_pop[t] = load_queue && current_tile == 2'(t);
   end
 
@@ -555,7 +565,7 @@ module write_merge
   );
 
   // write queues
-  merge_queue #(.DEPTH(2)) u_value_queue (
+  merge_queue #(.DEPTH(4)) u_value_queue (
     .clk(clk),
     .rst_n(rst_n),
     .test_enable(scan_en),
@@ -571,7 +581,7 @@ module write_merge
     .run(value_run)
   );
 
-  merge_queue #(.DEPTH(1)) u_column_queue (
+  merge_queue #(.DEPTH(2)) u_column_queue (
     .clk(clk),
     .rst_n(rst_n),
     .test_enable(scan_en),
@@ -588,52 +598,57 @@ module write_merge
   );
 
   // bursts: a queue waits for more beats only while the core may still add to its run
-  assign value_full = (value_count == 2'd2);
-  assign column_full = column_count;
+  assign value_full = (value_count == 3'd4);
+  assign column_full = (column_count == 2'd2);
   assign producing = state != CORE_IDLE && state != CORE_HOLD && state != CORE_HOLD_WRITE;
   assign value_burst_ready = value_count != '0 && (value_run < 5'(value_count) || value_full || !producing);
-  assign column_burst_ready = column_count;
+  assign column_burst_ready = column_count != '0 && (column_run < 5'(column_count) || column_full || !producing);
 
-  // the address and the beats of a burst go out together, the write port keeps them in order
+  // The address and the beats of a burst go out together, the write port keeps them in order. The next
+  // burst is chosen in the last cycle of the current one, from another stream, whose queue is not moving.
+  assign issue_end = issuing && (!address_pending || burst_ready)
+      && (issue_left == '0 || (issue_left == 5'd1 && data_valid && data_ready));
+  assign choose_open = !abort && (!issuing || issue_end);
+  assign pick_pointer = choose_open && pointer_beat_valid && !(issuing && issue_stream == 2'd2);
+  assign pick_value = choose_open && !pick_pointer && value_burst_ready && !(issuing && issue_stream == 2'd0);
+  assign pick_column = choose_open && !pick_pointer && !pick_value && column_burst_ready
+      && !(issuing && issue_stream == 2'd1);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issuing <= 1'b0;
       address_pending <= 1'b0;
       issue_stream <= '0;
       issue_left <= '0;
-    end else if (!issuing) begin
-      if (!abort) begin
-        if (pointer_beat_valid) begin
-          issuing <= 1'b1;
-          address_pending <= 1'b1;
-          issue_stream <= 2'd2;
-          issue_left <= 5'd1;
-          issue_length <= 5'd1;
-          issue_addr <= pointer_beat_addr;
-        end else if (value_burst_ready) begin
-          issuing <= 1'b1;
-          address_pending <= 1'b1;
-          issue_stream <= 2'd0;
-          issue_left <= value_run;
-          issue_length <= value_run;
-          issue_addr <= {value_head_beat, 5'd0};
-        end else if (column_burst_ready) begin
-          issuing <= 1'b1;
-          address_pending <= 1'b1;
-          issue_stream <= 2'd1;
-          issue_left <= column_run;
-          issue_length <= column_run;
-          issue_addr <= {column_head_beat, 5'd0};
-        end
-      end
-    end else begin
+    end else if (pick_pointer) begin
+      issuing <= 1'b1;
+      address_pending <= 1'b1;
+      issue_stream <= 2'd2;
+      issue_left <= 5'd1;
+      issue_length <= 5'd1;
+      issue_addr <= pointer_beat_addr;
+    end else if (pick_value) begin
+      issuing <= 1'b1;
+      address_pending <= 1'b1;
+      issue_stream <= 2'd0;
+      issue_left <= value_run;
+      issue_length <= value_run;
+      issue_addr <= {value_head_beat, 5'd0};
+    end else if (pick_column) begin
+      issuing <= 1'b1;
+      address_pending <= 1'b1;
+      issue_stream <= 2'd1;
+      issue_left <= column_run;
+      issue_length <= column_run;
+      issue_addr <= {column_head_beat, 5'd0};
+    end else if (issuing) begin
       if (burst_ready) begin
         address_pending <= 1'b0;
       end
       if (data_valid && data_ready) begin
         issue_left <= issue_left - 1'b1;
       end
-      if ((!address_pending || burst_ready) && (issue_left == '0 || (issue_left == 5'd1 && data_valid && data_ready))) begin
+      if (issue_end) begin
         issuing <= 1'b0;
       end
     end
