@@ -5,7 +5,7 @@ set -euo pipefail
 netlist=$(realpath "$1")
 mode=${3:-proof}
 tools_dir=$(realpath "$(dirname "$0")")
-stages=$(realpath "$BUILD_DIR/stages")
+stages=$(realpath -m "$BUILD_DIR/stages")
 equiv_exe=${EQUIV_EXE:-eqcheck}
 synth_exe=${SYNTH_EXE:-gatesyn}
 
