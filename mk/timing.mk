@@ -1,0 +1,54 @@
+STA_DIR := $(BUILD_ROOT)/sta
+STA_CORNERS := SS FF
+LEVEL_NETLIST := $(STA_DIR)/$(LEVEL)/$(DESIGN).v
+LEVEL_SPEF := $(STA_DIR)/$(LEVEL)/$(DESIGN).spef
+
+.PHONY: timing-views clock-tree-level flat-timing-run clock-tree flat-timing
+
+# ports whose registers are left out of the port register spread: test controls, scan data, and at the top
+# the resets, which reach only the reset synchronizers
+PORT_SKIP := scan_* test_mode $(if $(filter spg_engine,$(LEVEL)),rst_n reg_rst_n)
+
+# netlist and parasitics of the routed level
+timing-views: $(LEVEL_NETLIST) $(LEVEL_SPEF)
+
+# The router's own extraction refuses a layout that still has shorts, so the open tool extracts from the
+# routed DEF. ASAP7 has one set of extraction rules, so both corners share the parasitics.
+$(LEVEL_NETLIST) $(LEVEL_SPEF) &: $(BUILD)/route.odb scripts/timing_views.tcl
+	@mkdir -p $(@D) $(BUILD)/logs
+	IN_DEF=$(BUILD)/route.def RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules OUT_NETLIST=$(LEVEL_NETLIST).tmp \
+	  OUT_SPEF=$(LEVEL_SPEF).tmp $(call run_view,scripts/timing_views.tcl,$(BUILD)/logs/timing_views.log)
+	mv $(LEVEL_NETLIST).tmp $(LEVEL_NETLIST)
+	mv $(LEVEL_SPEF).tmp $(LEVEL_SPEF)
+
+# clock trees of the level at each corner
+TREE_CLOCKS := clk $(if $(filter spg_engine,$(LEVEL)),reg_clk)
+clock-tree-level: $(foreach corner,$(STA_CORNERS),$(STA_DIR)/$(LEVEL)/clock_tree_$(corner).rpt)
+
+$(STA_DIR)/$(LEVEL)/clock_tree_%.rpt: $(LEVEL_NETLIST) $(LEVEL_SPEF) $(SDC_FUNC) $(SDC_COMMON) \
+    scripts/clock_tree.tcl scripts/timing_common.tcl
+	CORNER=$* NETLIST=$(LEVEL_NETLIST) SPEF=$(LEVEL_SPEF) REPORT=$@ TREE_CLOCKS="$(TREE_CLOCKS)" PORT_SKIP="$(PORT_SKIP)" \
+	  $(call run_pnr,scripts/clock_tree.tcl,$(BUILD)/logs/clock_tree_$*.log) || { tail -3 $(BUILD)/logs/clock_tree_$*.log; exit 1; }
+
+# the top and its four tiles timed flat, each tile instance with the tile's own netlist and parasitics
+TILE_VIEWS := $(STA_DIR)/spg_tile/spg_tile
+TILE_MACRO_MASTERS := $(shell sed -n 's/^export MACRO_MASTERS := //p' flow/spg_tile/config.mk)
+flat-timing-run: $(foreach corner,$(STA_CORNERS),$(STA_DIR)/flat/flat_$(corner).rpt)
+
+$(STA_DIR)/flat/flat_%.rpt: $(LEVEL_NETLIST) $(LEVEL_SPEF) $(TILE_VIEWS).v $(TILE_VIEWS).spef $(SDC_FUNC) $(SDC_COMMON) \
+    scripts/flat_timing.tcl scripts/timing_common.tcl
+	@mkdir -p $(STA_DIR)/flat/logs
+	CORNER=$* TOP_NETLIST=$(LEVEL_NETLIST) TOP_SPEF=$(LEVEL_SPEF) TILE_NETLIST=$(TILE_VIEWS).v TILE_SPEF=$(TILE_VIEWS).spef \
+	  TILE_MACRO_MASTERS="$(TILE_MACRO_MASTERS)" TILE_MACRO_LIBS="$(foreach m,$(TILE_MACRO_MASTERS),$(LIB_DIR)/$(m).lib)" \
+	  REPORT=$@ PORT_SKIP="$(PORT_SKIP)" \
+	  $(call run_pnr,scripts/flat_timing.tcl,$(STA_DIR)/flat/logs/flat_$*.log) || { tail -3 $(STA_DIR)/flat/logs/flat_$*.log; exit 1; }
+
+clock-tree:
+	$(level_make) LEVEL=spg_tile timing-views clock-tree-level
+	$(level_make) LEVEL=spg_engine timing-views clock-tree-level
+	scripts/timing_summary.py clock-tree $(STA_DIR)
+
+flat-timing:
+	$(level_make) LEVEL=spg_tile timing-views
+	$(level_make) LEVEL=spg_engine timing-views flat-timing-run
+	scripts/timing_summary.py flat $(STA_DIR)
