@@ -16,7 +16,7 @@ module spg_tb_reg_host
   random_source rng;
   logic request = 0;
   int reset_count = 0;
-  int idle_max = 1;
+  int idle_max = 0;
   realtime ended_at = -1.0;
 
   // the host shares reg_rst_n, so its request drops as soon as the reset is asserted
