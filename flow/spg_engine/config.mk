@@ -29,7 +29,6 @@ export NORTH_BAND := 18.0
 export WEST_BAND := 10.8
 export SLICE_WIDTH := 30.24
 export PIN_CHANNEL := 8.64
-export MACRO_GAP := 2.16
 export PIN_EDGE_GAP := 4.32
 export MACRO_HALO := 2.16 2.16
 export PIN_LAYERS := M5 M4

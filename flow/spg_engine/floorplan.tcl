@@ -22,9 +22,11 @@ proc instances_of {master_name} {
   lmap pair [lsort -dictionary -index 0 $found] { lindex $pair 1 }
 }
 
-proc place {inst x y orientation} {
+proc place {inst x y orientation {on_rows 1}} {
   set x [snap $x $::site $::core_x0]
-  set y [snap $y $::row $::core_y0]
+  if {$on_rows} {
+    set y [snap $y $::row $::core_y0]
+  }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
 }
@@ -57,25 +59,28 @@ foreach tile $tiles {
 set tile_top [expr {$core_y0 + $tile_height}]
 set bank_y [expr {$tile_top + $::env(BANK_CHANNEL)}]
 
-# extent-table RAMs stacked down from the north edge by the west edge, pins east towards the dispatcher
-lassign [size_of fakeram7_256x32] extent_width extent_height
-set extent_x [expr {$core_x0 + $::env(WEST_BAND)}]
-set y [expr {$core_y1 - $::env(PIN_EDGE_GAP)}]
-foreach ram [instances_of fakeram7_256x32] {
-  set y [expr {$y - $extent_height}]
-  place $ram $extent_x $y MY
-  set y [expr {$y - $::env(MACRO_GAP)}]
+# RAMs stacked down from the north edge. The first is on the rows and each next one abuts the one above, since
+# a gap between them would leave a sliver that no cell can use.
+proc stack {master_name x orientation} {
+  lassign [size_of $master_name] width height
+  set top [expr {$::core_y1 - $::env(PIN_EDGE_GAP)}]
+  set on_rows 1
+  foreach ram [instances_of $master_name] {
+    place $ram $x [expr {$top - $height}] $orientation $on_rows
+    set top [microns [[$ram getBBox] yMin]]
+    set on_rows 0
+  }
+  return $width
 }
 
-# write-combining buffers stacked down from the north edge at the east edge, pins west towards the write merge
-lassign [size_of fakeram7_64x256] combine_width combine_height
+# extent-table RAMs by the west edge, pins east towards the dispatcher
+set extent_x [expr {$core_x0 + $::env(WEST_BAND)}]
+set extent_width [stack fakeram7_256x32 $extent_x MY]
+
+# write-combining buffers at the east edge, pins west towards the write merge
+lassign [size_of fakeram7_64x256] combine_width
 set combine_x [expr {$core_x1 - $combine_width}]
-set y [expr {$core_y1 - $::env(PIN_EDGE_GAP)}]
-foreach ram [instances_of fakeram7_64x256] {
-  set y [expr {$y - $combine_height}]
-  place $ram $combine_x $y R0
-  set y [expr {$y - $::env(MACRO_GAP)}]
-}
+stack fakeram7_64x256 $combine_x R0
 
 # B banks, a mirrored pair over each tile with the crossbar slice between them. The end pairs move inwards
 # where the RAMs at the west and east edges need their pin channels.

@@ -1,7 +1,7 @@
 set unit [[ord::get_db_tech] getDbUnitsPerMicron]
 set clock_ports {clk reg_clk}
 
-# the clock port behind a flop, through the buffers that synthesis may have left on the clock
+# the clock port behind a flop, through clock gates and the buffers that synthesis may have left on the clock
 proc clock_source {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
@@ -17,10 +17,13 @@ proc clock_source {iterm} {
       }
     }
     if {$driver eq "NULL"} break
-    set input NULL
-    foreach pin [[$driver getInst] getITerms] {
-      if {[$pin isInputSignal]} {
-        set input $pin
+    set gate [$driver getInst]
+    set input [$gate findITerm CLK]
+    if {$input eq "NULL"} {
+      foreach pin [$gate getITerms] {
+        if {[$pin isInputSignal]} {
+          set input $pin
+        }
       }
     }
     if {$input eq "NULL"} break
