@@ -37,7 +37,6 @@ module spg_tb_axi_checker
     logic [1:0] burst;
   } address_t;
 
-  bit reset_seen = 0;
   bit ar_waiting = 0;
   bit aw_waiting = 0;
   bit w_waiting = 0;
@@ -78,23 +77,18 @@ module spg_tb_axi_checker
     w_now = {axi_wr_wdata, axi_wr_wstrb, axi_wr_wlast};
 
     if (!enable) begin
-      reset_seen = 0;
       ar_waiting = 0;
       aw_waiting = 0;
       w_waiting = 0;
     end else if (!rst_n) begin
-      // the first edge after rst_n falls is the one that clears the registers
-      if (reset_seen &&
-          (axi_rd_arvalid !== 1'b0 || axi_wr_awvalid !== 1'b0 || axi_wr_wvalid !== 1'b0 ||
-           axi_rd_rready !== 1'b0 || axi_wr_bready !== 1'b0))
+      if (axi_rd_arvalid !== 1'b0 || axi_wr_awvalid !== 1'b0 || axi_wr_wvalid !== 1'b0 || axi_rd_rready !== 1'b0 ||
+          axi_wr_bready !== 1'b0)
         bench_error($sformatf("AXI valid or ready while rst_n is low: arvalid %b awvalid %b wvalid %b rready %b bready %b",
                               axi_rd_arvalid, axi_wr_awvalid, axi_wr_wvalid, axi_rd_rready, axi_wr_bready));
-      reset_seen = 1;
       ar_waiting = 0;
       aw_waiting = 0;
       w_waiting = 0;
     end else begin
-      reset_seen = 0;
       check_known("axi_rd_arvalid", axi_rd_arvalid);
       check_known("axi_rd_rready", axi_rd_rready);
       check_known("axi_wr_awvalid", axi_wr_awvalid);

@@ -10,7 +10,6 @@ module spg_tb_reg_checker
   input logic [31:0] reg_rdata
 );
 
-  bit reset_seen = 0;
   bit req_before = 0;
   bit ack_before = 0;
   bit waiting = 0;
@@ -19,21 +18,18 @@ module spg_tb_reg_checker
 
   always @(posedge reg_clk) begin
     if (!enable) begin
-      reset_seen = 0;
       waiting = 0;
       read_open = 0;
       req_before = 0;
       ack_before = 0;
     end else if (!reg_rst_n) begin
-      if (reset_seen && reg_ack !== 1'b0)
+      if (reg_ack !== 1'b0)
         bench_error("reg_ack high while reg_rst_n is low");
-      reset_seen = 1;
       waiting = 0;
       read_open = 0;
       req_before = 0;
       ack_before = 0;
     end else begin
-      reset_seen = 0;
       if ($isunknown(reg_ack))
         bench_error("reg_ack is unknown after reset");
 
