@@ -151,7 +151,7 @@ ci-flow:
 	exit $$status
 
 # level-qualified forms, such as spg_engine-place
-$(foreach level,$(LEVELS),$(foreach target,synth floorplan place cts route eco abstract images check timing-check,\
+$(foreach level,$(LEVELS),$(foreach target,synth unit-counts floorplan place cts route eco abstract images doc-image check timing-check,\
   $(eval $(level)-$(target): ; $$(level_make) LEVEL=$(level) $(target))))
 
 # a script of one's own on a stage database, such as make session SCRIPT=paths.tcl DB=cts.odb
