@@ -61,7 +61,7 @@ module spg_tb_axi_fabric
   logic [255:0] expected [MEM_WORDS];
   bit [31:0] written [MEM_WORDS];
 
-  // byte ranges of c, row pointers, column indices and values
+  // byte ranges of c, row pointers, column indices and values, so that awid 2 - k writes range k
   longint c_low [3];
   longint c_high [3];
 
@@ -230,6 +230,7 @@ module spg_tb_axi_fabric
     longint base = longint'(burst.addr) + 32 * longint'(burst.beat);
     int word = int'(base / 32);
     bit final_beat = burst.beat == burst.len;
+    int stream = 2 - int'(burst.id);
 
     if (beat.last !== final_beat)
       bench_error($sformatf("write burst 0x%010h len %0d: wlast %b on beat %0d", burst.addr, burst.len, beat.last,
@@ -242,6 +243,9 @@ module spg_tb_axi_fabric
         continue;
       if (!in_c(base + lane))
         bench_error($sformatf("write strobes byte 0x%010h outside C's arrays (awid %0d)", base + lane, burst.id));
+      if (base + lane < c_low[stream] || base + lane >= c_high[stream])
+        bench_error($sformatf("write with awid %0d strobes byte 0x%010h outside the array of its stream", burst.id,
+                              base + lane));
       if ($isunknown(beat.data[8*lane +: 8]))
         bench_error($sformatf("write of an unknown value to byte 0x%010h", base + lane));
       if (once_check && written[word][lane])
