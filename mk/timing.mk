@@ -1,7 +1,15 @@
 STA_DIR := $(BUILD_ROOT)/sta
 STA_CORNERS := SS FF
-LEVEL_NETLIST := $(STA_DIR)/$(LEVEL)/$(DESIGN).v
-LEVEL_SPEF := $(STA_DIR)/$(LEVEL)/$(DESIGN).spef
+
+# A level that does not route yet can be timed from its clock tree database, with parasitics estimated from
+# global routes, by naming it in ESTIMATED_LEVELS (make flat-timing ESTIMATED_LEVELS=spg_engine).
+ESTIMATED_LEVELS ?=
+timing_source = $(if $(filter $(1),$(ESTIMATED_LEVELS)),cts,route)
+level_sta = $(STA_DIR)/$(1)/$(call timing_source,$(1))
+LEVEL_STA := $(call level_sta,$(LEVEL))
+LEVEL_NETLIST := $(LEVEL_STA)/$(DESIGN).v
+LEVEL_SPEF := $(LEVEL_STA)/$(DESIGN).spef
+FLAT_DIR := $(STA_DIR)/flat/tile_$(call timing_source,spg_tile)_top_$(call timing_source,spg_engine)
 
 .PHONY: timing-views clock-tree-level flat-timing-run clock-tree flat-timing
 
@@ -9,9 +17,10 @@ LEVEL_SPEF := $(STA_DIR)/$(LEVEL)/$(DESIGN).spef
 # the resets, which reach only the reset synchronizers
 PORT_SKIP := scan_* test_mode $(if $(filter spg_engine,$(LEVEL)),rst_n reg_rst_n)
 
-# netlist and parasitics of the routed level
+# netlist and parasitics of the level
 timing-views: $(LEVEL_NETLIST) $(LEVEL_SPEF)
 
+ifeq ($(call timing_source,$(LEVEL)),route)
 # The router's own extraction refuses a layout that still has shorts, so the open tool extracts from the
 # routed DEF. ASAP7 has one set of extraction rules, so both corners share the parasitics.
 $(LEVEL_NETLIST) $(LEVEL_SPEF) &: $(BUILD)/route.odb scripts/timing_views.tcl
@@ -20,35 +29,43 @@ $(LEVEL_NETLIST) $(LEVEL_SPEF) &: $(BUILD)/route.odb scripts/timing_views.tcl
 	  OUT_SPEF=$(LEVEL_SPEF).tmp $(call run_view,scripts/timing_views.tcl,$(BUILD)/logs/timing_views.log)
 	mv $(LEVEL_NETLIST).tmp $(LEVEL_NETLIST)
 	mv $(LEVEL_SPEF).tmp $(LEVEL_SPEF)
+else
+$(LEVEL_NETLIST) $(LEVEL_SPEF) &: $(BUILD)/cts.odb scripts/estimated_views.tcl
+	@mkdir -p $(@D) $(BUILD)/logs
+	IN_DB=$(BUILD)/cts.odb CLOCK_TREE_BUILT=1 OUT_NETLIST=$(LEVEL_NETLIST).tmp OUT_SPEF=$(LEVEL_SPEF).tmp \
+	  $(call run_pnr,scripts/estimated_views.tcl,$(BUILD)/logs/estimated_views.log)
+	mv $(LEVEL_NETLIST).tmp $(LEVEL_NETLIST)
+	mv $(LEVEL_SPEF).tmp $(LEVEL_SPEF)
+endif
 
 # clock trees of the level at each corner
 TREE_CLOCKS := clk $(if $(filter spg_engine,$(LEVEL)),reg_clk)
-clock-tree-level: $(foreach corner,$(STA_CORNERS),$(STA_DIR)/$(LEVEL)/clock_tree_$(corner).rpt)
+clock-tree-level: $(foreach corner,$(STA_CORNERS),$(LEVEL_STA)/clock_tree_$(corner).rpt)
 
-$(STA_DIR)/$(LEVEL)/clock_tree_%.rpt: $(LEVEL_NETLIST) $(LEVEL_SPEF) $(SDC_FUNC) $(SDC_COMMON) \
+$(LEVEL_STA)/clock_tree_%.rpt: $(LEVEL_NETLIST) $(LEVEL_SPEF) $(SDC_FUNC) $(SDC_COMMON) $(BLOCK_LIBS_SS) $(BLOCK_LIBS_FF) \
     scripts/clock_tree.tcl scripts/timing_common.tcl
 	CORNER=$* NETLIST=$(LEVEL_NETLIST) SPEF=$(LEVEL_SPEF) REPORT=$@ TREE_CLOCKS="$(TREE_CLOCKS)" PORT_SKIP="$(PORT_SKIP)" \
 	  $(call run_pnr,scripts/clock_tree.tcl,$(BUILD)/logs/clock_tree_$*.log) || { tail -3 $(BUILD)/logs/clock_tree_$*.log; exit 1; }
 
 # the top and its four tiles timed flat, each tile instance with the tile's own netlist and parasitics
-TILE_VIEWS := $(STA_DIR)/spg_tile/spg_tile
+TILE_VIEWS := $(call level_sta,spg_tile)/spg_tile
 TILE_MACRO_MASTERS := $(shell sed -n 's/^export MACRO_MASTERS := //p' flow/spg_tile/config.mk)
-flat-timing-run: $(foreach corner,$(STA_CORNERS),$(STA_DIR)/flat/flat_$(corner).rpt)
+flat-timing-run: $(foreach corner,$(STA_CORNERS),$(FLAT_DIR)/flat_$(corner).rpt)
 
-$(STA_DIR)/flat/flat_%.rpt: $(LEVEL_NETLIST) $(LEVEL_SPEF) $(TILE_VIEWS).v $(TILE_VIEWS).spef $(SDC_FUNC) $(SDC_COMMON) \
+$(FLAT_DIR)/flat_%.rpt: $(LEVEL_NETLIST) $(LEVEL_SPEF) $(TILE_VIEWS).v $(TILE_VIEWS).spef $(SDC_FUNC) $(SDC_COMMON) \
     scripts/flat_timing.tcl scripts/timing_common.tcl
-	@mkdir -p $(STA_DIR)/flat/logs
+	@mkdir -p $(FLAT_DIR)/logs
 	CORNER=$* TOP_NETLIST=$(LEVEL_NETLIST) TOP_SPEF=$(LEVEL_SPEF) TILE_NETLIST=$(TILE_VIEWS).v TILE_SPEF=$(TILE_VIEWS).spef \
 	  TILE_MACRO_MASTERS="$(TILE_MACRO_MASTERS)" TILE_MACRO_LIBS="$(foreach m,$(TILE_MACRO_MASTERS),$(LIB_DIR)/$(m).lib)" \
 	  REPORT=$@ PORT_SKIP="$(PORT_SKIP)" \
-	  $(call run_pnr,scripts/flat_timing.tcl,$(STA_DIR)/flat/logs/flat_$*.log) || { tail -3 $(STA_DIR)/flat/logs/flat_$*.log; exit 1; }
+	  $(call run_pnr,scripts/flat_timing.tcl,$(FLAT_DIR)/logs/flat_$*.log) || { tail -3 $(FLAT_DIR)/logs/flat_$*.log; exit 1; }
 
 clock-tree:
 	$(level_make) LEVEL=spg_tile timing-views clock-tree-level
 	$(level_make) LEVEL=spg_engine timing-views clock-tree-level
-	scripts/timing_summary.py clock-tree $(STA_DIR)
+	scripts/timing_summary.py clock-tree $(call level_sta,spg_tile) $(call level_sta,spg_engine)
 
 flat-timing:
 	$(level_make) LEVEL=spg_tile timing-views
 	$(level_make) LEVEL=spg_engine timing-views flat-timing-run
-	scripts/timing_summary.py flat $(STA_DIR)
+	scripts/timing_summary.py flat $(FLAT_DIR)

@@ -83,7 +83,7 @@ def verdict(results):
 def flat(root):
     reports = {}
     for corner in CORNERS:
-        path = root / "flat" / f"flat_{corner}.rpt"
+        path = root / f"flat_{corner}.rpt"
         reports[corner] = (path, *read_report(path))
     tiles = sorted({name.split("_setup_wns_ps")[0] for name in reports["SS"][1] if re.match(r"u_tile\d+_setup_wns_ps$", name)})
     if len(tiles) != 4:
@@ -127,13 +127,13 @@ def flat(root):
     return verdict(results)
 
 
-def clock_tree(root):
+def clock_tree(tile_root, top_root):
     rows = []
     blocks = []
     results = []
-    for level, clocks in (("spg_tile", ["clk"]), ("spg_engine", ["clk", "reg_clk"])):
+    for level, root, clocks in (("spg_tile", tile_root, ["clk"]), ("spg_engine", top_root, ["clk", "reg_clk"])):
         for corner in CORNERS:
-            path = root / level / f"clock_tree_{corner}.rpt"
+            path = root / f"clock_tree_{corner}.rpt"
             figures, _ = read_report(path)
             for clock in clocks:
                 low, center, high, skew, path_skew, offset, limit = need(
@@ -160,15 +160,17 @@ def clock_tree(root):
 
 
 def main():
-    if len(sys.argv) != 3 or sys.argv[1] not in ("flat", "clock-tree"):
-        print("usage: timing_summary.py flat|clock-tree STA_DIR", file=sys.stderr)
-        return 2
-    root = Path(sys.argv[2])
+    arguments = sys.argv[1:]
     try:
-        return flat(root) if sys.argv[1] == "flat" else clock_tree(root)
+        if arguments[:1] == ["flat"] and len(arguments) == 2:
+            return flat(Path(arguments[1]))
+        if arguments[:1] == ["clock-tree"] and len(arguments) == 3:
+            return clock_tree(Path(arguments[1]), Path(arguments[2]))
     except BrokenReport as problem:
         print(f"ERROR {problem}", file=sys.stderr)
         return 2
+    print("usage: timing_summary.py flat FLAT_DIR | clock-tree TILE_DIR TOP_DIR", file=sys.stderr)
+    return 2
 
 
 if __name__ == "__main__":
