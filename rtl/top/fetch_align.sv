@@ -26,8 +26,9 @@ module fetch_align
 
   logic value_mode;
   logic [2:0] shift;
-  logic skip_half;
-  logic first_beat;
+  logic skip_now;
+  logic busy_q;
+  logic last_word_q;
   logic last_needs_next;
   logic [8:0] word_total;
   logic [8:0] word_count;
@@ -41,14 +42,15 @@ module fetch_align
   logic pop;
   logic [255:0] pair;
 
-  assign busy = (word_count != word_total);
-  assign last_word = (word_count == word_total - 9'd1);
+  assign busy = busy_q;
+  assign last_word = last_word_q;
   assign emit_valid = busy && half_count >= ((shift != 3'd0 && (!last_word || last_needs_next)) ? 3'd2 : 3'd1);
   assign pop = emit_valid && emit_grant;
   assign kept = half_count - 3'(pop);
-  assign halves_in = (first_beat && skip_half) ? 3'd1 : 3'd2;
-  // room is judged before this cycle's pop, to keep the bank write arbitration off the read path
-  assign accept = busy && beat_valid && half_count + halves_in <= 3'd4;
+  assign halves_in = skip_now ? 3'd1 : 3'd2;
+  // Room for a whole beat is judged before this cycle's pop, to keep the bank write arbitration and the
+  // half select off the read path.
+  assign accept = busy && beat_valid && half_count <= 3'd2;
   assign pair = {half[1], half[0]};
   assign emit_addr = word_addr;
   assign emit_data = 128'(pair >> (16 * shift));
@@ -58,11 +60,14 @@ module fetch_align
       word_count <= '0;
       word_total <= '0;
       half_count <= '0;
+      busy_q <= 1'b0;
+      last_word_q <= 1'b0;
     end else if (start) begin
       value_mode <= value_words;
       shift <= start_shift;
-      skip_half <= start_skip;
-      first_beat <= 1'b1;
+      skip_now <= start_skip;
+      busy_q <= (start_total != '0);
+      last_word_q <= (start_total == 9'd1);
       last_needs_next <= start_needs_next;
       word_total <= start_total;
       word_count <= '0;
@@ -70,10 +75,12 @@ module fetch_align
       half_count <= '0;
     end else begin
       if (accept) begin
-        first_beat <= 1'b0;
+        skip_now <= 1'b0;
       end
       if (pop) begin
         word_count <= word_count + 1'b1;
+        busy_q <= !last_word_q;
+        last_word_q <= (word_count + 9'd2 == word_total);
         // value words take slots 0 and 1 of each block, column words slot 2
         if (value_mode) begin
           word_addr <= word_addr + (word_count[0] ? 11'd2 : 11'd1);
@@ -92,9 +99,9 @@ module fetch_align
     for (int i = 0; i < 5; i++) begin
       extended[i] = (i < 4) ? half[i] : half[3];
       if (accept && 3'(i) == half_count) begin
-        extended[i] = (first_beat && skip_half) ? beat_data[255:128] : beat_data[127:0];
+        extended[i] = skip_now ? beat_data[255:128] : beat_data[127:0];
       end
-      if (accept && !(first_beat && skip_half) && 3'(i) == half_count + 3'd1) begin
+      if (accept && !skip_now && 3'(i) == half_count + 3'd1) begin
         extended[i] = beat_data[255:128];
       end
     end

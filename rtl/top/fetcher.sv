@@ -42,8 +42,9 @@ module fetcher
   // fetcher register, spine register and bank request register lie between a word and its bank
   localparam int WRITE_DELAY = 3;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     POINTER_IDLE,
+    POINTER_ADDRESS,
     POINTER_READ,
     POINTER_SIZE,
     POINTER_HANDOFF
@@ -63,6 +64,7 @@ module fetcher
   logic [BLOCK_W-1:0] next_block;
   // verilator lint_off UNUSEDSIGNAL
   logic [39:0] pointer_addr;
+  logic [34:0] pointer_beat;
   // verilator lint_on UNUSEDSIGNAL
   logic two_beats;
   logic [2:0] next_lane;
@@ -73,6 +75,7 @@ module fetcher
   logic [31:0] length;
   logic [7:0] blocks;
   logic pointer_req;
+  logic load_request;
 
   // data engine: reads columns and values of the placed row into the banks
   data_state_t data_state;
@@ -120,7 +123,6 @@ module fetcher
   logic value_grant;
   logic value_busy;
 
-  assign pointer_addr = b_rowptr_base + {6'd0, row, 2'b00};
   assign two_beats = (pointer_addr[4:2] == 3'd7);
   assign next_lane = pointer_addr[4:2] + 3'd1;
   assign length = row_end - row_begin;
@@ -153,12 +155,18 @@ module fetcher
               row <= fetch_row;
               pointer_issued <= '0;
               pointer_received <= 1'b0;
-              pointer_state <= POINTER_READ;
+              pointer_state <= POINTER_ADDRESS;
             end
           end
+          POINTER_ADDRESS: begin
+            pointer_addr <= b_rowptr_base + {6'd0, row, 2'b00};
+            pointer_beat <= b_rowptr_base[39:5] + 35'(row[31:3]) + 35'(b_rowptr_base[4:2] + row[2:0] >= 4'd8);
+            pointer_state <= POINTER_READ;
+          end
           POINTER_READ: begin
-            if (pointer_req && req_ready) begin
+            if (pointer_req && load_request) begin
               pointer_issued <= pointer_issued + 1'b1;
+              pointer_beat <= pointer_beat + 1'b1;
             end
             if (beat_valid && beat_id == ID_POINTERS) begin
               pointer_received <= 1'b1;
@@ -252,7 +260,7 @@ module fetcher
             data_state <= DATA_RUN;
           end
           default: begin
-            if (data_req && req_ready && !pointer_req) begin
+            if (data_req && load_request && !pointer_req) begin
               if (column_left) begin
                 column_issue <= column_issue + 35'(issue_len);
                 column_beats <= column_beats - 8'(issue_len);
@@ -291,19 +299,30 @@ module fetcher
     end
   end
 
-  always_comb begin
-    req_valid = pointer_req || data_req;
-    req_id = ID_POINTERS;
-    req_addr = {pointer_addr[39:5], 5'd0};
-    req_len = '0;
-    if (pointer_req) begin
-      if (pointer_issued != 2'd0) begin
-        req_addr = {pointer_addr[39:5] + 35'd1, 5'd0};
+  // requests leave from a register, so the read port's ready does not reach the issue counters
+  assign load_request = (pointer_req || data_req) && (!req_valid || req_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort) begin
+      req_valid <= 1'b0;
+    end else if (load_request) begin
+      req_valid <= 1'b1;
+    end else if (req_ready) begin
+      req_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_request) begin
+      if (pointer_req) begin
+        req_id <= ID_POINTERS;
+        req_addr <= {pointer_beat, 5'd0};
+        req_len <= '0;
+      end else begin
+        req_id <= column_left ? ID_COLUMNS : ID_VALUES;
+        req_addr <= {issue_beat, 5'd0};
+        req_len <= 4'(issue_len - 9'd1);
       end
-    end else begin
-      req_id = column_left ? ID_COLUMNS : ID_VALUES;
-      req_addr = {issue_beat, 5'd0};
-      req_len = 4'(issue_len - 9'd1);
     end
   end
 
