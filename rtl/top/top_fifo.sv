@@ -17,7 +17,7 @@ module top_fifo #(
   localparam int INDEX_W = (DEPTH > 1) ? $clog2(DEPTH) : 1;
   localparam int COUNT_W = $clog2(DEPTH+1);
 
-  logic [WIDTH-1:0] slots [DEPTH];
+  logic [WIDTH-1:0] slots [2**INDEX_W];
   logic [INDEX_W-1:0] read_index;
   logic [INDEX_W-1:0] write_index;
 
@@ -62,6 +62,11 @@ module top_fifo #(
     end
 
     assign slots[i] = slot_q;
+  end
+
+  // slots past the depth read as zero, so the head is defined for every index
+  for (genvar i = DEPTH; i < 2**INDEX_W; i++) begin : g_unused
+    assign slots[i] = '0;
   end
 
   assign head = slots[read_index];
