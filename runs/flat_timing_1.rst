@@ -283,7 +283,9 @@ The top is not routed, so its parasitics are estimates and its figures will move
 come from a layout with router violations left. The shift mode and the TT corner were not timed. ASAP7
 has one set of extraction rules, so SS and FF share the parasitics.
 
-The scripts were run once on bad inputs. A missing SPEF stops the session with ``missing input``, a timing
-view whose ``max_clock_tree_path`` table was renamed stops it with ``no readable max_clock_tree_path rise
-table``, and the summary exits with status 2 on a missing report, on a figure line that does not parse
-and on a path section with no path. A timing miss makes it exit with status 1.
+The scripts were run once on bad inputs. A missing SPEF stops the session with ``missing input``, a tile
+SPEF cut down to one net stops the flat session with ``354298 drivers have no parasitics`` (the limit is
+1% of the instances, and 618 drivers outside the spare cells have none in this run), and a timing view
+whose ``max_clock_tree_path`` table was renamed stops the clock-tree session with ``no readable
+max_clock_tree_path rise table``. The summary exits with status 2 on a missing report, on a figure line
+that does not parse and on a path section with no path, and with status 1 on a timing miss.

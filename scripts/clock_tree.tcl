@@ -6,6 +6,7 @@ read_netlists $::env(DESIGN) $::env(NETLIST)
 read_parasitics $::env(SPEF)
 read_constraints $::env(SDC_FUNC)
 open_report $::env(REPORT)
+figure unannotated_drivers [check_annotation]
 
 # tree of each clock
 set top_sinks {}

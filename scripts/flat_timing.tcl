@@ -22,6 +22,7 @@ set_timing_derate -early 0.90 -cell_delay $tile_srams
 set_timing_derate -late 1.10 -cell_delay $tile_srams
 
 open_report $::env(REPORT)
+figure unannotated_drivers [check_annotation]
 
 # whole design
 figure setup_wns_ps [sta::worst_slack -max]

@@ -24,6 +24,26 @@ proc read_parasitics {spef args} {
   read_spef {*}$args $spef
 }
 
+# Spare cells drive no wire, so only the other drivers without parasitics count. More than 1% of the
+# instances means that a parasitics file missed its netlist.
+proc check_annotation {} {
+  with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+  if {![regexp {Found (\d+) unannotated drivers\.(.*?)Found \d+ partially} $text -> total names]} {
+    error "unreadable parasitic annotation report"
+  }
+  set missing 0
+  foreach name [split $names \n] {
+    if {[string trim $name] ne "" && ![regexp {(^|/)spare_} [string trim $name]]} {
+      incr missing
+    }
+  }
+  set limit [expr {0.01 * [llength [get_cells -hierarchical *]]}]
+  if {$missing > $limit} {
+    error "$missing drivers have no parasitics, more than [format %.0f $limit]"
+  }
+  return $missing
+}
+
 # constraints are sourced from the project root, after the parasitics, so that the port budgets count
 # from the built tree
 proc read_constraints {sdc} {
