@@ -9,7 +9,7 @@ open_report $::env(REPORT)
 figure unannotated_drivers [check_annotation]
 
 # tree of each clock
-set top_sinks {}
+set clk_sinks {}
 foreach clock $::env(TREE_CLOCKS) {
   set sinks [clock_sinks $clock]
   latency_figures $clock [latencies $sinks]
@@ -20,7 +20,7 @@ foreach clock $::env(TREE_CLOCKS) {
   }
   figure ${clock}_path_skew_ps $skew
   if {$clock eq "clk"} {
-    set top_sinks $sinks
+    set clk_sinks $sinks
   }
 }
 
@@ -74,7 +74,7 @@ if {$::env(SYNTH_BLACKBOXES) ne ""} {
   set library [lindex $::env(BLOCK_LIBS_$corner) 0]
   set early_table [tree_path_table $library clk min]
   set late_table [tree_path_table $library clk max]
-  set center [mean [latencies $top_sinks]]
+  set center [mean [latencies $clk_sinks]]
   foreach block $blocks {
     set name [get_full_name $block]
     set pin [get_pins $name/clk]

@@ -28,7 +28,7 @@ proc read_parasitics {spef args} {
 # instances means that a parasitics file missed its netlist.
 proc check_annotation {} {
   with_output_to_variable text {report_parasitic_annotation -report_unannotated}
-  if {![regexp {Found (\d+) unannotated drivers\.(.*?)Found \d+ partially} $text -> total names]} {
+  if {![regexp {Found \d+ unannotated drivers\.(.*?)Found \d+ partially} $text -> names]} {
     error "unreadable parasitic annotation report"
   }
   set missing 0
@@ -84,10 +84,6 @@ proc section {name text} {
     error "section $name holds no path"
   }
   lappend ::sections $name $text
-}
-
-proc ps {seconds} {
-  sta::time_sta_ui $seconds
 }
 
 proc path_slack {args} {
