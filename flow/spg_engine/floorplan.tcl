@@ -1,14 +1,19 @@
 set block [ord::get_db_block]
 set unit [[ord::get_db_tech] getDbUnitsPerMicron]
-set site 0.054
-set row 0.27
 lassign [core_box] core_x0 core_y0 core_x1 core_y1
+
+# Macro pins must fall on the top's tracks. The RAM pins are on M4, so every macro sits on the 0.048 um M4
+# pitch. The tile's ports on M3 and M5 follow the tile's own tracks, which line up with the top's only when the
+# tile moves by a multiple of both pitches and of the site, 0.432 um.
+set site 0.054
+set track 0.048
+set tile_step 0.432
 
 proc microns {value} {
   expr {double($value) / $::unit}
 }
 
-proc snap {value pitch origin} {
+proc snap {value pitch {origin 0}} {
   expr {$origin + round(($value - $origin) / $pitch) * $pitch}
 }
 
@@ -22,11 +27,9 @@ proc instances_of {master_name} {
   lmap pair [lsort -dictionary -index 0 $found] { lindex $pair 1 }
 }
 
-proc place {inst x y orientation {on_rows 1}} {
-  set x [snap $x $::site $::core_x0]
-  if {$on_rows} {
-    set y [snap $y $::row $::core_y0]
-  }
+proc place {inst x y orientation {step 0.054}} {
+  set x [snap $x $step]
+  set y [snap $y $::track]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
 }
@@ -45,7 +48,7 @@ proc size_of {master_name} {
 # tiles in a row along the south edge
 set tiles [instances_of spg_tile]
 lassign [size_of spg_tile] tile_width tile_height
-set tile_pitch [expr {floor((($core_x1 - $core_x0) - $tile_width) / 3 / $site + 1e-6) * $site}]
+set tile_pitch [expr {floor((($core_x1 - $core_x0) - $tile_width) / 3 / $tile_step + 1e-6) * $tile_step}]
 set tile_channel [expr {$tile_pitch - $tile_width}]
 if {[llength $tiles] != 4 || $tile_channel > 12.0 || $tile_channel < 0} {
   error [format "four tiles with channels of at most 12 um expected, found %d and %.2f um" [llength $tiles] $tile_channel]
@@ -53,22 +56,20 @@ if {[llength $tiles] != 4 || $tile_channel > 12.0 || $tile_channel < 0} {
 set tile_x {}
 foreach tile $tiles {
   set x [expr {$core_x0 + [llength $tile_x] * $tile_pitch}]
-  place $tile $x $core_y0 R0
+  place $tile $x $core_y0 R0 $tile_step
   lappend tile_x [microns [lindex [$tile getLocation] 0]]
 }
 set tile_top [expr {$core_y0 + $tile_height}]
 set bank_y [expr {$tile_top + $::env(BANK_CHANNEL)}]
 
-# RAMs stacked down from the north edge. The first is on the rows and each next one abuts the one above, since
-# a gap between them would leave a sliver that no cell can use.
+# RAMs stacked down from the north edge. Each abuts the one above, since a gap between them would leave a
+# sliver that no cell can use, and the RAM heights are whole M4 pitches.
 proc stack {master_name x orientation} {
   lassign [size_of $master_name] width height
   set top [expr {$::core_y1 - $::env(PIN_EDGE_GAP)}]
-  set on_rows 1
   foreach ram [instances_of $master_name] {
-    place $ram $x [expr {$top - $height}] $orientation $on_rows
+    place $ram $x [expr {$top - $height}] $orientation
     set top [microns [[$ram getBBox] yMin]]
-    set on_rows 0
   }
   return $width
 }
