@@ -389,6 +389,7 @@ module spg_engine
   allocator u_allocator (
     .clk(clk),
     .rst_n(allocate_rst_n),
+    .scan_en(scan_en),
     .job_start(job_start),
     .a_rows(job_a_rows),
     .c_rowptr_base(job_base[6]),

@@ -5,6 +5,7 @@ module allocator
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic job_start,
   input  logic [23:0] a_rows,
   // verilator lint_off UNUSEDSIGNAL
@@ -99,19 +100,44 @@ module allocator
     end
   end
 
-  // a slot holds the row's count until the row is placed, then the low bits of its offset
-  always_ff @(posedge clk) begin
-    for (int t = 0; t < TILES; t++) begin
-      if (count_port_valid[t]) begin
-        window_entry[count_port_tag[t]] <= WINDOW_W'(count_port_value[t]);
+  // A slot holds the row's count until the row is placed, then the low bits of its offset. Each slot has
+  // its own clock gate; only one source writes a slot in a cycle, since a tag has one row at a time.
+  for (genvar i = 0; i < 64; i++) begin : g_slot
+    logic [TILES-1:0] from_tile;
+    logic from_zero;
+    logic from_emit;
+    logic slot_clk;
+    logic [WINDOW_W-1:0] slot_next;
+    logic [WINDOW_W-1:0] slot_q;
+
+    always_comb begin
+      slot_next = total[WINDOW_W-1:0];
+      for (int t = 0; t < TILES; t++) begin
+        from_tile[t] = count_port_valid[t] && count_port_tag[t] == TAG_W'(i);
+        if (from_tile[t]) begin
+          slot_next = WINDOW_W'(count_port_value[t]);
+        end
+      end
+      if (from_zero) begin
+        slot_next = '0;
       end
     end
-    if (zero_valid) begin
-      window_entry[zero_tag] <= '0;
+
+    assign from_zero = zero_valid && zero_tag == TAG_W'(i);
+    assign from_emit = emit_row && head_tag == TAG_W'(i);
+
+    spg_clock_gate u_gate (
+      .clk(clk),
+      .enable(from_emit || from_zero || from_tile != '0),
+      .test_enable(scan_en),
+      .gated_clk(slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_q <= slot_next;
     end
-    if (emit_row) begin
-      window_entry[head_tag] <= total[WINDOW_W-1:0];
-    end
+
+    assign window_entry[i] = slot_q;
   end
 
 
