@@ -99,83 +99,13 @@ module spg_tb;
     .axi_wr_bresp   (axi_wr_bresp)
   );
 
-  spg_tb_axi_fabric fabric (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .axi_rd_arvalid (axi_rd_arvalid),
-    .axi_rd_arready (axi_rd_arready),
-    .axi_rd_arid    (axi_rd_arid),
-    .axi_rd_araddr  (axi_rd_araddr),
-    .axi_rd_arlen   (axi_rd_arlen),
-    .axi_rd_rvalid  (axi_rd_rvalid),
-    .axi_rd_rready  (axi_rd_rready),
-    .axi_rd_rid     (axi_rd_rid),
-    .axi_rd_rdata   (axi_rd_rdata),
-    .axi_rd_rresp   (axi_rd_rresp),
-    .axi_rd_rlast   (axi_rd_rlast),
-    .axi_wr_awvalid (axi_wr_awvalid),
-    .axi_wr_awready (axi_wr_awready),
-    .axi_wr_awid    (axi_wr_awid),
-    .axi_wr_awaddr  (axi_wr_awaddr),
-    .axi_wr_awlen   (axi_wr_awlen),
-    .axi_wr_wvalid  (axi_wr_wvalid),
-    .axi_wr_wready  (axi_wr_wready),
-    .axi_wr_wdata   (axi_wr_wdata),
-    .axi_wr_wstrb   (axi_wr_wstrb),
-    .axi_wr_wlast   (axi_wr_wlast),
-    .axi_wr_bvalid  (axi_wr_bvalid),
-    .axi_wr_bready  (axi_wr_bready),
-    .axi_wr_bid     (axi_wr_bid),
-    .axi_wr_bresp   (axi_wr_bresp)
-  );
+  spg_tb_axi_fabric fabric (.*);
 
-  spg_tb_axi_checker axi_checker (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .enable         (checks_on),
-    .axi_rd_arvalid (axi_rd_arvalid),
-    .axi_rd_arready (axi_rd_arready),
-    .axi_rd_arid    (axi_rd_arid),
-    .axi_rd_araddr  (axi_rd_araddr),
-    .axi_rd_arlen   (axi_rd_arlen),
-    .axi_rd_arsize  (axi_rd_arsize),
-    .axi_rd_arburst (axi_rd_arburst),
-    .axi_rd_rready  (axi_rd_rready),
-    .axi_wr_awvalid (axi_wr_awvalid),
-    .axi_wr_awready (axi_wr_awready),
-    .axi_wr_awid    (axi_wr_awid),
-    .axi_wr_awaddr  (axi_wr_awaddr),
-    .axi_wr_awlen   (axi_wr_awlen),
-    .axi_wr_awsize  (axi_wr_awsize),
-    .axi_wr_awburst (axi_wr_awburst),
-    .axi_wr_wvalid  (axi_wr_wvalid),
-    .axi_wr_wready  (axi_wr_wready),
-    .axi_wr_wdata   (axi_wr_wdata),
-    .axi_wr_wstrb   (axi_wr_wstrb),
-    .axi_wr_wlast   (axi_wr_wlast),
-    .axi_wr_bready  (axi_wr_bready)
-  );
+  spg_tb_axi_checker axi_checker (.enable (checks_on), .*);
 
-  spg_tb_reg_host host (
-    .reg_clk   (reg_clk),
-    .reg_rst_n (reg_rst_n),
-    .reg_req   (reg_req),
-    .reg_we    (reg_we),
-    .reg_addr  (reg_addr),
-    .reg_wdata (reg_wdata),
-    .reg_ack   (reg_ack),
-    .reg_rdata (reg_rdata)
-  );
+  spg_tb_reg_host host (.*);
 
-  spg_tb_reg_checker reg_checker (
-    .reg_clk   (reg_clk),
-    .reg_rst_n (reg_rst_n),
-    .enable    (checks_on),
-    .reg_req   (reg_req),
-    .reg_we    (reg_we),
-    .reg_ack   (reg_ack),
-    .reg_rdata (reg_rdata)
-  );
+  spg_tb_reg_checker reg_checker (.enable (checks_on), .*);
 
   always @(posedge clk)
     core_cycle <= core_cycle + 1;
