@@ -48,12 +48,10 @@ module axi_rd (
   logic address_push;
   logic [REQUEST_W-1:0] address_in;
   logic [REQUEST_W-1:0] address_head;
-  logic address_empty;
-  logic address_full;
-  logic address_pop;
+  logic address_ready_q;
+  logic address_valid_q;
   // verilator lint_off UNUSEDSIGNAL
   // queue status that this side does not need
-  logic [1:0] address_count;
   logic beat_full;
   // verilator lint_on UNUSEDSIGNAL
 
@@ -69,27 +67,25 @@ module axi_rd (
   logic [7:0] outstanding;
 
   // address channel, the fetcher first
-  assign fetch_req_ready = !address_full;
-  assign dispatch_req_ready = !address_full && !fetch_req_valid;
-  assign address_push = (fetch_req_valid || dispatch_req_valid) && !address_full;
+  assign fetch_req_ready = address_ready_q;
+  assign dispatch_req_ready = address_ready_q && !fetch_req_valid;
+  assign address_push = (fetch_req_valid || dispatch_req_valid) && address_ready_q;
   assign address_in = fetch_req_valid ? {fetch_req_id, fetch_req_addr, fetch_req_len}
                                       : {dispatch_req_id, dispatch_req_addr, dispatch_req_len};
-  assign address_pop = axi_rd_arvalid && axi_rd_arready;
 
-  top_fifo #(.WIDTH(REQUEST_W), .DEPTH(2)) u_address (
+  axi_slice #(.WIDTH(REQUEST_W)) u_address (
     .clk(clk),
     .rst_n(rst_n),
     .test_enable(scan_en),
     .push(address_push),
     .push_data(address_in),
-    .pop(address_pop),
-    .head(address_head),
-    .empty(address_empty),
-    .full(address_full),
-    .count(address_count)
+    .push_ready(address_ready_q),
+    .out_valid(address_valid_q),
+    .out_data(address_head),
+    .out_ready(axi_rd_arready && port_enable)
   );
 
-  assign axi_rd_arvalid = !address_empty && port_enable;
+  assign axi_rd_arvalid = address_valid_q && port_enable;
   assign axi_rd_arid = address_head[REQUEST_W-1 -: 4];
   assign axi_rd_araddr = address_head[43:4];
   assign axi_rd_arlen = {4'd0, address_head[3:0]};

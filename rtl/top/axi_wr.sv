@@ -43,62 +43,51 @@ module axi_wr (
   localparam int REQUEST_W = 4 + 40 + 4;
   localparam int DATA_W = 256 + 32 + 1;
 
-  logic address_full;
-  logic address_empty;
+  logic address_ready_q;
+  logic address_valid_q;
   logic [REQUEST_W-1:0] address_head;
-  logic data_full;
-  logic data_empty;
+  logic data_ready_q;
+  logic data_valid_q;
   logic [DATA_W-1:0] data_head;
-  // verilator lint_off UNUSEDSIGNAL
-  // queue status that this side does not need
-  logic [1:0] address_count;
-  logic [1:0] data_count;
-  // verilator lint_on UNUSEDSIGNAL
   logic bready_q;
   logic [7:0] outstanding;
-  logic address_pop;
-  logic data_pop;
   logic response;
 
-  assign burst_ready = !address_full;
-  assign data_ready = !data_full;
-  assign address_pop = axi_wr_awvalid && axi_wr_awready;
-  assign data_pop = axi_wr_wvalid && axi_wr_wready;
+  assign burst_ready = address_ready_q;
+  assign data_ready = data_ready_q;
   assign response = axi_wr_bvalid && axi_wr_bready;
 
-  top_fifo #(.WIDTH(REQUEST_W), .DEPTH(2)) u_address (
+  axi_slice #(.WIDTH(REQUEST_W)) u_address (
     .clk(clk),
     .rst_n(rst_n),
     .test_enable(scan_en),
-    .push(burst_valid && !address_full),
+    .push(burst_valid && address_ready_q),
     .push_data({burst_id, burst_addr, burst_len}),
-    .pop(address_pop),
-    .head(address_head),
-    .empty(address_empty),
-    .full(address_full),
-    .count(address_count)
+    .push_ready(address_ready_q),
+    .out_valid(address_valid_q),
+    .out_data(address_head),
+    .out_ready(axi_wr_awready && port_enable)
   );
 
-  top_fifo #(.WIDTH(DATA_W), .DEPTH(2)) u_data (
+  axi_slice #(.WIDTH(DATA_W)) u_data (
     .clk(clk),
     .rst_n(rst_n),
     .test_enable(scan_en),
-    .push(data_valid && !data_full),
+    .push(data_valid && data_ready_q),
     .push_data({data_word, data_strobe, data_last}),
-    .pop(data_pop),
-    .head(data_head),
-    .empty(data_empty),
-    .full(data_full),
-    .count(data_count)
+    .push_ready(data_ready_q),
+    .out_valid(data_valid_q),
+    .out_data(data_head),
+    .out_ready(axi_wr_wready && port_enable)
   );
 
-  assign axi_wr_awvalid = !address_empty && port_enable;
+  assign axi_wr_awvalid = address_valid_q && port_enable;
   assign axi_wr_awid = address_head[REQUEST_W-1 -: 4];
   assign axi_wr_awaddr = address_head[43:4];
   assign axi_wr_awlen = {4'd0, address_head[3:0]};
   assign axi_wr_awsize = 3'd5;
   assign axi_wr_awburst = 2'd1;
-  assign axi_wr_wvalid = !data_empty && port_enable;
+  assign axi_wr_wvalid = data_valid_q && port_enable;
   assign axi_wr_wdata = data_head[DATA_W-1 -: 256];
   assign axi_wr_wstrb = data_head[32:1];
   assign axi_wr_wlast = data_head[0];
@@ -110,12 +99,12 @@ module axi_wr (
       err_write <= 1'b0;
     end else begin
       bready_q <= 1'b1;
-      outstanding <= outstanding + 8'(burst_valid && !address_full) - 8'(response);
+      outstanding <= outstanding + 8'(burst_valid && address_ready_q) - 8'(response);
       err_write <= response && axi_wr_bresp[1];
     end
   end
 
   assign axi_wr_bready = bready_q && port_enable;
-  assign write_idle = (outstanding == '0) && data_empty;
+  assign write_idle = (outstanding == '0) && !data_valid_q;
 
 endmodule
