@@ -302,13 +302,20 @@ is the mean latency of the tile's own registers in the flat run.
      - 371.5
 
 Flat timing shows what neither level shows alone. The top's tree reaches tile 0's clock pin 47 to 55 ps
-before the other three at SS (about 70 ps at eb1e6cc), so the top's tree balances its own registers but
-not the four tile pins against each other. The total from the tile's view is also 8 to 16 ps later than
-the flat mean of the tile's registers, at both corners and both commits, so a tree balanced to the view
-leaves the tiles early. Flat, tile 0's registers run 64 ps ahead of the top's mean at SS and tiles 1 to 3
-run 15 to 20 ps ahead. The cause of that difference has not been traced yet. The port registers stay
-inside the limit at every level and corner. The closest was the top at FF at eb1e6cc, 37.3 ps from the
-mean against 45 ps.
+before the other three at SS (about 70 ps at eb1e6cc), so it balances its own registers but not the four
+tile pins against each other. The total from the tile's view is also 8 to 16 ps later than the flat mean
+of the tile's registers, at both corners and both commits, so a tree balanced to the view leaves the
+tiles early. Flat, tile 0's registers run 64 ps ahead of the top's mean at SS and tiles 1 to 3 run 15 to
+20 ps ahead.
+
+At 99a8821 the tile's tree takes 210 ps from its clock pin to the mean of its registers at SS, flat and
+alone alike once the 9 ps of the port driver in the tile's own constraints is taken off, while the view
+gives 225 ps at the same slew. The view is written from the tile's clock tree database, before routing,
+and takes the midpoint of its earliest and latest sink, so it overstates the routed tile's mean insertion.
+Views written from the routed tile would remove most of the difference.
+
+The port registers stay inside the limit at every level and corner. The closest was the top at FF at
+eb1e6cc, 37.3 ps from the mean against 45 ps.
 
 .. list-table::
    :header-rows: 1
