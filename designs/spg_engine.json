@@ -28,6 +28,7 @@
     "rtl/tile/spg_tile_ports.sv",
     "rtl/top/allocator.sv",
     "rtl/top/axi_rd.sv",
+    "rtl/top/axi_slice.sv",
     "rtl/top/axi_wr.sv",
     "rtl/top/csr.sv",
     "rtl/top/dispatch_stream.sv",

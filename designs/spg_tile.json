@@ -45,6 +45,7 @@
     "files": [
       "rtl/top/allocator.sv",
       "rtl/top/axi_rd.sv",
+      "rtl/top/axi_slice.sv",
       "rtl/top/axi_wr.sv",
       "rtl/top/csr.sv",
       "rtl/top/dispatch_stream.sv",

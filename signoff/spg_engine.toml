@@ -15,6 +15,13 @@ sdc = ["constraints/spg_engine_func.sdc"]
 name = "shift"
 sdc = ["constraints/spg_engine_shift.sdc"]
 
+# scan data moves only in shift; in func the scan ports keep the budget of the other ports that face the chip
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.v"]
