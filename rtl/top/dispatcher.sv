@@ -395,6 +395,8 @@ module dispatcher
   // checker
   assign lookup_candidate = check_state == CHECK_RUN && !abort && check_ptr != check_end && column_ready[0];
   assign lookup_enable = lookup_candidate && !ext_write;
+  // the valid bit is read in the second stage, beside the table RAM; nothing writes it between the stages
+  assign c1_set_valid = set_valid[c1_index[7:0]];
   assign c1_upper_ok = !upper_valid || c1_index[31:19] == batch_upper;
   assign c1_hit = c1_set_valid && lookup_word[31:21] == c1_index[18:8] && c1_upper_ok;
   assign c1_miss = c1_valid && (c1_range || !c1_hit);
@@ -570,7 +572,6 @@ module dispatcher
     if (lookup_fire) begin
       c1_entry <= check_ptr;
       c1_index <= column_data[0];
-      c1_set_valid <= set_valid[column_data[0][7:0]];
       c1_range <= column_data[0] >= b_rows;
     end
   end
