@@ -79,9 +79,7 @@ ports=$(sed -n 's/^ *output \[\([0-9]*\):0\] scan_out;/\1/p' "$netlist" | head -
 ports=$((ports + 1))
 clocks=""
 grep -q '^ *input reg_clk;' "$netlist" && clocks="-DREGISTER_CLOCK"
-flops=$(grep -c '^ *SDF[HL]x' "$netlist")
-depth=$((flops + 64))
-[ -n "$tile_result" ] && depth=$((depth + $(awk '/^chain [0-9]+ length/ && $4 > max { max = $4 } END { print max }' "$tile_result")))
+depth=$(awk '/^chain [0-9]+: [0-9]+ flops/ && $3 > max { max = $3 } END { print max + 64 }' "$work/expected.txt")
 
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-SPECIFYIGN \
   --top-module scan_harness -DLEVEL=$level -DSCAN_PORTS=$ports $clocks --build-jobs "$threads" -CFLAGS -O0 \
