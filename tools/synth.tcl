@@ -26,7 +26,12 @@ link_design $::env(DESIGN)
 read_sdc -read_dir /opt/signoff $::env(SDC_FUNC)
 
 set_tie_cells -high [list $::env(TIE_HI) H] -low [list $::env(TIE_LO) L] -per_port
-synthesize -effort $::env(SYNTH_EFFORT)
+# the stages of this run are the equivalence checker's hints
+set stages {}
+if {[info exists ::env(SYNTH_STAGES)]} {
+  set stages [list -stages $::env(SYNTH_STAGES)]
+}
+synthesize -effort $::env(SYNTH_EFFORT) {*}$stages
 
 write_netlist $::env(SYNTH_NETLIST)
 report_results
