@@ -26,9 +26,6 @@ module xbar
   logic [WORD_ADDR_W-1:0] in_addr [PORTS];
   logic queue_empty [PORTS];
   logic [3:0] queue_count [PORTS];
-  // verilator lint_off UNUSEDSIGNAL
-  logic queue_full [PORTS];
-  // verilator lint_on UNUSEDSIGNAL
   logic [WORD_ADDR_W-1:0] queue_head [PORTS];
   logic queue_push [PORTS];
   logic queue_pop [PORTS];
@@ -85,19 +82,32 @@ module xbar
     assign queue_pop[p] = !queue_empty[p] && granted[p];
     assign queue_push[p] = in_valid[p] && (!queue_empty[p] || !granted[p]);
 
-    top_fifo #(.WIDTH(WORD_ADDR_W), .DEPTH(QUEUE_DEPTH)) u_queue (
-      .clk(clk),
-      .rst_n(rst_n),
-      .test_enable(scan_en),
-      .push(queue_push[p]),
-      .push_data(in_addr[p]),
-      .pop(queue_pop[p]),
-      .head(queue_head[p]),
-      .empty(queue_empty[p]),
-      .full(queue_full[p]),
-      .count(queue_count[p])
-    );
+    // An arriving request is always written at the tail; it only joins the queue if it was not granted on
+    // arrival. That keeps the grant off the slot enables and on the pointers and the count alone.
+    logic [WORD_ADDR_W-1:0] slots [QUEUE_DEPTH];
+    logic [2:0] read_index;
+    logic [2:0] write_index;
 
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        read_index <= '0;
+        write_index <= '0;
+        queue_count[p] <= '0;
+      end else begin
+        read_index <= read_index + 3'(queue_pop[p]);
+        write_index <= write_index + 3'(queue_push[p]);
+        queue_count[p] <= queue_count[p] + 4'(queue_push[p]) - 4'(queue_pop[p]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (in_valid[p]) begin
+        slots[write_index] <= in_addr[p];
+      end
+    end
+
+    assign queue_head[p] = slots[read_index];
+    assign queue_empty[p] = (queue_count[p] == '0);
     // Ready comes from the registered count alone, to keep it off the arbitration path. It is high for a
     // count of one or less, and a tile may still send for four cycles after it falls, so at most seven
     // requests are ever queued.
