@@ -92,7 +92,8 @@ module spg_a_queue
     .read_data    (read_data)
   );
 
-  // the dispatcher may still send for up to four cycles after ready falls, plus the two port registers
+  // with a sender that acts on a ready four cycles old, an entry can still arrive for each of the last eight
+  // ready decisions before the count shows it
   assign arow_ready_d = !clearing
                         && symbolic_count <= 5'(SYMBOLIC_DEPTH - ARRIVAL_MARGIN)
                         && queue_count <= 9'(QUEUE_ENTRIES - ARRIVAL_MARGIN);
