@@ -90,7 +90,8 @@ module axi_wr (
   assign axi_wr_wvalid = data_valid_q && port_enable;
   assign axi_wr_wdata = data_head[DATA_W-1 -: 256];
   assign axi_wr_wstrb = data_head[32:1];
-  assign axi_wr_wlast = data_head[0];
+  // wlast is qualified with valid, so that it is defined from reset on
+  assign axi_wr_wlast = data_head[0] && data_valid_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
