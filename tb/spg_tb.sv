@@ -15,6 +15,9 @@ module spg_tb;
   bit completed = 0;
   int job_timeout_cycles = 50000;
 
+  // core cycles at the start written, the start acknowledged, the end seen and the last busy poll
+  longint unsigned job_cycles [4];
+
   logic         reg_req;
   logic         reg_we;
   logic [11:0]  reg_addr;
@@ -192,13 +195,16 @@ module spg_tb;
       bench_error($sformatf("%s: STATUS 0x%08h after clearing done and error", case_name, status));
     fabric.begin_job(traffic, exactly_once);
     $display("[%t] %s: start", $time, case_name);
+    job_cycles[0] = core_cycle;
     host.write(REG_CTRL, 1);
+    job_cycles[1] = core_cycle;
   endtask
 
   task automatic wait_job(output logic [31:0] status);
     longint unsigned started = core_cycle;
     longint unsigned limit = longint'(job_timeout_cycles) + 4 * longint'(summary[2]);
     do begin
+      job_cycles[2] = core_cycle;
       host.read(REG_STATUS, status);
       if ((status & (STATUS_BUSY | STATUS_DONE | STATUS_ERROR)) == 0)
         bench_error($sformatf("%s: STATUS 0x%08h after the start, the job neither runs nor ended", case_name, status));
@@ -206,7 +212,10 @@ module spg_tb;
         fabric.describe();
         bench_error($sformatf("%s: job still busy after %0d cycles", case_name, limit));
       end
+      if (status[0])
+        job_cycles[3] = job_cycles[2];
     end while (status[0]);
+    job_cycles[2] = core_cycle;
   endtask
 
   task automatic check_job(logic [31:0] status, logic [31:0] expected_status);
@@ -284,6 +293,7 @@ module spg_tb;
     logic [31:0] products [2];
     logic [31:0] snapshot [2];
     realtime taken [2];
+    longint unsigned counted [2];
     longint window_products;
     longint window_cycles;
 
@@ -296,6 +306,7 @@ module spg_tb;
           bench_error({figure, ": job ended before the measurement window"});
       end
       taken[sample] = $realtime;
+      counted[sample] = core_cycle;
       host.read(REG_PRODUCTS, products[sample]);
       host.read(REG_CYCLES_SNAP, snapshot[sample]);
     end
@@ -307,6 +318,11 @@ module spg_tb;
                             window_products, window_cycles));
     $display("[%t] %s: %0d products in %0d cycles, from %0d to %0d", $time, figure, window_products, window_cycles,
              products[0], products[1]);
+
+    // the two reads reach the core after the same synchronizer delay, give or take two reg_clk cycles
+    if (window_cycles > longint'(counted[1] - counted[0]) + 60 || window_cycles < longint'(counted[1] - counted[0]) - 60)
+      bench_error($sformatf("%s: CYCLES_SNAP window of %0d cycles, the bench counted %0d", figure, window_cycles,
+                            counted[1] - counted[0]));
     if (per_lane_too) begin
       $display("FIGURE lane_products_per_kcycle %0d", window_products * 1000 / (window_cycles * LANES * TILES));
       $display("FIGURE window_start_ns %0d", longint'(taken[0] / 1ns));
@@ -328,6 +344,12 @@ module spg_tb;
     logic [31:0] value;
     logic [31:0] products;
     longint sum = 0;
+
+    // CYCLES counts from the start to the fall of busy, which the bench brackets by its own count
+    host.read(REG_CYCLES, value);
+    if (value > job_cycles[2] - job_cycles[0] || value < job_cycles[3] - job_cycles[1])
+      bench_error($sformatf("CYCLES %0d outside the job's %0d to %0d core cycles", value,
+                            job_cycles[3] - job_cycles[1], job_cycles[2] - job_cycles[0]));
     host.read(REG_PRODUCTS, products);
     for (int tile = 0; tile < TILES; tile++) begin
       host.read(REG_TILE_BASE + 12'(16 * tile), value);
