@@ -231,6 +231,7 @@ module spg_engine
   csr u_csr (
     .clk(clk),
     .rst_n(csr_rst_n),
+    .scan_en(scan_en),
     .access_valid(access_valid),
     .access_write(access_write),
     .access_index(access_index),

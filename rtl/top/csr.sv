@@ -3,6 +3,7 @@ module csr
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  logic access_valid,
   input  logic access_write,
@@ -74,6 +75,7 @@ module csr
   logic busy;
   logic job_active;
   logic error_any;
+  logic job_clk;
   logic [2:0] error_cause;
 
   assign write_strobe = access_valid & access_write;
@@ -139,11 +141,6 @@ module csr
       status_cause <= '0;
       c_nnz_q <= '0;
       clear_q <= 1'b0;
-      for (int i = 0; i < 9; i++) begin
-        job_base[i] <= '0;
-      end
-      job_a_rows <= '0;
-      job_b_rows <= '0;
     end else begin
       job_start <= 1'b0;
       clear_q <= 1'b0;
@@ -176,11 +173,6 @@ module csr
             job_start <= 1'b1;
             clear_q <= 1'b1;
             job_cause <= '0;
-            for (int i = 0; i < 9; i++) begin
-              job_base[i] <= {base_hi[i], base_lo[i]};
-            end
-            job_a_rows <= a_rows;
-            job_b_rows <= b_rows;
           end
         end
         STATE_RUN: begin
@@ -221,6 +213,22 @@ module csr
         end
       endcase
     end
+  end
+
+  // the job's copy of the registers, taken at start through its own clock gate
+  spg_clock_gate u_job_gate (
+    .clk(clk),
+    .enable(start_now),
+    .test_enable(scan_en),
+    .gated_clk(job_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
+    for (int i = 0; i < 9; i++) begin
+      job_base[i] <= {base_hi[i], base_lo[i]};
+    end
+    job_a_rows <= a_rows;
+    job_b_rows <= b_rows;
   end
 
   // counters

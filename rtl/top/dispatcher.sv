@@ -758,10 +758,21 @@ module dispatcher
         row_tile <= target_tile;
       end
     end
-    for (int t = 0; t < TILES; t++) begin
-      if (send_valid_q && send_tile_q == 2'(t)) begin
-        arow_data[t] <= send_data_q;
-      end
+  end
+
+  // the arow port registers above each tile load through their own clock gate
+  for (genvar t = 0; t < TILES; t++) begin : g_arow
+    logic arow_clk;
+
+    spg_clock_gate u_gate (
+      .clk(clk),
+      .enable(send_valid_q && send_tile_q == 2'(t)),
+      .test_enable(scan_en),
+      .gated_clk(arow_clk)
+    );
+
+    always_ff @(posedge arow_clk) begin
+      arow_data[t] <= send_data_q;
     end
   end
 
