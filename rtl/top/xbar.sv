@@ -109,13 +109,13 @@ module xbar
     assign queue_head[p] = slots[read_index];
     assign queue_empty[p] = (queue_count[p] == '0);
     // Ready comes from the registered count alone, to keep it off the arbitration path. It is high for a
-    // count of one or less, and a tile may still send for four cycles after it falls, so at most seven
-    // requests are ever queued.
+    // count of two or less, and a tile may still send for four cycles after it falls, so the queue of eight
+    // is just enough.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         req_ready_q[p] <= 1'b0;
       end else begin
-        req_ready_q[p] <= queue_count[p] <= 4'd1;
+        req_ready_q[p] <= queue_count[p] <= 4'd2;
       end
     end
   end
@@ -312,6 +312,9 @@ module xbar
     assign rsp_data_q[p] = return_word;
 
 `ifndef SYNTHESIS
+    assert property (@(posedge clk) disable iff (!rst_n) !(queue_push[p] && !queue_pop[p] && queue_count[p] == 4'(QUEUE_DEPTH)))
+      else $error("xbar port %0d: request queue overflow", p);
+
     // a request granted in the cycle it reaches the top is returned four cycles later
     logic granted_on_arrival;
     logic [3:0] arrival_history;
