@@ -194,7 +194,7 @@ module spg_engine
     .rst_out_n(reg_reset_n)
   );
 
-  // A job error resets the units and the tiles through the same pipeline, so that the next job starts from
+  // a job error resets the units and the tiles through the same pipeline, so that the next job starts from
   // cleared row buffers and tables.
   always_ff @(posedge clk) begin
     reset_stage <= core_reset_n;

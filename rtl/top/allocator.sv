@@ -77,8 +77,8 @@ module allocator
 
   // reorder window, one slot a tag
   assign head_tag = head_row[TAG_W-1:0];
-  // The head slot and "rows left" are read into registers, so a row is placed at most every other cycle
-  // and never from a stale read. After the last row the next tag's slot is empty, since no such row was sent.
+  // the head slot and "rows left" are read into registers, so a row is placed at most every other cycle
+  // and never from a stale read. after the last row the next tag's slot is empty, since no such row was sent.
   assign emit_row = active && !beat_pending && rows_left && head_valid && !emitted;
   assign emit_final = active && !beat_pending && head_row == {1'b0, a_rows} && !final_placed;
 
@@ -100,7 +100,7 @@ module allocator
     end
   end
 
-  // A slot holds the row's count until the row is placed, then the low bits of its offset. Each slot has
+  // a slot holds the row's count until the row is placed, then the low bits of its offset. each slot has
   // its own clock gate; only one source writes a slot in a cycle, since a tag has one row at a time.
   for (genvar i = 0; i < 64; i++) begin : g_slot
     logic [TILES-1:0] from_tile;

@@ -92,7 +92,7 @@ module axi_rd (
   assign axi_rd_arsize = 3'd5;
   assign axi_rd_arburst = 2'd1;
 
-  // Data channel, one beat deep behind a registered ready, so R runs at half rate at most. That is twice
+  // data channel, one beat deep behind a registered ready, so R runs at half rate at most. that is twice
   // what the A streams need at one entry a cycle, and the fetcher takes a beat in two cycles anyway.
   assign beat_push = axi_rd_rvalid && axi_rd_rready;
 

@@ -20,7 +20,7 @@ module axi_slice #(
   logic main_clk;
   logic spare_clk;
 
-  // The port is driven straight from the main register; the spare register catches a beat that arrives
+  // the port is driven straight from the main register; the spare register catches a beat that arrives
   // while the main one is held, so the ready towards the merge is registered.
   assign pop = out_valid && out_ready;
   assign push_ready = !spare_valid;

@@ -51,9 +51,9 @@ module dispatch_stream #(
   assign restart_beat = 30'(({1'b0, restart_held} + {30'd0, offset}) >> 3);
   assign room = free_beat + 30'(RING_BEATS) - issue_beat;
 
-  // The room in the ring and the rows still to read are registered, capped at the ring's size. A burst
+  // the room in the ring and the rows still to read are registered, capped at the ring's size. a burst
   // is issued at most every other cycle so that both figures are current when one goes out.
-  // The free point is registered as well. A stale one is older, which only holds back a burst, and a
+  // the free point is registered as well. a stale one is older, which only holds back a burst, and a
   // read at or after the current free point is still in the ring.
   always_ff @(posedge clk) begin
     free_beat <= 30'(({1'b0, free_entry} + {30'd0, offset}) >> 3);

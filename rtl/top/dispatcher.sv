@@ -706,7 +706,7 @@ module dispatcher
     end
   end
 
-  // Least-loaded tile, counting entries sent but not yet in load_count. The sums and the choice are each
+  // least-loaded tile, counting entries sent but not yet in load_count. the sums and the choice are each
   // registered, so the choice is two cycles old, as the load figures already are.
   always_ff @(posedge clk) begin
     for (int t = 0; t < TILES; t++) begin

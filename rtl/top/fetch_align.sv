@@ -48,7 +48,7 @@ module fetch_align
   assign pop = emit_valid && emit_grant;
   assign kept = half_count - 3'(pop);
   assign halves_in = skip_now ? 3'd1 : 3'd2;
-  // Room for a whole beat is judged before this cycle's pop, to keep the bank write arbitration and the
+  // room for a whole beat is judged before this cycle's pop, to keep the bank write arbitration and the
   // half select off the read path.
   assign accept = busy && beat_valid && half_count <= 3'd2;
   assign pair = {half[1], half[0]};
@@ -93,7 +93,7 @@ module fetch_align
     end
   end
 
-  // The beat is appended behind the halves held now, and a pop then shifts the whole queue, so the pop
+  // the beat is appended behind the halves held now, and a pop then shifts the whole queue, so the pop
   // decision meets the data only in the last multiplexer.
   always_comb begin
     for (int i = 0; i < 5; i++) begin

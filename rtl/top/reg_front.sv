@@ -83,7 +83,7 @@ module reg_front (
     .q(req_seen)
   );
 
-  // The acknowledge and the request synchronizer are outside the core reset, and the acknowledge falls only
+  // the acknowledge and the request synchronizer are outside the core reset, and the acknowledge falls only
   // with the synchronized request, so an access that was acknowledged is never executed again.
   always_ff @(posedge clk) begin
     if (!req_seen) begin

@@ -217,8 +217,8 @@ module write_merge
 
     assign head_tag[t] = input_head[t][BEAT_W-1 -: TAG_W];
 
-    // The head tag is registered first and the candidates from it, to keep the queue read and the tag
-    // lookups in separate cycles. A pop in either cycle drops the tile out, so a stale head is never chosen.
+    // the head tag is registered first and the candidates from it, to keep the queue read and the tag
+    // lookups in separate cycles. a pop in either cycle drops the tile out, so a stale head is never chosen.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         head_valid_q[t] <= 1'b0;
@@ -267,7 +267,7 @@ module write_merge
     replay_tag <= replay_next;
   end
 
-  // Core input stage: one beat from the current tile's queue, or half a held row from the buffers. It is
+  // core input stage: one beat from the current tile's queue, or half a held row from the buffers. it is
   // loaded only while the row still has beats to come, so it never holds the next row.
   assign assembling = state == CORE_ROW || state == CORE_REPLAY_LOW || state == CORE_REPLAY_HIGH;
   assign stage_free = !in_valid || in_accept;
@@ -430,7 +430,7 @@ module write_merge
           state <= CORE_OFFSET;
         end
         CORE_OFFSET: begin
-          // Rows in the window are less than 64 x 1,024 entries apart, so the slot holds the offset's low bits
+          // rows in the window are less than 64 x 1,024 entries apart, so the slot holds the offset's low bits
           // and the upper bits are the running total's, less one where the low bits have wrapped since.
           row_offset <= {offset_total[31:WINDOW_W] - (32-WINDOW_W)'(current_slot > offset_total[WINDOW_W-1:0]),
                          current_slot};
@@ -604,7 +604,7 @@ module write_merge
   assign value_burst_ready = value_count != '0 && (value_run < 5'(value_count) || value_full || !producing);
   assign column_burst_ready = column_count != '0 && (column_run < 5'(column_count) || column_full || !producing);
 
-  // The address and the beats of a burst go out together, the write port keeps them in order. The next
+  // the address and the beats of a burst go out together, the write port keeps them in order. the next
   // burst is chosen in the last cycle of the current one, from another stream, whose queue is not moving.
   assign issue_end = issuing && (!address_pending || burst_ready)
       && (issue_left == '0 || (issue_left == 5'd1 && data_valid && data_ready));

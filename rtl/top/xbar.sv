@@ -82,8 +82,8 @@ module xbar
     assign queue_pop[p] = !queue_empty[p] && granted[p];
     assign queue_push[p] = in_valid[p] && (!queue_empty[p] || !granted[p]);
 
-    // An arriving request is always written at the tail; it only joins the queue if it was not granted on
-    // arrival. That keeps the grant off the slot enables and on the pointers and the count alone.
+    // an arriving request is always written at the tail; it only joins the queue if it was not granted on
+    // arrival. that keeps the grant off the slot enables and on the pointers and the count alone.
     logic [WORD_ADDR_W-1:0] slots [QUEUE_DEPTH];
     logic [2:0] read_index;
     logic [2:0] write_index;
@@ -108,7 +108,7 @@ module xbar
 
     assign queue_head[p] = slots[read_index];
     assign queue_empty[p] = (queue_count[p] == '0);
-    // Ready comes from the registered count alone, to keep it off the arbitration path. It is high for a
+    // ready comes from the registered count alone, to keep it off the arbitration path. it is high for a
     // count of two or less, and a tile may still send for four cycles after it falls, so the queue of eight
     // is just enough.
     always_ff @(posedge clk) begin
