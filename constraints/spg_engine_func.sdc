@@ -8,25 +8,30 @@ set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] spg_engine_common.sdc]
 
-# axi ports, the fabric router stop abuts the north edge
+# axi and scan ports, the fabric router stop abuts the north edge and the scan ports face the same chip
 set core [at_mean_arrival clk]
-set_input_delay {*}$core -max 360 $axi_inputs
-set_input_delay {*}$core -min 0 $axi_inputs
-set_output_delay {*}$core -max 360 $axi_outputs
-set_output_delay {*}$core -min 0 $axi_outputs
+set chip_inputs [concat $axi_inputs $core_scan_in]
+set chip_outputs [concat $axi_outputs $core_scan_out]
+set_input_delay {*}$core -max 360 $chip_inputs
+set_input_delay {*}$core -min 0 $chip_inputs
+set_output_delay {*}$core -max 360 $chip_outputs
+set_output_delay {*}$core -min 0 $chip_outputs
 
-# register port, management controller
+# register port, management controller, and the scan chain of its flops
 set host [at_mean_arrival reg_clk]
 set_input_delay {*}$host -max 10000 $reg_inputs
 set_input_delay {*}$host -min 0 $reg_inputs
 set_output_delay {*}$host -max 10000 $reg_outputs
 set_output_delay {*}$host -min 0 $reg_outputs
+set_input_delay {*}$host -max 360 $reg_scan_in
+set_input_delay {*}$host -min 0 $reg_scan_in
+set_output_delay {*}$host -max 360 $reg_scan_out
+set_output_delay {*}$host -min 0 $reg_scan_out
 
-# scan data moves only in shift mode, so the scan ports carry no budget here
-set_input_delay {*}$core 0 $core_scan_in
-set_output_delay {*}$core 0 $core_scan_out
-set_input_delay {*}$host 0 $reg_scan_in
-set_output_delay {*}$host 0 $reg_scan_out
+# scan_en is held low here, so no flop captures scan_in and nothing samples scan_out. Setup is not checked on
+# the scan ports in this mode, and hold still is.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]
 
 # With test_mode low the reset ports reach only the synchronizer flops, whose asynchronous pins keep the bound
 # of the common constraints. Synthesis merges the test_mode bypass into the logic behind the synchronizers,
