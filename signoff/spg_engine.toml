@@ -1,10 +1,14 @@
 include = "signoff/spg_engine.limits.toml"
 design = "designs/spg_engine.json"
+
 patience = 3
+
+[vars]
+stage = "final"
 
 [files]
 synth = "build/spg_engine/synth.v"
-def = "build/spg_engine/final.def"
+def = "build/spg_engine/$stage.def"
 gds = "build/spg_engine/final.gds"
 
 [[mode]]

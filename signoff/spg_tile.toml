@@ -1,10 +1,14 @@
 include = "signoff/spg_tile.limits.toml"
 design = "designs/spg_tile.json"
+
 patience = 3
+
+[vars]
+stage = "final"
 
 [files]
 synth = "build/spg_tile/synth.v"
-def = "build/spg_tile/final.def"
+def = "build/spg_tile/$stage.def"
 gds = "build/spg_tile/final.gds"
 
 [[mode]]
