@@ -15,8 +15,8 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32 */fakeram7_64x256}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32 */fakeram7_64x256}]
 
-# The register port reaches the core by a four-phase handshake through two-flop synchronizers, and address,
-# write data and read data are held stable while the far side samples them. Bound every crossing to one core
+# the register port reaches the core by a four-phase handshake through two-flop synchronizers, and address,
+# write data and read data are held stable while the far side samples them. every crossing is bound to one core
 # period so that nothing on them outlasts a synchronizer stage.
 set_max_delay 900 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_max_delay 900 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
@@ -24,8 +24,8 @@ set_max_delay 900 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_cloc
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
-# Resets are asserted asynchronously and released through each domain's two-flop synchronizer. Bound them to
-# one core period, which also covers the direct path that test_mode selects.
+# resets are asserted asynchronously and released through each domain's two-flop synchronizer. they are bound
+# to one core period, which also covers the direct path that test_mode selects.
 set_max_delay 900 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # asynchronous inputs have no hold relation to either clock
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

@@ -28,13 +28,13 @@ set_input_delay {*}$host -min 0 $reg_scan_in
 set_output_delay {*}$host -max 360 $reg_scan_out
 set_output_delay {*}$host -min 0 $reg_scan_out
 
-# scan_en is held low here, so no flop captures scan_in and nothing samples scan_out. Setup is not checked on
+# scan_en is held low here, so no flop captures scan_in and nothing samples scan_out. setup is not checked on
 # the scan ports in this mode, and hold still is.
 set_false_path -setup -from [get_ports scan_in*]
 set_false_path -setup -to [get_ports scan_out*]
 
-# With test_mode low the reset ports reach only the synchronizer flops, whose asynchronous pins keep the bound
-# of the common constraints. Synthesis merges the test_mode bypass into the logic behind the synchronizers,
+# with test_mode low the reset ports reach only the synchronizer flops, whose asynchronous pins keep the bound
+# of the common constraints. synthesis merges the test_mode bypass into the logic behind the synchronizers,
 # where case analysis cannot cut it, so the paths through the bypass are cut here.
 set bypass_ends {}
 foreach pin [all_registers -data_pins] {

@@ -2,8 +2,8 @@ set block [ord::get_db_block]
 set unit [[ord::get_db_tech] getDbUnitsPerMicron]
 lassign [core_box] core_x0 core_y0 core_x1 core_y1
 
-# Macro pins must fall on the top's tracks. The RAM pins are on M4, so every macro sits on the 0.048 um M4
-# pitch. The tile's ports on M3 and M5 follow the tile's own tracks, which line up with the top's only when the
+# macro pins must fall on the top's tracks. the RAM pins are on M4, so every macro sits on the 0.048 um M4
+# pitch. the tile's ports on M3 and M5 follow the tile's own tracks, which line up with the top's only when the
 # tile moves by a multiple of both pitches and of the site, 0.432 um.
 set site 0.054
 set track 0.048
@@ -27,7 +27,7 @@ proc instances_of {master_name} {
   lmap pair [lsort -dictionary -index 0 $found] { lindex $pair 1 }
 }
 
-proc place {inst x y orientation {step 0.054}} {
+proc place {inst x y orientation step} {
   set x [snap $x $step]
   set y [snap $y $::track]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
@@ -62,13 +62,13 @@ foreach tile $tiles {
 set tile_top [expr {$core_y0 + $tile_height}]
 set bank_y [expr {$tile_top + $::env(BANK_CHANNEL)}]
 
-# RAMs stacked down from the north edge. Each abuts the one above, since a gap between them would leave a
+# RAMs stacked down from the north edge. each abuts the one above, since a gap between them would leave a
 # sliver that no cell can use, and the RAM heights are whole M4 pitches.
 proc stack {master_name x orientation} {
   lassign [size_of $master_name] width height
   set top [expr {$::core_y1 - $::env(PIN_EDGE_GAP)}]
   foreach ram [instances_of $master_name] {
-    place $ram $x [expr {$top - $height}] $orientation
+    place $ram $x [expr {$top - $height}] $orientation $::site
     set top [microns [[$ram getBBox] yMin]]
   }
   return $width
@@ -83,7 +83,7 @@ lassign [size_of fakeram7_64x256] combine_width
 set combine_x [expr {$core_x1 - $combine_width}]
 stack fakeram7_64x256 $combine_x R0
 
-# B banks, a mirrored pair over each tile with the crossbar slice between them. The end pairs move inwards
+# B banks, a mirrored pair over each tile with the crossbar slice between them. the end pairs move inwards
 # where the RAMs at the west and east edges need their pin channels.
 lassign [size_of fakeram_256x128] bank_width bank_height
 set slice $::env(SLICE_WIDTH)
@@ -96,12 +96,12 @@ foreach x $tile_x {
   set centre [expr {min(max($x + $tile_width / 2, $first_centre), $last_centre)}]
   lassign [lrange $banks 0 1] west east
   set banks [lrange $banks 2 end]
-  place $west [expr {$centre - $slice / 2 - $bank_width}] $bank_y MY
-  place $east [expr {$centre + $slice / 2}] $bank_y R0
+  place $west [expr {$centre - $slice / 2 - $bank_width}] $bank_y MY $site
+  place $east [expr {$centre + $slice / 2}] $bank_y R0 $site
   lappend slices $centre
 }
 
-# Pin-side keep-outs let the router reach every RAM pin. They are soft because the taps and spares are fixed
+# pin-side keep-outs let the router reach every RAM pin. they are soft because the taps and spares are fixed
 # before placement and may stand in them.
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -154,10 +154,10 @@ proc place_row {ports edge layer from to} {
   set position $from
   foreach bit $bits {
     if {$edge eq "north"} {
-      set location [list [snap $position 0.048 0.012] [microns [$die yMax]]]
+      set location [list [snap $position $::track 0.012] [microns [$die yMax]]]
       set size {0.024 0.384}
     } else {
-      set location [list [microns [$die xMin]] [snap $position 0.048 0.012]]
+      set location [list [microns [$die xMin]] [snap $position $::track 0.012]]
       set size {0.384 0.024}
     }
     place_pin -pin_name $bit -layer $layer -location $location -pin_size $size -force_to_die_boundary

@@ -6,7 +6,7 @@ set tile_width [expr {ceil(double([$tile_master getWidth]) / $unit / $site - 1e-
 set tile_height [expr {ceil(double([$tile_master getHeight]) / $unit / $row - 1e-6) * $row}]
 set bank_height [expr {double([[[ord::get_db] findMaster fakeram_256x128] getHeight]) / $unit}]
 
-# four tiles and three channels wide. The spine holds the bank row and grows beyond that to keep the outline
+# four tiles and three channels wide. the spine holds the bank row and grows beyond that to keep the outline
 # at the aspect ratio of the specification.
 set core_width [expr {4 * $tile_width + 3 * $::env(TILE_CHANNEL)}]
 set die_width [expr {$core_width + 2 * $::env(CORE_MARGIN)}]

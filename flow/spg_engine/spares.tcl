@@ -1,4 +1,4 @@
-# The grid reaches no further than the spine, so each channel between two tiles gets a column of groups of
+# the grid reaches no further than the spine, so each channel between two tiles gets a column of groups of
 # its own, one group to a third of the tile height.
 set tile_boxes {}
 foreach inst [$block getInsts] {

@@ -44,7 +44,7 @@ foreach inst [$block getInsts] {
   dict lappend domains $clock [list $x $y $inst]
 }
 
-# The core flops take three chains, cut into strips of equal counts from south to north, and the register-port
+# the core flops take three chains, cut into strips of equal counts from south to north, and the register-port
 # flops the fourth, so that no chain crosses between the asynchronous clocks.
 proc strips {flops count} {
   set flops [lsort -integer -index 1 $flops]
@@ -58,8 +58,8 @@ proc strips {flops count} {
 set chains [strips [dict get $domains clk] [expr {$::env(SCAN_CHAINS) - 1}]]
 lappend chains [dict get $domains reg_clk]
 
-# The scan ports are on the west edge, so each chain runs east through the lower half of its strip and back
-# west through the upper half. Within a half it goes up and down columns, so that every link is short.
+# the scan ports are on the west edge, so each chain runs east through the lower half of its strip and back
+# west through the upper half. within a half it goes up and down columns, so that every link is short.
 set column_width [expr {round(20.0 * $unit)}]
 set report [open [report_file stitch.rpt] w]
 set port $first_port
