@@ -88,15 +88,18 @@ module xbar
     logic [2:0] read_index;
     logic [2:0] write_index;
 
+    // the empty flag is kept as a register of its own, since it steers the head into arbitration
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         read_index <= '0;
         write_index <= '0;
         queue_count[p] <= '0;
+        queue_empty[p] <= 1'b1;
       end else begin
         read_index <= read_index + 3'(queue_pop[p]);
         write_index <= write_index + 3'(queue_push[p]);
         queue_count[p] <= queue_count[p] + 4'(queue_push[p]) - 4'(queue_pop[p]);
+        queue_empty[p] <= queue_count[p] + 4'(queue_push[p]) - 4'(queue_pop[p]) == '0;
       end
     end
 
@@ -107,7 +110,6 @@ module xbar
     end
 
     assign queue_head[p] = slots[read_index];
-    assign queue_empty[p] = (queue_count[p] == '0);
     // ready comes from the registered count alone, to keep it off the arbitration path. it is high for a
     // count of two or less, and a tile may still send for four cycles after it falls, so the queue of eight
     // is just enough.
