@@ -51,3 +51,6 @@ export SCAN_STITCHED := 1
 # placement
 export PLACE_DENSITY := 0.75
 export SETUP_TARGET_PS := -45
+
+# pictures
+export IMAGE_DENSITY := 1
