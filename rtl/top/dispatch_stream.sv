@@ -40,6 +40,7 @@ module dispatch_stream #(
   logic [3:0] burst;
   logic [3:0] room_q;
   logic [3:0] gap_q;
+  logic [3:0] page_q;
   logic issued;
   logic [2:0] offset;
   logic [29:0] span;
@@ -51,14 +52,15 @@ module dispatch_stream #(
   assign restart_beat = 30'(({1'b0, restart_held} + {30'd0, offset}) >> 3);
   assign room = free_beat + 30'(RING_BEATS) - issue_beat;
 
-  // the room in the ring and the rows still to read are registered, capped at the ring's size. a burst
-  // is issued at most every other cycle so that both figures are current when one goes out.
+  // the room in the ring, the rows still to read and the beats to the page end are registered, capped at
+  // the ring's size. a burst is issued at most every other cycle so that they are current when one goes out.
   // the free point is registered as well. a stale one is older, which only holds back a burst, and a
   // read at or after the current free point is still in the ring.
   always_ff @(posedge clk) begin
     free_beat <= 30'(({1'b0, free_entry} + {30'd0, offset}) >> 3);
     limit_beat <= 30'(({1'b0, limit_entry} + {30'd0, offset} + 33'd7) >> 3);
     room_q <= (room <= 30'(RING_BEATS)) ? 4'(room) : 4'd0;
+    page_q <= (8'd128 - {1'b0, issue_addr[6:0]} >= 8'(RING_BEATS)) ? 4'(RING_BEATS) : 4'(8'd128 - {1'b0, issue_addr[6:0]});
     if (limit_beat <= issue_beat) begin
       gap_q <= 4'd0;
     end else if (limit_beat - issue_beat >= 30'(RING_BEATS)) begin
@@ -70,8 +72,8 @@ module dispatch_stream #(
 
   always_comb begin
     burst = (gap_q < room_q) ? gap_q : room_q;
-    if ({1'b0, issue_addr[6:0]} + 8'(burst) > 8'd128) begin
-      burst = 4'(8'd128 - {1'b0, issue_addr[6:0]});
+    if (page_q < burst) begin
+      burst = page_q;
     end
   end
 
@@ -103,6 +105,8 @@ module dispatch_stream #(
       // the address is formed a cycle after a restart to keep the add off the restart path
       issue_addr <= base[39:5] + 35'(issue_beat);
       address_stale <= 1'b0;
+      // holds the first burst back a cycle, until the page room follows the new address
+      issued <= 1'b1;
     end else begin
       issued <= req_valid && req_ready;
       if (req_valid && req_ready) begin
