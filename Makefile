@@ -1,12 +1,12 @@
 LEVELS := spg_tile spg_engine
 LEVEL ?= spg_tile
 export THREADS ?= 4
+BUILD_ROOT ?= build
 
 include flow/common.mk
 include tools/tools.mk
 include flow/$(LEVEL)/config.mk
 
-BUILD_ROOT ?= build
 BUILD := $(BUILD_ROOT)/$(LEVEL)
 STAMPS := $(BUILD)/.stamps
 export LEVEL
@@ -14,7 +14,8 @@ export FLOW_DIR := flow
 export LEVEL_DIR := flow/$(LEVEL)
 export BUILD_DIR := $(BUILD)
 
-.PHONY: session synth unit-counts floorplan place cts route eco abstract images doc-image check timing-check ci ci-flow clean FORCE
+.PHONY: session synth unit-counts floorplan place cts route eco final gds abstract images doc-image check timing-check \
+        route-check routed-image handoff handoff-level ci ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
 # a stage reruns only when the content of one of its inputs changes: each stamp holds the hashes of the
@@ -34,12 +35,15 @@ SETTINGS := $(RTL_FILES) | $(DIE_AREA) | $(CORE_AREA) | $(PLACE_DENSITY)
 # synthesis
 synth: $(BUILD)/synth.v
 
-$(STAMPS)/synth.sha: $(RTL_FILES) FORCE
-	$(call stamp,$@,$(RTL_FILES) $(SYNTH_FILES),$(SETTINGS))
+# the blocks' views are inputs too, so a rebuilt block whose views came out the same reruns nothing
+$(STAMPS)/synth.sha: $(RTL_FILES) FORCE $(LEVEL_DEPS)
+	$(call stamp,$@,$(RTL_FILES) $(SYNTH_FILES) $(BLOCK_LEFS) $(BLOCK_LIBS_SS),$(SETTINGS))
 
-$(BUILD)/synth.v: $(STAMPS)/synth.sha $(LEVEL_DEPS)
+# the equivalence check takes the stages of the run that wrote the netlist as its hints
+$(BUILD)/synth.v: $(STAMPS)/synth.sha
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
-	$(call run_synth,$@.tmp,$(BUILD)/logs/synth.log) && mv $@.tmp $@
+	rm -rf $(BUILD)/stages
+	SYNTH_STAGES=$(BUILD)/stages $(call run_synth,$@.tmp,$(BUILD)/logs/synth.log) && mv $@.tmp $@
 	@grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(BUILD)/logs/synth.log \
 	  > $(BUILD)/reports/synth.summary
 
@@ -52,7 +56,7 @@ $(BUILD)/reports/unit_counts.txt: $(STAMPS)/synth.sha
 	scripts/unit_counts.sh $(BUILD)/logs/unit_counts.log > $@
 
 # layout stages, each reading the database of the one before
-STAGES := floorplan taps pdn scan spares gplace stitch repair dplace cts route eco
+STAGES := floorplan taps pdn scan spares gplace stitch repair dplace cts route eco final
 previous_floorplan := synth.v
 previous_taps := floorplan.odb
 previous_pdn := taps.odb
@@ -65,10 +69,12 @@ previous_dplace := repair.odb
 previous_cts := place.odb
 previous_route := cts.odb
 previous_eco := route.odb
+previous_final := route.odb
 output_dplace := place.odb
 stage_env_cts := CORNERS="SS FF" FREE_SCAN_ENABLE=1
 stage_env_route := CORNERS="SS FF" CLOCK_TREE_BUILT=1 FREE_SCAN_ENABLE=1
 stage_env_eco := CORNERS="SS FF" CLOCK_TREE_BUILT=1 FREE_SCAN_ENABLE=1
+stage_env_final := CORNERS="SS FF" CLOCK_TREE_BUILT=1 FREE_SCAN_ENABLE=1
 
 define stage_rules
 $(STAMPS)/$(1).sha: $(BUILD)/$(previous_$(1)) FORCE
@@ -85,12 +91,32 @@ place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+
+# The GDS is merged from the cells' own layouts, and from the blocks' GDS at the top. The fakeram macros
+# have no layout in the PDK and stay empty cells.
+BLOCK_GDS ?= $(foreach block,$(SYNTH_BLACKBOXES),$(BUILD_ROOT)/$(block)/final.gds)
+CELL_GDS := $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_*.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_*.gds)
+EMPTY_CELLS := fakeram.*|fakeregfile.*
+
+$(BUILD)/final.gds: $(BUILD)/final.odb $(BLOCK_GDS) scripts/merge_gds.py
+	klayout -zz -r scripts/merge_gds.py -rd design=$(DESIGN) -rd def_file=$(BUILD)/final.def \
+	  -rd lefs="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS)" -rd cells="$(CELL_GDS) $(BLOCK_GDS)" \
+	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd allow_empty="$(EMPTY_CELLS)" -rd out=$@.tmp \
+	  > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
+	mv $@.tmp $@
+
+# a block's GDS comes from its own level
+$(BUILD_ROOT)/%/final.gds: FORCE
+	$(level_make) LEVEL=$* gds
 
 # timing and physical views of a hardened level, one session per corner
 ABSTRACT := $(BUILD)/abstract
-# the views carry the tile's clock insertion delay, which the top's tree is balanced to
-ABSTRACT_SOURCE ?= cts.odb
-abstract_env := $(if $(filter place.odb,$(ABSTRACT_SOURCE)),,CLOCK_TREE_BUILT=1)
+# the views carry the tile's routed clock insertion delay, which the top's tree is balanced to
+ABSTRACT_SOURCE ?= route.odb
+abstract_env := $(if $(filter place.odb,$(ABSTRACT_SOURCE)),,CLOCK_TREE_BUILT=1) \
+                $(if $(filter route.odb final.odb,$(ABSTRACT_SOURCE)),ROUTED=1)
 abstract: $(ABSTRACT)/$(DESIGN).lef $(foreach c,SS TT FF,$(ABSTRACT)/$(DESIGN)_$(c).lib)
 
 # the views are written without the port driver, which the top's own timing brings
@@ -99,9 +125,11 @@ $(ABSTRACT_SDC): $(SDC_FUNC) $(SDC_COMMON)
 	@mkdir -p $(@D)
 	for file in $^; do grep -v '^ *set_driving_cell' $$file > $(@D)/$$(basename $$file); done
 
-$(ABSTRACT)/$(DESIGN).lef: $(BUILD)/$(ABSTRACT_SOURCE) flow/abstract.tcl
+# the obstruction over the whole block is cut back around the pins, so the top's router reaches them
+$(ABSTRACT)/$(DESIGN).lef: $(BUILD)/$(ABSTRACT_SOURCE) flow/abstract.tcl scripts/open_pin_access.py
 	@mkdir -p $(@D) $(BUILD)/logs
-	IN_DB=$< CORNER=SS VIEW=lef OUT_VIEW=$@ $(abstract_env) $(call run_pnr,flow/abstract.tcl,$(BUILD)/logs/abstract_lef.log)
+	IN_DB=$< CORNER=SS VIEW=lef OUT_VIEW=$@.full $(abstract_env) $(call run_pnr,flow/abstract.tcl,$(BUILD)/logs/abstract_lef.log)
+	scripts/open_pin_access.py $(TECH_LEF) $@.full $@
 
 $(ABSTRACT)/$(DESIGN)_%.lib: $(BUILD)/$(ABSTRACT_SOURCE) $(ABSTRACT_SDC) flow/abstract.tcl
 	@mkdir -p $(BUILD)/logs
@@ -114,16 +142,20 @@ images: $(foreach s,$(IMAGE_STAGES),$(BUILD)/images/$(s).png)
 
 $(BUILD)/images/%.png: $(BUILD)/%.odb flow/image.tcl
 	@mkdir -p $(@D) $(BUILD)/logs
-	IN_DEF=$(CURDIR)/$(BUILD)/$*.def OUT_IMAGE=$(CURDIR)/$@ $(call run_view,flow/image.tcl,$(BUILD)/logs/image_$*.log)
+	IN_DEF=$(CURDIR)/$(BUILD)/$*.def OUT_IMAGE=$(CURDIR)/$@ IMAGE_WIRES=$(if $(filter route final,$*),1,0) \
+	  $(call run_view,flow/image.tcl,$(BUILD)/logs/image_$*.log)
 
 # the placed picture of the documents, cut down to a small file
 doc/images/$(LEVEL)_placed.png: $(BUILD)/images/place.png
+doc/images/$(LEVEL)_routed.png: $(BUILD)/images/final.png
+doc/images/$(LEVEL)_placed.png doc/images/$(LEVEL)_routed.png:
 	@mkdir -p $(@D)
 	convert $< -resize 720x -colors 64 -strip $@.tmp.png
-	convert $@.tmp.png -set comment "generated by make doc-image from $(BUILD)/place.def" $@
+	convert $@.tmp.png -set comment "generated by make $(if $(findstring routed,$@),routed-image,doc-image) from $(<:$(BUILD)/images/%.png=$(BUILD)/%.def)" $@
 	rm $@.tmp.png
 
 doc-image: doc/images/$(LEVEL)_placed.png
+routed-image: doc/images/$(LEVEL)_routed.png
 
 # floorplan and scan rules of the placed level
 check: $(BUILD)/reports/check.ok
@@ -138,20 +170,44 @@ $(BUILD)/reports/check.ok: $(BUILD)/place.odb scripts/check_layout.tcl
 timing-check: $(BUILD)/place.odb
 	@scripts/check_timing.sh $(LEVEL) $(BUILD) place dplace $(SETUP_TARGET_PS)
 
+# the routed level: no negative slack, no router violation, no unrouted net
+route-check: $(BUILD)/route.odb
+	@scripts/check_timing.sh $(LEVEL) $(BUILD) route route 0
+
+# hand-off views of every level: GDS, LEF, Liberty and SPEF a corner, netlist, and the SDC of each mode.
+# ASAP7 has one set of extraction rules, so the three SPEF files of a level are the same extraction.
+HANDOFF := $(BUILD_ROOT)/handoff
+handoff:
+	for level in $(LEVELS); do $(level_make) LEVEL=$$level handoff-level || exit 1; done
+
+handoff-level: $(BUILD)/final.gds $(ABSTRACT)/$(DESIGN).lef $(foreach c,SS TT FF,$(ABSTRACT)/$(DESIGN)_$(c).lib)
+	rm -rf $(HANDOFF)/$(LEVEL)
+	mkdir -p $(HANDOFF)/$(LEVEL)
+	cp $(BUILD)/final.gds $(HANDOFF)/$(LEVEL)/$(DESIGN).gds
+	cp $(BUILD)/final.v $(HANDOFF)/$(LEVEL)/$(DESIGN).v
+	cp $(ABSTRACT)/$(DESIGN).lef $(ABSTRACT)/$(DESIGN)_SS.lib $(ABSTRACT)/$(DESIGN)_TT.lib $(ABSTRACT)/$(DESIGN)_FF.lib \
+	  $(HANDOFF)/$(LEVEL)/
+	for corner in SS TT FF; do cp $(BUILD)/final.spef $(HANDOFF)/$(LEVEL)/$(DESIGN)_$$corner.spef; done
+	cp $(SDC_FUNC) $(SDC_SHIFT) $(SDC_COMMON) $(HANDOFF)/$(LEVEL)/
+	cd $(HANDOFF)/$(LEVEL) && sha256sum * > SHA256SUMS
+
 # A make of another level must not inherit this level's exported settings, so they are taken out of its
 # environment.
 level_variables := $(sort $(shell sed -n 's/^export \([A-Z_0-9]*\) .*/\1/p' flow/common.mk flow/*/config.mk))
 level_make = env $(addprefix -u ,$(level_variables)) $(MAKE)
 
-# every level as far as the flow goes today
+# every level through detailed routing, with its layout checks and the equivalence of its routed netlist,
+# then the project's target checks
 ci-flow:
 	status=0; \
-	$(level_make) -k LEVEL=spg_tile place check timing-check abstract || status=1; \
-	$(level_make) -k LEVEL=spg_engine place check timing-check || status=1; \
+	$(level_make) -k LEVEL=spg_tile route check timing-check route-check abstract equivalence || status=1; \
+	$(level_make) -k LEVEL=spg_engine route check timing-check route-check equivalence || status=1; \
+	$(MAKE) target-checks || status=1; \
 	exit $$status
 
 # level-qualified forms, such as spg_engine-place
-$(foreach level,$(LEVELS),$(foreach target,synth unit-counts floorplan place cts route eco abstract images doc-image check timing-check,\
+$(foreach level,$(LEVELS),$(foreach target,synth unit-counts floorplan place cts route eco final gds abstract images doc-image \
+  routed-image check timing-check route-check equivalence,\
   $(eval $(level)-$(target): ; $$(level_make) LEVEL=$(level) $(target))))
 
 # a script of one's own on a stage database, such as make session SCRIPT=paths.tcl DB=cts.odb

@@ -6,5 +6,10 @@ if {$::env(VIEW) eq "lef"} {
 } else {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   estimate_parasitics -placement
+
+  # a routed source is timed on its extracted wires
+  if {[info exists ::env(ROUTED)]} {
+    run_hook post_route
+  }
   write_timing_model -library_name $::block_name\_$::corner $::env(OUT_VIEW)
 }

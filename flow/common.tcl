@@ -43,9 +43,12 @@ proc load_design {} {
   }
   if {[info exists ::env(CLOCK_TREE_BUILT)]} {
     set ::clock_tree_built 1
-    set_propagated_clock [all_clocks]
   }
   read_sdc $::env(SDC_FUNC)
+  if {[info exists ::clock_tree_built]} {
+    set_propagated_clock [all_clocks]
+  }
+  set_block_insertion
 
   # From the clock tree on, scan enable is left free, so that hold repair also covers the shift paths.
   if {[info exists ::env(FREE_SCAN_ENABLE)]} {
@@ -57,9 +60,55 @@ proc load_design {} {
   run_hook post_read
 }
 
+# Before the tree is built, the level's own clock sinks get the blocks' insertion delay as ideal latency,
+# because the blocks' timing views already carry theirs and the top's tree will be balanced to it.
+proc set_block_insertion {} {
+  if {[info exists ::clock_tree_built] || ![info exists ::env(BLOCK_INSERTION_PS)] || $::env(BLOCK_INSERTION_PS) eq ""} {
+    return
+  }
+  set blocks [lmap inst [block_instances] {$inst getName}]
+  set sinks {}
+  foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    if {[string range $name 0 [string last / $name]-1] ni $blocks} {
+      lappend sinks $pin
+    }
+  }
+  set_clock_latency $::env(BLOCK_INSERTION_PS) $sinks
+  puts "ideal latency $::env(BLOCK_INSERTION_PS) ps on [llength $sinks] clock pins outside the blocks"
+}
+
 proc save_design {} {
   write_db $::env(OUT_DB)
   write_def [file rootname $::env(OUT_DB)].def
+}
+
+# netlist without taps and fill, and the parasitics of the last extraction, beside the database
+proc write_views {} {
+  set stem [file rootname $::env(OUT_DB)]
+  write_verilog -remove_cells [concat $::env(TAP_CELL) $::env(FILL_CELLS)] $stem.v
+  write_spef $stem.spef
+}
+
+# signal nets with two or more pins and no wire
+proc report_unrouted {file} {
+  set count 0
+  set stream [open $file w]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      puts $stream [$net getName]
+      incr count
+    }
+  }
+  puts $stream "unrouted nets $count"
+  close $stream
+  puts "unrouted nets $count"
 }
 
 proc report_file {name} {

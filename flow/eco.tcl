@@ -13,5 +13,11 @@ global_route -end_incremental
 detailed_route -output_drc [report_file eco.drc]
 filler_placement $::env(FILL_CELLS)
 global_connect
-report_stage eco
+report_unrouted [report_file eco.unrouted]
 save_design
+
+estimate_parasitics -placement
+run_hook post_route
+report_stage eco
+report_worst_slack -min > [report_file eco.hold]
+write_views

@@ -166,10 +166,12 @@ proc single_input {master} {
   expr {$inputs == 1 && ![$master isSequential]}
 }
 
-# the next scan input or port on a net, through the buffers that repair puts on the way
+# The next scan input or port on a net, through the buffers that repair puts on the way. A chain may pass a
+# register with a deep buffer tree behind it (the top's reset pipeline), so the whole tree is searched.
 proc scan_successor {net} {
   set nets [list $net]
-  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+  set seen [dict create [$net getId] 1]
+  while {[llength $nets]} {
     set next_nets {}
     foreach net $nets {
       foreach bterm [$net getBTerms] {
@@ -185,8 +187,10 @@ proc scan_successor {net} {
         }
         if {[single_input [$inst getMaster]]} {
           foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-              lappend next_nets [$output getNet]
+            set next [$output getNet]
+            if {[$output isOutputSignal] && $next ne "NULL" && ![dict exists $seen [$next getId]]} {
+              dict set seen [$next getId] 1
+              lappend next_nets $next
             }
           }
         }

@@ -46,4 +46,32 @@ else
   echo "pass  ${level}_${stage}_sdc: every constraint object matches"
 fi
 
+# after routing: hold, router violations and unrouted nets
+if [ -f "$reports/$stage.hold" ]; then
+  hold=$(awk '/worst slack min/ { print $4 }' "$reports/$stage.hold")
+  if [ -z "$hold" ] || awk -v hold="$hold" 'BEGIN { exit !(hold < 0) }'; then
+    fail "${level}_${stage}_hold" "worst hold slack ${hold:-unknown} ps"
+  else
+    echo "pass  ${level}_${stage}_hold: worst hold slack $hold ps"
+  fi
+fi
+
+if [ -f "$reports/$stage.drc" ]; then
+  violations=$(grep -c '^violation type' "$reports/$stage.drc")
+  if [ "$violations" -gt 0 ]; then
+    fail "${level}_${stage}_drc" "$violations router violations in $reports/$stage.drc"
+  else
+    echo "pass  ${level}_${stage}_drc: no router violation"
+  fi
+fi
+
+if [ -f "$reports/$stage.unrouted" ]; then
+  unrouted=$(awk '/^unrouted nets/ { print $3 }' "$reports/$stage.unrouted")
+  if [ "${unrouted:-1}" -gt 0 ]; then
+    fail "${level}_${stage}_unrouted" "${unrouted:-unknown} signal nets without wire"
+  else
+    echo "pass  ${level}_${stage}_unrouted: every signal net is routed"
+  fi
+fi
+
 [ "$failures" -eq 0 ]
