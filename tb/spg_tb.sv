@@ -15,6 +15,12 @@ module spg_tb;
   bit completed = 0;
   int job_timeout_cycles = 50000;
 
+  realtime reset_released_at = 0;
+  realtime ack_rose_at = 0;
+
+  always @(posedge reg_ack)
+    ack_rose_at = $realtime;
+
   // core cycles at the start written, the start acknowledged, the end seen and the last busy poll
   longint unsigned job_cycles [4];
 
@@ -262,6 +268,7 @@ module spg_tb;
     fabric.abandon_job();
     #(length);
     rst_n = 1;
+    reset_released_at = $realtime;
   endtask
 
   task automatic reg_port_reset(realtime length);
@@ -533,22 +540,37 @@ module spg_tb;
     access_after_core_reset();
     run_case("rand2", traffic_ordinary());
 
-    // during register reads, which return the whole old or the whole reset value; the first request
-    // rises while rst_n is low and must wait for the core
-    for (int trial = 0; trial < 4; trial++) begin
+    // a request that rises while rst_n is low waits for the core, so a read returns the reset value, a
+    // write is performed after the reset, and neither is acknowledged before rst_n rises
+    old_value = rng.next() & ~32'h3 | 32'h100;
+    host.write(REG_A_ROWPTR_LO, old_value);
+    fork
+      host.read(REG_A_ROWPTR_LO, value);
+      core_reset(any_time(35ns, 60ns));
+    join
+    if (value !== 0 || ack_rose_at < reset_released_at)
+      bench_error($sformatf("read requested during a core reset returned 0x%08h, acknowledged at %t", value,
+                            ack_rose_at));
+    new_value = rng.next() & 32'hFFFFFF | 32'h1;
+    fork
+      host.write(REG_A_ROWS, new_value);
+      core_reset(any_time(35ns, 60ns));
+    join
+    if (ack_rose_at < reset_released_at)
+      bench_error($sformatf("write requested during a core reset acknowledged at %t, before rst_n rose", ack_rose_at));
+    host.expect_read(REG_A_ROWS, new_value, "write requested during a core reset");
+
+    // during register reads, which return the whole old or the whole reset value
+    for (int trial = 1; trial < 4; trial++) begin
       old_value = rng.next() & ~32'h3 | 32'h100;
       host.write(REG_A_ROWPTR_LO, old_value);
       host.expect_read(REG_A_ROWPTR_LO, old_value, "A_ROWPTR_LO before the core reset");
       fork
         host.read(REG_A_ROWPTR_LO, value);
         begin
-          if (trial == 0) begin
-            core_reset(any_time(35ns, 60ns));
-          end else begin
-            wait (reg_req === 1'b1);
-            #(any_time(0ns, 30ns * trial));
-            core_reset(any_time(2ns, 30ns));
-          end
+          wait (reg_req === 1'b1);
+          #(any_time(0ns, 30ns * trial));
+          core_reset(any_time(2ns, 30ns));
         end
       join
       if (value !== old_value && value !== 0)
