@@ -314,7 +314,7 @@ module xbar
     assign rsp_data_q[p] = return_word;
 
 `ifndef SYNTHESIS
-    assert property (@(posedge clk) disable iff (!rst_n) !(queue_push[p] && !queue_pop[p] && queue_count[p] == 4'(QUEUE_DEPTH)))
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(queue_push[p] && !queue_pop[p] && queue_count[p] == 4'(QUEUE_DEPTH)))
       else $error("xbar port %0d: request queue overflow", p);
 
     // a request granted in the cycle it reaches the top is returned four cycles later
@@ -331,7 +331,7 @@ module xbar
       end
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n) arrival_history[3] |-> rsp_valid_q[p])
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) arrival_history[3] |-> rsp_valid_q[p])
       else $error("xbar port %0d: uncontended request not returned after four cycles", p);
 `endif
   end
