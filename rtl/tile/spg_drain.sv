@@ -411,8 +411,14 @@ module spg_drain
     .count     (out_count)
   );
 
+  // count and last stay known between beats, because the queue's free slots start unknown
+  logic [2:0] head_count;
+  logic       head_last;
+
   assign drain_valid_d = out_pop;
-  assign {drain_tag_d, drain_count_d, drain_last_d, drain_col_d, drain_value_d} = out_head;
+  assign {drain_tag_d, head_count, head_last, drain_col_d, drain_value_d} = out_head;
+  assign drain_count_d = out_pop ? head_count : 3'd0;
+  assign drain_last_d = out_pop && head_last;
 
   assign busy = copy_loaded || beat1_valid || beat2_valid || held_count != '0 || flush
                 || out_count != '0;

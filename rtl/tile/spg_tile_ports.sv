@@ -97,6 +97,8 @@ module spg_tile_ports
       xbar_rsp_ready <= 1'b0;
       alloc_valid <= 1'b0;
       drain_valid <= 1'b0;
+      drain_count <= '0;
+      drain_last <= 1'b0;
       stat_products <= '0;
       stat_busy <= 1'b0;
     end else begin
@@ -106,6 +108,8 @@ module spg_tile_ports
       xbar_rsp_ready <= xbar_rsp_ready_d;
       alloc_valid <= alloc_valid_d;
       drain_valid <= drain_valid_d;
+      drain_count <= drain_count_d;
+      drain_last <= drain_last_d;
       stat_products <= stat_products_d;
       stat_busy <= stat_busy_d;
     end
@@ -116,8 +120,6 @@ module spg_tile_ports
     alloc_tag <= alloc_tag_d;
     alloc_count <= alloc_count_d;
     drain_tag <= drain_tag_d;
-    drain_count <= drain_count_d;
-    drain_last <= drain_last_d;
     drain_col <= drain_col_d;
     drain_value <= drain_value_d;
   end
