@@ -43,7 +43,7 @@ module spg_b_request
   output logic [LANES*COL_W-1:0]      group_columns,
   output logic [LANES-1:0]            group_exist,
   output logic                        group_row_end,
-  output logic                        group_has_value,
+  output logic [2:0]                  group_value,
   input  logic                        group_take,
 
   // entries whose words have all arrived
@@ -343,35 +343,41 @@ module spg_b_request
     .count     (columns_count)
   );
 
-  // groups of four columns, one half word at a time
-  logic       group_high;
-  logic [3:0] meta_entries;
-  logic       meta_row_last;
-  logic       meta_has_word;
-  logic       word_split;
+  // groups of LANES columns, several to a column word; a value word serves 4 / LANES groups in turn
+  localparam int GROUPS = 8 / LANES;
+  localparam int VALUE_GROUPS = 4 / LANES;
+  localparam int INDEX_W = $clog2(GROUPS);
+
+  logic [INDEX_W-1:0] group_index;
+  logic [3:0]         first_entry;
+  logic [3:0]         meta_entries;
+  logic               meta_row_last;
+  logic               meta_has_word;
+  logic               last_group;
+  logic               value_part;
 
   assign meta_entries = meta_head[5:2];
   assign meta_row_last = meta_head[1];
   assign meta_has_word = meta_head[0];
-  assign word_split = meta_entries > 4'd4;
+  assign first_entry = 4'(LANES) * 4'(group_index);
+  assign last_group = group_index == INDEX_W'(GROUPS - 1) || meta_entries <= first_entry + 4'(LANES);
+  assign value_part = VALUE_GROUPS > 1 && group_index[0];
   assign group_valid = meta_count != '0 && (!meta_has_word || columns_count != '0);
   assign group_a_value = meta_head[META_W-1:6];
-  assign group_columns = group_high ? columns_head[COLUMNS_W-1:COLUMNS_W/2]
-                                    : columns_head[COLUMNS_W/2-1:0];
-  assign group_has_value = meta_has_word;
-  assign group_row_end = meta_row_last && (group_high || !word_split);
-  assign meta_pop = group_take && (group_high || !word_split);
+  assign group_columns = columns_head[COL_W*first_entry +: LANES*COL_W];
+  assign group_value = {meta_has_word, last_group || value_part == 1'(VALUE_GROUPS - 1), value_part};
+  assign group_row_end = meta_row_last && last_group;
+  assign meta_pop = group_take && last_group;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_exist
-    assign group_exist[lane] = meta_has_word
-                               && meta_entries > (group_high ? 4'(LANES + lane) : 4'(lane));
+    assign group_exist[lane] = meta_has_word && meta_entries > first_entry + 4'(lane);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      group_high <= 1'b0;
+      group_index <= '0;
     end else if (group_take) begin
-      group_high <= !group_high && word_split;
+      group_index <= last_group ? '0 : group_index + 1'b1;
     end
   end
 

@@ -1,7 +1,7 @@
 module spg_issue_check
   import spg_pkg::*;
 #(
-  localparam int SLOT_ENTRY_W = 2 + 2 * LANES + LANES * SLOT_W + 32
+  localparam int SLOT_ENTRY_W = 4 + 2 * LANES + LANES * SLOT_W + 32
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -20,6 +20,7 @@ module spg_issue_check
   output logic [31:0]             operand_a_value,
   output logic [SLOT_W-1:0]       operand_slot [LANES],
   output logic [LANES-1:0]        operand_live,
+  output logic                    operand_value_part,
   input  logic [LANES-1:0]        pending,
   input  logic [SLOT_W-1:0]       pending_slot [LANES],
   input  logic [31:0]             product [LANES],
@@ -54,8 +55,9 @@ module spg_issue_check
   output logic [31:0]             products
 );
 
-  if (LANES != 4) begin : g_lanes_check
-    $error("the lanes are matched one to one with the four banks of an accumulator");
+  // each lane's adder serves the banks whose number leaves its own index modulo LANES
+  if (LANES != 2 && LANES != 4) begin : g_lanes_check
+    $error("a group must divide a value word, so LANES is 2 or 4");
   end
 
   // slot queue entry
@@ -65,20 +67,25 @@ module spg_issue_check
   logic [LANES-1:0]        entry_exist;
   logic                    entry_row_end;
   logic                    entry_has_value;
+  logic                    entry_value_pop;
+  logic                    entry_value_part;
 
   assign entry_a_value = slot_entry[31:0];
   assign entry_slots = slot_entry[32 +: LANES*SLOT_W];
   assign entry_live = slot_entry[32 + LANES*SLOT_W +: LANES];
   assign entry_exist = slot_entry[32 + LANES*SLOT_W + LANES +: LANES];
   assign entry_row_end = slot_entry[32 + LANES*SLOT_W + 2*LANES];
-  assign entry_has_value = slot_entry[32 + LANES*SLOT_W + 2*LANES + 1];
+  assign entry_value_part = slot_entry[32 + LANES*SLOT_W + 2*LANES + 1];
+  assign entry_value_pop = slot_entry[32 + LANES*SLOT_W + 2*LANES + 2];
+  assign entry_has_value = slot_entry[32 + LANES*SLOT_W + 2*LANES + 3];
 
   // operand stage
   assign operand_load = advance && slot_valid && (!entry_has_value || value_available);
   assign slot_pop = operand_load;
-  assign value_take = operand_load && entry_has_value;
+  assign value_take = operand_load && entry_has_value && entry_value_pop;
+  assign operand_value_part = LANES < 4 && entry_value_part;
   assign operand_a_value = entry_a_value;
-  assign operand_hold = stall || !slot_valid || !entry_has_value;
+  assign operand_hold = stall || !slot_valid || !entry_has_value || entry_value_part;
   assign operand_live = entry_live;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_operand
@@ -137,21 +144,24 @@ module spg_issue_check
   logic             hold_row_end;
   logic [LANES-1:0] hazard;
   logic [LANES-1:0] request;
-  logic [1:0]       bank [LANES];
+  logic [1:0]       pipe_of [LANES];
+
+  // at four lanes an adder serves one bank, so a slot's bank bits always match its adder's updates
+  localparam int MATCH_LOW = LANES == 4 ? 2 : 0;
 
   assign hold_row_end = issue_group && issue_row_end && (!drain_free || row_swap);
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_hazard
     logic [LANES-1:0] near;
-    assign bank[lane] = pending_slot[lane][1:0];
+    assign pipe_of[lane] = 2'({1'b0, pending_slot[lane][1:0]} % 3'(LANES));
     for (genvar pipe = 0; pipe < LANES; pipe++) begin : g_pipe
-      assign near[pipe] = bank[lane] == 2'(pipe)
+      assign near[pipe] = pipe_of[lane] == 2'(pipe)
                           && ((read_valid[pipe] && read_accumulator[pipe] == fill_accumulator
-                               && read_slot[pipe][SLOT_W-1:2] == pending_slot[lane][SLOT_W-1:2])
+                               && read_slot[pipe][SLOT_W-1:MATCH_LOW] == pending_slot[lane][SLOT_W-1:MATCH_LOW])
                               || (add_valid[pipe] && add_accumulator[pipe] == fill_accumulator
-                                  && add_slot[pipe][SLOT_W-1:2] == pending_slot[lane][SLOT_W-1:2])
+                                  && add_slot[pipe][SLOT_W-1:MATCH_LOW] == pending_slot[lane][SLOT_W-1:MATCH_LOW])
                               || (write_valid[pipe] && write_accumulator[pipe] == fill_accumulator
-                                  && write_slot[pipe][SLOT_W-2:2] == pending_slot[lane][SLOT_W-2:2]
+                                  && write_slot[pipe][SLOT_W-2:MATCH_LOW] == pending_slot[lane][SLOT_W-2:MATCH_LOW]
                                   && write_slot[pipe][SLOT_W-1] != pending_slot[lane][SLOT_W-1]));
     end
     assign hazard[lane] = |near;
@@ -159,12 +169,12 @@ module spg_issue_check
                            && !accumulator_dirty[fill_accumulator] && !hold_row_end;
   end
 
-  // bank arbitration, lower lane first
+  // arbitration for the adders, lower lane first
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       grant[lane] = request[lane];
       for (int lower = 0; lower < lane; lower++) begin
-        if (request[lower] && bank[lower] == bank[lane]) begin
+        if (request[lower] && pipe_of[lower] == pipe_of[lane]) begin
           grant[lane] = 1'b0;
         end
       end
@@ -180,7 +190,7 @@ module spg_issue_check
       issue_slot[pipe] = '0;
       issue_product[pipe] = '0;
       for (int lane = 0; lane < LANES; lane++) begin
-        if (grant[lane] && bank[lane] == 2'(pipe)) begin
+        if (grant[lane] && pipe_of[lane] == 2'(pipe)) begin
           issue[pipe] = 1'b1;
           issue_slot[pipe] = issue_slot[pipe] | pending_slot[lane];
           issue_product[pipe] = issue_product[pipe] | product[lane];

@@ -1,6 +1,8 @@
 module spg_lane
   import spg_pkg::*;
-(
+#(
+  parameter int PIPE = 0
+) (
   input  logic              clk,
   input  logic              rst_n,
 
@@ -24,7 +26,7 @@ module spg_lane
   input  logic [SLOT_W-1:0] issue_slot,
   input  logic [31:0]       issue_product,
   input  logic              issue_accumulator,
-  input  logic [63:0]       read_data [2],
+  input  logic [63:0]       read_data [ROWBUF_BANKS],
   output logic              read_valid,
   output logic [SLOT_W-1:0] read_slot,
   output logic              read_accumulator,
@@ -123,7 +125,10 @@ module spg_lane
   logic        match_write;
   logic        match_held;
 
-  assign read_word = read_data[read_accumulator];
+  logic [1:0] read_bank;
+
+  assign read_bank = LANES == 4 ? 2'(PIPE) : read_slot[1:0];
+  assign read_word = read_data[{read_accumulator, read_bank}];
   assign match_stage2 = stage2_valid && stage2_slot == read_slot
                         && stage2_accumulator == read_accumulator;
   assign match_write = write_valid && write_slot == read_slot

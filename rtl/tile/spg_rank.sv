@@ -1,7 +1,7 @@
 module spg_rank
   import spg_pkg::*;
 #(
-  localparam int SLOT_ENTRY_W = 2 + 2 * LANES + LANES * SLOT_W + 32
+  localparam int SLOT_ENTRY_W = 4 + 2 * LANES + LANES * SLOT_W + 32
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -20,7 +20,7 @@ module spg_rank
   input  logic [LANES*COL_W-1:0]  group_columns,
   input  logic [LANES-1:0]        group_exist,
   input  logic                    group_row_end,
-  input  logic                    group_has_value,
+  input  logic [2:0]              group_value,
   output logic                    group_take,
 
   // slots to the lanes
@@ -352,7 +352,7 @@ module spg_rank
   logic [LANES*COL_W-1:0] stage0_columns;
   logic [LANES-1:0]      stage0_exist;
   logic                  stage0_row_end;
-  logic                  stage0_has_value;
+  logic [2:0]            stage0_value;
 
   assign look_ready = look_next ? next_state == NEXT_READY && !next_looked
                                 : active_valid && !active_looked;
@@ -368,7 +368,7 @@ module spg_rank
       stage0_columns <= group_columns;
       stage0_exist <= group_exist;
       stage0_row_end <= group_row_end;
-      stage0_has_value <= group_has_value;
+      stage0_value <= group_value;
     end
   end
 
@@ -387,7 +387,7 @@ module spg_rank
   logic [31:0]       stage1_a_value;
   logic [LANES-1:0]  stage1_exist;
   logic              stage1_row_end;
-  logic              stage1_has_value;
+  logic [2:0]        stage1_value;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_stage1
     logic [COL_W-1:0] column;
@@ -408,7 +408,7 @@ module spg_rank
       stage1_a_value <= stage0_a_value;
       stage1_exist <= stage0_exist;
       stage1_row_end <= stage0_row_end;
-      stage1_has_value <= stage0_has_value;
+      stage1_value <= stage0_value;
     end
   end
 
@@ -419,7 +419,7 @@ module spg_rank
   logic [31:0]       stage2_a_value;
   logic [LANES-1:0]  stage2_exist;
   logic              stage2_row_end;
-  logic              stage2_has_value;
+  logic [2:0]        stage2_value;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_stage2
     logic [6:0] below;
@@ -438,7 +438,7 @@ module spg_rank
     stage2_a_value <= stage1_a_value;
     stage2_exist <= stage1_exist;
     stage2_row_end <= stage1_row_end;
-    stage2_has_value <= stage1_has_value;
+    stage2_value <= stage1_value;
   end
 
   always_ff @(posedge clk) begin
@@ -471,7 +471,7 @@ module spg_rank
     .clk       (clk),
     .rst_n     (rst_n),
     .push      (stage2_valid),
-    .push_data ({stage2_has_value, stage2_row_end, stage2_exist,
+    .push_data ({stage2_value, stage2_row_end, stage2_exist,
                  stage2_exist & stage2_has, slots, stage2_a_value}),
     .pop       (slot_pop),
     .head      (slot_entry),

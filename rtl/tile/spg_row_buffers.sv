@@ -7,12 +7,12 @@ module spg_row_buffers
 
   // bank pipelines of the lanes
   input  logic              fill_accumulator,
-  input  logic [3:0]        pipe_read,
-  input  logic [SLOT_W-1:0] pipe_read_slot [4],
-  input  logic [3:0]        pipe_write,
-  input  logic [3:0]        pipe_write_accumulator,
-  input  logic [SLOT_W-1:0] pipe_write_slot [4],
-  input  logic [31:0]       pipe_write_sum [4],
+  input  logic [LANES-1:0]  pipe_read,
+  input  logic [SLOT_W-1:0] pipe_read_slot [LANES],
+  input  logic [LANES-1:0]  pipe_write,
+  input  logic [LANES-1:0]  pipe_write_accumulator,
+  input  logic [SLOT_W-1:0] pipe_write_slot [LANES],
+  input  logic [31:0]       pipe_write_sum [LANES],
 
   // drain
   input  logic              drain_read_accumulator,
@@ -42,7 +42,8 @@ module spg_row_buffers
   end
 
   for (genvar bank = 0; bank < ROWBUF_BANKS; bank++) begin : g_bank
-    localparam int PIPE = bank % 4;
+    localparam int LOCAL = bank % 4;
+    localparam int PIPE = LOCAL % LANES;
     localparam logic ACCUMULATOR = 1'(bank / 4);
 
     logic        read_enable;
@@ -56,16 +57,17 @@ module spg_row_buffers
 
     always_comb begin
       if (fill_accumulator == ACCUMULATOR) begin
-        read_enable = pipe_read[PIPE];
+        read_enable = pipe_read[PIPE] && (LANES == 4 || pipe_read_slot[PIPE][1:0] == 2'(LOCAL));
         read_address = pipe_read_slot[PIPE][8:2];
       end else begin
-        read_enable = drain_read[PIPE] && drain_read_accumulator == ACCUMULATOR;
-        read_address = drain_read_address[PIPE];
+        read_enable = drain_read[LOCAL] && drain_read_accumulator == ACCUMULATOR;
+        read_address = drain_read_address[LOCAL];
       end
     end
 
-    assign pipe_owns_write = pipe_write[PIPE] && pipe_write_accumulator[PIPE] == ACCUMULATOR;
-    assign high = pipe_owns_write ? pipe_write_slot[PIPE][SLOT_W-1] : drain_write_high[PIPE];
+    assign pipe_owns_write = pipe_write[PIPE] && pipe_write_accumulator[PIPE] == ACCUMULATOR
+                             && (LANES == 4 || pipe_write_slot[PIPE][1:0] == 2'(LOCAL));
+    assign high = pipe_owns_write ? pipe_write_slot[PIPE][SLOT_W-1] : drain_write_high[LOCAL];
 
     always_comb begin
       if (clearing) begin
@@ -75,8 +77,8 @@ module spg_row_buffers
         write_mask = '1;
       end else begin
         write_enable = pipe_owns_write
-                       || (drain_write[PIPE] && drain_write_accumulator == ACCUMULATOR);
-        write_address = pipe_owns_write ? pipe_write_slot[PIPE][8:2] : drain_write_address[PIPE];
+                       || (drain_write[LOCAL] && drain_write_accumulator == ACCUMULATOR);
+        write_address = pipe_owns_write ? pipe_write_slot[PIPE][8:2] : drain_write_address[LOCAL];
         write_data = pipe_owns_write ? {pipe_write_sum[PIPE], pipe_write_sum[PIPE]} : '0;
         write_mask = high ? {32'hffff_ffff, 32'd0} : {32'd0, 32'hffff_ffff};
       end

@@ -45,7 +45,7 @@ module spg_tile
 );
 
   localparam int SYMBOLIC_ENTRY_W = 29;
-  localparam int SLOT_ENTRY_W = 2 + 2 * LANES + LANES * SLOT_W + 32;
+  localparam int SLOT_ENTRY_W = 4 + 2 * LANES + LANES * SLOT_W + 32;
 
   // scan chains and spares are added by the flow
   assign scan_out = '0;
@@ -210,7 +210,7 @@ module spg_tile
   logic [LANES*COL_W-1:0]   group_columns;
   logic [LANES-1:0]         group_exist;
   logic                     group_row_end;
-  logic                     group_has_value;
+  logic [2:0]               group_value;
   logic                     group_take;
   logic                     request_busy;
 
@@ -241,7 +241,7 @@ module spg_tile
     .group_columns     (group_columns),
     .group_exist       (group_exist),
     .group_row_end     (group_row_end),
-    .group_has_value   (group_has_value),
+    .group_value       (group_value),
     .group_take        (group_take),
     .done_count        (numeric_done),
     .busy              (request_busy)
@@ -271,7 +271,7 @@ module spg_tile
     .group_columns     (group_columns),
     .group_exist       (group_exist),
     .group_row_end     (group_row_end),
-    .group_has_value   (group_has_value),
+    .group_value       (group_value),
     .group_take        (group_take),
     .slot_valid        (slot_valid),
     .slot_entry        (slot_entry),
@@ -289,6 +289,7 @@ module spg_tile
   logic [31:0]             operand_a_value;
   logic [SLOT_W-1:0]       operand_slot [LANES];
   logic [LANES-1:0]        operand_live;
+  logic                    operand_value_part;
   logic [LANES-1:0]        pending;
   logic [SLOT_W-1:0]       pending_slot [LANES];
   logic [31:0]             product [LANES];
@@ -328,6 +329,7 @@ module spg_tile
     .operand_a_value   (operand_a_value),
     .operand_slot      (operand_slot),
     .operand_live      (operand_live),
+    .operand_value_part (operand_value_part),
     .pending           (pending),
     .pending_slot      (pending_slot),
     .product           (product),
@@ -357,17 +359,15 @@ module spg_tile
   );
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic [63:0] bank_data [2];
-    assign bank_data[0] = read_data[lane];
-    assign bank_data[1] = read_data[4 + lane];
-
-    spg_lane u_lane (
+    spg_lane #(
+      .PIPE (lane)
+    ) u_lane (
       .clk               (clk),
       .rst_n             (core_rst_n),
       .advance           (advance),
       .operand_load      (operand_load),
       .a_value           (operand_a_value),
-      .b_value           (value_word[32*lane +: 32]),
+      .b_value           (value_word[32*(LANES*operand_value_part + lane) +: 32]),
       .slot              (operand_slot[lane]),
       .live              (operand_live[lane]),
       .operand_b         (operand_b[lane]),
@@ -379,7 +379,7 @@ module spg_tile
       .issue_slot        (issue_slot[lane]),
       .issue_product     (issue_product[lane]),
       .issue_accumulator (fill_accumulator),
-      .read_data         (bank_data),
+      .read_data         (read_data),
       .read_valid        (read_valid[lane]),
       .read_slot         (read_slot[lane]),
       .read_accumulator  (read_accumulator[lane]),
@@ -458,7 +458,7 @@ module spg_tile
                 || drain_busy || clearing;
 
   // each value word reaches the lane operand registers in the cycle after its response port register
-  logic [BWORD_W-1:0] operand_word;
+  logic [LANES*32-1:0] operand_word;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_operand_word
     assign operand_word[32*lane +: 32] = operand_b[lane];
@@ -467,7 +467,7 @@ module spg_tile
   value_word_latency : assert property (
     @(posedge clk) disable iff (!core_rst_n)
     xbar_rsp_valid_q[0] && !value_waiting && !operand_hold
-    |=> operand_word === $past(xbar_rsp_data_q[BWORD_W-1:0])
+    |=> operand_word === $past(xbar_rsp_data_q[LANES*32-1:0])
   );
 
 endmodule
