@@ -60,7 +60,11 @@ module dispatch_stream #(
     free_beat <= 30'(({1'b0, free_entry} + {30'd0, offset}) >> 3);
     limit_beat <= 30'(({1'b0, limit_entry} + {30'd0, offset} + 33'd7) >> 3);
     room_q <= (room <= 30'(RING_BEATS)) ? 4'(room) : 4'd0;
-    page_q <= (8'd128 - {1'b0, issue_addr[6:0]} >= 8'(RING_BEATS)) ? 4'(RING_BEATS) : 4'(8'd128 - {1'b0, issue_addr[6:0]});
+    if (8'd128 - {1'b0, issue_addr[6:0]} >= 8'(RING_BEATS)) begin
+      page_q <= 4'(RING_BEATS);
+    end else begin
+      page_q <= 4'(8'd128 - {1'b0, issue_addr[6:0]});
+    end
     if (limit_beat <= issue_beat) begin
       gap_q <= 4'd0;
     end else if (limit_beat - issue_beat >= 30'(RING_BEATS)) begin

@@ -314,7 +314,8 @@ module xbar
     assign rsp_data_q[p] = return_word;
 
 `ifndef SYNTHESIS
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(queue_push[p] && !queue_pop[p] && queue_count[p] == 4'(QUEUE_DEPTH)))
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        !(queue_push[p] && !queue_pop[p] && queue_count[p] == 4'(QUEUE_DEPTH)))
       else $error("xbar port %0d: request queue overflow", p);
 
     // a request granted in the cycle it reaches the top is returned four cycles later
