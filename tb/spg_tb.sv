@@ -338,12 +338,15 @@ module spg_tb;
     $display("FIGURE %s %0d", figure, window_products * 1000 / window_cycles);
   endtask
 
+  // the cause is that of the error response that the fabric gave, which must have been taken
   task automatic run_injected(string name, traffic_t traffic, int cause);
     logic [31:0] status;
     load_case(name);
     program_case();
     start_job(traffic, 0);
     wait_job(status);
+    if ((cause == 1 ? fabric.read_error_cycle : fabric.write_error_cycle) < 0)
+      bench_error($sformatf("%s: the injected error response was never taken", name));
     check_job(status, STATUS_ERROR | (cause << 4));
   endtask
 

@@ -77,6 +77,8 @@ module spg_tb_axi_fabric
   int write_beats = 0;
   int burst_beats = 0;
   longint value_bytes = 0;
+  longint read_error_cycle = -1;
+  longint write_error_cycle = -1;
 
   int unsigned cycle = 0;
   realtime last_transfer = 0;
@@ -157,6 +159,8 @@ module spg_tb_axi_fabric
     write_bursts = 0;
     write_beats = 0;
     value_bytes = 0;
+    read_error_cycle = -1;
+    write_error_cycle = -1;
     for (int id = 0; id < 16; id++)
       read_beats[id] = 0;
     for (int word = 0; word < MEM_WORDS; word++)
@@ -348,6 +352,8 @@ module spg_tb_axi_fabric
 
       // read data
       if (r_taken) begin
+        if (axi_rd_rresp != RESP_OKAY && read_error_cycle < 0)
+          read_error_cycle = cycle;
         read_beats[reads[read_index].id]++;
         if (reads[read_index].beat == reads[read_index].len)
           reads.delete(read_index);
@@ -408,8 +414,11 @@ module spg_tb_axi_fabric
       end
 
       // write response
-      if (b_taken)
+      if (b_taken) begin
+        if (axi_wr_bresp != RESP_OKAY && write_error_cycle < 0)
+          write_error_cycle = cycle;
         responses.delete(response_index);
+      end
       if (!bvalid_q || b_taken) begin
         pick = rng.chance(traffic.b_valid_pct) ? pick_response() : -1;
         if (pick >= 0) begin
