@@ -126,10 +126,10 @@ $(ABSTRACT_SDC): $(SDC_FUNC) $(SDC_COMMON)
 	for file in $^; do grep -v '^ *set_driving_cell' $$file > $(@D)/$$(basename $$file); done
 
 # the obstruction over the whole block is cut back around the pins, so the top's router reaches them
-$(ABSTRACT)/$(DESIGN).lef: $(BUILD)/$(ABSTRACT_SOURCE) flow/abstract.tcl scripts/open_pin_access.py
+$(ABSTRACT)/$(DESIGN).lef: $(BUILD)/$(ABSTRACT_SOURCE) flow/abstract.tcl scripts/open_pin_access.py $(LEVEL_DIR)/config.mk
 	@mkdir -p $(@D) $(BUILD)/logs
 	IN_DB=$< CORNER=SS VIEW=lef OUT_VIEW=$@.full $(abstract_env) $(call run_pnr,flow/abstract.tcl,$(BUILD)/logs/abstract_lef.log)
-	scripts/open_pin_access.py $(TECH_LEF) $@.full $@
+	scripts/open_pin_access.py $(TECH_LEF) $@.full $@ $(PIN_ACCESS_LAYERS)
 
 $(ABSTRACT)/$(DESIGN)_%.lib: $(BUILD)/$(ABSTRACT_SOURCE) $(ABSTRACT_SDC) flow/abstract.tcl
 	@mkdir -p $(BUILD)/logs

@@ -6,6 +6,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 report_unrouted [report_file final.unrouted]
+report_utilization final
 save_design
 
 # routed timing at both corners

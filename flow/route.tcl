@@ -4,7 +4,9 @@ load_design
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 run_hook pre_route
 
-# global route and repair
+# global route and repair. Global routing counts a quarter of every track as taken, which spreads the
+# wires enough for the detailed router to close the top's channel above the tiles.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 global_route -congestion_report_file [report_file route.congestion] -verbose
 estimate_parasitics -global_routing
 repair_timing -setup

@@ -1,27 +1,33 @@
 #!/usr/bin/env python3
 """Cut a block abstract's obstructions back around its signal pins.
 
-usage: open_pin_access.py TECH_LEF IN_LEF OUT_LEF
+usage: open_pin_access.py TECH_LEF IN_LEF OUT_LEF [BAND_LAYER...]
 
 An abstract written with whole-layer obstructions covers its own pins, so the router of the level above
-finds no way into them. On every layer that has signal pins, each pin and one spacing around it (one
-spacing below it) is taken out of the obstruction, so the pin is reached on its own layer from outside.
+finds no way into them. On every layer that has signal pins, each pin and the spacing to wide metal around
+it is taken out of the obstruction. On each BAND_LAYER the whole band that the pins span is opened, for the
+vias that reach the pins from above. The block must keep its own wires out of that band on those layers.
 """
 import re
 import sys
 
 
+# the largest spacing of each layer, which an obstruction counts as wide metal
 def layer_spacing(tech_lef):
     spacing = {}
     layer = None
     for line in open(tech_lef):
-        words = line.split()
-        if words[:1] == ["LAYER"] and len(words) == 2:
+        words = line.replace(";", " ").split()
+        if line.startswith("LAYER ") and len(words) == 2:
             layer = words[1]
-        elif words[:1] == ["SPACING"] and layer and layer not in spacing:
-            spacing[layer] = float(words[1])
-        elif words[:1] == ["END"] and len(words) == 2 and words[1] == layer:
+        elif line.startswith("END ") and len(words) == 2 and words[1] == layer:
             layer = None
+        elif layer and words[:1] == ["SPACING"] and len(words) >= 2:
+            spacing[layer] = max(spacing.get(layer, 0.0), float(words[1]))
+        elif layer and words[:1] == ["WIDTH"]:
+            numbers = [float(value) for value in words[1:] if re.fullmatch(r"[0-9.]+", value)]
+            if len(numbers) >= 2:
+                spacing[layer] = max(spacing.get(layer, 0.0), *numbers[1:])
     return spacing
 
 
@@ -43,7 +49,7 @@ def subtract(rect, cut):
     return pieces
 
 
-def main(tech_lef, in_lef, out_lef):
+def main(tech_lef, in_lef, out_lef, *band_layers):
     spacing = layer_spacing(tech_lef)
     lines = open(in_lef).read().split("\n")
 
@@ -66,6 +72,9 @@ def main(tech_lef, in_lef, out_lef):
         elif words[:1] == ["RECT"] and section == "pin" and use == "SIGNAL":
             pins.setdefault(layer, []).append(tuple(float(value) for value in words[1:5]))
 
+    shapes = [rect for rects in pins.values() for rect in rects]
+    band = (min(r[0] for r in shapes), min(r[1] for r in shapes), max(r[2] for r in shapes), max(r[3] for r in shapes))
+
     output = []
     section = None
     layer = None
@@ -78,11 +87,13 @@ def main(tech_lef, in_lef, out_lef):
             section = None
         elif words[:1] == ["LAYER"]:
             layer = words[1]
-        if section == "obs" and words[:1] == ["RECT"] and layer in pins:
+        if section == "obs" and words[:1] == ["RECT"] and (layer in pins or layer in band_layers):
             gap = spacing.get(layer, 0.0)
+            cuts = [(x0 - gap, y0 - gap, x1 + gap, y1 + gap) for x0, y0, x1, y1 in pins.get(layer, [])]
+            if layer in band_layers:
+                cuts.append((band[0] - gap, band[1] - gap, band[2] + gap, band[3] + gap))
             rects = [tuple(float(value) for value in words[1:5])]
-            for x0, y0, x1, y1 in pins[layer]:
-                cut = (x0 - gap, y0 - gap, x1 + gap, y1 + gap)
+            for cut in cuts:
                 rects = [piece for rect in rects for piece in subtract(rect, cut)]
                 cut_count += 1
             indent = re.match(r"\s*", line).group(0)
@@ -91,7 +102,7 @@ def main(tech_lef, in_lef, out_lef):
         output.append(line)
 
     open(out_lef, "w").write("\n".join(output))
-    print(f"pin access: {cut_count} cuts on layers {' '.join(sorted(pins))}")
+    print(f"pin access: {cut_count} cuts on layers {' '.join(sorted(set(pins) | set(band_layers)))}")
 
 
 if __name__ == "__main__":

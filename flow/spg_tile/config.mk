@@ -23,6 +23,7 @@ export CORE_AREA := 1.08 1.08 184.12 144.92
 export MACRO_HALO := 2.0 2.0
 export PIN_LAYERS := M5 M3
 export PIN_SIDES := *:N
+export PIN_ACCESS_LAYERS := M4 M6
 
 # grid and taps
 export TAP_DISTANCE := 25

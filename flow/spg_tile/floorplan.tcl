@@ -117,3 +117,12 @@ foreach bus {arow_data xbar_req_addr xbar_rsp_data drain_col drain_value stat_pr
 set_pin_length -ver_length 0.5
 place_pins -hor_layers M4 -ver_layers $::env(PIN_LAYERS) -min_distance 2 -min_distance_in_tracks \
   -exclude left:* -exclude right:* -exclude bottom:* {*}$groups
+
+# The top's router reaches an M5 port through a via to M6, and an M3 port through M4. The tile keeps its own
+# wires on those layers out of the pin band, so that the abstract can leave the band open above the pins.
+set die_box [$block getDieArea]
+set band_bottom [expr {[$die_box yMax] - round(0.6 * $unit)}]
+foreach layer_name $::env(PIN_ACCESS_LAYERS) {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  odb::dbObstruction_create $block $layer [$die_box xMin] $band_bottom [$die_box xMax] [$die_box yMax]
+}
