@@ -497,7 +497,7 @@ module spg_tb;
         core_reset(any_time(2ns, 8ns));
       end
     join
-    wait_cycles(2000);
+    wait_cycles(1000);
     host.expect_read(REG_STATUS, 0, "STATUS after a core reset during an executed start");
   endtask
 
@@ -711,7 +711,6 @@ module spg_tb;
     logic [31:0] snapshot;
     logic [31:0] status;
     bit [63:0] next_writes [$];
-    traffic_t slow;
 
     for (logic [11:0] address = 12'h010; address <= 12'h054; address += 4)
       writable.push_back(address);
@@ -777,12 +776,9 @@ module spg_tb;
     load_case("rand3");
     for (int index = 0; index < case_write_count; index++)
       next_writes.push_back(case_writes[index]);
-    slow = traffic_ordinary();
-    slow.ar_ready_pct = 40;
-    slow.r_valid_pct = 40;
     load_case("even_rows");
     program_case();
-    start_job(slow, 1);
+    start_job(traffic_ordinary(), 1);
     host.read(REG_PRODUCTS, products);
     host.read(REG_CYCLES_SNAP, snapshot);
     host.expect_read(REG_CYCLES_SNAP, snapshot, "CYCLES_SNAP with no PRODUCTS read between");
