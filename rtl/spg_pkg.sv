@@ -1,7 +1,7 @@
 package spg_pkg;
 
   // tile size
-  localparam int LANES = 4;
+  localparam int LANES = 2;
   localparam int TILES = 4;
   localparam int FMUL_STAGES = 2;
 
