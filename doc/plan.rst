@@ -40,7 +40,9 @@ placed four times.
 The engine holds 4 x 72,000 + 32,000 = 320,000 planned cells and 12 + 4 x 10 = 52 macros. The sizing
 parameter is ``LANES``, the multiply lanes of a tile, a localparam of ``spg_pkg`` (planned 4, accepted 2
 to 4). The tile is instantiated with no parameter override. After the first synthesis ``LANES`` is set
-within its range to come nearest 320,000 placed cells.
+within its range to come nearest 320,000 placed cells. It is 2: the engine places 372,871 cells at 2 lanes
+and 427,783 at 4, and 3 lanes are not offered because groups of three entries would cross the eight-entry
+column words (run record Sizing: LANES).
 
 Data flow
 ---------
@@ -276,14 +278,15 @@ Slot s (0 to 1,023) of an accumulator is stored as follows.
      - s / 512
 
 Four consecutive slots are in four different banks. The drain therefore reads four slots a cycle, and
-four lanes whose columns have consecutive ranks never conflict.
+lanes whose columns have consecutive ranks never conflict.
 
 Lanes and groups
 ~~~~~~~~~~~~~~~~
 
-The lanes work in lock step on groups. A group is up to four entries 4j to 4j + 3 of one A entry's B row,
-that is one value word and half a column word, and lane i takes entry 4j + i. All lanes of a group share
-the A value. A group issues to the row buffers in one or more cycles, because a lane that loses a bank or
+The lanes work in lock step on groups. A group is up to ``LANES`` entries of one A entry's B row, entries
+``LANES`` j to ``LANES`` j + ``LANES`` - 1, and lane i takes entry ``LANES`` j + i. A value word of four
+values serves 4 / ``LANES`` groups in turn and a column word of eight columns 8 / ``LANES``. All lanes of
+a group share the A value. A group issues to the row buffers in one or more cycles, because a lane that loses a bank or
 must wait issues later. The next group enters the issue check only when the whole current group has
 issued. The lanes of one group always have different slots, because the columns of a B row are distinct.
 
@@ -548,17 +551,19 @@ needs it. The prefetch window of seven words a port is sized from this table.
 Bandwidth and sustained rate
 ----------------------------
 
-A tile takes two 128-bit bank words a cycle. In the numeric phase four lanes use four values (one value
-word, port 0) and four columns (half a column word, port 1) a cycle. The symbolic phase of a queued row
-uses the other half of port 1 at four entries a cycle. Eight banks give eight words a cycle, exactly the
-two words of each of the four tiles, so the crossbar has no margin.
+A tile takes two 128-bit bank words a cycle. In the numeric phase the lanes use ``LANES`` values (port 0)
+and ``LANES`` columns (port 1) a cycle, that is one value word and half a column word at four lanes, and
+half of that at two. The symbolic phase of a queued row uses the rest of port 1. At four lanes the eight
+banks give exactly the two words a cycle of each of the four tiles, so the crossbar has no margin. At two
+lanes the tiles use about half of it.
 
 A B row of L entries costs ceil(L / 4) value words and ceil(L / 8) column words in each phase, ceil(L / 4)
 + 2 ceil(L / 8) words in all. For L a multiple of 8 that is L / 2 words, one word a port for every four
 entries, and the lanes are never short of data.
 
-The engine uses 16 / L A entries a cycle. The dispatcher sends one a cycle, so the full rate needs B rows
-of at least 16 entries. At B rows of 8 entries the engine is limited to 8 products a cycle. The two
+The engine uses 4 ``LANES`` / L A entries a cycle. The dispatcher sends one a cycle, so at two lanes B
+rows of 8 entries keep every lane busy, and at four lanes the full rate needs B rows of at least 16
+entries. The two
 lookups a cycle give the lookahead room to fetch misses ahead of the sender. One A entry takes 8 bytes a
 cycle of the read port, a quarter of its width, and the rest serves B fetches.
 
@@ -569,11 +574,11 @@ The write port carries one 32-byte beat a cycle, 8 values, 16 column indices or 
 costs 3/16 of a beat and a row 1/8 of a beat for its pointer, 5.3 C entries a cycle at best. A beat
 shared with a row drained by another tile is written once for each row when the two rows are not in the
 buffer together. At one such extra beat a row, a row of 16 entries costs 3 + 1/8 + 1 beats, which gives
-about 3.8 C entries a cycle. 16 products a cycle then need 16 / 3.8 = 4.2 products for every C entry, so
-the condition is set at 5.
+about 3.8 C entries a cycle. 16 products a cycle at four lanes then need 16 / 3.8 = 4.2 products for every
+C entry, so the condition is set at 5, which also covers the 8 products a cycle of two lanes.
 
-The sustained rate is one product a lane a cycle, 16 a cycle for the engine at ``LANES`` = 4, on a stream
-that meets every condition below.
+The sustained rate is one product a lane a cycle, 4 ``LANES`` a cycle for the engine (8 at ``LANES`` = 2),
+on a stream that meets every condition below.
 
 .. list-table::
    :header-rows: 1
@@ -582,7 +587,7 @@ that meets every condition below.
      - reason
    * - no crossbar or row-buffer bank conflicts
      - the crossbar has no margin and a bank conflict stalls a group
-   * - B rows whose length in the panel is a multiple of 8 entries, and at least 16
+   * - B rows whose length in the panel is a multiple of 8 entries (at four lanes, at least 16)
      - other lengths waste part of a word, and the dispatcher sends one A entry a cycle
    * - C rows of at least 12 entries
      - a slot takes an update every third cycle
@@ -594,7 +599,7 @@ that meets every condition below.
 The sustained workload (test case ``workload``) is built to these conditions. It has 256 B rows of 16
 entries, one in each set (512 blocks), in 32 groups of eight rows that share one 16-column set. Each of
 its 470 A rows takes the eight B rows of one group, which gives C rows of 16 entries, 8 products a C entry
-and 60,160 products. Lane i of group j takes rank 4j + i, so the lanes never share a bank, and the next A
+and 60,160 products. Lane i of group j takes rank ``LANES`` j + i, so the lanes never share a bank, and the next A
 entry returns to the same four slots four cycles later, which the W2 register covers. Crossbar conflicts
 between tiles depend on where the fetcher has placed the rows, so the throughput figure is taken over the
 steady-state window.
@@ -804,7 +809,7 @@ same formulas.
      - not yet measured
    * - ``LANES``
      - 4
-     - not yet set
+     - 2
 
 Tile
 ~~~~
