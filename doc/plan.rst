@@ -600,7 +600,8 @@ The sustained workload (test case ``workload``) is built to these conditions. It
 entries, one in each set (512 blocks), in 32 groups of eight rows that share one 16-column set. Each of
 its 470 A rows takes the eight B rows of one group, which gives C rows of 16 entries, 8 products a C entry
 and 60,160 products. Lane i of group j takes rank ``LANES`` j + i, so the lanes never share a bank, and the next A
-entry returns to the same four slots four cycles later, which the W2 register covers. Crossbar conflicts
+entry returns to the same slots 16 / ``LANES`` cycles later (4 at four lanes, which the W2 register covers,
+and 8 at two). Crossbar conflicts
 between tiles depend on where the fetcher has placed the rows, so the throughput figure is taken over the
 steady-state window.
 
