@@ -372,25 +372,16 @@ module spg_tb;
   endtask
 
   // runs
-  task automatic run_workload();
+  // a conflict-free stream at an ideal fabric, measured inside the job
+  task automatic run_stream(string name, string figure, bit per_lane_too);
     logic [31:0] status;
-    load_case("workload");
+    load_case(name);
     program_case();
     start_job(traffic_ideal(16), 1);
-    measure_rate("engine_products_per_kcycle", 1);
+    measure_rate(figure, per_lane_too);
     wait_job(status);
     check_job(status, summary[0]);
     expect_tiles_idle();
-  endtask
-
-  task automatic run_even_rows();
-    logic [31:0] status;
-    load_case("even_rows");
-    program_case();
-    start_job(traffic_ideal(16), 1);
-    measure_rate("even_rows_products_per_kcycle", 0);
-    wait_job(status);
-    check_job(status, summary[0]);
   endtask
 
   task automatic run_random();
@@ -862,11 +853,11 @@ module spg_tb;
     rst_n = 1;
 
     case (test)
-      "workload": run_workload();
+      "workload": run_stream("workload", "engine_products_per_kcycle", 1);
       "random": run_random();
       "batches": run_batches();
       "slots": run_slots();
-      "even_rows": run_even_rows();
+      "even_rows": run_stream("even_rows", "even_rows_products_per_kcycle", 0);
       "axi_extremes": run_axi_extremes();
       "errors": run_errors();
       "core_reset": run_core_reset();
