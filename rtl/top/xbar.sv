@@ -38,7 +38,7 @@ module xbar
   // bank side
   logic [PORTS-1:0] bank_request [BANKS];
   logic [PORTS-1:0] bank_grant [BANKS];
-  logic [2:0] rr_pointer [BANKS];
+  logic [PORTS-1:0] rr_upper [BANKS];
   logic write_valid_q;
   logic [WORD_ADDR_W-1:0] write_word_q;
   logic [BWORD_W-1:0] write_data_q;
@@ -59,18 +59,13 @@ module xbar
   logic rsp_valid_q [PORTS];
   logic [BWORD_W-1:0] rsp_data_q [PORTS];
 
-  function automatic logic [PORTS-1:0] round_robin(input logic [PORTS-1:0] request, input logic [2:0] pointer);
-    logic [2*PORTS-1:0] doubled;
-    logic [PORTS-1:0] grant;
-    grant = '0;
-    doubled = {request, request} >> pointer;
-    for (int i = PORTS - 1; i >= 0; i--) begin
-      if (doubled[i]) begin
-        grant = '0;
-        grant[(i + int'(pointer)) % PORTS] = 1'b1;
-      end
-    end
-    return grant;
+  // round robin as two priority picks: first among the ports at or after the pointer, else first of all
+  function automatic logic [PORTS-1:0] first_set(input logic [PORTS-1:0] request);
+    return request & ~(request - 1'b1);
+  endfunction
+
+  function automatic logic [PORTS-1:0] round_robin(input logic [PORTS-1:0] request, input logic [PORTS-1:0] upper);
+    return (|(request & upper)) ? first_set(request & upper) : first_set(request);
   endfunction
 
   // request queues; an empty queue passes its request straight to the arbiters
@@ -167,7 +162,7 @@ module xbar
       if (write_valid_q && write_word_q[2:0] == 3'(b)) begin
         bank_grant[b] = '0;
       end else begin
-        bank_grant[b] = round_robin(bank_request[b], rr_pointer[b]);
+        bank_grant[b] = round_robin(bank_request[b], rr_upper[b]);
       end
       granted = granted | bank_grant[b];
     end
@@ -194,7 +189,7 @@ module xbar
         bank_enable_q[b] <= 1'b0;
         bank_write_q[b] <= 1'b0;
         bank_read_q[b] <= 1'b0;
-        rr_pointer[b] <= '0;
+        rr_upper[b] <= '1;
       end else begin
         bank_enable_q[b] <= 1'b0;
         bank_write_q[b] <= 1'b0;
@@ -205,7 +200,8 @@ module xbar
         end else if (|bank_grant[b]) begin
           bank_enable_q[b] <= 1'b1;
           bank_read_q[b] <= 1'b1;
-          rr_pointer[b] <= grant_port + 1'b1;
+          // the ports after the granted one come first next time
+          rr_upper[b] <= ~((bank_grant[b] << 1) - 1'b1);
         end
       end
     end
