@@ -49,7 +49,7 @@ module write_merge
   output logic merge_idle
 );
 
-  localparam int INPUT_DEPTH = 6;
+  localparam int INPUT_DEPTH = 5;
   localparam int BEAT_W = TAG_W + 3 + 1 + DRAIN_ENTRIES * COL_W + DRAIN_ENTRIES * 32;
   localparam int HOLD_ENTRIES = 8;
 
@@ -75,9 +75,7 @@ module write_merge
   logic [BEAT_W-1:0] input_head [TILES];
   logic input_empty [TILES];
   logic [2:0] input_count [TILES];
-  // verilator lint_off UNUSEDSIGNAL
   logic input_full [TILES];
-  // verilator lint_on UNUSEDSIGNAL
   logic [TAG_W-1:0] head_tag [TILES];
   logic [TILES-1:0] row_ready;
   logic [TILES-1:0] hold_ready;
@@ -190,7 +188,8 @@ module write_merge
   logic [1:0] issue_stream;
   logic [4:0] issue_left;
 
-  // drain beats are registered into a queue a tile, with room for the four that follow a falling ready
+  // drain beats are registered into a queue a tile. ready is high only when the queue will be empty, since a
+  // tile may still send for four cycles after it falls: five beats at most, the queue's depth.
   for (genvar t = 0; t < TILES; t++) begin : g_input
     assign input_push[t] = drain_valid[t];
 
@@ -211,9 +210,14 @@ module write_merge
       if (!rst_n) begin
         drain_ready[t] <= 1'b0;
       end else begin
-        drain_ready[t] <= (input_count[t] + (input_push[t] ? 3'd1 : 3'd0) - (input_pop[t] ? 3'd1 : 3'd0)) <= 3'd1;
+        drain_ready[t] <= (input_count[t] + (input_push[t] ? 3'd1 : 3'd0) - (input_pop[t] ? 3'd1 : 3'd0)) == 3'd0;
       end
     end
+
+`ifndef SYNTHESIS
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(input_push[t] && input_full[t] && !input_pop[t]))
+      else $error("write merge tile %0d: drain queue overflow", t);
+`endif
 
     assign head_tag[t] = input_head[t][BEAT_W-1 -: TAG_W];
 
