@@ -389,7 +389,7 @@ module spg_tb;
   endtask
 
   task automatic run_batches();
-    run_cases('{"big_panel", "self_conflict", "alias", "long_row"}, traffic_ideal(8));
+    run_cases('{"big_panel", "self_conflict", "alias", "long_row"}, traffic_ideal(0));
   endtask
 
   task automatic run_slots();
