@@ -164,12 +164,12 @@ module write_merge
   logic [34:0] value_head_beat;
   logic [255:0] value_head_data;
   logic [31:0] value_head_strobe;
-  logic [2:0] value_count;
+  logic [1:0] value_count;
   logic [4:0] value_run;
   logic [34:0] column_head_beat;
   logic [255:0] column_head_data;
   logic [31:0] column_head_strobe;
-  logic [1:0] column_count;
+  logic column_count;
   logic [4:0] column_run;
   logic producing;
   logic value_full;
@@ -569,7 +569,7 @@ module write_merge
   );
 
   // write queues
-  merge_queue #(.DEPTH(4)) u_value_queue (
+  merge_queue #(.DEPTH(2)) u_value_queue (
     .clk(clk),
     .rst_n(rst_n),
     .test_enable(scan_en),
@@ -585,7 +585,7 @@ module write_merge
     .run(value_run)
   );
 
-  merge_queue #(.DEPTH(2)) u_column_queue (
+  merge_queue #(.DEPTH(1)) u_column_queue (
     .clk(clk),
     .rst_n(rst_n),
     .test_enable(scan_en),
@@ -602,8 +602,8 @@ module write_merge
   );
 
   // bursts: a queue waits for more beats only while the core may still add to its run
-  assign value_full = (value_count == 3'd4);
-  assign column_full = (column_count == 2'd2);
+  assign value_full = (value_count == 2'd2);
+  assign column_full = column_count;
   assign producing = state != CORE_IDLE && state != CORE_HOLD && state != CORE_HOLD_WRITE;
   assign value_burst_ready = value_count != '0 && (value_run < 5'(value_count) || value_full || !producing);
   assign column_burst_ready = column_count != '0 && (column_run < 5'(column_count) || column_full || !producing);
