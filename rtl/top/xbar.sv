@@ -77,30 +77,35 @@ module xbar
     assign queue_pop[p] = !queue_empty[p] && granted[p];
     assign queue_push[p] = in_valid[p] && (!queue_empty[p] || !granted[p]);
 
-    // an arriving request is always written at the tail; it only joins the queue if it was not granted on
-    // arrival. that keeps the grant off the slot enables and on the pointers and the count alone.
+    // An arriving request is always written at the tail, and only a register of whether it joined the queue
+    // moves the write pointer and the count, a cycle later. So nothing from the tile's pin reaches the queue
+    // state in the cycle of arrival; the empty flag and the tail count that pending arrival.
     logic [WORD_ADDR_W-1:0] slots [QUEUE_DEPTH];
     logic [2:0] read_index;
     logic [2:0] write_index;
+    logic [3:0] settled_count;
+    logic pushed_q;
 
-    // the empty flag is kept as a register of its own, since it steers the head into arbitration
+    assign queue_empty[p] = (settled_count == '0) && !pushed_q;
+    assign queue_count[p] = settled_count + 4'(pushed_q);
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         read_index <= '0;
         write_index <= '0;
-        queue_count[p] <= '0;
-        queue_empty[p] <= 1'b1;
+        settled_count <= '0;
+        pushed_q <= 1'b0;
       end else begin
         read_index <= read_index + 3'(queue_pop[p]);
-        write_index <= write_index + 3'(queue_push[p]);
-        queue_count[p] <= queue_count[p] + 4'(queue_push[p]) - 4'(queue_pop[p]);
-        queue_empty[p] <= queue_count[p] + 4'(queue_push[p]) - 4'(queue_pop[p]) == '0;
+        write_index <= write_index + 3'(pushed_q);
+        settled_count <= settled_count + 4'(pushed_q) - 4'(queue_pop[p]);
+        pushed_q <= queue_push[p];
       end
     end
 
     always_ff @(posedge clk) begin
       if (in_valid[p]) begin
-        slots[write_index] <= in_addr[p];
+        slots[write_index + 3'(pushed_q)] <= in_addr[p];
       end
     end
 
