@@ -34,7 +34,8 @@ module fetch_align
   logic [8:0] word_count;
   logic [WORD_ADDR_W-1:0] word_addr;
   logic [BWORD_W-1:0] half [4];
-  logic [BWORD_W-1:0] extended [5];
+  logic [1:0] read_slot;
+  logic [1:0] write_slot;
   logic [2:0] half_count;
   logic [2:0] kept;
   logic [2:0] halves_in;
@@ -51,7 +52,7 @@ module fetch_align
   // room for a whole beat is judged before this cycle's pop, to keep the bank write arbitration and the
   // half select off the read path.
   assign accept = busy && beat_valid && half_count <= 3'd2;
-  assign pair = {half[1], half[0]};
+  assign pair = {half[read_slot + 2'd1], half[read_slot]};
   assign emit_addr = word_addr;
   assign emit_data = 128'(pair >> (16 * shift));
 
@@ -93,23 +94,31 @@ module fetch_align
     end
   end
 
-  // the beat is appended behind the halves held now, and a pop then shifts the whole queue, so the pop
-  // decision meets the data only in the last multiplexer.
-  always_comb begin
-    for (int i = 0; i < 5; i++) begin
-      extended[i] = (i < 4) ? half[i] : half[3];
-      if (accept && 3'(i) == half_count) begin
-        extended[i] = skip_now ? beat_data[255:128] : beat_data[127:0];
+  // the halves sit in a ring, so a pop moves only the read slot and never the stored words
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear || start) begin
+      read_slot <= '0;
+      write_slot <= '0;
+    end else begin
+      if (pop && last_word) begin
+        read_slot <= write_slot;
+      end else if (pop) begin
+        read_slot <= read_slot + 2'd1;
       end
-      if (accept && !skip_now && 3'(i) == half_count + 3'd1) begin
-        extended[i] = beat_data[255:128];
+      if (accept) begin
+        write_slot <= write_slot + 2'(halves_in);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      half[i] <= pop ? extended[i+1] : extended[i];
+    if (accept) begin
+      if (skip_now) begin
+        half[write_slot] <= beat_data[255:128];
+      end else begin
+        half[write_slot] <= beat_data[127:0];
+        half[write_slot + 2'd1] <= beat_data[255:128];
+      end
     end
   end
 
