@@ -155,7 +155,9 @@ reported different at the read enable of row-buffer bank 3, with and without the
 difference is real: in H1 that enable reads the kept grants of lanes 0 to 2 but builds lane 3's from the
 kept requests and pair conflicts, so it stayed on fixed priority. ``(* keep *)`` keeps a net but does not
 make every reader use it. The grant buffers of H2 are instantiated cells, which synthesis does not look
-through, and the proof of H2 shows that every reader takes the grants from them.
+through, and the proof of H2 shows that every reader takes the grants from them. As a check of the check,
+a copy of the H2 netlist with one input of lane 0's ``AO222x2`` moved to another pair's term was reported
+different (after 467 s).
 
 The patched RTL passed all ten runs of the testbench (``+test=workload`` 574 products a lane per 1,000
 cycles, as before the change). A separate bench drove the issue check with random requests for 20,000
