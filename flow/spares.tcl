@@ -147,9 +147,10 @@ foreach {master_name count} $::env(SPARE_GROUP) {
 lassign [core_box] core_x0 core_y0 core_x1 core_y1
 set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
-# Repair, the clock tree and the hold buffers of routing add up to a sixth to the logic after this step, and
-# the share is held against the routed logic.
-set wanted [expr {int(ceil(1.2 * $logic_area * $::env(SPARE_AREA_PCT) / 100.0 / $group_area))}]
+# Repair, the clock tree and the repairs of routing add to the logic after this step (13% in the tile, 41% at
+# the top), and the share is held against the routed logic.
+set growth [expr {[info exists ::env(SPARE_GROWTH)] ? $::env(SPARE_GROWTH) : 1.2}]
+set wanted [expr {int(ceil($growth * $logic_area * $::env(SPARE_AREA_PCT) / 100.0 / $group_area))}]
 
 # Points inside a macro and its halo need no spare, so the grid is made finer until enough points lie
 # outside the macros.

@@ -174,8 +174,9 @@ proc scan_successor {net} {
   while {[llength $nets]} {
     set next_nets {}
     foreach net $nets {
+      # a port register's flop also drives its functional port, which is no chain end
       foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "OUTPUT"} {
+        if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
           return [list port [$bterm getName]]
         }
       }

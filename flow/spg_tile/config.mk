@@ -18,8 +18,8 @@ export BLOCK_LIBS_FF :=
 LEVEL_DEPS :=
 
 # floorplan
-export DIE_AREA := 0 0 185.2 146
-export CORE_AREA := 1.08 1.08 184.12 144.92
+export DIE_AREA := 0 0 165.564 146
+export CORE_AREA := 1.08 1.08 164.484 144.92
 export MACRO_HALO := 2.0 2.0
 export PIN_LAYERS := M5 M3
 export PIN_SIDES := *:N
