@@ -143,7 +143,7 @@ module spg_issue_check
   logic [1:0]       accumulator_dirty;
   logic             hold_row_end;
   logic [LANES-1:0] hazard;
-  logic [LANES-1:0] request;
+  (* keep *) logic [LANES-1:0] request;
   logic [1:0]       pipe_of [LANES];
 
   // at four lanes an adder serves one bank, so a slot's bank bits always match its adder's updates
@@ -170,18 +170,27 @@ module spg_issue_check
   end
 
   // arbitration for the adders, lower lane first
+  // the requests and the lane-pair comparisons are kept as nets, and the stall is formed from them rather
+  // than from the grants, so that a later metal-only change of the priority finds them and leaves the stall
+  (* keep *) logic [LANES*LANES-1:0] pipe_differs;
+  logic                              conflict;
+
   always_comb begin
+    pipe_differs = '0;
+    conflict = 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
       grant[lane] = request[lane];
       for (int lower = 0; lower < lane; lower++) begin
-        if (request[lower] && pipe_of[lower] == pipe_of[lane]) begin
+        pipe_differs[lower*LANES+lane] = pipe_of[lower] != pipe_of[lane];
+        if (request[lower] && !pipe_differs[lower*LANES+lane]) begin
           grant[lane] = 1'b0;
+          conflict = conflict || request[lane];
         end
       end
     end
   end
 
-  assign stall = |(pending & ~grant) || hold_row_end;
+  assign stall = |(pending & ~request) || conflict || hold_row_end;
   assign advance = !stall;
 
   always_comb begin
