@@ -771,9 +771,13 @@ module dispatcher
       .gated_clk(arow_clk)
     );
 
+    logic [AROW_W-1:0] arow_word;
+
     always_ff @(posedge arow_clk) begin
-      arow_data[t] <= send_data_q;
+      arow_word <= send_data_q;
     end
+
+    assign arow_data[t] = arow_word;
   end
 
   always_comb begin
