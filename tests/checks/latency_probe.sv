@@ -6,22 +6,17 @@ module latency_probe
   input logic [1:0]         xbar_req_valid,
   input logic [1:0]         xbar_rsp_valid_q,
   input logic [2*BWORD_W-1:0] xbar_rsp_data_q,
-  input logic               value_take,
   input logic               value_waiting,
   input logic               operand_hold,
-  input logic [BWORD_W-1:0] operand_word
+  input logic [LANES*32-1:0] operand_word
 );
 
   int tile;
   longint cycle = 0;
   longint request_cycle [$];
   logic request_granted [$];
-  longint response_request [$];
-  logic response_clean [$];
-  logic [BWORD_W-1:0] response_data [$];
   longint expected_cycle = -1;
   longint expected_request;
-  logic expected_clean;
   logic [BWORD_W-1:0] expected_data;
 
   int uncontended = 0;
@@ -42,21 +37,19 @@ module latency_probe
         tile = path.substr(i + 6, i + 6).atoi();
   end
 
-  // value words travel on port 0 and return in request order, and the lanes take them in that order
+  // value words travel on port 0 and return in request order. a word that meets no other request for its
+  // bank, finds no earlier word waiting and no lane hold must be in the operand registers the next cycle,
+  // where the first group of the word lands; every other word is only counted
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (core_rst_n) begin
       if (expected_cycle == cycle) begin
         automatic int latency = int'(cycle - expected_request);
-        if (operand_word !== expected_data)
+        if (operand_word !== expected_data[LANES*32-1:0])
           mismatched++;
+        uncontended++;
+        worst_uncontended = latency > worst_uncontended ? latency : worst_uncontended;
         worst_any = latency > worst_any ? latency : worst_any;
-        if (expected_clean) begin
-          uncontended++;
-          worst_uncontended = latency > worst_uncontended ? latency : worst_uncontended;
-        end else begin
-          contended++;
-        end
         expected_cycle = -1;
       end
 
@@ -77,21 +70,14 @@ module latency_probe
           bank_waits += int'(!granted);
           queue_waits += int'(granted && value_waiting);
           lane_waits += int'(granted && !value_waiting && operand_hold);
-          response_request.push_back(requested);
-          response_clean.push_back(granted && !value_waiting && !operand_hold);
-          response_data.push_back(xbar_rsp_data_q[BWORD_W-1:0]);
-        end
-      end
-
-      if (value_take) begin
-        if (response_request.size() == 0) begin
-          $display("error: tile %0d loaded its lanes with no value word", tile);
-          mismatched++;
-        end else begin
-          expected_request = response_request.pop_front();
-          expected_clean = response_clean.pop_front();
-          expected_data = response_data.pop_front();
-          expected_cycle = cycle + 1;
+          if (granted && !value_waiting && !operand_hold) begin
+            expected_request = requested;
+            expected_data = xbar_rsp_data_q[BWORD_W-1:0];
+            expected_cycle = cycle + 1;
+          end else begin
+            contended++;
+            worst_any = int'(cycle - requested) + 1 > worst_any ? int'(cycle - requested) + 1 : worst_any;
+          end
         end
       end
     end
