@@ -1,0 +1,132 @@
+Runs
+====
+
+One row a run that reached a stage worth keeping, newest first. Slack is at the slow corner (SS) in the
+``func`` mode, hold at the fast corner (FF), from the flow's own reports unless the row says sign-off.
+Overflow is global-route overflow and DRC the router's violation count. The
+record of each run that decided something is in the file the last column names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - size (standard cells, or their area)
+     - record
+   * - top route 1c
+     - 953e602
+     - spg_engine
+     - final, GDS
+     - +1.9
+     - 0
+     - +9.9
+     - 4,313 gcells over 75%
+     - 1
+     - 122,353 cells
+     - the run record Top route 1
+   * - top route 1b
+     - 8065971
+     - spg_engine
+     - final, GDS
+     - +1.1
+     - 0
+     - +9.1
+     - 5,939 gcells over 75%
+     - 1
+     - 136,066 cells
+     - the run record Top route 1
+   * - top route 1a
+     - a8da550
+     - spg_engine
+     - final, GDS
+     - -64.8
+     - -6,663
+     - -1.9
+     - 2,327 gcells over 75%
+     - 1
+     - 120,420 cells
+     - the run record Top route 1
+   * - tile route 1b
+     - 953e602
+     - spg_tile
+     - final, GDS
+     - +24.4
+     - 0
+     - +6.4
+     - none reported
+     - 0
+     - 72,206 cells
+     - the run record Tile route 1
+   * - tile route 1a
+     - a8da550
+     - spg_tile
+     - final, GDS
+     - +33.5
+     - 0
+     - +6.0
+     - none reported
+     - 0
+     - 87,992 cells
+     - the run record Tile route 1
+   * - tile stepping-B trial
+     - f934b73
+     - spg_tile
+     - ECO on the routed tile
+     - +32.0 (issue check)
+     - 0
+     - +4.6
+     - not run
+     - 0
+     - not changed
+     - the run record Tile stepping-B trial 1
+   * - flat timing 1
+     - 99a8821
+     - spg_engine with tiles
+     - flat, top estimated
+     - -324.1
+     - -45,821
+     - -35.0 (SS), -60.3 (FF)
+     - not applicable
+     - not applicable
+     - not applicable
+     - the run record Flat timing 1
+   * - top place 1
+     - 92f34c0
+     - spg_engine
+     - placed
+     - -35.3
+     - -1,063
+     - not timed
+     - not run
+     - not run
+     - 16,080 um2
+     - the run record Top placement 1
+   * - tile place 2
+     - 99726be
+     - spg_tile
+     - routed
+     - +27.4
+     - 0
+     - +6.5
+     - none reported
+     - 0
+     - 12,610 um2
+     - the run record Tile placement 2
+   * - tile place 1
+     - 2d1e3e7
+     - spg_tile
+     - placed
+     - +45.9
+     - 0
+     - not timed
+     - not run
+     - not run
+     - 9,415 um2 (synthesis)
+     - the run record Tile placement 1
