@@ -15,9 +15,7 @@ detailed_placement
 global_route -start_incremental
 global_route -end_incremental
 
-# The router gives up on a crowded spot after a few rounds without gain. A time limit lets it go on with
-# new starts there, which has closed the tile from a few hundred violations in under a minute.
-detailed_route -output_drc [report_file route.drc] -droute_end_iter 64 -droute_time_limit 1200
+detailed_route -output_drc [report_file route.drc] -droute_end_iter 64
 run_hook post_detailed_route
 check_antennas -report_file [report_file route.antenna]
 report_unrouted [report_file route.unrouted]
