@@ -25,24 +25,36 @@ placed four times.
      - module
      - instances
      - planned cells
+     - first synthesis
+     - synthesized at ``LANES`` = 2
      - macros
    * - top
      - ``spg_engine``
      - 1
      - 32,000
+     - 108,738
+     - 72,615
      - 12
    * - tile
      - ``spg_tile``
      - ``u_tile0`` to ``u_tile3``
      - 72,000 each
+     - 64,392 (``LANES`` = 4)
+     - 60,509 each
      - 10 each
 
-The engine holds 4 x 72,000 + 32,000 = 320,000 planned cells and 12 + 4 x 10 = 52 macros. The sizing
-parameter is ``LANES``, the multiply lanes of a tile, a localparam of ``spg_pkg`` (planned 4, accepted 2
-to 4). The tile is instantiated with no parameter override. After the first synthesis ``LANES`` is set
-within its range to come nearest 320,000 placed cells. It is 2: the engine places 372,871 cells at 2 lanes
-and 427,783 at 4, and 3 lanes are not offered because groups of three entries would cross the eight-entry
-column words (run record Sizing: LANES).
+The plan was 4 x 72,000 + 32,000 = 320,000 cells and 12 + 4 x 10 = 52 macros. The sizing parameter is
+``LANES``, the multiply lanes of a tile, a localparam of ``spg_pkg`` (planned 4, accepted 2 to 4). The tile
+is instantiated with no parameter override. After the first synthesis ``LANES`` was set within its range
+to come nearest 320,000 placed cells. It is 2. The engine places 372,871 cells at 2 lanes and 427,783 at 4,
+and 3 lanes are refused at elaboration because groups of three entries would cross the column and value
+words (the run record Sizing: LANES).
+
+The top is more than twice its estimate. It holds 21,411 registers and clock gates, most of them in the
+queues and stages that the registered handshakes and the latency table require (drain queues of five
+beats a tile, crossbar queues of eight requests a port, the bank output and return registers) and in the
+dispatcher's rings. The write merge and the dispatcher take half of its cells. Its wide storage is loaded
+through clock gates, which keeps load multiplexers out.
 
 Data flow
 ---------
@@ -51,11 +63,11 @@ A job runs in these steps, most of them overlapped.
 
 #. ``csr`` copies the job registers at the start and pulses ``cfg_clear`` to every tile.
 #. ``axi_rd`` reads A's row pointers, column indices and values (AXI IDs 0, 1 and 2) in row order.
-#. ``dispatcher`` looks up two A entries a cycle in the B row extent table. On a miss ``fetcher`` reads
-   the B row's pointers, column indices and values (IDs 3, 4 and 5) and appends the row to the B-panel
-   banks.
+#. ``dispatcher`` looks up one A entry a cycle in the B row extent table, up to 56 entries ahead of the
+   sender. On a miss ``fetcher`` reads the B row's pointers, column indices and values (IDs 3, 4 and 5) and
+   appends the row to the B-panel banks.
 #. When every B row of an A row is resident, ``dispatcher`` sends the row in pass 0, entry after entry, to the
-   least-loaded tile on ``arow``.
+   least-loaded tile on ``arow``. An entry leaves only once the fetcher has written its B row's blocks.
 #. In the tile, ``symbolic`` requests the B column words of each entry, ORs them into the row's bitmap
    and sends the count on ``alloc``. ``b_request`` then requests the value and column words again for
    the numeric phase, and the lanes add each product into its slot of the filling accumulator.
@@ -81,21 +93,24 @@ Top units
    * - ``csr``
      - core-side registers, job control and status, the per-tile status read path
    * - ``axi_rd``
-     - AXI4 read master for A's arrays, B's row pointers and B rows
+     - AXI4 read master for A's arrays, B's row pointers and B rows, taking a read beat every other cycle
+       at most
    * - ``fetcher``
      - fills the B-panel banks and the extent table from read data on a miss of the dispatcher's lookup
    * - ``dispatcher``
-     - looks up two A entries' B row extents a cycle, closes batches, chooses the pass of each row and
-       sends it to the least-loaded tile
+     - checks one A entry's B row extent a cycle, closes batches, chooses the pass of each row and
+       sends one A entry a cycle to the least-loaded tile
    * - ``allocator``
-     - prefix-sums row counts into CSR offsets in row order, with a reorder window of 64 rows, and
-       emits C's row pointers
+     - prefix-sums row counts into CSR offsets in row order, one row every other cycle at most, with a
+       reorder window of 64 rows, and emits C's row pointers
    * - ``xbar``
-     - registered 4x8 crossbar between the eight B banks and the four tiles, two bank words a tile a
-       cycle, round-robin arbitration at each bank
+     - registered crossbar between the eight B banks and the eight request ports of the four tiles (two
+       bank words a tile a cycle), with a queue of eight requests a port and round-robin arbitration at
+       each bank
    * - ``write_merge``
-     - merges the drained rows into the two write-combining buffers (values and column indices),
-       holds a row by its tag until its offset is known, and forms AXI4 write bursts
+     - takes drain beats through a queue of five beats a tile, assembles value and column beats in row
+       order of offsets, holds a short row whose offset is not known in the two write-combining buffers
+       by its tag, and forms AXI4 write bursts
    * - ``axi_wr``
      - AXI4 write master
 
@@ -115,8 +130,9 @@ Tile units
    * - ``a_queue``
      - A entries of up to 16 queued rows (value, B row start and length, tag, last) in the A-queue RAM
    * - ``symbolic``
-     - takes each A entry from the arrival register as it is queued, requests its B column words, ORs
-       the columns into the working bitmap, counts it and reports the count on ``alloc``
+     - takes each A entry from the arrival register into its own queue of 16 entries, requests its B
+       column words, ORs the columns into the working bitmap, counts it and reports the count on
+       ``alloc``
    * - ``b_request``
      - requests B value and column words for the numeric phase, with a prefetch window for the
        7-cycle latency
@@ -125,13 +141,13 @@ Tile units
        gives each product its slot
    * - ``lane`` (``LANES`` copies)
      - FP32 multiply of the A value and the B value, then a read-modify-write of the slot in the
-       filling accumulator with forwarding
+       filling accumulator through the lane's own adder, with forwarding
    * - ``issue_check``
-     - in one cycle compares the group's slots with every in-flight update, arbitrates the row-buffer
-       banks and produces the stall
+     - in one cycle compares the group's slots with every in-flight update, arbitrates the adders and
+       produces the stall
    * - ``drain``
      - walks its own copy of the draining row's bitmap, reads the draining accumulator, sends
-       (column, value) pairs to the write merge and writes zero behind itself
+       (column, value) pairs to the write merge four to a beat and writes zero behind itself
 
 B-panel cache
 -------------
@@ -155,37 +171,44 @@ batch closes. Index bits 31:19 are not in the word. They are held in one registe
 batch's first fetch, and a lookup whose upper bits differ from that register is treated as a conflict.
 B rows 5 and 524,293 (5 + 2^19) share set and tag and are told apart only by that register.
 
-Both RAMs hold the same table and are written together, so two lookups a cycle never collide. Two
-lookups in one cycle that miss on the same B row fetch it once. Two lookups in one cycle of one set with
-different B rows are handled in row order, so the second finds the set taken by the first and is a
-conflict.
+Both RAMs hold the same table and are written together by the fetcher. The checker reads one of them,
+one lookup a cycle in row order, and the sender reads the other to look each entry up again as it sends
+it, so the two reads never collide. A lookup takes two cycles, and a lookup that does not hit squashes the
+lookups behind it. After a miss the entry is looked up again once the fetcher has placed the row, so a
+later entry of the same B row hits and the row is fetched once. A later entry of the same set with a
+different B row finds the set taken and is a conflict.
 
 Batches
 ~~~~~~~
 
-A lookup hits when the set is valid, the tag matches and the upper bits match the batch register. A
-miss in a free set with enough free blocks makes the fetcher read the row's two pointers and its entries
-and append them at the next free block. Otherwise the lookup is a conflict.
+A lookup hits when the set is valid, the tag matches and the upper bits match the batch register (or
+the register is not yet set). A miss in a free set with matching upper bits makes the fetcher read the
+row's two pointers. If the row fits in the free blocks, its extent is written to both RAMs and its valid
+bit set at once, and its columns and values are read together and appended at the next free block, one
+bank word a cycle. Otherwise the lookup is a conflict.
 
-A conflict closes the batch. The dispatcher stops sending, waits until ``load_count`` of every tile is
-zero and nothing is in flight on ``arow``, clears the valid bits, resets the free-block pointer and
-starts a new batch. ``load_count`` counts A entries taken by the tile whose B words have not all
+A conflict closes the batch. The dispatcher waits until the sender has sent every entry that the checker
+has resolved, nothing has been sent in the last eight cycles, ``load_count`` of every tile is zero and
+the fetcher is idle. It then clears the valid bits, the upper-bits register and the free-block pointer in
+one cycle and starts a new batch. The table is also cleared at every start. ``load_count`` counts A entries taken by the tile whose B words have not all
 arrived, so at that point no tile reads a bank again until a new batch has been filled.
 
 The batch rules keep every tile able to finish what it holds.
 
 - A pass 0 row is sent only when all its B rows are resident. The dispatcher looks up and fetches every
-  entry of the row before it sends the first one. A conflict with a B row of an earlier row closes the
-  batch, and the row is tried again in the new batch.
+  entry of the row before it sends the first one. A conflict in a batch that already held B rows when
+  the row's check began closes the batch before the row, and the row is checked again from its first
+  entry in the new batch.
 - The dispatcher holds the A column indices of up to 56 entries for these lookups (a ring of 64 entries,
   less up to 7 for the alignment of the row's start). A longer row is sent in pass 1 and pass 2, which
   also covers every row longer than a tile's queue of 256 entries.
 - A batch is closed only before a pass 0 row, never between two of its entries.
 - A row that cannot be resident in one batch is sent in pass 1 and then in pass 2. This is a row that
-  meets a conflict in a batch that holds only its own B rows, because its B rows conflict among
+  meets a conflict in a batch that was empty when its check began, because its B rows conflict among
   themselves (B rows 5 and 261 share set 5), differ in upper bits, or need more than 682 blocks
-  together. In these two passes the dispatcher may close a batch between two entries,
-  because an entry in pass 1 or pass 2 needs only its own B row resident.
+  together. In these two passes the dispatcher may close a batch between two entries, because an entry
+  in pass 1 or pass 2 needs only its own B row resident, and checking resumes at the entry that met the
+  conflict.
 - The write merge always admits a row whose offset is known (see Write merge and allocator).
 
 Without these rules the engine can hang. If tile 0 has taken the entry of B row 5 of a row and the
@@ -198,11 +221,14 @@ Dispatcher
 Tile choice and tags
 ~~~~~~~~~~~~~~~~~~~~
 
-The dispatcher takes rows in row order and sends one A entry a cycle. Each row goes to the tile with the
-fewest queued A entries, the lowest tile index on a tie. The count is the tile's ``load_count`` plus the
-entries sent to it in the last eight cycles, which ``load_count`` does not show yet because of the round
-trip through the port registers. The entries of one row go to one tile. A row in pass 1 and pass 2 goes
-to the tile chosen for pass 1 in both passes, and no later row is sent until its pass 2 has been sent.
+The dispatcher takes rows in row order and sends one A entry a cycle at most. Each row goes to the tile
+with the fewest queued A entries, the lowest tile index on a tie. The count is the tile's ``load_count``
+plus the entries sent to it in the last eight cycles, which ``load_count`` does not show yet because of the
+round trip through the port registers. ``load_count`` is registered at the tile and twice at the top, and
+the sums and the choice are each registered, so the choice rests on figures two cycles old. The tile is
+chosen at the first entry of a pass 0 or pass 1 row, and the row then waits for that tile's ready. The
+entries of one row go to one tile. A row in pass 1 and pass 2 goes to the tile chosen for pass 1 in both
+passes, and no later row is sent until its pass 2 has been sent.
 
 The tag of row r is r mod 64. Row r is not sent before row r - 64 has been retired, which means that the
 allocator has given its offset and the write merge has taken its last drain beat (a row of count 0 has
@@ -226,9 +252,10 @@ Passes
        again for the numeric phase
    * - 1
      - the row has more than 56 entries or cannot be resident in one batch
-     - takes each entry for the symbolic phase only and does not queue it
+     - takes each entry for the symbolic phase only and does not queue it (the entries carry value 0)
    * - 2
-     - after every entry of the row has been sent in pass 1
+     - after every entry of the row has been sent in pass 1, reading the row's A columns again from its
+       first entry
      - queues each entry for the numeric phase only, using the bitmap that pass 1 built
 
 In every pass the entries of a row are sent in row order and the last one has ``last`` set. The row's
@@ -244,8 +271,11 @@ A entries and bitmaps
 
 The A-queue RAM (``fakeram_256x64``) holds up to 256 queued entries of up to 16 rows. Each entry is
 written once on arrival and read once for the numeric phase, because the symbolic unit takes it from the
-arrival register. At B rows of 8 entries an entry is consumed every two cycles, so the single port is
-busy every cycle.
+arrival register. At four lanes and B rows of 8 entries an entry is consumed every two cycles, so the
+single port is busy every cycle. At two lanes it is busy every other cycle.
+
+``arow_ready`` is high while the symbolic unit's queue holds at most 8 of its 16 entries and the A queue at
+most 248 of its 256. The margins cover a sender that acts on a ready up to four cycles old.
 
 The working bitmap (symbolic), the next row's bitmap, the active row's bitmap with its 16 prefix counts,
 and the drain's copy are flops. Rows beyond the next one wait in the bitmap RAM (``fakeram_256x64``,
@@ -286,9 +316,13 @@ Lanes and groups
 The lanes work in lock step on groups. A group is up to ``LANES`` entries of one A entry's B row, entries
 ``LANES`` j to ``LANES`` j + ``LANES`` - 1, and lane i takes entry ``LANES`` j + i. A value word of four
 values serves 4 / ``LANES`` groups in turn and a column word of eight columns 8 / ``LANES``. All lanes of
-a group share the A value. A group issues to the row buffers in one or more cycles, because a lane that loses a bank or
+a group share the A value. A group issues to the row buffers in one or more cycles, because a lane that loses its adder or
 must wait issues later. The next group enters the issue check only when the whole current group has
 issued. The lanes of one group always have different slots, because the columns of a B row are distinct.
+
+Each lane has its own FP32 adder, and a product goes to the adder of its slot's bank. At four lanes adder p
+serves bank p of the filling accumulator. At two lanes adder p serves banks p and p + 2, so the updates of
+one slot still meet in one adder and the distance rules below hold at either lane count.
 
 Read-modify-write
 ~~~~~~~~~~~~~~~~~
@@ -311,6 +345,9 @@ Each update passes six stages.
 
 Let d be the distance in cycles between the issue of an update U and a later update V of the same slot.
 
+The register file samples the read address at the end of I and the write at the end of W, five cycles
+later.
+
 .. list-table::
    :header-rows: 1
 
@@ -325,15 +362,20 @@ Let d be the distance in cycles between the issue of an update U and a later upd
      - V's A1 is U's W cycle
    * - 4
      - the W2 register (U's sum held one more cycle)
-     - V's read meets U's write in the same cycle, which the RAM does not define
-   * - 5 or more
+     - V's read is sampled one edge before U's write and returns the old word
+   * - 5
+     - the W3 register (U's sum held a second cycle)
+     - V's read is sampled at the edge of U's write, which the RAM does not define
+   * - 6 or more
      - RAM data
      - U's write is complete
 
 A slot therefore takes a new update every third cycle at most. The same word also holds slot s + 512 (or
-s - 512) in its other half. When V's word is the word that the update at distance 4 writes, but V's slot
-is the other half, V stalls one cycle, because the RAM read would overlap the write of that word and no
-forwarding path holds V's half. This can only happen in a C row of more than 512 entries.
+s - 512) in its other half. When V's word is the word that the update at distance 5 writes, but V's slot
+is the other half, V stalls one cycle, because its read would be sampled at the edge of that word's write
+and no forwarding path holds V's half. At distance 4 the read returns the old word, which is correct for
+V's half because the write mask leaves it alone. This can only happen in a C row of more than 512
+entries.
 
 The rule behind the table holds if an implementation detail moves a stage. A slot never takes a RAM read
 that overlaps a write of the same word, and forwarding covers every distance that does not stall.
@@ -342,11 +384,12 @@ Issue check
 ~~~~~~~~~~~
 
 In one cycle the issue check compares the group's remaining slots with every in-flight update at a
-stall distance, arbitrates the four banks of the filling accumulator, and produces one stall. The stall
-distances are 1 and 2 for the same slot, and, for the other half of the same word, the distance at which
-V's read meets the earlier write of that word. In stepping A the lower lane wins a bank. The stall holds the lane
-operand registers and everything before them, and drives ``xbar_rsp_ready`` low through a register. Its
-inputs come from registers and its outputs go to registers.
+stall distance, arbitrates the adders, and produces one stall. The stall distances are 1 and 2 for the
+same slot and 5 for the other half of the same word. In stepping A the lower lane wins an adder. The stall
+is formed from the lanes' requests and the lane-pair comparisons, not from the grants, and the requests
+and comparisons are kept as nets for stepping B. The stall holds the lane operand registers and
+everything before them, and drives ``xbar_rsp_ready`` low through a register. Its inputs come from
+registers and its outputs go to registers.
 
 Responses from the crossbar never stall. ``b_request`` and ``symbolic`` request a word only when a place
 for its response is reserved, and keep at least seven words a port in flight to cover the 7-cycle latency
@@ -356,10 +399,11 @@ another tile needs.
 Drain
 ~~~~~
 
-At the accumulator swap the drain takes its own copy of the row's bitmap. It walks the bitmap in column
-order and sends up to four (column, value) pairs a cycle, reading slots 0, 1, 2 and so on of the draining
-accumulator and writing zero behind itself with the write mask of the half. The draining accumulator is
-zero again when the drain ends.
+The drain copies the row's bitmap one cycle after the row's last group issues, and starts reading once
+the row's last write has landed. It walks the bitmap in column order, reading slots 0, 1, 2 and so on of
+the draining accumulator and writing zero behind itself with the write mask of the half. It holds entries
+until four are in hand or the row ends, so every beat but a row's last carries four (column, value)
+pairs. The draining accumulator is zero again when the drain ends.
 
 Zeroing after reset
 ~~~~~~~~~~~~~~~~~~~
@@ -381,15 +425,22 @@ Write merge and allocator
 -------------------------
 
 The allocator takes a count from every tile in every cycle and the zero counts of empty rows from the
-dispatcher. It holds counts by tag in a reorder window of 64 rows, adds them in row order, and gives each
-row its offset. C_ROWPTR[i] is the offset of row i, and C_ROWPTR[A_ROWS] is C_NNZ.
+dispatcher. It holds counts by tag in a reorder window of 64 rows, adds them in row order at most every
+other cycle, and gives each row its offset. The window keeps the offset's low 17 bits, and the write
+merge takes the upper bits from the running total, because the rows in the window are less than
+64 x 1,024 entries apart. Row pointers are packed eight to a beat. C_ROWPTR[i] is the offset of row i,
+and C_ROWPTR[A_ROWS] is C_NNZ.
 
-The write merge takes drain beats into the values buffer and the column-index buffer
-(``fakeram7_64x256``) and holds a row by its tag until its offset is known. Rows without an offset may
-fill only part of the buffers. When that part is full, the write merge lowers ``drain_ready`` of the
-tiles whose drained row has no offset, and keeps the rest for rows with a known offset. A beat shared by
-two rows is merged in registers when both rows are present and is otherwise written once for each row
-with strobes, so every byte of C is written once.
+The write merge takes each tile's drain beats into a queue of five beats. ``drain_ready`` is registered
+and high only while the queue is empty, because a tile may send for four cycles after it falls. The merge
+works on one row at a time, one beat a cycle, and a row costs three cycles of setup. It takes first a
+held row whose offset has arrived, then, round robin over the tiles, a row whose offset is known, which
+it always admits, so a row never waits on a later row. A row whose offset is not known and whose count is
+at most 8 is held: its entries and count are written into the values and column-index buffers
+(``fakeram7_64x256``) at the address of its tag and replayed when the offset arrives. A longer row with
+an unknown offset waits in its tile. A beat shared by two rows is written by each row with byte strobes,
+so every byte of C is written once. Bursts are formed from a value queue of two beats and a column queue
+of one, as runs of consecutive beats within 4 KB, and row pointers go out as single-beat bursts.
 
 Errors
 ------
@@ -408,11 +459,14 @@ Errors
    * - 4
      - the dispatcher reads an A column index not below ``B_ROWS``
 
-The first error of a job sets ``cause``, the lowest cause on a tie in one cycle. The engine then issues no
-new AXI address, completes every write burst whose address it has sent, and takes every outstanding read
-beat and write response. It then resets the tiles (clearing their row buffers), the dispatcher, fetcher,
-allocator, crossbar and write merge. ``busy`` falls when the tiles have finished zeroing, so that no
-partial row of the stopped job is left for the next one.
+The first error of a job sets ``cause``, the lowest cause on a tie in one cycle, and later errors of the
+job are ignored. The engine then issues no new AXI address, completes every write burst whose address it
+has sent, and takes every outstanding read beat and write response. ``csr`` then raises ``flush`` for
+eight cycles, which holds the tiles, both AXI masters, the dispatcher, fetcher, crossbar, allocator and
+write merge in reset through the reset pipeline. ``busy`` falls when eight more cycles have passed and
+every tile's ``arow_ready`` is high again, that is, when the tiles have finished zeroing, so that no
+partial row of the stopped job is left for the next one. ``STATUS.error`` and ``cause`` are set in that
+cycle, and ``C_NNZ`` keeps its value.
 
 Clocks, resets and modes
 ------------------------
@@ -444,11 +498,19 @@ Resets
 ~~~~~~
 
 Each domain has its own reset, ``rst_n`` and ``reg_rst_n``, asserted asynchronously and released through
-a two-flop synchronizer in its own domain. Every other register has a synchronous reset, because the
-ASAP7 scan flops have no asynchronous reset. Each tile's ``rst_n`` is a registered copy from the top's
-reset pipeline, which also asserts it after a job error, so the tile has one clock and no asynchronous
-input. In test mode the synchronizer outputs are taken from ``rst_n`` and ``reg_rst_n`` directly, so
+a two-flop synchronizer in its own domain. These four flops are the only ones with an asynchronous
+reset. Every other register has a synchronous reset, because the ASAP7 scan flops have no asynchronous
+reset. In test mode the synchronizer outputs are taken from ``rst_n`` and ``reg_rst_n`` directly, so
 that scan controls them.
+
+The core synchronizer drives the reset pipeline. Its output passes one register and then one register
+for each consumer: ``csr``, the two AXI masters, the dispatcher, fetcher, crossbar, allocator, write merge
+and each tile. Every copy but the one of ``csr`` is also held low while ``flush`` is high. The units and
+tiles therefore leave reset two cycles after the synchronizer output rises, and each tile's ``rst_n`` is
+a register output, so the tile has one clock and no asynchronous input. ``axi_rd_arvalid``,
+``axi_rd_rready``, ``axi_wr_awvalid``, ``axi_wr_wvalid`` and ``axi_wr_bready`` are gated with the
+synchronizer output, and ``reg_ack`` with the ``reg_clk`` synchronizer output, so they fall as soon as
+their reset is asserted, without a clock edge.
 
 The core-side request synchronizer and the acknowledge register are outside ``rst_n``, and the
 acknowledge clears only when the synchronized request is low. If they were reset with the core, a short
@@ -476,7 +538,8 @@ Reset of one domain alone
        register has its reset value after the reset.
    * - ``rst_n`` rises
      - every tile zeroes its row buffers (128 cycles) with ``arow_ready`` low. ``STATUS.busy`` reads 1
-       during that time.
+       until eight cycles have passed and every tile's ``arow_ready`` is high, and a start written in
+       that time runs when it ends.
    * - ``reg_rst_n`` low
      - ``reg_ack`` is low. A request that the core side has taken is completed by the core (a write is
        performed once), but its acknowledge is not passed to the port. A request that the core side has
@@ -489,8 +552,12 @@ Modes
 ~~~~~
 
 There are two timing modes, ``func`` (``test_mode`` = 0, ``scan_en`` = 0) and ``shift`` (``test_mode`` = 1,
-``scan_en`` = 1, both clocks at 10 ns). Every clock gate is an ICG cell behind a wrapper, with its test
-enable on ``scan_en``.
+``scan_en`` = 1, both clocks at 10 ns). Every clock gate is an ICG cell behind the ``spg_clock_gate``
+wrapper, with its test enable on ``scan_en``. Clock gates load the wide storage: at the top the drain and
+merge queue slots, the dispatcher's queues and rings, the allocator's window slots, the crossbar's write
+data, bank output and return registers, the ``arow`` port registers and the AXI output slices, and in the
+tile registers of ``rank`` and ``drain``. The crossbar's request queues are not gated, because their
+write follows arbitration in the same cycle.
 
 Register crossing
 ~~~~~~~~~~~~~~~~~
@@ -505,11 +572,12 @@ Scan
 
 The engine has 20 scan chains. Chains 4t to 4t + 3 pass through tile t, and chains 16 to 19 are the
 top's own. Every chain stays in one clock domain. The top's ``reg_clk`` flops form chain 19, and chains
-16 to 18 hold the top's ``clk`` flops. No chain ends on the first stage of a synchronizer, so
-``scan_out`` is never driven from a flop that samples an asynchronous signal. The ``clk`` chains of a
-level are balanced to within one flop when they are stitched by location after the first global
-placement. In the tile
-the chain pins are on the north edge with the other ports, and in the top on the west edge.
+16 to 18 hold the top's ``clk`` flops. The four reset synchronizer flops are on no chain. No chain ends
+on the first stage of a synchronizer, so ``scan_out`` is never driven from a flop that samples an
+asynchronous signal. The ``clk`` chains of a level are balanced to within one flop when they are
+stitched by location after the first global placement (the tile's 15,555 flops in four chains, the top's
+``clk`` flops in three and its 81 ``reg_clk`` flops on chain 19). In the tile the chain pins are on the north edge with the
+other ports, and in the top on the west edge.
 
 B request latency
 -----------------
@@ -546,7 +614,9 @@ contention.
      - tile, lanes
 
 Cycle 7 is the one spare stage, for a repeater register on the longest horizontal run if placement
-needs it. The prefetch window of seven words a port is sized from this table.
+needs it. The routed top has no such register. The prefetch window of seven words a port is sized from
+this table. A request that is not granted on arrival waits in its port's queue of eight, and only a
+port's oldest request competes, so responses of one port stay in order.
 
 Bandwidth and sustained rate
 ----------------------------
@@ -563,17 +633,18 @@ entries, and the lanes are never short of data.
 
 The engine uses 4 ``LANES`` / L A entries a cycle. The dispatcher sends one a cycle, so at two lanes B
 rows of 8 entries keep every lane busy, and at four lanes the full rate needs B rows of at least 16
-entries. The two
-lookups a cycle give the lookahead room to fetch misses ahead of the sender. One A entry takes 8 bytes a
-cycle of the read port, a quarter of its width, and the rest serves B fetches.
+entries. The checker runs up to 56 entries ahead of the sender, which gives the fetcher room to fetch
+misses before they are needed. Read data passes a one-beat queue behind a registered ``rready``, so the
+read port takes a beat every other cycle at most. One A entry a cycle takes 8 bytes a cycle, a quarter of
+a beat, and the rest serves B fetches, which take a beat in two cycles.
 
 A slot takes a new update every third cycle. In a stream whose A entries each cover the C row, the same
-slot returns after n / 4 groups for a C row of n entries, so n must be at least 12.
+slot returns after n / ``LANES`` groups for a C row of n entries, so n must be at least 12 at four lanes
+(6 at two).
 
 The write port carries one 32-byte beat a cycle, 8 values, 16 column indices or 8 row pointers. A C entry
 costs 3/16 of a beat and a row 1/8 of a beat for its pointer, 5.3 C entries a cycle at best. A beat
-shared with a row drained by another tile is written once for each row when the two rows are not in the
-buffer together. At one such extra beat a row, a row of 16 entries costs 3 + 1/8 + 1 beats, which gives
+shared by two rows is written once for each row. At one such extra beat a row, a row of 16 entries costs 3 + 1/8 + 1 beats, which gives
 about 3.8 C entries a cycle. 16 products a cycle at four lanes then need 16 / 3.8 = 4.2 products for every
 C entry, so the condition is set at 5, which also covers the 8 products a cycle of two lanes.
 
@@ -599,11 +670,31 @@ on a stream that meets every condition below.
 The sustained workload (test case ``workload``) is built to these conditions. It has 256 B rows of 16
 entries, one in each set (512 blocks), in 32 groups of eight rows that share one 16-column set. Each of
 its 470 A rows takes the eight B rows of one group, which gives C rows of 16 entries, 8 products a C entry
-and 60,160 products. Lane i of group j takes rank ``LANES`` j + i, so the lanes never share a bank, and the next A
-entry returns to the same slots 16 / ``LANES`` cycles later (4 at four lanes, which the W2 register covers,
-and 8 at two). Crossbar conflicts
-between tiles depend on where the fetcher has placed the rows, so the throughput figure is taken over the
-steady-state window.
+and 60,160 products. Lane i of group j takes rank ``LANES`` j + i, so the lanes never share an adder, and the
+next A entry returns to the same slots 16 / ``LANES`` cycles later (4 at four lanes, which the W2 register
+covers, and 8 at two). Crossbar conflicts between tiles depend on where the fetcher has placed the rows,
+so the throughput figure is taken over the steady-state window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - ``workload``, products a lane per 1,000 cycles
+     - ``even_rows``, products per 1,000 cycles
+     - what holds the rate
+   * - 2
+     - 972 (Verilator), 974 (four-state simulator)
+     - 7,215
+     - within 3% of one product a lane a cycle
+   * - 4
+     - 601
+     - 8,653
+     - crossbar bank conflicts between tiles, which hold the tiles' ``arow_ready`` low
+
+At four lanes the crossbar granted 67% of the requests at the port heads, 4.5 of the 8 bank words a cycle
+that the tiles asked for, because the fetcher's placement does not avoid bank conflicts between tiles. A
+crossbar that let a waiting port's next request take a bank that no head wanted reached 650 a lane, for
+about 11,000 more cells, and was not kept.
 
 Memories
 --------
@@ -631,11 +722,12 @@ Memories
    * - ``fakeram7_256x32``
      - 2 at the top
      - 2 x 8,192
-     - extent table, the same 256 sets in both
+     - extent table, the same 256 sets in both, one read by the checker and one by the sender
    * - ``fakeram7_64x256``
      - 2 at the top
      - 2 x 16,384
-     - write-combining buffers, values and column indices
+     - write-combining buffers, values and column indices of the short rows held until their offset is
+       known, at the address of their tag
 
 Each macro sits behind a wrapper with a behavioural model of the project's own, because the kit ships no
 model for these macros. The model of the two-port register file returns X for a read of a word during a
@@ -669,14 +761,15 @@ Timing budgets
    * - tile ports
      - registered at the pin, 450 ps (50% of the period) outside the tile for each input and output
    * - issue check
-     - one cycle, with the setup slack at SS that the stepping-B trial shows it needs, at least 60 ps
+     - one cycle, at least 60 ps of setup slack at SS, and at four lanes 120 ps on the paths through the
+       grants (see Spare cells and stepping B)
    * - SLVT
      - at most 32% of the cells of each level
 
 Registers and clock buffers are LVT, and SLVT serves only the paths that need it. The stage budgets
 follow from the period. The flop and clock-gate figures are read from the kit's LVT SS Liberty
-(``SDFHx1`` and ``ICGx1`` at 10 to 20 ps input slew and about 3 fF load). The clock figures are estimates
-until the first clock tree.
+(``SDFHx1`` and ``ICGx1`` at 10 to 20 ps input slew and about 3 fF load). The clock figures were
+estimates before the first clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -715,6 +808,51 @@ until the first clock tree.
 The planned figures keep about 60 ps for wire growth after routing and for hold repair. 650 ps is about
 20 to 25 simple gate levels in ASAP7 LVT at SS.
 
+Timing as met
+~~~~~~~~~~~~~
+
+Both levels were routed at commit 953e602 with ``LANES`` = 2. Slack is from the router's extraction, at SS
+in the ``func`` mode and hold at FF. Every figure that crosses an SRAM rests on its typical view derated by
+10%, and the top is timed through the tile's views, so the figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile
+     - top
+   * - setup WNS, placed (ps)
+     - +54.2
+     - +23.8
+   * - setup WNS, routed (ps)
+     - +24.5
+     - +2.2
+   * - hold WNS, routed (ps)
+     - +6.4
+     - +9.9
+   * - SLVT share of routed cells
+     - 0.5%
+     - 2.3%
+   * - clock insertion at SS, min to max (ps)
+     - 213 to 233
+     - 560 to 693
+   * - clock skew at SS (ps)
+     - 20
+     - 134
+
+The worst routed path of the tile lies inside the lane adder. The clock figures are from the clock trees
+of commit 99a8821. In the top the longest stage was the tile's crossbar request into the crossbar's queue
+state, which now reaches only the round robin in its own cycle and moves the queue a cycle later. The
+issue check was measured at four lanes only, with +66.5 ps at SS on the routed tile of commit f934b73.
+
+Flat timing of the top with its four tiles has been run only on the top's clock-tree database with
+global-route parasitics (commit 99a8821). Its worst crossing paths missed setup by 177.6 ps (top to tile)
+and 63.9 ps (tile to top) at SS and hold by 20.9 ps at FF. The top's tree reached tile 0's clock pin 47 to
+55 ps before the other tiles, and the tiles' timing views then overstated their insertion by 8 to 16 ps, so
+the tiles ran early against the top. The views are now written from the routed tile. The 450 ps at each
+tile port holds only if the top's tree balances the four tile pins against each other as well as against
+its own registers, and flat timing of the routed top has not been run.
+
 Power grid and IR drop
 ----------------------
 
@@ -739,16 +877,28 @@ well as its own over longer straps. The macro figures for the analysis are these
      - 4 tiles + top
      - 127 mW
 
-Standard-cell power comes from the activity of the sustained workload. The tile has its supply pins on
-its M6 straps. The top routes signals to M7, and its grid continues on M8 and M9.
+Standard-cell power comes from the activity of the sustained workload. The tile's grid has M1 and M2
+rails under M5 and M6 straps at a pitch of 5.4 um, and its supply pins are its M6 straps. The macros bring
+their supply up on M4 and connect to the M5 straps. The top's grid continues on M5 to M9 (M7, M8 and M9
+at pitches of 10.8, 21.6 and 21.6 um), lands its M7 straps on the tiles' M6 straps, and has its supply
+pins on M9. The top routes signals to M7.
+
+The static drop of neither level has been analysed. A trial on an early placement of the top, with
+every M9 strap taken as a source, read 1.19% on VDD, which is no sign-off figure.
 
 Spare cells and stepping B
 --------------------------
 
 Spare groups hold two scan flops on clock leaves and on the scan chains, and a mix of NAND, NOR, AOI,
-OAI, AO222, inverters and multiplexers with inputs tied. They are placed on a square grid of 56 um. The
-point farthest from every grid point is the centre of a grid square, 56 / sqrt(2) = 39.6 um from its
-corners, so one group is within 40 um of any point (56 um along the routes in the worst case).
+OAI, AO222, inverters and AO22 cells (which stand in for multiplexers, which the library lacks) with
+inputs tied. They are placed on a square grid of 56 um. The point farthest from every grid point is the
+centre of a grid square, 56 / sqrt(2) = 39.6 um from its corners, so one group is within 40 um of any
+point (56 um along the routes in the worst case).
+
+Grid points inside a macro and its halo are skipped, and the pitch is refined until enough groups stand
+outside the macros. Groups are then added wherever a point outside the macros is more than 36 um from
+every group. The count is sized for the logic after routing, which at the tile is about 20% more than at
+the spare stage and at the top about 40%.
 
 .. list-table::
    :header-rows: 1
@@ -756,22 +906,30 @@ corners, so one group is within 40 um of any point (56 um along the routes in th
    * - level
      - share of cell area
      - planned cell area
-     - spare area
-     - groups
+     - planned spare area
+     - planned groups
+     - routed at 953e602
    * - tile
      - 3%
      - 72,000 x 0.12 = 8,640 um2
      - 259 um2
      - 3 x 3 on the grid (136 x 146 um) and one SLVT group
+     - 121 groups, 3.25% of the routed cell area
    * - top
      - 2%
      - 32,000 x 0.12 = 3,840 um2
      - 77 um2
      - 11 x 3 over the spine (584 x 120 um)
+     - 1.99% of the routed cell area, farthest point 29.1 um from a group
 
-The extra group of each tile holds SLVT gates of strong drive and two flops on the issue check's clock
-leaf. It is placed inside the issue-check region, within a few microns of the bank arbiter and the stall
-drivers, because stepping B's rotating priority must fit in that one-cycle path. Each tile has four
+The top's share falls just short of 2%, because its grid is sized for 20% of growth after the spare stage
+and its logic grew 41%. Its grid must be sized for 50%.
+
+The extra group of each tile (``spare_issue_0``) holds SLVT gates of strong drive and two flops on the
+issue check's clock leaf. It is placed inside the issue-check region, within a few microns of the
+arbiter and the stall drivers, because stepping B's rotating priority must fit in that one-cycle path.
+Today it holds 19 cells: 3 ``NAND2x2``, 3 ``NOR2x2``, 2 ``AOI22x1``, 2 ``OAI22x1``, 1 ``AO222x2``,
+2 ``AO22x2``, 2 ``INVx4``, 2 ``BUFx4`` and 2 ``SDFHx1``. Each tile has four
 spare pins, ``spare_in[1:0]`` and ``spare_out[1:0]``, with a spare flop beside each. In stepping A
 ``spare_out`` is tied low inside the tile and the top ties ``spare_in`` low.
 
@@ -783,50 +941,89 @@ sticky per-tile flag, set when a product's column has no bitmap bit. The flag le
 which is harmless because the flag is sticky and is read through the register handshake. The
 stepping-B script is tried on stepping A's routed database before stepping A is frozen.
 
+The arbitration change was tried on the routed four-lane tile of commit f934b73 (the run record Stepping
+B 1: rotating bank arbitration tried on the routed tile). Synthesis folds the requests and the
+fixed-priority grants into the hazard and stall logic, so the change finds nothing to connect to unless
+stepping A holds these:
+
+- ``(* keep *)`` on the lanes' requests and on one comparison net a lane pair (``pipe_differs`` as built,
+  high when two lanes name different adders), held with ``set_dont_touch`` from the first layout session,
+- each grant driven through a kit buffer behind a wrapper, so that every reader takes it from that buffer,
+- the stall formed from the requests and the pair conflicts, not from the grants,
+- an issue-check group of at least 6 ``NAND2x2``, 26 ``NOR2x2``, 3 ``AOI22x1``, 2 ``OAI22x1``, 5 ``AO222x2``,
+  3 ``AO22x2``, 9 ``INVx4``, 2 ``BUFx4`` and 2 ``SDFHx1`` (64 cells, 5.4 um2 more than today),
+- at four lanes, at least 120 ps of setup slack at SS on the issue-check paths through the grants (the
+  104 ps that they lost and about 15 ps for the routes of the changed nets), and the 60 ps of the budget
+  on the others, which lost 44 ps.
+
+With all of these the change routed clean, was proved equal to the patched RTL and left +32.0 ps. The RTL
+keeps the requests and comparisons and forms the stall from them. The grant buffers, the larger group and
+the ``set_dont_touch`` in layout are not yet in. At two lanes the pointer is one flop and the change maps
+onto about 12 gates, so it needs far less slack and fewer cells, and the trial must be repeated on the
+two-lane tile before stepping A is frozen.
+
 Floorplan
 ---------
 
-The outlines below are computed from the planned cell counts at 0.12 um2 a cell and the macro sizes of
-the kit's LEF views. They are computed again from the measured counts of the first synthesis with the
-same formulas.
+The first outlines were computed from the planned cell counts at 0.12 um2 a cell and the macro sizes of
+the kit's LEF views. The tile's outline was then computed again from each placement with the same
+formula, and the top's follows from the tile's.
 
 .. list-table::
    :header-rows: 1
 
    * - input
      - planned
-     - measured at the first synthesis
-   * - tile standard cells
-     - 72,000
-     - not yet measured
-   * - tile cell area
-     - 8,640 um2
-     - not yet measured
-   * - top standard cells
-     - 32,000
-     - not yet measured
-   * - top cell area
-     - 3,840 um2
-     - not yet measured
+     - first synthesis
+     - as built
    * - ``LANES``
      - 4
+     - 4
      - 2
+   * - tile cells, synthesized
+     - 72,000
+     - 64,392
+     - 60,509
+   * - tile cells, placed
+     - 72,000
+     - 70,790
+     - 67,039
+   * - tile cells, taps and macros, placed
+     - 12,291 um2
+     - 14,905 um2
+     - 14,572 um2
+   * - top cells, synthesized
+     - 32,000
+     - 108,738
+     - 72,615
 
 Tile
 ~~~~
 
 The tile's macros take 8 x 8.36 x 33.6 = 2,247 um2 (row buffers) and 2 x 16.72 x 42.0 = 1,404 um2 (A-queue
 and bitmap RAMs). With 8,640 um2 of cells the total is 12,291 um2, which at 62% utilization needs a core
-of 19,825 um2. The outline is 136 x 146 um (19,856 um2).
+of 19,825 um2. The planned outline was 136 x 146 um (19,856 um2).
+
+At two lanes the placed cells, taps and macros take 14,572 um2, which at 62% needs a core of 23,504 um2.
+The core is 143.84 um high, so it is 163.40 um wide (3,026 sites), and with margins of 1.08 um the outline
+is 165.564 x 146 um. The routed tile places 67,039 cells at 62.0% (64.3% after fill). The first synthesis
+at four lanes gave 169.6 x 146 um, and the finished four-lane RTL 185.2 x 146 um.
 
 Every port is on the north edge, on M5 and M3, because the crossbar, the 256-bit buses and all tile ports
 meet on that side. The port registers form a band along the north edge. Below it the A-queue RAM and the
 bitmap RAM sit either side of the symbolic unit. The lanes, rank and issue check take the centre. The
 row-buffer banks line the west and east edges, four a side, with their pins (M4, on one vertical edge)
-facing the lanes, so the macros stay in orientation R0 or MY. A column of four banks is 4 x 33.6 = 134.4 um
-tall, which leaves 11.6 um of the 146 um height for the halos and the north band. The height of a redone
-outline must keep at least that. The drain sits in the south centre between the two bank columns and
-sends its output north through one pipeline register. The tile routes M1 to M6.
+facing the lanes, so the macros stay in orientation R0 or MY. On the row grid a bank takes 33.75 um, so a
+column of four is 135 um tall, which leaves 11 um of the 146 um height for the halos and the north band.
+The height of a redone outline must keep at least that. Each RAM is placed so that its pin column lies
+halfway between two M5 tracks and every pin on an M4 track, because the router otherwise drops vias into
+the pins within spacing of the RAM's own M4 straps.
+
+Only the port registers (a band of 2.2 um along the north edge) and the issue check (a fence that also
+holds its spare group) are held in place. Fences on the symbolic unit and the drain crowded the router
+and were removed, so those units go where their connections take them. The tile keeps its own M4 and M6
+wires out of a band of 0.6 um along the north edge, where the top's router reaches the pins. The tile
+routes M1 to M6.
 
 Top
 ~~~
@@ -837,13 +1034,32 @@ The four tiles sit in a row along the south edge with channels of 12 um, which t
 the west half and the write port in the east half. The register port, the test pins, the clocks and the
 resets take the west edge.
 
+As built the tiles set the width. Four tiles of 165.564 um step by 176.256 um, a multiple of 0.432 um so
+that their M3 and M5 ports stay on the top's tracks, which leaves channels of 10.69 um. The core is
+4 x 165.564 + 3 x 10.8 = 694.66 um wide, and with margins of 2.16 um the die is 699.0 um wide. The spine
+needs 116.04 um (a bank bus channel of 14.04 um, the bank row of 84 um and a north band of 18 um), but
+2.2:1 needs a die 317.7 um high, so the spine grows to 167.4 um over the tile row of 146.07 um. The top is
+699.0 x 317.8 um (2.199:1) and its placement fills 58.5% (59.8% after fill).
+
 In the spine the AXI, fetcher and dispatcher logic lies along the north edge. Below it the eight B banks
 (16.72 x 84 um) stand two above each tile, mirrored so that each pair faces a crossbar slice over that
 tile. The extent-table RAMs (8.36 x 42 um) sit beside the dispatcher in the west, the write-combining
 buffers (33.25 x 46.8 um) beside the write port in the east, and the register block by the west edge. A
 routing channel under the banks carries the bank buses across to the tile slices. The top's macros take
-15,050 um2 and its cells 3,840 um2 of the spine's 70,080 um2. The top routes signals to M7. Its clock
-tree is balanced to the tiles' insertion delay, which it reads from the tile's timing view.
+15,050 um2 and its planned cells 3,840 um2 of the planned spine's 70,080 um2.
+
+Each bank pair is centred over its tile with 30.24 um between the two banks for the crossbar slice, and
+the end pairs move inwards where the edge RAMs need pin channels. The extent-table RAMs stand 10.8 um in
+from the west edge in MY with their pins east, and the write-combining buffers against the east edge in
+R0 with their pins west. Each pair is stacked down from 4.32 um below the north edge, the two RAMs
+abutted so that no sliver is left between them. Every macro sits on the 0.048 um M4 pitch. The abutted
+write-combining buffers leave the one router violation of the routed top, an M4 spacing fault at the
+lowest pin of the upper RAM, and need a gap of two M4 pitches. AXI pins are on M5 and the west pins on
+M4.
+
+The top routes signals to M7. Its clock tree is balanced to the tiles' insertion delay, which it reads
+from the tile's timing view, written from the routed tile (229 ps at SS). See Timing as met for what flat
+timing found.
 
 Test plan
 ---------
@@ -863,7 +1079,7 @@ PRODUCTS.
      - every arithmetic rule, empty rows, empty B rows, a B row selected twice, pointers that start
        above zero
    * - ``even_rows``
-     - two lookups a cycle on B rows of one parity
+     - the rate on B rows of one parity, which split extent RAMs would halve
    * - ``shared_beats``
      - write beats shared between rows of different tiles
    * - ``big_panel``
@@ -878,7 +1094,7 @@ PRODUCTS.
    * - ``slot_distance``
      - updates of one slot at distances of 1 to 6 groups, and back-to-back updates
    * - ``lane_conflict``
-     - lanes on one bank, and a read of a word at distance 4 from a write of its other half
+     - lanes on one bank, and reads of a word near a write of its other half
    * - ``dense_row``
      - a C row of 1,024 entries among short rows, more than 64 rows behind it
    * - ``err_long_brow``, ``err_brow_range``
@@ -888,6 +1104,39 @@ Beyond the cases the testbench applies each reset alone in mid-traffic, a core r
 mid-burst with the fabric model reset with it, a core reset of a few cycles while ``reg_ack`` is high
 (during ``rand0``), an access in the first cycle after each reset, and AXI error responses (causes 1 and
 2).
+
+Sign-off runs the testbench once for each of these plusargs. The cases of a run follow one another in one
+simulation without a reset between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cases and stimulus
+   * - ``+test=workload``
+     - ``workload``, and the figure ``lane_products_per_kcycle``
+   * - ``+test=random``
+     - ``rand0`` to ``rand3``, ``shared_beats`` and ``dense_row`` at ordinary back-pressure
+   * - ``+test=batches``
+     - ``big_panel``, ``self_conflict``, ``alias`` and ``long_row`` at a fabric without latency
+   * - ``+test=slots``
+     - ``slot_distance`` and ``lane_conflict``
+   * - ``+test=even_rows``
+     - ``even_rows`` and its rate
+   * - ``+test=axi_extremes``
+     - ``shared_beats``, ``rand0`` to ``rand3`` with data in the cycle after the address, every channel
+       throttled, long latency, one read burst at a time and read data out of order
+   * - ``+test=errors``
+     - an injected read error (cause 1) and write error (cause 2), then ``err_long_brow`` and
+       ``err_brow_range``, each followed by ``rand0``
+   * - ``+test=core_reset``
+     - core resets in mid-burst, in mid-row, during register reads and writes, during a start and while
+       ``reg_ack`` is high, and accesses in the first cycle after them
+   * - ``+test=reg_reset``
+     - ``reg_rst_n`` in mid-write, in mid-read and in mid-job
+   * - ``+test=registers``
+     - reset values, every register written and read back, unmapped and read-only addresses, writes and a
+       start while busy, write-1-to-clear and ``CYCLES_SNAP``
 
 Hazards and the rules that settle them
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -905,9 +1154,10 @@ Hazards and the rules that settle them
    * - the extent tag is too short for B rows 5 and 524,293
      - index bits 31:19 in one register a batch, a mismatch is a conflict
      - ``alias``
-   * - an update four cycles after another reads the word while it is written
-     - the W2 forwarding register, and a RAM model that returns X for such a read
-     - ``slot_distance``
+   * - an update five cycles after another reads the word at the edge at which it is written
+     - the W3 forwarding register (W2 at four cycles), a stall for the other half, and a RAM model that
+       returns X for such a read
+     - ``slot_distance``, ``lane_conflict``
    * - a stalled tile holds a shared B bank that an earlier row needs
      - a word is requested only when its response's place is reserved
      - ``slot_distance``, ``lane_conflict``
