@@ -4,7 +4,9 @@ Okushiri-SPG design review
 The plan was reviewed before design work by reviewers who had no part in it and had only the
 requirements and the plan. Each finding below has a failing case worked through the plan, and the plan
 was fixed as shown. Findings R1 to R15 come from that review, S1 to S6 from a second review of the fixed
-plan, and R16 to R20 were found while the specification was written. Test cases are those of tests/cases.
+plan, R16 to R20 were found while the specification was written, and R21 to R24 came from the rate runs,
+the layouts and flat timing. Test cases are those of tests/cases, and a run such as ``+test=slots`` is one
+of the testbench runs that sign-off makes (the specification, Test plan).
 
 Most failing cases of R1 to R15 use one reference row that met every rate condition the plan first gave:
 an A row of 4 entries whose B rows have 8 entries on the same 8 columns, 32 products, a C row of 8
@@ -28,101 +30,108 @@ Review of the plan
      - high
      - After every ``rst_n`` release the tile writes zero to all 128 words of its eight banks (128
        cycles, all write ports) and holds ``arow_ready`` low until it is done.
-     - every case from random RAM contents, the core reset in mid-row, gate-level simulation from a
-       random start
+     - ``+test=core_reset`` (a core reset in mid-row), every run from random and from all-ones start
+       states in Verilator
    * - R2
      - The bitmap RAM needs 16 writes and 16 reads a row, 48 accesses with the drain, so the reference
        row takes 32 cycles instead of 8 (25% of the rate).
      - high
      - Bitmaps pass from the symbolic unit to rank and to the drain's copy in flops. The RAM holds only
        rows beyond the next one and moves only the words that the row's occupancy mask marks.
-     - ``workload`` figure, ``shared_beats`` (more queued rows than bitmap registers)
+     - ``+test=workload`` (972 products a lane per 1,000 cycles), ``shared_beats`` in ``+test=random``
+       (more queued rows than bitmap registers)
    * - R3
      - The A-queue RAM is written on arrival and read by both phases, three accesses an entry on one
        port, 67% of the rate at B rows of 8.
      - high
      - The symbolic unit takes each entry from the arrival register, so the RAM sees one write and one
        read an entry.
-     - ``workload`` figure
+     - ``+test=workload``
    * - R4
      - A slot is held for five cycles, so a C row of 8 entries reused every 2 cycles runs at 40 to 47%.
      - high
      - The last add stage's sum is forwarded to the adder (a slot takes an update every third cycle),
        and C rows of at least 12 entries are a rate condition.
-     - ``slot_distance`` bit-exact, ``workload``
+     - ``slot_distance`` in ``+test=slots``, bit-exact, and ``+test=workload``
    * - R5
      - An 8-entry B row packed from entry 8k + 2 needs 7 words for 8 products (57%).
      - high
      - Every B row starts on a block boundary, and the rate is stated for B rows of a multiple of 8
        entries.
-     - ``rand0`` to ``rand3`` (lengths not a multiple of 8), ``workload``
+     - ``rand0`` to ``rand3`` in ``+test=random`` (lengths not a multiple of 8), ``+test=workload``
    * - R6
      - Even and odd extent RAMs give two lookups a cycle only when parities alternate, one a cycle for
        all-even B rows (50%).
      - medium
-     - Both RAMs hold the same table.
-     - ``even_rows``
+     - Both RAMs hold the same table. As built the checker reads one copy, one lookup a cycle, and the
+       sender reads the other, so the two never collide.
+     - ``+test=even_rows`` (7,215 products per 1,000 cycles)
    * - R7
      - A 2,000-row panel selects B row 1,200, and a 512-row table without tags reads row 176's extent,
        giving wrong products silently.
      - high
      - The extent table is a 256-set direct-mapped cache with tags, filled in batches. A B row over
        1,024 entries stops the job with cause 3.
-     - ``big_panel``, ``err_long_brow``
+     - ``big_panel`` in ``+test=batches``, ``err_long_brow`` in ``+test=errors``
    * - R8
      - An A row of 300 entries fills the 256-entry queue before its symbolic phase ends, and nothing can
        free an entry.
      - high
-     - A row longer than a tile's queue is sent in pass 1 (symbolic only) and pass 2 (numeric only).
-     - ``long_row``
+     - A row longer than a tile's queue is sent in pass 1 (symbolic only) and pass 2 (numeric only). As
+       built this holds for every row of more than 56 entries, the dispatcher's lookahead.
+     - ``long_row`` in ``+test=batches`` (rows of 56, 57, 256, 257 and 300 entries)
    * - R9
      - A core reset after 6 of 16 write beats leaves the fabric waiting for 10 more, and the next job's
        beats land at the abandoned burst's addresses.
      - high
      - ``rst_n`` is ARESETn of both AXI interfaces, and integration resets the router stop's side with it.
-     - core reset in mid-burst with the fabric model reset, integration notes
+     - ``+test=core_reset`` (a core reset in mid-burst with the fabric model reset), the Okushiri-SPG
+       integration notes, Clocks and resets
    * - R10
      - Stepping B's rotating priority adds three gate levels from spares up to 40 um away, 110 to 190 ps,
        against 60 ps of slack held in a path that cannot change after freeze.
      - high
      - A group of strong SLVT spares and two flops sits inside the issue-check region. The slack held is
-       set by a trial of the stepping-B script on stepping A's routed database, at least 60 ps.
-     - trial ECO run before freeze, stepping-B sign-off
+       set by a trial of the stepping-B script on stepping A's routed database, at least 60 ps. The
+       trial asks for more (R21).
+     - the run record Stepping B 1, at four lanes. Stepping-B sign-off has not started.
    * - R11
      - An RVT register stage of 700 ps ends at 917 ps with derates and uncertainty, and a 700 ps path
        into a clock-gate enable misses by 26 to 100 ps.
      - medium
      - Registers and clock buffers are LVT. Stages are planned for 650 ps, clock-gate enables for 550 ps.
-     - placed timing at SS
+     - routed timing at SS in the run records Tile route 1 (+24.5 ps) and Top route 1 (+2.2 ps)
    * - R12
      - In stepping B the flag and clear paths between tile 3 and the register block run about 500 um
        through spare inverters, 1.0 to 1.4 ns against 0.9 ns.
      - medium
      - A spare flop sits beside each spare pin, and the paths cross the spine through spare flops used
        as pipeline registers.
-     - stepping-B sign-off of both levels
+     - stepping-B sign-off of both levels, not started
    * - R13
      - The write port's four C entries a cycle leave out row pointers and beats shared by rows of two
        tiles, so at 4 products an entry the engine reaches about 15 products a cycle.
      - medium
-     - At least 5 products a C entry is a rate condition. Shared beats are merged in registers or
-       written with strobes.
-     - ``workload``, ``shared_beats``
+     - At least 5 products a C entry is a rate condition. Each row writes a shared beat with its own
+       byte strobes.
+     - ``+test=workload``, ``shared_beats`` in ``+test=random`` and ``+test=axi_extremes``
    * - R14
      - A dense row in tile 0 holds every later row's offset for 256 cycles, and tiles 1 to 3 stall with
        both accumulators full.
      - medium
-     - The write merge holds drained rows by tag until their offsets are known, and rows in flight of
+     - The write merge always admits a row whose offset is known, holds a row of at most 8 entries
+       without an offset in its buffers by tag, and leaves a longer one in its tile. Rows in flight of
        similar length are a rate condition.
-     - ``dense_row``
+     - ``dense_row`` in ``+test=random``
    * - R15
      - A core reset between the core's acknowledge and the front end's sample clears the read-data
        register, and a read is acknowledged with mixed bits.
      - medium
      - The core-side read-data register has no reset.
-     - core reset during a register read
+     - ``+test=core_reset`` (core resets during register reads)
 
-Worked without a failure: the tile and top outlines (136 x 146 um at 62%, 584 x 266 um at 2.2:1), macro
+Worked without a failure: the planned tile and top outlines (136 x 146 um at 62%, 584 x 266 um at 2.2:1,
+since redone from the layouts as the specification's Floorplan gives), macro
 orientation and pin edges, the pin counts of the tile and AXI edges, the spine runs against the 7-cycle
 latency, the IR-drop split, the spare area, and scan entry and exit with the test-mode reset bypass.
 
@@ -146,43 +155,46 @@ Second review
      - A pass 0 row is sent only when all its B rows are resident, and a batch closes only before such a
        row. A row that cannot be resident in one batch is sent in pass 1 and pass 2 across batches. The
        write merge always admits a row whose offset is known.
-     - ``self_conflict``, ``big_panel``
+     - ``self_conflict`` and ``big_panel`` in ``+test=batches``
    * - S2
      - With B_ROWS of 600,000, B rows 5 and 524,293 have the same set and the same 11-bit tag, so the
        second reads the first's extent.
      - high
      - Index bits 31:19 are held in one register a batch, and a lookup whose upper bits differ is a
        conflict.
-     - ``alias``
+     - ``alias`` in ``+test=batches``
    * - S3
      - An update four cycles after another of the same slot reads the word in the cycle in which it is
        written, which the RAM does not define.
      - high
-     - The W2 register holds the written sum one more cycle and forwards it. The RAM model returns X for
-       a read during a write of the same word, so a missed case shows as X.
-     - ``slot_distance``
+     - As built the register file samples a read one edge before the write at distance 4 and at the same
+       edge at distance 5. The W2 and W3 registers hold the written sum for two more cycles and forward it
+       at those distances, and the RAM is read from distance 6. The RAM model returns X for a read during
+       a write of the same word, so a missed case shows as X.
+     - ``slot_distance`` in ``+test=slots``
    * - S4
      - A stalled tile stops taking responses while it holds a shared B bank, and an earlier row in
        another tile waits for that bank.
      - high
      - A tile requests a word only after reserving its response's place, so responses never stall and a
        lane stall only stops new requests.
-     - ``slot_distance``, ``lane_conflict``
+     - ``slot_distance`` and ``lane_conflict`` in ``+test=slots``
    * - S5
      - A job stopped by an error leaves a partial row in a tile's accumulator and queue, and the next
        job adds to it.
      - high
-     - After an error the engine takes every outstanding AXI response, then resets the tiles (clearing
-       their row buffers), dispatcher, fetcher, allocator, crossbar and write merge before ``busy``
-       falls.
-     - ``err_long_brow`` and ``err_brow_range``, each followed by ``rand0`` in the same run
+     - After an error the engine takes every outstanding AXI response, then holds the tiles, both AXI
+       masters, dispatcher, fetcher, allocator, crossbar and write merge in reset for eight cycles.
+       ``busy`` falls once the tiles have cleared their row buffers.
+     - ``+test=errors`` (``err_long_brow`` and ``err_brow_range``, each followed by ``rand0``, and injected
+       error responses)
    * - S6
      - A core reset of a few cycles after a completed register write lowers the acknowledge while the
        request is still high, and the core executes the write again (a second start, say).
      - medium
      - The core-side request synchronizer and acknowledge are outside ``rst_n``, and the acknowledge
        clears only when the synchronized request is low.
-     - short core reset while ``reg_ack`` is high, during ``rand0``
+     - ``+test=core_reset`` (a short core reset while ``reg_ack`` is high, during ``rand0``)
 
 Later findings
 --------------
@@ -202,32 +214,82 @@ Later findings
        other half, so group 4's reads meet group 0's writes of the same words. The distance rules compare
        slots, not words, and the reads return X.
      - high
-     - An update whose word is written by the update at distance 4 in the other half stalls one cycle.
-     - ``lane_conflict`` (rows 30 and 35)
+     - An update whose word is written in the other half by the update at the distance where the read
+       meets the write stalls one cycle. As built that distance is 5.
+     - ``lane_conflict`` in ``+test=slots`` (rows 20 to 35)
    * - R17
      - Tags are 6 bits and nothing stops their reuse. In ``dense_row``, tile 0 spends about 700 cycles
        on row 60 while tiles 1 to 3 finish the short rows after it. Row 124 gets tag 60 while row 60 is
        still in tile 0, and its count and drain beats are taken as row 60's.
      - high
      - The tag of row r is r mod 64, and row r is sent only after row r - 64 is retired.
-     - ``dense_row``, ``shared_beats``
+     - ``dense_row`` and ``shared_beats`` in ``+test=random``
    * - R18
      - A set's word holds an 11-bit tag, a 10-bit start and an 11-bit length, all 32 bits, so no valid
        bit fits. After a batch closes, B row 17 (tag 0) hits the cleared word (tag 0, length 0) and its
        products are lost.
      - high
      - The valid bits are 256 flops beside the RAMs, cleared in one cycle when a batch closes.
-     - ``big_panel`` (rows of tag 0 after each close)
+     - ``big_panel`` in ``+test=batches`` (rows of tag 0 after each close)
    * - R19
      - An A row with no entry is not sent to a tile, so no tile reports its count, and the allocator
        waits for it for ever. ``rand0`` hangs at row 1.
      - high
      - The dispatcher gives the allocator a count of zero for such a row.
-     - ``rand0`` to ``rand3``, ``shared_beats``
+     - ``rand0`` to ``rand3`` and ``shared_beats`` in ``+test=random``
    * - R20
      - The review's reference row has B rows of 8 entries, so the four tiles need two A entries a
        cycle. The dispatcher sends one A entry a cycle, and the engine reaches 8 products a cycle (50%).
      - medium
-     - B rows of at least 16 entries are added to the rate conditions, and the sustained workload has
-       B rows of 16. A second send path would restore B rows of 8 and has not been taken.
-     - ``workload`` figure
+     - B rows of at least 16 entries are a rate condition at four lanes, and the sustained workload has
+       B rows of 16. At two lanes, as built, one A entry a cycle keeps every lane busy on B rows of 8. A
+       second send path has not been taken.
+     - ``+test=workload``, ``+test=even_rows``
+   * - R21
+     - The stepping-B script is tried on the routed four-lane tile. Synthesis has folded the requests and
+       fixed-priority grants into the hazard and stall logic, so no net carries a request or a grant and
+       the script stops. With the requests, pair conflicts and grants kept as nets, the grants wait for
+       both requests of a pair and then two more gates, the issue check goes from +94.1 ps to -88.0 ps,
+       and one row-buffer enable still reads a grant built from the requests, so the changed netlist
+       differs from the patched RTL.
+     - high
+     - Keep the requests and one comparison net a lane pair (``(* keep *)`` and ``set_dont_touch`` from
+       the first layout session), drive each grant through a kit buffer behind a wrapper, form the stall
+       from the requests and pair conflicts, grow the issue-check group to 64 cells, and hold 120 ps on
+       the paths through the grants at four lanes. The change then routed clean, was proved equal and left
+       +32.0 ps. The RTL has the kept nets and the new stall. The grant buffers, the larger group and the
+       layout's ``set_dont_touch`` are not in. At two lanes the change needs one pointer flop and about 12
+       gates, so far less slack, and the trial must be repeated on the two-lane tile.
+     - the run record Stepping B 1, at four lanes only
+   * - R22
+     - Flat timing of the top with its four tiles, on the top's clock tree and global-route
+       parasitics. The top's tree reaches tile 0's clock pin 47 to 55 ps before the other tiles at SS,
+       and the tile view's insertion is 8 to 16 ps above the mean of the routed tile's registers, so the
+       tiles run early. The crossbar's return register to tile 0's ``xbar_rsp`` port register misses setup
+       by 177.6 ps (205 ps of skew), and a drain port into the write merge misses hold at FF by 20.9 ps.
+       Neither level shows this alone.
+     - high
+     - The tile's views are written from the routed tile (229 ps at SS). The top's tree must also balance
+       the four tile clock pins against each other. That is not done, and flat timing of the routed top
+       has not been run.
+     - the run record Flat timing 1
+   * - R23
+     - ``+test=workload`` at four lanes reaches 601 products a lane per 1,000 cycles. The crossbar grants
+       67% of the requests at the port heads (4.5 of the 8 bank words a cycle that the tiles ask for),
+       because the fetcher places rows without regard to the other tiles' banks and a port serves its
+       requests in order. The tiles' symbolic queues fill and hold ``arow_ready`` low in 39% of
+       tile-cycles.
+     - high
+     - None at four lanes, because the rate conditions exclude bank conflicts. A crossbar that lets a
+       waiting port's next request take a free bank reached 650 for about 11,000 more cells and was not
+       kept. ``LANES`` is 2, where the tiles use about half of the crossbar and the workload reaches 972.
+     - ``+test=workload``, the run record Sizing: LANES
+   * - R24
+     - The top synthesizes to 108,738 cells at its first synthesis and 72,615 today, against the
+       estimate of 32,000. With four-lane tiles the engine places 427,783 cells against the 320,000 of
+       the requirements.
+     - medium
+     - The wide storage is loaded through clock gates, the write merge holds waiting rows in its buffers,
+       and the queues were shortened. ``LANES`` is 2, which places 372,871 cells. The rest of the excess
+       is the registers of the registered handshakes and the latency table, and it is accepted.
+     - the run record Sizing: LANES, the synthesis of every flow run
