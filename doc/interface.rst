@@ -40,7 +40,9 @@ Clocks and resets
      - scan shift enable, also the test enable of every clock gate
    * - ``scan_in[19:0]``
      - in
-     - scan chain inputs. Chains 4t to 4t+3 pass through tile t, and chains 16 to 19 are the top's own.
+     - scan chain inputs. Chains 4t to 4t+3 pass through tile t. Chains 16 to 19 are the top's own:
+       16 to 18 hold its ``clk`` flops and 19 its ``reg_clk`` flops, so chain 19 shifts on ``reg_clk``
+       and every other chain on ``clk``.
    * - ``scan_out[19:0]``
      - out
      - scan chain outputs, in the same order
@@ -129,7 +131,7 @@ HI holds bits 39:32 in its bits 7:0.
      - 0
      - Bit 0 is ``busy``. Bit 1 ``done`` is set when a job ends without error, and bit 2 ``error`` when a
        job ends with an error. Bits 6:4 hold the ``cause`` of the first error of the last job that
-       ended in error (1 an AXI read error
+       ended in error, the lowest cause when two are found in one core cycle (1 an AXI read error
        response, 2 an AXI write error response, 3 a B row longer than 1,024 entries, 4 a B row index not
        below ``B_ROWS``). Writing 1 to bit 1 or 2 clears it, and clearing ``error`` clears ``cause``.
        ``C_NNZ`` and ``PRODUCTS`` are not defined after a job that ends in error.
@@ -485,8 +487,10 @@ Responses on ``xbar_rsp`` have no handshake. A tile requests a word only when it
 every response is taken in the cycle in which it arrives. Responses on one port return in the order of that
 port's requests. A request that meets no other request for its bank is in the tile's ``xbar_rsp`` port
 register five cycles after it was in the tile's ``xbar_req`` port register (cycles 0 and 5 of the latency
-table in the specification), and in its lane's operand register one cycle later. Requests of several tiles for one bank are granted round robin, one a cycle. A fetcher write to a
-bank takes the bank ahead of tile requests in that cycle.
+table in the Okushiri-SPG engine specification, B request latency), and in its lane's operand register one
+cycle later. Only the oldest waiting request of each port competes for a bank. Requests of several ports
+for one bank are granted round robin, one a cycle. A fetcher write to a bank takes the bank ahead of tile
+requests in that cycle.
 
 ``alloc_valid`` has no ready, because the allocator takes a count from every tile in every cycle.
 
@@ -542,20 +546,21 @@ Engine resources
      - outcome
    * - two or more tiles with the same ``load_count`` when the dispatcher sends a row
      - The row goes to the tile with the fewest queued A entries, counting its ``load_count`` and the
-       entries sent to it in the last eight cycles, which ``load_count`` does not show yet. The lowest
-       index wins a tie.
+       entries sent to it in the last eight cycles, which ``load_count`` does not show yet. The choice is
+       made from these sums as they were two cycles earlier. The lowest index wins a tie.
    * - two lookups of one B row, or of one set, in one cycle
      - They are handled in row order. A B row that misses is fetched once.
    * - several tiles request one B bank in a cycle
      - The bank grants them round robin, one a cycle. A fetcher write takes the bank ahead of them.
    * - two lanes of a tile on one C entry
      - They never update it in the same cycle, and updates of one C entry are added in program order.
-   * - two lanes of a tile on one row-buffer bank in the same cycle
+   * - two lanes of a tile on one adder in the same cycle (at two lanes, adder p serves row-buffer banks
+       p and p + 2, and at four lanes bank p)
      - The lower-numbered lane goes first in stepping A. The other lane issues in a later cycle, and the
        next group waits for it.
    * - an update of a slot one to six cycles after another update of the same slot
      - The later update stalls at distances 1 and 2, and takes the earlier sum by forwarding at
-       distances 3 and 4. Every update is added.
+       distances 3 to 5. Every update is added.
    * - four tiles report a count in the same cycle
      - The allocator takes all four.
    * - two rows of different tiles in one write beat
