@@ -461,10 +461,10 @@ A entry
 
 A row is sent to one tile, entry after entry in row order, with one tag. In pass 0 each entry serves both
 phases. A row that cannot be served in one batch of the B-panel cache, or that has more entries than the
-dispatcher's lookahead of 56, is sent twice to the same tile with the same tag, first every entry in pass 1 and then every
-entry in pass 2. The tile reports the count when the symbolic phase of the row's last entry is done, and
-drains the row when the numeric phase of its last entry is done. A row with no entry is not sent to a
-tile. A row whose count is 0 is not drained.
+dispatcher's lookahead of 56, is sent twice to the same tile with the same tag, first every entry in pass
+1 and then every entry in pass 2. The tile reports the count when the symbolic phase of the row's last
+entry is done, and drains the row when the numeric phase of its last entry is done. A row with no entry is
+not sent to a tile. A row whose count is 0 is not drained.
 
 B-panel banks and words
 ~~~~~~~~~~~~~~~~~~~~~~~

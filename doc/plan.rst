@@ -108,9 +108,9 @@ Top units
        bank words a tile a cycle), with a queue of eight requests a port and round-robin arbitration at
        each bank
    * - ``write_merge``
-     - takes drain beats through a queue of five beats a tile, assembles value and column beats in row
-       order of offsets, holds a short row whose offset is not known in the two write-combining buffers
-       by its tag, and forms AXI4 write bursts
+     - takes drain beats through a queue of five beats a tile, assembles value and column beats at each
+       row's offset, holds a short row whose offset is not known in the two write-combining buffers by
+       its tag, and forms AXI4 write bursts
    * - ``axi_wr``
      - AXI4 write master
 
@@ -190,8 +190,9 @@ bank word a cycle. Otherwise the lookup is a conflict.
 A conflict closes the batch. The dispatcher waits until the sender has sent every entry that the checker
 has resolved, nothing has been sent in the last eight cycles, ``load_count`` of every tile is zero and
 the fetcher is idle. It then clears the valid bits, the upper-bits register and the free-block pointer in
-one cycle and starts a new batch. The table is also cleared at every start. ``load_count`` counts A entries taken by the tile whose B words have not all
-arrived, so at that point no tile reads a bank again until a new batch has been filled.
+one cycle and starts a new batch. The table is also cleared at every start. ``load_count`` counts A
+entries taken by the tile whose B words have not all arrived, so at that point no tile reads a bank again
+until a new batch has been filled.
 
 The batch rules keep every tile able to finish what it holds.
 
@@ -316,9 +317,10 @@ Lanes and groups
 The lanes work in lock step on groups. A group is up to ``LANES`` entries of one A entry's B row, entries
 ``LANES`` j to ``LANES`` j + ``LANES`` - 1, and lane i takes entry ``LANES`` j + i. A value word of four
 values serves 4 / ``LANES`` groups in turn and a column word of eight columns 8 / ``LANES``. All lanes of
-a group share the A value. A group issues to the row buffers in one or more cycles, because a lane that loses its adder or
-must wait issues later. The next group enters the issue check only when the whole current group has
-issued. The lanes of one group always have different slots, because the columns of a B row are distinct.
+a group share the A value. A group issues to the row buffers in one or more cycles, because a lane that
+loses its adder or must wait issues later. The next group enters the issue check only when the whole
+current group has issued. The lanes of one group always have different slots, because the columns of a B
+row are distinct.
 
 Each lane has its own FP32 adder, and a product goes to the adder of its slot's bank. At four lanes adder p
 serves bank p of the filling accumulator. At two lanes adder p serves banks p and p + 2, so the updates of
@@ -343,10 +345,9 @@ Each update passes six stages.
    * - W
      - the A3 sum is written with the write mask of its half
 
-Let d be the distance in cycles between the issue of an update U and a later update V of the same slot.
-
 The register file samples the read address at the end of I and the write at the end of W, five cycles
-later.
+later. Let d be the distance in cycles between the issue of an update U and a later update V of the same
+slot.
 
 .. list-table::
    :header-rows: 1
@@ -417,7 +418,7 @@ Order of additions
 
 The products of one C entry are added in program order, which is A entries in row order and, for one A
 entry, B entries in row order. The distance rules keep the order within a slot, and a group never
-overtakes the one before it. Bank arbitration only orders lanes of one group, which have different slots.
+overtakes the one before it. Adder arbitration only orders lanes of one group, which have different slots.
 Stepping B's rotating priority therefore gives the same bits as stepping A, and C is bit-exact against the
 reference model.
 
@@ -570,14 +571,14 @@ by the protocol while they are sampled. Every crossing and asynchronous input is
 Scan
 ----
 
-The engine has 20 scan chains. Chains 4t to 4t + 3 pass through tile t, and chains 16 to 19 are the
-top's own. Every chain stays in one clock domain. The top's ``reg_clk`` flops form chain 19, and chains
-16 to 18 hold the top's ``clk`` flops. The four reset synchronizer flops are on no chain. No chain ends
-on the first stage of a synchronizer, so ``scan_out`` is never driven from a flop that samples an
-asynchronous signal. The ``clk`` chains of a level are balanced to within one flop when they are
-stitched by location after the first global placement (the tile's 15,555 flops in four chains, the top's
-``clk`` flops in three and its 81 ``reg_clk`` flops on chain 19). In the tile the chain pins are on the north edge with the
-other ports, and in the top on the west edge.
+The engine has 20 scan chains. Chains 4t to 4t + 3 pass through tile t, and chains 16 to 19 are the top's
+own. Every chain stays in one clock domain. The top's ``reg_clk`` flops form chain 19, and chains 16 to 18
+hold the top's ``clk`` flops. The four reset synchronizer flops are on no chain. No chain ends on the
+first stage of a synchronizer, so ``scan_out`` is never driven from a flop that samples an asynchronous
+signal. The ``clk`` chains of a level are balanced to within one flop when they are stitched by location
+after the first global placement (the tile's 15,555 flops in four chains, the top's ``clk`` flops in three
+and its 81 ``reg_clk`` flops on chain 19). In the tile the chain pins are on the north edge with the other
+ports, and in the top on the west edge.
 
 B request latency
 -----------------
@@ -643,10 +644,11 @@ slot returns after n / ``LANES`` groups for a C row of n entries, so n must be a
 (6 at two).
 
 The write port carries one 32-byte beat a cycle, 8 values, 16 column indices or 8 row pointers. A C entry
-costs 3/16 of a beat and a row 1/8 of a beat for its pointer, 5.3 C entries a cycle at best. A beat
-shared by two rows is written once for each row. At one such extra beat a row, a row of 16 entries costs 3 + 1/8 + 1 beats, which gives
-about 3.8 C entries a cycle. 16 products a cycle at four lanes then need 16 / 3.8 = 4.2 products for every
-C entry, so the condition is set at 5, which also covers the 8 products a cycle of two lanes.
+costs 3/16 of a beat and a row 1/8 of a beat for its pointer, 5.3 C entries a cycle at best. A beat shared
+by two rows is written once for each row. At one such extra beat a row, a row of 16 entries costs 3 + 1/8
++ 1 beats, which gives about 3.8 C entries a cycle. 16 products a cycle at four lanes then need 16 / 3.8 =
+4.2 products for every C entry, so the condition is set at 5, which also covers the 8 products a cycle of
+two lanes.
 
 The sustained rate is one product a lane a cycle, 4 ``LANES`` a cycle for the engine (8 at ``LANES`` = 2),
 on a stream that meets every condition below.
@@ -842,7 +844,8 @@ in the ``func`` mode and hold at FF. Every figure that crosses an SRAM rests on 
 
 The worst routed path of the tile lies inside the lane adder. The clock figures are from the clock trees
 of commit 99a8821. In the top the longest stage was the tile's crossbar request into the crossbar's queue
-state, which now reaches only the round robin in its own cycle and moves the queue a cycle later. The
+state. Since these runs the request reaches only the round robin in its own cycle, and the queue moves a
+cycle later. The
 issue check was measured at four lanes only, with +66.5 ps at SS on the routed tile of commit f934b73.
 
 Flat timing of the top with its four tiles has been run only on the top's clock-tree database with
@@ -890,15 +893,15 @@ Spare cells and stepping B
 --------------------------
 
 Spare groups hold two scan flops on clock leaves and on the scan chains, and a mix of NAND, NOR, AOI,
-OAI, AO222, inverters and AO22 cells (which stand in for multiplexers, which the library lacks) with
-inputs tied. They are placed on a square grid of 56 um. The point farthest from every grid point is the
+OAI, AO222, inverters and AO22 cells in place of multiplexers, which the library lacks, with inputs
+tied. They are placed on a square grid of 56 um. The point farthest from every grid point is the
 centre of a grid square, 56 / sqrt(2) = 39.6 um from its corners, so one group is within 40 um of any
 point (56 um along the routes in the worst case).
 
 Grid points inside a macro and its halo are skipped, and the pitch is refined until enough groups stand
 outside the macros. Groups are then added wherever a point outside the macros is more than 36 um from
-every group. The count is sized for the logic after routing, which at the tile is about 20% more than at
-the spare stage and at the top about 40%.
+every group. The count is sized for the logic after routing, taken as 20% above the logic at the spare
+stage.
 
 .. list-table::
    :header-rows: 1
