@@ -554,10 +554,10 @@ Modes
 
 There are two timing modes, ``func`` (``test_mode`` = 0, ``scan_en`` = 0) and ``shift`` (``test_mode`` = 1,
 ``scan_en`` = 1, both clocks at 10 ns). Every clock gate is an ICG cell behind the ``spg_clock_gate``
-wrapper, with its test enable on ``scan_en``. Clock gates load the wide storage: at the top the drain and
-merge queue slots, the dispatcher's queues and rings, the allocator's window slots, the crossbar's write
-data, bank output and return registers, the ``arow`` port registers and the AXI output slices, and in the
-tile registers of ``rank`` and ``drain``. The crossbar's request queues are not gated, because their
+wrapper, with its test enable on ``scan_en``. Clock gates load the wide storage: at the top the job's
+copy of the registers, the drain and merge queue slots, the dispatcher's queues and rings, the allocator's
+window slots, the crossbar's write data, bank output and return registers, the ``arow`` port registers and
+the AXI output slices, and in the tile registers of ``rank`` and ``drain``. The crossbar's request queues are not gated, because their
 write follows arbitration in the same cycle.
 
 Register crossing
@@ -845,8 +845,8 @@ in the ``func`` mode and hold at FF. Every figure that crosses an SRAM rests on 
 The worst routed path of the tile lies inside the lane adder. The clock figures are from the clock trees
 of commit 99a8821. In the top the longest stage was the tile's crossbar request into the crossbar's queue
 state. Since these runs the request reaches only the round robin in its own cycle, and the queue moves a
-cycle later. The
-issue check was measured at four lanes only, with +66.5 ps at SS on the routed tile of commit f934b73.
+cycle later. The issue check was measured at four lanes only, with +66.5 ps at SS on the routed tile of
+commit f934b73.
 
 Flat timing of the top with its four tiles has been run only on the top's clock-tree database with
 global-route parasitics (commit 99a8821). Its worst crossing paths missed setup by 177.6 ps (top to tile)
