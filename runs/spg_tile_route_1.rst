@@ -18,9 +18,11 @@ rounds and left 422 violations, 88 of them end-of-line keep-outs on M2 in a spot
      31 at ( 122.46 37.44 ) - ( 123.57 38.78 ): more nets than tracks
 
 A second call on the same database closed it in 37 s. The router stops when a round gains nothing, but goes
-on with new starts while it has time, so ``detailed_route`` now has a time limit of 1,200 s. At a8da550 one
-call went from 10,055 to 701 violations in six rounds and then to 0 in 63 s, and at 953e602 from 9,467 to 0
-in 149 s, most of it spent on one or two violations that moved from place to place.
+on with new starts while it has time, so ``detailed_route`` was given a time limit of 1,200 s. Since
+f2796d5 the stage routes once with plain options and the hook after detailed routing makes the time-limited
+call, because the limit is the router's own option. At a8da550 one call went from 10,055 to 701
+violations in six rounds and then to 0 in 63 s, and at 953e602 from 9,467 to 0 in 149 s, most of it spent
+on one or two violations that moved from place to place.
 
 Pin access from the top
 -----------------------
