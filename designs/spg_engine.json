@@ -93,7 +93,8 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=registers"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/spg_model.py",

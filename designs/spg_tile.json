@@ -82,7 +82,8 @@
       "+test=reg_reset",
       "+test=registers"
     ],
-    "instance": "dut.u_tile0"
+    "instance": "dut.u_tile0",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/spg_model.py",

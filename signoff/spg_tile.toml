@@ -45,6 +45,19 @@ model = ["rtl/models/fakeregfile_128x64.v"]
 name = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.v"]
 
+# the rest of the engine around the tile in the bench
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -53,5 +66,10 @@ reason = "scan flops and chains are added by the flow after synthesis"
 
 [[allow]]
 what = "unread_input"
-names = ["spare_in", "test_mode", "scan_in"]
-reason = "spare pins for a metal-only change, the test mode that the tile does not use, and scan inputs that only the stitched netlist reads"
+names = ["spare_in", "test_mode", "xbar_rsp_data"]
+reason = "spare pins for a metal-only change, the test mode that the tile does not use, and the upper six bits of each 16-bit column index in a column word, which hold no column of a 1,024-column panel"
+
+[[allow]]
+what = "constant_output"
+names = ["spare_out"]
+reason = "spare outputs, tied low in stepping A and driven by spare cells in stepping B"
