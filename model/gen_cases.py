@@ -43,6 +43,8 @@ RULE_EVENTS = (
     "zero_sum",
     "negative_zero_sum",
     "inexact",
+    "product_carry",
+    "sum_carry",
 )
 
 
@@ -105,6 +107,7 @@ class Case:
         self.b = Matrix(b_rows, b_base)
         self.expected_cause = 0
         self.required_events = ()
+        self.memory_start = 0x1000
 
     def add_a_row(self, row, b_indices, values):
         self.a.set_row(row, b_indices, values)
@@ -232,7 +235,7 @@ def build(case, generator):
         for wanted in (model.QUIET_NAN, 0x7F800000, 0xFF800000, model.NEGATIVE_ZERO, model.POSITIVE_ZERO):
             assert wanted in result.c_val, (case.name, hex(wanted))
 
-    layout = Layout(generator)
+    layout = Layout(generator, case.memory_start)
     image = Image()
     base = layout.place("A_ROWPTR", 4, len(a_rowptr))
     image.write(base, packed(a_rowptr, 4))
@@ -369,6 +372,13 @@ def special_rows(case, generator, first_row, free_b):
     ones = b_row([one, 0x40000000], random_columns(generator, 2))
     rows.append(([ones, ones, ones], [0x7F800000, 0x3F800000, 0xFF800000]))
 
+    # roundings that carry into the exponent, a product to -8 and two sums to 2, one of them a tie
+    carry_columns = random_columns(generator, 3)
+    product_carry = b_row([0xC0FEC461], carry_columns[:1])
+    first_terms = b_row([one, 0x3FC00000], carry_columns[1:])
+    second_terms = b_row([0x3F7FFFFF, 0x3EFFFFFF], carry_columns[1:])
+    rows.append(([product_carry, first_terms, second_terms], [0x3F809E93, one, one]))
+
     for offset, (b_indices, values) in enumerate(rows):
         case.add_a_row(first_row + offset, b_indices, values)
     return len(rows), free_b
@@ -398,7 +408,7 @@ def random_case(name, seed_generator, a_rows, b_rows, pool_size, a_base, b_base)
         case.b.set_row(0, [], [])
         empty_b = [0]
 
-    special_count = 6
+    special_count = 7
     special_start = generator.randrange(4, a_rows - special_count - 4)
     added, _ = special_rows(case, generator, special_start, ordinary_b)
     assert added == special_count
@@ -434,8 +444,13 @@ def build_rand(index):
         (40, 50, 48, 1, 0),
     ]
 
+    # rand2 sits in the top quarter of the memory, so addresses carry bits 19 to 21
+    starts = [0x1000, 0x1000, 0x3C0000, 0x1000]
+
     def builder(generator):
-        return random_case("rand%d" % index, generator, *settings[index])
+        case = random_case("rand%d" % index, generator, *settings[index])
+        case.memory_start = starts[index]
+        return case
     return builder
 
 

@@ -46,7 +46,7 @@ def infinity(sign):
     return (sign << 31) | 0x7F800000
 
 
-def round_exact(sign, significand, exponent, events=None):
+def round_exact(sign, significand, exponent, events=None, carry_event=None):
     """Round the exact nonzero value significand * 2**exponent to binary32.
 
     Rounding is to nearest even at 24 bits with no bound on the exponent.
@@ -63,6 +63,8 @@ def round_exact(sign, significand, exponent, events=None):
             if kept == 1 << 24:
                 kept >>= 1
                 shift += 1
+                if events is not None and carry_event:
+                    events[carry_event] += 1
         if events is not None and rest:
             events["inexact"] += 1
     else:
@@ -107,7 +109,7 @@ def fp_mul(a, b, events=None):
         if events is not None:
             events["zero_product"] += 1
         return zero(sign)
-    return round_exact(sign, sig_a * sig_b, exp_a + exp_b, events)
+    return round_exact(sign, sig_a * sig_b, exp_a + exp_b, events, "product_carry")
 
 
 def fp_add(a, b, events=None):
@@ -142,7 +144,7 @@ def fp_add(a, b, events=None):
         if events is not None:
             events["cancellation"] += 1
         return POSITIVE_ZERO
-    return round_exact(1 if total < 0 else 0, abs(total), base, events)
+    return round_exact(1 if total < 0 else 0, abs(total), base, events, "sum_carry")
 
 
 class JobError(Exception):
