@@ -123,6 +123,7 @@ module spg_tb;
   bit [63:0] case_writes [256];
   int case_write_count = 0;
   bit [31:0] summary [6];
+  bit [31:0] last_c_nnz = 0;
   bit [31:0] case_regs [1024];
   string case_name = "";
   random_source rng;
@@ -231,12 +232,15 @@ module spg_tb;
       bench_error($sformatf("%s: STATUS 0x%08h at the end of the job, expected 0x%08h", case_name, status,
                             expected_status));
     fabric.end_job();
+    // C_NNZ keeps its value through a job that ends in error
     if (expected_status != STATUS_DONE) begin
+      host.expect_read(REG_C_NNZ, last_c_nnz, {case_name, " C_NNZ after the error"});
       $display("[%t] %s: ended in error, STATUS 0x%08h", $time, case_name, status);
       return;
     end
 
     host.expect_read(REG_C_NNZ, summary[1], {case_name, " C_NNZ"});
+    last_c_nnz = summary[1];
     host.expect_read(REG_PRODUCTS, summary[2], {case_name, " PRODUCTS"});
     mismatches = fabric.check_memory(8);
     if (mismatches != 0)
@@ -266,6 +270,7 @@ module spg_tb;
   task automatic core_reset(realtime length);
     rst_n = 0;
     fabric.abandon_job();
+    last_c_nnz = 0;
     #(length);
     rst_n = 1;
     reset_released_at = $realtime;
