@@ -53,6 +53,16 @@ proc load_design {} {
   # From the clock tree on, scan enable is left free, so that hold repair also covers the shift paths.
   if {[info exists ::env(FREE_SCAN_ENABLE)]} {
     unset_case_analysis [get_ports scan_en]
+    # a level whose functional constraints give scan_en no delay has it timed here from clk, and not into the
+    # other clock domains, whose chains shift on their own clock in test
+    if {[info exists ::env(SCAN_ENABLE_DELAY_PS)]} {
+      set_input_delay $::env(SCAN_ENABLE_DELAY_PS) -clock clk [get_ports scan_en]
+      foreach clock [all_clocks] {
+        if {[get_name $clock] ne "clk"} {
+          set_false_path -from [get_ports scan_en] -to $clock
+        }
+      }
+    }
   }
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_dont_use $::env(DONT_USE)

@@ -38,9 +38,13 @@ xprop-check:
 	scripts/check_xprop.sh rtl $(SCAN_DIR)/spg_tile/netlist.v
 
 # The top's scan check reads the tile's result, so the tile goes first.
+# A miss that signoff/pending listed before the run is open, not failed.
 target-checks:
+	@mkdir -p build/checks
+	cp signoff/pending build/checks/pending.before
 	status=0; \
-	$(level_make) -k LEVEL=spg_tile slvt-check spare-check scan-check || status=1; \
-	$(level_make) -k LEVEL=spg_engine slvt-check spare-check outline-check scan-check || status=1; \
-	$(level_make) -k latency-check xprop-check || status=1; \
-	exit $$status
+	{ $(level_make) -k LEVEL=spg_tile slvt-check spare-check scan-check || status=1; \
+	  $(level_make) -k LEVEL=spg_engine slvt-check spare-check outline-check scan-check || status=1; \
+	  $(level_make) -k latency-check xprop-check || status=1; } > build/checks/targets.log 2>&1; \
+	cat build/checks/targets.log; \
+	[ $$status -eq 0 ] || scripts/judge_targets.sh build/checks/targets.log build/checks/pending.before

@@ -44,6 +44,12 @@ export MAX_ROUTING_LAYER := M7
 # spares and scan
 export SPARE_AREA_PCT := 2
 export SPARE_PITCH := 56
+# the top's logic grows by about 41% from the spare stage to the routed layout
+export SPARE_GROWTH := 1.5
+
+# timing
+# scan_en has no delay in the func constraints, where case analysis holds it
+export SCAN_ENABLE_DELAY_PS := 0
 export SCAN_CHAINS := 4
 export SCAN_FIRST_PORT := 16
 export SCAN_STITCHED := 1

@@ -62,14 +62,14 @@ foreach tile $tiles {
 set tile_top [expr {$core_y0 + $tile_height}]
 set bank_y [expr {$tile_top + $::env(BANK_CHANNEL)}]
 
-# RAMs stacked down from the north edge. each abuts the one above, since a gap between them would leave a
-# sliver that no cell can use, and the RAM heights are whole M4 pitches.
+# RAMs stacked down from the north edge, two M4 pitches apart. where they abut, the wire into the lowest
+# read-data pin of the upper RAM passes within M4 spacing of the lower RAM's obstruction.
 proc stack {master_name x orientation} {
   lassign [size_of $master_name] width height
   set top [expr {$::core_y1 - $::env(PIN_EDGE_GAP)}]
   foreach ram [instances_of $master_name] {
     place $ram $x [expr {$top - $height}] $orientation $::site
-    set top [microns [[$ram getBBox] yMin]]
+    set top [expr {[microns [[$ram getBBox] yMin]] - 2 * $::track}]
   }
   return $width
 }
