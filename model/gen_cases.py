@@ -379,6 +379,11 @@ def special_rows(case, generator, first_row, free_b):
     second_terms = b_row([0x3F7FFFFF, 0x3EFFFFFF], carry_columns[1:])
     rows.append(([product_carry, first_terms, second_terms], [0x3F809E93, one, one]))
 
+    # products just above the smallest normal, in consecutive rows so that every tile and lane adds some
+    lowest_columns = random_columns(generator, 16)
+    lowest = b_row([(k & 1) << 31 | 0x00800000 | generator.getrandbits(23) for k in range(16)], lowest_columns)
+    rows.extend([([lowest], [one])] * 8)
+
     for offset, (b_indices, values) in enumerate(rows):
         case.add_a_row(first_row + offset, b_indices, values)
     return len(rows), free_b
@@ -408,7 +413,7 @@ def random_case(name, seed_generator, a_rows, b_rows, pool_size, a_base, b_base)
         case.b.set_row(0, [], [])
         empty_b = [0]
 
-    special_count = 7
+    special_count = 15
     special_start = generator.randrange(4, a_rows - special_count - 4)
     added, _ = special_rows(case, generator, special_start, ordinary_b)
     assert added == special_count
