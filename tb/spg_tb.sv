@@ -438,6 +438,7 @@ module spg_tb;
 
   task automatic run_errors();
     traffic_t traffic;
+    int last_burst;
 
     // read error response in mid-burst, half way through the job
     run_case("rand1", traffic_ordinary());
@@ -454,7 +455,14 @@ module spg_tb;
     traffic.write_error_resp = RESP_DECERR;
     run_injected("rand2", traffic, 2);
 
+    // write error on the last burst, when the job has finished but for its responses
+    run_case("rand2", traffic_ideal(16));
+    last_burst = fabric.write_bursts - 1;
     run_case("rand3", traffic_ordinary());
+    traffic = traffic_ideal(16);
+    traffic.write_error_burst = last_burst;
+    traffic.write_error_resp = RESP_SLVERR;
+    run_injected("rand2", traffic, 2);
 
     // errors found in the data, in mid-job
     run_case("err_long_brow", traffic_ordinary());
