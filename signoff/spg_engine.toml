@@ -5,11 +5,13 @@ patience = 3
 
 [vars]
 stage = "final"
+build = "build"
+tile = "build/spg_tile"
 
 [files]
-synth = "build/spg_engine/synth.v"
-def = "build/spg_engine/$stage.def"
-gds = "build/spg_engine/final.gds"
+synth = "$build/spg_engine/synth.v"
+def = "$build/spg_engine/$stage.def"
+gds = "$build/spg_engine/final.gds"
 
 [[mode]]
 name = "func"
@@ -48,9 +50,9 @@ model = ["rtl/models/fakeram_256x64.v"]
 
 [[macro]]
 name = "spg_tile"
-lef = "build/spg_tile/abstract/spg_tile.lef"
-gds = "build/spg_tile/final.gds"
-lib = { slow = "build/spg_tile/abstract/spg_tile_SS.lib", typical = "build/spg_tile/abstract/spg_tile_TT.lib", fast = "build/spg_tile/abstract/spg_tile_FF.lib" }
+lef = "$tile/abstract/spg_tile.lef"
+gds = "$tile/final.gds"
+lib = { slow = "$tile/abstract/spg_tile_SS.lib", typical = "$tile/abstract/spg_tile_TT.lib", fast = "$tile/abstract/spg_tile_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -5,11 +5,12 @@ patience = 3
 
 [vars]
 stage = "final"
+build = "build"
 
 [files]
-synth = "build/spg_tile/synth.v"
-def = "build/spg_tile/$stage.def"
-gds = "build/spg_tile/final.gds"
+synth = "$build/spg_tile/synth.v"
+def = "$build/spg_tile/$stage.def"
+gds = "$build/spg_tile/final.gds"
 
 [[mode]]
 name = "func"
