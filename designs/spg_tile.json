@@ -89,7 +89,10 @@
   "model": "model/spg_model.py",
   "macros": [
     "fakeregfile_128x64",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeram7_256x32",
+    "fakeram7_64x256"
   ],
   "platform": "asap7",
   "flow": {
