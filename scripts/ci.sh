@@ -34,7 +34,7 @@ step cases make cases-check
 step designs make designs-check
 
 # the function checks take eight cores beside the flow's four
-step signoff-engine signoff run signoff/spg_engine.toml --only lock,design,bench,mutants --out build/signoff/ci_engine -j 8 &
+step signoff-engine signoff run signoff/spg_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_engine -j 8 &
 function_checks=$!
 step signoff-tile signoff run signoff/spg_tile.toml --only lock,design --out build/signoff/ci_tile
 step flow make ci-flow
