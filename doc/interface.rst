@@ -134,7 +134,8 @@ HI holds bits 39:32 in its bits 7:0.
        ended in error, the lowest cause when two are found in one core cycle (1 an AXI read error
        response, 2 an AXI write error response, 3 a B row longer than 1,024 entries, 4 a B row index not
        below ``B_ROWS``). Writing 1 to bit 1 or 2 clears it, and clearing ``error`` clears ``cause``.
-       ``C_NNZ`` and ``PRODUCTS`` are not defined after a job that ends in error.
+       ``C_NNZ`` keeps the count of the last job that ended without error, and ``PRODUCTS`` is not defined
+       after a job that ends in error.
    * - 0x010, 0x014
      - ``A_ROWPTR_LO``, ``_HI``
      - RW
