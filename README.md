@@ -1,0 +1,82 @@
+# Okushiri-SPG
+
+Okushiri-SPG is the sparse matrix-multiply (SpGEMM) engine of a direct-solver accelerator. It computes
+C = A x B for FP32 matrices in CSR form, one 1,024-column panel of B a job, by Gustavson's method: a
+symbolic phase builds each C row's column bitmap and counts it, and a numeric phase adds every product
+into its slot, so C leaves the engine compacted and in column order, bit-exact against the reference
+model. The engine is a top level (`spg_engine`: AXI4 read and write masters, register port, dispatcher,
+B-panel cache, 4x8 crossbar, allocator and write merge, 12 SRAMs) and one tile partition (`spg_tile`:
+symbolic unit, four multiply lanes, issue check, drain, 10 SRAMs) hardened once and placed four times,
+in ASAP7 at 1.11 GHz.
+
+![tile after placement](doc/images/spg_tile_placed.png)
+
+## Status
+
+The engine is **not signed off**. The tile has been through a whole sign-off run, and the top through
+every check but the function group; what is open stands in `signoff/pending`. RTL freeze is declared at
+commit 3553715: since then an RTL change needs a reason from a report, a review or a failing test. The
+figures below come from the commits that the table names.
+
+| target | specification | measured | commit and run |
+|---|---|---|---|
+| core clock, setup at SS (0.63 V, 100 C) | 900 ps, 27 ps uncertainty, 5% OCV | tile +31.6 ps (sign-off); top +14.1 ps (router's extraction) | tile b7850a7, sign-off; top 8c23dd1, flow |
+| hold at FF | 8 ps uncertainty | tile +8.5 ps (sign-off); top +10.2 ps (flow) | as above |
+| throughput | at least 950 products a lane per 1,000 cycles | 972 (`+test=workload`) | 7a9450f, sign-off bench |
+| size | about 320,000 placed cells, 52 SRAMs | 372,871 placed cells at `LANES` = 2, 52 SRAMs | run record Sizing: LANES |
+| tile utilization | 62% | 62.0% placed, 64.3% with the cells added by routing | 953e602, run record Tile route 1 |
+| top outline, channels | about 2.2:1, at most 12 um | 699.0 x 317.8 um (2.199:1), 10.69 um | 953e602, run record Top route 1 |
+| SLVT share | at most 32% of cells | tile 0.5%, top 2.8% | tile 953e602, top 8c23dd1 |
+| routing layers | tile M1 to M6, top to M7 | tile passes sign-off's routing check; top routed to M7 | b7850a7, 8c23dd1 |
+| static IR drop | tile 1.0%, top 2.0% | tile 0.68% (sign-off); top not yet measured | b7850a7 |
+| spare cells | 3% of tile cell area, 2% at the top, one group within 40 um | tile 3.25%, 20.4 um; top 2.41%, 32.7 um | tile 953e602, top 8c23dd1 |
+| spare tile pins | four, with a spare flop beside each | four, flops 1.8 to 1.9 um away | target checks |
+| B-request latency | at most 7 cycles | 6 cycles uncontended | latency check, 326ebe3 |
+| DRC and LVS | no class of error beyond a stock block's | tile passes both; top not yet run | b7850a7 |
+| sign-off verdict | SIGNOFF PASS at every level | tile and top open | see Sign-off below |
+
+## Documents
+
+| document | contents |
+|---|---|
+| [doc/plan.rst](doc/plan.rst) | the specification: units, data flow, pipeline, memories, budgets, floorplan and clocking |
+| [doc/interface.rst](doc/interface.rst) | ports, registers, data in memory and every outcome where requests meet |
+| [doc/design_review.rst](doc/design_review.rst) | the review table: failing cases, fixes and the tests that cover them |
+| [doc/integration.rst](doc/integration.rst) | what chip integration must provide and receives |
+| [runs/README.rst](runs/README.rst) | the table of layout runs and the record of each run that decided something |
+| [tools/README.rst](tools/README.rst) | which tool runs each step, and their versions |
+
+## Building and testing
+
+The test command is `make ci`, which `.ci/run` calls after installing the Debian packages it needs. It
+checks the reference model and the generated cases, runs the sign-off command's lock, design, bench and
+mutant checks on the engine, takes both levels through the flow at full size, and runs the early
+sign-off of each level on its placed layout. It ends with a line `N passed, N failed`.
+
+| command | what it does |
+|---|---|
+| `make ci` | the checks of a landing, as above |
+| `make LEVEL=spg_tile place` (or `spg_engine`, and `floorplan`, `cts`, `route`) | one level through a stage; each stage's database is kept in `build/<level>/` and redone only when its inputs change |
+| `make LEVEL=spg_tile abstract` | the tile's LEF and Liberty views for the top |
+| `make cases` | the test cases in `tests/cases/`, from `model/gen_cases.py` |
+
+The project needs the tools that `tools/README.rst` lists, the ASAP7 platform of OpenROAD-flow-scripts
+in `$FLOW_HOME`, Verilator, OpenROAD, KLayout, Python 3, and the machine's sign-off command `signoff`,
+which is the project's sign-off: only its verdict SIGNOFF PASS signs a level off. `build/` is made by the
+flow and is never committed.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | the RTL: `spg_pkg.sv`, `tile/`, `top/`, wrappers in `lib/` and the SRAM models in `models/` |
+| `tb/` | the self-checking engine testbench |
+| `model/` | the reference model, its self-test and the case generator |
+| `tests/cases/` | generated test cases and the inputs that show each own check failing |
+| `constraints/` | the SDC of each level and mode |
+| `flow/` | one script a stage, and each level's settings and floorplan |
+| `scripts/`, `mk/` | the project's own checks and their make rules |
+| `signoff/` | the sign-off configurations, the locked limits and the list of open items (`pending`) |
+| `designs/` | the design descriptions that sign-off reads |
+| `tools/` | everything that names the implementation tools |
+| `runs/` | the run table and run records |
