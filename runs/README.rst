@@ -20,6 +20,17 @@ record of each run that decided something is in the file the last column names.
      - DRC
      - size (standard cells, or their area)
      - record
+   * - tile sign-off 2
+     - b7850a7
+     - spg_tile
+     - sign-off, whole run
+     - +31.6
+     - 0
+     - +8.5
+     - not reported
+     - 0
+     - 11,512 um2
+     - the run record Sign-off 1
    * - top route 1c
      - 953e602
      - spg_engine
