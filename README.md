@@ -9,31 +9,34 @@ B-panel cache, 4x8 crossbar, allocator and write merge, 12 SRAMs) and one tile p
 symbolic unit, four multiply lanes, issue check, drain, 10 SRAMs) hardened once and placed four times,
 in ASAP7 at 1.11 GHz.
 
-![tile after placement](doc/images/spg_tile_placed.png)
+![the engine after routing: the spine's placement density above the four tiles](doc/images/spg_engine_routed.png)
 
 ## Status
 
-The engine is **not signed off**. The tile has been through a whole sign-off run, and the top through
-every check but the function group; what is open stands in `signoff/pending`. RTL freeze is declared at
+The engine is **not signed off**. The tile's whole sign-off run passed 26 checks and failed the design
+check on a list of the design description, which has been mended since, and the top has passed every
+layout, timing and deck check run on it so far but not yet had its function group (gate simulation, power
+and IR drop) run at its level. What is open stands in `signoff/pending`, and the run record Sign-off 1 gives
+the details. RTL freeze is declared at
 commit 3553715: since then an RTL change needs a reason from a report, a review or a failing test. The
 figures below come from the commits that the table names.
 
 | target | specification | measured | commit and run |
 |---|---|---|---|
-| core clock, setup at SS (0.63 V, 100 C) | 900 ps, 27 ps uncertainty, 5% OCV | tile +31.6 ps (sign-off); top +14.1 ps (router's extraction) | tile b7850a7, sign-off; top 8c23dd1, flow |
-| hold at FF | 8 ps uncertainty | tile +8.5 ps (sign-off); top +10.2 ps (flow) | as above |
+| core clock, setup at SS (0.63 V, 100 C) | 900 ps, 27 ps uncertainty, 5% OCV | tile +31.6 ps, top passes (sign-off, both modes) | tile b7850a7, top 8c23dd1 |
+| hold at FF | 8 ps uncertainty | tile +8.5 ps, top passes (sign-off) | as above |
 | throughput | at least 950 products a lane per 1,000 cycles | 972 (`+test=workload`) | 7a9450f, sign-off bench |
 | size | about 320,000 placed cells, 52 SRAMs | 372,871 placed cells at `LANES` = 2, 52 SRAMs | run record Sizing: LANES |
 | tile utilization | 62% | 62.0% placed, 64.3% with the cells added by routing | 953e602, run record Tile route 1 |
 | top outline, channels | about 2.2:1, at most 12 um | 699.0 x 317.8 um (2.199:1), 10.69 um | 953e602, run record Top route 1 |
 | SLVT share | at most 32% of cells | tile 0.5%, top 2.8% | tile 953e602, top 8c23dd1 |
-| routing layers | tile M1 to M6, top to M7 | tile passes sign-off's routing check; top routed to M7 | b7850a7, 8c23dd1 |
+| routing layers | tile M1 to M6, top to M7 | signals on M2 to M6 and M2 to M7 | layout check in CI |
 | static IR drop | tile 1.0%, top 2.0% | tile 0.68% (sign-off); top not yet measured | b7850a7 |
 | spare cells | 3% of tile cell area, 2% at the top, one group within 40 um | tile 3.25%, 20.4 um; top 2.41%, 32.7 um | tile 953e602, top 8c23dd1 |
 | spare tile pins | four, with a spare flop beside each | four, flops 1.8 to 1.9 um away | target checks |
 | B-request latency | at most 7 cycles | 6 cycles uncontended | latency check, 326ebe3 |
-| DRC and LVS | no class of error beyond a stock block's | tile passes both; top not yet run | b7850a7 |
-| sign-off verdict | SIGNOFF PASS at every level | tile and top open | see Sign-off below |
+| DRC and LVS | no class of error beyond a stock block's | tile passes both; top passes LVS, DRC in progress | tile b7850a7, top 8c23dd1 |
+| sign-off verdict | SIGNOFF PASS at every level | tile SIGNOFF FAIL on the design check alone, top not yet run whole | run record Sign-off 1 |
 
 ## Documents
 
@@ -80,3 +83,16 @@ flow and is never committed.
 | `designs/` | the design descriptions that sign-off reads |
 | `tools/` | everything that names the implementation tools |
 | `runs/` | the run table and run records |
+
+## Open items
+
+- A whole sign-off run of each level on one commit, the top's gate simulation, power and IR drop, and the
+  flat timing of the routed top with its tiles (the flat timing so far used the top's global-route
+  estimates).
+- The stepping-B arbitration trial was made at four lanes. At two lanes it must be repeated, and the grant
+  buffers that it asks of the RTL are not in.
+- The top synthesizes to 72,615 cells against its estimate of 32,000, so the engine places 372,871 cells
+  against about 320,000.
+- The locked planned sizes are twice the requirement's estimates (a row in `signoff/pending`).
+
+`runs/signoff.csv` is written by `signoff run --record` and holds the figures of the last recorded run.
