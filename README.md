@@ -35,7 +35,7 @@ figures below come from the commits that the table names.
 | spare cells | 3% of tile cell area, 2% at the top, one group within 40 um | tile 3.25%, 20.4 um; top 2.41%, 32.7 um | tile 953e602, top 8c23dd1 |
 | spare tile pins | four, with a spare flop beside each | four, flops 1.8 to 1.9 um away | target checks |
 | B-request latency | at most 7 cycles | 6 cycles uncontended | latency check, 326ebe3 |
-| DRC and LVS | no class of error beyond a stock block's | tile passes both; top passes LVS, DRC in progress | tile b7850a7, top 8c23dd1 |
+| DRC and LVS | no class of error beyond a stock block's | tile passes both; top passes LVS, and its DRC run (448 windows) did not finish | tile b7850a7, top 8c23dd1 |
 | sign-off verdict | SIGNOFF PASS at every level | tile SIGNOFF FAIL on the design check alone, top not yet run whole | run record Sign-off 1 |
 
 ## Documents
