@@ -3,6 +3,7 @@
   "files": [
     "rtl/spg_pkg.sv",
     "rtl/lib/spg_clock_gate.sv",
+    "rtl/lib/spg_keep_buffer.sv",
     "rtl/lib/spg_reset_sync.sv",
     "rtl/lib/spg_rowbuf_ram.sv",
     "rtl/lib/spg_sram_256x128.sv",

@@ -23,7 +23,7 @@ mkdir -p "$work"
 sources="$rtl/spg_pkg.sv $(ls $rtl/lib/*.sv $rtl/tile/*.sv $rtl/top/*.sv) $rtl/spg_engine.sv $(ls $rtl/models/*.v)"
 verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
   --top-module latency_harness --build-jobs "$threads" -CFLAGS -O0 -Mdir "$work/obj" -o latency_sim \
-  $sources tests/checks/icg_cell.v tests/checks/latency_probe.sv tests/checks/latency_harness.sv > "$work/build.log" 2>&1 \
+  $sources tests/checks/cell_models.v tests/checks/latency_probe.sv tests/checks/latency_harness.sv > "$work/build.log" 2>&1 \
   || fail "the harness did not build, see $work/build.log"
 "$work/obj/latency_sim" +case="$case_dir" > "$work/run.log" 2>&1 || fail "the run stopped, see $work/run.log"
 grep '^job status\|^tile ' "$work/run.log"

@@ -50,7 +50,7 @@ result() {
 mkdir -p $work
 echo "note: idle inputs and one seed of RAM contents only, data outputs are not checked, the tile netlist has no clock tree"
 check spg_engine_xprop rtl xprop_harness 7 "$rtl/spg_pkg.sv" $(ls $rtl/lib/*.sv $rtl/tile/*.sv $rtl/top/*.sv) \
-  "$rtl/spg_engine.sv" $(ls $rtl/models/*.v) tests/checks/icg_cell.v tests/checks/xprop_monitor.sv tests/checks/xprop_harness.sv
+  "$rtl/spg_engine.sv" $(ls $rtl/models/*.v) tests/checks/cell_models.v tests/checks/xprop_monitor.sv tests/checks/xprop_harness.sv
 
 if [ -n "$tile_netlist" ]; then
   scripts/kit_cells.sh $work/cells tables || result spg_tile_xprop 1 "no cell models under $PLATFORM_DIR"

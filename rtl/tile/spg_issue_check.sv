@@ -172,22 +172,31 @@ module spg_issue_check
   // arbitration for the adders, lower lane first
   // the requests and the lane-pair comparisons are kept as nets, and the stall is formed from them rather
   // than from the grants, so that a later metal-only change of the priority finds them and leaves the stall
+  // each grant leaves through a kit buffer, so that the change moves only the buffer's input
   (* keep *) logic [LANES*LANES-1:0] pipe_differs;
+  logic [LANES-1:0]                  grant_fixed;
   logic                              conflict;
 
   always_comb begin
     pipe_differs = '0;
     conflict = 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
-      grant[lane] = request[lane];
+      grant_fixed[lane] = request[lane];
       for (int lower = 0; lower < lane; lower++) begin
         pipe_differs[lower*LANES+lane] = pipe_of[lower] != pipe_of[lane];
         if (request[lower] && !pipe_differs[lower*LANES+lane]) begin
-          grant[lane] = 1'b0;
+          grant_fixed[lane] = 1'b0;
           conflict = conflict || request[lane];
         end
       end
     end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_grant
+    spg_keep_buffer u_grant (
+      .a (grant_fixed[lane]),
+      .y (grant[lane])
+    );
   end
 
   assign stall = |(pending & ~request) || conflict || hold_row_end;

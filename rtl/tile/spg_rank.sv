@@ -480,7 +480,21 @@ module spg_rank
 
   assign slot_valid = slot_count != '0;
 
+  // a product whose column has no bitmap bit enters the slot queue, and a metal-only change can take this
+  // from the kit buffer's output for a sticky flag
+  logic column_missing;
+  logic column_missing_buffered;
+
+  assign column_missing = stage2_valid && |(stage2_exist & ~stage2_has);
+
+  spg_keep_buffer u_column_missing (
+    .a (column_missing),
+    .y (column_missing_buffered)
+  );
+
+  // the buffered condition is read here only so that synthesis keeps the buffer, which it drops when
+  // unloaded, and it never changes busy because it implies stage2_valid
   assign busy = next_state != NEXT_EMPTY || active_valid || ram_rows != '0 || writing
-                || stage0_valid || stage1_valid || stage2_valid || slot_valid;
+                || stage0_valid || stage1_valid || stage2_valid || slot_valid || column_missing_buffered;
 
 endmodule

@@ -9,3 +9,10 @@ module ICGx1_ASAP7_75t_L (GCLK, ENA, SE, CLK);
 
   assign GCLK = CLK & enable_latched;
 endmodule
+
+module BUFx4_ASAP7_75t_L (Y, A);
+  output Y;
+  input A;
+
+  assign Y = A;
+endmodule
