@@ -1,6 +1,11 @@
 source $::env(FLOW_DIR)/common.tcl
 load_design
 
+# nets and cells that a later metal-only change reconnects
+if {[file exists $::env(LEVEL_DIR)/keep.tcl]} {
+  source $::env(LEVEL_DIR)/keep.tcl
+}
+
 # a level may derive its outline from its contents instead of fixed settings
 set die_area $::env(DIE_AREA)
 set core_area $::env(CORE_AREA)

@@ -4,9 +4,10 @@ set region [$block findRegion issue_check]
 set box [lindex [$region getBoundaries] 0]
 set centre_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}]
 set centre_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]
+# The two-lane rotating priority maps onto 4 INVx4, 4 NOR2x2, 1 NAND2x2, 3 AOI22x1 and one flop, and the
+# group holds about half as many again.
 set members [spare_group spare_issue_0 $centre_x $centre_y {
-  NAND2x2_ASAP7_75t_SL 3 NOR2x2_ASAP7_75t_SL 3 AOI22x1_ASAP7_75t_SL 2 OAI22x1_ASAP7_75t_SL 2
-  AO222x2_ASAP7_75t_SL 1 AO22x2_ASAP7_75t_SL 2 INVx4_ASAP7_75t_SL 2 BUFx4_ASAP7_75t_SL 2 SDFHx1_ASAP7_75t_L 2
+  INVx4_ASAP7_75t_SL 6 NOR2x2_ASAP7_75t_SL 6 NAND2x2_ASAP7_75t_SL 2 AOI22x1_ASAP7_75t_SL 5 SDFHx1_ASAP7_75t_L 2
 }]
 foreach inst $members {
   $region addInst $inst
