@@ -47,11 +47,6 @@ proc load_design {} {
   read_sdc $::env(SDC_FUNC)
   if {[info exists ::clock_tree_built]} {
     set_propagated_clock [all_clocks]
-    # The port budgets' reference register is picked from the tree's arrivals, which a first read cannot see
-    # before its clocks are propagated, so the budgets would count from the clock edge. A second read puts
-    # them where sign-off has them.
-    read_sdc $::env(SDC_FUNC)
-    set_propagated_clock [all_clocks]
   }
   set_block_insertion
 
