@@ -2,60 +2,95 @@ source $::env(FLOW_DIR)/common.tcl
 load_design
 
 set block [ord::get_db_block]
+set unit [[ord::get_db_tech] getDbUnitsPerMicron]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-proc kept_net {name} {
-  set net [$::block findNet $name]
-  if {$net eq "NULL"} {
-    error "no net $name: the issue check must keep its request, bank comparison and grant nets"
+proc sorted_by_name {objects} {
+  lmap pair [lsort -dictionary -index 0 [lmap object $objects { list [$object getName] $object }]] {
+    lindex $pair 1
   }
-  return $net
 }
 
-proc driver {net} {
+# kept nets and grant buffers of stepping A
+set requests [sorted_by_name [lmap net [get_nets -quiet {u_issue_check.request[*]}] { sta::sta_to_db_net $net }]]
+set comparisons [lmap net [get_nets -quiet {u_issue_check.pipe_differs[*]}] { sta::sta_to_db_net $net }]
+set grant_buffers [sorted_by_name [lmap cell [get_cells -quiet {u_issue_check.g_grant[*].u_grant.u_buffer}] {
+  sta::sta_to_db_inst $cell
+}]]
+if {[llength $requests] != 2 || [llength $comparisons] != 1 || [llength $grant_buffers] != 2} {
+  error "expected two kept requests, one lane-pair comparison and two grant buffers, found\
+    [llength $requests], [llength $comparisons] and [llength $grant_buffers]"
+}
+foreach buffer $grant_buffers {
+  if {![string match BUF* [[$buffer getMaster] getName]]} {
+    error "[$buffer getName] is a [[$buffer getMaster] getName], not a kept buffer"
+  }
+}
+set signal [dict create request0 [lindex $requests 0] request1 [lindex $requests 1] differs [lindex $comparisons 0]]
+
+# spare cells of the issue-check group, by master
+set spares [dict create]
+set group_cells [lsearch -all -inline -glob [lmap inst [$block getInsts] { list [$inst getName] $inst }] {spare_issue_0_cell*}]
+foreach inst [sorted_by_name [lmap entry $group_cells { lindex $entry 1 }]] {
+  dict lappend spares [[$inst getMaster] getName] $inst
+}
+if {![dict size $spares]} {
+  error "no spare cells spare_issue_0_cell*"
+}
+set group_x 0.0
+set group_y 0.0
+dict for {master cells} $spares {
+  foreach inst $cells {
+    lassign [$inst getLocation] x y
+    set group_x [expr {$group_x + double($x) / $unit}]
+    set group_y [expr {$group_y + double($y) / $unit}]
+  }
+}
+set group_count [llength [concat {*}[dict values $spares]]]
+set group_x [expr {$group_x / $group_count}]
+set group_y [expr {$group_y / $group_count}]
+
+# The core reset leaves the register u_ports.core_rst_n on its inverted output and fans out through
+# buffers and inverters. The pointer takes the copy of the active-high reset that is driven nearest the
+# group, because the register itself sits at the north edge.
+set reset_register [get_cells -quiet {u_ports.core_rst_n*}]
+if {[llength $reset_register] != 1} {
+  error "no single core reset register u_ports.core_rst_n"
+}
+set reset_root [[[sta::sta_to_db_inst $reset_register] findITerm QN] getNet]
+set reset_net $reset_root
+set reset_distance inf
+set visit [list [list $reset_root 0]]
+set seen [dict create]
+while {[llength $visit]} {
+  set visit [lassign $visit entry]
+  lassign $entry net inverted
+  if {[dict exists $seen [$net getName]]} continue
+  dict set seen [$net getName] 1
   foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
     if {[$iterm isOutputSignal]} {
-      return $iterm
+      if {!$inverted} {
+        lassign [$inst getLocation] x y
+        set distance [expr {hypot(double($x) / $unit - $group_x, double($y) / $unit - $group_y)}]
+        if {$distance < $reset_distance} {
+          set reset_net $net
+          set reset_distance $distance
+        }
+      }
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV)} $master kind]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL"} {
+      lappend visit [list $output [expr {$kind eq "INV" ? !$inverted : $inverted}]]
     }
   }
-  error "net [$net getName] has no driver"
 }
-
-# nets of the arbitration
-set signal [dict create]
-set grant_buffers {}
-for {set lane 0} {$lane < 4} {incr lane} {
-  dict set signal request$lane [kept_net "u_issue_check.request\[$lane\]"]
-  for {set higher [expr {$lane + 1}]} {$higher < 4} {incr higher} {
-    dict set signal differs$lane$higher [kept_net "u_issue_check.bank_differs\[[expr {$lane * 4 + $higher}]\]"]
-  }
-  set buffer [[driver [kept_net "grant\[$lane\]"]] getInst]
-  if {![string match BUF* [[$buffer getMaster] getName]]} {
-    error "grant\[$lane\] is driven by [$buffer getName], not by its kept buffer"
-  }
-  lappend grant_buffers $buffer
-}
-
-# spare cells of the issue-check group, by master, and the core reset register
-set spare_names [dict create]
-set reset_register NULL
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match spare_issue_0_cell* $name]} {
-    dict lappend spare_names [[$inst getMaster] getName] $name
-  } elseif {[string match {u_ports.core_rst_n*} $name]} {
-    set reset_register $inst
-  }
-}
-set spares [dict map {master names} $spare_names {
-  lmap name [lsort -dictionary $names] { $block findInst $name }
-}]
-if {$reset_register eq "NULL"} {
-  error "no core reset register u_ports.core_rst_n"
-}
-# the register holds core_rst_n, so its inverted output is the active-high reset
-dict set signal reset [[$reset_register findITerm QN] getNet]
+dict set signal reset $reset_net
+puts [format "reset taken from %s, driven %.1f um from the group" [$reset_net getName] $reset_distance]
 
 proc take_spare {master} {
   set cells {}
@@ -72,8 +107,8 @@ proc take_spare {master} {
 set touched {}
 set protected {}
 
-# Spare cells, their tie net and the kept nets carry dont_touch, which the odb edits refuse, so each flag
-# is cleared for the edit and set again at the end.
+# Spare cells, their tie net and the kept nets carry dont_touch, which the database edits refuse, so each
+# flag is cleared for the edit and set again at the end.
 proc unprotect {args} {
   foreach object $args {
     if {$object ne "NULL" && [$object isDoNotTouch]} {
@@ -88,12 +123,12 @@ proc reconnect {iterm net} {
   unprotect [$iterm getInst] $old $net
   if {$old ne "NULL"} {
     $iterm disconnect
-    if {[lsearch -exact $::touched $old] < 0} {
+    if {$old ni $::touched} {
       lappend ::touched $old
     }
   }
   $iterm connect $net
-  if {[lsearch -exact $::touched $net] < 0} {
+  if {$net ni $::touched} {
     lappend ::touched $net
   }
 }
@@ -103,9 +138,7 @@ set kind {
   INV {INVx4_ASAP7_75t_SL {A}}
   NAND2 {NAND2x2_ASAP7_75t_SL {A B}}
   NOR2 {NOR2x2_ASAP7_75t_SL {A B}}
-  AO22 {AO22x2_ASAP7_75t_SL {A1 A2 B1 B2}}
   AOI22 {AOI22x1_ASAP7_75t_SL {A1 A2 B1 B2}}
-  AO222 {AO222x2_ASAP7_75t_SL {A1 A2 B1 B2 C1 C2}}
 }
 
 # one spare gate, its inputs on the named signals and its output a new signal
@@ -116,71 +149,46 @@ proc gate {type inputs output} {
     reconnect [$inst findITerm $pin] [dict get $::signal $input]
   }
   dict set ::signal $output [[$inst findITerm Y] getNet]
-  puts [format "%-10s %-22s %s" $output $master [$inst getName]]
+  puts [format "%-12s %-22s %s" $output $master [$inst getName]]
 }
 
 global_route -start_incremental
 
-# priority pointer flops, Gray coded
-set code_registers [list [take_spare SDFHx1_ASAP7_75t_L] [take_spare SDFHx1_ASAP7_75t_L]]
-foreach register $code_registers bit {0 1} {
-  dict set signal code${bit}_n [[$register findITerm QN] getNet]
+# priority pointer, high when lane 1 comes first
+set pointer_flop [take_spare SDFHx1_ASAP7_75t_L]
+set pointer_clock [[$pointer_flop findITerm CLK] getNet]
+if {$pointer_clock eq "NULL" || ![string match clknet* [$pointer_clock getName]]} {
+  error "the pointer flop [$pointer_flop getName] is not on a clock leaf"
 }
-gate INV {code0_n} code0
-gate INV {code1_n} code1
+puts "pointer flop [$pointer_flop getName] on [$pointer_clock getName]"
+dict set signal pointer_n [[$pointer_flop findITerm QN] getNet]
+gate INV {pointer_n} pointer
 
-# the lane with the priority, and its complement
-gate NOR2 {code1 code0} first0
-gate NOR2 {code1 code0_n} first1
-gate NOR2 {code1_n code0_n} first2
-gate NOR2 {code1_n code0} first3
-gate NAND2 {code1_n code0_n} later0
-gate NAND2 {code1_n code0} later1
-gate NAND2 {code1 code0} later2
-gate NAND2 {code1 code0_n} later3
-
-# For each lane, the three other lanes with the complement of the pointer decode under which that lane
-# comes first. A term is high when the other lane shares the bank and comes first.
-set precedence {
-  0 {1 later1 2 code0_n 3 first0}
-  1 {0 first1 2 later2 3 code1_n}
-  2 {0 code0 1 first2 3 later3}
-  3 {0 later0 1 code1 2 first3}
-}
-dict for {lane others} $precedence {
-  set inputs {}
-  foreach {other complement} $others {
-    set pair [join [lsort -integer [list $lane $other]] ""]
-    gate NOR2 [list differs$pair $complement] before$other$lane
-    lappend inputs request$other before$other$lane
-  }
-  gate AO222 $inputs blocked$lane
-}
+# a lane loses its adder to the other lane when both name it and the other comes first
+gate NOR2 {pointer_n differs} lane1_ahead
+gate NOR2 {pointer differs} lane0_ahead
+gate INV {request0} request0_n
+gate INV {request1} request1_n
+gate AOI22 {request0_n request0_n request1 lane1_ahead} grant0
+gate AOI22 {request1_n request1_n request0 lane0_ahead} grant1
 
 # the new grants drive the kept grant buffers in place of the fixed-priority grants
-foreach buffer $grant_buffers lane {0 1 2 3} {
-  gate INV [list request$lane] request${lane}_n
-  gate NOR2 [list request${lane}_n blocked$lane] grant$lane
+foreach buffer $grant_buffers lane {0 1} {
   reconnect [$buffer findITerm A] [dict get $signal grant$lane]
 }
 
-# the pointer steps in every cycle in which a requesting lane loses its bank
-gate AO22 {request0 blocked0 request1 blocked1} lost01
-gate AO22 {request2 blocked2 request3 blocked3} lost23
-gate NOR2 {lost01 lost23} conflict_n
-gate INV {conflict_n} conflict
-gate AOI22 {conflict code1_n conflict_n code0} next0_n
-gate AOI22 {conflict code0 conflict_n code1} next1_n
-foreach register $code_registers bit {0 1} {
-  gate NOR2 [list reset next${bit}_n] next$bit
-  reconnect [$register findITerm D] [dict get $signal next$bit]
-}
+# the pointer turns over after every cycle in which both lanes request one adder
+gate NAND2 {request0 request1} both_n
+gate NOR2 {both_n differs} conflict
+gate INV {conflict} conflict_n
+gate AOI22 {conflict pointer_n conflict_n pointer} next_n
+gate NOR2 {reset next_n} next
+reconnect [$pointer_flop findITerm D] [dict get $signal next]
 
-# the register of the changed RTL that each pointer flop holds, for the equivalence check
+# the register of the changed RTL that the pointer flop holds, for the equivalence check (synthesis names a
+# one-bit register without its index)
 set stream [open [file join [file dirname $::env(OUT_DB)] registers.txt] w]
-foreach register $code_registers bit {0 1} {
-  puts $stream "[$register getName] u_issue_check.priority_code\[$bit\]"
-}
+puts $stream "[$pointer_flop getName] u_issue_check.priority_lane"
 close $stream
 
 foreach object $protected {

@@ -35,17 +35,16 @@ foreach corner {SS FF} {
 section "SS issue check worst path"
 report_checks -from $issue_start -path_delay max -corner SS -fields {fanout cap slew} -digits 1 >> $report
 
-# paths through the grant nets, and the spare flops of the pointer
-set grant_nets [get_nets -quiet {grant?*?}]
-if {[llength $grant_nets]} {
-  section "SS through grant"
-  report_checks -through $grant_nets -path_delay max -corner SS -fields {fanout cap slew} -digits 1 >> $report
+# paths through the grant buffers
+foreach pin [get_pins {u_issue_check.g_grant*.u_grant.u_buffer/Y}] {
+  section "SS through [get_full_name $pin]"
+  report_checks -through $pin -path_delay max -corner SS -fields {fanout cap slew} -digits 1 >> $report
 }
-set pointer_flops [get_cells -quiet -filter "ref_name == SDFHx1_ASAP7_75t_L" {spare_issue_0_cell*}]
-if {[llength $pointer_flops]} {
+# only the group's flops have a D pin
+foreach pin [get_pins -quiet {spare_issue_0_cell*/D}] {
   foreach corner {SS FF} {
-    section "$corner into the pointer flops"
-    report_checks -to $pointer_flops -path_delay max -corner $corner -format end -digits 1 >> $report
-    report_checks -to $pointer_flops -path_delay min -corner $corner -format end -digits 1 >> $report
+    section "$corner into [get_full_name $pin]"
+    report_checks -to $pin -path_delay max -corner $corner -format end -digits 1 >> $report
+    report_checks -to $pin -path_delay min -corner $corner -format end -digits 1 >> $report
   }
 }

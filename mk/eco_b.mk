@@ -4,7 +4,7 @@ ECO_B_TREE := $(BUILD_ROOT)/eco/spg_tile_b
 ECO_B_BUILD := $(BUILD_ROOT)/spg_tile_b
 ECO_B_SOURCE ?= $(BUILD_ROOT)/spg_tile/route.odb
 
-.PHONY: spg_tile_b-rtl spg_tile_b spg_tile_b-equivalence spg_tile_b-timing
+.PHONY: spg_tile_b-rtl spg_tile_b-bench spg_tile_b spg_tile_b-equivalence spg_tile_b-timing spg_tile_b-timing-before
 
 spg_tile_b-rtl: $(ECO_B_TREE)/.patched
 
@@ -14,6 +14,23 @@ $(ECO_B_TREE)/.patched: eco/spg_tile_b_arbitration.patch
 	git archive $(ECO_B_BASE) rtl tb designs tests | tar -x -C $(ECO_B_TREE)
 	patch -p1 -d $(ECO_B_TREE) < $<
 	touch $@
+
+# every run of the engine's bench on the patched RTL, in the four-state simulator
+ECO_B_BENCH := $(BUILD_ROOT)/eco/spg_tile_b_bench
+
+spg_tile_b-bench: $(ECO_B_TREE)/.patched
+	@rm -rf $(ECO_B_BENCH)
+	@mkdir -p $(ECO_B_BENCH)
+	cd $(ECO_B_TREE) && \
+	files="$$(python3 -c 'import json; d = json.load(open("designs/spg_engine.json")); print(" ".join(d["files"] + d["bench"]["files"]))')" && \
+	runs="$$(python3 -c 'import json; print(" ".join(json.load(open("designs/spg_engine.json"))["bench"]["plusargs"]))')" && \
+	status=0 && \
+	for run in $$runs; do \
+	  $(CURDIR)/tools/four_state_sim.sh rtl spg_tb $(CURDIR)/$(ECO_B_BENCH)/work $$files rtl/models/*.v \
+	    tests/checks/cell_models.v $$run +period_ns=0.9 > $(CURDIR)/$(ECO_B_BENCH)/$${run#+test=}.log 2>&1 || status=1; \
+	  echo "$$run $$(grep -h '^BENCH \|^FIGURE lane' $(CURDIR)/$(ECO_B_BENCH)/$${run#+test=}.log | tr '\n' ' ')"; \
+	done && \
+	[ $$(grep -l '^BENCH PASS' $(CURDIR)/$(ECO_B_BENCH)/*.log | wc -l) -eq $$(echo $$runs | wc -w) ] && [ $$status -eq 0 ]
 
 ifeq ($(LEVEL),spg_tile)
 spg_tile_b: $(ECO_B_BUILD)/route.odb
@@ -30,14 +47,26 @@ spg_tile_b-equivalence: $(ECO_B_BUILD)/route.odb $(ECO_B_TREE)/.patched
 	RTL_FILES="$$(ls $(ECO_B_TREE)/rtl/spg_pkg.sv $(ECO_B_TREE)/rtl/lib/*.sv $(ECO_B_TREE)/rtl/tile/*.sv)" \
 	  tools/equivalence/eco_check.sh $(ECO_B_BUILD)/route.v $(BUILD_ROOT)/eq/spg_tile_b $(ECO_B_BUILD)/registers.txt
 
-# parasitics from the open tool's extraction, and timing at both corners
-$(ECO_B_BUILD)/timing.spef: $(ECO_B_BUILD)/route.odb scripts/timing_views.tcl
-	IN_DEF=$(ECO_B_BUILD)/route.def RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules OUT_NETLIST=$(ECO_B_BUILD)/timing.v \
-	  OUT_SPEF=$@ $(call run_view,scripts/timing_views.tcl,$(ECO_B_BUILD)/logs/timing_views.log)
+# parasitics from the open tool's extraction, and timing at both corners, of the change (spg_tile_b-timing)
+# and of the routed tile that it starts from (spg_tile_b-timing-before), extracted the same way
+ECO_B_BEFORE := $(ECO_B_BUILD)/before
 
-spg_tile_b-timing: $(ECO_B_BUILD)/timing.spef eco/spg_tile_b_timing.tcl
-	@mkdir -p $(ECO_B_BUILD)/reports
-	NETLIST=$(ECO_B_BUILD)/timing.v SPEF=$< REPORT=$(ECO_B_BUILD)/reports/timing.rpt CORNERS="SS FF" \
-	  $(call run_pnr,eco/spg_tile_b_timing.tcl,$(ECO_B_BUILD)/logs/timing.log)
-	@cat $(ECO_B_BUILD)/reports/timing.rpt
+$(ECO_B_BUILD)/timing.spef: TIMED_DB := $(ECO_B_BUILD)/route.odb
+$(ECO_B_BEFORE)/timing.spef: TIMED_DB := $(ECO_B_SOURCE)
+$(ECO_B_BUILD)/timing.spef: $(ECO_B_BUILD)/route.odb
+$(ECO_B_BEFORE)/timing.spef: $(ECO_B_SOURCE)
+$(ECO_B_BUILD)/timing.spef $(ECO_B_BEFORE)/timing.spef: scripts/timing_views.tcl
+	@mkdir -p $(@D)/logs
+	IN_DEF=$(TIMED_DB:.odb=.def) RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules OUT_NETLIST=$(@D)/timing.v \
+	  OUT_SPEF=$@ $(call run_view,scripts/timing_views.tcl,$(@D)/logs/timing_views.log)
+
+spg_tile_b-timing: $(ECO_B_BUILD)/reports/timing.rpt
+spg_tile_b-timing-before: $(ECO_B_BEFORE)/reports/timing.rpt
+
+$(ECO_B_BUILD)/reports/timing.rpt $(ECO_B_BEFORE)/reports/timing.rpt: %/reports/timing.rpt: %/timing.spef \
+  eco/spg_tile_b_timing.tcl
+	@mkdir -p $(@D)
+	NETLIST=$*/timing.v SPEF=$< REPORT=$@ CORNERS="SS FF" \
+	  $(call run_pnr,eco/spg_tile_b_timing.tcl,$*/logs/timing.log)
+	@cat $@
 endif
