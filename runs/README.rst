@@ -20,6 +20,50 @@ record of each run that decided something is in the file the last column names.
      - DRC
      - size (standard cells, or their area)
      - record
+   * - flat timing 2
+     - 72d3d65
+     - spg_engine with four spg_tile
+     - flat timing, routed
+     - -6.2
+     - -6.2
+     - +5.6
+     - not reported
+     - 0
+     - four tiles and the top
+     - the run record Flat timing 2
+   * - top sign-off 2
+     - 72d3d65
+     - spg_engine
+     - sign-off, whole run
+     - -16.9
+     - -16.9
+     - passes
+     - not reported
+     - 0
+     - 72,766 synthesized cells
+     - the run record Sign-off 2
+   * - tile sign-off 3
+     - 72d3d65
+     - spg_tile
+     - sign-off, whole run (SIGNOFF PASS)
+     - +40.3
+     - 0
+     - +4.7
+     - not reported
+     - 0
+     - 11,435 um2
+     - the run record Sign-off 2
+   * - tile stepping-B 2
+     - 72d3d65
+     - spg_tile
+     - ECO on the routed tile
+     - +44.0
+     - 0
+     - +5.2
+     - not reported
+     - 0
+     - 13 spare cells used
+     - the run record Stepping B 2
    * - tile sign-off 2
      - b7850a7
      - spg_tile

@@ -13,30 +13,32 @@ in ASAP7 at 1.11 GHz.
 
 ## Status
 
-The engine is **not signed off**. The tile's whole sign-off run passed 26 checks and failed the design
-check on a list of the design description, which has been mended since, and the top has passed every
-layout, timing and deck check run on it so far but not yet had its function group (gate simulation, power
-and IR drop) run at its level. What is open stands in `signoff/pending`, and the run record Sign-off 1 gives
-the details. RTL freeze is declared at
-commit 3553715: since then an RTL change needs a reason from a report, a review or a failing test. The
+The engine is **not signed off**. At commit 72d3d65 the tile's whole sign-off run gave SIGNOFF PASS, and
+the top's whole run failed three checks: setup at SS on one input path (-16.9 ps), the static IR drop at the
+tiles (4.9%, which the check computes with each tile's power at one node, a `tool:` row) and the clock slew
+of one register at TT (65.7 ps against 60 ps). What is open stands in `signoff/pending`, and the run record
+Sign-off 2 gives the details. RTL freeze is declared at
+commit 3553715: since then an RTL change needs a reason from a report, a review or a failing test. The one
+change since is the stepping-B hooks of f284c3f (kept grant and missing-column buffers), which the design
+review's stepping-B item asks of stepping A. The
 figures below come from the commits that the table names.
 
 | target | specification | measured | commit and run |
 |---|---|---|---|
-| core clock, setup at SS (0.63 V, 100 C) | 900 ps, 27 ps uncertainty, 5% OCV | tile +31.6 ps, top passes (sign-off, both modes) | tile b7850a7, top 8c23dd1 |
-| hold at FF | 8 ps uncertainty | tile +8.5 ps, top passes (sign-off) | as above |
+| core clock, setup at SS (0.63 V, 100 C) | 900 ps, 27 ps uncertainty, 5% OCV | tile +40.3 ps; top -16.9 ps on one endpoint (sign-off, both modes) | 72d3d65, run record Sign-off 2 |
+| hold at FF | 8 ps uncertainty | tile +4.7 ps, top passes (sign-off) | as above |
 | throughput | at least 950 products a lane per 1,000 cycles | 972 (`+test=workload`) | 7a9450f, sign-off bench |
 | size | about 320,000 placed cells, 52 SRAMs | 372,871 placed cells at `LANES` = 2, 52 SRAMs | run record Sizing: LANES |
 | tile utilization | 62% | 62.0% placed, 64.3% with the cells added by routing | 953e602, run record Tile route 1 |
 | top outline, channels | about 2.2:1, at most 12 um | 699.0 x 317.8 um (2.199:1), 10.69 um | 953e602, run record Top route 1 |
 | SLVT share | at most 32% of cells | tile 0.5%, top 2.8% | tile 953e602, top 8c23dd1 |
 | routing layers | tile M1 to M6, top to M7 | signals on M2 to M6 and M2 to M7 | layout check in CI |
-| static IR drop | tile 1.0%, top 2.0% | tile 0.68% (sign-off); top not yet measured | b7850a7 |
+| static IR drop | tile 1.0%, top 2.0% | tile 0.68%; top 4.9% at the tiles' single load nodes, 0.86% at its own cells (sign-off) | 72d3d65 |
 | spare cells | 3% of tile cell area, 2% at the top, one group within 40 um | tile 3.25%, 20.4 um; top 2.41%, 32.7 um | tile 953e602, top 8c23dd1 |
 | spare tile pins | four, with a spare flop beside each | four, flops 1.8 to 1.9 um away | target checks |
 | B-request latency | at most 7 cycles | 6 cycles uncontended | latency check, 326ebe3 |
-| DRC and LVS | no class of error beyond a stock block's | tile passes both; top passes LVS, and its DRC run (448 windows) did not finish | tile b7850a7, top 8c23dd1 |
-| sign-off verdict | SIGNOFF PASS at every level | tile SIGNOFF FAIL on the design check alone, top not yet run whole | run record Sign-off 1 |
+| DRC and LVS | no class of error beyond a stock block's | both levels pass (tile 51 of 255 windows, top 448 of 2,240) | 72d3d65 |
+| sign-off verdict | SIGNOFF PASS at every level | tile SIGNOFF PASS; top SIGNOFF FAIL on slack, IR drop and clocks | 72d3d65, run record Sign-off 2 |
 
 ## Documents
 
@@ -86,11 +88,13 @@ flow and is never committed.
 
 ## Open items
 
-- A whole sign-off run of each level on one commit, the top's gate simulation, power and IR drop, and the
-  flat timing of the routed top with its tiles (the flat timing so far used the top's global-route
-  estimates).
-- The stepping-B arbitration trial was made at four lanes. At two lanes it must be repeated, and the grant
-  buffers that it asks of the RTL are not in.
+- The top's sign-off misses above. The layout sessions after the clock tree count the port budgets from an earlier
+  point than sign-off (283 ps against 552 ps on the failing path), since the constraints are read before any parasitics exist; reading them again after the
+  parasitics in each stage is the next change. The flat timing of the routed top with its tiles (run record
+  Flat timing 2) shows the same input path at -6.2 ps.
+- The stepping-B trial at two lanes (run record Stepping B 2) leaves 76.4 ps on the issue check, but its
+  equivalence check reported a difference with an incomplete counterexample, which is not yet explained.
+- Two mutants of the tile's draw survive the testbench (run record Sign-off 2).
 - The top synthesizes to 72,615 cells against its estimate of 32,000, so the engine places 372,871 cells
   against about 320,000.
 - The locked planned sizes are twice the requirement's estimates (a row in `signoff/pending`).
