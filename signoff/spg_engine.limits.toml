@@ -60,3 +60,8 @@ fakeram7_256x32 = 1.5
 [[goal]]
 figure = "bench_lane_products_per_kcycle"
 min = 950
+
+# the outline at RTL freeze: four tiles in a row with channels of at most 12 um under the spine, about 2.2:1
+[[goal]]
+figure = "die_area_um2"
+max = 222400

@@ -23,3 +23,8 @@ top_layer = "M6"
 [power.macro_mw]
 fakeregfile_128x64 = 2.0
 fakeram_256x64 = 2.5
+
+# the outline at RTL freeze: 62% utilization of the tile
+[[goal]]
+figure = "die_area_um2"
+max = 24200
