@@ -11,5 +11,8 @@ if {$::env(VIEW) eq "lef"} {
   if {[info exists ::env(ROUTED)]} {
     run_hook post_route
   }
+  if {[info exists ::clock_tree_built]} {
+    read_constraints_on_parasitics
+  }
   write_timing_model -library_name $::block_name\_$::corner $::env(OUT_VIEW)
 }

@@ -33,6 +33,9 @@ export TIE_HI := TIEHIx1_ASAP7_75t_L
 export TIE_LO := TIELOx1_ASAP7_75t_L
 export CLOCK_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CLOCK_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
+# Slew limit at the registers' clock pins for the tree, at the slowest corner of the session (SS). Sign-off
+# allows 60 ps at TT; a pin at TT had 65.7 ps with the libraries' own limit as the tree's aim.
+export CLOCK_SINK_SLEW_PS := 70
 export HOLD_BUFFER := BUFx2_ASAP7_75t_L
 export FILL_CELLS := $(foreach vt,L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
                      DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))

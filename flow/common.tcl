@@ -44,13 +44,21 @@ proc load_design {} {
   if {[info exists ::env(CLOCK_TREE_BUILT)]} {
     set ::clock_tree_built 1
   }
+  read_constraints
+  set_block_insertion
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_dont_use $::env(DONT_USE)
+  set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  run_hook post_read
+}
+
+# The functional constraints, with the clock propagated once the tree is built. From the clock tree on,
+# scan enable is left free, so that hold repair also covers the shift paths.
+proc read_constraints {} {
   read_sdc $::env(SDC_FUNC)
   if {[info exists ::clock_tree_built]} {
     set_propagated_clock [all_clocks]
   }
-  set_block_insertion
-
-  # From the clock tree on, scan enable is left free, so that hold repair also covers the shift paths.
   if {[info exists ::env(FREE_SCAN_ENABLE)]} {
     unset_case_analysis [get_ports scan_en]
     # a level whose functional constraints give scan_en no delay has it timed here from clk, and not into the
@@ -64,10 +72,26 @@ proc load_design {} {
       }
     }
   }
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  set_dont_use $::env(DONT_USE)
-  set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-  run_hook post_read
+}
+
+# The port budgets count from the register nearest the tree's mean arrival, which the constraints can only
+# pick once the session holds the built tree and its parasitics (estimated or extracted). Each session
+# after the tree reads them again at that point, so that its budgets are those of sign-off.
+# reference registers are those of sign-off's procedure.
+proc read_constraints_on_parasitics {} {
+  set ::clock_tree_built 1
+  read_constraints
+}
+
+# the worst paths from the inputs and to the outputs, for comparison with sign-off's
+proc report_port_paths {stage} {
+  foreach {side ports} [list inputs [all_inputs] outputs [all_outputs]] {
+    set flag [expr {$side eq "inputs" ? "-from" : "-to"}]
+    foreach delay {max min} {
+      report_checks $flag $ports -path_delay $delay -group_path_count 5 -endpoint_path_count 1 \
+        -fields {input_pin} -digits 1 > [report_file $stage.$side.$delay]
+    }
+  }
 }
 
 # Before the tree is built, the level's own clock sinks get the blocks' insertion delay as ideal latency,

@@ -5,15 +5,14 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 run_hook pre_cts
-clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_BUFFERS) -sink_clustering_enable
+clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_BUFFERS) -sink_clustering_enable \
+  -max_sink_slew $::env(CLOCK_SINK_SLEW_PS)
 set_propagated_clock [all_clocks]
 detailed_placement
 
-# port budgets count from the built tree, so the constraints are read again
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
-unset_case_analysis [get_ports scan_en]
+# port budgets count from the built tree, so the constraints are read again on its parasitics
 estimate_parasitics -placement
+read_constraints_on_parasitics
 run_hook post_cts
 
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]

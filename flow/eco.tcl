@@ -18,6 +18,8 @@ save_design
 
 estimate_parasitics -placement
 run_hook post_route
+read_constraints_on_parasitics
 report_stage eco
+report_port_paths eco
 report_worst_slack -min > [report_file eco.hold]
 write_views

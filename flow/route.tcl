@@ -9,6 +9,7 @@ run_hook pre_route
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 global_route -congestion_report_file [report_file route.congestion] -verbose
 estimate_parasitics -global_routing
+read_constraints_on_parasitics
 repair_timing -setup
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 detailed_placement
@@ -25,6 +26,8 @@ report_unrouted [report_file route.unrouted]
 save_design
 estimate_parasitics -global_routing
 run_hook post_route
+read_constraints_on_parasitics
 report_stage route
+report_port_paths route
 report_worst_slack -min > [report_file route.hold]
 write_views
