@@ -83,13 +83,19 @@ proc read_constraints_on_parasitics {} {
   read_constraints
 }
 
-# the worst paths from the inputs and to the outputs, for comparison with sign-off's
+# The five worst paths from the inputs and to the outputs each way, for comparison with sign-off's. scan_en is
+# left out, since its budget here is the flow's own.
 proc report_port_paths {stage} {
-  foreach {side ports} [list inputs [all_inputs] outputs [all_outputs]] {
-    set flag [expr {$side eq "inputs" ? "-from" : "-to"}]
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ne "scan_en"} {
+      lappend inputs $port
+    }
+  }
+  foreach {side flag ports} [list inputs -from $inputs outputs -to [all_outputs]] {
     foreach delay {max min} {
-      report_checks $flag $ports -path_delay $delay -group_path_count 5 -endpoint_path_count 1 \
-        -fields {input_pin} -digits 1 > [report_file $stage.$side.$delay]
+      report_checks $flag $ports -path_delay $delay -group_path_count 5 -endpoint_path_count 1 -format end \
+        -digits 1 > [report_file $stage.$side.$delay]
     }
   }
 }
@@ -206,8 +212,60 @@ proc report_utilization {stage} {
   close $report
 }
 
+# Input ports that drive nothing are listed by check_setup as unconstrained endpoints, though no path starts or
+# ends there. They are moved to a list of their own, and the warning keeps the real endpoints only.
+proc separate_unread_inputs {file} {
+  set unread {}
+  foreach port [all_inputs] {
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] == 0} {
+      lappend unread [get_full_name $port]
+    }
+  }
+  set stream [open $file]
+  set lines [split [string trimright [read $stream] \n] \n]
+  close $stream
+
+  set kept {}
+  set endpoints {}
+  set in_list 0
+  foreach line $lines {
+    if {[regexp {^Warning: There (are|is) \d+ unconstrained endpoints?\.} $line]} {
+      set in_list 1
+      continue
+    }
+    if {$in_list && [regexp {^  (\S+)$} $line -> name]} {
+      if {$name ni $unread} {
+        lappend endpoints $name
+      }
+      continue
+    }
+    set in_list 0
+    lappend kept $line
+  }
+
+  set stream [open $file w]
+  foreach line $kept {
+    puts $stream $line
+  }
+  if {[llength $endpoints]} {
+    puts $stream "Warning: There are [llength $endpoints] unconstrained endpoints."
+    foreach name $endpoints {
+      puts $stream "  $name"
+    }
+  }
+  if {[llength $unread]} {
+    puts $stream "Unread input ports, no path: [llength $unread]"
+    foreach name $unread {
+      puts $stream "  $name"
+    }
+  }
+  close $stream
+}
+
 proc report_stage {stage} {
   check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > [report_file $stage.check_setup]
+  separate_unread_inputs [report_file $stage.check_setup]
   report_worst_slack -max > [report_file $stage.wns]
   report_tns > [report_file $stage.tns]
   report_design_area > [report_file $stage.area]

@@ -4,7 +4,7 @@ STA_CORNERS := SS FF
 # A level that does not route yet can be timed from its clock tree database, with parasitics estimated from
 # global routes, by naming it in ESTIMATED_LEVELS (make flat-timing ESTIMATED_LEVELS=spg_engine).
 ESTIMATED_LEVELS ?=
-timing_source = $(if $(filter $(1),$(ESTIMATED_LEVELS)),cts,route)
+timing_source = $(if $(filter $(1),$(ESTIMATED_LEVELS)),cts,final)
 level_sta = $(STA_DIR)/$(1)/$(call timing_source,$(1))
 LEVEL_STA := $(call level_sta,$(LEVEL))
 LEVEL_NETLIST := $(LEVEL_STA)/$(DESIGN).v
@@ -20,12 +20,12 @@ PORT_SKIP := scan_* test_mode $(if $(filter spg_engine,$(LEVEL)),rst_n reg_rst_n
 # netlist and parasitics of the level
 timing-views: $(LEVEL_NETLIST) $(LEVEL_SPEF)
 
-ifeq ($(call timing_source,$(LEVEL)),route)
+ifeq ($(call timing_source,$(LEVEL)),final)
 # The router's own extraction refuses a layout that still has shorts, so the open tool extracts from the
-# routed DEF. ASAP7 has one set of extraction rules, so both corners share the parasitics.
-$(LEVEL_NETLIST) $(LEVEL_SPEF) &: $(BUILD)/route.odb scripts/timing_views.tcl
+# final DEF. ASAP7 has one set of extraction rules, so both corners share the parasitics.
+$(LEVEL_NETLIST) $(LEVEL_SPEF) &: $(BUILD)/final.odb scripts/timing_views.tcl
 	@mkdir -p $(@D) $(BUILD)/logs
-	IN_DEF=$(BUILD)/route.def RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules OUT_NETLIST=$(LEVEL_NETLIST).tmp \
+	IN_DEF=$(BUILD)/final.def RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules OUT_NETLIST=$(LEVEL_NETLIST).tmp \
 	  OUT_SPEF=$(LEVEL_SPEF).tmp $(call run_view,scripts/timing_views.tcl,$(BUILD)/logs/timing_views.log)
 	mv $(LEVEL_NETLIST).tmp $(LEVEL_NETLIST)
 	mv $(LEVEL_SPEF).tmp $(LEVEL_SPEF)
@@ -40,9 +40,10 @@ endif
 
 # clock trees of the level at each corner
 TREE_CLOCKS := clk $(if $(filter spg_engine,$(LEVEL)),reg_clk)
-clock-tree-level: $(foreach corner,$(STA_CORNERS),$(LEVEL_STA)/clock_tree_$(corner).rpt)
+CLOCK_TREE_CORNERS := SS TT FF
+clock-tree-level: $(foreach corner,$(CLOCK_TREE_CORNERS),$(LEVEL_STA)/clock_tree_$(corner).rpt)
 
-$(LEVEL_STA)/clock_tree_%.rpt: $(LEVEL_NETLIST) $(LEVEL_SPEF) $(SDC_FUNC) $(SDC_COMMON) $(BLOCK_LIBS_SS) $(BLOCK_LIBS_FF) \
+$(LEVEL_STA)/clock_tree_%.rpt: $(LEVEL_NETLIST) $(LEVEL_SPEF) $(SDC_FUNC) $(SDC_COMMON) $(BLOCK_LIBS_SS) $(BLOCK_LIBS_TT) $(BLOCK_LIBS_FF) \
     scripts/clock_tree.tcl scripts/timing_common.tcl
 	CORNER=$* NETLIST=$(LEVEL_NETLIST) SPEF=$(LEVEL_SPEF) REPORT=$@ TREE_CLOCKS="$(TREE_CLOCKS)" PORT_SKIP="$(PORT_SKIP)" \
 	  $(call run_pnr,scripts/clock_tree.tcl,$(BUILD)/logs/clock_tree_$*.log) || { tail -3 $(BUILD)/logs/clock_tree_$*.log; exit 1; }

@@ -19,6 +19,16 @@ foreach clock $::env(TREE_CLOCKS) {
     error "unreadable skew report of $clock"
   }
   figure ${clock}_path_skew_ps $skew
+
+  # slew at every clock pin of the clock's registers and memories
+  set slews {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    lappend slews [list $slew [get_full_name $pin]]
+  }
+  set slews [lsort -real -decreasing -index 0 $slews]
+  figure ${clock}_clock_pin_slew_ps [lindex $slews 0 0]
+  section ${clock}_clock_pin_slew [join [lmap entry [lrange $slews 0 9] { format "%6.1f %s" {*}$entry }] \n]
   if {$clock eq "clk"} {
     set clk_sinks $sinks
   }

@@ -4,6 +4,9 @@ import sys
 from pathlib import Path
 
 CORNERS = ("SS", "FF")
+CLOCK_CORNERS = ("SS", "TT", "FF")
+# sign-off allows 60 ps at TT, and the tree keeps a margin to it
+CLOCK_PIN_SLEW_TT_PS = 55.0
 FIGURE = re.compile(r"^figure (\S+) (-?\d+(?:\.\d+)?)$")
 SLACK = re.compile(r"^\s*(-?\d+(?:\.\d+)?)\s+slack \((MET|VIOLATED)\)")
 
@@ -132,16 +135,19 @@ def clock_tree(tile_root, top_root):
     blocks = []
     results = []
     for level, root, clocks in (("spg_tile", tile_root, ["clk"]), ("spg_engine", top_root, ["clk", "reg_clk"])):
-        for corner in CORNERS:
+        for corner in CLOCK_CORNERS:
             path = root / f"clock_tree_{corner}.rpt"
             figures, _ = read_report(path)
             for clock in clocks:
-                low, center, high, skew, path_skew, offset, limit = need(
-                    figures, path, *[f"{clock}_{kind}_ps" for kind in ("min", "mean", "max", "skew", "path_skew")],
+                low, center, high, skew, path_skew, slew, offset, limit = need(
+                    figures, path, *[f"{clock}_{kind}_ps" for kind in ("min", "mean", "max", "skew", "path_skew", "clock_pin_slew")],
                     f"{clock}_port_offset_ps", f"{clock}_port_limit_ps")
                 (sinks,) = need(figures, path, f"{clock}_sinks")
                 rows.append([level, clock, corner, int(sinks), f"{low:.1f}", f"{center:.1f}", f"{high:.1f}", f"{skew:.1f}",
-                             f"{path_skew:.1f}", f"{offset:.1f}", f"{limit:.1f}"])
+                             f"{path_skew:.1f}", f"{slew:.1f}", f"{offset:.1f}", f"{limit:.1f}"])
+                if corner == "TT":
+                    results.append((slew <= CLOCK_PIN_SLEW_TT_PS, f"{level} clock pin slew of {clock} at TT: {slew:.1f} ps, "
+                                                                  f"aim {CLOCK_PIN_SLEW_TT_PS:.1f} ps"))
                 results.append((offset <= limit, f"{level} port registers of {clock} at {corner}: {offset:.1f} ps from the mean, "
                                                  f"limit {limit:.1f} ps"))
             tiles = sorted({name.split("_pin_arrival_ps")[0] for name in figures if name.endswith("_pin_arrival_ps")})
@@ -153,7 +159,7 @@ def clock_tree(tile_root, top_root):
                 blocks.append([corner, tile, f"{arrival:.1f}", f"{slew:.1f}", f"{early:.1f}", f"{late:.1f}",
                                f"{arrival + (early + late) / 2:.1f}", f"{offset:.1f}"])
     table("Clock trees, func mode (ps)",
-          ["level", "clock", "corner", "registers", "min", "mean", "max", "skew", "path skew", "port offset", "limit"], rows)
+          ["level", "clock", "corner", "registers", "min", "mean", "max", "skew", "path skew", "pin slew", "port offset", "limit"], rows)
     table("Tiles at the top, insertion from the tile's timing view (ps)",
           ["corner", "tile", "pin arrival", "pin slew", "insertion min", "insertion max", "total", "from top mean"], blocks)
     return verdict(results)
