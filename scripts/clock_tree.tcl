@@ -28,7 +28,9 @@ foreach clock $::env(TREE_CLOCKS) {
   }
   set slews [lsort -real -decreasing -index 0 $slews]
   figure ${clock}_clock_pin_slew_ps [lindex $slews 0 0]
-  section ${clock}_clock_pin_slew [join [lmap entry [lrange $slews 0 9] { format "%6.1f %s" {*}$entry }] \n]
+  foreach entry [lrange $slews 0 9] {
+    puts [format "clock pin slew %6.1f %s" {*}$entry]
+  }
   if {$clock eq "clk"} {
     set clk_sinks $sinks
   }
