@@ -1,6 +1,6 @@
 --- a/rtl/tile/spg_issue_check.sv
 +++ b/rtl/tile/spg_issue_check.sv
-@@ -169,36 +169,55 @@
+@@ -169,36 +169,61 @@
                             && !accumulator_dirty[fill_accumulator] && !hold_row_end;
    end
  
@@ -17,6 +17,7 @@
 -  logic [LANES-1:0]                  grant_fixed;
 +  logic [LANES-1:0]                  grant_rotating;
 +  logic [POINTER_W-1:0]              priority_lane;
++  logic [POINTER_W-1:0]              lane_order [LANES];
    logic                              conflict;
  
    always_comb begin
@@ -32,11 +33,16 @@
          end
        end
      end
++    // The places in the order are held in unsigned variables and compared there. A size cast of the
++    // signed difference stays signed, which puts the lanes that wrap around ahead of the pointer's own.
++    for (int lane = 0; lane < LANES; lane++) begin
++      lane_order[lane] = POINTER_W'(lane) - priority_lane;
++    end
 +    for (int lane = 0; lane < LANES; lane++) begin
 +      grant_rotating[lane] = request[lane];
 +      for (int other = 0; other < LANES; other++) begin
 +        if (other != lane && request[other] && pipe_of[other] == pipe_of[lane]
-+            && POINTER_W'(other - int'(priority_lane)) < POINTER_W'(lane - int'(priority_lane))) begin
++            && lane_order[other] < lane_order[lane]) begin
 +          grant_rotating[lane] = 1'b0;
 +        end
 +      end

@@ -4,7 +4,8 @@ ECO_B_TREE := $(BUILD_ROOT)/eco/spg_tile_b
 ECO_B_BUILD := $(BUILD_ROOT)/spg_tile_b
 ECO_B_SOURCE ?= $(BUILD_ROOT)/spg_tile/route.odb
 
-.PHONY: spg_tile_b-rtl spg_tile_b-bench spg_tile_b spg_tile_b-equivalence spg_tile_b-timing spg_tile_b-timing-before
+.PHONY: spg_tile_b-rtl spg_tile_b-bench spg_tile_b spg_tile_b-equivalence spg_tile_b-arbitration spg_tile_b-timing \
+        spg_tile_b-timing-before
 
 spg_tile_b-rtl: $(ECO_B_TREE)/.patched
 
@@ -46,6 +47,22 @@ $(ECO_B_BUILD)/route.odb: eco/spg_tile_b.tcl
 spg_tile_b-equivalence: $(ECO_B_BUILD)/route.odb $(ECO_B_TREE)/.patched
 	RTL_FILES="$$(ls $(ECO_B_TREE)/rtl/spg_pkg.sv $(ECO_B_TREE)/rtl/lib/*.sv $(ECO_B_TREE)/rtl/tile/*.sv)" \
 	  tools/equivalence/eco_check.sh $(ECO_B_BUILD)/route.v $(BUILD_ROOT)/eq/spg_tile_b $(ECO_B_BUILD)/registers.txt
+
+# the spare cells that the change connected, simulated beside the patched RTL's issue check on its kept nets
+ECO_B_CONE := $(BUILD_ROOT)/eco/spg_tile_b_cone
+
+spg_tile_b-arbitration: $(ECO_B_BUILD)/route.odb $(ECO_B_TREE)/.patched scripts/spare_cone.py \
+  tests/checks/arbitration_harness.sv
+	@rm -rf $(ECO_B_CONE)
+	@mkdir -p $(ECO_B_CONE)
+	scripts/spare_cone.py $(ECO_B_BUILD)/route.v spare_issue_0 $(ECO_B_CONE)/spare_cone.v
+	scripts/kit_cells.sh $(ECO_B_CONE)/cells tables
+	tools/four_state_sim.sh netlist arbitration_harness $(ECO_B_CONE)/work $(ECO_B_TREE)/rtl/spg_pkg.sv \
+	  $(ECO_B_TREE)/rtl/lib/spg_keep_buffer.sv $(ECO_B_TREE)/rtl/tile/spg_issue_check.sv tests/checks/cell_models.v \
+	  $(ECO_B_CONE)/cells/SEQ_L.v $(ECO_B_CONE)/cells/SIMPLE_SL.v $(ECO_B_CONE)/cells/INVBUF_SL.v \
+	  $(ECO_B_CONE)/cells/AO_SL.v $(ECO_B_CONE)/cells/OA_SL.v $(ECO_B_CONE)/spare_cone.v \
+	  tests/checks/arbitration_harness.sv > $(ECO_B_CONE)/sim.log 2>&1 || { tail -20 $(ECO_B_CONE)/sim.log; exit 1; }
+	@grep -h '^cycles\|ARBITRATION' $(ECO_B_CONE)/sim.log
 
 # parasitics from the open tool's extraction, and timing at both corners, of the change (spg_tile_b-timing)
 # and of the routed tile that it starts from (spg_tile_b-timing-before), extracted the same way
