@@ -20,6 +20,17 @@ record of each run that decided something is in the file the last column names.
      - DRC
      - size (standard cells, or their area)
      - record
+   * - tile stepping-B 3
+     - 9278f26
+     - spg_tile
+     - ECO on the routed tile, proved equal to the patched RTL
+     - +49.2
+     - 0
+     - +9.3
+     - not reported
+     - 0
+     - 13 spare cells used
+     - the run record Stepping B 3
    * - flat timing 2
      - 72d3d65
      - spg_engine with four spg_tile

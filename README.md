@@ -92,8 +92,9 @@ flow and is never committed.
   point than sign-off (283 ps against 552 ps on the failing path), since the constraints are read before any parasitics exist; reading them again after the
   parasitics in each stage is the next change. The flat timing of the routed top with its tiles (run record
   Flat timing 2) shows the same input path at -6.2 ps.
-- The stepping-B trial at two lanes (run record Stepping B 2) leaves 76.4 ps on the issue check, but its
-  equivalence check reported a difference with an incomplete counterexample, which is not yet explained.
+- The stepping-B trial at two lanes is proved equal to its patched RTL and leaves 89.6 ps on the issue check
+  (run record Stepping B 3). Its sign-off configuration, shift-mode timing, the top and the sticky flag are
+  not started.
 - Two mutants of the tile's draw survive the testbench (run record Sign-off 2).
 - The top synthesizes to 72,615 cells against its estimate of 32,000, so the engine places 372,871 cells
   against about 320,000.
