@@ -100,12 +100,15 @@ BLOCK_GDS ?= $(foreach block,$(SYNTH_BLACKBOXES),$(BUILD_ROOT)/$(block)/final.gd
 CELL_GDS := $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_*.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_*.gds)
 EMPTY_CELLS := fakeram.*|fakeregfile.*
 
-$(BUILD)/final.gds: $(BUILD)/final.odb $(BLOCK_GDS) scripts/merge_gds.py
-	klayout -zz -r scripts/merge_gds.py -rd design=$(DESIGN) -rd def_file=$(BUILD)/final.def \
-	  -rd lefs="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS)" -rd cells="$(CELL_GDS) $(BLOCK_GDS)" \
+# $(1) DEF, $(2) the blocks' LEF, $(3) the blocks' GDS, $(4) log; the GDS is written to the target
+merge_gds = klayout -zz -r scripts/merge_gds.py -rd design=$(DESIGN) -rd def_file=$(1) \
+	  -rd lefs="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(2)" -rd cells="$(CELL_GDS) $(3)" \
 	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd allow_empty="$(EMPTY_CELLS)" -rd out=$@.tmp \
-	  > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
+	  > $(4) 2>&1 || { tail -20 $(4); exit 1; }; \
 	mv $@.tmp $@
+
+$(BUILD)/final.gds: $(BUILD)/final.odb $(BLOCK_GDS) scripts/merge_gds.py
+	$(call merge_gds,$(BUILD)/final.def,$(BLOCK_LEFS),$(BLOCK_GDS),$(BUILD)/logs/gds.log)
 
 # a block's GDS comes from its own level
 $(BUILD_ROOT)/%/final.gds: FORCE
@@ -125,16 +128,20 @@ $(ABSTRACT_SDC): $(SDC_FUNC) $(SDC_COMMON)
 	@mkdir -p $(@D)
 	for file in $^; do grep -v '^ *set_driving_cell' $$file > $(@D)/$$(basename $$file); done
 
+# views of the database $(1) in the folder $(2), with logs in $(3)
+define abstract_rules
 # the obstruction over the whole block is cut back around the pins, so the top's router reaches them
-$(ABSTRACT)/$(DESIGN).lef: $(BUILD)/$(ABSTRACT_SOURCE) flow/abstract.tcl scripts/open_pin_access.py $(LEVEL_DIR)/config.mk
-	@mkdir -p $(@D) $(BUILD)/logs
-	IN_DB=$< CORNER=SS VIEW=lef OUT_VIEW=$@.full $(abstract_env) $(call run_pnr,flow/abstract.tcl,$(BUILD)/logs/abstract_lef.log)
-	scripts/open_pin_access.py $(TECH_LEF) $@.full $@ $(PIN_ACCESS_LAYERS)
+$(2)/$(DESIGN).lef: $(1) flow/abstract.tcl scripts/open_pin_access.py $(LEVEL_DIR)/config.mk
+	@mkdir -p $$(@D) $(3)
+	IN_DB=$$< CORNER=SS VIEW=lef OUT_VIEW=$$@.full $$(abstract_env) $$(call run_pnr,flow/abstract.tcl,$(3)/abstract_lef.log)
+	scripts/open_pin_access.py $$(TECH_LEF) $$@.full $$@ $$(PIN_ACCESS_LAYERS)
 
-$(ABSTRACT)/$(DESIGN)_%.lib: $(BUILD)/$(ABSTRACT_SOURCE) $(ABSTRACT_SDC) flow/abstract.tcl
-	@mkdir -p $(BUILD)/logs
-	IN_DB=$< CORNER=$* VIEW=lib OUT_VIEW=$@ SDC_FUNC=$(ABSTRACT_SDC) $(abstract_env) \
-	  $(call run_pnr,flow/abstract.tcl,$(BUILD)/logs/abstract_$*.log)
+$(2)/$(DESIGN)_%.lib: $(1) $$(ABSTRACT_SDC) flow/abstract.tcl
+	@mkdir -p $(3)
+	IN_DB=$$< CORNER=$$* VIEW=lib OUT_VIEW=$$@ SDC_FUNC=$$(ABSTRACT_SDC) $$(abstract_env) \
+	  $$(call run_pnr,flow/abstract.tcl,$(3)/abstract_$$*.log)
+endef
+$(eval $(call abstract_rules,$(BUILD)/$(ABSTRACT_SOURCE),$(ABSTRACT),$(BUILD)/logs))
 
 # pictures
 IMAGE_STAGES ?= floorplan pdn place
@@ -207,7 +214,7 @@ ci-flow:
 
 # level-qualified forms, such as spg_engine-place
 $(foreach level,$(LEVELS),$(foreach target,synth unit-counts floorplan place cts route eco final gds abstract images doc-image \
-  routed-image check timing-check route-check equivalence,\
+  routed-image check timing-check route-check equivalence base-layers-check,\
   $(eval $(level)-$(target): ; $$(level_make) LEVEL=$(level) $(target))))
 
 # a script of one's own on a stage database, such as make session SCRIPT=paths.tcl DB=cts.odb

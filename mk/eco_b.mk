@@ -5,7 +5,8 @@ ECO_B_BUILD := $(BUILD_ROOT)/spg_tile_b
 ECO_B_SOURCE ?= $(BUILD_ROOT)/spg_tile/route.odb
 
 .PHONY: spg_tile_b-rtl spg_tile_b-bench spg_tile_b spg_tile_b-equivalence spg_tile_b-arbitration spg_tile_b-timing \
-        spg_tile_b-timing-before
+        spg_tile_b-timing-before spg_tile_b-synth spg_tile_b-final spg_tile_b-gds spg_tile_b-abstract spg_tile_b-views \
+        stepping-b-designs base-layers-check base-layers-test
 
 spg_tile_b-rtl: $(ECO_B_TREE)/.patched
 
@@ -15,6 +16,14 @@ $(ECO_B_TREE)/.patched: eco/spg_tile_b_arbitration.patch
 	git archive $(ECO_B_BASE) rtl tb designs tests | tar -x -C $(ECO_B_TREE)
 	patch -p1 -d $(ECO_B_TREE) < $<
 	touch $@
+
+# design descriptions of both levels on the patched sources, for their stepping-B sign-off
+STEPPING_B_DESIGNS := $(ECO_B_TREE)/designs/spg_tile_b.json $(ECO_B_TREE)/designs/spg_engine_b.json
+
+stepping-b-designs: $(STEPPING_B_DESIGNS)
+
+$(ECO_B_TREE)/designs/%_b.json: designs/%.json $(ECO_B_TREE)/.patched scripts/patched_design.py
+	scripts/patched_design.py $< $(ECO_B_TREE) $@
 
 # every run of the engine's bench on the patched RTL, in the four-state simulator
 ECO_B_BENCH := $(BUILD_ROOT)/eco/spg_tile_b_bench
@@ -42,6 +51,47 @@ $(ECO_B_BUILD)/route.odb: eco/spg_tile_b.tcl
 	@mkdir -p $(ECO_B_BUILD)/logs
 	IN_DB=$(ECO_B_SOURCE) OUT_DB=$@ BUILD_DIR=$(ECO_B_BUILD) CORNERS="SS FF" CLOCK_TREE_BUILT=1 FREE_SCAN_ENABLE=1 \
 	  $(call run_pnr,eco/spg_tile_b.tcl,$(ECO_B_BUILD)/logs/eco.log)
+
+# Fill, netlist and parasitics as stepping A's final stage writes them. The fill is placed again in the same
+# rows around the same cells, so it must come out as stepping A's.
+spg_tile_b-final: $(ECO_B_BUILD)/final.odb
+
+$(ECO_B_BUILD)/final.odb: $(ECO_B_BUILD)/route.odb flow/final.tcl
+	IN_DB=$< OUT_DB=$@ BUILD_DIR=$(ECO_B_BUILD) $(stage_env_final) \
+	  $(call run_pnr,flow/final.tcl,$(ECO_B_BUILD)/logs/final.log)
+
+spg_tile_b-gds: $(ECO_B_BUILD)/final.gds
+
+$(ECO_B_BUILD)/final.gds: $(ECO_B_BUILD)/final.odb scripts/merge_gds.py
+	$(call merge_gds,$(ECO_B_BUILD)/final.def,,,$(ECO_B_BUILD)/logs/gds.log)
+
+# LEF and timing views for the top's stepping B, from the changed routed tile as stepping A's come from its own
+spg_tile_b-abstract: $(ECO_B_BUILD)/abstract/$(DESIGN).lef $(foreach c,SS TT FF,$(ECO_B_BUILD)/abstract/$(DESIGN)_$(c).lib)
+
+$(eval $(call abstract_rules,$(ECO_B_BUILD)/route.odb,$(ECO_B_BUILD)/abstract,$(ECO_B_BUILD)/logs))
+
+# synthesis of the patched RTL, the netlist that sign-off compares the changed tile with
+spg_tile_b-synth: $(ECO_B_BUILD)/synth.v
+
+$(ECO_B_BUILD)/synth.v: $(ECO_B_TREE)/.patched $(SYNTH_FILES)
+	@mkdir -p $(ECO_B_BUILD)/logs
+	rm -rf $(ECO_B_BUILD)/stages
+	RTL_FILES="$(addprefix $(ECO_B_TREE)/,$(RTL_FILES))" SYNTH_STAGES=$(ECO_B_BUILD)/stages \
+	  $(call run_synth,$@.tmp,$(ECO_B_BUILD)/logs/synth.log) && mv $@.tmp $@
+
+# every file that signoff/spg_tile_b.toml names
+spg_tile_b-views: spg_tile_b-final spg_tile_b-gds spg_tile_b-abstract spg_tile_b-synth stepping-b-designs
+
+# The check must fail on a copy of the changed tile in which one cell has moved by one placement site.
+MOVED_CELL := $(ECO_B_BUILD)/moved_cell
+
+base-layers-test: $(ECO_B_BUILD)/final.gds $(BUILD)/final.gds tests/checks/moved_cell.py scripts/check_base_layers.py
+	@mkdir -p $(MOVED_CELL)
+	tests/checks/moved_cell.py $(ECO_B_BUILD)/final.gds NAND2x2_ASAP7_75t_L 0.054 $(MOVED_CELL)/final.gds
+	scripts/check_base_layers.py --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --report $(MOVED_CELL)/base_layers.rpt \
+	  $(BUILD)/final.gds $(MOVED_CELL)/final.gds > $(MOVED_CELL)/base_layers.log 2>&1; \
+	  status=$$?; grep -E '^(moved|removed|added|xor|FAIL|PASS)' $(MOVED_CELL)/base_layers.log | head -20; \
+	  [ $$status -eq 1 ] && grep -q '^moved ' $(MOVED_CELL)/base_layers.log && grep -q '^FAIL ' $(MOVED_CELL)/base_layers.log
 
 # the changed netlist against the patched RTL
 spg_tile_b-equivalence: $(ECO_B_BUILD)/route.odb $(ECO_B_TREE)/.patched
@@ -87,3 +137,19 @@ $(ECO_B_BUILD)/reports/timing.rpt $(ECO_B_BEFORE)/reports/timing.rpt: %/reports/
 	  $(call run_pnr,eco/spg_tile_b_timing.tcl,$*/logs/timing.log)
 	@cat $@
 endif
+
+# Until the top's change script exists, its stepping-B GDS is reported missing here, instead of by a make of a
+# level named spg_engine_b through the rule for a block's GDS.
+ifeq ($(wildcard eco/spg_engine_b.tcl),)
+$(BUILD_ROOT)/spg_engine_b/final.gds:
+	@echo "no stepping-B top: eco/spg_engine_b.tcl does not exist"
+	@exit 1
+endif
+
+# every layer through M1 and every cell placement of a level's stepping B against its stepping A
+STEPPING_B_REPORTS := $(BUILD_ROOT)/$(LEVEL)_b/reports
+
+base-layers-check: $(BUILD_ROOT)/$(LEVEL)_b/final.gds $(BUILD)/final.gds scripts/check_base_layers.py
+	@mkdir -p $(STEPPING_B_REPORTS)
+	scripts/check_base_layers.py --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --report $(STEPPING_B_REPORTS)/base_layers.rpt \
+	  $(BUILD)/final.gds $(BUILD_ROOT)/$(LEVEL)_b/final.gds

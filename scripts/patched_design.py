@@ -1,0 +1,17 @@
+#!/usr/bin/env python3
+import json
+import sys
+
+source, tree, output = sys.argv[1:]
+with open(source) as handle:
+    design = json.load(handle)
+
+# sources, bench and cases come from the patched copy of the tree
+design["files"] = [f"{tree}/{path}" for path in design["files"]]
+design["inc"] = [f"{tree}/{path}" for path in design["inc"]]
+for key in ("files", "inc", "data"):
+    design["bench"][key] = [f"{tree}/{path}" for path in design["bench"].get(key, [])]
+
+with open(output, "w") as handle:
+    json.dump(design, handle, indent=2)
+    handle.write("\n")
