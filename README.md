@@ -64,6 +64,8 @@ sign-off of each level on its placed layout. It ends with a line `N passed, N fa
 | `make LEVEL=spg_tile place` (or `spg_engine`, and `floorplan`, `cts`, `route`) | one level through a stage; each stage's database is kept in `build/<level>/` and redone only when its inputs change |
 | `make LEVEL=spg_tile abstract` | the tile's LEF and Liberty views for the top |
 | `make cases` | the test cases in `tests/cases/`, from `model/gen_cases.py` |
+| `make spg_tile_b-views` | stepping B of the tile on its routed database, with fill, netlist, SPEF, GDS, LEF and Liberty, the synthesis of the patched RTL and the design descriptions that `signoff/spg_tile_b.toml` and `signoff/spg_engine_b.toml` read |
+| `make LEVEL=spg_tile base-layers-check` (or `spg_engine`) | the level's stepping-B GDS against stepping A's on every layer through M1 and in every cell placement; `make base-layers-test` must see it fail on a copy of the stepping-B tile with one cell moved |
 
 The project needs the tools that `tools/README.rst` lists, the ASAP7 platform of OpenROAD-flow-scripts
 in `$FLOW_HOME`, Verilator, OpenROAD, KLayout, Python 3, and the machine's sign-off command `signoff`,
@@ -93,8 +95,10 @@ flow and is never committed.
   parasitics in each stage is the next change. The flat timing of the routed top with its tiles (run record
   Flat timing 2) shows the same input path at -6.2 ps.
 - The stepping-B trial at two lanes is proved equal to its patched RTL and leaves 89.6 ps on the issue check
-  (run record Stepping B 3). Its sign-off configuration, shift-mode timing, the top and the sticky flag are
-  not started.
+  (run record Stepping B 3). Its configuration `signoff/spg_tile_b.toml` passes the frozen, routing and
+  slack checks in both modes, and its GDS equals stepping A's through M1 (run record Stepping B 4). The
+  other checks of that configuration have not been run. The top's change script and the sticky flag are not
+  written, so `signoff/spg_engine_b.toml` and the top's comparison through M1 cannot run yet.
 - Two mutants of the tile's draw survive the testbench (run record Sign-off 2).
 - The top synthesizes to 72,615 cells against its estimate of 32,000, so the engine places 372,871 cells
   against about 320,000.
