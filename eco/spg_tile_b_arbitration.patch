@@ -1,6 +1,6 @@
 --- a/rtl/tile/spg_issue_check.sv
 +++ b/rtl/tile/spg_issue_check.sv
-@@ -169,36 +169,55 @@
+@@ -169,36 +169,58 @@
                             && !accumulator_dirty[fill_accumulator] && !hold_row_end;
    end
  
@@ -32,11 +32,14 @@
          end
        end
      end
++    // A lane's rank is its distance above the pointer, modulo LANES. The distances are cast from unsigned,
++    // because a size cast of an int stays signed and would not rank the pointer's own lane first.
 +    for (int lane = 0; lane < LANES; lane++) begin
 +      grant_rotating[lane] = request[lane];
 +      for (int other = 0; other < LANES; other++) begin
 +        if (other != lane && request[other] && pipe_of[other] == pipe_of[lane]
-+            && POINTER_W'(other - int'(priority_lane)) < POINTER_W'(lane - int'(priority_lane))) begin
++            && POINTER_W'(unsigned'(other - int'(priority_lane)))
++               < POINTER_W'(unsigned'(lane - int'(priority_lane)))) begin
 +          grant_rotating[lane] = 1'b0;
 +        end
 +      end
