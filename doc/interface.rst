@@ -216,8 +216,12 @@ HI holds bits 39:32 in its bits 7:0.
      - ``TILE_FLAGS``
      - RO, W1C
      - 0
-     - reserved for stepping B, where bit t is set when tile t retires a product whose column has no
-       bitmap bit. Reads 0 in stepping A.
+     - Reads 0 in stepping A. In stepping B bit t (3:0) is set when tile t finds a product whose column has
+       no bit in its row's bitmap, and writing 1 to it clears it. A product found in core cycle n shows in a
+       read that the core performs in cycle n + 3 or later. A write performed in cycle m clears the flag of
+       every product found up to cycle m + 3, one found later sets it again, and reads from cycle m + 7 on
+       show the clear. A core reset clears every bit. A register port reset and a job that ends in error
+       leave them as they are.
    * - 0x100 + 16t
      - ``TILE_PRODUCTS[t]``
      - RO
@@ -427,7 +431,9 @@ between the levels runs from a register to a register.
    * - ``spare_in``, ``spare_out``
      - in, out
      - 2, 2
-     - spare pins. The top ties ``spare_in`` low, and ``spare_out`` is low in stepping A.
+     - spare pins. In stepping A the top ties ``spare_in`` low and ``spare_out`` is low. In stepping B
+       ``spare_out[0]`` carries the tile's missing-column flag and ``spare_in[0]`` high clears it, and the
+       other two pins are as in stepping A.
 
 A entry
 ~~~~~~~

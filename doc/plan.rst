@@ -965,6 +965,79 @@ the ``set_dont_touch`` in layout are not yet in. At two lanes the pointer is one
 onto about 12 gates, so it needs far less slack and fewer cells, and the trial must be repeated on the
 two-lane tile before stepping A is frozen.
 
+Missing-column flag
+~~~~~~~~~~~~~~~~~~~
+
+In stepping B each tile holds a sticky flag that is set when rank finds a product whose column has no bit
+in its row's bitmap. Such a product writes no slot, so the flag is the only trace of it. The flags are read
+and cleared in one register of the register block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - read
+     - write
+   * - 0x0F0
+     - ``TILE_FLAGS``
+     - 3:0, bit t for tile t
+     - the flag of each tile (0 in stepping A), bits 31:4 read 0
+     - 1 clears the flag of that tile, 0 leaves it
+
+The interface gives the cycles between a product or a write and what a read returns, and the resets that
+clear the flags. Each flag takes the path below, with the RTL's register names of the patches
+``eco/spg_tile_b_flag.patch`` and ``eco/spg_engine_b_flag.patch``. Every register is a spare scan flop,
+whose only output is inverted, so the registers alternate in polarity and the spine needs no gate between
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - level and place
+     - holds
+   * - ``column_flag_n``
+     - tile, the spare flop beside ``spare_out[0]``
+     - the flag inverted. It falls when the output of rank's kept buffer ``u_rank.u_column_missing`` is high,
+       else rises when ``flag_clear_q`` is high, else holds, and drives ``spare_out[0]`` from its output
+   * - ``flag_spine[t]``, ``flag_spine_n[t]``
+     - top, spine
+     - the flag of tile t, then its inverse, which feeds the read of ``TILE_FLAGS`` beside the register block
+   * - ``u_csr.flag_clear_n[t]``
+     - top, register block
+     - the clear of tile t inverted. It is low in the cycle after a write of ``TILE_FLAGS`` with bit t set,
+       and while the register block is in reset
+   * - ``clear_spine[t]``, ``clear_spine_n[t]``
+     - top, spine
+     - the clear, then its inverse, which drives ``spare_in[0]`` of tile t from its output
+   * - ``flag_clear_q``
+     - tile, the spare flop beside ``spare_in[0]``
+     - ``spare_in[0]``
+
+The flag has no reset in the tile. The register block asserts every clear while it is in reset, so a core
+reset clears the flags, and the reset of the tiles that follows a job error leaves them as they are. Two
+spine registers each way cut the longest run, about 500 um between tile 3 and the register block, into
+three of about 170 um, each well within one clock period.
+
+The change needs these spare cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - flops
+     - gates
+   * - tile
+     - the spare flops beside ``spare_in[0]`` and ``spare_out[0]``
+     - 1 ``AOI22``, for the flag's next value
+   * - top
+     - 20 ``SDFHx1``: 4 beside the register block and 16 in the spine, 2 each way a tile
+     - about 21: 9 for the address decode (4 ``NAND2`` and 5 ``NOR2``), 1 ``INV``, 2 ``NAND2`` and 2
+       ``NOR2`` for the read and write strobes, 4 ``AOI22`` for the clears and 4 ``AO22`` that add the flags
+       to the read data
+
 Floorplan
 ---------
 
