@@ -1175,6 +1175,9 @@ PRODUCTS.
      - a C row of 1,024 entries among short rows, more than 64 rows behind it
    * - ``err_long_brow``, ``err_brow_range``
      - causes 3 and 4 in mid-job, followed in the same run by ``rand0`` without a core reset
+   * - ``missing_column``
+     - a row of two B rows of one set, sent in two passes. Its ``damage.hex`` changes a column of the first
+       B row once the fabric has read it, so the numeric pass meets a column that the bitmap lacks
 
 Beyond the cases the testbench applies each reset alone in mid-traffic, a core reset in mid-row and in
 mid-burst with the fabric model reset with it, a core reset of a few cycles while ``reg_ack`` is high
@@ -1213,6 +1216,27 @@ simulation without a reset between them.
    * - ``+test=registers``
      - reset values, every register written and read back, unmapped and read-only addresses, writes and a
        start while busy, write-1-to-clear and ``CYCLES_SNAP``
+
+Two more runs test stepping B, and take ``+stepping=a`` or ``+stepping=b`` for the behaviour they expect.
+``make spg_engine_b-bench`` applies the patches of ``eco/`` to a copy of the tree and runs every run above
+and these two on it, and the two on stepping A's RTL. ``make spg_engine_b-bad-inputs`` runs each of them on
+stepping A's RTL as stepping B, and on the patched RTL with each patch of ``tests/cases/checks/`` that
+belongs to it, and passes only when each of those runs fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cases and stimulus
+   * - ``+test=column_flag``
+     - ``missing_column`` as written, which sets no flag, then damaged, which sets one tile's flag (0 in
+       stepping A). The flag is read again after another job, after writes of 0 and of the other bits,
+       after a job that ends in error and after a register port reset, then cleared by its bit, set again
+       and cleared by a core reset
+   * - ``+test=lane_priority``
+     - a bench of the issue check alone (``tests/checks/lane_priority_bench.sv``) that gives both lanes
+       one adder in 72 of 96 groups. Lane 0 must win every conflict in stepping A, and in stepping B the
+       lanes must win in turn from lane 0 after reset, with the pointer still in groups without a conflict
 
 Hazards and the rules that settle them
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,36 +1,65 @@
-# stepping B of the tile: the RTL change on a copy of the tree, and the change itself on the routed tile
+# stepping B: both changes on a copy of the tree, and the tile's change on the routed tile
 ECO_B_BASE ?= HEAD
-ECO_B_TREE := $(BUILD_ROOT)/eco/spg_tile_b
+ECO_B_PATCHES := eco/spg_tile_b_arbitration.patch eco/spg_tile_b_flag.patch eco/spg_engine_b_flag.patch
+ECO_B_TREE := $(BUILD_ROOT)/eco/stepping_b
+ECO_A_TREE := $(BUILD_ROOT)/eco/stepping_a
 ECO_B_BUILD := $(BUILD_ROOT)/spg_tile_b
 ECO_B_SOURCE ?= $(BUILD_ROOT)/spg_tile/route.odb
 
-.PHONY: spg_tile_b-rtl spg_tile_b-bench spg_tile_b spg_tile_b-equivalence spg_tile_b-timing spg_tile_b-timing-before
+.PHONY: spg_tile_b-rtl spg_tile_b-bench spg_engine_b-bench spg_engine_b-bad-inputs spg_tile_b \
+        spg_tile_b-equivalence spg_tile_b-timing spg_tile_b-timing-before
 
 spg_tile_b-rtl: $(ECO_B_TREE)/.patched
 
-$(ECO_B_TREE)/.patched: eco/spg_tile_b_arbitration.patch
+# both trees are taken again at every call, so that they follow ECO_B_BASE
+$(ECO_B_TREE)/.patched: $(ECO_B_PATCHES) FORCE
 	rm -rf $(ECO_B_TREE)
 	mkdir -p $(ECO_B_TREE)
 	git archive $(ECO_B_BASE) rtl tb designs tests | tar -x -C $(ECO_B_TREE)
-	patch -p1 -d $(ECO_B_TREE) < $<
+	for patch in $(ECO_B_PATCHES); do patch -p1 -d $(ECO_B_TREE) < $$patch || exit 1; done
 	touch $@
 
-# every run of the engine's bench on the patched RTL, in the four-state simulator
-ECO_B_BENCH := $(BUILD_ROOT)/eco/spg_tile_b_bench
+$(ECO_A_TREE)/.extracted: FORCE
+	rm -rf $(ECO_A_TREE)
+	mkdir -p $(ECO_A_TREE)
+	git archive $(ECO_B_BASE) rtl tb designs tests | tar -x -C $(ECO_A_TREE)
+	touch $@
 
-spg_tile_b-bench: $(ECO_B_TREE)/.patched
-	@rm -rf $(ECO_B_BENCH)
-	@mkdir -p $(ECO_B_BENCH)
-	cd $(ECO_B_TREE) && \
-	files="$$(python3 -c 'import json; d = json.load(open("designs/spg_engine.json")); print(" ".join(d["files"] + d["bench"]["files"]))')" && \
-	runs="$$(python3 -c 'import json; print(" ".join(json.load(open("designs/spg_engine.json"))["bench"]["plusargs"]))')" && \
-	status=0 && \
-	for run in $$runs; do \
-	  $(CURDIR)/tools/four_state_sim.sh rtl spg_tb $(CURDIR)/$(ECO_B_BENCH)/work $$files rtl/models/*.v \
-	    tests/checks/cell_models.v $$run +period_ns=0.9 > $(CURDIR)/$(ECO_B_BENCH)/$${run#+test=}.log 2>&1 || status=1; \
-	  echo "$$run $$(grep -h '^BENCH \|^FIGURE lane' $(CURDIR)/$(ECO_B_BENCH)/$${run#+test=}.log | tr '\n' ' ')"; \
-	done && \
-	[ $$(grep -l '^BENCH PASS' $(CURDIR)/$(ECO_B_BENCH)/*.log | wc -l) -eq $$(echo $$runs | wc -w) ] && [ $$status -eq 0 ]
+# every run of the engine bench and the directed runs of both changes on the patched RTL, and the directed
+# runs on stepping A's RTL, where TILE_FLAGS reads 0 and lane 0 wins every conflict
+ECO_B_BENCH := $(BUILD_ROOT)/eco/stepping_b_bench
+
+spg_engine_b-bench: $(ECO_B_TREE)/.patched $(ECO_A_TREE)/.extracted
+	rm -rf $(ECO_B_BENCH)/b $(ECO_B_BENCH)/a
+	status=0; \
+	scripts/eco_bench.sh $(ECO_B_TREE) $(ECO_B_BENCH)/b b all || status=1; \
+	scripts/eco_bench.sh $(ECO_A_TREE) $(ECO_B_BENCH)/a a directed || status=1; \
+	exit $$status
+
+spg_tile_b-bench: spg_engine_b-bench
+
+# Each directed run must fail on its bad inputs: stepping A's RTL run as stepping B, and the patched RTL with
+# the patches of a folder of tests/cases/checks/. The target fails when a run passes on a bad input.
+ECO_B_BAD := stepping_a:column_flag stepping_a:lane_priority column_flag_wrong_clear:column_flag \
+             lane_priority_signed_rank:lane_priority
+
+spg_engine_b-bad-inputs: $(ECO_B_TREE)/.patched $(ECO_A_TREE)/.extracted
+	rm -rf $(ECO_B_BENCH)/bad
+	status=0; \
+	for entry in $(ECO_B_BAD); do \
+	  bad=$${entry%%:*}; run=$${entry#*:}; tree=$(ECO_A_TREE); \
+	  if [ $$bad != stepping_a ]; then \
+	    tree=$(ECO_B_BENCH)/bad/$$bad/tree; \
+	    mkdir -p $$tree && cp -r $(ECO_B_TREE)/. $$tree || exit 1; \
+	    for patch in tests/cases/checks/$$bad/*.patch; do patch -s -p1 -d $$tree < $$patch || exit 1; done; \
+	  fi; \
+	  if scripts/eco_bench.sh $$tree $(ECO_B_BENCH)/bad/$$bad b $$run; then \
+	    echo "$$run passed on the bad input $$bad"; status=1; \
+	  else \
+	    echo "$$run failed on the bad input $$bad, as it must"; \
+	  fi; \
+	done; \
+	exit $$status
 
 ifeq ($(LEVEL),spg_tile)
 spg_tile_b: $(ECO_B_BUILD)/route.odb

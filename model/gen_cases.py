@@ -108,6 +108,8 @@ class Case:
         self.expected_cause = 0
         self.required_events = ()
         self.memory_start = 0x1000
+        # (B row, entry, column) that the bench writes into memory once the entry's word has been read
+        self.damage = None
 
     def add_a_row(self, row, b_indices, values):
         self.a.set_row(row, b_indices, values)
@@ -261,6 +263,15 @@ def build(case, generator):
             image.write(base + 4 * first, packed([b_pointers[row] for row in range(first, end)], 4))
     base = layout.place("B_COL", 2, len(b_columns))
     image.write(base, packed(b_columns, 2))
+    if case.damage:
+        row, entry, column = case.damage
+        assert column not in b_columns[b_pointers[row]:b_pointers[row] + entry + 1], case.name
+        address = base + 2 * (b_pointers[row] + entry)
+        damaged = Image()
+        damaged.words[address // WORD_BYTES] = bytearray(image.word(address // WORD_BYTES))
+        damaged.write(address, packed([column], 2))
+        data_lines = hex_words(damaged, damaged.words).split("\n", 1)[1]
+        damage_text = "%064x\n" % (address // WORD_BYTES) + data_lines
     base = layout.place("B_VAL", 4, len(b_values))
     image.write(base, packed(b_values, 4))
 
@@ -301,12 +312,15 @@ def build(case, generator):
         0,
     ]
     summary_text = "".join("%08x\n" % word for word in summary)
-    return {
+    files = {
         "regs.hex": register_text,
         "mem.hex": memory_text,
         "expect.hex": expect_text,
         "summary.hex": summary_text,
-    }, result
+    }
+    if case.damage:
+        files["damage.hex"] = damage_text
+    return files, result
 
 
 # case builders
@@ -647,6 +661,20 @@ def build_lane_conflict(generator):
     return case
 
 
+def build_missing_column(generator):
+    case = Case("missing_column", 30, 300)
+    low_columns = range(512)
+    for index in (5, 261):
+        case.b.set_row(index, *plain_row(generator, 8, low_columns))
+    fill_b(case, generator, range(20, 60), (2, 10))
+    random_rows(case, generator, range(1, case.a.row_count), list(range(20, 60)), (2, 6))
+    # B rows 5 and 261 share a set, so row 0 is sent in two passes and row 5 is fetched again for the
+    # numeric pass, after the bench has changed its last column to one that no B row of A's row 0 has
+    case.add_a_row(0, [5, 261], [moderate(generator) for _ in range(2)])
+    case.damage = (5, 7, 1000)
+    return case
+
+
 def build_dense_row(generator):
     case = Case("dense_row", 200, 300)
     full = list(range(model.PANEL_COLS))
@@ -678,6 +706,7 @@ BUILDERS = collections.OrderedDict([
     ("dense_row", (90, build_dense_row)),
     ("err_long_brow", (100, build_err_long_brow)),
     ("err_brow_range", (110, build_err_brow_range)),
+    ("missing_column", (120, build_missing_column)),
 ])
 
 

@@ -677,6 +677,81 @@ module spg_tb;
     check_job(status, summary[0]);
   endtask
 
+  // a case whose damage.hex changes one B word once the fabric has read it. The job must end without error
+  // and with the counts of the case as written, and C is not compared, because a product whose column has
+  // no bitmap bit is dropped.
+  task automatic run_damaged(string name);
+    logic [31:0] status;
+    load_case(name);
+    fabric.load_damage({"tests/cases/", name, "/damage.hex"});
+    program_case();
+    start_job(traffic_ideal(8), 1);
+    wait_job(status);
+    if (status !== STATUS_DONE)
+      bench_error($sformatf("%s: STATUS 0x%08h after the damaged job", name, status));
+    if (fabric.damage_reads < 2)
+      bench_error($sformatf("%s: the changed word was read %0d times, so no fetch saw the change", name,
+                            fabric.damage_reads));
+    fabric.end_job();
+    host.expect_read(REG_C_NNZ, summary[1], {name, " C_NNZ of the damaged job"});
+    host.expect_read(REG_PRODUCTS, summary[2], {name, " PRODUCTS of the damaged job"});
+    last_c_nnz = summary[1];
+  endtask
+
+  // stepping B sets exactly one tile's bit for the damaged case, stepping A reads 0
+  task automatic expect_one_flag(bit stepping_b, output logic [31:0] flags);
+    host.read(REG_TILE_FLAGS, flags);
+    if (stepping_b && (flags == 0 || flags >= (1 << TILES) || $countones(flags) != 1))
+      bench_error($sformatf("TILE_FLAGS 0x%08h after one damaged row, expected one tile's bit", flags));
+    if (!stepping_b && flags != 0)
+      bench_error($sformatf("TILE_FLAGS 0x%08h in stepping A", flags));
+    $display("[%t] TILE_FLAGS 0x%08h after the damaged job", $time, flags);
+  endtask
+
+  task automatic run_column_flag();
+    string stepping;
+    logic [31:0] flags;
+
+    stepping = "a";
+    void'($value$plusargs("stepping=%s", stepping));
+    if (stepping != "a" && stepping != "b")
+      bench_error({"unknown stepping ", stepping});
+    wait_idle();
+    host.expect_read(REG_TILE_FLAGS, 0, "TILE_FLAGS after reset");
+
+    // the case as written sets no flag
+    run_case("missing_column", traffic_ideal(8));
+    host.expect_read(REG_TILE_FLAGS, 0, "TILE_FLAGS after the case as written");
+
+    // set by a product whose column has no bitmap bit, then held through reads, another job, writes that
+    // name no set bit and a job that ends in error
+    run_damaged("missing_column");
+    expect_one_flag(stepping == "b", flags);
+    host.expect_read(REG_TILE_FLAGS, flags, "TILE_FLAGS read again");
+    run_case("rand0", traffic_ordinary());
+    host.expect_read(REG_TILE_FLAGS, flags, "TILE_FLAGS after another job");
+    host.write(REG_TILE_FLAGS, 0);
+    host.expect_read(REG_TILE_FLAGS, flags, "TILE_FLAGS after writing 0");
+    host.write(REG_TILE_FLAGS, ~flags);
+    host.expect_read(REG_TILE_FLAGS, flags, "TILE_FLAGS after writing the other bits");
+    run_case("err_brow_range", traffic_ordinary());
+    host.expect_read(REG_TILE_FLAGS, flags, "TILE_FLAGS after a job that ended in error");
+    reg_port_reset(any_time(5ns, 60ns));
+    host.expect_read(REG_TILE_FLAGS, flags, "TILE_FLAGS after a register port reset");
+
+    // cleared by writing its bit, and stays clear through a job
+    host.write(REG_TILE_FLAGS, flags);
+    host.expect_read(REG_TILE_FLAGS, 0, "TILE_FLAGS after writing its bit");
+    run_case("rand0", traffic_ordinary());
+    host.expect_read(REG_TILE_FLAGS, 0, "TILE_FLAGS after a job that followed the clear");
+
+    // set again, and cleared by a core reset
+    run_damaged("missing_column");
+    expect_one_flag(stepping == "b", flags);
+    core_reset(any_time(2ns, 40ns));
+    host.expect_read(REG_TILE_FLAGS, 0, "TILE_FLAGS after a core reset");
+  endtask
+
   // cases by name, for debugging: +test=case +case=NAME[,NAME] [+traffic=ideal|ordinary|slow] [+interleave=0]
   task automatic run_named_case();
     string name;
@@ -876,6 +951,7 @@ module spg_tb;
       "core_reset": run_core_reset();
       "reg_reset": run_reg_reset();
       "registers": run_registers();
+      "column_flag": run_column_flag();
       "case": run_named_case();
       default: bench_error({"unknown test ", test});
     endcase

@@ -128,11 +128,29 @@ module spg_tb_axi_fabric
   endfunction
 
   task automatic load_image(string mem_file, string expect_file);
+    damage_word = -1;
     fill_random();
     $readmemh(mem_file, mem);
     for (int word = 0; word < MEM_WORDS; word++)
       expected[word] = mem[word];
     $readmemh(expect_file, expected);
+  endtask
+
+  // a word that the fabric changes once it has been read, so that a later fetch of it in the same job reads
+  // other data
+  int damage_word = -1;
+  logic [255:0] damage_data;
+  int damage_reads = 0;
+
+  task automatic load_damage(string damage_file);
+    logic [255:0] damage [2];
+    damage[0] = '1;
+    $readmemh(damage_file, damage);
+    if (damage[0] >= MEM_WORDS)
+      bench_error($sformatf("%s holds no word to change", damage_file));
+    damage_word = int'(damage[0]);
+    damage_data = damage[1];
+    damage_reads = 0;
   endtask
 
   // the expected image is memory as it stands, for a job without case files
@@ -306,6 +324,10 @@ module spg_tb_axi_fabric
     axi_rd_rdata <= mem[word];
     axi_rd_rresp <= error_beat ? traffic.read_error_resp : RESP_OKAY;
     axi_rd_rlast <= burst.beat == burst.len;
+    if (word == damage_word) begin
+      damage_reads++;
+      mem[word] = damage_data;
+    end
   endfunction
 
   always @(posedge clk) begin
