@@ -1,3 +1,4 @@
+`timescale 1ns/1ps
 module lane_priority_bench;
   import spg_pkg::*;
 
@@ -95,7 +96,8 @@ module lane_priority_bench;
     return BOTH_SAME;
   endfunction
 
-  // lanes model: a lane holds its update until it is granted, and the lanes load the next group together
+  // lanes model: a lane holds its update until it is granted, and the lanes load the next group together.
+  // Inputs change a little after the clock edge, so that no simulator can order them before the edge.
   int conflicts = 0;
   int lane1_first = 0;
   int expected_first = 0;
@@ -103,10 +105,10 @@ module lane_priority_bench;
   task automatic load_group(int index);
     shape_t shape = shape_of(index);
     for (int lane = 0; lane < LANES; lane++) begin
-      pending_slot[lane] <= SLOT_W'(8 * index + 2 * lane + (shape == BOTH_APART ? lane : 0));
-      product[lane] <= 32'(index * LANES + lane);
+      pending_slot[lane] = SLOT_W'(8 * index + 2 * lane + (shape == BOTH_APART ? lane : 0));
+      product[lane] = 32'(index * LANES + lane);
     end
-    pending <= shape == LANE0_ALONE ? 2'b01 : shape == LANE1_ALONE ? 2'b10 : 2'b11;
+    pending = shape == LANE0_ALONE ? 2'b01 : shape == LANE1_ALONE ? 2'b10 : 2'b11;
   endtask
 
   // grants of one group, checked between the clock edges
@@ -148,11 +150,12 @@ module lane_priority_bench;
       stalled = stall;
       issued = issued | granted;
       @(posedge clk);
+      #0.1ns;
       if (!stalled)
         break;
       if (cycle == 2)
         fail($sformatf("group %0d: lanes %b not granted after three cycles", index, wanted & ~issued));
-      pending <= pending & ~granted;
+      pending = pending & ~granted;
     end
     if (issued !== wanted)
       fail($sformatf("group %0d: lanes %b issued, %b wanted", index, issued, wanted));
@@ -188,8 +191,10 @@ module lane_priority_bench;
     end
 
     repeat (4) @(posedge clk);
-    rst_n <= 1;
+    #0.1ns;
+    rst_n = 1;
     @(posedge clk);
+    #0.1ns;
     for (int group = 0; group < GROUPS; group++)
       run_group(group);
 
