@@ -41,6 +41,7 @@ spg_tile_b-bench: spg_engine_b-bench
 # Each directed run must fail on its bad inputs: stepping A's RTL run as stepping B, and the patched RTL with
 # the patches of a folder of tests/cases/checks/. The target fails when a run passes on a bad input.
 ECO_B_BAD := stepping_a:column_flag stepping_a:lane_priority column_flag_wrong_clear:column_flag \
+             column_flag_clear_address:column_flag column_flag_not_sticky:column_flag \
              lane_priority_signed_rank:lane_priority
 
 spg_engine_b-bad-inputs: $(ECO_B_TREE)/.patched $(ECO_A_TREE)/.extracted
