@@ -1019,7 +1019,8 @@ them.
 The flag has no reset in the tile. The register block asserts every clear while it is in reset, so a core
 reset clears the flags, and the reset of the tiles that follows a job error leaves them as they are. Two
 spine registers each way cut the longest run, about 500 um between tile 3 and the register block, into
-three of about 170 um, each well within one clock period.
+three of about 170 um. At the design review's 1.0 to 1.4 ns for 500 um that is 0.35 to 0.5 ns a stage, an
+estimate that no timing run has checked yet.
 
 The change needs these spare cells:
 
@@ -1034,9 +1035,9 @@ The change needs these spare cells:
      - 1 ``AOI22``, for the flag's next value
    * - top
      - 20 ``SDFHx1``: 4 beside the register block and 16 in the spine, 2 each way a tile
-     - about 21: 9 for the address decode (4 ``NAND2`` and 5 ``NOR2``), 1 ``INV``, 2 ``NAND2`` and 2
-       ``NOR2`` for the read and write strobes, 4 ``AOI22`` for the clears and 4 ``AO22`` that add the flags
-       to the read data
+     - 22: 9 for the address decode (4 ``NAND2`` and 5 ``NOR2``), 1 ``INV``, 2 ``NAND2`` and 2 ``NOR2``
+       for the read and write strobes, 4 ``AOI22`` for the clears and 4 ``AO22`` that add the flags to the
+       read data
 
 Floorplan
 ---------
