@@ -64,6 +64,7 @@ sign-off of each level on its placed layout. It ends with a line `N passed, N fa
 | `make LEVEL=spg_tile place` (or `spg_engine`, and `floorplan`, `cts`, `route`) | one level through a stage; each stage's database is kept in `build/<level>/` and redone only when its inputs change |
 | `make LEVEL=spg_tile abstract` | the tile's LEF and Liberty views for the top |
 | `make cases` | the test cases in `tests/cases/`, from `model/gen_cases.py` |
+| `make spg_engine_b-bench` | stepping B's RTL patches of `eco/` on a copy of the tree, with every bench run and the directed runs of both changes |
 
 The project needs the tools that `tools/README.rst` lists, the ASAP7 platform of OpenROAD-flow-scripts
 in `$FLOW_HOME`, Verilator, OpenROAD, KLayout, Python 3, and the machine's sign-off command `signoff`,
@@ -92,9 +93,10 @@ flow and is never committed.
   point than sign-off (283 ps against 552 ps on the failing path), since the constraints are read before any parasitics exist; reading them again after the
   parasitics in each stage is the next change. The flat timing of the routed top with its tiles (run record
   Flat timing 2) shows the same input path at -6.2 ps.
-- The stepping-B trial at two lanes is proved equal to its patched RTL and leaves 89.6 ps on the issue check
-  (run record Stepping B 3). Its sign-off configuration, shift-mode timing, the top and the sticky flag are
-  not started.
+- The stepping-B arbitration change at two lanes is proved equal to its patched RTL and leaves 89.6 ps on
+  the issue check (run record Stepping B 3). The missing-column flag exists as RTL patches of both levels
+  that pass the bench with their directed tests (run record Stepping B 4); its layout change, the
+  stepping-B sign-off configurations and shift-mode timing are not written yet.
 - Two mutants of the tile's draw survive the testbench (run record Sign-off 2).
 - The top synthesizes to 72,615 cells against its estimate of 32,000, so the engine places 372,871 cells
   against about 320,000.
