@@ -51,12 +51,16 @@ $(LEVEL_STA)/clock_tree_%.rpt: $(LEVEL_NETLIST) $(LEVEL_SPEF) $(SDC_FUNC) $(SDC_
 # the top and its four tiles timed flat, each tile instance with the tile's own netlist and parasitics
 TILE_VIEWS := $(call level_sta,spg_tile)/spg_tile
 TILE_MACRO_MASTERS := $(shell sed -n 's/^export MACRO_MASTERS := //p' flow/spg_tile/config.mk)
-flat-timing-run: $(foreach corner,$(STA_CORNERS),$(FLAT_DIR)/flat_$(corner).rpt)
+flat_timing_reports := $(foreach mode,func shift,$(foreach corner,$(STA_CORNERS),$(FLAT_DIR)/flat_$(mode)_$(corner).rpt))
+flat-timing-run: $(flat_timing_reports)
 
-$(FLAT_DIR)/flat_%.rpt: $(LEVEL_NETLIST) $(LEVEL_SPEF) $(TILE_VIEWS).v $(TILE_VIEWS).spef $(SDC_FUNC) $(SDC_COMMON) \
-    scripts/flat_timing.tcl scripts/timing_common.tcl
+flat_sdc_func := $(SDC_FUNC)
+flat_sdc_shift := $(SDC_SHIFT)
+$(flat_timing_reports): $(FLAT_DIR)/flat_%.rpt: $(LEVEL_NETLIST) $(LEVEL_SPEF) $(TILE_VIEWS).v $(TILE_VIEWS).spef $(SDC_FUNC) \
+    $(SDC_SHIFT) $(SDC_COMMON) scripts/flat_timing.tcl scripts/timing_common.tcl
 	@mkdir -p $(FLAT_DIR)/logs
-	CORNER=$* TOP_NETLIST=$(LEVEL_NETLIST) TOP_SPEF=$(LEVEL_SPEF) TILE_NETLIST=$(TILE_VIEWS).v TILE_SPEF=$(TILE_VIEWS).spef \
+	CORNER=$(lastword $(subst _, ,$*)) FLAT_SDC=$(flat_sdc_$(firstword $(subst _, ,$*))) \
+	  TOP_NETLIST=$(LEVEL_NETLIST) TOP_SPEF=$(LEVEL_SPEF) TILE_NETLIST=$(TILE_VIEWS).v TILE_SPEF=$(TILE_VIEWS).spef \
 	  TILE_MACRO_MASTERS="$(TILE_MACRO_MASTERS)" TILE_MACRO_LIBS="$(foreach m,$(TILE_MACRO_MASTERS),$(LIB_DIR)/$(m).lib)" \
 	  REPORT=$@ PORT_SKIP="$(PORT_SKIP)" \
 	  $(call run_pnr,scripts/flat_timing.tcl,$(FLAT_DIR)/logs/flat_$*.log) || { tail -3 $(FLAT_DIR)/logs/flat_$*.log; exit 1; }

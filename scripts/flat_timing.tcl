@@ -13,7 +13,7 @@ foreach tile $tiles {
   read_parasitics $::env(TILE_SPEF) -path $tile
 }
 
-read_constraints $::env(SDC_FUNC)
+read_constraints $::env(FLAT_SDC)
 
 # The top's constraints derate only its own SRAMs. The tiles' SRAMs have typical views too, so they take
 # the same 10% as in the tile's own constraints.

@@ -5,6 +5,7 @@ from pathlib import Path
 
 CORNERS = ("SS", "FF")
 CLOCK_CORNERS = ("SS", "TT", "FF")
+FLAT_MODES = ("func", "shift")
 # sign-off allows 60 ps at TT, and the tree keeps a margin to it
 CLOCK_PIN_SLEW_TT_PS = 55.0
 FIGURE = re.compile(r"^figure (\S+) (-?\d+(?:\.\d+)?)$")
@@ -85,12 +86,14 @@ def verdict(results):
 
 def flat(root):
     reports = {}
-    for corner in CORNERS:
-        path = root / f"flat_{corner}.rpt"
-        reports[corner] = (path, *read_report(path))
-    tiles = sorted({name.split("_setup_wns_ps")[0] for name in reports["SS"][1] if re.match(r"u_tile\d+_setup_wns_ps$", name)})
+    for mode in FLAT_MODES:
+        for corner in CORNERS:
+            path = root / f"flat_{mode}_{corner}.rpt"
+            reports[f"{mode} {corner}"] = (path, *read_report(path))
+    first = reports[f"{FLAT_MODES[0]} {CORNERS[0]}"]
+    tiles = sorted({name.split("_setup_wns_ps")[0] for name in first[1] if re.match(r"u_tile\d+_setup_wns_ps$", name)})
     if len(tiles) != 4:
-        raise BrokenReport(f"{reports['SS'][0]}: figures of four tiles expected, found {tiles}")
+        raise BrokenReport(f"{first[0]}: figures of four tiles expected, found {tiles}")
     crossings = [f"cross_{way}_{check}" for way in ("out", "in") for check in ("setup", "hold")]
     rows = []
     results = []
@@ -106,8 +109,8 @@ def flat(root):
         results.append((hold >= 0, f"flat hold at {corner}: WNS {hold:.1f} ps, TNS {hold_tns:.1f} ps"))
         offset, limit = need(figures, path, "clk_port_offset_ps", "clk_port_limit_ps")
         results.append((offset <= limit, f"flat port registers of clk at {corner}: {offset:.1f} ps from the mean, limit {limit:.1f} ps"))
-    table("Flat timing, func mode (ps)",
-          ["corner", "WNS", "TNS", "failing", "hold WNS", "hold TNS", "failing", "out setup", "out hold",
+    table("Flat timing (ps)",
+          ["mode and corner", "WNS", "TNS", "failing", "hold WNS", "hold TNS", "failing", "out setup", "out hold",
            "in setup", "in hold", "tile hold"], rows)
 
     rows = []
@@ -116,7 +119,7 @@ def flat(root):
             prefix = "clk" if level == "all" else f"clk_{level}"
             low, center, high, skew = need(figures, path, *[f"{prefix}_{kind}_ps" for kind in ("min", "mean", "max", "skew")])
             rows.append([corner, level, f"{low:.1f}", f"{center:.1f}", f"{high:.1f}", f"{skew:.1f}"])
-    table("Flat clock arrival at the registers of clk (ps)", ["corner", "registers", "min", "mean", "max", "skew"], rows)
+    table("Flat clock arrival at the registers of clk (ps)", ["mode and corner", "registers", "min", "mean", "max", "skew"], rows)
 
     for corner, (path, _, sections) in reports.items():
         for name in ["setup_worst", "hold_worst", *crossings]:
