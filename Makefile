@@ -2,12 +2,15 @@ LEVELS := spg_tile spg_engine
 LEVEL ?= spg_tile
 export THREADS ?= 4
 BUILD_ROOT ?= build
+# stepping B of a level is built in build/<level>_b/ from its ECO's routed database
+STEPPING ?= a
+STEPPING_SUFFIX := $(if $(filter b,$(STEPPING)),_b)
 
 include flow/common.mk
 include tools/tools.mk
 include flow/$(LEVEL)/config.mk
 
-BUILD := $(BUILD_ROOT)/$(LEVEL)
+BUILD := $(BUILD_ROOT)/$(LEVEL)$(STEPPING_SUFFIX)
 STAMPS := $(BUILD)/.stamps
 export LEVEL
 export FLOW_DIR := flow
@@ -15,7 +18,7 @@ export LEVEL_DIR := flow/$(LEVEL)
 export BUILD_DIR := $(BUILD)
 
 .PHONY: session synth unit-counts floorplan place cts route eco final gds abstract images doc-image check timing-check \
-        route-check routed-image handoff handoff-level ci ci-flow clean FORCE
+        route-check routed-image handoff handoff-level handoff-check handoff-check-fault pin-order ci ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
 # a stage reruns only when the content of one of its inputs changes: each stamp holds the hashes of the
@@ -84,7 +87,15 @@ $(BUILD)/$(or $(output_$(1)),$(1).odb): $(STAMPS)/$(1).sha
 	@mkdir -p $(BUILD)/logs
 	IN_DB=$(BUILD)/$(previous_$(1)) OUT_DB=$$@ $(stage_env_$(1)) $$(call run_pnr,flow/$(1).tcl,$(BUILD)/logs/$(1).log)
 endef
+ifeq ($(STEPPING),b)
+# Stepping B takes only the final stage, on the routed database that its ECO wrote, so that nothing of
+# stepping A is built again.
+$(BUILD)/final.odb: $(BUILD)/route.odb flow/final.tcl
+	@mkdir -p $(BUILD)/logs
+	IN_DB=$< OUT_DB=$@ $(stage_env_final) $(call run_pnr,flow/final.tcl,$(BUILD)/logs/final.log)
+else
 $(foreach stage,$(STAGES),$(eval $(call stage_rules,$(stage))))
+endif
 
 floorplan: $(BUILD)/spares.odb
 place: $(BUILD)/place.odb
@@ -96,7 +107,7 @@ gds: $(BUILD)/final.gds
 
 # The GDS is merged from the cells' own layouts, and from the blocks' GDS at the top. The fakeram macros
 # have no layout in the PDK and stay empty cells.
-BLOCK_GDS ?= $(foreach block,$(SYNTH_BLACKBOXES),$(BUILD_ROOT)/$(block)/final.gds)
+BLOCK_GDS ?= $(foreach block,$(SYNTH_BLACKBOXES),$(BUILD_ROOT)/$(block)$(STEPPING_SUFFIX)/final.gds)
 CELL_GDS := $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_*.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_*.gds)
 EMPTY_CELLS := fakeram.*|fakeregfile.*
 
@@ -107,9 +118,12 @@ $(BUILD)/final.gds: $(BUILD)/final.odb $(BLOCK_GDS) scripts/merge_gds.py
 	  > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
 	mv $@.tmp $@
 
-# a block's GDS comes from its own level
+# a block's GDS comes from its own level, of the same stepping
 $(BUILD_ROOT)/%/final.gds: FORCE
-	$(level_make) LEVEL=$* gds
+	$(level_make) LEVEL=$* STEPPING=a gds
+
+$(BUILD_ROOT)/%_b/final.gds: FORCE
+	$(level_make) LEVEL=$* STEPPING=b gds
 
 # timing and physical views of a hardened level, one session per corner
 ABSTRACT := $(BUILD)/abstract
@@ -174,22 +188,61 @@ timing-check: $(BUILD)/place.odb
 route-check: $(BUILD)/route.odb
 	@scripts/check_timing.sh $(LEVEL) $(BUILD) route route 0
 
-# hand-off views of every level: GDS, LEF, Liberty and SPEF a corner, netlist, and the SDC of each mode.
-# ASAP7 has one set of extraction rules, so the three SPEF files of a level are the same extraction.
+# Hand-off views of every level: GDS, DEF, LEF, Liberty and SPEF a corner, netlist, and an SDC of each mode
+# that stands alone. ASAP7 has one set of extraction rules, so the three SPEF files of a level are the same
+# extraction. Stepping B of a level is handed off beside stepping A once its ECO's database exists.
 HANDOFF := $(BUILD_ROOT)/handoff
+HANDOFF_LEVEL := $(HANDOFF)/$(LEVEL)$(STEPPING_SUFFIX)
 handoff:
-	for level in $(LEVELS); do $(level_make) LEVEL=$$level handoff-level || exit 1; done
+	for level in $(LEVELS); do $(level_make) LEVEL=$$level STEPPING=a handoff-level || exit 1; done
+	for level in $(LEVELS); do \
+	  if [ -f $(BUILD_ROOT)/$${level}_b/route.odb ]; then \
+	    $(level_make) LEVEL=$$level STEPPING=b handoff-level || exit 1; \
+	  else \
+	    echo "$$level: no stepping-B database $(BUILD_ROOT)/$${level}_b/route.odb, stepping B not handed off"; \
+	  fi; \
+	done
 
-handoff-level: $(BUILD)/final.gds $(ABSTRACT)/$(DESIGN).lef $(foreach c,SS TT FF,$(ABSTRACT)/$(DESIGN)_$(c).lib)
-	rm -rf $(HANDOFF)/$(LEVEL)
-	mkdir -p $(HANDOFF)/$(LEVEL)
-	cp $(BUILD)/final.gds $(HANDOFF)/$(LEVEL)/$(DESIGN).gds
-	cp $(BUILD)/final.v $(HANDOFF)/$(LEVEL)/$(DESIGN).v
+# the constraints of each mode with the reference register of every port budget written out
+HANDOFF_SDC := $(foreach mode,func shift,$(BUILD)/handoff_sdc/$(DESIGN)_$(mode).sdc)
+
+$(BUILD)/handoff_sdc/$(DESIGN)_%.sdc: $(BUILD)/final.odb flow/handoff_sdc.tcl $(SDC_FUNC) $(SDC_SHIFT) $(SDC_COMMON)
+	@mkdir -p $(@D) $(BUILD)/logs
+	IN_DB=$< SDC_FUNC=constraints/$(DESIGN)_$*.sdc OUT_SDC=$@ CORNERS="SS FF" CLOCK_TREE_BUILT=1 \
+	  $(call run_pnr,flow/handoff_sdc.tcl,$(BUILD)/logs/handoff_sdc_$*.log)
+
+handoff-level: $(BUILD)/final.gds $(ABSTRACT)/$(DESIGN).lef $(foreach c,SS TT FF,$(ABSTRACT)/$(DESIGN)_$(c).lib) \
+  $(HANDOFF_SDC)
+	rm -rf $(HANDOFF_LEVEL)
+	mkdir -p $(HANDOFF_LEVEL)
+	cp $(BUILD)/final.gds $(HANDOFF_LEVEL)/$(DESIGN).gds
+	cp $(BUILD)/final.def $(HANDOFF_LEVEL)/$(DESIGN).def
+	cp $(BUILD)/final.v $(HANDOFF_LEVEL)/$(DESIGN).v
 	cp $(ABSTRACT)/$(DESIGN).lef $(ABSTRACT)/$(DESIGN)_SS.lib $(ABSTRACT)/$(DESIGN)_TT.lib $(ABSTRACT)/$(DESIGN)_FF.lib \
-	  $(HANDOFF)/$(LEVEL)/
-	for corner in SS TT FF; do cp $(BUILD)/final.spef $(HANDOFF)/$(LEVEL)/$(DESIGN)_$$corner.spef; done
-	cp $(SDC_FUNC) $(SDC_SHIFT) $(SDC_COMMON) $(HANDOFF)/$(LEVEL)/
-	cd $(HANDOFF)/$(LEVEL) && sha256sum * > SHA256SUMS
+	  $(HANDOFF_LEVEL)/
+	for corner in SS TT FF; do cp $(BUILD)/final.spef $(HANDOFF_LEVEL)/$(DESIGN)_$$corner.spef; done
+	cp $(HANDOFF_SDC) $(HANDOFF_LEVEL)/
+	cd $(HANDOFF_LEVEL) && sha256sum * > SHA256SUMS
+
+# the level's pins as placed, edge by edge, for the integration notes
+pin-order: $(BUILD)/final.odb scripts/pin_order.py
+	scripts/pin_order.py $(BUILD)/final.def
+
+# The handed-off SDC timed on the handed-off netlist and SPEF must give the final stage's slack, with the
+# sign-off install hidden from the timer. The top reads the tile's Liberty from the tile's hand-off.
+HANDOFF_BLOCKS := $(foreach block,$(SYNTH_BLACKBOXES),$(HANDOFF)/$(block)$(STEPPING_SUFFIX)/$(block))
+handoff-check:
+	scripts/check_handoff.sh $(HANDOFF_LEVEL) $(DESIGN) $(BUILD)/reports $(HANDOFF_BLOCKS)
+
+# the same check on a copy that holds the committed constraints in place of the written ones, which must fail
+HANDOFF_FAULT := $(HANDOFF)/fault/$(notdir $(HANDOFF_LEVEL))
+handoff-check-fault:
+	rm -rf $(HANDOFF_FAULT)
+	mkdir -p $(dir $(HANDOFF_FAULT))
+	cp -r $(HANDOFF_LEVEL) $(HANDOFF_FAULT)
+	cp $(SDC_FUNC) $(SDC_COMMON) $(HANDOFF_FAULT)/
+	if scripts/check_handoff.sh $(HANDOFF_FAULT) $(DESIGN) $(BUILD)/reports $(HANDOFF_BLOCKS); then \
+	  echo "FAIL the check passed the committed constraints"; exit 1; fi
 
 # A make of another level must not inherit this level's exported settings, so they are taken out of its
 # environment.

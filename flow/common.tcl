@@ -60,15 +60,19 @@ proc read_constraints {} {
     set_propagated_clock [all_clocks]
   }
   if {[info exists ::env(FREE_SCAN_ENABLE)]} {
-    unset_case_analysis [get_ports scan_en]
-    # a level whose functional constraints give scan_en no delay has it timed here from clk, and not into the
-    # other clock domains, whose chains shift on their own clock in test
-    if {[info exists ::env(SCAN_ENABLE_DELAY_PS)]} {
-      set_input_delay $::env(SCAN_ENABLE_DELAY_PS) -clock clk [get_ports scan_en]
-      foreach clock [all_clocks] {
-        if {[get_name $clock] ne "clk"} {
-          set_false_path -from [get_ports scan_en] -to $clock
-        }
+    free_scan_enable
+  }
+}
+
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  # a level whose functional constraints give scan_en no delay has it timed here from clk, and not into the
+  # other clock domains, whose chains shift on their own clock in test
+  if {[info exists ::env(SCAN_ENABLE_DELAY_PS)]} {
+    set_input_delay $::env(SCAN_ENABLE_DELAY_PS) -clock clk [get_ports scan_en]
+    foreach clock [all_clocks] {
+      if {[get_name $clock] ne "clk"} {
+        set_false_path -from [get_ports scan_en] -to $clock
       }
     }
   }
