@@ -1,5 +1,5 @@
 STA_DIR := $(BUILD_ROOT)/sta
-STA_CORNERS := SS FF
+STA_CORNERS ?= SS FF
 
 # A level that does not route yet can be timed from its clock tree database, with parasitics estimated from
 # global routes, by naming it in ESTIMATED_LEVELS (make flat-timing ESTIMATED_LEVELS=spg_engine).
@@ -63,9 +63,9 @@ $(FLAT_DIR)/flat_%.rpt: $(LEVEL_NETLIST) $(LEVEL_SPEF) $(TILE_VIEWS).v $(TILE_VI
 clock-tree:
 	$(level_make) LEVEL=spg_tile timing-views clock-tree-level
 	$(level_make) LEVEL=spg_engine timing-views clock-tree-level
-	scripts/timing_summary.py clock-tree $(call level_sta,spg_tile) $(call level_sta,spg_engine)
+	STA_CORNERS="$(STA_CORNERS)" scripts/timing_summary.py clock-tree $(call level_sta,spg_tile) $(call level_sta,spg_engine)
 
 flat-timing:
 	$(level_make) LEVEL=spg_tile timing-views
 	$(level_make) LEVEL=spg_engine timing-views flat-timing-run
-	scripts/timing_summary.py flat $(FLAT_DIR)
+	STA_CORNERS="$(STA_CORNERS)" scripts/timing_summary.py flat $(FLAT_DIR)

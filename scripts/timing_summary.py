@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
+import os
 import re
 import sys
 from pathlib import Path
 
-CORNERS = ("SS", "FF")
+# corners of the reports, as make names them in STA_CORNERS
+CORNERS = tuple(os.environ.get("STA_CORNERS", "SS FF").split())
 FIGURE = re.compile(r"^figure (\S+) (-?\d+(?:\.\d+)?)$")
 SLACK = re.compile(r"^\s*(-?\d+(?:\.\d+)?)\s+slack \((MET|VIOLATED)\)")
 
