@@ -1,0 +1,41 @@
+# Every level and stepping through the flow to its hand-off, and each one's whole sign-off run, the tile
+# before the top, then the project's own checks. A step that fails is listed and the next one still runs,
+# so that one run shows every miss. Stepping B is built and judged once its configuration exists.
+SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_LOG := $(BUILD_ROOT)/signoff_runs
+SIGNOFF_FAILED := $(SIGNOFF_LOG)/failed
+
+.PHONY: signoff
+
+# a step of the project's own: $(1) name, $(2) command
+signoff_step = mkdir -p $(SIGNOFF_LOG); $(2) || { echo "$(1): failed"; echo $(1) >> $(SIGNOFF_FAILED); }
+
+# a whole sign-off run and its verdict: $(1) configuration, $(2) its variables. Only the build steps are marked
+# to run under make -n, so that a dry run prints the flow's commands and starts no sign-off run.
+signoff_run = mkdir -p $(SIGNOFF_LOG); signoff run signoff/$(1).toml -D build=$(BUILD_ROOT) $(2) -j $(SIGNOFF_JOBS) --record \
+  > $(SIGNOFF_LOG)/signoff_$(1).log 2>&1; \
+  verdict="$$(grep '^SIGNOFF ' $(SIGNOFF_LOG)/signoff_$(1).log | tail -n 1)"; \
+  echo "$(1): $${verdict:-no verdict, see $(SIGNOFF_LOG)/signoff_$(1).log}"; \
+  case "$$verdict" in "SIGNOFF PASS "*) ;; *) echo signoff_$(1) >> $(SIGNOFF_FAILED) ;; esac
+
+# stepping B of a level: $(1) level
+signoff_stepping_b = $(if $(wildcard signoff/$(1)_b.toml), \
+  $(call signoff_step,$(1)_b,$(level_make) LEVEL=$(1) STEPPING=b handoff-level), \
+  echo "$(1)_b: no signoff/$(1)_b.toml, stepping B not built or judged")
+
+signoff:
+	rm -rf $(SIGNOFF_LOG)
+	+$(call signoff_step,spg_tile,$(level_make) LEVEL=spg_tile STEPPING=a handoff-level)
+	+$(call signoff_step,spg_engine,$(level_make) LEVEL=spg_engine STEPPING=a handoff-level)
+	$(call signoff_run,spg_tile)
+	$(call signoff_run,spg_engine,-D tile=$(BUILD_ROOT)/spg_tile)
+	+$(call signoff_stepping_b,spg_tile)
+	+$(call signoff_stepping_b,spg_engine)
+	$(if $(wildcard signoff/spg_tile_b.toml),$(call signoff_run,spg_tile_b))
+	$(if $(wildcard signoff/spg_engine_b.toml),$(call signoff_run,spg_engine_b,-D tile=$(BUILD_ROOT)/spg_tile_b))
+	$(call signoff_step,target_checks,$(MAKE) target-checks)
+	$(call signoff_step,flat_timing,$(MAKE) flat-timing)
+	+$(call signoff_step,handoff_spg_tile,$(level_make) LEVEL=spg_tile handoff-check)
+	+$(call signoff_step,handoff_spg_engine,$(level_make) LEVEL=spg_engine handoff-check)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "not signed off:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
+	@echo "every level SIGNOFF PASS and every own check passed"
