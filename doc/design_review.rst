@@ -257,10 +257,10 @@ Later findings
        the first layout session), drive each grant through a kit buffer behind a wrapper, form the stall
        from the requests and pair conflicts, grow the issue-check group to 64 cells, and hold 120 ps on
        the paths through the grants at four lanes. The change then routed clean, was proved equal and left
-       +32.0 ps. The RTL has the kept nets and the new stall. The grant buffers, the larger group and the
-       layout's ``set_dont_touch`` are not in. At two lanes the change needs one pointer flop and about 12
-       gates, so far less slack, and the trial must be repeated on the two-lane tile.
-     - the run record Stepping B 1, at four lanes only
+       +32.0 ps. As built, at two lanes, the RTL has the kept nets, the new stall and the grant buffers,
+       layout holds them from the floorplan on, and the change takes one pointer flop and 12 gates. On the
+       routed two-lane tile it left +76.4 ps, and its equivalence check has not reached a verdict.
+     - the run records Stepping B 1 (four lanes) and Stepping B 2 (two lanes)
    * - R22
      - Flat timing of the top with its four tiles, on the top's clock tree and global-route
        parasitics. The top's tree reaches tile 0's clock pin 47 to 55 ps before the other tiles at SS,

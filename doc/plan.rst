@@ -46,9 +46,14 @@ placed four times.
 The plan was 4 x 72,000 + 32,000 = 320,000 cells and 12 + 4 x 10 = 52 macros. The sizing parameter is
 ``LANES``, the multiply lanes of a tile, a localparam of ``spg_pkg`` (planned 4, accepted 2 to 4). The tile
 is instantiated with no parameter override. After the first synthesis ``LANES`` was set within its range
-to come nearest 320,000 placed cells. It is 2. The engine places 372,871 cells at 2 lanes and 427,783 at 4,
-and 3 lanes are refused at elaboration because groups of three entries would cross the column and value
-words (the run record Sizing: LANES).
+to come nearest 320,000 placed cells. It is 2, so each tile has two lanes and the engine retires 8 products
+a cycle. The engine places 372,871 cells at 2 lanes and 427,783 at 4, and 3 lanes are refused at
+elaboration because groups of three entries would cross the column and value words (the run record
+Sizing: LANES).
+
+The requirements expect two lanes to save over a third of the engine's cells, so the planned size at
+``LANES`` = 2 is under 2/3 x 320,000 = 213,000 cells. As built, two lanes saved 13% (427,783 to 372,871
+placed), because the lanes are a small part of the tile next to its queues, bitmaps and row buffers.
 
 The top is more than twice its estimate. It holds 21,411 registers and clock gates, most of them in the
 queues and stages that the registered handshakes and the latency table require (drain queues of five
@@ -845,8 +850,8 @@ in the ``func`` mode and hold at FF. Every figure that crosses an SRAM rests on 
 The worst routed path of the tile lies inside the lane adder. The clock figures are from the clock trees
 of commit 99a8821. In the top the longest stage was the tile's crossbar request into the crossbar's queue
 state. Since these runs the request reaches only the round robin in its own cycle, and the queue moves a
-cycle later. The issue check was measured at four lanes only, with +66.5 ps at SS on the routed tile of
-commit f934b73.
+cycle later. At two lanes the issue check held +109.8 ps at SS on the routed tile of commit 72d3d65, and
++76.4 ps with the stepping-B change applied (the run record Stepping B 2).
 
 Flat timing of the top with its four tiles has been run only on the top's clock-tree database with
 global-route parasitics (commit 99a8821). Its worst crossing paths missed setup by 177.6 ps (top to tile)
@@ -959,11 +964,13 @@ stepping A holds these:
   104 ps that they lost and about 15 ps for the routes of the changed nets), and the 60 ps of the budget
   on the others, which lost 44 ps.
 
-With all of these the change routed clean, was proved equal to the patched RTL and left +32.0 ps. The RTL
-keeps the requests and comparisons and forms the stall from them. The grant buffers, the larger group and
-the ``set_dont_touch`` in layout are not yet in. At two lanes the pointer is one flop and the change maps
-onto about 12 gates, so it needs far less slack and fewer cells, and the trial must be repeated on the
-two-lane tile before stepping A is frozen.
+With all of these the four-lane change routed clean, was proved equal to the patched RTL and left +32.0 ps.
+The engine is built at two lanes, where the pointer is one flop and the change maps onto 12 gates. The RTL
+keeps the requests and comparisons, forms the stall from them and drives each grant through a kept buffer,
+and layout holds them with ``set_dont_touch`` from the floorplan on. The issue-check group holds the 19
+cells listed above. On the routed two-lane tile of commit 72d3d65 the change took the pointer flop and 12
+gates of the group, routed clean and left +76.4 ps on the issue check (the run record Stepping B 2). Its
+equivalence check has not reached a verdict, so the change is not yet shown equal to the patched RTL.
 
 Floorplan
 ---------

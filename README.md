@@ -6,8 +6,9 @@ symbolic phase builds each C row's column bitmap and counts it, and a numeric ph
 into its slot, so C leaves the engine compacted and in column order, bit-exact against the reference
 model. The engine is a top level (`spg_engine`: AXI4 read and write masters, register port, dispatcher,
 B-panel cache, 4x8 crossbar, allocator and write merge, 12 SRAMs) and one tile partition (`spg_tile`:
-symbolic unit, four multiply lanes, issue check, drain, 10 SRAMs) hardened once and placed four times,
-in ASAP7 at 1.11 GHz.
+symbolic unit, two multiply lanes, issue check, drain, 10 SRAMs) hardened once and placed four times,
+in ASAP7 at 1.11 GHz. The engine is built with `LANES` = 2, two lanes a tile in place of the planned
+four, so it retires 8 products a cycle on a stream without bank conflicts.
 
 ![the engine after routing: the spine's placement density above the four tiles](doc/images/spg_engine_routed.png)
 
@@ -28,7 +29,7 @@ figures below come from the commits that the table names.
 | core clock, setup at SS (0.63 V, 100 C) | 900 ps, 27 ps uncertainty, 5% OCV | tile +40.3 ps; top -16.9 ps on one endpoint (sign-off, both modes) | 72d3d65, run record Sign-off 2 |
 | hold at FF | 8 ps uncertainty | tile +4.7 ps, top passes (sign-off) | as above |
 | throughput | at least 950 products a lane per 1,000 cycles | 972 (`+test=workload`) | 7a9450f, sign-off bench |
-| size | about 320,000 placed cells, 52 SRAMs | 372,871 placed cells at `LANES` = 2, 52 SRAMs | run record Sizing: LANES |
+| size | under 213,000 placed cells at `LANES` = 2 (320,000 planned at 4 lanes, less the third that 2 lanes save), 52 SRAMs | 372,871 placed cells at `LANES` = 2, 52 SRAMs | run record Sizing: LANES |
 | tile utilization | 62% | 62.0% placed, 64.3% with the cells added by routing | 953e602, run record Tile route 1 |
 | top outline, channels | about 2.2:1, at most 12 um | 699.0 x 317.8 um (2.199:1), 10.69 um | 953e602, run record Top route 1 |
 | SLVT share | at most 32% of cells | tile 0.5%, top 2.8% | tile 953e602, top 8c23dd1 |
@@ -63,6 +64,9 @@ sign-off of each level on its placed layout. It ends with a line `N passed, N fa
 | `make ci` | the checks of a landing, as above |
 | `make LEVEL=spg_tile place` (or `spg_engine`, and `floorplan`, `cts`, `route`) | one level through a stage; each stage's database is kept in `build/<level>/` and redone only when its inputs change |
 | `make LEVEL=spg_tile abstract` | the tile's LEF and Liberty views for the top |
+| `make handoff` | the hand-off views of every level and stepping in `build/handoff/` (see the integration notes) |
+| `make LEVEL=spg_engine handoff-check` | the handed-off SDC timed on the handed-off netlist and SPEF, against the final stage |
+| `make signoff` | every level and stepping from a clean checkout through its whole sign-off run and the project's own checks |
 | `make cases` | the test cases in `tests/cases/`, from `model/gen_cases.py` |
 
 The project needs the tools that `tools/README.rst` lists, the ASAP7 platform of OpenROAD-flow-scripts
@@ -96,7 +100,7 @@ flow and is never committed.
   equivalence check reported a difference with an incomplete counterexample, which is not yet explained.
 - Two mutants of the tile's draw survive the testbench (run record Sign-off 2).
 - The top synthesizes to 72,615 cells against its estimate of 32,000, so the engine places 372,871 cells
-  against about 320,000.
+  against the 213,000 planned at two lanes. The run record Sizing: LANES gives the top's cells by unit.
 - The locked planned sizes are twice the requirement's estimates (a row in `signoff/pending`).
 
 `runs/signoff.csv` is written by `signoff run --record` and holds the figures of the last recorded run.
