@@ -1,18 +1,22 @@
 Okushiri-SPG integration notes
 ==============================
 
-The engine is delivered as one hard macro, ``spg_engine``, with the four tiles placed inside it. Chip
-integration places it beside the fabric's router stop, whose edge abuts the engine's north edge, and
-connects its clocks, resets, register port and test pins from the west. The outline is 699.0 x 317.8 um.
-This note gives what the chip must do for the engine to work as the Okushiri-SPG interface and
-specification describe.
+The engine is delivered as one hard macro, ``spg_engine``, with the four tiles placed inside it. It is
+built with ``LANES`` = 2, two multiply lanes a tile, so it retires 8 products a cycle on a stream without
+bank conflicts. Chip integration places it beside the fabric's router stop, whose edge abuts the engine's
+north edge, and connects its clocks, resets, register port and test pins from the west. The outline is
+699.0 x 317.8 um. This note gives what the chip must provide for the engine to work as the Okushiri-SPG
+interface and specification describe, and what it receives. Figures name the run record they come from.
 
 Views
 -----
 
 ``make handoff`` takes both levels through fill, the GDS merge and their abstracts, and copies the views
-of each level into ``build/handoff/spg_engine/`` and ``build/handoff/spg_tile/``. Each folder holds a
-``SHA256SUMS`` of its files.
+of each level into ``build/handoff/spg_engine/`` and ``build/handoff/spg_tile/``. Stepping B of a level is
+handed off into ``build/handoff/spg_engine_b/`` and ``build/handoff/spg_tile_b/`` once its ECO has written
+its routed database (``build/<level>_b/route.odb``). That database then takes the final stage (fill) and
+the same views, and the engine's stepping B reads stepping B of the tile. ``make LEVEL=<level>
+STEPPING=b handoff-level`` writes one such folder. Each folder holds a ``SHA256SUMS`` of its files.
 
 .. list-table::
    :header-rows: 1
@@ -22,6 +26,8 @@ of each level into ``build/handoff/spg_engine/`` and ``build/handoff/spg_tile/``
    * - layout
      - ``<level>.gds``. The engine's GDS holds the tiles as instances of the tile's GDS and the kit's
        cells as instances of their layouts.
+   * - placement and routing
+     - ``<level>.def``, the final database with fill
    * - abstract
      - ``<level>.lef``, with the obstruction cut back around every pin
    * - timing
@@ -35,31 +41,52 @@ of each level into ``build/handoff/spg_engine/`` and ``build/handoff/spg_tile/``
      - ``<level>_SS.spef``, ``<level>_TT.spef`` and ``<level>_FF.spef``, three copies of one extraction,
        since ASAP7 has one set of extraction rules
    * - constraints
-     - ``<level>_func.sdc`` and ``<level>_shift.sdc``, which both source ``<level>_common.sdc``
+     - ``<level>_func.sdc`` and ``<level>_shift.sdc``, each complete in one file
 
 The SRAMs (``fakeram`` and ``fakeregfile``) have no layout in the PDK and stay empty cells in the GDS, so
 the chip must merge their layouts. Their views are typical only, so every SRAM timing and power figure is
-an estimate. The constraints derate their arcs by 10% instead of the 5% of the other cells. The mode
-constraints take the port delays from the clock's mean arrival through the procedure ``at_mean_arrival``
-of the sign-off command's SDC library, which a timer outside this flow must define.
+an estimate. The constraints derate their arcs by 10% instead of the 5% of the other cells.
 
-The views are not signed off. Sign-off's DRC, LVS and static IR drop have not been run on them, and the
-routed engine keeps one M4 spacing fault where the two write-combining RAMs abut.
+Constraints
+~~~~~~~~~~~
 
-Clocks and resets
------------------
+Every port budget counts from the clock's mean arrival at the level's registers, as sign-off counts it.
+The project's own constraints find that point with a procedure of the sign-off install, which a timer
+elsewhere does not have. The handed-off SDC is written by ``flow/handoff_sdc.tcl`` from the final database
+with its extracted parasitics, at SS and FF together, the way the final stage reads the constraints. It
+holds the mode's constraints and their common file in one file, with each call of the procedure replaced
+by the register that it chose, for example::
 
-``clk`` (0.900 ns) and ``reg_clk`` (20 ns) are asynchronous to each other, and the engine synchronizes
-every signal between them. Both enter on the west edge. In scan shift both run at 10 ns.
+   set core [list -clock clk -reference_pin [get_pins {u_fetcher.column_issue[4]$_DFFE_PP_/CLK}]]
 
-``rst_n`` is the reset of the core and also ARESETn of both AXI interfaces. The router stop's side of both
-interfaces must be reset by the same ``rst_n``, because AXI requires both ends of an interface to be reset
-together. A burst that is cut by a reset on one side only leaves the other side waiting for beats that
-never come. ``reg_rst_n`` resets the register port alone. Either reset can be asserted at any time, and
-each is released inside the engine by a two-flop synchronizer on its own clock. The AXI valid and ready
-outputs and ``reg_ack`` fall as soon as their reset is asserted, without a clock edge. The paths from
-``rst_n`` and ``reg_rst_n`` are bound to one core period (0.9 ns). The outcome of each reset alone is
-given in the interface.
+It also sets the clocks propagated, since the netlist holds the routed tree. The chosen register belongs
+to one build and changes with the layout, so the SDC of a folder holds only for the netlist and SPEF beside
+it. Sign-off chooses its register one corner at a time and can take another one at FF than at SS.
+
+``make LEVEL=<level> handoff-check`` reads the folder's netlist, SPEF at SS and FF, and SDC in OpenSTA with
+the sign-off install hidden from the timer, and compares the slack with the final stage's report, within
+1 ps. The final stage times ``func`` with ``scan_en`` free, so the check frees it too before comparing.
+``make LEVEL=<level> handoff-check-fault`` runs the check on a copy that holds the project's own
+constraints, which must fail. The results of the build of the run record Hand-off 1 are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup at SS, SDC as handed off (ps)
+     - setup with ``scan_en`` free, hand-off and final stage (ps)
+     - hold at FF, hand-off and final stage (ps)
+     - ``shift``, setup and hold (ps)
+   * - ``spg_engine``
+     - +7.53
+     - +3.34 and +3.51
+     - +7.84 and +7.90
+     - +674.52, +10.52
+   * - ``spg_tile``
+     - +38.89
+     - +38.89 and +38.57
+     - +9.23 and +9.23
+     - +5713.36, +9.23
 
 Pins
 ----
@@ -68,56 +95,272 @@ The AXI pins are on M5 along the north edge, spread evenly from 4.32 um inside t
 4.32 um short of its middle (read port) and from 4.32 um past the middle to 4.32 um short of the east
 end (write port). Within each port they stand from west to east in the order below, each bus from bit 0
 upwards. The order follows the port tables of the interface, and the router stop's pins must be in the
-same order.
+same order. ``make LEVEL=spg_engine pin-order`` prints the pins of the final DEF edge by edge, and the
+order below is that of the build of the run record Hand-off 1.
 
 .. list-table::
    :header-rows: 1
 
    * - port
      - pins from west to east
+     - x of the first and last pin (um)
    * - read
      - ``axi_rd_arvalid``, ``axi_rd_arready``, ``axi_rd_arid``, ``axi_rd_araddr``, ``axi_rd_arlen``,
        ``axi_rd_arsize``, ``axi_rd_arburst``, ``axi_rd_rvalid``, ``axi_rd_rready``, ``axi_rd_rid``,
        ``axi_rd_rdata``, ``axi_rd_rresp``, ``axi_rd_rlast``
+     - 6.492, 345.180
    * - write
      - ``axi_wr_awvalid``, ``axi_wr_awready``, ``axi_wr_awid``, ``axi_wr_awaddr``, ``axi_wr_awlen``,
        ``axi_wr_awsize``, ``axi_wr_awburst``, ``axi_wr_wvalid``, ``axi_wr_wready``, ``axi_wr_wdata``,
        ``axi_wr_wstrb``, ``axi_wr_wlast``, ``axi_wr_bvalid``, ``axi_wr_bready``, ``axi_wr_bid``,
        ``axi_wr_bresp``
+     - 353.820, 692.508
 
-The other pins are on M4 along the west edge of the spine, from 4.32 um below the core's north end to
-4.32 um above the tile row, from north to south in this order: ``reg_clk``, ``reg_rst_n``, ``reg_req``,
-``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``, ``clk``, ``rst_n``, ``test_mode``,
-``scan_en``, ``scan_in`` and ``scan_out``. Every pin is 0.024 x 0.384 um, placed on the 0.048 um track
-pitch.
+The other pins are on M4 along the west edge of the spine, from 311.292 um down to 152.460 um, from north
+to south in this order: ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``,
+``reg_ack``, ``reg_rdata``, ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out``,
+each bus with bit 0 at its north end. Every pin is 0.024 x 0.384 um, placed on the 0.048 um track pitch.
 
 The router stop must meet the engine's budget of 360 ps on every AXI input and output, counted from the
 clock's mean arrival at the engine's registers, with a minimum of 0. The register port has 10 ns of
 ``reg_clk`` for each input and output.
 
-Test
-----
+Clocks
+------
 
-In test mode (``test_mode`` at 1) the reset synchronizers are bypassed, so scan controls both resets.
-Scan chains 4t to 4t+3 pass through tile t. Chains 16 to 18 hold the top's ``clk`` flops and chain 19 its
-``reg_clk`` flops, so chain 19 shifts on ``reg_clk`` and the others on ``clk``. In the ``shift`` mode every
-port has 40% of the 10 ns period for its input or output delay.
+``clk`` (0.900 ns) and ``reg_clk`` (20 ns) are asynchronous to each other, and the engine synchronizes
+every signal between them. Both enter on the west edge. In scan shift both run at 10 ns. The chip must
+deliver each clock with a transition that the engine's input buffer takes (the port driver of the
+constraints is ``BUFx2_ASAP7_75t_R``), and it must count the insertion delay below into its own tree.
+
+The table gives the insertion delay from each clock pin to the registers' clock pins, and its spread
+(skew), from ``make clock-tree STA_CORNERS="SS TT FF"`` on the build of the run record Hand-off 1. A
+tile's registers are counted from the engine's ``clk`` pin through the top's tree and the tile's own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - top's registers, min, mean and max (ps)
+     - top's skew (ps)
+     - tile clock pins (ps)
+     - tiles' registers, min to max (ps)
+     - all registers, min to max (ps)
+   * - ``clk``
+     - SS
+     - 441.2, 458.8, 499.9
+     - 58.7
+     - 249.7 to 268.8
+     - 436.3 to 490.0
+     - 436.3 to 499.9
+   * - ``clk``
+     - TT
+     - 331.5, 343.5, 379.0
+     - 47.5
+     - 189.2 to 210.4
+     - 332.1 to 377.9
+     - 331.5 to 379.0
+   * - ``clk``
+     - FF
+     - 266.6, 278.7, 310.2
+     - 43.6
+     - 155.4 to 176.9
+     - 273.4 to 315.2
+     - 266.6 to 315.2
+   * - ``reg_clk``
+     - SS
+     - 196.1, 200.9, 201.8
+     - 5.6
+     -
+     -
+     - 196.1 to 201.8
+   * - ``reg_clk``
+     - TT
+     - 150.5, 153.0, 153.8
+     - 3.2
+     -
+     -
+     - 150.5 to 153.8
+   * - ``reg_clk``
+     - FF
+     - 124.8, 126.0, 126.8
+     - 2.1
+     -
+     -
+     - 124.8 to 126.8
+
+The tiles' registers add the tile's own insertion, 186 to 221 ps at SS, 143 to 168 ps at TT and 118 to
+138 ps at FF, to the arrival at each tile's clock pin. The registers of every port lie within 13.1 ps of
+the mean at each corner, against the 45 ps that sign-off allows. These are figures of the build of the
+run record Hand-off 1 and move with every layout. The run record Flat timing 2 gives the same figures
+at SS and FF for commit 72d3d65 (top 460.4 to 539.2 ps at SS).
+
+Resets
+------
+
+``rst_n`` is the reset of the core and also ARESETn of both AXI interfaces. The router stop's side of both
+interfaces must be reset by the same ``rst_n``, because AXI requires both ends of an interface to be reset
+together. A burst that is cut by a reset on one side only leaves the other side waiting for beats that
+never come. ``reg_rst_n`` resets the register port alone. The outcome of each reset alone is given in the
+interface.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - assertion
+     - release
+     - bound in the constraints
+     - low time tested by the testbench
+   * - ``rst_n``
+     - at any time, without a clock edge. The AXI valid and ready outputs fall at once.
+     - through a two-flop synchronizer on ``clk``, then two registers of the reset pipeline to the units
+       and tiles
+     - 0.9 ns from the pin to the synchronizer (``set_max_delay -ignore_clock_latency``), no hold check
+     - 2 ns to 60 ns (``+test=core_reset``)
+   * - ``reg_rst_n``
+     - at any time, without a clock edge. ``reg_ack`` falls at once.
+     - through a two-flop synchronizer on ``reg_clk``
+     - 0.9 ns from the pin to the synchronizer, no hold check
+     - 5 ns to 60 ns (``+test=reg_reset``)
+
+A shorter low time than the testbench applies has not been tested. After ``rst_n`` rises, each tile zeroes
+its row buffers for 128 cycles before it takes work, and ``STATUS.busy`` reads 1 until then. In
+``test_mode`` both synchronizers are bypassed and the resets drive the reset nets directly.
 
 Power
 -----
 
-The engine has one supply pair, ``VDD`` and ``VSS``, with its supply pins on the M9 straps of its grid
+The engine has one supply pair, ``VDD`` and ``VSS``, with 32 supply pins each on the M9 straps of its grid
 (1.6 um wide at a pitch of 21.6 um), where the chip connects its bumps or its own grid. The static IR-drop
 limit of 3% a rail is shared between the levels, since their drops add, 1.0% inside the tile and 2.0% in
-the top. The drop is counted from the engine's M9 pins. The platform gives M8 and M9 no resistance, so
-the engine's grid scripts set 8.4e-3 and 8.9e-3 for them. Neither level's drop has been analysed. A trial
-on an early placement of the top, with every M9 strap taken as a source, read 1.19% on VDD, which is no
-sign-off figure.
+the top. The engine's drop is analysed with every M9 pin held at the supply, so no drop is assumed at the
+pins. Any drop in the chip's own grid up to those pins is outside the engine's 3% and must be counted by
+the chip.
 
-Respin
-------
+.. list-table::
+   :header-rows: 1
 
-Stepping B changes metal and vias above M1 only. Each tile has the spare pins ``spare_in[1:0]`` and
-``spare_out[1:0]``, tied low in stepping A, which stepping B uses for a sticky flag and its clear. The
-register ``TILE_FLAGS`` reads 0 in stepping A. No pin, outline or cell placement changes between the
-steppings, so the chip's own layers through M1 stay valid.
+   * - figure
+     - value
+     - source
+   * - engine power in the sustained workload, at TT (0.7 V)
+     - 511.9 mW, of which 101.1 mW in each tile
+     - whole sign-off runs at 72d3d65 (``runs/signoff.csv``, the run record Sign-off 2)
+   * - current of each rail (``VDD`` in, ``VSS`` out)
+     - 731 mA, 144 mA of it for each tile
+     - the power above at 0.7 V
+   * - static drop inside the tile
+     - 0.68% (limit 1.0%)
+     - the run record Sign-off 2
+   * - static drop of the top
+     - 0.86% at its own cells, 4.9% at the tiles' single load nodes (limit 2.0%)
+     - the run record Sign-off 2, listed as open
+
+Power and drop of the SRAMs rest on their typical views and on the power that the limits give each macro,
+so both are estimates. The figure at the tiles' load nodes is the sign-off check's model of a hardened
+block, which takes each tile's current at one node, and the spread figure has not been shown.
+
+Test
+----
+
+In test mode (``test_mode`` at 1) the reset synchronizers are bypassed, so scan controls both resets. In
+the ``shift`` mode every port has 40% of the 10 ns period for its input or output delay. The chains shift
+at 100 MHz. The lengths are those of the stitch reports of the build of the run record Hand-off 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops a chain
+     - shift time of one load at 100 MHz
+   * - 0 to 15 (4t to 4t + 3 through tile t)
+     - ``clk``
+     - 3,481
+     - 34.8 us
+   * - 16 and 17
+     - ``clk``
+     - 7,157
+     - 71.6 us
+   * - 18
+     - ``clk``
+     - 7,158
+     - 71.6 us
+   * - 19
+     - ``reg_clk``
+     - 79
+     - 0.8 us
+
+Every scan flop inverts, since ASAP7's scan flop has only an inverted output, so a chain of an odd number
+of flops delivers its data inverted. Chain 18 delivers it as it entered, and every other chain inverted. ``make LEVEL=spg_engine scan-check`` shifts a pattern through every
+chain of the placed netlist and checks each length and polarity, and it passed on that build. The four
+reset synchronizer flops are on no chain, and no chain ends on the first stage of a synchronizer.
+
+Registers
+---------
+
+The register map is given in the interface. One register differs between the steppings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - stepping A
+     - stepping B
+   * - 0x0F0
+     - ``TILE_FLAGS``
+     - reads 0, and a write has no effect (the register decoder has no entry there)
+     - bit t is a sticky flag, set when tile t retires a product whose column has no bitmap bit, read
+       through the register port and cleared by writing 1 (RO, W1C)
+
+Stepping B
+----------
+
+Stepping B changes metal and vias above M1 only, with no cell added or moved and the clock tree unchanged,
+so no pin, outline or cell placement changes between the steppings and the chip's own layers through M1
+stay valid. It uses these spare cells and pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - level
+     - spares used
+     - source
+   * - rotating lane priority
+     - each tile
+     - in the issue-check group ``spare_issue_0``: the flop ``spare_issue_0_cell19`` (the pointer, on
+       ``clknet_leaf_103_clk``), 4 ``INVx4``, 4 ``NOR2x2``, 1 ``NAND2x2`` and 3 ``AOI22x1``, all SLVT
+     - the run record Stepping B 2 (a trial, equivalence not decided)
+   * - missing-column flag, set
+     - each tile
+     - **to be filled**: the gates beside rank's missing-column buffer and the spare flop beside
+       ``spare_out[0]``, which carries the flag out of the tile
+     - not built
+   * - flag to ``TILE_FLAGS`` and its clear
+     - top
+     - **to be filled**: spare flops on the spine as pipeline registers between each tile's
+       ``spare_out[0]`` and ``csr``, and from ``csr`` to ``spare_in[0]``
+     - not built
+   * - none
+     - each tile
+     - ``spare_in[1]`` and ``spare_out[1]`` stay spare, tied low
+     - 
+
+Known limitations
+-----------------
+
+- The engine is not signed off. The top's whole sign-off run at 72d3d65 missed setup at SS by 16.9 ps on
+  ``axi_wr_bvalid``, the drop at the tiles' load nodes and the clock slew of one register at TT (65.7 ps
+  against 60 ps) (the run record Sign-off 2). Flat timing of the routed top with its tiles shows the same
+  input path at -6.2 ps (the run record Flat timing 2).
+- The views are not signed off. The build of the run record Hand-off 1 was not run through sign-off.
+- Stepping B is a trial of the arbitration change on the tile alone. Its equivalence check has not reached
+  a verdict, the flag change is not built, and neither stepping-B configuration exists (the run record
+  Stepping B 2).
+- Flat timing has been run in the ``func`` mode at SS and FF only, not in ``shift`` nor at TT.
+- Eight inputs that the top does not read are reported unconstrained by the layout's own check, and sign-off's
+  constrained check passes them (``signoff/pending``).

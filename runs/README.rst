@@ -20,6 +20,17 @@ record of each run that decided something is in the file the last column names.
      - DRC
      - size (standard cells, or their area)
      - record
+   * - hand-off 1
+     - 9278f26
+     - spg_tile and spg_engine
+     - final, GDS, hand-off views
+     - +38.6 and +3.5
+     - 0
+     - +9.2 and +7.9
+     - not reported
+     - 0 and 0
+     - 73,203 and 119,986 cells
+     - the run record Hand-off 1
    * - flat timing 2
      - 72d3d65
      - spg_engine with four spg_tile
