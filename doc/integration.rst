@@ -16,7 +16,9 @@ of each level into ``build/handoff/spg_engine/`` and ``build/handoff/spg_tile/``
 handed off into ``build/handoff/spg_engine_b/`` and ``build/handoff/spg_tile_b/`` once its ECO has written
 its routed database (``build/<level>_b/route.odb``). That database then takes the final stage (fill) and
 the same views, and the engine's stepping B reads stepping B of the tile. ``make LEVEL=<level>
-STEPPING=b handoff-level`` writes one such folder. Each folder holds a ``SHA256SUMS`` of its files.
+STEPPING=b handoff-level`` writes one such folder. It has been run on the tile's stepping-B trial, whose
+final DEF places every component, fill included, where stepping A places it (the run record Hand-off 1).
+Each folder holds a ``SHA256SUMS`` of its files.
 
 .. list-table::
    :header-rows: 1

@@ -18,8 +18,8 @@ threads. The hand-off SDC of each level and mode was then timed on the handed-of
    make LEVEL=spg_engine THREADS=1 unit-counts
    make LEVEL=spg_tile THREADS=1 unit-counts
 
-The tile reached its final stage in about 8 minutes, and the top its hand-off in about 25. Neither stepping-B database
-existed, so ``make handoff`` wrote stepping A alone and said so for each level.
+The tile reached its final stage in about 8 minutes, and the top its hand-off in about 25. Neither stepping-B
+database existed then, so ``make handoff`` wrote stepping A alone and said so for each level.
 
 Final stage
 -----------
@@ -118,6 +118,25 @@ must::
    FAIL spg_tile func: the SDC does not say that it is generated
    Error: spg_tile_func.sdc, 7 couldn't read file "/opt/signoff/sdc.tcl": no such file or directory
 
+Stepping B of the tile
+----------------------
+
+The stepping-B trial of the run record Stepping B 2 was then applied to this routed tile and taken through
+the stepping-B hand-off.
+
+.. code-block:: sh
+
+   make LEVEL=spg_tile THREADS=2 spg_tile_b
+   make LEVEL=spg_tile STEPPING=b THREADS=2 handoff-level
+   make LEVEL=spg_tile STEPPING=b handoff-check
+
+The change took the pointer flop ``spare_issue_0_cell19`` (here on ``clknet_leaf_136_clk``) and rerouted 19
+nets with no router violation, antenna violation or unrouted net. The final stage gave +38.48 ps of setup at
+SS and +9.23 ps of hold at FF, and the hand-off check passed with +38.80 ps and +9.23 ps, taking the same
+reference register as stepping A. The 158,385 components of the final DEF, fill included, stand with the
+same master, place and orientation in both steppings. The engine's stepping B has no database yet and
+was not built.
+
 Clock trees and chains
 ----------------------
 
@@ -129,6 +148,6 @@ of the engine and the 4 of the tile, at their traced lengths.
 Not run
 -------
 
-Sign-off was not run on this build, and the GDS merge was not compared with a deck. The stepping-B
-hand-off was not exercised, since no stepping-B database existed. ``make signoff`` was run only as a dry
-run (``make -n signoff``). Flat timing of this build was not run.
+Sign-off was not run on this build, and the GDS merge was not compared with a deck. The equivalence of the
+stepping-B tile was not checked here, and no XOR of the two steppings' GDS was made. ``make signoff`` was
+run only as a dry run (``make -n signoff`` in a clean clone). Flat timing of this build was not run.
