@@ -10,8 +10,7 @@ SIGNOFF_FAILED := $(SIGNOFF_LOG)/failed
 # a step of the project's own: $(1) name, $(2) command
 signoff_step = mkdir -p $(SIGNOFF_LOG); $(2) || { echo "$(1): failed"; echo $(1) >> $(SIGNOFF_FAILED); }
 
-# a whole sign-off run and its verdict: $(1) configuration, $(2) its variables. Only the build steps are marked
-# to run under make -n, so that a dry run prints the flow's commands and starts no sign-off run.
+# a whole sign-off run and its verdict: $(1) configuration, $(2) its variables
 signoff_run = mkdir -p $(SIGNOFF_LOG); signoff run signoff/$(1).toml -D build=$(BUILD_ROOT) $(2) -j $(SIGNOFF_JOBS) --record \
   > $(SIGNOFF_LOG)/signoff_$(1).log 2>&1; \
   verdict="$$(grep '^SIGNOFF ' $(SIGNOFF_LOG)/signoff_$(1).log | tail -n 1)"; \
@@ -23,6 +22,8 @@ signoff_stepping_b = $(if $(wildcard signoff/$(1)_b.toml), \
   $(call signoff_step,$(1)_b,$(level_make) LEVEL=$(1) STEPPING=b handoff-level), \
   echo "$(1)_b: no signoff/$(1)_b.toml, stepping B not built or judged")
 
+# Only the build steps are marked to run under make -n, so that a dry run prints the flow's commands and
+# starts no sign-off run.
 signoff:
 	rm -rf $(SIGNOFF_LOG)
 	+$(call signoff_step,spg_tile,$(level_make) LEVEL=spg_tile STEPPING=a handoff-level)

@@ -29,7 +29,7 @@ figures below come from the commits that the table names.
 | core clock, setup at SS (0.63 V, 100 C) | 900 ps, 27 ps uncertainty, 5% OCV | tile +40.3 ps; top -16.9 ps on one endpoint (sign-off, both modes) | 72d3d65, run record Sign-off 2 |
 | hold at FF | 8 ps uncertainty | tile +4.7 ps, top passes (sign-off) | as above |
 | throughput | at least 950 products a lane per 1,000 cycles | 972 (`+test=workload`) | 7a9450f, sign-off bench |
-| size | under 213,000 placed cells at `LANES` = 2 (320,000 planned at 4 lanes, less the third that 2 lanes save), 52 SRAMs | 372,871 placed cells at `LANES` = 2, 52 SRAMs | run record Sizing: LANES |
+| size | under 213,000 placed cells at `LANES` = 2 (320,000 planned at 4 lanes, less the third that 2 lanes were to save), 52 SRAMs | 372,871 placed cells at `LANES` = 2, 52 SRAMs | run record Sizing: LANES |
 | tile utilization | 62% | 62.0% placed, 64.3% with the cells added by routing | 953e602, run record Tile route 1 |
 | top outline, channels | about 2.2:1, at most 12 um | 699.0 x 317.8 um (2.199:1), 10.69 um | 953e602, run record Top route 1 |
 | SLVT share | at most 32% of cells | tile 0.5%, top 2.8% | tile 953e602, top 8c23dd1 |
