@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
+import os
 import re
 import sys
 from pathlib import Path
 
-CORNERS = ("SS", "FF")
+# corners of the flat reports, as make names them in STA_CORNERS; the clock trees are reported at all three
+CORNERS = tuple(os.environ.get("STA_CORNERS", "SS FF").split())
 CLOCK_CORNERS = ("SS", "TT", "FF")
 FLAT_MODES = ("func", "shift")
 # sign-off allows 60 ps at TT, and the tree keeps a margin to it
