@@ -20,6 +20,17 @@ record of each run that decided something is in the file the last column names.
      - DRC
      - size (standard cells, or their area)
      - record
+   * - closure 1
+     - 318411f
+     - spg_tile and spg_engine
+     - final, clock trees and flat timing in both modes
+     - +38.6 and +3.5 (flat +28.5)
+     - 0
+     - +9.2 and +7.9 (flat +9.3)
+     - not reported
+     - 0 and 0
+     - same layout as hand-off 1
+     - the run record Closure 1
    * - hand-off 1
      - 9278f26
      - spg_tile and spg_engine
