@@ -46,9 +46,14 @@ placed four times.
 The plan was 4 x 72,000 + 32,000 = 320,000 cells and 12 + 4 x 10 = 52 macros. The sizing parameter is
 ``LANES``, the multiply lanes of a tile, a localparam of ``spg_pkg`` (planned 4, accepted 2 to 4). The tile
 is instantiated with no parameter override. After the first synthesis ``LANES`` was set within its range
-to come nearest 320,000 placed cells. It is 2. The engine places 372,871 cells at 2 lanes and 427,783 at 4,
-and 3 lanes are refused at elaboration because groups of three entries would cross the column and value
-words (the run record Sizing: LANES).
+to come nearest 320,000 placed cells. It is 2, so each tile has two lanes and the engine retires 8 products
+a cycle. The engine places 372,871 cells at 2 lanes and 427,783 at 4, and 3 lanes are refused at
+elaboration because groups of three entries would cross the column and value words (the run record
+Sizing: LANES).
+
+The requirements expect two lanes to save over a third of the engine's cells, so the planned size at
+``LANES`` = 2 is under 2/3 x 320,000 = 213,000 cells. As built, two lanes saved 13% (427,783 to 372,871
+placed), because the lanes are a small part of the tile next to its queues, bitmaps and row buffers.
 
 The top is more than twice its estimate. It holds 21,411 registers and clock gates, most of them in the
 queues and stages that the registered handshakes and the latency table require (drain queues of five
@@ -845,8 +850,8 @@ in the ``func`` mode and hold at FF. Every figure that crosses an SRAM rests on 
 The worst routed path of the tile lies inside the lane adder. The clock figures are from the clock trees
 of commit 99a8821. In the top the longest stage was the tile's crossbar request into the crossbar's queue
 state. Since these runs the request reaches only the round robin in its own cycle, and the queue moves a
-cycle later. The issue check was measured at four lanes only, with +66.5 ps at SS on the routed tile of
-commit f934b73.
+cycle later. At two lanes the issue check held +109.8 ps at SS on the routed tile of commit 72d3d65, and
++76.4 ps with the stepping-B change applied (the run record Stepping B 2).
 
 Flat timing of the top with its four tiles has been run only on the top's clock-tree database with
 global-route parasitics (commit 99a8821). Its worst crossing paths missed setup by 177.6 ps (top to tile)
@@ -959,11 +964,87 @@ stepping A holds these:
   104 ps that they lost and about 15 ps for the routes of the changed nets), and the 60 ps of the budget
   on the others, which lost 44 ps.
 
-With all of these the change routed clean, was proved equal to the patched RTL and left +32.0 ps. The RTL
-keeps the requests and comparisons and forms the stall from them. The grant buffers, the larger group and
-the ``set_dont_touch`` in layout are not yet in. At two lanes the pointer is one flop and the change maps
-onto about 12 gates, so it needs far less slack and fewer cells, and the trial must be repeated on the
-two-lane tile before stepping A is frozen.
+With all of these the four-lane change routed clean, was proved equal to the patched RTL and left +32.0 ps.
+The engine is built at two lanes, where the pointer is one flop and the change maps onto 12 gates. The RTL
+keeps the requests and comparisons, forms the stall from them and drives each grant through a kept buffer,
+and layout holds them with ``set_dont_touch`` from the floorplan on. The issue-check group holds the 19
+cells listed above. On the routed two-lane tile of commit 72d3d65 the change took the pointer flop and 12
+gates of the group, routed clean and left +76.4 ps on the issue check (the run record Stepping B 2). Its
+equivalence check has not reached a verdict, so the change is not yet shown equal to the patched RTL.
+
+Missing-column flag
+~~~~~~~~~~~~~~~~~~~
+
+In stepping B each tile holds a sticky flag that is set when rank finds a product whose column has no bit
+in its row's bitmap. Such a product writes no slot, so the flag is the only trace of it. The flags are read
+and cleared in one register of the register block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - read
+     - write
+   * - 0x0F0
+     - ``TILE_FLAGS``
+     - 3:0, bit t for tile t
+     - the flag of each tile (0 in stepping A), bits 31:4 read 0
+     - 1 clears the flag of that tile, 0 leaves it
+
+The interface gives the cycles between a product or a write and what a read returns, and the resets that
+clear the flags. Each flag takes the path below, with the RTL's register names of the patches
+``eco/spg_tile_b_flag.patch`` and ``eco/spg_engine_b_flag.patch``. Every register is a spare scan flop,
+whose only output is inverted, so the registers alternate in polarity and the spine needs no gate between
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - level and place
+     - holds
+   * - ``column_flag_n``
+     - tile, the spare flop beside ``spare_out[0]``
+     - the flag inverted. It falls when the output of rank's kept buffer ``u_rank.u_column_missing`` is high,
+       else rises when ``flag_clear_q`` is high, else holds, and drives ``spare_out[0]`` from its output
+   * - ``flag_spine[t]``, ``flag_spine_n[t]``
+     - top, spine
+     - the flag of tile t, then its inverse, which feeds the read of ``TILE_FLAGS`` beside the register block
+   * - ``u_csr.flag_clear_n[t]``
+     - top, register block
+     - the clear of tile t inverted. It is low in the cycle after a write of ``TILE_FLAGS`` with bit t set,
+       and while the register block is in reset
+   * - ``clear_spine[t]``, ``clear_spine_n[t]``
+     - top, spine
+     - the clear, then its inverse, which drives ``spare_in[0]`` of tile t from its output
+   * - ``flag_clear_q``
+     - tile, the spare flop beside ``spare_in[0]``
+     - ``spare_in[0]``
+
+The flag has no reset in the tile. The register block asserts every clear while it is in reset, so a core
+reset clears the flags, and the reset of the tiles that follows a job error leaves them as they are. Two
+spine registers each way cut the longest run, about 500 um between tile 3 and the register block, into
+three of about 170 um. At the design review's 1.0 to 1.4 ns for 500 um that is 0.35 to 0.5 ns a stage, an
+estimate that no timing run has checked yet.
+
+The change needs these spare cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - flops
+     - gates
+   * - tile
+     - the spare flops beside ``spare_in[0]`` and ``spare_out[0]``
+     - 1 ``AOI22``, for the flag's next value
+   * - top
+     - 20 ``SDFHx1``: 4 beside the register block and 16 in the spine, 2 each way a tile
+     - 22: 9 for the address decode (4 ``NAND2`` and 5 ``NOR2``), 1 ``INV``, 2 ``NAND2`` and 2 ``NOR2``
+       for the read and write strobes, 4 ``AOI22`` for the clears and 4 ``AO22`` that add the flags to the
+       read data
 
 Floorplan
 ---------
@@ -1102,6 +1183,9 @@ PRODUCTS.
      - a C row of 1,024 entries among short rows, more than 64 rows behind it
    * - ``err_long_brow``, ``err_brow_range``
      - causes 3 and 4 in mid-job, followed in the same run by ``rand0`` without a core reset
+   * - ``missing_column``
+     - a row of two B rows of one set, sent in two passes. Its ``damage.hex`` changes a column of the first
+       B row once the fabric has read it, so the numeric pass meets a column that the bitmap lacks
 
 Beyond the cases the testbench applies each reset alone in mid-traffic, a core reset in mid-row and in
 mid-burst with the fabric model reset with it, a core reset of a few cycles while ``reg_ack`` is high
@@ -1140,6 +1224,27 @@ simulation without a reset between them.
    * - ``+test=registers``
      - reset values, every register written and read back, unmapped and read-only addresses, writes and a
        start while busy, write-1-to-clear and ``CYCLES_SNAP``
+
+Two more runs test stepping B, and take ``+stepping=a`` or ``+stepping=b`` for the behaviour they expect.
+``make spg_engine_b-bench`` applies the patches of ``eco/`` to a copy of the tree and runs every run above
+and these two on it, and the two on stepping A's RTL. ``make spg_engine_b-bad-inputs`` runs each of them on
+stepping A's RTL as stepping B, and on the patched RTL with each patch of ``tests/cases/checks/`` that
+belongs to it, and passes only when each of those runs fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cases and stimulus
+   * - ``+test=column_flag``
+     - ``missing_column`` as written, which sets no flag, then damaged, which sets one tile's flag (0 in
+       stepping A). The flag is read again after another job, after writes of 0 and of the other bits,
+       after a job that ends in error and after a register port reset, then cleared by its bit, set again
+       and cleared by a core reset
+   * - ``+test=lane_priority``
+     - a bench of the issue check alone (``tests/checks/lane_priority_bench.sv``) that gives both lanes
+       one adder in 72 of 96 groups. Lane 0 must win every conflict in stepping A, and in stepping B the
+       lanes must win in turn from lane 0 after reset, with the pointer still in groups without a conflict
 
 Hazards and the rules that settle them
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,46 +1,67 @@
-# stepping B of the tile: the RTL change on a copy of the tree, and the change itself on the routed tile
+# stepping B: both changes on a copy of the tree, and the tile's change on the routed tile
 ECO_B_BASE ?= HEAD
-ECO_B_TREE := $(BUILD_ROOT)/eco/spg_tile_b
+ECO_B_PATCHES := eco/spg_tile_b_arbitration.patch eco/spg_tile_b_flag.patch eco/spg_engine_b_flag.patch
+ECO_B_TREE := $(BUILD_ROOT)/eco/stepping_b
+ECO_A_TREE := $(BUILD_ROOT)/eco/stepping_a
 ECO_B_BUILD := $(BUILD_ROOT)/spg_tile_b
 ECO_B_SOURCE ?= $(BUILD_ROOT)/spg_tile/route.odb
 
-.PHONY: spg_tile_b-rtl spg_tile_b-bench spg_tile_b spg_tile_b-equivalence spg_tile_b-arbitration spg_tile_b-timing \
-        spg_tile_b-timing-before spg_tile_b-synth spg_tile_b-final spg_tile_b-gds spg_tile_b-abstract spg_tile_b-views \
-        stepping-b-designs base-layers-check base-layers-test
+.PHONY: spg_tile_b-rtl spg_tile_b-bench spg_engine_b-bench spg_engine_b-bad-inputs spg_tile_b \
+        spg_tile_b-equivalence spg_tile_b-arbitration spg_tile_b-timing spg_tile_b-timing-before signoff-inputs \
+        base-layers-check base-layers-test
 
 spg_tile_b-rtl: $(ECO_B_TREE)/.patched
 
-$(ECO_B_TREE)/.patched: eco/spg_tile_b_arbitration.patch
+# both trees are taken again at every call, so that they follow ECO_B_BASE
+$(ECO_B_TREE)/.patched: $(ECO_B_PATCHES) FORCE
 	rm -rf $(ECO_B_TREE)
 	mkdir -p $(ECO_B_TREE)
 	git archive $(ECO_B_BASE) rtl tb designs tests | tar -x -C $(ECO_B_TREE)
-	patch -p1 -d $(ECO_B_TREE) < $<
+	for patch in $(ECO_B_PATCHES); do patch -p1 -d $(ECO_B_TREE) < $$patch || exit 1; done
 	touch $@
 
-# design descriptions of both levels on the patched sources, for their stepping-B sign-off
-STEPPING_B_DESIGNS := $(ECO_B_TREE)/designs/spg_tile_b.json $(ECO_B_TREE)/designs/spg_engine_b.json
+$(ECO_A_TREE)/.extracted: FORCE
+	rm -rf $(ECO_A_TREE)
+	mkdir -p $(ECO_A_TREE)
+	git archive $(ECO_B_BASE) rtl tb designs tests | tar -x -C $(ECO_A_TREE)
+	touch $@
 
-stepping-b-designs: $(STEPPING_B_DESIGNS)
+# every run of the engine bench and the directed runs of both changes on the patched RTL, and the directed
+# runs on stepping A's RTL, where TILE_FLAGS reads 0 and lane 0 wins every conflict
+ECO_B_BENCH := $(BUILD_ROOT)/eco/stepping_b_bench
 
-$(ECO_B_TREE)/designs/%_b.json: designs/%.json $(ECO_B_TREE)/.patched scripts/patched_design.py
-	scripts/patched_design.py $< $(ECO_B_TREE) $@
+spg_engine_b-bench: $(ECO_B_TREE)/.patched $(ECO_A_TREE)/.extracted
+	rm -rf $(ECO_B_BENCH)/b $(ECO_B_BENCH)/a
+	status=0; \
+	scripts/eco_bench.sh $(ECO_B_TREE) $(ECO_B_BENCH)/b b all || status=1; \
+	scripts/eco_bench.sh $(ECO_A_TREE) $(ECO_B_BENCH)/a a directed || status=1; \
+	exit $$status
 
-# every run of the engine's bench on the patched RTL, in the four-state simulator
-ECO_B_BENCH := $(BUILD_ROOT)/eco/spg_tile_b_bench
+spg_tile_b-bench: spg_engine_b-bench
 
-spg_tile_b-bench: $(ECO_B_TREE)/.patched
-	@rm -rf $(ECO_B_BENCH)
-	@mkdir -p $(ECO_B_BENCH)
-	cd $(ECO_B_TREE) && \
-	files="$$(python3 -c 'import json; d = json.load(open("designs/spg_engine.json")); print(" ".join(d["files"] + d["bench"]["files"]))')" && \
-	runs="$$(python3 -c 'import json; print(" ".join(json.load(open("designs/spg_engine.json"))["bench"]["plusargs"]))')" && \
-	status=0 && \
-	for run in $$runs; do \
-	  $(CURDIR)/tools/four_state_sim.sh rtl spg_tb $(CURDIR)/$(ECO_B_BENCH)/work $$files rtl/models/*.v \
-	    tests/checks/cell_models.v $$run +period_ns=0.9 > $(CURDIR)/$(ECO_B_BENCH)/$${run#+test=}.log 2>&1 || status=1; \
-	  echo "$$run $$(grep -h '^BENCH \|^FIGURE lane' $(CURDIR)/$(ECO_B_BENCH)/$${run#+test=}.log | tr '\n' ' ')"; \
-	done && \
-	[ $$(grep -l '^BENCH PASS' $(CURDIR)/$(ECO_B_BENCH)/*.log | wc -l) -eq $$(echo $$runs | wc -w) ] && [ $$status -eq 0 ]
+# Each directed run must fail on its bad inputs: stepping A's RTL run as stepping B, and the patched RTL with
+# the patches of a folder of tests/cases/checks/. The target fails when a run passes on a bad input.
+ECO_B_BAD := stepping_a:column_flag stepping_a:lane_priority column_flag_wrong_clear:column_flag \
+             column_flag_clear_address:column_flag column_flag_not_sticky:column_flag \
+             lane_priority_signed_rank:lane_priority
+
+spg_engine_b-bad-inputs: $(ECO_B_TREE)/.patched $(ECO_A_TREE)/.extracted
+	rm -rf $(ECO_B_BENCH)/bad
+	status=0; \
+	for entry in $(ECO_B_BAD); do \
+	  bad=$${entry%%:*}; run=$${entry#*:}; tree=$(ECO_A_TREE); \
+	  if [ $$bad != stepping_a ]; then \
+	    tree=$(ECO_B_BENCH)/bad/$$bad/tree; \
+	    mkdir -p $$tree && cp -r $(ECO_B_TREE)/. $$tree || exit 1; \
+	    for patch in tests/cases/checks/$$bad/*.patch; do patch -s -p1 -d $$tree < $$patch || exit 1; done; \
+	  fi; \
+	  if scripts/eco_bench.sh $$tree $(ECO_B_BENCH)/bad/$$bad b $$run; then \
+	    echo "$$run passed on the bad input $$bad"; status=1; \
+	  else \
+	    echo "$$run failed on the bad input $$bad, as it must"; \
+	  fi; \
+	done; \
+	exit $$status
 
 ifeq ($(LEVEL),spg_tile)
 spg_tile_b: $(ECO_B_BUILD)/route.odb
@@ -51,47 +72,6 @@ $(ECO_B_BUILD)/route.odb: eco/spg_tile_b.tcl
 	@mkdir -p $(ECO_B_BUILD)/logs
 	IN_DB=$(ECO_B_SOURCE) OUT_DB=$@ BUILD_DIR=$(ECO_B_BUILD) CORNERS="SS FF" CLOCK_TREE_BUILT=1 FREE_SCAN_ENABLE=1 \
 	  $(call run_pnr,eco/spg_tile_b.tcl,$(ECO_B_BUILD)/logs/eco.log)
-
-# Fill, netlist and parasitics as stepping A's final stage writes them. The fill is placed again in the same
-# rows around the same cells, so it must come out as stepping A's.
-spg_tile_b-final: $(ECO_B_BUILD)/final.odb
-
-$(ECO_B_BUILD)/final.odb: $(ECO_B_BUILD)/route.odb flow/final.tcl
-	IN_DB=$< OUT_DB=$@ BUILD_DIR=$(ECO_B_BUILD) $(stage_env_final) \
-	  $(call run_pnr,flow/final.tcl,$(ECO_B_BUILD)/logs/final.log)
-
-spg_tile_b-gds: $(ECO_B_BUILD)/final.gds
-
-$(ECO_B_BUILD)/final.gds: $(ECO_B_BUILD)/final.odb scripts/merge_gds.py
-	$(call merge_gds,$(ECO_B_BUILD)/final.def,,,$(ECO_B_BUILD)/logs/gds.log)
-
-# LEF and timing views for the top's stepping B, from the changed routed tile as stepping A's come from its own
-spg_tile_b-abstract: $(ECO_B_BUILD)/abstract/$(DESIGN).lef $(foreach c,SS TT FF,$(ECO_B_BUILD)/abstract/$(DESIGN)_$(c).lib)
-
-$(eval $(call abstract_rules,$(ECO_B_BUILD)/route.odb,$(ECO_B_BUILD)/abstract,$(ECO_B_BUILD)/logs))
-
-# synthesis of the patched RTL, the netlist that sign-off compares the changed tile with
-spg_tile_b-synth: $(ECO_B_BUILD)/synth.v
-
-$(ECO_B_BUILD)/synth.v: $(ECO_B_TREE)/.patched $(SYNTH_FILES)
-	@mkdir -p $(ECO_B_BUILD)/logs
-	rm -rf $(ECO_B_BUILD)/stages
-	RTL_FILES="$(addprefix $(ECO_B_TREE)/,$(RTL_FILES))" SYNTH_STAGES=$(ECO_B_BUILD)/stages \
-	  $(call run_synth,$@.tmp,$(ECO_B_BUILD)/logs/synth.log) && mv $@.tmp $@
-
-# every file that signoff/spg_tile_b.toml names
-spg_tile_b-views: spg_tile_b-final spg_tile_b-gds spg_tile_b-abstract spg_tile_b-synth stepping-b-designs
-
-# The check must fail on a copy of the changed tile in which one cell has moved by one placement site.
-MOVED_CELL := $(ECO_B_BUILD)/moved_cell
-
-base-layers-test: $(ECO_B_BUILD)/final.gds $(BUILD)/final.gds tests/checks/moved_cell.py scripts/check_base_layers.py
-	@mkdir -p $(MOVED_CELL)
-	tests/checks/moved_cell.py $(ECO_B_BUILD)/final.gds NAND2x2_ASAP7_75t_L 0.054 $(MOVED_CELL)/final.gds
-	scripts/check_base_layers.py --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --report $(MOVED_CELL)/base_layers.rpt \
-	  $(BUILD)/final.gds $(MOVED_CELL)/final.gds > $(MOVED_CELL)/base_layers.log 2>&1; \
-	  status=$$?; grep -E '^(moved|removed|added|xor|FAIL|PASS)' $(MOVED_CELL)/base_layers.log | head -20; \
-	  [ $$status -eq 1 ] && grep -q '^moved ' $(MOVED_CELL)/base_layers.log && grep -q '^FAIL ' $(MOVED_CELL)/base_layers.log
 
 # the changed netlist against the patched RTL
 spg_tile_b-equivalence: $(ECO_B_BUILD)/route.odb $(ECO_B_TREE)/.patched
@@ -138,18 +118,45 @@ $(ECO_B_BUILD)/reports/timing.rpt $(ECO_B_BEFORE)/reports/timing.rpt: %/reports/
 	@cat $@
 endif
 
-# Until the top's change script exists, its stepping-B GDS is reported missing here, instead of by a make of a
-# level named spg_engine_b through the rule for a block's GDS.
-ifeq ($(wildcard eco/spg_engine_b.tcl),)
-$(BUILD_ROOT)/spg_engine_b/final.gds:
-	@echo "no stepping-B top: eco/spg_engine_b.tcl does not exist"
-	@exit 1
-endif
+# The design descriptions of stepping B name the patched tree. They stand beside it, because the tree is
+# taken again at every call.
+STEPPING_B_DESIGNS := $(BUILD_ROOT)/eco/designs
 
-# every layer through M1 and every cell placement of a level's stepping B against its stepping A
-STEPPING_B_REPORTS := $(BUILD_ROOT)/$(LEVEL)_b/reports
+$(STEPPING_B_DESIGNS)/%_b.json: designs/%.json $(ECO_B_TREE)/.patched scripts/patched_design.py
+	@mkdir -p $(@D)
+	scripts/patched_design.py $< $(ECO_B_TREE) $@
 
+ifeq ($(STEPPING),b)
+# synthesis of the patched RTL, the netlist that sign-off compares the changed level with
+PATCHED_RTL := $(addprefix $(ECO_B_TREE)/,$(RTL_FILES))
+
+$(STAMPS)/synth.sha: $(ECO_B_TREE)/.patched FORCE $(LEVEL_DEPS)
+	$(call stamp,$@,$(PATCHED_RTL) $(SYNTH_FILES) $(BLOCK_LEFS) $(BLOCK_LIBS_SS),patched $(SETTINGS))
+
+$(BUILD)/synth.v: $(STAMPS)/synth.sha
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	rm -rf $(BUILD)/stages
+	RTL_FILES="$(PATCHED_RTL)" SYNTH_STAGES=$(BUILD)/stages $(call run_synth,$@.tmp,$(BUILD)/logs/synth.log) && mv $@.tmp $@
+
+# what signoff/<level>_b.toml reads beside the hand-off views
+signoff-inputs: $(BUILD)/synth.v $(STEPPING_B_DESIGNS)/$(LEVEL)_b.json
+else
+
+# every layer through M1 and every cell placement of the level's stepping B against its stepping A
 base-layers-check: $(BUILD_ROOT)/$(LEVEL)_b/final.gds $(BUILD)/final.gds scripts/check_base_layers.py
-	@mkdir -p $(STEPPING_B_REPORTS)
-	scripts/check_base_layers.py --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --report $(STEPPING_B_REPORTS)/base_layers.rpt \
-	  $(BUILD)/final.gds $(BUILD_ROOT)/$(LEVEL)_b/final.gds
+	@mkdir -p $(BUILD_ROOT)/$(LEVEL)_b/reports
+	scripts/check_base_layers.py --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --report $(BUILD_ROOT)/$(LEVEL)_b/reports/base_layers.rpt $(BUILD)/final.gds $(BUILD_ROOT)/$(LEVEL)_b/final.gds
+
+# The check must fail on a copy of the changed tile in which one cell has moved by one placement site.
+MOVED_CELL := $(ECO_B_BUILD)/moved_cell
+
+base-layers-test: $(ECO_B_BUILD)/final.gds $(BUILD_ROOT)/spg_tile/final.gds tests/checks/moved_cell.py \
+  scripts/check_base_layers.py
+	@mkdir -p $(MOVED_CELL)
+	tests/checks/moved_cell.py $(ECO_B_BUILD)/final.gds NAND2x2_ASAP7_75t_L 0.054 $(MOVED_CELL)/final.gds
+	scripts/check_base_layers.py --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --report $(MOVED_CELL)/base_layers.rpt \
+	  $(BUILD_ROOT)/spg_tile/final.gds $(MOVED_CELL)/final.gds > $(MOVED_CELL)/base_layers.log 2>&1; \
+	  status=$$?; grep -E '^(moved|removed|added|FAIL|PASS)' $(MOVED_CELL)/base_layers.log; \
+	  [ $$status -eq 1 ] && grep -q '^moved ' $(MOVED_CELL)/base_layers.log && grep -q '^FAIL ' $(MOVED_CELL)/base_layers.log
+endif

@@ -31,6 +31,28 @@ record of each run that decided something is in the file the last column names.
      - 0
      - 13 spare cells used
      - the run record Stepping B 4
+   * - closure 1
+     - 318411f
+     - spg_tile and spg_engine
+     - final, clock trees and flat timing in both modes
+     - +38.6 and +3.5 (flat +28.5)
+     - 0
+     - +9.2 and +7.9 (flat +9.3)
+     - not reported
+     - 0 and 0
+     - same layout as hand-off 1
+     - the run record Closure 1
+   * - hand-off 1
+     - 9278f26
+     - spg_tile and spg_engine
+     - final, GDS, hand-off views
+     - +38.6 and +3.5
+     - 0
+     - +9.2 and +7.9
+     - not reported
+     - 0 and 0
+     - 73,203 and 119,986 cells
+     - the run record Hand-off 1
    * - tile stepping-B 3
      - 9278f26
      - spg_tile

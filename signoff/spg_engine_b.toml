@@ -1,11 +1,12 @@
 include = "signoff/spg_engine.limits.toml"
-design = "$build/eco/spg_tile_b/designs/spg_engine_b.json"
+design = "$build/eco/designs/spg_engine_b.json"
 
 patience = 3
 
 [vars]
 stage = "final"
 build = "build"
+tile = "build/spg_tile_b"
 
 # the synthesized patched RTL, and the changed top with its fill
 [files]
@@ -57,9 +58,9 @@ model = ["rtl/models/fakeram_256x64.v"]
 
 [[macro]]
 name = "spg_tile"
-lef = "$build/spg_tile_b/abstract/spg_tile.lef"
-gds = "$build/spg_tile_b/final.gds"
-lib = { slow = "$build/spg_tile_b/abstract/spg_tile_SS.lib", typical = "$build/spg_tile_b/abstract/spg_tile_TT.lib", fast = "$build/spg_tile_b/abstract/spg_tile_FF.lib" }
+lef = "$tile/abstract/spg_tile.lef"
+gds = "$tile/final.gds"
+lib = { slow = "$tile/abstract/spg_tile_SS.lib", typical = "$tile/abstract/spg_tile_TT.lib", fast = "$tile/abstract/spg_tile_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,5 +1,5 @@
 include = "signoff/spg_tile.limits.toml"
-design = "$build/eco/spg_tile_b/designs/spg_tile_b.json"
+design = "$build/eco/designs/spg_tile_b.json"
 
 patience = 3
 
@@ -83,4 +83,4 @@ reason = "spare pins for a metal-only change, the test mode that the tile does n
 [[allow]]
 what = "constant_output"
 names = ["spare_out"]
-reason = "spare outputs, tied low in stepping A and left so by the arbitration change"
+reason = "spare outputs, tied low in stepping A and driven by spare cells in stepping B"
