@@ -20,17 +20,17 @@ record of each run that decided something is in the file the last column names.
      - DRC
      - size (standard cells, or their area)
      - record
-   * - tile stepping-B 4
-     - 318411f
+   * - tile stepping-B 5
+     - 3742f17
      - spg_tile
-     - stepping B final and GDS, sign-off frozen, routing and slack
+     - stepping B hand-off views, sign-off frozen, routing and slack
      - +47.7 (sign-off)
      - 0
      - +8.9 (sign-off)
      - not reported
      - 0
      - 13 spare cells used
-     - the run record Stepping B 4
+     - the run record Stepping B 5
    * - closure 1
      - 318411f
      - spg_tile and spg_engine
