@@ -190,7 +190,7 @@ module spg_tb;
 
   task automatic program_case();
     for (int index = 0; index < case_write_count; index++)
-      host.write(case_writes[index][43:32], case_writes[index][31:0]);
+      host.write_changed(case_writes[index][43:32], case_writes[index][31:0]);
   endtask
 
   // job control
@@ -223,6 +223,29 @@ module spg_tb;
         job_cycles[3] = job_cycles[2];
     end while (status[0]);
     job_cycles[2] = core_cycle;
+  endtask
+
+  // TILE_STATUS of every tile in turn until the job ends, and each tile that retires products must have read
+  // busy at least once
+  task automatic watch_tiles();
+    longint unsigned started = core_cycle;
+    bit seen_busy [TILES] = '{default: 0};
+    logic [31:0] value;
+    int tile = 0;
+    do begin
+      host.read(REG_TILE_BASE + 12'(16 * tile + 4), value);
+      seen_busy[tile] |= value[0];
+      tile = (tile + 1) % TILES;
+      if (tile == 0)
+        host.read(REG_STATUS, value);
+      if (core_cycle - started > longint'(job_timeout_cycles) + 4 * longint'(summary[2]))
+        bench_error($sformatf("%s: job still busy while its tiles were watched", case_name));
+    end while (tile != 0 || value[0]);
+    for (tile = 0; tile < TILES; tile++) begin
+      host.read(REG_TILE_BASE + 12'(16 * tile), value);
+      if (value != 0 && !seen_busy[tile])
+        bench_error($sformatf("%s: tile %0d retired %0d products and never read busy", case_name, tile, value));
+    end
   endtask
 
   task automatic check_job(logic [31:0] status, logic [31:0] expected_status);
@@ -269,6 +292,7 @@ module spg_tb;
   // resets, asserted at arbitrary times
   task automatic core_reset(realtime length);
     rst_n = 0;
+    host.core_reset_seen(REG_A_ROWPTR_LO, REG_B_ROWS);
     fabric.abandon_job();
     last_c_nnz = 0;
     #(length);
@@ -397,8 +421,16 @@ module spg_tb;
     run_cases('{"big_panel", "self_conflict", "alias", "long_row"}, traffic_ideal(0));
   endtask
 
+  // lane_conflict puts both lanes of a group on one adder, so that lane 1 adds alone a cycle after lane 0
   task automatic run_slots();
-    run_cases('{"slot_distance", "lane_conflict"}, traffic_ideal(4));
+    logic [31:0] status;
+    run_case("slot_distance", traffic_ideal(4));
+    load_case("lane_conflict");
+    program_case();
+    start_job(traffic_ideal(4), 1);
+    watch_tiles();
+    wait_job(status);
+    check_job(status, summary[0]);
   endtask
 
   task automatic run_axi_extremes();
@@ -505,6 +537,42 @@ module spg_tb;
     host.expect_read(REG_STATUS, 0, "STATUS after a core reset during an executed start");
   endtask
 
+  // a pulse inside one cycle gives the tiles the two reset cycles that the synchronizer and the reset pipeline
+  // give at least, and a pulse across one edge gives them three
+  task automatic short_reset_in_mid_row(bit across_edge);
+    longint unsigned waited;
+    realtime start;
+    realtime length;
+    load_case("rand2");
+    program_case();
+    start_job(traffic_ideal(4), 1);
+    waited = core_cycle;
+    while (fabric.write_beats < 2) begin
+      @(posedge clk);
+      if (core_cycle - waited > job_timeout_cycles)
+        bench_error("rand2: no second write beat");
+    end
+    wait_cycles(rng.range(0, 16));
+    if (across_edge) begin
+      start = any_time(0.05ns, 2 * clk_half - 0.1ns);
+      length = 2 * clk_half - start + any_time(0.05ns, 2 * clk_half - 0.1ns);
+    end else begin
+      start = any_time(0.05ns, clk_half - 0.05ns);
+      length = any_time(0.05ns, clk_half - 0.05ns);
+    end
+    #(start);
+    $display("[%t] core reset of %0.3f ns %s after %0d write beats", $time, length / 1ns,
+             across_edge ? "across one edge" : "between two edges", fabric.write_beats);
+    core_reset(length);
+    access_after_core_reset();
+  endtask
+
+  // a pulse between two edges opens the AXI ports one cycle before the masters' own reset arrives; a listed miss
+  task automatic run_short_reset();
+    short_reset_in_mid_row(0);
+    run_case("rand2", traffic_ordinary());
+  endtask
+
   task automatic run_core_reset();
     logic [31:0] status;
     logic [31:0] value;
@@ -545,6 +613,10 @@ module spg_tb;
              fabric.read_beats[ARID_B_VALUES]);
     core_reset(any_time(2ns, 40ns));
     access_after_core_reset();
+    run_case("rand2", traffic_ordinary());
+
+    // the shortest core reset that spans a clock edge, while the lanes add
+    short_reset_in_mid_row(1);
     run_case("rand2", traffic_ordinary());
 
     // a request that rises while rst_n is low waits for the core, so a read returns the reset value, a
@@ -864,6 +936,7 @@ module spg_tb;
     reg_rst_n = 1;
     #(any_time(1ns, 20ns));
     rst_n = 1;
+    host.core_reset_seen(REG_A_ROWPTR_LO, REG_B_ROWS);
 
     case (test)
       "workload": run_stream("workload", "engine_products_per_kcycle", 1);
@@ -874,6 +947,7 @@ module spg_tb;
       "axi_extremes": run_axi_extremes();
       "errors": run_errors();
       "core_reset": run_core_reset();
+      "short_reset": run_short_reset();
       "reg_reset": run_reg_reset();
       "registers": run_registers();
       "case": run_named_case();

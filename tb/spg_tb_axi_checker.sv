@@ -37,6 +37,7 @@ module spg_tb_axi_checker
     logic [1:0] burst;
   } address_t;
 
+  bit reset_pulse = 0;
   bit ar_waiting = 0;
   bit aw_waiting = 0;
   bit w_waiting = 0;
@@ -62,6 +63,10 @@ module spg_tb_axi_checker
       bench_error($sformatf("%s id %0d is not a defined stream", channel, request.id));
   endfunction
 
+  // a pulse between two edges drops every valid through the synchronizer, so nothing is held across it
+  always @(negedge rst_n)
+    reset_pulse = 1;
+
   function automatic void check_known(string name, logic value);
     if ($isunknown(value))
       bench_error($sformatf("%s is unknown after reset", name));
@@ -77,13 +82,15 @@ module spg_tb_axi_checker
     w_now = {axi_wr_wdata, axi_wr_wstrb, axi_wr_wlast};
 
     if (!enable) begin
+      reset_pulse = 0;
       ar_waiting = 0;
       aw_waiting = 0;
       w_waiting = 0;
-    end else if (!rst_n) begin
+    end else if (!rst_n || reset_pulse) begin
+      reset_pulse = 0;
       if (axi_rd_arvalid !== 1'b0 || axi_wr_awvalid !== 1'b0 || axi_wr_wvalid !== 1'b0 || axi_rd_rready !== 1'b0 ||
           axi_wr_bready !== 1'b0)
-        bench_error($sformatf("AXI valid or ready while rst_n is low: arvalid %b awvalid %b wvalid %b rready %b bready %b",
+        bench_error($sformatf("AXI valid or ready in a core reset: arvalid %b awvalid %b wvalid %b rready %b bready %b",
                               axi_rd_arvalid, axi_wr_awvalid, axi_wr_wvalid, axi_rd_rready, axi_wr_bready));
       ar_waiting = 0;
       aw_waiting = 0;

@@ -95,6 +95,13 @@ module spg_tb_axi_fabric
   int read_index = 0;
   int response_index = 0;
 
+  // a reset pulse that falls and rises between two clock edges still resets the fabric at the next edge,
+  // as it resets the engine through its synchronizer
+  bit reset_pulse = 0;
+
+  always @(negedge rst_n)
+    reset_pulse = 1;
+
   // the fabric is reset with rst_n, so nothing is valid or ready while it is low
   assign axi_rd_arready = arready_q && rst_n;
   assign axi_rd_rvalid = rvalid_q && rst_n;
@@ -120,25 +127,31 @@ module spg_tb_axi_fabric
   end
 
   // memory set-up
+  // the generator's own steps run inline, because a call a word would cost more than the rest of the load
   function automatic void fill_random();
+    bit [63:0] state = {rng.next(), rng.next()} | 64'd1;
+    bit [63:0] parts [4];
     for (int word = 0; word < MEM_WORDS; word++) begin
-      for (int part = 0; part < 8; part++)
-        mem[word][32*part +: 32] = rng.next();
+      for (int part = 0; part < 4; part++) begin
+        state ^= state << 13;
+        state ^= state >> 7;
+        state ^= state << 17;
+        parts[part] = state;
+      end
+      mem[word] = {parts[3], parts[2], parts[1], parts[0]};
     end
   endfunction
 
   task automatic load_image(string mem_file, string expect_file);
     fill_random();
     $readmemh(mem_file, mem);
-    for (int word = 0; word < MEM_WORDS; word++)
-      expected[word] = mem[word];
+    expected = mem;
     $readmemh(expect_file, expected);
   endtask
 
   // the expected image is memory as it stands, for a job without case files
   function automatic void expect_unchanged();
-    for (int word = 0; word < MEM_WORDS; word++)
-      expected[word] = mem[word];
+    expected = mem;
   endfunction
 
   function automatic void set_c_arrays(longint rowptr_base, longint rows, longint col_base, longint val_base,
@@ -218,12 +231,17 @@ module spg_tb_axi_fabric
   function automatic longint unwritten_c_bytes();
     longint missing = 0;
     for (int region = 0; region < 3; region++) begin
-      for (longint address = c_low[region]; address < c_high[region]; address++) begin
-        if (!written[address / 32][address % 32]) begin
-          if (missing == 0)
-            $display("byte 0x%06h of C was never written", address);
-          missing++;
-        end
+      for (longint word = c_low[region] / 32; 32 * word < c_high[region]; word++) begin
+        bit [31:0] wanted = '1;
+        bit [31:0] unwritten;
+        if (32 * word < c_low[region])
+          wanted &= 32'hFFFF_FFFF << (c_low[region] - 32 * word);
+        if (32 * word + 32 > c_high[region])
+          wanted &= 32'hFFFF_FFFF >> (32 * word + 32 - c_high[region]);
+        unwritten = wanted & ~written[word];
+        if (unwritten != 0 && missing == 0)
+          $display("byte 0x%06h of C was never written", 32 * word + $clog2(unwritten & -unwritten));
+        missing += $countones(unwritten);
       end
     end
     return missing;
@@ -310,7 +328,8 @@ module spg_tb_axi_fabric
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if (!rst_n) begin
+    if (!rst_n || reset_pulse) begin
+      reset_pulse = 0;
       reads.delete();
       writes.delete();
       write_data.delete();

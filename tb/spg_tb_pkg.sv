@@ -146,8 +146,9 @@ package spg_tb_pkg;
       return low + below(high - low + 1);
     endfunction
 
+    // a sure chance draws nothing, which saves a draw a channel and cycle at an ideal fabric
     function bit chance(int pct);
-      return below(100) < pct;
+      return pct >= 100 || below(100) < pct;
     endfunction
   endclass
 

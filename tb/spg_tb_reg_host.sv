@@ -19,10 +19,17 @@ module spg_tb_reg_host
   int idle_max = 0;
   realtime ended_at = -1.0;
 
+  // register values as last written, so that a case skips the writes that would change nothing
+  logic [31:0] written [1024];
+  bit known [1024];
+  int core_resets = 0;
+
   // the host shares reg_rst_n, so its request drops as soon as the reset is asserted
   assign reg_req = request && reg_rst_n;
 
   initial begin
+    foreach (known[index])
+      known[index] = 0;
     rng = new(run_seed() * 11 + 5);
     reg_we = 0;
     reg_addr = 0;
@@ -64,6 +71,8 @@ module spg_tb_reg_host
 
     completed = 0;
     read_data = 'x;
+    if (write)
+      known[address >> 2] = 0;
     idle = rng.range(0, idle_max);
     if ($realtime != ended_at && idle == 0)
       idle = 1;
@@ -103,12 +112,30 @@ module spg_tb_reg_host
     ended_at = $realtime;
   endtask
 
+  // the job registers after a core reset hold 0, which the registers run checks; a write that a core reset
+  // may have cut leaves its register unknown
+  function automatic void core_reset_seen(logic [11:0] first, logic [11:0] last);
+    core_resets++;
+    for (int index = first >> 2; index <= last >> 2; index++) begin
+      written[index] = 0;
+      known[index] = 1;
+    end
+  endfunction
+
   task automatic write(input logic [11:0] address, input logic [31:0] data);
     logic [31:0] unused;
     bit completed;
+    int resets = core_resets;
     access(1, address, data, unused, completed);
     if (!completed)
       bench_error($sformatf("write of 0x%03h cut short by reg_rst_n", address));
+    written[address >> 2] = data;
+    known[address >> 2] = resets == core_resets;
+  endtask
+
+  task automatic write_changed(input logic [11:0] address, input logic [31:0] data);
+    if (!known[address >> 2] || written[address >> 2] !== data)
+      write(address, data);
   endtask
 
   task automatic read(input logic [11:0] address, output logic [31:0] data);
