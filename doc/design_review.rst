@@ -4,8 +4,9 @@ Okushiri-SPG design review
 The plan was reviewed before design work by reviewers who had no part in it and had only the
 requirements and the plan. Each finding below has a failing case worked through the plan, and the plan
 was fixed as shown. Findings R1 to R15 come from that review, S1 to S6 from a second review of the fixed
-plan, R16 to R20 were found while the specification was written, and R21 to R24 came from the rate runs,
-the layouts and flat timing. Test cases are those of tests/cases, and a run such as ``+test=slots`` is one
+plan, R16 to R20 were found while the specification was written, R21 to R24 came from the rate runs,
+the layouts and flat timing, and R25 to R27 from tests written for the two mutants of the tile that
+survive the testbench. Test cases are those of tests/cases, and a run such as ``+test=slots`` is one
 of the testbench runs that sign-off makes (the specification, Test plan).
 
 Most failing cases of R1 to R15 use one reference row that met every rate condition the plan first gave:
@@ -293,3 +294,45 @@ Later findings
        and the queues were shortened. ``LANES`` is 2, which places 372,871 cells. The rest of the excess
        is the registers of the registered handshakes and the latency table, and it is accepted.
      - the run record Sizing: LANES, the synthesis of every flow run
+   * - R25
+     - Mutant 15 of the tile's draw removes lane 1's ``add_valid`` from the issue check's ``busy``
+       (``spg_issue_check.sv``, line 265), and every run passes. The term is redundant. An add is two
+       cycles behind its issue. If the issuing group was its row's last, that issue set
+       ``accumulator_dirty``, which clears only at the drain's last beat of the row, after its last write.
+       Otherwise the row's later groups are in the multiplier stages, in ``rank``'s stages or slot queue,
+       or not yet formed while ``rank`` holds the row as ``active_valid`` until the swap. So ``busy``
+       never changes, and ``stat_busy`` is its only reader. The same holds for lane 0's bit.
+     - none
+     - None needed. A probe bound into a scratch copy of the RTL counted, over the ten runs and four
+       tiles, 140,957 cycles with an add on lane 1, 527 of them with lane 1 adding alone while ``rank``
+       and the group stages were idle (all covered by ``accumulator_dirty`` and the drain), and none in
+       which the removed bit was the only term of the tile's ``busy``.
+     - ``+test=slots`` reads every ``TILE_STATUS`` through ``lane_conflict``. It passes with the mutant,
+       which stays a survivor.
+   * - R26
+     - Mutant 101 removes the reset of lane 0's ``add_valid``, and every run passes. At the first edge of
+       a tile reset the register takes ``read_valid``, which is cleared at that edge, so it differs for
+       one cycle only, while the tile is still in reset. Its readers then are the issue check's
+       hazard compare (no lane is pending in reset), ``busy`` (``stat_busy`` is reset at the second edge)
+       and ``stage1_valid`` (also reset then). The tile's reset lasts at least two cycles: a core reset
+       pulse between two edges still holds ``core_rst_n`` low at two edges after the synchronizer, the
+       reset pipeline and the tile's port registers, and a job error's flush holds it for eight. From
+       the second edge on the mutated tile equals the real one.
+     - none
+     - None needed. The probe saw ``read_valid`` of lane 0 high at the first edge of a tile reset three
+       times, all in the flushes of ``+test=errors``, and no tile reset shorter than three cycles in the
+       ten runs.
+     - ``+test=core_reset`` resets the core in mid-job for less than two cycles across one edge. In the
+       probe's run that reset did not fall in a cycle in which lane 0 reads. The runs pass with the
+       mutant, which stays a survivor.
+   * - R27
+     - A core reset pulse that falls and rises between two rising edges of ``clk``, in mid-job. The
+       synchronizer output rises two edges later and opens the AXI ports, but the AXI masters' own reset
+       comes through the reset pipeline one edge after that. For that cycle the read master presents the
+       abandoned job's address, and the fabric model, reset with the same pulse, takes it with no job
+       running (``+test=short_reset``). A pulse across a rising edge does not show it.
+     - medium
+     - Not fixed, since the RTL is frozen. ``rst_n`` must be held low across at least one rising edge
+       of ``clk``, which the interface does not yet state. In stepping B the ports can be gated with the
+       masters' reset from the pipeline.
+     - ``+test=short_reset``, which fails and is not among the runs that sign-off makes

@@ -1109,7 +1109,8 @@ mid-burst with the fabric model reset with it, a core reset of a few cycles whil
 2).
 
 Sign-off runs the testbench once for each of these plusargs. The cases of a run follow one another in one
-simulation without a reset between them.
+simulation without a reset between them. ``+test=short_reset`` is not among them: it resets the core with
+a pulse between two clock edges in mid-job and fails (the design review, R27).
 
 .. list-table::
    :header-rows: 1
@@ -1123,7 +1124,8 @@ simulation without a reset between them.
    * - ``+test=batches``
      - ``big_panel``, ``self_conflict``, ``alias`` and ``long_row`` at a fabric without latency
    * - ``+test=slots``
-     - ``slot_distance`` and ``lane_conflict``
+     - ``slot_distance`` and ``lane_conflict``, with every ``TILE_STATUS`` read in turn through
+       ``lane_conflict``
    * - ``+test=even_rows``
      - ``even_rows`` and its rate
    * - ``+test=axi_extremes``
@@ -1134,7 +1136,8 @@ simulation without a reset between them.
        ``err_brow_range``, each followed by ``rand0``
    * - ``+test=core_reset``
      - core resets in mid-burst, in mid-row, during register reads and writes, during a start and while
-       ``reg_ack`` is high, and accesses in the first cycle after them
+       ``reg_ack`` is high, a core reset of less than two cycles across one clock edge while the lanes
+       add, and accesses in the first cycle after them
    * - ``+test=reg_reset``
      - ``reg_rst_n`` in mid-write, in mid-read and in mid-job
    * - ``+test=registers``

@@ -94,7 +94,11 @@ flow and is never committed.
   Flat timing 2) shows the same input path at -6.2 ps.
 - The stepping-B trial at two lanes (run record Stepping B 2) leaves 76.4 ps on the issue check, but its
   equivalence check reported a difference with an incomplete counterexample, which is not yet explained.
-- Two mutants of the tile's draw survive the testbench (run record Sign-off 2).
+- Two mutants of the tile's draw survive the testbench. Neither changes anything that the engine's ports
+  show (design review, R25 and R26).
+- A core reset pulse that falls and rises between two clock edges lets the read master present the
+  abandoned job's address for one cycle (design review, R27). `+test=short_reset` shows it and is not among
+  the runs that sign-off makes.
 - The top synthesizes to 72,615 cells against its estimate of 32,000, so the engine places 372,871 cells
   against about 320,000.
 - The locked planned sizes are twice the requirement's estimates (a row in `signoff/pending`).
