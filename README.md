@@ -101,7 +101,11 @@ flow and is never committed.
   the issue check (run record Stepping B 3). The missing-column flag exists as RTL patches of both levels
   that pass the bench with their directed tests (run record Stepping B 4); its layout change, the
   stepping-B sign-off configurations and shift-mode timing are not written yet.
-- Two mutants of the tile's draw survive the testbench (run record Sign-off 2).
+- Two mutants of the tile's draw survive the testbench. Neither changes anything that the engine's ports
+  show (design review, R25 and R26).
+- A core reset pulse that falls and rises between two clock edges lets the read master present the
+  abandoned job's address for one cycle (design review, R27). `+test=short_reset` shows it and is not among
+  the runs that sign-off makes.
 - The top synthesizes to 72,615 cells against its estimate of 32,000, so the engine places 372,871 cells
   against the 213,000 planned at two lanes. The run record Sizing: LANES gives the top's cells by unit.
 - The locked planned sizes are twice the requirement's estimates (a row in `signoff/pending`).
