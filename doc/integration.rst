@@ -227,8 +227,12 @@ interface.
      - 0.9 ns from the pin to the synchronizer, no hold check
      - 5 ns to 60 ns (``+test=reg_reset``)
 
-A shorter low time than the testbench applies has not been tested. After ``rst_n`` rises, each tile zeroes
-its row buffers for 128 cycles before it takes work, and ``STATUS.busy`` reads 1 until then. In
+``rst_n`` must be low across at least one rising edge of ``clk``. After a pulse that falls and rises between
+two edges, the AXI ports open again one cycle before the masters' own reset arrives through the reset
+pipeline, and the read master presents the abandoned job's address for that cycle (design review R27,
+``+test=short_reset``). A low time across one edge and under two cycles was tested in ``+test=core_reset``.
+Shorter low times than the testbench applies have not been tested otherwise. After ``rst_n`` rises, each tile
+zeroes its row buffers for 128 cycles before it takes work, and ``STATUS.busy`` reads 1 until then. In
 ``test_mode`` both synchronizers are bypassed and the resets drive the reset nets directly.
 
 Power
