@@ -106,7 +106,11 @@ flow and is never committed.
   both levels that pass the bench with their directed tests (run record Stepping B 4), but its layout change
   and the top's change script are not written, so `signoff/spg_engine_b.toml` and the top's comparison
   through M1 cannot run yet.
-- Two mutants of the tile's draw survive the testbench (run record Sign-off 2).
+- Two mutants of the tile's draw survive the testbench. Neither changes anything that the engine's ports
+  show (design review, R25 and R26).
+- A core reset pulse that falls and rises between two clock edges lets the read master present the
+  abandoned job's address for one cycle (design review, R27). `+test=short_reset` shows it and is not among
+  the runs that sign-off makes.
 - The top synthesizes to 72,615 cells against its estimate of 32,000, so the engine places 372,871 cells
   against the 213,000 planned at two lanes. The run record Sizing: LANES gives the top's cells by unit.
 - The locked planned sizes are twice the requirement's estimates (a row in `signoff/pending`).
