@@ -38,6 +38,8 @@ SETTINGS := $(RTL_FILES) | $(DIE_AREA) | $(CORE_AREA) | $(PLACE_DENSITY)
 # synthesis
 synth: $(BUILD)/synth.v
 
+# stepping B synthesizes the patched RTL instead, in mk/eco_b.mk
+ifneq ($(STEPPING),b)
 # the blocks' views are inputs too, so a rebuilt block whose views came out the same reruns nothing
 $(STAMPS)/synth.sha: $(RTL_FILES) FORCE $(LEVEL_DEPS)
 	$(call stamp,$@,$(RTL_FILES) $(SYNTH_FILES) $(BLOCK_LEFS) $(BLOCK_LIBS_SS),$(SETTINGS))
@@ -49,6 +51,7 @@ $(BUILD)/synth.v: $(STAMPS)/synth.sha
 	SYNTH_STAGES=$(BUILD)/stages $(call run_synth,$@.tmp,$(BUILD)/logs/synth.log) && mv $@.tmp $@
 	@grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(BUILD)/logs/synth.log \
 	  > $(BUILD)/reports/synth.summary
+endif
 
 # cells of each unit, from a run that keeps the units apart
 unit-counts: $(BUILD)/reports/unit_counts.txt
@@ -260,7 +263,7 @@ ci-flow:
 
 # level-qualified forms, such as spg_engine-place
 $(foreach level,$(LEVELS),$(foreach target,synth unit-counts floorplan place cts route eco final gds abstract images doc-image \
-  routed-image check timing-check route-check equivalence,\
+  routed-image check timing-check route-check equivalence base-layers-check,\
   $(eval $(level)-$(target): ; $$(level_make) LEVEL=$(level) $(target))))
 
 # a script of one's own on a stage database, such as make session SCRIPT=paths.tcl DB=cts.odb

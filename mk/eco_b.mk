@@ -7,7 +7,8 @@ ECO_B_BUILD := $(BUILD_ROOT)/spg_tile_b
 ECO_B_SOURCE ?= $(BUILD_ROOT)/spg_tile/route.odb
 
 .PHONY: spg_tile_b-rtl spg_tile_b-bench spg_engine_b-bench spg_engine_b-bad-inputs spg_tile_b \
-        spg_tile_b-equivalence spg_tile_b-arbitration spg_tile_b-timing spg_tile_b-timing-before
+        spg_tile_b-equivalence spg_tile_b-arbitration spg_tile_b-timing spg_tile_b-timing-before signoff-inputs \
+        base-layers-check base-layers-test
 
 spg_tile_b-rtl: $(ECO_B_TREE)/.patched
 
@@ -115,4 +116,47 @@ $(ECO_B_BUILD)/reports/timing.rpt $(ECO_B_BEFORE)/reports/timing.rpt: %/reports/
 	NETLIST=$*/timing.v SPEF=$< REPORT=$@ CORNERS="SS FF" \
 	  $(call run_pnr,eco/spg_tile_b_timing.tcl,$*/logs/timing.log)
 	@cat $@
+endif
+
+# The design descriptions of stepping B name the patched tree. They stand beside it, because the tree is
+# taken again at every call.
+STEPPING_B_DESIGNS := $(BUILD_ROOT)/eco/designs
+
+$(STEPPING_B_DESIGNS)/%_b.json: designs/%.json $(ECO_B_TREE)/.patched scripts/patched_design.py
+	@mkdir -p $(@D)
+	scripts/patched_design.py $< $(ECO_B_TREE) $@
+
+ifeq ($(STEPPING),b)
+# synthesis of the patched RTL, the netlist that sign-off compares the changed level with
+PATCHED_RTL := $(addprefix $(ECO_B_TREE)/,$(RTL_FILES))
+
+$(STAMPS)/synth.sha: $(ECO_B_TREE)/.patched FORCE $(LEVEL_DEPS)
+	$(call stamp,$@,$(PATCHED_RTL) $(SYNTH_FILES) $(BLOCK_LEFS) $(BLOCK_LIBS_SS),patched $(SETTINGS))
+
+$(BUILD)/synth.v: $(STAMPS)/synth.sha
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	rm -rf $(BUILD)/stages
+	RTL_FILES="$(PATCHED_RTL)" SYNTH_STAGES=$(BUILD)/stages $(call run_synth,$@.tmp,$(BUILD)/logs/synth.log) && mv $@.tmp $@
+
+# what signoff/<level>_b.toml reads beside the hand-off views
+signoff-inputs: $(BUILD)/synth.v $(STEPPING_B_DESIGNS)/$(LEVEL)_b.json
+else
+
+# every layer through M1 and every cell placement of the level's stepping B against its stepping A
+base-layers-check: $(BUILD_ROOT)/$(LEVEL)_b/final.gds $(BUILD)/final.gds scripts/check_base_layers.py
+	@mkdir -p $(BUILD_ROOT)/$(LEVEL)_b/reports
+	scripts/check_base_layers.py --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --report $(BUILD_ROOT)/$(LEVEL)_b/reports/base_layers.rpt $(BUILD)/final.gds $(BUILD_ROOT)/$(LEVEL)_b/final.gds
+
+# The check must fail on a copy of the changed tile in which one cell has moved by one placement site.
+MOVED_CELL := $(ECO_B_BUILD)/moved_cell
+
+base-layers-test: $(ECO_B_BUILD)/final.gds $(BUILD_ROOT)/spg_tile/final.gds tests/checks/moved_cell.py \
+  scripts/check_base_layers.py
+	@mkdir -p $(MOVED_CELL)
+	tests/checks/moved_cell.py $(ECO_B_BUILD)/final.gds NAND2x2_ASAP7_75t_L 0.054 $(MOVED_CELL)/final.gds
+	scripts/check_base_layers.py --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --report $(MOVED_CELL)/base_layers.rpt \
+	  $(BUILD_ROOT)/spg_tile/final.gds $(MOVED_CELL)/final.gds > $(MOVED_CELL)/base_layers.log 2>&1; \
+	  status=$$?; grep -E '^(moved|removed|added|FAIL|PASS)' $(MOVED_CELL)/base_layers.log; \
+	  [ $$status -eq 1 ] && grep -q '^moved ' $(MOVED_CELL)/base_layers.log && grep -q '^FAIL ' $(MOVED_CELL)/base_layers.log
 endif

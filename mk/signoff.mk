@@ -19,7 +19,7 @@ signoff_run = mkdir -p $(SIGNOFF_LOG); signoff run signoff/$(1).toml -D build=$(
 
 # stepping B of a level: $(1) level
 signoff_stepping_b = $(if $(wildcard signoff/$(1)_b.toml), \
-  $(call signoff_step,$(1)_b,$(level_make) LEVEL=$(1) STEPPING=b handoff-level), \
+  $(call signoff_step,$(1)_b,$(level_make) LEVEL=$(1) STEPPING=b handoff-level signoff-inputs), \
   echo "$(1)_b: no signoff/$(1)_b.toml, stepping B not built or judged")
 
 # Only the build steps are marked to run under make -n, so that a dry run prints the flow's commands and

@@ -69,6 +69,8 @@ sign-off of each level on its placed layout. It ends with a line `N passed, N fa
 | `make signoff` | every level and stepping from a clean checkout through its whole sign-off run and the project's own checks |
 | `make cases` | the test cases in `tests/cases/`, from `model/gen_cases.py` |
 | `make spg_engine_b-bench` | stepping B's RTL patches of `eco/` on a copy of the tree, with every bench run and the directed runs of both changes |
+| `make LEVEL=spg_tile STEPPING=b signoff-inputs` | the synthesis of the patched RTL and the design description that `signoff/spg_tile_b.toml` reads beside the hand-off views (likewise `spg_engine`) |
+| `make LEVEL=spg_tile base-layers-check` (or `spg_engine`) | the level's stepping-B GDS against stepping A's on every layer through M1 and in every cell placement; `make base-layers-test` must see it fail on a copy of the stepping-B tile with one cell moved |
 
 The project needs the tools that `tools/README.rst` lists, the ASAP7 platform of OpenROAD-flow-scripts
 in `$FLOW_HOME`, Verilator, OpenROAD, KLayout, Python 3, and the machine's sign-off command `signoff`,
@@ -98,9 +100,12 @@ flow and is never committed.
   parasitics in each stage is the next change. The flat timing of the routed top with its tiles (run record
   Flat timing 2) shows the same input path at -6.2 ps.
 - The stepping-B arbitration change at two lanes is proved equal to its patched RTL and leaves 89.6 ps on
-  the issue check (run record Stepping B 3). The missing-column flag exists as RTL patches of both levels
-  that pass the bench with their directed tests (run record Stepping B 4); its layout change, the
-  stepping-B sign-off configurations and shift-mode timing are not written yet.
+  the issue check (run record Stepping B 3), and the changed tile passes the frozen, routing and slack checks
+  of `signoff/spg_tile_b.toml` in both modes and equals stepping A through M1 (run record Stepping B 5).
+  The other checks of that configuration have not been run. The missing-column flag exists as RTL patches of
+  both levels that pass the bench with their directed tests (run record Stepping B 4), but its layout change
+  and the top's change script are not written, so `signoff/spg_engine_b.toml` and the top's comparison
+  through M1 cannot run yet.
 - Two mutants of the tile's draw survive the testbench. Neither changes anything that the engine's ports
   show (design review, R25 and R26).
 - A core reset pulse that falls and rises between two clock edges lets the read master present the
