@@ -20,6 +20,17 @@ record of each run that decided something is in the file the last column names.
      - DRC
      - size (standard cells, or their area)
      - record
+   * - top IR drop 1
+     - 9278f26
+     - spg_engine with four spg_tile
+     - static IR drop, own check on the routed layout
+     - not timed
+     - not timed
+     - not timed
+     - not applicable
+     - not applicable
+     - 107.8 mW top, 4 x 100.8 mW tiles
+     - the run record Top IR drop 1
    * - flat timing 2
      - 72d3d65
      - spg_engine with four spg_tile
