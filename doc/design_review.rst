@@ -6,7 +6,7 @@ requirements and the plan. Each finding below has a failing case worked through 
 was fixed as shown. Findings R1 to R15 come from that review, S1 to S6 from a second review of the fixed
 plan, R16 to R20 were found while the specification was written, R21 to R24 came from the rate runs,
 the layouts and flat timing, and R25 to R27 from tests written for the two mutants of the tile that
-survive the testbench. Test cases are those of tests/cases, and a run such as ``+test=slots`` is one
+survive the testbench. R28 lists the surviving mutants of the engine's own draw. Test cases are those of tests/cases, and a run such as ``+test=slots`` is one
 of the testbench runs that sign-off makes (the specification, Test plan).
 
 Most failing cases of R1 to R15 use one reference row that met every rate condition the plan first gave:
@@ -333,6 +333,14 @@ Later findings
        running (``+test=short_reset``). A pulse across a rising edge does not show it.
      - medium
      - Not fixed, since the RTL is frozen. ``rst_n`` must be held low across at least one rising edge
-       of ``clk``, which the interface does not yet state. In stepping B the ports can be gated with the
+       of ``clk``, which the integration notes now require. In stepping B the ports can be gated with the
        masters' reset from the pipeline.
      - ``+test=short_reset``, which fails and is not among the runs that sign-off makes
+   * - R28
+     - Three mutants of the engine's own draw survive the bench: 93 inverts bit 3 of the increment of
+       ``u_csr.settle_count`` (``csr.sv``, line 198), 104 inverts bit 0 of a constant in the write
+       merge's ``CORE_HOLD_WRITE`` state (``write_merge.sv``, line 474), and 105 holds bit 19 of
+       ``u_dispatcher.pointer_issue`` at 0 on a job start (``dispatcher.sv``, line 247).
+     - low
+     - Not analysed yet. The engine's mutant score passes its bar with them.
+     - none yet: the mutant check of the engine, whose notes name them
