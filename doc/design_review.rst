@@ -337,10 +337,12 @@ Later findings
        masters' reset from the pipeline.
      - ``+test=short_reset``, which fails and is not among the runs that sign-off makes
    * - R28
-     - Three mutants of the engine's own draw survive the bench: 93 inverts bit 3 of the increment of
-       ``u_csr.settle_count`` (``csr.sv``, line 198), 104 inverts bit 0 of a constant in the write
-       merge's ``CORE_HOLD_WRITE`` state (``write_merge.sv``, line 474), and 105 holds bit 19 of
-       ``u_dispatcher.pointer_issue`` at 0 on a job start (``dispatcher.sv``, line 247).
+     - Five mutants of the engine's own draw survive the bench. 4 and 93 invert bits of the increment of
+       ``u_csr.settle_count`` (``csr.sv``, lines 164 and 198), 9 holds bit 18 of
+       ``u_fetcher.b_rowptr_base`` at 1 in the row-pointer address (``fetcher.sv``, line 162), 104
+       inverts bit 0 of a constant in the write merge's ``CORE_HOLD_WRITE`` state (``write_merge.sv``,
+       line 474), and 105 holds bit 19 of ``u_dispatcher.pointer_issue`` at 0 on a job start
+       (``dispatcher.sv``, line 247).
      - low
      - Not analysed yet. The engine's mutant score passes its bar with them.
      - none yet: the mutant check of the engine, whose notes name them
