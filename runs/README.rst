@@ -20,6 +20,28 @@ record of each run that decided something is in the file the last column names.
      - DRC
      - size (standard cells, or their area)
      - record
+   * - top sign-off 3
+     - 318411f
+     - spg_engine
+     - sign-off, whole run (fails the static IR drop alone)
+     - +19.1
+     - 0
+     - +7.3
+     - not reported
+     - 0
+     - 72,638 synthesized cells
+     - the run record Sign-off 3
+   * - tile sign-off 4
+     - 318411f
+     - spg_tile
+     - sign-off, whole run (SIGNOFF PASS)
+     - +47.7
+     - 0
+     - +8.9
+     - not reported
+     - 0
+     - 60,805 synthesized cells
+     - the run record Sign-off 3
    * - top IR drop 1
      - 9278f26
      - spg_engine with four spg_tile

@@ -14,32 +14,41 @@ four, so it retires 8 products a cycle on a stream without bank conflicts.
 
 ## Status
 
-The engine is **not signed off**. At commit 72d3d65 the tile's whole sign-off run gave SIGNOFF PASS, and
-the top's whole run failed three checks: setup at SS on one input path (-16.9 ps), the static IR drop at the
-tiles (4.9%, which the check computes with each tile's power at one node, a `tool:` row) and the clock slew
-of one register at TT (65.7 ps against 60 ps). What is open stands in `signoff/pending`, and the run record
-Sign-off 2 gives the details. RTL freeze is declared at
-commit 3553715: since then an RTL change needs a reason from a report, a review or a failing test. The one
-change since is the stepping-B hooks of f284c3f (kept grant and missing-column buffers), which the design
-review's stepping-B item asks of stepping A. The
-figures below come from the commits that the table names.
+The engine is **not signed off**. Both levels were built at commit 318411f in one build folder. The tile's
+whole sign-off run of that build gave SIGNOFF PASS. The top's whole run of that build passed every check but
+the static IR drop at the tiles, which sign-off computes with each tile's power at one terminal (a `tool:`
+row). What is open stands in `signoff/pending`, and the run record Sign-off 3 gives the details. RTL freeze is
+declared at commit 3553715: since then an RTL change needs a reason from a report, a review or a failing test.
+The one change since is the stepping-B hooks of f284c3f (kept grant and missing-column buffers), which the
+design review's stepping-B item asks of stepping A. The figures below come from the commits and runs that the
+table names.
 
 | target | specification | measured | commit and run |
 |---|---|---|---|
-| core clock, setup at SS (0.63 V, 100 C) | 900 ps, 27 ps uncertainty, 5% OCV | tile +40.3 ps; top -16.9 ps on one endpoint (sign-off, both modes) | 72d3d65, run record Sign-off 2 |
-| hold at FF | 8 ps uncertainty | tile +4.7 ps, top passes (sign-off) | as above |
-| throughput | at least 950 products a lane per 1,000 cycles | 972 (`+test=workload`) | 7a9450f, sign-off bench |
+| core clock, setup at SS (0.63 V, 100 C) | 900 ps, 27 ps uncertainty, 5% OCV | tile +47.7 ps, top +19.1 ps (sign-off, both modes) | 318411f, run record Sign-off 3 |
+| hold at FF | 8 ps uncertainty | tile +8.9 ps, top +7.3 ps (sign-off) | as above |
+| flat timing of the engine | setup at SS and hold at FF, both modes | func +28.5 / +9.3 ps, shift +674.0 / +9.3 ps | 318411f, run record Closure 1 |
+| clock-pin slew at TT | at most 60 ps | tile 24.6 ps, top 30.1 ps (sign-off); project aim 55 ps | 318411f, run records Sign-off 3 and Closure 1 |
+| throughput | at least 950 products a lane per 1,000 cycles | 972 (`+test=workload`) | 318411f, sign-off bench |
 | size | under 213,000 placed cells at `LANES` = 2 (320,000 planned at 4 lanes, less the third that 2 lanes were to save), 52 SRAMs | 372,871 placed cells at `LANES` = 2, 52 SRAMs | run record Sizing: LANES |
-| tile utilization | 62% | 62.0% placed, 64.3% with the cells added by routing | 953e602, run record Tile route 1 |
-| top outline, channels | about 2.2:1, at most 12 um | 699.0 x 317.8 um (2.199:1), 10.69 um | 953e602, run record Top route 1 |
-| SLVT share | at most 32% of cells | tile 0.5%, top 2.8% | tile 953e602, top 8c23dd1 |
+| tile outline and utilization | at most 24,200 um2, 62% | 24,172 um2; 64.9% of the core at final | 318411f, final report |
+| top outline, channels | at most 222,400 um2, about 2.2:1, at most 12 um | 699.0 x 317.8 um (2.199:1), 10.69 um | 318411f, target checks |
+| SLVT share | at most 32% of cells | tile 0.6%, top 2.4% | 318411f, target checks |
 | routing layers | tile M1 to M6, top to M7 | signals on M2 to M6 and M2 to M7 | layout check in CI |
-| static IR drop | tile 1.0%, top 2.0% | tile 0.68%; top 4.9% at the tiles' single load nodes, 0.86% at its own cells (sign-off) | 72d3d65 |
-| spare cells | 3% of tile cell area, 2% at the top, one group within 40 um | tile 3.25%, 20.4 um; top 2.41%, 32.7 um | tile 953e602, top 8c23dd1 |
-| spare tile pins | four, with a spare flop beside each | four, flops 1.8 to 1.9 um away | target checks |
-| B-request latency | at most 7 cycles | 6 cycles uncontended | latency check, 326ebe3 |
-| DRC and LVS | no class of error beyond a stock block's | both levels pass (tile 51 of 255 windows, top 448 of 2,240) | 72d3d65 |
-| sign-off verdict | SIGNOFF PASS at every level | tile SIGNOFF PASS; top SIGNOFF FAIL on slack, IR drop and clocks | 72d3d65, run record Sign-off 2 |
+| static IR drop | tile 1.0%, top 2.0% | tile 0.68% (sign-off); top 4.95% at the tiles' single terminals (sign-off), 1.07% VDD and 0.95% VSS with the tiles' current spread over their pins (own check) | 318411f and 9278f26, run records Sign-off 3 and Top IR drop 1 |
+| spare cells | 3% of tile cell area, 2% at the top, one group within 40 um | tile 3.24%, 31.4 um; top 2.34%, 32.7 um | 318411f, target checks |
+| spare tile pins | four, with a spare flop beside each | four, flops 1.8 to 1.9 um away | 318411f, target checks |
+| issue-check margin for stepping B | at least 60 ps at SS in stepping A | +108.5 ps; +89.6 ps after the arbitration change | 318411f and 9278f26, run record Stepping B 3 |
+| B-request latency | at most 7 cycles | 6 cycles uncontended | 318411f, latency check |
+| DRC and LVS | no class of error beyond a stock block's | both levels pass (sign-off) | 318411f, run record Sign-off 3 |
+| sign-off verdict | SIGNOFF PASS at every level | tile SIGNOFF PASS; top SIGNOFF FAIL on the IR drop alone | 318411f, run record Sign-off 3 |
+
+The static IR drop at the top is judged twice. Sign-off's check draws each tile's whole power at one
+terminal at the tile's centre, so its figure at the tiles is a fault of the check and stands in
+`signoff/pending` as a `tool:` row. The project's own check (`make ir-own`) spreads each tile's current over
+the tile's M6 supply pins and stands in for it: 1.07% on VDD and 0.95% on VSS at the top (limit 2.0%), and
+1.75% with the tile's own 0.68% added (limit 3.0%). The top's figures are the project's own, the tile's are
+sign-off's.
 
 ## Documents
 
@@ -95,22 +104,26 @@ flow and is never committed.
 
 ## Open items
 
-- The top's sign-off misses above. The layout sessions after the clock tree count the port budgets from an earlier
-  point than sign-off (283 ps against 552 ps on the failing path), since the constraints are read before any parasitics exist; reading them again after the
-  parasitics in each stage is the next change. The flat timing of the routed top with its tiles (run record
-  Flat timing 2) shows the same input path at -6.2 ps.
-- The stepping-B arbitration change at two lanes is proved equal to its patched RTL and leaves 89.6 ps on
-  the issue check (run record Stepping B 3), and the changed tile passes the frozen, routing and slack checks
-  of `signoff/spg_tile_b.toml` in both modes and equals stepping A through M1 (run record Stepping B 5).
-  The other checks of that configuration have not been run. The missing-column flag exists as RTL patches of
-  both levels that pass the bench with their directed tests (run record Stepping B 4), but its layout change
-  and the top's change script are not written, so `signoff/spg_engine_b.toml` and the top's comparison
-  through M1 cannot run yet.
-- Two mutants of the tile's draw survive the testbench. Neither changes anything that the engine's ports
-  show (design review, R25 and R26).
+- The top's static IR drop in sign-off's check (a `tool:` row, see Status). No grid change was made, since
+  the project's own check passes with margin.
+- The surviving mutants of the tile's draw (lane 1's add-valid bit in the issue check's busy flag, and the
+  reset of lane 0's add-valid register) are still not caught. Tests aimed at each stay in the bench, and the
+  design review (R25 and R26) gives why neither changes anything that the engine's ports show.
 - A core reset pulse that falls and rises between two clock edges lets the read master present the
-  abandoned job's address for one cycle (design review, R27). `+test=short_reset` shows it and is not among
-  the runs that sign-off makes.
+  abandoned job's address for one cycle (design review R27). The integration notes now require `rst_n` low
+  across a rising edge of `clk`. `+test=short_reset` shows the fault and is not among the runs that
+  sign-off makes.
+- The flow's output-port slacks are 8 to 44 ps below sign-off's, for setup and hold, because its sessions
+  hold two corners (run record Closure 1). Input-port slacks agree within 3.4 ps.
+- Stepping B: the arbitration change is proved equal to its patched RTL on the tile, leaves 89.6 ps on the
+  issue check (run record Stepping B 3), and passes the frozen, routing and slack checks of
+  `signoff/spg_tile_b.toml` and the comparison through M1 (run record Stepping B 5). The missing-column flag
+  exists as RTL patches of both levels that pass the bench with their directed tests (run record Stepping
+  B 4), but its layout change and the top's change script are not written, so neither stepping-B
+  configuration has had a whole run, and the tile's stepping-B equivalence now fails on the flag's pins
+  until it is built.
+- Release 1.0 is not made: `make signoff` exists and was only dry-run, and no `signoff run --release` was
+  made.
 - The top synthesizes to 72,615 cells against its estimate of 32,000, so the engine places 372,871 cells
   against the 213,000 planned at two lanes. The run record Sizing: LANES gives the top's cells by unit.
 - The locked planned sizes are twice the requirement's estimates (a row in `signoff/pending`).
