@@ -79,6 +79,9 @@ sign-off of each level on its placed layout. It ends with a line `N passed, N fa
 | `make cases` | the test cases in `tests/cases/`, from `model/gen_cases.py` |
 | `make spg_engine_b-bench` | stepping B's RTL patches of `eco/` on a copy of the tree, with every bench run and the directed runs of both changes |
 | `make LEVEL=spg_tile STEPPING=b signoff-inputs` | the synthesis of the patched RTL and the design description that `signoff/spg_tile_b.toml` reads beside the hand-off views (likewise `spg_engine`) |
+| `make flat-timing` | the routed top with its four tiles timed flat at SS and FF, in both modes |
+| `make clock-tree` | each level's clock trees at SS, TT and FF, with the worst clock-pin slew against a 55 ps aim at TT |
+| `make ir-own` | the top's static drop with each tile's current spread over its supply pins, the project's stand-in for sign-off's IR check at the top |
 | `make LEVEL=spg_tile base-layers-check` (or `spg_engine`) | the level's stepping-B GDS against stepping A's on every layer through M1 and in every cell placement; `make base-layers-test` must see it fail on a copy of the stepping-B tile with one cell moved |
 
 The project needs the tools that `tools/README.rst` lists, the ASAP7 platform of OpenROAD-flow-scripts
