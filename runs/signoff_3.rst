@@ -46,9 +46,11 @@ Top
    SIGNOFF FAIL spg_engine (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna,
    rebuilt, faults, record
 
-The run took 77 minutes, most of it in DRC (4,235 s), and covers both modes. The pending list that keys
-sign-off's IR row as ``spg_engine:ir`` (95bf40b) was written into the build's checkout after the run had
-read its list, so the verdict is FAIL and not OPEN. The next whole run reads it.
+The run took 77 minutes, most of it in DRC (4,235 s), and covers both modes. The pending list that keys sign-
+off's IR row as ``spg_engine:ir`` (95bf40b) was written into the build's checkout after the run had read its
+list, so the verdict is FAIL and not OPEN. A run of the power and IR checks alone on the same build with that
+list (``--only power,ir``, 43 minutes) reports the check as open (``OPEN  ir  0 of 2 items passed``, ``open:
+ir``), so a whole run with it would end SIGNOFF OPEN.
 
 .. list-table::
    :header-rows: 1

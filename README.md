@@ -41,7 +41,7 @@ table names.
 | issue-check margin for stepping B | at least 60 ps at SS in stepping A | +108.5 ps; +89.6 ps after the arbitration change | 318411f and 9278f26, run record Stepping B 3 |
 | B-request latency | at most 7 cycles | 6 cycles uncontended | 318411f, latency check |
 | DRC and LVS | no class of error beyond a stock block's | both levels pass (sign-off) | 318411f, run record Sign-off 3 |
-| sign-off verdict | SIGNOFF PASS at every level | tile SIGNOFF PASS; top SIGNOFF FAIL on the IR drop alone | 318411f, run record Sign-off 3 |
+| sign-off verdict | SIGNOFF PASS at every level | tile SIGNOFF PASS; top SIGNOFF FAIL on the IR drop alone, which its `tool:` row now keeps open (SIGNOFF OPEN expected) | 318411f, run record Sign-off 3 |
 
 The static IR drop at the top is judged twice. Sign-off's check draws each tile's whole power at one
 terminal at the tile's centre, so its figure at the tiles is a fault of the check and stands in
