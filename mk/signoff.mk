@@ -2,6 +2,9 @@
 # before the top, then the project's own checks. A step that fails is listed and the next one still runs,
 # so that one run shows every miss. Stepping B is built and judged once its configuration exists.
 SIGNOFF_JOBS ?= $(THREADS)
+# A release run applies the release bars and compares its figures with runs/signoff.csv, so it follows a
+# recorded run of the same build and commit.
+SIGNOFF_MODE := $(if $(RELEASE),--release,--record)
 SIGNOFF_LOG := $(BUILD_ROOT)/signoff_runs
 SIGNOFF_FAILED := $(SIGNOFF_LOG)/failed
 
@@ -11,7 +14,7 @@ SIGNOFF_FAILED := $(SIGNOFF_LOG)/failed
 signoff_step = mkdir -p $(SIGNOFF_LOG); $(2) || { echo "$(1): failed"; echo $(1) >> $(SIGNOFF_FAILED); }
 
 # a whole sign-off run and its verdict: $(1) configuration, $(2) its variables
-signoff_run = mkdir -p $(SIGNOFF_LOG); signoff run signoff/$(1).toml -D build=$(BUILD_ROOT) $(2) -j $(SIGNOFF_JOBS) --record \
+signoff_run = mkdir -p $(SIGNOFF_LOG); signoff run signoff/$(1).toml -D build=$(BUILD_ROOT) $(2) -j $(SIGNOFF_JOBS) $(SIGNOFF_MODE) \
   > $(SIGNOFF_LOG)/signoff_$(1).log 2>&1; \
   verdict="$$(grep '^SIGNOFF ' $(SIGNOFF_LOG)/signoff_$(1).log | tail -n 1)"; \
   echo "$(1): $${verdict:-no verdict, see $(SIGNOFF_LOG)/signoff_$(1).log}"; \
