@@ -18,10 +18,12 @@ SYNTH_NETLIST=$hints/synth.v SYNTH_STAGES=$hints/stages $synth_exe tools/synth.t
   || { tail -5 "$hints/synth.log"; exit 4; }
 
 # the spare flops take the names that synthesis gives the registers they hold, so that the checker pairs them
+# (a register of the top module has a plain name, one inside an instance an escaped one)
 cp "$netlist" "$hints/netlist.v"
 while read -r instance register; do
   [ -n "$instance" ] || continue
-  full=$(grep -oE "\\\\$(printf '%s' "$register" | sed 's/[][\.$]/\\&/g')\\\$[A-Za-z0-9_]+" "$hints/synth.v" | head -1 || true)
+  full=$(grep -oE "(\\\\|[[:space:]])$(printf '%s' "$register" | sed 's/[][\.$]/\\&/g')\\\$[A-Za-z0-9_]+" "$hints/synth.v" \
+    | head -1 | sed 's/^[[:space:]]//' || true)
   if [ -z "$full" ]; then
     echo "equivalence: no register $register in the synthesis of the changed RTL" >&2
     exit 4
