@@ -98,7 +98,7 @@ proc take_spare {master} {
     set cells [dict get $::spares $master]
   }
   if {![llength $cells]} {
-    error "the issue-check spare group has too few $master"
+    error "the spare group has too few $master"
   }
   dict set ::spares $master [lrange $cells 1 end]
   return [lindex $cells 0]
@@ -185,10 +185,96 @@ gate AOI22 {conflict pointer_n conflict_n pointer} next_n
 gate NOR2 {reset next_n} next
 reconnect [$pointer_flop findITerm D] [dict get $signal next]
 
-# the register of the changed RTL that the pointer flop holds, for the equivalence check (synthesis names a
+# sticky missing-column flag on the spare flops beside spare_in[0] and spare_out[0]
+proc spare_instance {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    error "no spare cell $name"
+  }
+  return $inst
+}
+
+set clear_flop [spare_instance spare_sparein0_0_cell0]
+set flag_flop [spare_instance spare_spareout0_0_cell0]
+foreach flop [list $clear_flop $flag_flop] {
+  set clock [[$flop findITerm CLK] getNet]
+  if {$clock eq "NULL" || ![string match clknet* [$clock getName]]} {
+    error "the flag flop [$flop getName] is not on a clock leaf"
+  }
+  puts "flag flop [$flop getName] on [$clock getName]"
+}
+
+set missing_buffer [get_cells -quiet u_rank.u_column_missing.u_buffer]
+if {[llength $missing_buffer] != 1} {
+  error "no kept missing-column buffer u_rank.u_column_missing.u_buffer"
+}
+set missing_buffer [sta::sta_to_db_inst $missing_buffer]
+if {![string match BUF* [[$missing_buffer getMaster] getName]]} {
+  error "[$missing_buffer getName] is a [[$missing_buffer getMaster] getName], not a kept buffer"
+}
+dict set signal missing [[$missing_buffer findITerm Y] getNet]
+
+# flag_clear_q holds spare_in[0]
+reconnect [$clear_flop findITerm D] [[$block findBTerm {spare_in[0]}] getNet]
+dict set signal clear_n [[$clear_flop findITerm QN] getNet]
+
+# The flag flop's QN drives spare_out[0] together with the scan input that it already fed, and the tie
+# cell stays in place with its output left open.
+set flag_port_net [[$block findBTerm {spare_out[0]}] getNet]
+foreach iterm [$flag_port_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    unprotect [$iterm getInst] $flag_port_net
+    $iterm disconnect
+    puts "spare_out\[0\] tie [[$iterm getInst] getName] disconnected"
+  }
+}
+set flag_old_net [[$flag_flop findITerm QN] getNet]
+unprotect $flag_old_net
+foreach iterm [$flag_old_net getITerms] {
+  reconnect $iterm $flag_port_net
+}
+set touched [lsearch -all -inline -exact -not $touched $flag_old_net]
+if {[$flag_old_net getWire] ne "NULL"} {
+  odb::dbWire_destroy [$flag_old_net getWire]
+}
+set protected [lsearch -all -inline -exact -not $protected $flag_old_net]
+odb::dbNet_destroy $flag_old_net
+dict set signal flag $flag_port_net
+
+# column_flag_n is cleared by a missing column and set by flag_clear_q, so its next value is
+# !(missing | (!flag_clear_q & !column_flag_n)), one AOI22 with its second pair on the missing column
+lassign [$flag_flop getLocation] flag_x flag_y
+set nearest_group {}
+set nearest_distance inf
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "AOI22x1_ASAP7_75t_L"
+      || ![regexp {^(spare_[0-9]+_[0-9]+|spare_reach_[0-9]+)_cell} [$inst getName] -> group]} continue
+  lassign [$inst getLocation] x y
+  set distance [expr {hypot(double($x - $flag_x), double($y - $flag_y)) / $unit}]
+  if {$distance < $nearest_distance} {
+    set nearest_group $group
+    set nearest_distance $distance
+  }
+}
+if {$nearest_group eq ""} {
+  error "no spare AOI22x1_ASAP7_75t_L for the flag"
+}
+set spares [dict create]
+set group_cells [lsearch -all -inline -glob [lmap inst [$block getInsts] { list [$inst getName] $inst }] ${nearest_group}_cell*]
+foreach inst [sorted_by_name [lmap entry $group_cells { lindex $entry 1 }]] {
+  dict lappend spares [[$inst getMaster] getName] $inst
+}
+puts [format "flag gate from %s, %.1f um from the flag flop" $nearest_group $nearest_distance]
+dict set kind AOI22 {AOI22x1_ASAP7_75t_L {A1 A2 B1 B2}}
+gate AOI22 {clear_n flag missing missing} flag_next_n
+reconnect [$flag_flop findITerm D] [dict get $signal flag_next_n]
+
+# the registers of the changed RTL that the spare flops hold, for the equivalence check (synthesis names a
 # one-bit register without its index)
 set stream [open [file join [file dirname $::env(OUT_DB)] registers.txt] w]
 puts $stream "[$pointer_flop getName] u_issue_check.priority_lane"
+puts $stream "[$clear_flop getName] flag_clear_q"
+puts $stream "[$flag_flop getName] column_flag_n"
 close $stream
 
 foreach object $protected {
@@ -202,6 +288,7 @@ foreach net $touched {
   }
 }
 puts "nets rerouted: [llength $touched]"
+puts [join [lsort -dictionary [lmap net $touched { $net getName }]] "\n"]
 global_route -end_incremental
 detailed_route -output_drc [report_file eco_b.drc] -droute_end_iter 64
 check_antennas -report_file [report_file eco_b.antenna]
