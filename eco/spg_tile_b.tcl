@@ -214,8 +214,56 @@ if {![string match BUF* [[$missing_buffer getMaster] getName]]} {
 }
 dict set signal missing [[$missing_buffer findITerm Y] getNet]
 
-# flag_clear_q holds spare_in[0]
-reconnect [$clear_flop findITerm D] [[$block findBTerm {spare_in[0]}] getNet]
+# the spare group nearest a cell that still holds a free spare of this master, as the pool of take_spare
+proc nearest_spares {target master} {
+  lassign [$target getLocation] target_x target_y
+  set nearest_group {}
+  set nearest_distance inf
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] ne $master
+        || ![regexp {^(spare_[0-9]+_[0-9]+|spare_reach_[0-9]+)_cell} [$inst getName] -> group]} continue
+    if {[[$inst findITerm Y] getNet] in [dict values $::signal]} continue
+    lassign [$inst getLocation] x y
+    set distance [expr {hypot(double($x - $target_x), double($y - $target_y)) / $::unit}]
+    if {$distance < $nearest_distance} {
+      set nearest_group $group
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest_group eq ""} {
+    error "no spare $master near [$target getName]"
+  }
+  set ::spares [dict create]
+  set group_cells [lsearch -all -inline -glob [lmap inst [$::block getInsts] { list [$inst getName] $inst }] ${nearest_group}_cell*]
+  foreach inst [sorted_by_name [lmap entry $group_cells { lindex $entry 1 }]] {
+    set output [$inst findITerm Y]
+    if {$output ne "NULL" && [$output getNet] in [dict values $::signal]} continue
+    dict lappend ::spares [[$inst getMaster] getName] $inst
+  }
+  puts [format "gates from %s, %.1f um from %s" $nearest_group $nearest_distance [$target getName]]
+}
+
+# AND-OR gates with both inputs of one pair on a signal, and the other pairs left on the tie, are buffers
+dict set kind AO222 {AO222x2_ASAP7_75t_L {A1 A2}}
+dict set kind AO22 {AO22x2_ASAP7_75t_L {A1 A2}}
+dict set kind AOI22_L {AOI22x1_ASAP7_75t_L {A1 A2 B1 B2}}
+
+# flag_clear_q holds spare_in[0]. The port's hold budget is zero at the mean clock arrival and the clear
+# flop's leaf is 25 ps late at FF, so a direct wire misses hold by 38 ps. Six spare buffers of the two
+# nearest groups close it and leave the port's setup at SS with margin.
+dict set signal clear [[$block findBTerm {spare_in[0]}] getNet]
+nearest_spares $clear_flop AO222x2_ASAP7_75t_L
+set stage 0
+foreach type {AO222 AO222 AO22 AO22 AO222 AO222} {
+  set master [lindex [dict get $kind $type] 0]
+  if {![dict exists $spares $master] || ![llength [dict get $spares $master]]} {
+    nearest_spares $clear_flop $master
+  }
+  gate $type [lrepeat [llength [lindex [dict get $kind $type] 1]] clear] clear_delay$stage
+  dict set signal clear [dict get $signal clear_delay$stage]
+  incr stage
+}
+reconnect [$clear_flop findITerm D] [dict get $signal clear]
 dict set signal clear_n [[$clear_flop findITerm QN] getNet]
 
 # The flag flop's QN drives spare_out[0] together with the scan input that it already fed, and the tie
@@ -243,30 +291,8 @@ dict set signal flag $flag_port_net
 
 # column_flag_n is cleared by a missing column and set by flag_clear_q, so its next value is
 # !(missing | (!flag_clear_q & !column_flag_n)), one AOI22 with its second pair on the missing column
-lassign [$flag_flop getLocation] flag_x flag_y
-set nearest_group {}
-set nearest_distance inf
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "AOI22x1_ASAP7_75t_L"
-      || ![regexp {^(spare_[0-9]+_[0-9]+|spare_reach_[0-9]+)_cell} [$inst getName] -> group]} continue
-  lassign [$inst getLocation] x y
-  set distance [expr {hypot(double($x - $flag_x), double($y - $flag_y)) / $unit}]
-  if {$distance < $nearest_distance} {
-    set nearest_group $group
-    set nearest_distance $distance
-  }
-}
-if {$nearest_group eq ""} {
-  error "no spare AOI22x1_ASAP7_75t_L for the flag"
-}
-set spares [dict create]
-set group_cells [lsearch -all -inline -glob [lmap inst [$block getInsts] { list [$inst getName] $inst }] ${nearest_group}_cell*]
-foreach inst [sorted_by_name [lmap entry $group_cells { lindex $entry 1 }]] {
-  dict lappend spares [[$inst getMaster] getName] $inst
-}
-puts [format "flag gate from %s, %.1f um from the flag flop" $nearest_group $nearest_distance]
-dict set kind AOI22 {AOI22x1_ASAP7_75t_L {A1 A2 B1 B2}}
-gate AOI22 {clear_n flag missing missing} flag_next_n
+nearest_spares $flag_flop AOI22x1_ASAP7_75t_L
+gate AOI22_L {clear_n flag missing missing} flag_next_n
 reconnect [$flag_flop findITerm D] [dict get $signal flag_next_n]
 
 # the registers of the changed RTL that the spare flops hold, for the equivalence check (synthesis names a
