@@ -266,14 +266,16 @@ foreach type {AO222 AO222 AO22 AO22 AO222 AO222} {
 reconnect [$clear_flop findITerm D] [dict get $signal clear]
 dict set signal clear_n [[$clear_flop findITerm QN] getNet]
 
-# The flag flop's QN drives spare_out[0] together with the scan input that it already fed, and the tie
-# cell stays in place with its output left open.
+# The flag flop's QN drives spare_out[0] together with the scan input that it already fed. The tie cell
+# keeps a net of its own with no load, as every unused spare output has, so the netlist keeps the cell.
 set flag_port_net [[$block findBTerm {spare_out[0]}] getNet]
 foreach iterm [$flag_port_net getITerms] {
   if {[$iterm isOutputSignal]} {
-    unprotect [$iterm getInst] $flag_port_net
+    set tie [$iterm getInst]
+    unprotect $tie $flag_port_net
     $iterm disconnect
-    puts "spare_out\[0\] tie [[$iterm getInst] getName] disconnected"
+    $iterm connect [odb::dbNet_create $block [$tie getName]_[[$iterm getMTerm] getName]]
+    puts "spare_out\[0\] tie [$tie getName] moved to its own net"
   }
 }
 set flag_old_net [[$flag_flop findITerm QN] getNet]
