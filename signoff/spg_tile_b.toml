@@ -19,8 +19,12 @@ start = "$build/spg_tile/final.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["V0", "M1"]
 except = ["spare_issue_0_low", "spare_issue_0_spare_issue_0_cell*", "u_issue_check.request*", "u_issue_check.pipe_differs*",
-          "net3570", "_051420_"]
-reason = "stepping B reconnects spare cells and spare flops with metal and vias above M1 only, so cells, fill, placement, the clock tree and every layer through M1 stay as in stepping A; the excepted nets are the 19 that the arbitration change reroutes (net3570 is the reset copy it takes, _051420_ the fixed-priority grant it leaves), and each gains or loses VIA12 cuts on M1 pins, which the frozen check counts as M1 though the enclosures lie inside the pins, so the M1 of those nets is held by the XOR of make base-layers-check instead"
+          "net3570", "_051420_",
+          "spare_in[0]", "spare_out[0]", "_030632_", "spare_sparein0_0_low", "spare_spareout0_0_low", "spare_11_0_low",
+          "spare_11_0_spare_11_0_cell10_Y", "spare_11_0_spare_11_0_cell11_Y", "spare_11_0_spare_11_0_cell15_Y",
+          "spare_11_0_spare_11_0_cell16_Y", "spare_11_1_low", "spare_11_1_spare_11_1_cell10_Y", "spare_11_1_spare_11_1_cell11_Y",
+          "spare_11_6_low", "spare_11_6_spare_11_6_cell6_Y"]
+reason = "stepping B reconnects spare cells and spare flops with metal and vias above M1 only, so cells, fill, placement, the clock tree and every layer through M1 stay as in stepping A; the excepted nets are the 19 that the arbitration change reroutes (net3570 is the reset copy it takes, _051420_ the fixed-priority grant it leaves) and 14 of the 16 that the missing-column flag reroutes (_030632_ is the kept missing-column buffer's output, and spare_out[0] leaves its tie cell for the flag flop's output); the clear flop's output net keeps its cuts, and the flag flop's former output net is removed while its cuts stay on spare_out[0]; each listed net gains or loses VIA12 cuts on M1 pins, which the frozen check counts as M1 though the enclosures lie inside the pins, so the M1 of those nets is held by the XOR of make base-layers-check instead"
 
 [[mode]]
 name = "func"
@@ -77,10 +81,10 @@ reason = "scan flops and chains are added by the flow after synthesis"
 
 [[allow]]
 what = "unread_input"
-names = ["spare_in", "test_mode", "xbar_rsp_data"]
-reason = "spare pins for a metal-only change, the test mode that the tile does not use, and the upper six bits of each 16-bit column index in a column word, which hold no column of a 1,024-column panel"
+names = ["spare_in[1]", "test_mode", "xbar_rsp_data"]
+reason = "the spare input that stepping B leaves for a later metal-only change (spare_in[0] clears the missing-column flag), the test mode that the tile does not use, and the upper six bits of each 16-bit column index in a column word, which hold no column of a 1,024-column panel"
 
 [[allow]]
 what = "constant_output"
-names = ["spare_out"]
-reason = "spare outputs, tied low in stepping A and driven by spare cells in stepping B"
+names = ["spare_out[1]"]
+reason = "the spare output that stepping B leaves tied low (spare_out[0] carries the missing-column flag)"
