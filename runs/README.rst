@@ -53,6 +53,17 @@ record of each run that decided something is in the file the last column names.
      - not applicable
      - 107.8 mW top, 4 x 100.8 mW tiles
      - the run record Top IR drop 1
+   * - tile stepping-B 6
+     - acf05ca
+     - spg_tile
+     - both stepping-B changes, sign-off frozen, routing, slack, equiv, rtl and structure
+     - +47.7 (sign-off)
+     - 0
+     - +8.9 (sign-off)
+     - not reported
+     - 0
+     - 22 spare cells used
+     - the run record Stepping B 6
    * - tile stepping-B 5
      - 3742f17
      - spg_tile
