@@ -118,13 +118,12 @@ flow and is never committed.
   sign-off makes.
 - The flow's output-port slacks are 8 to 44 ps below sign-off's, for setup and hold, because its sessions
   hold two corners (run record Closure 1). Input-port slacks agree within 3.4 ps.
-- Stepping B: the arbitration change is proved equal to its patched RTL on the tile, leaves 89.6 ps on the
-  issue check (run record Stepping B 3), and passes the frozen, routing and slack checks of
-  `signoff/spg_tile_b.toml` and the comparison through M1 (run record Stepping B 5). The missing-column flag
-  exists as RTL patches of both levels that pass the bench with their directed tests (run record Stepping
-  B 4), but its layout change and the top's change script are not written, so neither stepping-B
-  configuration has had a whole run, and the tile's stepping-B equivalence now fails on the flag's pins
-  until it is built.
+- Stepping B: the tile holds both changes. It is proved equal to the RTL with every stepping-B patch, leaves
+  89.5 ps on the issue check, and passes the frozen, routing, slack, equiv, rtl and structure checks of
+  `signoff/spg_tile_b.toml` and the comparison through M1 (run records Stepping B 3, 5 and 6). The
+  missing-column flag passes the bench with its directed tests as RTL patches of both levels (run record
+  Stepping B 4), but the top's change script is not written, so neither stepping-B configuration has had
+  a whole run.
 - Release 1.0 is not made: `make signoff` exists and was only dry-run, and no `signoff run --release` was
   made.
 - The top synthesizes to 72,615 cells against its estimate of 32,000, so the engine places 372,871 cells
