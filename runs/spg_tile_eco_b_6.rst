@@ -157,7 +157,7 @@ The script rerouted 35 nets (19 of the arbitration change and 16 of the flag) in
 The router reported 0 violations, and the antenna and unrouted-net reports are empty.
 
 ``make spg_tile_b-equivalence`` proved the changed netlist equal to the RTL with every stepping-B patch
-(exit 0, 23 s in the checker, 35 s with the synthesis of the patched RTL for its hints). The spare flops
+(exit 0, 28 s in the checker, 40 s with the synthesis of the patched RTL for its hints). The spare flops
 were paired with ``flag_clear_q$_DFF_P_``, ``column_flag_n$_DFFE_PP_`` and
 ``u_issue_check.priority_lane$_DFFE_PP_``. The script that pairs them now also finds a register of the top
 module, whose name synthesis does not escape. On a copy of the changed netlist with the AOI22's second pair
