@@ -24,6 +24,9 @@ module spg_tb;
   // core cycles at the start written, the start acknowledged, the end seen and the last busy poll
   longint unsigned job_cycles [4];
 
+  // flushes that the AXI checker had seen when the job started
+  int job_flushes = 0;
+
   logic         reg_req;
   logic         reg_we;
   logic [11:0]  reg_addr;
@@ -201,6 +204,7 @@ module spg_tb;
     if ((status & ~STATUS_BUSY) != 0)
       bench_error($sformatf("%s: STATUS 0x%08h after clearing done and error", case_name, status));
     fabric.begin_job(traffic, exactly_once);
+    job_flushes = axi_checker.flushes;
     $display("[%t] %s: start", $time, case_name);
     job_cycles[0] = core_cycle;
     host.write(REG_CTRL, 1);
@@ -255,6 +259,12 @@ module spg_tb;
       bench_error($sformatf("%s: STATUS 0x%08h at the end of the job, expected 0x%08h", case_name, status,
                             expected_status));
     fabric.end_job();
+
+    // a job that ends in error is flushed once, and one that ends without error never
+    if (axi_checker.flushes - job_flushes != (expected_status == STATUS_DONE ? 0 : 1))
+      bench_error($sformatf("%s: %0d flushes in a job that ends with STATUS 0x%08h", case_name,
+                            axi_checker.flushes - job_flushes, expected_status));
+
     // C_NNZ keeps its value through a job that ends in error
     if (expected_status != STATUS_DONE) begin
       host.expect_read(REG_C_NNZ, last_c_nnz, {case_name, " C_NNZ after the error"});
@@ -682,6 +692,7 @@ module spg_tb;
     fabric.set_c_arrays(0, 0, 0, 0, 0);
     core_reset(any_time(2ns, 40ns));
     fabric.begin_job(traffic_ideal(8), 1);
+    job_flushes = axi_checker.flushes;
     host.write(REG_CTRL, 1);
     wait_job(status);
     check_job(status, STATUS_DONE);

@@ -29,6 +29,8 @@ module spg_tb_axi_checker
   input logic         axi_wr_bready
 );
 
+  localparam int FLUSH_CYCLES = 8;
+
   typedef struct packed {
     logic [3:0] id;
     logic [39:0] addr;
@@ -44,6 +46,11 @@ module spg_tb_axi_checker
   address_t ar_held;
   address_t aw_held;
   logic [288:0] w_held;
+
+  // a job error's flush holds both AXI masters in reset for eight cycles, and bready falls for those cycles alone
+  int flushes = 0;
+  int flush_cycles = -1;
+  bit bready_high = 0;
 
   function automatic void check_address(string channel, address_t request, int last_id);
     longint offset = longint'(request.addr[11:0]);
@@ -80,6 +87,11 @@ module spg_tb_axi_checker
     ar_now = {axi_rd_arid, axi_rd_araddr, axi_rd_arlen, axi_rd_arsize, axi_rd_arburst};
     aw_now = {axi_wr_awid, axi_wr_awaddr, axi_wr_awlen, axi_wr_awsize, axi_wr_awburst};
     w_now = {axi_wr_wdata, axi_wr_wstrb, axi_wr_wlast};
+
+    if (!enable || !rst_n || reset_pulse) begin
+      flush_cycles = -1;
+      bready_high = 0;
+    end
 
     if (!enable) begin
       reset_pulse = 0;
@@ -128,6 +140,21 @@ module spg_tb_axi_checker
         bench_error("write strobes or wlast unknown while wvalid");
       w_waiting = axi_wr_wvalid === 1'b1 && axi_wr_wready !== 1'b1;
       w_held = w_now;
+
+      // flush
+      if (axi_wr_bready === 1'b0) begin
+        if (flush_cycles >= 0) begin
+          flush_cycles++;
+        end else if (bready_high) begin
+          flush_cycles = 1;
+          flushes++;
+        end
+      end else if (flush_cycles >= 0) begin
+        if (flush_cycles != FLUSH_CYCLES)
+          bench_error($sformatf("bready low for %0d cycles in a flush, not %0d", flush_cycles, FLUSH_CYCLES));
+        flush_cycles = -1;
+      end
+      bready_high = axi_wr_bready === 1'b1;
     end
   end
 
