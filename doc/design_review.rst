@@ -6,8 +6,10 @@ requirements and the plan. Each finding below has a failing case worked through 
 was fixed as shown. Findings R1 to R15 come from that review, S1 to S6 from a second review of the fixed
 plan, R16 to R20 were found while the specification was written, R21 to R24 came from the rate runs,
 the layouts and flat timing, and R25 to R27 from tests written for the two mutants of the tile that
-survive the testbench. R28 lists the surviving mutants of the engine's own draw. Test cases are those of tests/cases, and a run such as ``+test=slots`` is one
-of the testbench runs that sign-off makes (the specification, Test plan).
+survive the testbench. R28 gives the surviving mutants of the engine's own draw, the test that catches
+one of them and why the others change nothing that the bench can reach. Test cases are those of
+tests/cases, and a run such as ``+test=slots`` is one of the testbench runs that sign-off makes (the
+specification, Test plan).
 
 Most failing cases of R1 to R15 use one reference row that met every rate condition the plan first gave:
 an A row of 4 entries whose B rows have 8 entries on the same 8 columns, 32 products, a C row of 8
@@ -337,12 +339,47 @@ Later findings
        masters' reset from the pipeline.
      - ``+test=short_reset``, which fails and is not among the runs that sign-off makes
    * - R28
-     - Five mutants of the engine's own draw survive the bench. 4 and 93 invert bits of the increment of
-       ``u_csr.settle_count`` (``csr.sv``, lines 164 and 198), 9 holds bit 18 of
+     - Five mutants of the engine's own draw survive the bench at 318411f. 4 and 93 invert bits of the
+       increment of ``u_csr.settle_count`` (``csr.sv``, lines 164 and 198), 9 holds bit 18 of
        ``u_fetcher.b_rowptr_base`` at 1 in the row-pointer address (``fetcher.sv``, line 162), 104
        inverts bit 0 of a constant in the write merge's ``CORE_HOLD_WRITE`` state (``write_merge.sv``,
        line 474), and 105 holds bit 19 of ``u_dispatcher.pointer_issue`` at 0 on a job start
        (``dispatcher.sv``, line 247).
      - low
-     - Not analysed yet. The engine's mutant score passes its bar with them.
-     - none yet: the mutant check of the engine, whose notes name them
+     - 93 makes the flush of a job error last 16 cycles instead of eight. The flush holds the write
+       master in reset, so the testbench now requires ``axi_wr_bready`` to fall for exactly eight cycles
+       in a flush, and a job to see one flush if it ends in error and none otherwise. The mutant fails
+       ``+test=errors`` and ``+test=registers`` (bready low for 16 cycles in a flush, not 8), and a
+       copy of ``csr`` that never raises ``flush`` fails the count (0 flushes in a job that ends with
+       STATUS 0x00000014).
+
+       The other four stay survivors, because none of them changes what the bench can reach.
+
+       4 steps the count of ``STATE_INIT`` through 0, 5, 2, 7, 12, 9, 14, 11 to 8 and then returns to
+       8 every fifth cycle. INIT ends in the first cycle with the count at 8 and ``tiles_ready`` high.
+       The reset pipeline releases ``csr`` and the tiles at one edge and the clear takes 128 cycles
+       whatever the inputs, so ``tiles_ready`` rises in the same cycle of INIT after every core reset.
+       A probe in a scratch copy of ``csr`` found it to be cycle 133 of INIT (the first being cycle 0)
+       after all 21 resets of the ten runs, power-up included. The mutated count is 8 in cycles 8, 13,
+       18 and so on, 133 among them.
+       The count's other value after INIT (12 against 8) is set to 0 before it is next read, on entry to
+       a flush. A start held through the clear issues its first read 141 cycles after ``rst_n`` rises,
+       with the mutant and without it.
+
+       9 changes bits 39:18 of ``u_fetcher.pointer_addr``, and only its bits 4:2 are read (the word in
+       the beat, and whether the extent takes a second beat).
+
+       104 loads ``value_words[7]`` of the write merge in eight states of its core (idle, slot, offset,
+       position, place, replay read, hold and hold write). Every value strobe is 0 in those states, and a
+       word's strobe is set only when the word is written in the same cycle, so the change reaches only
+       bytes 28 to 31 of value beats whose strobes for them are low. The interface defines no data for
+       bytes that are not strobed. A probe in a scratch copy of the write merge counted 364,879 cycles in
+       those states over the ten runs, none with a value strobe set.
+
+       105 changes nothing until a job has issued 2^19 beats of A row pointers. That needs ``A_ROWS`` of
+       4,194,289 or more, 16 MB of row pointers against the fabric model's 4 MB. The dispatcher walks at
+       most one row a cycle, so such a job takes at least 4.2 million cycles, about 270 s of simulation
+       at the bench's 14 simulated microseconds a second.
+     - ``+test=errors`` and ``+test=registers`` catch 93. The engine's mutant check on the
+       bench of 3b6710d catches 28 of 30 over all modules and 18 of 20 in control logic (17 before),
+       and its notes name 4, 9, 104 and 105.

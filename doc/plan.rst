@@ -1190,7 +1190,8 @@ PRODUCTS.
 Beyond the cases the testbench applies each reset alone in mid-traffic, a core reset in mid-row and in
 mid-burst with the fabric model reset with it, a core reset of a few cycles while ``reg_ack`` is high
 (during ``rand0``), an access in the first cycle after each reset, and AXI error responses (causes 1 and
-2).
+2). In every run ``axi_wr_bready`` must fall for exactly the eight cycles of a job error's flush, which
+holds the write master in reset, and a job must see one flush if it ends in error and none otherwise.
 
 Sign-off runs the testbench once for each of these plusargs. The cases of a run follow one another in one
 simulation without a reset between them. ``+test=short_reset`` is not among them: it resets the core with

@@ -112,6 +112,11 @@ flow and is never committed.
 - The surviving mutants of the tile's draw (lane 1's add-valid bit in the issue check's busy flag, and the
   reset of lane 0's add-valid register) are still not caught. Tests aimed at each stay in the bench, and the
   design review (R25 and R26) gives why neither changes anything that the engine's ports show.
+- Four mutants of the engine's draw survive (design review R28). Three change nothing that the bench can
+  reach: a changed step of the count that ends the wait after a core reset, which still ends it in the
+  same cycle, upper bits of the fetcher's row-pointer address that are never read, and a write-merge data
+  word while its strobes are low. The fourth, in the dispatcher's count of row-pointer beats, shows only in
+  a job of more than four million rows. A fifth, a flush of 16 cycles, is now caught by the bench.
 - A core reset pulse that falls and rises between two clock edges lets the read master present the
   abandoned job's address for one cycle (design review R27). The integration notes now require `rst_n` low
   across a rising edge of `clk`. `+test=short_reset` shows the fault and is not among the runs that
