@@ -302,15 +302,23 @@ Later findings
        cycles behind its issue. If the issuing group was its row's last, that issue set
        ``accumulator_dirty``, which clears only at the drain's last beat of the row, after its last write.
        Otherwise the row's later groups are in the multiplier stages, in ``rank``'s stages or slot queue,
-       or not yet formed while ``rank`` holds the row as ``active_valid`` until the swap. So ``busy``
-       never changes, and ``stat_busy`` is its only reader. The same holds for lane 0's bit.
+       or not yet formed while ``rank`` holds the row as ``active_valid`` until the swap. So the tile's
+       ``busy`` never changes, and ``stat_busy`` is its only reader. The same holds for lane 0's bit.
      - none
      - None needed. A probe bound into a scratch copy of the RTL counted, over the ten runs and four
        tiles, 140,957 cycles with an add on lane 1, 527 of them with lane 1 adding alone while ``rank``
        and the group stages were idle (all covered by ``accumulator_dirty`` and the drain), and none in
        which the removed bit was the only term of the tile's ``busy``.
+
+       A third attempt applied the mutant by hand, together with that of R26, in a scratch copy of the
+       RTL with probes that compared the issue check's ``busy`` and the tile's with and without lane 1's
+       bit, and ran the ten runs on it. The issue check's own ``busy`` differs in 62 of the 140,957 cycles
+       with an add on lane 1, all in tile 0 (3 in ``+test=random`` and 59 in ``+test=batches``). Another
+       unit of the tile was busy in each of them, so the tile's ``busy`` never differed, and every run
+       passed.
      - ``+test=slots`` reads every ``TILE_STATUS`` through ``lane_conflict``. It passes with the mutant,
-       which stays a survivor.
+       which stays a survivor of the tile's mutant check on the bench of 3b6710d (29 of 30 caught over
+       all modules and 19 of 20 in control logic, as before).
    * - R26
      - Mutant 101 removes the reset of lane 0's ``add_valid``, and every run passes. At the first edge of
        a tile reset the register takes ``read_valid``, which is cleared at that edge, so it differs for
@@ -324,9 +332,16 @@ Later findings
      - None needed. The probe saw ``read_valid`` of lane 0 high at the first edge of a tile reset three
        times, all in the flushes of ``+test=errors``, and no tile reset shorter than three cycles in the
        ten runs.
+
+       A third attempt applied the mutant by hand, together with that of R25, in a scratch copy of the
+       RTL with a probe on lane 0, and ran the ten runs on it. Lane 0 read at the first edge of a tile
+       reset three times, in the flushes of ``+test=errors``, and in none of the 12 resets of each tile in
+       ``+test=core_reset``. No tile reset was shorter than three cycles, and every run passed.
+       ``+test=short_reset`` cannot serve, because it stops at the fault of R27 before the reset reaches
+       the tiles.
      - ``+test=core_reset`` resets the core in mid-job for less than two cycles across one edge. In the
        probe's run that reset did not fall in a cycle in which lane 0 reads. The runs pass with the
-       mutant, which stays a survivor.
+       mutant, which stays a survivor of the tile's mutant check on the bench of 3b6710d.
    * - R27
      - A core reset pulse that falls and rises between two rising edges of ``clk``, in mid-job. The
        synchronizer output rises two edges later and opens the AXI ports, but the AXI masters' own reset

@@ -110,8 +110,10 @@ flow and is never committed.
 - The top's static IR drop in sign-off's check (a `tool:` row, see Status). No grid change was made, since
   the project's own check passes with margin.
 - The surviving mutants of the tile's draw (lane 1's add-valid bit in the issue check's busy flag, and the
-  reset of lane 0's add-valid register) are still not caught. Tests aimed at each stay in the bench, and the
-  design review (R25 and R26) gives why neither changes anything that the engine's ports show.
+  reset of lane 0's add-valid register) are still not caught. Tests aimed at each stay in the bench, a third
+  attempt with each mutant applied by hand and probed found no cycle in which the tile's outputs could
+  differ, and the design review (R25 and R26) gives why neither changes anything that the engine's ports
+  show.
 - Four mutants of the engine's draw survive (design review R28). Three change nothing that the bench can
   reach: a changed step of the count that ends the wait after a core reset, which still ends it in the
   same cycle, upper bits of the fetcher's row-pointer address that are never read, and a write-merge data
