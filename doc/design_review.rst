@@ -366,7 +366,9 @@ Later findings
        in a flush, and a job to see one flush if it ends in error and none otherwise. The mutant fails
        ``+test=errors`` and ``+test=registers`` (bready low for 16 cycles in a flush, not 8), and a
        copy of ``csr`` that never raises ``flush`` fails the count (0 flushes in a job that ends with
-       STATUS 0x00000014).
+       STATUS 0x00000014). The ten runs still simulate 410 us. Back to back on a machine with a load
+       of about 13 on 15 cores they took 33.9 to 37.1 s, against 31.1 to 37.4 s for the bench before
+       the check, in three pairs of runs.
 
        The other four stay survivors, because none of them changes what the bench can reach.
 
