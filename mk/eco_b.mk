@@ -118,6 +118,40 @@ $(ECO_B_BUILD)/reports/timing.rpt $(ECO_B_BEFORE)/reports/timing.rpt: %/reports/
 	@cat $@
 endif
 
+ifeq ($(LEVEL),spg_engine)
+ECO_TOP_BUILD := $(BUILD_ROOT)/spg_engine_b
+ECO_TOP_SOURCE ?= $(BUILD_ROOT)/spg_engine/route.odb
+# the change is timed with the stepping-B tile's views once they exist, and with stepping A's until then
+ECO_TOP_TILE := $(BUILD_ROOT)/spg_tile$(if $(wildcard $(BUILD_ROOT)/spg_tile_b/abstract/spg_tile.lef),_b)/abstract
+ECO_TOP_VIEWS := BLOCK_LEFS=$(ECO_TOP_TILE)/spg_tile.lef BLOCK_LIBS_SS=$(ECO_TOP_TILE)/spg_tile_SS.lib \
+                 BLOCK_LIBS_TT=$(ECO_TOP_TILE)/spg_tile_TT.lib BLOCK_LIBS_FF=$(ECO_TOP_TILE)/spg_tile_FF.lib
+
+.PHONY: spg_engine_b spg_engine_b-equivalence spg_engine_b-timing
+
+spg_engine_b: $(ECO_TOP_BUILD)/route.odb
+
+# The routed top is taken as it stands, as the tile's is.
+$(ECO_TOP_BUILD)/route.odb: eco/spg_engine_b.tcl
+	@test -f $(ECO_TOP_SOURCE) || { echo "no routed top $(ECO_TOP_SOURCE)"; exit 1; }
+	@mkdir -p $(ECO_TOP_BUILD)/logs
+	IN_DB=$(ECO_TOP_SOURCE) OUT_DB=$@ BUILD_DIR=$(ECO_TOP_BUILD) CORNERS="SS FF" CLOCK_TREE_BUILT=1 FREE_SCAN_ENABLE=1 \
+	  $(ECO_TOP_VIEWS) $(call run_pnr,eco/spg_engine_b.tcl,$(ECO_TOP_BUILD)/logs/eco.log)
+
+# the changed top netlist against the patched RTL, the tile compared at its pins
+spg_engine_b-equivalence: $(ECO_TOP_BUILD)/route.odb $(ECO_B_TREE)/.patched
+	RTL_FILES="$(addprefix $(ECO_B_TREE)/,$(RTL_FILES))" $(ECO_TOP_VIEWS) \
+	  tools/equivalence/eco_check.sh $(ECO_TOP_BUILD)/route.v $(BUILD_ROOT)/eq/spg_engine_b $(ECO_TOP_BUILD)/registers.txt
+
+# the flag and clear paths of every tile at SS and FF in both modes, on the final top and its parasitics
+spg_engine_b-timing: $(ECO_TOP_BUILD)/final.odb eco/spg_engine_b_timing.tcl
+	@mkdir -p $(ECO_TOP_BUILD)/reports
+	for mode in func shift; do \
+	  NETLIST=$(ECO_TOP_BUILD)/final.v SPEF=$(ECO_TOP_BUILD)/final.spef SDC_MODE=constraints/spg_engine_$$mode.sdc \
+	    REGISTERS=$(ECO_TOP_BUILD)/registers.txt REPORT=$(ECO_TOP_BUILD)/reports/flag_paths_$$mode.rpt CORNERS="SS FF" \
+	    $(ECO_TOP_VIEWS) $(call run_pnr,eco/spg_engine_b_timing.tcl,$(ECO_TOP_BUILD)/logs/flag_paths_$$mode.log) || exit 1; \
+	done
+endif
+
 # The design descriptions of stepping B name the patched tree. They stand beside it, because the tree is
 # taken again at every call.
 STEPPING_B_DESIGNS := $(BUILD_ROOT)/eco/designs
