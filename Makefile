@@ -10,6 +10,20 @@ include flow/common.mk
 include tools/tools.mk
 include flow/$(LEVEL)/config.mk
 
+# Stepping B of a level with blocks takes the blocks' stepping-B views once they exist, and their stepping-A
+# views as built until then.
+BLOCK_SUFFIX := $(STEPPING_SUFFIX)
+ifeq ($(STEPPING)$(if $(SYNTH_BLACKBOXES),blocks),bblocks)
+ifeq ($(wildcard $(foreach block,$(SYNTH_BLACKBOXES),$(BUILD_ROOT)/$(block)_b/abstract/$(block).lef)),)
+BLOCK_SUFFIX :=
+export BLOCK_LEFS := $(subst _b/abstract/,/abstract/,$(BLOCK_LEFS))
+export BLOCK_LIBS_SS := $(subst _b/abstract/,/abstract/,$(BLOCK_LIBS_SS))
+export BLOCK_LIBS_TT := $(subst _b/abstract/,/abstract/,$(BLOCK_LIBS_TT))
+export BLOCK_LIBS_FF := $(subst _b/abstract/,/abstract/,$(BLOCK_LIBS_FF))
+LEVEL_DEPS := $(BLOCK_LEFS) $(BLOCK_LIBS_SS)
+endif
+endif
+
 BUILD := $(BUILD_ROOT)/$(LEVEL)$(STEPPING_SUFFIX)
 STAMPS := $(BUILD)/.stamps
 export LEVEL
@@ -110,7 +124,7 @@ gds: $(BUILD)/final.gds
 
 # The GDS is merged from the cells' own layouts, and from the blocks' GDS at the top. The fakeram macros
 # have no layout in the PDK and stay empty cells.
-BLOCK_GDS ?= $(foreach block,$(SYNTH_BLACKBOXES),$(BUILD_ROOT)/$(block)$(STEPPING_SUFFIX)/final.gds)
+BLOCK_GDS ?= $(foreach block,$(SYNTH_BLACKBOXES),$(BUILD_ROOT)/$(block)$(BLOCK_SUFFIX)/final.gds)
 CELL_GDS := $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_*.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_*.gds)
 EMPTY_CELLS := fakeram.*|fakeregfile.*
 
@@ -233,7 +247,7 @@ pin-order: $(BUILD)/final.odb scripts/pin_order.py
 
 # The handed-off SDC timed on the handed-off netlist and SPEF must give the final stage's slack, with the
 # sign-off install hidden from the timer. The top reads the tile's Liberty from the tile's hand-off.
-HANDOFF_BLOCKS := $(foreach block,$(SYNTH_BLACKBOXES),$(HANDOFF)/$(block)$(STEPPING_SUFFIX)/$(block))
+HANDOFF_BLOCKS := $(foreach block,$(SYNTH_BLACKBOXES),$(HANDOFF)/$(block)$(BLOCK_SUFFIX)/$(block))
 handoff-check:
 	scripts/check_handoff.sh $(HANDOFF_LEVEL) $(DESIGN) $(BUILD)/reports $(HANDOFF_BLOCKS)
 
