@@ -348,9 +348,12 @@ stay valid. It uses these spare cells and pins.
      - not built
    * - flag to ``TILE_FLAGS`` and its clear
      - top
-     - **to be filled**: spare flops on the spine as pipeline registers between each tile's
-       ``spare_out[0]`` and ``csr``, and from ``csr`` to ``spare_in[0]``
-     - not built
+     - 20 ``SDFHx1``, five a tile: ``flag_spine`` 26 to 39 um from the tile's ``spare_out[0]``, ``clear_spine_n``
+       7 to 38 um from its ``spare_in[0]``, ``flag_spine_n`` and ``clear_spine`` halfway along the spine, and
+       the clear register in ``spare_10_10`` or ``spare_10_11`` beside the register block. 2 ``NAND2x2``, 4
+       ``NOR2x2``, 4 ``AOI22x1`` and 4 ``AO22x2`` of those two groups, all LVT, with stepping A's decode of
+       the access index. ``spare_in[0]`` leaves its tie cell, which stays in place
+     - the run record Top stepping B 1 (built on stepping A's tile views, equivalence proved)
    * - none
      - each tile
      - ``spare_in[1]`` and ``spare_out[1]`` stay spare, tied low

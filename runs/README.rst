@@ -20,6 +20,17 @@ record of each run that decided something is in the file the last column names.
      - DRC
      - size (standard cells, or their area)
      - record
+   * - top stepping-B 1
+     - 318411f and the change script of this record
+     - spg_engine
+     - stepping-B change, final, hand-off views, sign-off frozen, routing and slack
+     - +19.8 (sign-off)
+     - 0
+     - +7.3 (sign-off)
+     - not reported
+     - 0
+     - 119,986 standard cells, 34 spare cells used
+     - the run record Top stepping B 1
    * - top sign-off 3
      - 318411f
      - spg_engine

@@ -82,6 +82,7 @@ sign-off of each level on its placed layout. It ends with a line `N passed, N fa
 | `make flat-timing` | the routed top with its four tiles timed flat at SS and FF, in both modes |
 | `make clock-tree` | each level's clock trees at SS, TT and FF, with the worst clock-pin slew against a 55 ps aim at TT |
 | `make ir-own` | the top's static drop with each tile's current spread over its supply pins, the project's stand-in for sign-off's IR check at the top |
+| `make LEVEL=spg_engine spg_engine_b` | the top's stepping-B change on stepping A's routed top, with `spg_engine_b-equivalence` against the patched RTL and `spg_engine_b-timing` for the flag and clear paths |
 | `make LEVEL=spg_tile base-layers-check` (or `spg_engine`) | the level's stepping-B GDS against stepping A's on every layer through M1 and in every cell placement; `make base-layers-test` must see it fail on a copy of the stepping-B tile with one cell moved |
 
 The project needs the tools that `tools/README.rst` lists, the ASAP7 platform of OpenROAD-flow-scripts
@@ -122,9 +123,10 @@ flow and is never committed.
   issue check (run record Stepping B 3), and passes the frozen, routing and slack checks of
   `signoff/spg_tile_b.toml` and the comparison through M1 (run record Stepping B 5). The missing-column flag
   exists as RTL patches of both levels that pass the bench with their directed tests (run record Stepping
-  B 4), but its layout change and the top's change script are not written, so neither stepping-B
-  configuration has had a whole run, and the tile's stepping-B equivalence now fails on the flag's pins
-  until it is built.
+  B 4). The top's change is built from spare cells and proved equal to the patched top (run record Top
+  stepping B 1), on stepping A's tile views, so the paths at the tiles' spare pins are not timed yet. The
+  tile's layout change is not written, so neither stepping-B configuration has had a whole run, and the
+  tile's stepping-B equivalence fails on the flag's pins until it is built.
 - Release 1.0 is not made: `make signoff` exists and was only dry-run, and no `signoff run --release` was
   made.
 - The top synthesizes to 72,615 cells against its estimate of 32,000, so the engine places 372,871 cells
