@@ -307,8 +307,10 @@ moved on M3 to M6 by under a micron near (563, 184), where the net from tile 3's
 ``flag_spine_n`` crosses. No clock cell, placement or sink changed, and nothing of those nets changed
 through M1, so the frozen check's clock tree and layer items pass. Setting dont_touch on every clock net
 before detailed routing gave a byte-identical DEF, so the router does not honour it. Holding the clock nets
-as special wires while the changed nets are routed has not been tried, nor has another flop for
-``flag_spine_n[3]``.
+as special wires while the changed nets are routed has not been tried. A trial in a scratch folder that
+took the other flop of the same group for ``flag_spine_n[3]`` (``spare_8_16_cell18``, 0.5 um away) moved no
+clock net and 6 other signal nets, and it was not carried further (no final stage, timing, proof or
+sign-off).
 
 Not done or not checked
 -----------------------
