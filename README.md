@@ -82,6 +82,7 @@ sign-off of each level on its placed layout. It ends with a line `N passed, N fa
 | `make flat-timing` | the routed top with its four tiles timed flat at SS and FF, in both modes |
 | `make clock-tree` | each level's clock trees at SS, TT and FF, with the worst clock-pin slew against a 55 ps aim at TT |
 | `make ir-own` | the top's static drop with each tile's current spread over its supply pins, the project's stand-in for sign-off's IR check at the top |
+| `make LEVEL=spg_engine spg_engine_b` | the top's stepping-B change on stepping A's routed top, with `spg_engine_b-equivalence` against the patched RTL and `spg_engine_b-timing` for the flag and clear paths |
 | `make LEVEL=spg_tile base-layers-check` (or `spg_engine`) | the level's stepping-B GDS against stepping A's on every layer through M1 and in every cell placement; `make base-layers-test` must see it fail on a copy of the stepping-B tile with one cell moved |
 
 The project needs the tools that `tools/README.rst` lists, the ASAP7 platform of OpenROAD-flow-scripts
@@ -127,10 +128,10 @@ flow and is never committed.
   hold two corners (run record Closure 1). Input-port slacks agree within 3.4 ps.
 - Stepping B: the tile holds both changes. It is proved equal to the RTL with every stepping-B patch, leaves
   89.5 ps on the issue check, and passes the frozen, routing, slack, equiv, rtl and structure checks of
-  `signoff/spg_tile_b.toml` and the comparison through M1 (run records Stepping B 3, 5 and 6). The
-  missing-column flag passes the bench with its directed tests as RTL patches of both levels (run record
-  Stepping B 4), but the top's change script is not written, so neither stepping-B configuration has had
-  a whole run.
+  `signoff/spg_tile_b.toml` and the comparison through M1 (run records Stepping B 3, 5 and 6). The top's
+  change is built from spare cells and proved equal to the patched top (run record Top stepping B 1), on
+  stepping A's tile views, so the paths at the tiles' spare pins were not timed there. Neither stepping-B
+  configuration has had a whole run.
 - Release 1.0 is not made: `make signoff` exists and was only dry-run, and no `signoff run --release` was
   made.
 - The top synthesizes to 72,615 cells against its estimate of 32,000, so the engine places 372,871 cells
