@@ -242,9 +242,27 @@ set kind {
 set used {}
 
 # one spare cell nearest the point, its inputs on the named signals and its output a new signal
+# The nearest flop for tile 3's flag_spine_n sits where the net from flag_spine crosses the leaves below a
+# clock gate near (563, 184), and the router then moved three clock nets above M1 to fit it in. The group's
+# other flop, 0.5 um away, routes with no clock net moved.
+set chosen [dict create tile_flag3 spare_8_16_cell18]
+
+proc take_named_spare {master name} {
+  set found [lsearch -inline -exact [dict get $::spares $master] [$::block findInst $name]]
+  if {$found eq ""} {
+    error "the spare $name is no free $master"
+  }
+  dict set ::spares $master [lsearch -all -inline -not -exact [dict get $::spares $master] $found]
+  return $found
+}
+
 proc spare {type point inputs output} {
   lassign [dict get $::kind $type] master pins output_pin
-  set inst [take_spare $master $point]
+  if {[dict exists $::chosen $output]} {
+    set inst [take_named_spare $master [dict get $::chosen $output]]
+  } else {
+    set inst [take_spare $master $point]
+  }
   foreach pin $pins input $inputs {
     reconnect [$inst findITerm $pin] [dict get $::signal $input]
   }

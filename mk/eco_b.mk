@@ -8,7 +8,7 @@ ECO_B_SOURCE ?= $(BUILD_ROOT)/spg_tile/route.odb
 
 .PHONY: spg_tile_b-rtl spg_tile_b-bench spg_engine_b-bench spg_engine_b-bad-inputs spg_tile_b \
         spg_tile_b-equivalence spg_tile_b-arbitration spg_tile_b-timing spg_tile_b-timing-before signoff-inputs \
-        base-layers-check base-layers-test
+        base-layers-check base-layers-test clock-wires-check clock-wires-test
 
 spg_tile_b-rtl: $(ECO_B_TREE)/.patched
 
@@ -181,6 +181,22 @@ base-layers-check: $(BUILD_ROOT)/$(LEVEL)_b/final.gds $(BUILD)/final.gds scripts
 	@mkdir -p $(BUILD_ROOT)/$(LEVEL)_b/reports
 	scripts/check_base_layers.py --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --report $(BUILD_ROOT)/$(LEVEL)_b/reports/base_layers.rpt $(BUILD)/final.gds $(BUILD_ROOT)/$(LEVEL)_b/final.gds
+
+# every clock net of the level's stepping B, wire for wire, against its stepping A
+clock-wires-check: $(BUILD_ROOT)/$(LEVEL)_b/final.gds $(BUILD)/final.gds scripts/check_clock_wires.py
+	@mkdir -p $(BUILD_ROOT)/$(LEVEL)_b/reports
+	scripts/check_clock_wires.py --report $(BUILD_ROOT)/$(LEVEL)_b/reports/clock_wires.rpt $(BUILD)/final.def \
+	  $(BUILD_ROOT)/$(LEVEL)_b/final.def
+
+# It must fail on a copy of stepping A's tile with one clock segment moved by one database unit.
+MOVED_CLOCK := $(ECO_B_BUILD)/moved_clock_wire
+
+clock-wires-test: $(BUILD_ROOT)/spg_tile/final.def tests/checks/moved_clock_wire.py scripts/check_clock_wires.py
+	@mkdir -p $(MOVED_CLOCK)
+	tests/checks/moved_clock_wire.py $< $(MOVED_CLOCK)/final.def
+	scripts/check_clock_wires.py --report $(MOVED_CLOCK)/clock_wires.rpt $< $(MOVED_CLOCK)/final.def \
+	  > $(MOVED_CLOCK)/clock_wires.log 2>&1; status=$$?; cat $(MOVED_CLOCK)/clock_wires.log; \
+	  [ $$status -eq 1 ] && grep -q '^moved ' $(MOVED_CLOCK)/clock_wires.log && grep -q '^FAIL ' $(MOVED_CLOCK)/clock_wires.log
 
 # The check must fail on a copy of the changed tile in which one cell has moved by one placement site.
 MOVED_CELL := $(ECO_B_BUILD)/moved_cell
