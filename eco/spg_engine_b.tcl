@@ -202,34 +202,7 @@ proc take_spare {master point} {
   return $found
 }
 
-set touched {}
-set protected {}
-
-# Spare cells, their tie nets and the tiles' tie nets carry dont_touch, which the database edits refuse, so
-# each flag is cleared for the edit and set again at the end.
-proc unprotect {args} {
-  foreach object $args {
-    if {$object ne "NULL" && [$object isDoNotTouch]} {
-      $object setDoNotTouch 0
-      lappend ::protected $object
-    }
-  }
-}
-
-proc reconnect {iterm net} {
-  set old [$iterm getNet]
-  unprotect [$iterm getInst] $old $net
-  if {$old ne "NULL"} {
-    $iterm disconnect
-    if {$old ni $::touched} {
-      lappend ::touched $old
-    }
-  }
-  $iterm connect $net
-  if {$net ni $::touched} {
-    lappend ::touched $net
-  }
-}
+source eco/edit.tcl
 
 set kind {
   NAND2 {NAND2x2_ASAP7_75t_L {A B} Y}
@@ -346,16 +319,8 @@ foreach {instance name} $registers {
 }
 close $stream
 
-foreach object $protected {
-  $object setDoNotTouch 1
-}
-
 # route the changed nets again
-foreach net $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+release_touched
 set stream [open [report_file eco_b.nets] w]
 foreach net [lsort [lmap net $touched { $net getName }]] {
   puts $stream $net

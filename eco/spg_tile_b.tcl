@@ -104,34 +104,7 @@ proc take_spare {master} {
   return [lindex $cells 0]
 }
 
-set touched {}
-set protected {}
-
-# Spare cells, their tie net and the kept nets carry dont_touch, which the database edits refuse, so each
-# flag is cleared for the edit and set again at the end.
-proc unprotect {args} {
-  foreach object $args {
-    if {$object ne "NULL" && [$object isDoNotTouch]} {
-      $object setDoNotTouch 0
-      lappend ::protected $object
-    }
-  }
-}
-
-proc reconnect {iterm net} {
-  set old [$iterm getNet]
-  unprotect [$iterm getInst] $old $net
-  if {$old ne "NULL"} {
-    $iterm disconnect
-    if {$old ni $::touched} {
-      lappend ::touched $old
-    }
-  }
-  $iterm connect $net
-  if {$net ni $::touched} {
-    lappend ::touched $net
-  }
-}
+source eco/edit.tcl
 
 # gate kinds and their input pins
 set kind {
@@ -305,16 +278,8 @@ puts $stream "[$clear_flop getName] flag_clear_q"
 puts $stream "[$flag_flop getName] column_flag_n"
 close $stream
 
-foreach object $protected {
-  $object setDoNotTouch 1
-}
-
 # route the changed nets again
-foreach net $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+release_touched
 puts "nets rerouted: [llength $touched]"
 puts [join [lsort -dictionary [lmap net $touched { $net getName }]] "\n"]
 global_route -end_incremental
