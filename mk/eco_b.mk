@@ -8,7 +8,7 @@ ECO_B_SOURCE ?= $(BUILD_ROOT)/spg_tile/route.odb
 
 .PHONY: spg_tile_b-rtl spg_tile_b-bench spg_engine_b-bench spg_engine_b-bad-inputs spg_tile_b \
         spg_tile_b-equivalence spg_tile_b-arbitration spg_tile_b-timing spg_tile_b-timing-before signoff-inputs \
-        base-layers-check base-layers-test clock-wires-check clock-wires-test
+        base-layers-check base-layers-test clock-wires-check clock-wires-test m1-cut-changes
 
 spg_tile_b-rtl: $(ECO_B_TREE)/.patched
 
@@ -181,6 +181,10 @@ base-layers-check: $(BUILD_ROOT)/$(LEVEL)_b/final.gds $(BUILD)/final.gds scripts
 	@mkdir -p $(BUILD_ROOT)/$(LEVEL)_b/reports
 	scripts/check_base_layers.py --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --report $(BUILD_ROOT)/$(LEVEL)_b/reports/base_layers.rpt $(BUILD)/final.gds $(BUILD_ROOT)/$(LEVEL)_b/final.gds
+
+# the nets whose V1 cuts stepping B changes, which signoff/<level>_b.toml names under [frozen] except
+m1-cut-changes: $(BUILD_ROOT)/$(LEVEL)_b/final.gds $(BUILD)/final.gds scripts/m1_cut_changes.py
+	scripts/m1_cut_changes.py $(BUILD)/final.def $(BUILD_ROOT)/$(LEVEL)_b/final.def
 
 # every clock net of the level's stepping B, wire for wire, against its stepping A
 clock-wires-check: $(BUILD_ROOT)/$(LEVEL)_b/final.gds $(BUILD)/final.gds scripts/check_clock_wires.py
