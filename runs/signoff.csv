@@ -1,9 +1,9 @@
 name,figure,value
-spg_engine,bench_engine_products_per_kcycle,7781
+spg_engine,bench_engine_products_per_kcycle,7799
 spg_engine,bench_even_rows_products_per_kcycle,7223
-spg_engine,bench_lane_products_per_kcycle,972
-spg_engine,bench_window_end_ns,15722
-spg_engine,bench_window_start_ns,12161
+spg_engine,bench_lane_products_per_kcycle,974
+spg_engine,bench_window_end_ns,14473
+spg_engine,bench_window_start_ns,10911
 spg_engine,cell_area_um2,17915.5
 spg_engine,core_area_um2,217754
 spg_engine,die_area_um2,222128
@@ -12,16 +12,16 @@ spg_engine,exceptions,16
 spg_engine,hold_slack_ns,0.007256
 spg_engine,max_delays_ns,0.9
 spg_engine,period_ns,0.9
-spg_engine,power_mw,510.969
+spg_engine,power_mw,512.395
 spg_engine,setup_slack_ns,0.019101
 spg_engine,synth_cells,72774
 spg_engine,timed_endpoints,92139
 spg_engine,wire_length_um,1.9635e+06
-spg_tile,bench_engine_products_per_kcycle,7781
+spg_tile,bench_engine_products_per_kcycle,7799
 spg_tile,bench_even_rows_products_per_kcycle,7223
-spg_tile,bench_lane_products_per_kcycle,972
-spg_tile,bench_window_end_ns,15722
-spg_tile,bench_window_start_ns,12161
+spg_tile,bench_lane_products_per_kcycle,974
+spg_tile,bench_window_end_ns,14473
+spg_tile,bench_window_start_ns,10911
 spg_tile,cell_area_um2,11484.4
 spg_tile,core_area_um2,23471.4
 spg_tile,die_area_um2,24172.3
@@ -29,7 +29,7 @@ spg_tile,excepted_endpoints,0
 spg_tile,exceptions,4
 spg_tile,hold_slack_ns,0.008914
 spg_tile,period_ns,0.9
-spg_tile,power_mw,100.789
+spg_tile,power_mw,101.005
 spg_tile,setup_slack_ns,0.047744
 spg_tile,synth_cells,60805
 spg_tile,timed_endpoints,58292

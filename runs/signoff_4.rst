@@ -75,3 +75,34 @@ is the one judged here. The check still draws each tile's power at one terminal,
 
 The row ``spg_engine:ir`` therefore stays in ``signoff/pending`` as a ``tool:`` row, with the project's own
 check (run record Top IR drop 1) standing in.
+
+Top
+---
+
+::
+
+   SIGNOFF OPEN spg_engine (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt,
+   faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup at SS, hold at FF
+     - +19.1 ps, +7.3 ps
+   * - clock-pin slew at TT, clock skew, port-register skew
+     - 30.05 ps, 60.8 ps, 13.1 ps
+   * - cell area, die
+     - 17,915 um2, 222,128 um2 (698.98 x 317.79 um, limit 222,400)
+   * - power in the workload (tiles at their own runs' power)
+     - 512.4 mW
+   * - static IR drop (sign-off, open under its ``tool:`` row)
+     - 4.88% VDD, 4.96% VSS at ``u_tile0``
+   * - lines, branches, mutants caught (all, control)
+     - 98.1%, 96.9%, 93.3%, 85.0%
+
+The run took 78 minutes on eight threads, and its DRC ended 4,391 s in. The only check that did not pass
+is the static IR drop, which the pending row ``spg_engine:ir`` keeps open, so the verdict is SIGNOFF OPEN
+where the run of Sign-off 3 said FAIL. The bench of this commit leaves the same five mutants alive as in Sign-off 3 (4, 9,
+93, 104 and 105). The flush check that catches mutant 93 came after this run (design review R28).
