@@ -340,20 +340,24 @@ stay valid. It uses these spare cells and pins.
      - each tile
      - in the issue-check group ``spare_issue_0``: the flop ``spare_issue_0_cell19`` (the pointer, on
        ``clknet_leaf_103_clk``), 4 ``INVx4``, 4 ``NOR2x2``, 1 ``NAND2x2`` and 3 ``AOI22x1``, all SLVT
-     - the run record Stepping B 2 (a trial, equivalence not decided)
-   * - missing-column flag, set
+     - the run records Stepping B 3 and Stepping B 6 (equivalence proved)
+   * - missing-column flag, set and clear
      - each tile
-     - **to be filled**: the gates beside rank's missing-column buffer and the spare flop beside
-       ``spare_out[0]``, which carries the flag out of the tile
-     - not built
+     - the flops beside the spare pins, ``spare_sparein0_0_cell0`` (the clear, ``flag_clear_q``) and
+       ``spare_spareout0_0_cell0`` (the flag, ``column_flag_n``, whose inverting output drives
+       ``spare_out[0]``), one ``AOI22x1`` of ``spare_11_6`` on the missing-column buffer's output, and six
+       AND-OR gates of ``spare_11_0`` and ``spare_11_1`` as a hold delay from ``spare_in[0]``, all LVT
+     - the run record Stepping B 6 (equivalence proved with both tile patches)
    * - flag to ``TILE_FLAGS`` and its clear
      - top
      - 20 ``SDFHx1``, five a tile: ``flag_spine`` 26 to 39 um from the tile's ``spare_out[0]``, ``clear_spine_n``
        7 to 38 um from its ``spare_in[0]``, ``flag_spine_n`` and ``clear_spine`` halfway along the spine, and
        the clear register in ``spare_10_10`` or ``spare_10_11`` beside the register block. 2 ``NAND2x2``, 4
        ``NOR2x2``, 4 ``AOI22x1`` and 4 ``AO22x2`` of those two groups, all LVT, with stepping A's decode of
-       the access index. ``spare_in[0]`` leaves its tie cell, which stays in place
-     - the run record Top stepping B 1 (built on stepping A's tile views, equivalence proved)
+       the access index. ``spare_in[0]`` leaves its tie cell, which stays in place. Tile 3's
+       ``flag_spine_n`` takes ``spare_8_16_cell18``, the second flop of its group, since with the nearest
+       one the router moved three clock nets
+     - the run records Top stepping B 1 and Sign-off 5 (equivalence proved, every clock net unchanged)
    * - none
      - each tile
      - ``spare_in[1]`` and ``spare_out[1]`` stay spare, tied low

@@ -225,6 +225,15 @@ dict set kind AOI22_L {AOI22x1_ASAP7_75t_L {A1 A2 B1 B2}}
 # flop's leaf is 25 ps late at FF, so a direct wire misses hold by 38 ps. Six spare buffers of the two
 # nearest groups close it and leave the port's setup at SS with margin.
 dict set signal clear [[$block findBTerm {spare_in[0]}] getNet]
+
+# Every switching port meets a buffer or an inverter first, and the groups hold no buffer, so each spare
+# port goes through a pair of spare inverters.
+dict set kind INV_L {INVx4_ASAP7_75t_L {A}}
+nearest_spares $clear_flop INVx4_ASAP7_75t_L
+gate INV_L {clear} clear_port_n
+gate INV_L {clear_port_n} clear_port
+dict set signal clear [dict get $signal clear_port]
+
 nearest_spares $clear_flop AO222x2_ASAP7_75t_L
 set stage 0
 foreach type {AO222 AO222 AO22 AO22 AO222 AO222} {
@@ -239,8 +248,9 @@ foreach type {AO222 AO222 AO22 AO22 AO222 AO222} {
 reconnect [$clear_flop findITerm D] [dict get $signal clear]
 dict set signal clear_n [[$clear_flop findITerm QN] getNet]
 
-# The flag flop's QN drives spare_out[0] together with the scan input that it already fed. The tie cell
-# keeps a net of its own with no load, as every unused spare output has, so the netlist keeps the cell.
+# The flag flop's QN keeps the scan input that it feeds and drives spare_out[0] through two spare
+# inverters. The tie cell keeps a net of its own with no load, as every unused spare output has, so the
+# netlist keeps the cell.
 set flag_port_net [[$block findBTerm {spare_out[0]}] getNet]
 foreach iterm [$flag_port_net getITerms] {
   if {[$iterm isOutputSignal]} {
@@ -251,18 +261,21 @@ foreach iterm [$flag_port_net getITerms] {
     puts "spare_out\[0\] tie [$tie getName] moved to its own net"
   }
 }
-set flag_old_net [[$flag_flop findITerm QN] getNet]
-unprotect $flag_old_net
-foreach iterm [$flag_old_net getITerms] {
-  reconnect $iterm $flag_port_net
+dict set signal flag [[$flag_flop findITerm QN] getNet]
+nearest_spares $flag_flop INVx4_ASAP7_75t_L
+gate INV_L {flag} flag_port_n
+set port_driver [take_spare INVx4_ASAP7_75t_L]
+reconnect [$port_driver findITerm A] [dict get $signal flag_port_n]
+set driver_old_net [[$port_driver findITerm Y] getNet]
+unprotect $driver_old_net
+reconnect [$port_driver findITerm Y] $flag_port_net
+puts [format "%-12s %-22s %s" spare_out0 INVx4_ASAP7_75t_L [$port_driver getName]]
+set touched [lsearch -all -inline -exact -not $touched $driver_old_net]
+set protected [lsearch -all -inline -exact -not $protected $driver_old_net]
+if {[$driver_old_net getWire] ne "NULL"} {
+  odb::dbWire_destroy [$driver_old_net getWire]
 }
-set touched [lsearch -all -inline -exact -not $touched $flag_old_net]
-if {[$flag_old_net getWire] ne "NULL"} {
-  odb::dbWire_destroy [$flag_old_net getWire]
-}
-set protected [lsearch -all -inline -exact -not $protected $flag_old_net]
-odb::dbNet_destroy $flag_old_net
-dict set signal flag $flag_port_net
+odb::dbNet_destroy $driver_old_net
 
 # column_flag_n is cleared by a missing column and set by flag_clear_q, so its next value is
 # !(missing | (!flag_clear_q & !column_flag_n)), one AOI22 with its second pair on the missing column

@@ -20,11 +20,13 @@ keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", 
 layers = ["V0", "M1"]
 except = ["spare_issue_0_low", "spare_issue_0_spare_issue_0_cell*", "u_issue_check.request*", "u_issue_check.pipe_differs*",
           "net3570", "_051420_",
-          "spare_in[0]", "spare_out[0]", "_030632_", "spare_sparein0_0_low", "spare_spareout0_0_low", "spare_11_0_low",
+          "spare_out[0]", "_030632_", "spare_sparein0_0_low", "spare_spareout0_0_low", "spare_11_0_low",
           "spare_11_0_spare_11_0_cell10_Y", "spare_11_0_spare_11_0_cell11_Y", "spare_11_0_spare_11_0_cell15_Y",
           "spare_11_0_spare_11_0_cell16_Y", "spare_11_1_low", "spare_11_1_spare_11_1_cell10_Y", "spare_11_1_spare_11_1_cell11_Y",
-          "spare_11_6_low", "spare_11_6_spare_11_6_cell6_Y"]
-reason = "stepping B reconnects spare cells and spare flops with metal and vias above M1 only, so cells, fill, placement, the clock tree and every layer through M1 stay as in stepping A; the excepted nets are the 19 that the arbitration change reroutes (net3570 is the reset copy it takes, _051420_ the fixed-priority grant it leaves) and 14 of the 16 that the missing-column flag reroutes (_030632_ is the kept missing-column buffer's output, and spare_out[0] leaves its tie cell for the flag flop's output); the clear flop's output net keeps its cuts, and the flag flop's former output net is removed while its cuts stay on spare_out[0]; each listed net gains or loses VIA12 cuts on M1 pins, which the frozen check counts as M1 though the enclosures lie inside the pins, so the M1 of those nets is held by the XOR of make base-layers-check instead"
+          "spare_11_6_low", "spare_11_6_spare_11_6_cell6_Y",
+          "spare_11_0_spare_11_0_cell12_Y", "spare_11_0_spare_11_0_cell13_Y", "spare_11_6_spare_11_6_cell12_Y",
+          "spare_sparein0_0_spare_sparein0_0_cell0_QN", "spare_spareout0_0_spare_spareout0_0_cell0_QN"]
+reason = "stepping B reconnects spare cells and spare flops with metal and vias above M1 only, so cells, fill, placement, the clock tree and every layer through M1 stay as in stepping A; the excepted nets are the 19 that the arbitration change reroutes (net3570 is the reset copy it takes, _051420_ the fixed-priority grant it leaves) and the 19 of the missing-column flag whose cuts change (_030632_ is the kept missing-column buffer's output, spare_out[0] leaves its tie cell for the second of the port's two inverters, and the rest are the outputs and tie nets of the spare flops and gates that it uses); each listed net gains or loses VIA12 cuts on M1 pins, which the frozen check counts as M1 though the enclosures lie inside the pins, so the M1 of those nets is held by the XOR of make base-layers-check instead"
 
 [[mode]]
 name = "func"
