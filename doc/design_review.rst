@@ -400,3 +400,17 @@ Later findings
      - ``+test=errors`` and ``+test=registers`` catch 93. The engine's mutant check on the
        bench of 3b6710d catches 28 of 30 over all modules and 18 of 20 in control logic (17 before),
        and its notes name 4, 9, 104 and 105.
+   * - R29
+     - The stepping-B tile's mutant draw leaves mutant 15 alive: ``flag_clear_q`` of the missing-column flag
+       stuck at 1, which clears the flag in every cycle after it is set, so the flag is no longer sticky.
+       The runs that sign-off makes on stepping B are those of stepping A's description, and none of them
+       reads ``TILE_FLAGS`` after a missing column. The directed run ``+test=column_flag +stepping=b``
+       reads the flag after the damaged case and should fail on this mutant, as it fails on its bad input
+       ``column_flag_not_sticky``, but it was not run on the mutant and is not among sign-off's runs.
+     - medium
+     - The stepping-B design descriptions add the run ``+test=column_flag +stepping=b`` to the bench's
+       runs (``scripts/patched_design.py``).
+     - ``+test=column_flag +stepping=b`` among sign-off's runs of stepping B. Sign-off's bench and mutant
+       checks of ``spg_tile_b`` with it pass 14 runs and catch 29 of 30 mutants over all modules and 19
+       of 20 in control logic, and mutant 15 no longer survives. Survivors 16 and 101 are R25 and R26 in
+       the patched tile.

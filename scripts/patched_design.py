@@ -12,6 +12,9 @@ design["inc"] = [f"{tree}/{path}" for path in design["inc"]]
 for key in ("files", "inc", "data"):
     design["bench"][key] = [f"{tree}/{path}" for path in design["bench"].get(key, [])]
 
+# the flag's directed run, which reads TILE_FLAGS as stepping B defines it
+design["bench"]["plusargs"].append("+test=column_flag +stepping=b")
+
 with open(output, "w") as handle:
     json.dump(design, handle, indent=2)
     handle.write("\n")
