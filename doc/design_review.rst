@@ -403,10 +403,10 @@ Later findings
    * - R29
      - The stepping-B tile's mutant draw leaves mutant 15 alive: ``flag_clear_q`` of the missing-column flag
        stuck at 1, which clears the flag in every cycle after it is set, so the flag is no longer sticky.
-       The runs that sign-off makes on stepping B are those of stepping A's description, and none of them
-       reads ``TILE_FLAGS`` after a missing column. The directed run ``+test=column_flag +stepping=b``
-       reads the flag after the damaged case and should fail on this mutant, as it fails on its bad input
-       ``column_flag_not_sticky``, but it was not run on the mutant and is not among sign-off's runs.
+       The runs that sign-off made on stepping B at a364a69 were those of stepping A's description, and
+       none of them reads ``TILE_FLAGS`` after a missing column. The directed run
+       ``+test=column_flag +stepping=b`` reads the flag after the damaged case, and fails on its bad input
+       ``column_flag_not_sticky``, but it was not among them.
      - medium
      - The stepping-B design descriptions add the run ``+test=column_flag +stepping=b`` to the bench's
        runs (``scripts/patched_design.py``).

@@ -366,14 +366,15 @@ stay valid. It uses these spare cells and pins.
 Known limitations
 -----------------
 
-- The engine is not signed off. The top's whole sign-off run at 72d3d65 missed setup at SS by 16.9 ps on
-  ``axi_wr_bvalid``, the drop at the tiles' load nodes and the clock slew of one register at TT (65.7 ps
-  against 60 ps) (the run record Sign-off 2). Flat timing of the routed top with its tiles shows the same
-  input path at -6.2 ps (the run record Flat timing 2).
-- The views are not signed off. The build of the run record Hand-off 1 was not run through sign-off.
-- Stepping B is a trial of the arbitration change on the tile alone. Its equivalence check has not reached
-  a verdict, the flag change is not built, and neither stepping-B configuration exists (the run record
-  Stepping B 2).
-- Flat timing has been run in the ``func`` mode at SS and FF only, not in ``shift`` nor at TT.
-- Eight inputs that the top does not read are reported unconstrained by the layout's own check, and sign-off's
-  constrained check passes them (``signoff/pending``).
+- The engine is not signed off. In stepping A the tile's whole sign-off run passes, and the top's passes
+  every check but the static IR drop, which sign-off computes with each tile's power drawn at one terminal
+  at its centre (4.9% against 2.0%). The project's own check spreads each tile's current over its supply
+  pins and gives 1.07% on VDD and 0.95% on VSS at the top, 1.75% with the tile's own drop (the run records
+  Sign-off 4 and Top IR drop 1). Integration should take the own figures for the drop at the engine's pins.
+- Stepping B's whole sign-off runs are given in the run record Sign-off 5.
+- No release run (``signoff run --release``) has been made at either level or stepping.
+- A core reset pulse must hold ``rst_n`` low across a rising edge of ``clk`` (see Resets). A shorter pulse
+  lets the read master present an abandoned address for one cycle.
+- ``spare_out[0]`` of each tile shows scan data during scan shift in stepping B, because the flag's spare
+  flop stays in its scan chain. The top's spine registers are spare flops on the top's chains too, so the
+  flag and its clear are not held during shift.

@@ -20,6 +20,28 @@ record of each run that decided something is in the file the last column names.
      - DRC
      - size (standard cells, or their area)
      - record
+   * - top sign-off 4
+     - e1597bf
+     - spg_engine
+     - sign-off, whole run (SIGNOFF OPEN, the IR drop open under its tool: row)
+     - +19.1
+     - 0
+     - +7.3
+     - not reported
+     - 0
+     - 72,774 synthesized cells
+     - the run record Sign-off 4
+   * - tile sign-off 5
+     - e1597bf
+     - spg_tile
+     - sign-off, whole run (SIGNOFF PASS)
+     - +47.7
+     - 0
+     - +8.9
+     - not reported
+     - 0
+     - 60,805 synthesized cells
+     - the run record Sign-off 4
    * - top stepping-B 1
      - 318411f and the change script of this record
      - spg_engine
