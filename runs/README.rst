@@ -20,6 +20,28 @@ record of each run that decided something is in the file the last column names.
      - DRC
      - size (standard cells, or their area)
      - record
+   * - top stepping-B sign-off 5
+     - a364a69
+     - spg_engine_b
+     - sign-off, every check but DRC and mutants (fails the slew limit on the flag's spine)
+     - +19.8 (sign-off)
+     - 0
+     - +7.3 (sign-off)
+     - not reported
+     - 0
+     - 34 spare cells used
+     - the run record Sign-off 5
+   * - tile stepping-B sign-off 5
+     - a364a69
+     - spg_tile_b
+     - sign-off, whole run (SIGNOFF PASS)
+     - +47.7
+     - 0
+     - +8.9
+     - not reported
+     - 0
+     - 26 spare cells used
+     - the run record Sign-off 5
    * - top sign-off 4
      - e1597bf
      - spg_engine

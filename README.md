@@ -19,7 +19,8 @@ e1597bf in one build folder, with the same layout as 318411f, and run whole with
 Sign-off 4): the tile gives SIGNOFF PASS, and the top SIGNOFF OPEN, with every check passed but the static
 IR drop at the tiles, which sign-off computes with each tile's power at one terminal (a `tool:` row).
 Stepping B, the metal-only respin with both late changes, was built on those databases at commit a364a69
-and run whole (run record Sign-off 5). What is open stands in `signoff/pending` and under Open items. RTL
+(run record Sign-off 5): the tile's whole run gives SIGNOFF PASS, and the top misses the slew limit on its
+flag spine in a run of every check but DRC and mutants. What is open stands in `signoff/pending` and under Open items. RTL
 freeze is declared at commit 3553715: since then an RTL change needs a reason from a report, a review or a
 failing test. The one change since is the stepping-B hooks of f284c3f (kept grant and missing-column
 buffers), which the design review's stepping-B item asks of stepping A. Stepping B changes the RTL only by
@@ -44,7 +45,7 @@ the patches in `eco/`. The figures below come from the commits and runs that the
 | B-request latency | at most 7 cycles | 6 cycles uncontended | 318411f, latency check |
 | DRC and LVS | no class of error beyond a stock block's | both levels pass (sign-off) | e1597bf, run record Sign-off 4 |
 | sign-off verdict | SIGNOFF PASS at every level | stepping A: tile SIGNOFF PASS, top SIGNOFF OPEN (the IR drop alone, under its `tool:` row) | e1597bf, run record Sign-off 4 |
-| sign-off verdict, stepping B | SIGNOFF PASS at every level | STEPPING_B_VERDICT | a364a69, run record Sign-off 5 |
+| sign-off verdict, stepping B | SIGNOFF PASS at every level | tile SIGNOFF PASS; top not signed off: a run of every check but DRC and mutants fails the slew limit on 18 pins of the flag's spine (0.447 ns against 0.32 ns at SS) | a364a69, run record Sign-off 5 |
 
 The static IR drop at the top is judged twice. Sign-off's check draws each tile's whole power at one
 terminal at the tile's centre, so its figure at the tiles is a fault of the check and stands in
@@ -131,7 +132,13 @@ flow and is never committed.
   sign-off makes.
 - The flow's output-port slacks are 8 to 44 ps below sign-off's, for setup and hold, because its sessions
   hold two corners (run record Closure 1). Input-port slacks agree within 3.4 ps.
-STEPPING_B_OPEN
+- Stepping B: the tile with both changes gives SIGNOFF PASS in its whole run, is proved equal to the RTL
+  with every stepping-B patch and keeps 89.5 ps on the issue check (run record Sign-off 5). The top's change
+  is proved equal to the patched top, moves no clock wire and changes nothing through M1, but its flag and
+  clear spine nets are driven over 100 to 250 um by spare flops alone, so 18 pins miss the slew limit at SS
+  (0.447 ns against 0.32 ns) in a sign-off run of every check but DRC and mutants. The fix is spare
+  inverter pairs as repeaters along those nets, not yet written, and the top's stepping-B whole run is not
+  made.
 - Release 1.0 is not made. A release run compares its figures with `runs/signoff.csv`, and sign-off refuses
   `--record` with `--release`, so each level needs its recorded whole run committed first. No
   `signoff run --release` and no whole `make signoff` from a clean checkout has been run yet.
