@@ -23,10 +23,10 @@ record of each run that decided something is in the file the last column names.
    * - top stepping-B sign-off 5
      - a364a69
      - spg_engine_b
-     - sign-off, every check but DRC and mutants (fails the slew limit on the flag's spine)
-     - +19.8 (sign-off)
+     - sign-off, every check but DRC and mutants, stopped in routing (fails the slew limit on the flag's spine)
+     - passes (sign-off)
      - 0
-     - +7.3 (sign-off)
+     - passes (sign-off)
      - not reported
      - 0
      - 34 spare cells used

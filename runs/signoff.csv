@@ -34,3 +34,20 @@ spg_tile,setup_slack_ns,0.047744
 spg_tile,synth_cells,60805
 spg_tile,timed_endpoints,58292
 spg_tile,wire_length_um,628041
+spg_tile_b,bench_engine_products_per_kcycle,7799
+spg_tile_b,bench_even_rows_products_per_kcycle,7223
+spg_tile_b,bench_lane_products_per_kcycle,974
+spg_tile_b,bench_window_end_ns,14473
+spg_tile_b,bench_window_start_ns,10911
+spg_tile_b,cell_area_um2,11484.4
+spg_tile_b,core_area_um2,23471.4
+spg_tile_b,die_area_um2,24172.3
+spg_tile_b,excepted_endpoints,0
+spg_tile_b,exceptions,4
+spg_tile_b,hold_slack_ns,0.008914
+spg_tile_b,period_ns,0.9
+spg_tile_b,power_mw,101.006
+spg_tile_b,setup_slack_ns,0.047744
+spg_tile_b,synth_cells,61142
+spg_tile_b,timed_endpoints,58300
+spg_tile_b,wire_length_um,628384
