@@ -213,6 +213,8 @@ set kind {
 }
 
 set used {}
+# every input pin that the change connects, with the signal it takes
+set connections {}
 
 # one spare cell nearest the point, its inputs on the named signals and its output a new signal
 # The nearest flop for tile 3's flag_spine_n sits where the net from flag_spine crosses the leaves below a
@@ -238,6 +240,7 @@ proc spare {type point inputs output} {
   }
   foreach pin $pins input $inputs {
     reconnect [$inst findITerm $pin] [dict get $::signal $input]
+    lappend ::connections [list [$inst findITerm $pin] $input]
   }
   set net [[$inst findITerm $output_pin] getNet]
   if {$net eq "NULL"} {
@@ -297,6 +300,7 @@ for {set t 0} {$t < 4} {incr t} {
   lappend registers [$flop getName] "clear_spine_n\[$t\]"
   # the tile's spare_in[0] leaves its tie cell
   reconnect [[lindex $tiles $t] findITerm "spare_in\[0\]"] [dict get $signal clear$t]
+  lappend connections [list [[lindex $tiles $t] findITerm "spare_in\[0\]"] clear$t]
 
   # flag across the spine, the first register beside the tile's pin
   set flop [spare FLOP $flag_pin($t) [list spare_out$t] flag_spine_n$t]
@@ -310,6 +314,55 @@ for {set t 0} {$t < 4} {incr t} {
   dict set signal read_data$t [$data getNet]
   set gate [spare AO22 $read_point [list read60 tile_flag$t read_data$t read_data$t] read_next$t]
   reconnect $data [[$gate findITerm Y] getNet]
+}
+
+# The spine's nets run 100 to 215 um between groups, and a spare flop's output alone drives them past the
+# slew limit at SS (0.45 ns against 0.32 ns). Each connection longer than this takes a pair of spare
+# inverters as repeaters: the first nearest its driver, so that the flop drives only a short stub, and
+# the second nearest the middle, so that each inverter drives about half of the way.
+set repeat_over 80
+set repeater INVx4_ASAP7_75t_L
+
+# The inverters of the group spare_7_20 sit beside a flop's clock pin on the leaf net
+# clknet_leaf_12__024045_ at (561.8, 195.1), and the router moved that pin's access via to reach them, so
+# the repeaters leave that group out.
+dict set spares $repeater [lmap inst [dict get $spares $repeater] {
+  if {[string match spare_7_20_* [$inst getName]]} continue
+  set inst
+}]
+
+proc iterm_point {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::unit}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::unit}]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "the net [$net getName] has no driver"
+}
+
+foreach entry $connections {
+  lassign $entry load input
+  set net [$load getNet]
+  lassign [iterm_point [driver_of $net]] x0 y0
+  lassign [iterm_point $load] x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  if {$length <= $repeat_over} continue
+  set source $net
+  foreach step {1 2} fraction {0.0 0.5} {
+    set point [list [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}]]
+    set inst [take_spare $repeater $point]
+    reconnect [$inst findITerm A] $source
+    set source [[$inst findITerm Y] getNet]
+    lassign [location $inst] x y
+    puts [format "%-18s %-22s %-24s %6.1f %6.1f  %.1f um" $input $repeater [$inst getName] $x $y $length]
+    lappend used [list ${input}_r$step $repeater [$inst getName] $x $y]
+  }
+  reconnect $load $source
 }
 
 # the spare flops that hold registers of the changed RTL, for the equivalence check

@@ -6,7 +6,7 @@ ECO_A_TREE := $(BUILD_ROOT)/eco/stepping_a
 ECO_B_BUILD := $(BUILD_ROOT)/spg_tile_b
 ECO_B_SOURCE ?= $(BUILD_ROOT)/spg_tile/route.odb
 
-.PHONY: spg_tile_b-rtl spg_tile_b-bench spg_engine_b-bench spg_engine_b-bad-inputs spg_tile_b \
+.PHONY: spares-left spg_tile_b-rtl spg_tile_b-bench spg_engine_b-bench spg_engine_b-bad-inputs spg_tile_b \
         spg_tile_b-equivalence spg_tile_b-arbitration spg_tile_b-timing spg_tile_b-timing-before signoff-inputs \
         base-layers-check base-layers-test clock-wires-check clock-wires-test m1-cut-changes
 
@@ -147,7 +147,7 @@ spg_engine_b-timing: $(ECO_TOP_BUILD)/final.odb eco/spg_engine_b_timing.tcl
 	@mkdir -p $(ECO_TOP_BUILD)/reports
 	for mode in func shift; do \
 	  NETLIST=$(ECO_TOP_BUILD)/final.v SPEF=$(ECO_TOP_BUILD)/final.spef SDC_MODE=constraints/spg_engine_$$mode.sdc \
-	    REGISTERS=$(ECO_TOP_BUILD)/registers.txt REPORT=$(ECO_TOP_BUILD)/reports/flag_paths_$$mode.rpt CORNERS="SS FF" \
+	    REGISTERS=$(ECO_TOP_BUILD)/registers.txt CHANGED_NETS=$(ECO_TOP_BUILD)/reports/eco_b.nets REPORT=$(ECO_TOP_BUILD)/reports/flag_paths_$$mode.rpt CORNERS="SS FF" \
 	    $(ECO_TOP_VIEWS) $(call run_pnr,eco/spg_engine_b_timing.tcl,$(ECO_TOP_BUILD)/logs/flag_paths_$$mode.log) || exit 1; \
 	done
 endif
@@ -185,6 +185,17 @@ base-layers-check: $(BUILD_ROOT)/$(LEVEL)_b/final.gds $(BUILD)/final.gds scripts
 # the nets whose V1 cuts stepping B changes, which signoff/<level>_b.toml names under [frozen] except
 m1-cut-changes: $(BUILD_ROOT)/$(LEVEL)_b/final.gds $(BUILD)/final.gds scripts/m1_cut_changes.py
 	scripts/m1_cut_changes.py $(BUILD)/final.def $(BUILD_ROOT)/$(LEVEL)_b/final.def
+
+# the level's spares by kind in stepping A and stepping B: used, left, and the farthest point from an unused one
+spares-left: $(BUILD_ROOT)/$(LEVEL)_b/final.gds $(BUILD)/final.gds scripts/spares_left.tcl
+	@mkdir -p $(BUILD)/reports $(BUILD_ROOT)/$(LEVEL)_b/reports
+	IN_DEF=$(BUILD)/final.def $(call run_view,scripts/spares_left.tcl,$(BUILD)/reports/spares_left.rpt) || \
+	  { cat $(BUILD)/reports/spares_left.rpt; exit 1; }
+	IN_DEF=$(BUILD_ROOT)/$(LEVEL)_b/final.def \
+	  $(call run_view,scripts/spares_left.tcl,$(BUILD_ROOT)/$(LEVEL)_b/reports/spares_left.rpt) || \
+	  { cat $(BUILD_ROOT)/$(LEVEL)_b/reports/spares_left.rpt; exit 1; }
+	@echo "== stepping A"; grep -v '^used ' $(BUILD)/reports/spares_left.rpt
+	@echo "== stepping B"; grep -v '^used ' $(BUILD_ROOT)/$(LEVEL)_b/reports/spares_left.rpt
 
 # every clock net of the level's stepping B, wire for wire, against its stepping A
 clock-wires-check: $(BUILD_ROOT)/$(LEVEL)_b/final.gds $(BUILD)/final.gds scripts/check_clock_wires.py

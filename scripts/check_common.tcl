@@ -53,3 +53,34 @@ proc master_area {master} {
 proc is_logic_cell {master} {
   expr {![$master isBlock] && ![$master isFiller] && [$master getType] ni {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}}
 }
+
+# distance from a point to a box {x0 y0 x1 y1}, 0 inside it
+proc box_distance {x y box} {
+  lassign $box x0 y0 x1 y1
+  set dx [expr {max($x0 - $x, 0.0, $x - $x1)}]
+  set dy [expr {max($y0 - $y, 0.0, $y - $y1)}]
+  expr {hypot($dx, $dy)}
+}
+
+# the boxes of the macros and blocks of a layout, in microns
+proc block_boxes {block} {
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+    }
+  }
+  return $boxes
+}
+
+# whether a point lies in any box of a list
+proc inside_any {x y boxes} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}

@@ -40,24 +40,11 @@ result spare_area [expr {$share >= $area_limit}] \
 
 # reach: distance from every grid point of the core to the box of the nearest group, leaving out points
 # inside macros, blocks and hard placement blockages, where no cell can be placed
-set holes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend holes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
-  }
-}
+set holes [block_boxes $block]
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} continue
   set box [$blockage getBBox]
   lappend holes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
-}
-
-proc box_distance {x y box} {
-  lassign $box x0 y0 x1 y1
-  set dx [expr {max($x0 - $x, 0.0, $x - $x1)}]
-  set dy [expr {max($y0 - $y, 0.0, $y - $y1)}]
-  expr {hypot($dx, $dy)}
 }
 
 # groups sorted into bins of the reach limit, so that a point looks at its own bin and the eight around it
@@ -84,15 +71,7 @@ set farthest 0.0
 set farthest_point {}
 for {set x $core_x0} {$x <= $core_x1} {set x [expr {$x + $step}]} {
   for {set y $core_y0} {$y <= $core_y1} {set y [expr {$y + $step}]} {
-    set inside 0
-    foreach hole $holes {
-      lassign $hole x0 y0 x1 y1
-      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-        set inside 1
-        break
-      }
-    }
-    if {$inside} {
+    if {[inside_any $x $y $holes]} {
       incr skipped
       continue
     }

@@ -89,6 +89,7 @@ sign-off of each level on its placed layout. It ends with a line `N passed, N fa
 | `make LEVEL=spg_engine spg_engine_b` | the top's stepping-B change on stepping A's routed top, with `spg_engine_b-equivalence` against the patched RTL and `spg_engine_b-timing` for the flag and clear paths |
 | `make LEVEL=spg_tile clock-wires-check` (or `spg_engine`) | every clock net of the level's stepping B against stepping A, segment by segment; `make clock-wires-test` must see it fail on a DEF with one clock segment moved |
 | `make LEVEL=spg_tile m1-cut-changes` (or `spg_engine`) | the nets whose V1 cuts stepping B changes, which the stepping-B configuration names under `[frozen]` |
+| `make LEVEL=spg_tile spares-left` (or `spg_engine`) | the level's spare cells by kind in stepping A and B: how many the change uses, how many are left, and the farthest point of the core from an unused one |
 | `make LEVEL=spg_tile base-layers-check` (or `spg_engine`) | the level's stepping-B GDS against stepping A's on every layer through M1 and in every cell placement; `make base-layers-test` must see it fail on a copy of the stepping-B tile with one cell moved |
 
 The project needs the tools that `tools/README.rst` lists, the ASAP7 platform of OpenROAD-flow-scripts
