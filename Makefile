@@ -207,16 +207,17 @@ route-check: $(BUILD)/route.odb
 
 # Hand-off views of every level: GDS, DEF, LEF, Liberty and SPEF a corner, netlist, and an SDC of each mode
 # that stands alone. ASAP7 has one set of extraction rules, so the three SPEF files of a level are the same
-# extraction. Stepping B of a level is handed off beside stepping A once its ECO's database exists.
+# extraction. Stepping B of each level that has a change script in eco/ is made on stepping A's routed
+# database and handed off beside it.
 HANDOFF := $(BUILD_ROOT)/handoff
 HANDOFF_LEVEL := $(HANDOFF)/$(LEVEL)$(STEPPING_SUFFIX)
 handoff:
 	for level in $(LEVELS); do $(level_make) LEVEL=$$level STEPPING=a handoff-level || exit 1; done
 	for level in $(LEVELS); do \
-	  if [ -f $(BUILD_ROOT)/$${level}_b/route.odb ]; then \
+	  if [ -f eco/$${level}_b.tcl ]; then \
 	    $(level_make) LEVEL=$$level STEPPING=b handoff-level || exit 1; \
 	  else \
-	    echo "$$level: no stepping-B database $(BUILD_ROOT)/$${level}_b/route.odb, stepping B not handed off"; \
+	    echo "$$level: no change script eco/$${level}_b.tcl, stepping B not handed off"; \
 	  fi; \
 	done
 

@@ -1,7 +1,11 @@
-# Every level and stepping through the flow to its hand-off, and each one's whole sign-off run, the tile
-# before the top, then the project's own checks. A step that fails is listed and the next one still runs,
-# so that one run shows every miss. Stepping B is built and judged once its configuration exists.
-SIGNOFF_JOBS ?= $(THREADS)
+# Every level and stepping through the flow to its hand-off, and each one's whole sign-off run, each tile
+# beside and ahead of the top that takes it, then the project's own checks. A step that fails is listed
+# and the next one still runs, so that one run shows every miss. Stepping B is built and judged once its
+# configuration exists.
+# threads of a top run and of a tile run beside it
+SIGNOFF_JOBS ?= 8
+SIGNOFF_TILE_JOBS ?= 6
+SIGNOFF_STAGGER ?= 60
 # A release run applies the release bars and compares its figures with runs/signoff.csv, so it follows a
 # recorded run of the same build and commit.
 SIGNOFF_MODE := $(if $(RELEASE),--release,--record)
@@ -13,8 +17,8 @@ SIGNOFF_FAILED := $(SIGNOFF_LOG)/failed
 # a step of the project's own: $(1) name, $(2) command
 signoff_step = mkdir -p $(SIGNOFF_LOG); $(2) || { echo "$(1): failed"; echo $(1) >> $(SIGNOFF_FAILED); }
 
-# a whole sign-off run and its verdict: $(1) configuration, $(2) its variables
-signoff_run = mkdir -p $(SIGNOFF_LOG); signoff run signoff/$(1).toml -D build=$(BUILD_ROOT) $(2) -j $(SIGNOFF_JOBS) $(SIGNOFF_MODE) \
+# a whole sign-off run and its verdict: $(1) configuration, $(2) its variables, $(3) its threads if not SIGNOFF_JOBS
+signoff_run = mkdir -p $(SIGNOFF_LOG); signoff run signoff/$(1).toml -D build=$(BUILD_ROOT) $(2) -j $(or $(3),$(SIGNOFF_JOBS)) $(SIGNOFF_MODE) \
   > $(SIGNOFF_LOG)/signoff_$(1).log 2>&1; \
   verdict="$$(grep '^SIGNOFF ' $(SIGNOFF_LOG)/signoff_$(1).log | tail -n 1)"; \
   echo "$(1): $${verdict:-no verdict, see $(SIGNOFF_LOG)/signoff_$(1).log}"; \
@@ -25,18 +29,21 @@ signoff_stepping_b = $(if $(wildcard signoff/$(1)_b.toml), \
   $(call signoff_step,$(1)_b,$(level_make) LEVEL=$(1) STEPPING=b handoff-level signoff-inputs), \
   echo "$(1)_b: no signoff/$(1)_b.toml, stepping B not built or judged")
 
+# Every level and stepping is built first. The runs then go in two pairs, each a tile beside the top that
+# takes it: the tile's run starts first and ends well before the top's, whose levels check reads the tile's
+# verdict at its end, and only one top run (the one that needs most memory) goes at a time.
 # Only the build steps are marked to run under make -n, so that a dry run prints the flow's commands and
 # starts no sign-off run.
 signoff:
 	rm -rf $(SIGNOFF_LOG)
 	+$(call signoff_step,spg_tile,$(level_make) LEVEL=spg_tile STEPPING=a handoff-level)
 	+$(call signoff_step,spg_engine,$(level_make) LEVEL=spg_engine STEPPING=a handoff-level)
-	$(call signoff_run,spg_tile)
-	$(call signoff_run,spg_engine,-D tile=$(BUILD_ROOT)/spg_tile)
 	+$(call signoff_stepping_b,spg_tile)
 	+$(call signoff_stepping_b,spg_engine)
-	$(if $(wildcard signoff/spg_tile_b.toml),$(call signoff_run,spg_tile_b))
-	$(if $(wildcard signoff/spg_engine_b.toml),$(call signoff_run,spg_engine_b,-D tile=$(BUILD_ROOT)/spg_tile_b))
+	( $(call signoff_run,spg_tile,,$(SIGNOFF_TILE_JOBS)) ) & \
+	  ( sleep $(SIGNOFF_STAGGER); $(call signoff_run,spg_engine,-D tile=$(BUILD_ROOT)/spg_tile) ) & wait
+	$(if $(wildcard signoff/spg_engine_b.toml),( $(call signoff_run,spg_tile_b,,$(SIGNOFF_TILE_JOBS)) ) & \
+	  ( sleep $(SIGNOFF_STAGGER); $(call signoff_run,spg_engine_b,-D tile=$(BUILD_ROOT)/spg_tile_b) ) & wait)
 	$(call signoff_step,target_checks,$(MAKE) target-checks)
 	$(call signoff_step,flat_timing,$(MAKE) flat-timing)
 	+$(call signoff_step,handoff_spg_tile,$(level_make) LEVEL=spg_tile handoff-check)
