@@ -1,11 +1,9 @@
-# Every level and stepping through the flow to its hand-off, and each one's whole sign-off run, each tile
-# beside and ahead of the top that takes it, then the project's own checks. A step that fails is listed
-# and the next one still runs, so that one run shows every miss. Stepping B is built and judged once its
-# configuration exists.
-# threads of a top run and of a tile run beside it
+# Every level and stepping through the flow to its hand-off, and each one's whole sign-off run, the tiles
+# before the tops, then the project's own checks. A step that fails is listed and the next one still
+# runs, so that one run shows every miss. Stepping B is built and judged once its configuration exists.
+# threads of a top run, and of each of the two tile runs side by side
 SIGNOFF_JOBS ?= 8
 SIGNOFF_TILE_JOBS ?= 6
-SIGNOFF_STAGGER ?= 60
 # A release run applies the release bars and compares its figures with runs/signoff.csv, so it follows a
 # recorded run of the same build and commit.
 SIGNOFF_MODE := $(if $(RELEASE),--release,--record)
@@ -29,9 +27,9 @@ signoff_stepping_b = $(if $(wildcard signoff/$(1)_b.toml), \
   $(call signoff_step,$(1)_b,$(level_make) LEVEL=$(1) STEPPING=b handoff-level signoff-inputs), \
   echo "$(1)_b: no signoff/$(1)_b.toml, stepping B not built or judged")
 
-# Every level and stepping is built first. The runs then go in two pairs, each a tile beside the top that
-# takes it: the tile's run starts first and ends well before the top's, whose levels check reads the tile's
-# verdict at its end, and only one top run (the one that needs most memory) goes at a time.
+# Every level and stepping is built first. The tiles' runs then go side by side, and the tops' one after
+# the other: a top's levels check takes the tile's verdict from the runs that have ended when the top's run
+# starts (a top run that started beside its tile's failed it), and a top run needs most of the memory.
 # Only the build steps are marked to run under make -n, so that a dry run prints the flow's commands and
 # starts no sign-off run.
 signoff:
@@ -41,9 +39,9 @@ signoff:
 	+$(call signoff_stepping_b,spg_tile)
 	+$(call signoff_stepping_b,spg_engine)
 	( $(call signoff_run,spg_tile,,$(SIGNOFF_TILE_JOBS)) ) & \
-	  ( sleep $(SIGNOFF_STAGGER); $(call signoff_run,spg_engine,-D tile=$(BUILD_ROOT)/spg_tile) ) & wait
-	$(if $(wildcard signoff/spg_engine_b.toml),( $(call signoff_run,spg_tile_b,,$(SIGNOFF_TILE_JOBS)) ) & \
-	  ( sleep $(SIGNOFF_STAGGER); $(call signoff_run,spg_engine_b,-D tile=$(BUILD_ROOT)/spg_tile_b) ) & wait)
+	  $(if $(wildcard signoff/spg_tile_b.toml),( $(call signoff_run,spg_tile_b,,$(SIGNOFF_TILE_JOBS)) ) &) wait
+	$(call signoff_run,spg_engine,-D tile=$(BUILD_ROOT)/spg_tile)
+	$(if $(wildcard signoff/spg_engine_b.toml),$(call signoff_run,spg_engine_b,-D tile=$(BUILD_ROOT)/spg_tile_b))
 	$(call signoff_step,target_checks,$(MAKE) target-checks)
 	$(call signoff_step,flat_timing,$(MAKE) flat-timing)
 	+$(call signoff_step,handoff_spg_tile,$(level_make) LEVEL=spg_tile handoff-check)

@@ -79,7 +79,7 @@ sign-off of each level on its placed layout. It ends with a line `N passed, N fa
 | `make LEVEL=spg_tile abstract` | the tile's LEF and Liberty views for the top |
 | `make handoff` | the hand-off views of every level and stepping in `build/handoff/` (see the integration notes) |
 | `make LEVEL=spg_engine handoff-check` | the handed-off SDC timed on the handed-off netlist and SPEF, against the final stage |
-| `make THREADS=8 signoff` | every level and stepping from a clean checkout through the flow, then each one's whole sign-off run with `--record` (each tile's run beside and ahead of its top's, one top at a time) and the project's own checks, printing each verdict; `RELEASE=1` makes the runs `--release` runs, which compare their figures with the recorded ones |
+| `make THREADS=8 signoff` | every level and stepping from a clean checkout through the flow, then each one's whole sign-off run with `--record` (the two tiles side by side, then the tops one after the other) and the project's own checks, printing each verdict; `RELEASE=1` makes the runs `--release` runs, which compare their figures with the recorded ones |
 | `make cases` | the test cases in `tests/cases/`, from `model/gen_cases.py` |
 | `make spg_engine_b-bench` | stepping B's RTL patches of `eco/` on a copy of the tree, with every bench run and the directed runs of both changes |
 | `make LEVEL=spg_tile STEPPING=b signoff-inputs` | the synthesis of the patched RTL and the design description that `signoff/spg_tile_b.toml` reads beside the hand-off views (likewise `spg_engine`) |
