@@ -356,22 +356,32 @@ stay valid. It uses these spare cells and pins.
        ``NOR2x2``, 4 ``AOI22x1`` and 4 ``AO22x2`` of those two groups, all LVT, with stepping A's decode of
        the access index. ``spare_in[0]`` leaves its tie cell, which stays in place. Tile 3's
        ``flag_spine_n`` takes ``spare_8_16_cell18``, the second flop of its group, since with the nearest
-       one the router moved three clock nets
-     - the run records Top stepping B 1 and Sign-off 5 (equivalence proved, every clock net unchanged)
+       one the router moved three clock nets. 30 ``INVx4``, LVT, as 15 repeater pairs on the spine's
+       connections over 80 um, the first inverter of a pair beside the driving flop and the second near the
+       middle; the group ``spare_7_20`` gives none, since with its inverters the router moved a clock pin's
+       access via. 64 of the top's 2,546 spares are used, 2,482 are left, and every kind keeps an unused
+       spare within 34.3 um of every point of the top's core outside the tiles and macros
+     - the run records Top stepping B 1, Sign-off 5 and Sign-off 6 (equivalence proved, every clock net
+       unchanged)
    * - none
      - each tile
      - ``spare_in[1]`` and ``spare_out[1]`` stay spare, tied low
      - 
 
+After stepping B each tile has used 26 of its 2,248 spare cells and keeps 2,222, with an unused spare of
+every LVT kind within 39.3 um of every point of its core outside its SRAMs; the SLVT spares of the
+issue-check group keep at least one of each kind. The top has used 64 of 2,546 and keeps 2,482 (``make
+spares-left``, the run record Sign-off 6, which lists them by kind).
+
 Known limitations
 -----------------
 
-- The engine is not signed off. In stepping A the tile's whole sign-off run passes, and the top's passes
+- The engine is not signed off. In both steppings the tile's whole sign-off run passes, and the top's passes
   every check but the static IR drop, which sign-off computes with each tile's power drawn at one terminal
-  at its centre (4.9% against 2.0%). The project's own check spreads each tile's current over its supply
-  pins and gives 1.07% on VDD and 0.95% on VSS at the top, 1.75% with the tile's own drop (the run records
-  Sign-off 4 and Top IR drop 1). Integration should take the own figures for the drop at the engine's pins.
-- Stepping B's whole sign-off runs are given in the run record Sign-off 5.
+  at its centre (4.88% on VDD and 4.96% on VSS against 2.0%, run record Sign-off 6). The project's own check
+  spreads each tile's current over its supply pins and gives 1.07% on VDD and 0.95% on VSS at the top,
+  1.75% with the tile's own drop (run record Top IR drop 1). Integration should take the own figures for the
+  drop at the engine's pins.
 - No release run (``signoff run --release``) has been made at either level or stepping.
 - A core reset pulse must hold ``rst_n`` low across a rising edge of ``clk`` (see Resets). A shorter pulse
   lets the read master present an abandoned address for one cycle.

@@ -20,6 +20,50 @@ record of each run that decided something is in the file the last column names.
      - DRC
      - size (standard cells, or their area)
      - record
+   * - top stepping-B sign-off 6
+     - 4f2fc41
+     - spg_engine_b
+     - sign-off, whole run (SIGNOFF OPEN, the IR drop open under its tool: row)
+     - +19.1
+     - 0
+     - +7.3
+     - not reported
+     - 0
+     - 72,683 synthesized cells, 64 spare cells used
+     - the run record Sign-off 6
+   * - top sign-off 6
+     - 4f2fc41
+     - spg_engine
+     - sign-off, whole run (SIGNOFF OPEN, the IR drop open under its tool: row); a first run, started beside the tile's, failed levels
+     - +19.1
+     - 0
+     - +7.3
+     - not reported
+     - 0
+     - 72,774 synthesized cells
+     - the run record Sign-off 6
+   * - tile stepping-B sign-off 6
+     - 4f2fc41
+     - spg_tile_b
+     - sign-off, whole run (SIGNOFF PASS); a first run read an old design description
+     - +47.7
+     - 0
+     - +8.9
+     - not reported
+     - 0
+     - 61,142 synthesized cells, 26 spare cells used
+     - the run record Sign-off 6
+   * - tile sign-off 6
+     - 4f2fc41
+     - spg_tile
+     - sign-off, whole run (SIGNOFF PASS)
+     - +47.7
+     - 0
+     - +8.9
+     - not reported
+     - 0
+     - 60,805 synthesized cells
+     - the run record Sign-off 6
    * - top stepping-B sign-off 5
      - a364a69
      - spg_engine_b

@@ -14,38 +14,39 @@ four, so it retires 8 products a cycle on a stream without bank conflicts.
 
 ## Status
 
-The engine is **not signed off**, and release 1.0 is not made. Stepping A of both levels was built at commit
-e1597bf in one build folder, with the same layout as 318411f, and run whole with sign-off 1.6d (run record
-Sign-off 4): the tile gives SIGNOFF PASS, and the top SIGNOFF OPEN, with every check passed but the static
-IR drop at the tiles, which sign-off computes with each tile's power at one terminal (a `tool:` row).
-Stepping B, the metal-only respin with both late changes, was built on those databases at commit a364a69
-(run record Sign-off 5): the tile's whole run gives SIGNOFF PASS, and the top misses the slew limit on its
-flag spine in a run of every check but DRC and mutants. What is open stands in `signoff/pending` and under Open items. RTL
-freeze is declared at commit 3553715: since then an RTL change needs a reason from a report, a review or a
-failing test. The one change since is the stepping-B hooks of f284c3f (kept grant and missing-column
-buffers), which the design review's stepping-B item asks of stepping A. Stepping B changes the RTL only by
-the patches in `eco/`. The figures below come from the commits and runs that the table names.
+The engine is **not signed off**, and release 1.0 is not made. Both steppings of both levels were run
+whole with sign-off 1.6d at commit 4f2fc41, in one build folder (run record Sign-off 6): both tiles give
+SIGNOFF PASS, and both tops SIGNOFF OPEN, with every check passed but the static IR drop at the tiles,
+which sign-off computes with each tile's whole power at one terminal (a `tool:` row for each stepping).
+Stepping B, the metal-only respin with both late changes, is made by the scripts in `eco/` on stepping A's
+routed databases; at both levels it is proved equal to the RTL with the stepping-B patches, moves no cell
+and no clock wire, and changes nothing through M1. What is open stands in `signoff/pending` and under Open
+items. RTL freeze is declared at commit 3553715: since then an RTL change needs a reason from a report, a
+review or a failing test. The one change since is the stepping-B hooks of f284c3f (kept grant and
+missing-column buffers), which the design review's stepping-B item asks of stepping A. Stepping B changes
+the RTL only by the patches in `eco/`. The figures below come from the commits and runs that the table
+names.
 
 | target | specification | measured | commit and run |
 |---|---|---|---|
-| core clock, setup at SS (0.63 V, 100 C) | 900 ps, 27 ps uncertainty, 5% OCV | tile +47.7 ps, top +19.1 ps (sign-off, both modes) | e1597bf, run record Sign-off 4 |
+| core clock, setup at SS (0.63 V, 100 C) | 900 ps, 27 ps uncertainty, 5% OCV | tile +47.7 ps, top +19.1 ps in both steppings (sign-off, both modes) | 4f2fc41, run record Sign-off 6 |
 | hold at FF | 8 ps uncertainty | tile +8.9 ps, top +7.3 ps (sign-off) | as above |
 | flat timing of the engine | setup at SS and hold at FF, both modes | func +28.5 / +9.3 ps, shift +674.0 / +9.3 ps | 318411f, run record Closure 1 |
-| clock-pin slew at TT | at most 60 ps | tile 24.6 ps, top 30.1 ps (sign-off); project aim 55 ps | e1597bf and 318411f, run records Sign-off 4 and Closure 1 |
-| throughput | at least 950 products a lane per 1,000 cycles | 974 (`+test=workload`) | e1597bf, sign-off bench |
+| clock-pin slew at TT | at most 60 ps | tile 24.6 ps, top 30.1 ps in both steppings (sign-off); project aim 55 ps | 4f2fc41 and 318411f, run records Sign-off 6 and Closure 1 |
+| throughput | at least 950 products a lane per 1,000 cycles | 974 (`+test=workload`) | 4f2fc41, sign-off bench |
 | size | under 213,000 placed cells at `LANES` = 2 (320,000 planned at 4 lanes, less the third that 2 lanes were to save), 52 SRAMs | 372,871 placed cells at `LANES` = 2, 52 SRAMs | run record Sizing: LANES |
 | tile outline and utilization | at most 24,200 um2, 62% | 24,172 um2; 64.9% of the core at final | 318411f, final report |
 | top outline, channels | at most 222,400 um2, about 2.2:1, at most 12 um | 699.0 x 317.8 um (2.199:1), 10.69 um | 318411f, target checks |
 | SLVT share | at most 32% of cells | tile 0.6%, top 2.4% | 318411f, target checks |
 | routing layers | tile M1 to M6, top to M7 | signals on M2 to M6 and M2 to M7 | layout check in CI |
-| static IR drop | tile 1.0%, top 2.0% | tile 0.68% (sign-off); top 4.96% at the tiles' single terminals (sign-off), 1.07% VDD and 0.95% VSS with the tiles' current spread over their pins (own check) | e1597bf and 9278f26, run records Sign-off 4 and Top IR drop 1 |
-| spare cells | 3% of tile cell area, 2% at the top, one group within 40 um | tile 3.24%, 31.4 um; top 2.34%, 32.7 um | 318411f, target checks |
+| static IR drop | tile 1.0%, top 2.0% | tile 0.68% (sign-off); top 4.88% VDD and 4.96% VSS at the tiles' single terminals (sign-off, both steppings), 1.07% VDD and 0.95% VSS with the tiles' current spread over their pins (own check) | 4f2fc41 and 9278f26, run records Sign-off 6 and Top IR drop 1 |
+| spare cells | 3% of tile cell area, 2% at the top, one group within 40 um | tile 3.24%, 31.4 um; top 2.34%, 32.7 um; after stepping B the tile keeps 2,222 of 2,248 and the top 2,482 of 2,546, an unused cell of every kind within 39.3 um | 318411f, target checks; 4f2fc41, run record Sign-off 6 |
 | spare tile pins | four, with a spare flop beside each | four, flops 1.8 to 1.9 um away | 318411f, target checks |
 | issue-check margin for stepping B | at least 60 ps at SS in stepping A | +108.5 ps; +89.5 ps after both stepping-B changes | 318411f and a364a69, run records Stepping B 3 and Sign-off 5 |
 | B-request latency | at most 7 cycles | 6 cycles uncontended | 318411f, latency check |
-| DRC and LVS | no class of error beyond a stock block's | both levels pass (sign-off) | e1597bf, run record Sign-off 4 |
-| sign-off verdict | SIGNOFF PASS at every level | stepping A: tile SIGNOFF PASS, top SIGNOFF OPEN (the IR drop alone, under its `tool:` row) | e1597bf, run record Sign-off 4 |
-| sign-off verdict, stepping B | SIGNOFF PASS at every level | tile SIGNOFF PASS; top not signed off: a run of every check but DRC and mutants fails the slew limit on 18 pins of the flag's spine (0.447 ns against 0.32 ns at SS) | a364a69, run record Sign-off 5 |
+| DRC and LVS | no class of error beyond a stock block's | both levels and steppings pass (sign-off) | 4f2fc41, run record Sign-off 6 |
+| sign-off verdict | SIGNOFF PASS at every level | stepping A: tile SIGNOFF PASS, top SIGNOFF OPEN (the IR drop alone, under its `tool:` row) | 4f2fc41, run record Sign-off 6 |
+| sign-off verdict, stepping B | SIGNOFF PASS at every level | tile SIGNOFF PASS, top SIGNOFF OPEN (the IR drop alone, under its `tool:` row) | 4f2fc41, run record Sign-off 6 |
 
 The static IR drop at the top is judged twice. Sign-off's check draws each tile's whole power at one
 terminal at the tile's centre, so its figure at the tiles is a fault of the check and stands in
@@ -133,16 +134,14 @@ flow and is never committed.
   sign-off makes.
 - The flow's output-port slacks are 8 to 44 ps below sign-off's, for setup and hold, because its sessions
   hold two corners (run record Closure 1). Input-port slacks agree within 3.4 ps.
-- Stepping B: the tile with both changes gives SIGNOFF PASS in its whole run, is proved equal to the RTL
-  with every stepping-B patch and keeps 89.5 ps on the issue check (run record Sign-off 5). The top's change
-  is proved equal to the patched top, moves no clock wire and changes nothing through M1, but its flag and
-  clear spine nets are driven over 100 to 250 um by spare flops alone, so 18 pins miss the slew limit at SS
-  (0.447 ns against 0.32 ns) in a sign-off run of every check but DRC and mutants. The fix is spare
-  inverter pairs as repeaters along those nets, not yet written, and the top's stepping-B whole run is not
-  made.
+- Stepping B is not handed off with a release run yet. Its whole runs (run record Sign-off 6) pass every
+  check but the top's IR drop, the same `tool:` row as stepping A's; the top's change drives its spine
+  through 15 pairs of spare inverters, so that no pin misses the slew limit (worst 0.2951 ns against
+  0.32 ns at SS).
 - Release 1.0 is not made. A release run compares its figures with `runs/signoff.csv`, and sign-off refuses
-  `--record` with `--release`, so each level needs its recorded whole run committed first. No
-  `signoff run --release` and no whole `make signoff` from a clean checkout has been run yet.
+  `--record` with `--release`, so it follows the recorded runs of Sign-off 6. No `signoff run --release`
+  and no whole `make signoff` from a clean checkout has been run yet, and the hand-off folders have not yet
+  been built from a clean checkout.
 - The top synthesizes to 72,615 cells against its estimate of 32,000, so the engine places 372,871 cells
   against the 213,000 planned at two lanes. The run record Sizing: LANES gives the top's cells by unit.
 - The locked planned sizes are twice the requirement's estimates (a row in `signoff/pending`).
