@@ -284,3 +284,12 @@ stepping-B tile was run again, into a folder of its own (``--out build/signoff_c
 stepping-B top's run, then in progress, kept the tile run it had started with. That second run is the one
 in the table: 11 bench runs, survivors 16 and 101 alone, 96.7% of all mutants. The first gave the same
 verdict and the same figures but for the bench's runs (10) and the mutants (93.3%, survivor 15 too).
+
+Hand-off from a clean checkout
+------------------------------
+
+``make THREADS=12 handoff`` on a clean clone of f3d10a6, with an empty build folder, built all four levels
+and steppings in 56 minutes and ended without error. Every file of its four hand-off folders (DEF, netlist,
+LEF, Liberty at SS, TT and FF, SPEF, both SDC files) has the same SHA-256 as in the build folder of the runs
+above, but the four GDS files, whose sums differ. Why they differ (the GDS header's dates, or more) was not
+looked at, and no sign-off run was made on that build.

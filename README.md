@@ -140,8 +140,9 @@ flow and is never committed.
   0.32 ns at SS).
 - Release 1.0 is not made. A release run compares its figures with `runs/signoff.csv`, and sign-off refuses
   `--record` with `--release`, so it follows the recorded runs of Sign-off 6. No `signoff run --release`
-  and no whole `make signoff` from a clean checkout has been run yet, and the hand-off folders have not yet
-  been built from a clean checkout.
+  and no whole `make signoff` from a clean checkout has been run yet. `make handoff` on a clean checkout of
+  f3d10a6 built all four hand-off folders, identical to those of the runs' build but for the GDS files,
+  whose difference was not looked at (run record Sign-off 6).
 - The top synthesizes to 72,615 cells against its estimate of 32,000, so the engine places 372,871 cells
   against the 213,000 planned at two lanes. The run record Sizing: LANES gives the top's cells by unit.
 - The locked planned sizes are twice the requirement's estimates (a row in `signoff/pending`).
