@@ -32,7 +32,7 @@ export LEVEL_DIR := flow/$(LEVEL)
 export BUILD_DIR := $(BUILD)
 
 .PHONY: session synth unit-counts floorplan place cts route eco final gds abstract images doc-image check timing-check \
-        route-check routed-image handoff handoff-level handoff-check handoff-check-fault pin-order ci ci-flow clean FORCE
+        route-check routed-image handoff handoff-level handoff-check handoff-check-fault handoff-compare handoff-compare-test pin-order ci ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
 # a stage reruns only when the content of one of its inputs changes: each stamp holds the hashes of the
@@ -261,6 +261,36 @@ handoff-check-fault:
 	cp $(SDC_FUNC) $(SDC_COMMON) $(HANDOFF_FAULT)/
 	if scripts/check_handoff.sh $(HANDOFF_FAULT) $(DESIGN) $(BUILD)/reports $(HANDOFF_BLOCKS); then \
 	  echo "FAIL the check passed the committed constraints"; exit 1; fi
+
+# Every hand-off file of this build against another build's hand-off folder (REFERENCE=path), such as a
+# clean checkout's against the signed-off build's: equal, but for the date stamps a GDS writer puts in.
+handoff-compare:
+	@test -n "$(REFERENCE)" || { echo "FAIL no REFERENCE=path of the hand-off folder to compare with"; exit 1; }
+	scripts/compare_handoff.py $(HANDOFF) $(REFERENCE)
+
+# The comparison must pass a copy of the tile's hand-off whose GDS differs in one date stamp only, and fail
+# one whose GDS has one point moved by one database unit.
+HANDOFF_CHANGED := $(BUILD_ROOT)/handoff_compare_test
+handoff-compare-test: scripts/compare_handoff.py tests/checks/shifted_point.py
+	@test -f $(HANDOFF)/spg_tile/spg_tile.gds || { echo "FAIL no hand-off of spg_tile to test with"; exit 1; }
+	rm -rf $(HANDOFF_CHANGED)
+	for change in date point; do \
+	  mkdir -p $(HANDOFF_CHANGED)/$$change/built/spg_tile $(HANDOFF_CHANGED)/$$change/reference || exit 1; \
+	  ln -s $(abspath $(HANDOFF))/spg_tile $(HANDOFF_CHANGED)/$$change/reference/spg_tile || exit 1; \
+	  for file in $(abspath $(HANDOFF))/spg_tile/*; do \
+	    case $$file in *.gds) ;; *) ln -s $$file $(HANDOFF_CHANGED)/$$change/built/spg_tile/ || exit 1 ;; esac; \
+	  done; \
+	  tests/checks/shifted_point.py $(HANDOFF)/spg_tile/spg_tile.gds \
+	    $(HANDOFF_CHANGED)/$$change/built/spg_tile/spg_tile.gds $$change || exit 1; \
+	done
+	scripts/compare_handoff.py $(HANDOFF_CHANGED)/date/built $(HANDOFF_CHANGED)/date/reference \
+	  > $(HANDOFF_CHANGED)/date.log; status=$$?; grep -E 'gds|PASS|FAIL' $(HANDOFF_CHANGED)/date.log; \
+	  [ $$status -eq 0 ] || { echo "FAIL a date stamp alone failed the comparison"; exit 1; }
+	scripts/compare_handoff.py $(HANDOFF_CHANGED)/point/built $(HANDOFF_CHANGED)/point/reference \
+	  > $(HANDOFF_CHANGED)/point.log; status=$$?; grep -E 'gds|PASS|FAIL' $(HANDOFF_CHANGED)/point.log; \
+	  [ $$status -eq 1 ] && grep -q 'spg_tile.gds: FAIL record' $(HANDOFF_CHANGED)/point.log \
+	  || { echo "FAIL the comparison passed a moved point"; exit 1; }
+	rm -rf $(HANDOFF_CHANGED)
 
 # A make of another level must not inherit this level's exported settings, so they are taken out of its
 # environment.

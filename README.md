@@ -79,6 +79,7 @@ sign-off of each level on its placed layout. It ends with a line `N passed, N fa
 | `make LEVEL=spg_tile place` (or `spg_engine`, and `floorplan`, `cts`, `route`) | one level through a stage; each stage's database is kept in `build/<level>/` and redone only when its inputs change |
 | `make LEVEL=spg_tile abstract` | the tile's LEF and Liberty views for the top |
 | `make handoff` | the hand-off views of every level and stepping in `build/handoff/` (see the integration notes) |
+| `make handoff-compare REFERENCE=<folder>` | every file of `build/handoff/` against another build's hand-off folder: equal byte for byte, a GDS equal record for record but the date stamps of its library and structure headers; `make handoff-compare-test` must see it pass a copy that differs in one date stamp and fail one with a point moved by one database unit |
 | `make LEVEL=spg_engine handoff-check` | the handed-off SDC timed on the handed-off netlist and SPEF, against the final stage |
 | `make THREADS=8 signoff` | every level and stepping from a clean checkout through the flow, then each one's whole sign-off run with `--record` (the two tiles side by side, then the tops one after the other) and the project's own checks, printing each verdict; `RELEASE=1` makes the runs `--release` runs, which compare their figures with the recorded ones |
 | `make cases` | the test cases in `tests/cases/`, from `model/gen_cases.py` |
