@@ -378,11 +378,15 @@ Known limitations
 
 - The engine is not signed off. In both steppings the tile's whole sign-off run passes, and the top's passes
   every check but the static IR drop, which sign-off computes with each tile's power drawn at one terminal
-  at its centre (4.88% on VDD and 4.96% on VSS against 2.0%, run record Sign-off 6). The project's own check
-  spreads each tile's current over its supply pins and gives 1.07% on VDD and 0.95% on VSS at the top,
-  1.75% with the tile's own drop (run record Top IR drop 1). Integration should take the own figures for the
-  drop at the engine's pins.
-- No release run (``signoff run --release``) has been made at either level or stepping.
+  at its centre (4.88% on VDD and 4.96% on VSS against 2.0%, run records Sign-off 6 and Release 1). The
+  project's own check spreads each tile's current over its supply pins and gives 1.07% on VDD and 0.95% on
+  VSS at the top, 1.75% with the tile's own drop (run record Top IR drop 1). Integration should take the
+  own figures for the drop at the engine's pins.
+- Release 1.0 (commit ee19514) was judged by ``signoff run --release`` at both levels and steppings (run
+  record Release 1): both tiles give SIGNOFF PASS, both tops SIGNOFF FAIL on the IR drop above alone,
+  since a release run fails a check that stands open.
+- Each GDS file carries its build's date in its library and structure headers, so a GDS rebuilt from the
+  same commit differs from the released one in those bytes alone.
 - A core reset pulse must hold ``rst_n`` low across a rising edge of ``clk`` (see Resets). A shorter pulse
   lets the read master present an abandoned address for one cycle.
 - ``spare_out[0]`` of each tile shows scan data during scan shift in stepping B, because the flag's spare

@@ -20,6 +20,50 @@ record of each run that decided something is in the file the last column names.
      - DRC
      - size (standard cells, or their area)
      - record
+   * - top stepping-B release 1
+     - ee19514
+     - spg_engine_b
+     - sign-off, whole run with --release (SIGNOFF FAIL: the IR drop, open under its tool: row, fails a release run)
+     - +19.1
+     - 0
+     - +7.3
+     - not reported
+     - 0
+     - 72,683 synthesized cells, 64 spare cells used
+     - the run record Release 1
+   * - top release 1
+     - ee19514
+     - spg_engine
+     - sign-off, whole run with --release (SIGNOFF FAIL: the IR drop, open under its tool: row, fails a release run)
+     - +19.1
+     - 0
+     - +7.3
+     - not reported
+     - 0
+     - 72,774 synthesized cells
+     - the run record Release 1
+   * - tile stepping-B release 1
+     - ee19514
+     - spg_tile_b
+     - sign-off, whole run with --release (SIGNOFF PASS)
+     - +47.7
+     - 0
+     - +8.9
+     - not reported
+     - 0
+     - 61,142 synthesized cells, 26 spare cells used
+     - the run record Release 1
+   * - tile release 1
+     - ee19514
+     - spg_tile
+     - sign-off, whole run with --release (SIGNOFF PASS)
+     - +47.7
+     - 0
+     - +8.9
+     - not reported
+     - 0
+     - 60,805 synthesized cells
+     - the run record Release 1
    * - top stepping-B sign-off 6
      - 4f2fc41
      - spg_engine_b

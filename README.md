@@ -14,10 +14,19 @@ four, so it retires 8 products a cycle on a stream without bank conflicts.
 
 ## Status
 
-The engine is **not signed off**, and release 1.0 is not made. Both steppings of both levels were run
-whole with sign-off 1.6d at commit 4f2fc41, in one build folder (run record Sign-off 6): both tiles give
-SIGNOFF PASS, and both tops SIGNOFF OPEN, with every check passed but the static IR drop at the tiles,
-which sign-off computes with each tile's whole power at one terminal (a `tool:` row for each stepping).
+Release 1.0 is commit ee19514. The engine is **not signed off**: its release runs give SIGNOFF PASS for
+both steppings of the tile and SIGNOFF FAIL for both steppings of the top, where the static IR drop at the
+tiles is the only check that fails. Sign-off computes that drop with each tile's whole power at one
+terminal, a fault of the check that stands as a `tool:` row in `signoff/pending` for each stepping; a
+release run fails what is open. The project's own check of the drop stands in for it and passes (see
+below). The release run (run record Release 1) took a fresh clone of ee19514 with an empty build folder
+through `make THREADS=12 signoff RELEASE=1`: every level and stepping through the flow and its hand-off
+views in 18 minutes, then each configuration's whole sign-off run with sign-off 1.6d and `--release`,
+the tiles side by side and then the tops, and the project's own checks, in 3 hours 17 minutes in all.
+Every figure of these runs equals the recorded runs' of Sign-off 6 (commit 4f2fc41; the commits up to
+ee19514 change only make rules, documents and the recorded figures), and the hand-off folders it built equal those runs' but for the date stamps
+in the GDS headers (`make handoff-compare`).
+
 Stepping B, the metal-only respin with both late changes, is made by the scripts in `eco/` on stepping A's
 routed databases; at both levels it is proved equal to the RTL with the stepping-B patches, moves no cell
 and no clock wire, and changes nothing through M1. What is open stands in `signoff/pending` and under Open
@@ -25,28 +34,28 @@ items. RTL freeze is declared at commit 3553715: since then an RTL change needs 
 review or a failing test. The one change since is the stepping-B hooks of f284c3f (kept grant and
 missing-column buffers), which the design review's stepping-B item asks of stepping A. Stepping B changes
 the RTL only by the patches in `eco/`. The figures below come from the commits and runs that the table
-names.
+names; "release 1" is the run record Release 1 at ee19514.
 
 | target | specification | measured | commit and run |
 |---|---|---|---|
-| core clock, setup at SS (0.63 V, 100 C) | 900 ps, 27 ps uncertainty, 5% OCV | tile +47.7 ps, top +19.1 ps in both steppings (sign-off, both modes) | 4f2fc41, run record Sign-off 6 |
-| hold at FF | 8 ps uncertainty | tile +8.9 ps, top +7.3 ps (sign-off) | as above |
-| flat timing of the engine | setup at SS and hold at FF, both modes | func +28.5 / +9.3 ps, shift +674.0 / +9.3 ps | 318411f, run record Closure 1 |
-| clock-pin slew at TT | at most 60 ps | tile 24.6 ps, top 30.1 ps in both steppings (sign-off); project aim 55 ps | 4f2fc41 and 318411f, run records Sign-off 6 and Closure 1 |
-| throughput | at least 950 products a lane per 1,000 cycles | 974 (`+test=workload`) | 4f2fc41, sign-off bench |
+| core clock, setup at SS (0.63 V, 100 C) | 900 ps, 27 ps uncertainty, 5% OCV | tile +47.7 ps, top +19.1 ps in both steppings (sign-off, both modes) | ee19514, release 1; the same in Sign-off 6 at 4f2fc41 |
+| hold at FF | 8 ps uncertainty | tile +8.9 ps, top +7.3 ps in both steppings (sign-off) | as above |
+| flat timing of the engine | setup at SS and hold at FF, both modes | func +28.5 / +9.3 ps, shift +674.0 / +9.3 ps | ee19514, release 1 (`make flat-timing`); the same in Closure 1 at 318411f |
+| clock-pin slew at TT | at most 60 ps | tile 24.6 ps, top 30.1 ps in both steppings (sign-off); project aim 55 ps | ee19514, release 1; 318411f, run record Closure 1 (aim) |
+| throughput | at least 950 products a lane per 1,000 cycles | 974 (`+test=workload`) | ee19514, release 1 (sign-off bench) |
 | size | under 213,000 placed cells at `LANES` = 2 (320,000 planned at 4 lanes, less the third that 2 lanes were to save), 52 SRAMs | 372,871 placed cells at `LANES` = 2, 52 SRAMs | run record Sizing: LANES |
 | tile outline and utilization | at most 24,200 um2, 62% | 24,172 um2; 64.9% of the core at final | 318411f, final report |
-| top outline, channels | at most 222,400 um2, about 2.2:1, at most 12 um | 699.0 x 317.8 um (2.199:1), 10.69 um | 318411f, target checks |
-| SLVT share | at most 32% of cells | tile 0.6%, top 2.4% | 318411f, target checks |
+| top outline, channels | at most 222,400 um2, about 2.2:1, at most 12 um | 699.0 x 317.8 um (2.199:1), 10.69 um | ee19514, release 1 (target checks) |
+| SLVT share | at most 32% of cells | tile 0.6%, top 2.4% | ee19514, release 1 (target checks) |
 | routing layers | tile M1 to M6, top to M7 | signals on M2 to M6 and M2 to M7 | layout check in CI |
-| static IR drop | tile 1.0%, top 2.0% | tile 0.68% (sign-off); top 4.88% VDD and 4.96% VSS at the tiles' single terminals (sign-off, both steppings), 1.07% VDD and 0.95% VSS with the tiles' current spread over their pins (own check) | 4f2fc41 and 9278f26, run records Sign-off 6 and Top IR drop 1 |
-| spare cells | 3% of tile cell area, 2% at the top, one group within 40 um | tile 3.24%, 31.4 um; top 2.34%, 32.7 um; after stepping B the tile keeps 2,222 of 2,248 and the top 2,482 of 2,546, an unused cell of every kind within 39.3 um | 318411f, target checks; 4f2fc41, run record Sign-off 6 |
-| spare tile pins | four, with a spare flop beside each | four, flops 1.8 to 1.9 um away | 318411f, target checks |
+| static IR drop | tile 1.0%, top 2.0% | tile 0.68% (sign-off); top 4.88% VDD and 4.96% VSS at the tiles' single terminals (sign-off, both steppings), 1.07% VDD and 0.95% VSS with the tiles' current spread over their pins (own check) | ee19514, release 1; 9278f26, run record Top IR drop 1 (own check) |
+| spare cells | 3% of tile cell area, 2% at the top, one group within 40 um | tile 3.24%, 31.4 um; top 2.34%, 32.7 um; after stepping B the tile keeps 2,222 of 2,248 and the top 2,482 of 2,546, an unused cell of every kind within 39.3 um | ee19514, release 1 (target checks); 4f2fc41, run record Sign-off 6 (after stepping B) |
+| spare tile pins | four, with a spare flop beside each | four, flops 1.8 to 1.9 um away | ee19514, release 1 (target checks) |
 | issue-check margin for stepping B | at least 60 ps at SS in stepping A | +108.5 ps; +89.5 ps after both stepping-B changes | 318411f and a364a69, run records Stepping B 3 and Sign-off 5 |
-| B-request latency | at most 7 cycles | 6 cycles uncontended | 318411f, latency check |
-| DRC and LVS | no class of error beyond a stock block's | both levels and steppings pass (sign-off) | 4f2fc41, run record Sign-off 6 |
-| sign-off verdict | SIGNOFF PASS at every level | stepping A: tile SIGNOFF PASS, top SIGNOFF OPEN (the IR drop alone, under its `tool:` row) | 4f2fc41, run record Sign-off 6 |
-| sign-off verdict, stepping B | SIGNOFF PASS at every level | tile SIGNOFF PASS, top SIGNOFF OPEN (the IR drop alone, under its `tool:` row) | 4f2fc41, run record Sign-off 6 |
+| B-request latency | at most 7 cycles | 6 cycles uncontended | ee19514, release 1 (latency check) |
+| DRC and LVS | no class of error beyond a stock block's | both levels and steppings pass (sign-off) | ee19514, release 1 |
+| sign-off verdict | SIGNOFF PASS at every level | stepping A: tile SIGNOFF PASS; top SIGNOFF FAIL in the release run, the IR drop alone, which the recorded run gave as open under its `tool:` row | ee19514, release 1; 4f2fc41, Sign-off 6 (OPEN) |
+| sign-off verdict, stepping B | SIGNOFF PASS at every level | tile SIGNOFF PASS; top SIGNOFF FAIL in the release run, the IR drop alone, open under its `tool:` row in the recorded run | ee19514, release 1; 4f2fc41, Sign-off 6 (OPEN) |
 
 The static IR drop at the top is judged twice. Sign-off's check draws each tile's whole power at one
 terminal at the tile's centre, so its figure at the tiles is a fault of the check and stands in
@@ -94,6 +103,13 @@ sign-off of each level on its placed layout. It ends with a line `N passed, N fa
 | `make LEVEL=spg_tile spares-left` (or `spg_engine`) | the level's spare cells by kind in stepping A and B: how many the change uses, how many are left, and the farthest point of the core from an unused one |
 | `make LEVEL=spg_tile base-layers-check` (or `spg_engine`) | the level's stepping-B GDS against stepping A's on every layer through M1 and in every cell placement; `make base-layers-test` must see it fail on a copy of the stepping-B tile with one cell moved |
 
+To rebuild and sign off release 1.0 from a clean checkout: check out ee19514, make `build` an empty folder
+(or a link to one), and run `make THREADS=12 signoff RELEASE=1`; without `RELEASE=1` the runs are
+`--record` runs, which renew `runs/signoff.csv`. One level and stepping at a time: `make LEVEL=spg_tile
+STEPPING=a handoff-level` (`STEPPING=b` with the target `signoff-inputs` as well for stepping B), then
+`signoff run signoff/spg_tile.toml -D build=build` (`spg_tile_b.toml` for stepping B); the top's runs add
+`-D tile=build/spg_tile` (or `build/spg_tile_b`) and start after the tile's run has ended.
+
 The project needs the tools that `tools/README.rst` lists, the ASAP7 platform of OpenROAD-flow-scripts
 in `$FLOW_HOME`, Verilator, OpenROAD, KLayout, Python 3, and the machine's sign-off command `signoff`,
 which is the project's sign-off: only its verdict SIGNOFF PASS signs a level off. `build/` is made by the
@@ -135,15 +151,10 @@ flow and is never committed.
   sign-off makes.
 - The flow's output-port slacks are 8 to 44 ps below sign-off's, for setup and hold, because its sessions
   hold two corners (run record Closure 1). Input-port slacks agree within 3.4 ps.
-- Stepping B is not handed off with a release run yet. Its whole runs (run record Sign-off 6) pass every
-  check but the top's IR drop, the same `tool:` row as stepping A's; the top's change drives its spine
-  through 15 pairs of spare inverters, so that no pin misses the slew limit (worst 0.2951 ns against
-  0.32 ns at SS).
-- Release 1.0 is not made. A release run compares its figures with `runs/signoff.csv`, and sign-off refuses
-  `--record` with `--release`, so it follows the recorded runs of Sign-off 6. No `signoff run --release`
-  and no whole `make signoff` from a clean checkout has been run yet. `make handoff` on a clean checkout of
-  f3d10a6 built all four hand-off folders, identical to those of the runs' build but for the GDS files,
-  whose difference was not looked at (run record Sign-off 6).
+- Release 1.0 does not sign the engine off: both tops' release runs fail the IR drop above, which the
+  recorded runs gave as open under its `tool:` rows (run record Release 1). The tiles' release runs pass.
+- The GDS files carry the date of the build in their headers, so a rebuilt GDS differs from the released
+  one in those bytes; `make handoff-compare` allows exactly those and nothing else.
 - The top synthesizes to 72,615 cells against its estimate of 32,000, so the engine places 372,871 cells
   against the 213,000 planned at two lanes. The run record Sizing: LANES gives the top's cells by unit.
 - The locked planned sizes are twice the requirement's estimates (a row in `signoff/pending`).
