@@ -385,8 +385,9 @@ Known limitations
 - Release 1.0 (commit ee19514) was judged by ``signoff run --release`` at both levels and steppings (run
   record Release 1): both tiles give SIGNOFF PASS, both tops SIGNOFF FAIL on the IR drop above alone,
   since a release run fails a check that stands open.
-- Each GDS file carries its build's date in its library and structure headers, so a GDS rebuilt from the
-  same commit differs from the released one in those bytes alone.
+- Each GDS file of release 1.0 carries its build's date in its library and structure headers, so a GDS
+  rebuilt from the same commit differs from the released one in those bytes alone. Later builds write no
+  dates there, and a rebuilt GDS is equal byte for byte.
 - A core reset pulse must hold ``rst_n`` low across a rising edge of ``clk`` (see Resets). A shorter pulse
   lets the read master present an abandoned address for one cycle.
 - ``spare_out[0]`` of each tile shows scan data during scan shift in stepping B, because the flag's spare

@@ -149,3 +149,22 @@ What stays open
   runs SIGNOFF FAIL. No grid change was made for it, since the own check passes with margin.
 - The two surviving tile mutants above, and the four of the top (design review R25, R26 and R28).
 - The short-reset fault of design review R27 (``spg_engine_short_reset`` in ``signoff/pending``).
+
+After the release: GDS without dates
+------------------------------------
+
+Since the release, ``scripts/merge_gds.py`` writes no dates into the GDS headers. Its merge of the release
+build's tile, run twice a minute apart, gave two files equal byte for byte, and equal to the released
+``spg_tile.gds`` record for record but the 191 date stamps, which it writes as zeros. Sign-off's LVS and
+DRC on that GDS, with the rest of the release build's tile:
+
+.. code-block:: sh
+
+   signoff run signoff/spg_tile.toml -D build=<copy with the new GDS> --only lvs,drc -j 4 --out <own folder>
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 171 s
+   PASS  drc          3 of 3 items passed, 722 s
+
+No whole sign-off run has been made on a GDS without dates; the released GDS files are the ones with dates.

@@ -48,6 +48,8 @@ for cell in result.each_cell():
 
 save_options = pya.SaveLayoutOptions()
 save_options.format = "GDS2"
+# no build date in the library and structure headers, so that the same layout gives the same bytes
+save_options.gds2_write_timestamps = False
 result.write(out, save_options)
 print(f"wrote {out} with {result.cells()} cells")
 sys.exit(1 if errors else 0)

@@ -153,8 +153,11 @@ flow and is never committed.
   hold two corners (run record Closure 1). Input-port slacks agree within 3.4 ps.
 - Release 1.0 does not sign the engine off: both tops' release runs fail the IR drop above, which the
   recorded runs gave as open under its `tool:` rows (run record Release 1). The tiles' release runs pass.
-- The GDS files carry the date of the build in their headers, so a rebuilt GDS differs from the released
-  one in those bytes; `make handoff-compare` allows exactly those and nothing else.
+- Release 1.0's GDS files carry the date of their build in their headers, so a GDS rebuilt from ee19514
+  differs from the released one in those bytes; `make handoff-compare` allows exactly those and nothing
+  else. After the release the GDS merge writes no dates (`scripts/merge_gds.py`): two merges of the
+  release build's tile a minute apart gave the same bytes, equal to the released GDS record for record but
+  the dates, and sign-off's LVS and DRC passed on it (run record Release 1).
 - The top synthesizes to 72,615 cells against its estimate of 32,000, so the engine places 372,871 cells
   against the 213,000 planned at two lanes. The run record Sizing: LANES gives the top's cells by unit.
 - The locked planned sizes are twice the requirement's estimates (a row in `signoff/pending`).
