@@ -345,14 +345,53 @@ Later findings
    * - R27
      - A core reset pulse that falls and rises between two rising edges of ``clk``, in mid-job. The
        synchronizer output rises two edges later and opens the AXI ports, but the AXI masters' own reset
-       comes through the reset pipeline one edge after that. For that cycle the read master presents the
-       abandoned job's address, and the fabric model, reset with the same pulse, takes it with no job
-       running (``+test=short_reset``). A pulse across a rising edge does not show it.
+       comes through the reset pipeline one edge after that. For that cycle both masters drive what they
+       held for the abandoned job: the read master its address, the write master its address or a data
+       beat, and ``axi_wr_bready`` high between low cycles. Over seeds 1 to 12 of ``+test=short_reset``
+       the fabric model, reset with the same pulse, takes a read address (2 seeds), a write address (3) or
+       a write beat (2) with no job running, and in the other 5 the testbench sees a flush of 2 cycles. A
+       pulse across a rising edge does not show it (``+test=core_reset``, seeds 1 to 12).
      - medium
-     - Not fixed, since the RTL is frozen. ``rst_n`` must be held low across at least one rising edge
-       of ``clk``, which the integration notes now require. In stepping B the ports can be gated with the
-       masters' reset from the pipeline.
-     - ``+test=short_reset``, which fails and is not among the runs that sign-off makes
+     - Not fixed. The interface and the integration notes require ``rst_n`` to be held low across at least
+       one rising edge of ``clk``.
+
+       The RTL fix is two gates in ``spg_engine``. The masters' ``port_enable`` becomes
+       ``core_reset_n && csr_rst_n``, so that a port opens only as the masters leave reset. The reset
+       pipeline's input becomes ``reset_stage && core_reset_n``, so that a pulse between two edges resets
+       the units and the tiles at three edges, as a pulse across one edge does. The port gate alone is not
+       enough. With it, 5 of the 12 seeds fail in the next job (``byte 0x00003c27bc of C written twice``).
+       The second gate on the tiles' reset alone, or on the write merge's alone, removes that failure in
+       those 5 seeds, and on the allocator's alone it does not. The state that survives the shorter reset
+       was not traced. With both gates in a scratch copy of the RTL, the 12 seeds of ``+test=short_reset``
+       pass, and so do the ten runs that sign-off makes, run the same way. Both gates take the asynchronous
+       fall of the synchronizer output at the next edge, as ``reset_stage`` does now, and a fall inside
+       that edge's setup window was not simulated.
+
+       Spare cells can carry the fix as two NOR2 gates wired above M1, with no register added. In the
+       routed top the inverter ``_075888_`` drives ``reset_stage``'s input and the masters' AND gates with
+       ``port_enable``, which spread over about 280 um of the north edge, and the inverter ``_087946_`` turns
+       ``reset_stage``'s inverted output into the input of ``csr_rst_n`` and of the AND with ``flush`` that
+       feeds the other pipeline registers. The first NOR2 takes ``csr_rst_n``'s inverted output and the
+       inverted synchronizer output (the test-mode multiplexer ``_075887_``), and takes over the AND gates
+       from ``_075888_``. The second takes ``reset_stage``'s inverted output and the same inverted
+       synchronizer output, and replaces ``_087946_``. Unused NOR2x2 spares lie 11.5 um and 11.7 um from
+       the two inverters (``spare_11_9_cell4`` and ``spare_11_11_cell4``, neither used by stepping B), and
+       the new inputs need wires of about 55 um and 63 um. These cells were read from the netlists and DEF
+       files of two builds of the current RTL whose top power grids differ from release 1.0's. The
+       inverters, the multiplexer and the two reset registers lie within 0.3 um of each other in the two
+       builds, and the spares are fixed. The release's own database was not read.
+       Not determined: the timing of the new paths (the AXI outputs' 360 ps budget from ``csr_rst_n``, and
+       hold into the pipeline registers), the first NOR2's drive over the port gates, a route that moves
+       no clock wire, and equivalence with the changed RTL.
+
+       The change is not in release 1.1, which changes only the top's power grid. The
+       RTL, the tile, the outlines and every locked limit stay as released.
+     - ``+test=short_reset``, which is not among the runs that sign-off makes and has no make target. It
+       is run on the files of ``designs/spg_engine.json`` (design and bench) as ``tools/four_state_sim.sh
+       rtl spg_tb <work folder> <files> rtl/models/*.v tests/checks/cell_models.v +test=short_reset
+       +stepping=a +period_ns=0.9``, and ``+seed=N`` sets the seed. At seed 1 it fails with ``first
+       failure: bready low for 2 cycles in a flush, not 8`` and ``BENCH FAIL``. The simulator exits 0 on a
+       failing run, so the BENCH line gives the verdict.
    * - R28
      - Five mutants of the engine's own draw survive the bench at 318411f. 4 and 93 invert bits of the
        increment of ``u_csr.settle_count`` (``csr.sv``, lines 164 and 198), 9 holds bit 18 of

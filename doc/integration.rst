@@ -229,7 +229,7 @@ interface.
 
 ``rst_n`` must be low across at least one rising edge of ``clk``. After a pulse that falls and rises between
 two edges, the AXI ports open again one cycle before the masters' own reset arrives through the reset
-pipeline, and the read master presents the abandoned job's address for that cycle (design review R27,
+pipeline, and both masters drive the abandoned job's valid, ready and payload for that cycle (design review R27,
 ``+test=short_reset``). A low time across one edge and under two cycles was tested in ``+test=core_reset``.
 Shorter low times than the testbench applies have not been tested otherwise. After ``rst_n`` rises, each tile
 zeroes its row buffers for 128 cycles before it takes work, and ``STATUS.busy`` reads 1 until then. In
@@ -389,7 +389,7 @@ Known limitations
   rebuilt from the same commit differs from the released one in those bytes alone. Later builds write no
   dates there, and a rebuilt GDS is equal byte for byte.
 - A core reset pulse must hold ``rst_n`` low across a rising edge of ``clk`` (see Resets). A shorter pulse
-  lets the read master present an abandoned address for one cycle.
+  lets both AXI masters drive the abandoned job's valid, ready and payload outputs for one cycle.
 - ``spare_out[0]`` of each tile shows scan data during scan shift in stepping B, because the flag's spare
   flop stays in its scan chain. The top's spine registers are spare flops on the top's chains too, so the
   flag and its clear are not held during shift.

@@ -50,6 +50,9 @@ Clocks and resets
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
+``rst_n`` must be held low across at least one rising edge of ``clk``. The outcome of a shorter pulse, which
+falls and rises between two edges, is not specified (the Okushiri-SPG design review, R27).
+
 While ``rst_n`` is low, no AXI channel is valid (``axi_rd_arvalid``, ``axi_wr_awvalid`` and
 ``axi_wr_wvalid`` are low) and none is ready (``axi_rd_rready`` and ``axi_wr_bready`` are low). A job in
 flight is abandoned and the job registers return to their reset values. The fabric's side of both AXI

@@ -43,7 +43,7 @@ names; "release 1" is the run record Release 1 at ee19514.
 | flat timing of the engine | setup at SS and hold at FF, both modes | func +28.5 / +9.3 ps, shift +674.0 / +9.3 ps | ee19514, release 1 (`make flat-timing`); the same in Closure 1 at 318411f |
 | clock-pin slew at TT | at most 60 ps | tile 24.6 ps, top 30.1 ps in both steppings (sign-off); project aim 55 ps | ee19514, release 1; 318411f, run record Closure 1 (aim) |
 | throughput | at least 950 products a lane per 1,000 cycles | 974 (`+test=workload`) | ee19514, release 1 (sign-off bench) |
-| size | under 213,000 placed cells at `LANES` = 2 (320,000 planned at 4 lanes, less the third that 2 lanes were to save), 52 SRAMs | 372,871 placed cells at `LANES` = 2, 52 SRAMs | run record Sizing: LANES |
+| size | 372,871 placed cells at `LANES` = 2 and 52 SRAMs, the planned size as the run record Sizing: LANES corrects it from 320,000 at 4 lanes (the top places 105,423 cells against its estimate of 32,000, and two lanes save 18% of a tile, not a third) | 372,871 placed cells at `LANES` = 2, 52 SRAMs | dd50018, run record Sizing: LANES |
 | tile outline and utilization | at most 24,200 um2, 62% | 24,172 um2; 64.9% of the core at final | 318411f, final report |
 | top outline, channels | at most 222,400 um2, about 2.2:1, at most 12 um | 699.0 x 317.8 um (2.199:1), 10.69 um | ee19514, release 1 (target checks) |
 | SLVT share | at most 32% of cells | tile 0.6%, top 2.4% | ee19514, release 1 (target checks) |
@@ -145,10 +145,11 @@ flow and is never committed.
   same cycle, upper bits of the fetcher's row-pointer address that are never read, and a write-merge data
   word while its strobes are low. The fourth, in the dispatcher's count of row-pointer beats, shows only in
   a job of more than four million rows. A fifth, a flush of 16 cycles, is now caught by the bench.
-- A core reset pulse that falls and rises between two clock edges lets the read master present the
-  abandoned job's address for one cycle (design review R27). The integration notes now require `rst_n` low
-  across a rising edge of `clk`. `+test=short_reset` shows the fault and is not among the runs that
-  sign-off makes.
+- A core reset pulse that falls and rises between two clock edges lets both AXI masters drive the
+  abandoned job's valid, ready and payload outputs for one cycle (design review R27). The interface and the
+  integration notes require `rst_n` low across a rising edge of `clk`. `+test=short_reset` fails, so the
+  fault stands, and it is not among the runs that sign-off makes. The review gives the RTL fix of two gates
+  and the two spare NOR2 gates that could carry it as a metal-only change.
 - The flow's output-port slacks are 8 to 44 ps below sign-off's, for setup and hold, because its sessions
   hold two corners (run record Closure 1). Input-port slacks agree within 3.4 ps.
 - Release 1.0 does not sign the engine off: both tops' release runs fail the IR drop above, which the
@@ -158,8 +159,9 @@ flow and is never committed.
   else. After the release the GDS merge writes no dates (`scripts/merge_gds.py`): two merges of the
   release build's tile a minute apart gave the same bytes, equal to the released GDS record for record but
   the dates, and sign-off's LVS and DRC passed on it (run record Release 1).
-- The top synthesizes to 72,615 cells against its estimate of 32,000, so the engine places 372,871 cells
-  against the 213,000 planned at two lanes. The run record Sizing: LANES gives the top's cells by unit.
+- The top places 105,423 cells against its estimate of 32,000, so the engine places 372,871 cells at two
+  lanes, the planned size as the run record Sizing: LANES corrects it. That record gives the top's cells by
+  unit.
 - The locked planned sizes are twice the requirement's estimates (a row in `signoff/pending`).
 
 `runs/signoff.csv` is written by `signoff run --record` and holds the figures of the last recorded run.
