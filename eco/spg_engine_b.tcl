@@ -331,6 +331,11 @@ dict set spares $repeater [lmap inst [dict get $spares $repeater] {
   set inst
 }]
 
+# From its first repeater beside the flop at (442.9, 172.4), flag_spine_n2 crossed the clock wires near
+# (406, 175) westwards and the router moved two clock nets there, so its first repeater stands north of
+# the flop instead.
+set chosen_repeaters [dict create flag_spine_n2 {spare_8_16_cell13 spare_7_14_cell14}]
+
 proc iterm_point {iterm} {
   set box [$iterm getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::unit}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::unit}]
@@ -355,7 +360,11 @@ foreach entry $connections {
   set source $net
   foreach step {1 2} fraction {0.0 0.5} {
     set point [list [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}]]
-    set inst [take_spare $repeater $point]
+    if {[dict exists $chosen_repeaters $input]} {
+      set inst [take_named_spare $repeater [lindex [dict get $chosen_repeaters $input] [expr {$step - 1}]]]
+    } else {
+      set inst [take_spare $repeater $point]
+    }
     reconnect [$inst findITerm A] $source
     set source [[$inst findITerm Y] getNet]
     lassign [location $inst] x y

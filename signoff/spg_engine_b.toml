@@ -19,12 +19,11 @@ gds = "$build/spg_engine_b/final.gds"
 start = "$build/spg_engine/final.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["V0", "M1"]
-except = ["_020430_", "_020568_", "_025007_", "_025712_", "_025714_", "_028190_", "_028191_", "_028192_",
-          "_038408_", "_058746_", "_064279_", "_064291_", "_064300_", "_064312_", "net14157", "net25875",
-          "net25891", "net25892", "net26061", "net35783", "spare_10_10_low",
-          "spare_10_10_spare_10_10_cell12_Y", "spare_10_10_spare_10_10_cell13_Y",
-          "spare_10_10_spare_10_10_cell15_Y", "spare_10_10_spare_10_10_cell16_Y",
-          "spare_10_10_spare_10_10_cell17_QN", "spare_10_10_spare_10_10_cell18_QN",
+except = ["_020429_", "_025712_", "_025714_", "_028190_", "_028191_", "_028192_", "_038408_", "_038589_",
+          "_064279_", "_064291_", "_064300_", "_064312_", "net25867", "net25883", "net25884", "net26018",
+          "net40936", "spare_10_10_low", "spare_10_10_spare_10_10_cell12_Y",
+          "spare_10_10_spare_10_10_cell13_Y", "spare_10_10_spare_10_10_cell15_Y",
+          "spare_10_10_spare_10_10_cell16_Y", "spare_10_10_spare_10_10_cell17_QN",
           "spare_10_10_spare_10_10_cell3_Y", "spare_10_10_spare_10_10_cell6_Y",
           "spare_10_10_spare_10_10_cell7_Y", "spare_10_11_low", "spare_10_11_spare_10_11_cell0_Y",
           "spare_10_11_spare_10_11_cell12_Y", "spare_10_11_spare_10_11_cell14_Y",
@@ -34,24 +33,24 @@ except = ["_020430_", "_020568_", "_025007_", "_025712_", "_025714_", "_028190_"
           "spare_10_11_spare_10_11_cell4_Y", "spare_10_11_spare_10_11_cell5_Y",
           "spare_10_11_spare_10_11_cell6_Y", "spare_10_11_spare_10_11_cell7_Y",
           "spare_5_19_spare_5_19_cell17_QN", "spare_6_12_low", "spare_6_12_spare_6_12_cell12_Y",
-          "spare_6_16_low", "spare_6_16_spare_6_16_cell12_Y", "spare_6_16_spare_6_16_cell14_Y",
-          "spare_6_16_spare_6_16_cell17_QN", "spare_6_22_low", "spare_6_22_spare_6_22_cell12_Y",
-          "spare_6_22_spare_6_22_cell17_QN", "spare_6_3_low", "spare_6_3_spare_6_3_cell12_Y",
-          "spare_6_3_spare_6_3_cell17_QN", "spare_6_7_low", "spare_6_7_spare_6_7_cell12_Y", "spare_6_9_low",
-          "spare_6_9_spare_6_9_cell17_QN", "spare_7_13_low", "spare_7_13_spare_7_13_cell14_Y",
+          "spare_6_16_low", "spare_6_16_spare_6_16_cell12_Y", "spare_6_22_low",
+          "spare_6_22_spare_6_22_cell12_Y", "spare_6_22_spare_6_22_cell17_QN", "spare_6_3_low",
+          "spare_6_3_spare_6_3_cell12_Y", "spare_6_3_spare_6_3_cell17_QN", "spare_6_7_low",
+          "spare_6_7_spare_6_7_cell12_Y", "spare_6_9_low", "spare_7_13_low", "spare_7_13_spare_7_13_cell14_Y",
           "spare_7_13_spare_7_13_cell17_QN", "spare_7_14_low", "spare_7_14_spare_7_14_cell14_Y",
           "spare_7_19_low", "spare_7_19_spare_7_19_cell13_Y", "spare_7_3_low", "spare_7_3_spare_7_3_cell14_Y",
           "spare_7_5_low", "spare_7_5_spare_7_5_cell14_Y", "spare_7_7_low", "spare_7_7_spare_7_7_cell12_Y",
-          "spare_7_7_spare_7_7_cell18_QN", "spare_7_9_spare_7_9_cell14_Y", "spare_8_12_low",
-          "spare_8_12_spare_8_12_cell12_Y", "spare_8_12_spare_8_12_cell18_QN", "spare_8_14_low",
-          "spare_8_14_spare_8_14_cell14_Y", "spare_8_14_spare_8_14_cell17_QN", "spare_8_16_low",
-          "spare_8_16_spare_8_16_cell12_Y", "spare_8_16_spare_8_16_cell18_QN", "spare_8_5_spare_8_5_cell14_Y",
-          "spare_8_9_low", "spare_8_9_spare_8_9_cell12_Y", "spare_8_9_spare_8_9_cell14_Y",
-          "spare_8_9_spare_8_9_cell17_QN", "spare_9_11_low", "spare_9_11_spare_9_11_cell12_Y",
-          "spare_9_11_spare_9_11_cell14_Y", "spare_9_12_low", "spare_9_12_spare_9_12_cell12_Y",
-          "spare_9_12_spare_9_12_cell14_Y", "spare_9_14_low", "spare_9_14_spare_9_14_cell14_Y",
-          "spare_9_8_low", "spare_9_8_spare_9_8_cell12_Y", "spare_9_9_low", "spare_9_9_spare_9_9_cell12_Y"]
-reason = "stepping B reconnects spare cells and spare flops with metal and vias above M1 only, so cells, fill, placement, the clock tree and every layer through M1 stay as in stepping A; the excepted nets are the 102 nets whose VIA12 cuts on M1 pins the frozen check finds changed: 101 of the 117 nets that the flag change reroutes (the decode, strobe, reset and write data nets that it taps, the old D nets of read data bits 3:0, the tie nets of the tiles' spare_in[0], and the outputs and tie nets of the spare cells and repeater inverters that it uses) and one net beside them, _058746_, whose pin access the router redrew; scripts/m1_cut_changes.py lists 107 from the two final DEF files, and the frozen check takes five of them as unchanged (its listed item fails with them in); it counts those cuts as M1 though the enclosures lie inside the pins, so the M1 of those nets is held by the XOR of make base-layers-check instead"
+          "spare_7_7_spare_7_7_cell18_QN", "spare_7_9_spare_7_9_cell14_Y", "spare_7_9_spare_7_9_cell17_QN",
+          "spare_8_12_low", "spare_8_12_spare_8_12_cell12_Y", "spare_8_12_spare_8_12_cell18_QN",
+          "spare_8_14_low", "spare_8_14_spare_8_14_cell14_Y", "spare_8_16_low",
+          "spare_8_16_spare_8_16_cell12_Y", "spare_8_16_spare_8_16_cell13_Y",
+          "spare_8_16_spare_8_16_cell18_QN", "spare_8_5_spare_8_5_cell14_Y", "spare_8_9_low",
+          "spare_8_9_spare_8_9_cell12_Y", "spare_8_9_spare_8_9_cell14_Y", "spare_8_9_spare_8_9_cell17_QN",
+          "spare_9_11_low", "spare_9_11_spare_9_11_cell12_Y", "spare_9_11_spare_9_11_cell14_Y",
+          "spare_9_12_low", "spare_9_12_spare_9_12_cell12_Y", "spare_9_12_spare_9_12_cell14_Y",
+          "spare_9_14_low", "spare_9_14_spare_9_14_cell14_Y", "spare_9_8_spare_9_8_cell12_Y", "spare_9_9_low",
+          "spare_9_9_spare_9_9_cell12_Y"]
+reason = "stepping B reconnects spare cells and spare flops with metal and vias above M1 only, so cells, fill, placement, the clock tree and every layer through M1 stay as in stepping A; the excepted nets are the 95 nets whose VIA12 cuts on M1 pins the frozen check finds changed, all of them among the 117 nets that the flag change reroutes (the decode, strobe, reset and write data nets that it taps, the old D nets of read data bits 3:0, the tie nets of the tiles' spare_in[0], and the outputs and tie nets of the spare cells and repeater inverters that it uses); scripts/m1_cut_changes.py lists 105 from the two final DEF files, and the frozen check takes ten of them as unchanged (its listed item fails with them in); it counts those cuts as M1 though the enclosures lie inside the pins, so the M1 of those nets is held by the XOR of make base-layers-check instead"
 
 [[mode]]
 name = "func"
