@@ -453,3 +453,73 @@ Later findings
        checks of ``spg_tile_b`` with it pass 14 runs and catch 29 of 30 mutants over all modules and 19
        of 20 in control logic, and mutant 15 no longer survives. Survivors 16 and 101 are R25 and R26 in
        the patched tile.
+
+Review of the top's grid over the tiles
+---------------------------------------
+
+The grid of release 1.1 was reviewed with only the requirements, the plan's section Power grid and IR drop,
+the grid script and the built layouts, by a reviewer with no part in it, who tried to break it on current,
+rules, routing, pins and stepping B. Currents and rules hold: no metal or cut over the tiles carries more
+than 4.4 mA a micron or 0.24 mA a cut, the kit states no limit for either, and the deck's rules on M6 to
+M9 and V6 to V8 over the whole die give no marker beyond those that sign-off does not judge (M8.S.6,
+M8.S.8 and M9.S.8 between the narrow rows and pairs, and the via arrays' AUX.2). Stepping B's supply
+wiring is identical to stepping A's. The findings are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The plan gave the sharing of current between stacks as the reason why the solver reads 3.7 mV at a
+       tile's terminal against the 7.2 mV of one stack. The solver joins the pin's centre to the V6 node
+       0.308 um away, so the M6 piece of 0.41 ohm is not modelled at all, and 3.7 mV is the three via
+       levels alone at the 4.45 mA that the nearest stack carries.
+     - low
+     - The plan and the run record give that reason and the 5.7 mV (0.8%) with the M6 piece.
+     - run record Top grid over the tiles 1, ``make ir-own`` on the new layout
+   * - G2
+     - The IR rows of both tops left ``signoff/pending`` before any sign-off run had loaded the tiles on the
+       new grid. The run of the top's power and drop alone gives each tile no power, so its 0.54% is the
+       top's own cells.
+     - medium
+     - The whole runs of release 1.1 settle it (run record Sign-off 7).
+     - run record Sign-off 7
+   * - G3
+     - 17 VDD pieces of M7 only 32 nm wide stand at the east edge of the core beside u_tile3, each with a
+       single row of V6 cuts onto a stub of M6. They pass the deck and carry nothing.
+     - low
+     - Not fixed in release 1.1: clipping the spine's M7 at the core edge changes the grid of a released
+       region for no electrical gain. Listed under Open items.
+     - none
+   * - G4
+     - The supply pins moved from 32 straps a net, 1.6 um at 21.6 um, to 126 a net, 0.48 um at 5.508 um,
+       a pitch that is no multiple of the 0.08 um M9 tracks. The integration notes gave the old pins.
+     - low
+     - The integration notes give the new pins and their offset from the tracks.
+     - the integration notes, Power
+   * - G5
+     - The grid script takes the tiles' pin pitch of 5.4 um as a number, reads the first port of each pin
+       and assumes the VDD shape of a pair lies above the VSS shape. A tile abstract with another pin
+       pattern would misplace the M8 rows with no error. The script does stop on a tile off the pair
+       pitch or not placed R0.
+     - low
+     - Not fixed in release 1.1, whose tile is the released one. Listed under Open items.
+     - none
+   * - G6
+     - The plan called 0.401 ohm a square for M8 and M9 the kit's. The platform gives those layers no
+       resistance, and sign-off sets them to M7's sheet resistance.
+     - low
+     - The plan says so.
+     - the plan, Power grid and IR drop
+   * - G7
+     - The global route of the new top has its tightest area at 114% on u_tile1's north edge, and no route
+       log of the release grid was kept to compare with. No edge is short of tracks and the router ends
+       with no violation.
+     - low
+     - None needed.
+     - run record Top grid over the tiles 1

@@ -238,8 +238,11 @@ zeroes its row buffers for 128 cycles before it takes work, and ``STATUS.busy`` 
 Power
 -----
 
-The engine has one supply pair, ``VDD`` and ``VSS``, with 32 supply pins each on the M9 straps of its grid
-(1.6 um wide at a pitch of 21.6 um), where the chip connects its bumps or its own grid. The static IR-drop
+The engine has one supply pair, ``VDD`` and ``VSS``, with 126 supply pins each on the M9 straps of its grid,
+where the chip connects its bumps or its own grid. The straps are 0.48 um wide and run the height of the
+die in pairs, the VSS strap 0.616 um east of the VDD strap, one pair every 5.508 um (1/32 of the tile
+pitch). That pitch is no multiple of the 0.08 um M9 track pitch, so each pair sits at a different offset
+from the M9 tracks. Release 1.0 had 32 straps a net, 1.6 um wide at a pitch of 21.6 um. The static IR-drop
 limit of 3% a rail is shared between the levels, since their drops add, 1.0% inside the tile and 2.0% in
 the top. The engine's drop is analysed with every M9 pin held at the supply, so no drop is assumed at the
 pins. Any drop in the chip's own grid up to those pins is outside the engine's 3% and must be counted by

@@ -886,13 +886,67 @@ well as its own over longer straps. The macro figures for the analysis are these
      - 127 mW
 
 Standard-cell power comes from the activity of the sustained workload. The tile's grid has M1 and M2
-rails under M5 and M6 straps at a pitch of 5.4 um, and its supply pins are its M6 straps. The macros bring
-their supply up on M4 and connect to the M5 straps. The top's grid continues on M5 to M9 (M7, M8 and M9
-at pitches of 10.8, 21.6 and 21.6 um), lands its M7 straps on the tiles' M6 straps, and has its supply
-pins on M9. The top routes signals to M7.
+rails under M5 and M6 straps at a pitch of 5.4 um, and its supply pins are its M6 straps, 27 a net, each
+0.288 um wide and 163.4 um long, with the VSS shape 0.384 um below the VDD shape of each pair. The macros
+bring their supply up on M4 and connect to the M5 straps. The top routes signals to M7, and its grid
+continues on M5 to M9 with its supply pins on M9. Over the spine M7, M8 and M9 run at pitches of 10.8,
+21.6 and 5.508 um.
 
-The static drop of neither level has been analysed. A trial on an early placement of the top, with
-every M9 strap taken as a source, read 1.19% on VDD, which is no sign-off figure.
+Over the tiles the top uses neither M8 nor M9 for signals, and M7 only for a few wires along the tiles'
+north edge, so the grid there is sized for the tiles' current alone. A tile draws 101 mW, 144 mA a net.
+Sign-off's drop check draws that current at one terminal a net, joined to the centre of each of the 27 pin
+shapes, so each centre takes 5.3 mA. An M6 pin shape has 1.32 ohm a micron, and with M7 straps 10.8 um
+apart a centre lay 4.0 and 6.8 um from the nearest vias. That M6 alone dropped 22 mV, where 2.0% allows
+14 mV. The grid over a tile therefore stands a VDD and a VSS strap on M7 either side of the pins' centre,
+0.308 um from it, repeats that pair every 5.508 um (1/32 of the tile pitch of 176.256 um), lays an M8 row
+0.08 um outside each pin of every pair, and puts an M9 pair over each M7 pair. The M9 pitch then lines up
+with every tile, and V6, V7 and V8 stand one above the other at each crossing. The path from one centre to
+the M9 sources is then this, at sign-off's resistances (M6 0.38 and M7 0.401 ohm a square from the
+platform, M8 and M9 0.401 as sign-off sets them, since the platform gives them none, V6 and V7 8.2 and V8
+6.3 ohm a cut).
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - size
+     - resistance (ohm)
+     - drop at 5.3 mA (mV)
+   * - M6, pin centre to the pair's strap
+     - 0.308 um of 0.288 um
+     - 0.41
+     - 2.2
+   * - V6
+     - 28 cuts (4 x 7)
+     - 0.29
+     - 1.6
+   * - M7, to the M8 row
+     - 0.08 um of 0.544 um
+     - 0.06
+     - 0.3
+   * - V7
+     - 42 cuts (6 x 7)
+     - 0.20
+     - 1.0
+   * - V8
+     - 16 cuts (4 x 4)
+     - 0.39
+     - 2.1
+   * - stack
+     -
+     - 1.35
+     - 7.2
+
+The stack alone gives 7.2 mV, or 1.0%, at each centre. The solver reads 3.7 mV (run record Top grid over
+the tiles 1), because it joins each pin's centre to the V6 node 0.308 um away and so leaves the M6 piece
+out, and because the far pairs take a sixth of the current. With the M6 piece the figure would be about
+5.7 mV, or 0.8%. That leaves more than half of the top's 2.0% to the drop of the top's own cells, which
+is largest in the spine, far from the tiles. In the distributed case, where the tile's macros put 76 of its 101 mW along its east and west
+edges, each pin shape meets an M7 strap every 5.508 um and the current of a cut stays far below that of
+the centre case. The kit states no current limit for its metals or cuts.
+
+On M7 each pair takes 1.16 um of every 5.508 um over a tile, about a fifth of its tracks, where the spine's
+straps took a tenth.
 
 Spare cells and stepping B
 --------------------------
