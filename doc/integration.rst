@@ -263,13 +263,18 @@ the chip.
    * - static drop inside the tile
      - 0.68% (limit 1.0%)
      - the run record Sign-off 2
-   * - static drop of the top
-     - 0.86% at its own cells, 4.9% at the tiles' single load nodes (limit 2.0%)
-     - the run record Sign-off 2, listed as open
+   * - static drop of the top, each tile's current at one terminal a net
+     - 0.538% on VDD, 0.529% on VSS, 0.530% at every tile's terminal (limit 2.0%)
+     - the whole sign-off runs at 6ce9bab (run record Sign-off 7)
+   * - static drop of the top, each tile's current under its own instances
+     - 0.69% at the tiles' pins, 1.37% with the tile's own drop (limits 2.0% and 3.0%)
+     - ``make ir-own`` on the same layout (run record Top grid over the tiles 1)
 
 Power and drop of the SRAMs rest on their typical views and on the power that the limits give each macro,
-so both are estimates. The figure at the tiles' load nodes is the sign-off check's model of a hardened
-block, which takes each tile's current at one node, and the spread figure has not been shown.
+so both are estimates. Sign-off draws each tile's current at one terminal a net, joined to the centres of
+the tile's M6 pin shapes, where the top's grid stands a stack of vias over each centre. The project's own
+check also draws it from the pin shapes over the tile's instances, where the row buffers put most of it
+near the tile's east and west edges.
 
 Test
 ----
@@ -379,12 +384,10 @@ spares-left``, the run record Sign-off 6, which lists them by kind).
 Known limitations
 -----------------
 
-- The engine is not signed off. In both steppings the tile's whole sign-off run passes, and the top's passes
-  every check but the static IR drop, which sign-off computes with each tile's power drawn at one terminal
-  at its centre (4.88% on VDD and 4.96% on VSS against 2.0%, run records Sign-off 6 and Release 1). The
-  project's own check spreads each tile's current over its supply pins and gives 1.07% on VDD and 0.95% on
-  VSS at the top, 1.75% with the tile's own drop (run record Top IR drop 1). Integration should take the
-  own figures for the drop at the engine's pins.
+- Release 1.0 did not sign the engine off: its tops failed sign-off's static drop at the tiles' terminals
+  (4.88% on VDD and 4.96% on VSS against 2.0%, run records Sign-off 6 and Release 1). Release 1.1 changes
+  the top's grid over the tiles and its supply pins, and its recorded runs (run record Sign-off 7) pass
+  at every level and stepping. Its release run from a clean checkout has not yet been made.
 - Release 1.0 (commit ee19514) was judged by ``signoff run --release`` at both levels and steppings (run
   record Release 1): both tiles give SIGNOFF PASS, both tops SIGNOFF FAIL on the IR drop above alone,
   since a release run fails a check that stands open.

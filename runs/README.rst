@@ -20,6 +20,61 @@ record of each run that decided something is in the file the last column names.
      - DRC
      - size (standard cells, or their area)
      - record
+   * - top stepping-B sign-off 7
+     - 6ce9bab
+     - spg_engine_b
+     - sign-off, whole run with --record (SIGNOFF PASS; static drop 0.538% VDD, 0.529% VSS)
+     - +43.5
+     - 0
+     - +7.3
+     - not reported
+     - 0
+     - 72,683 synthesized cells, 64 spare cells used
+     - the run record Sign-off 7
+   * - top sign-off 7
+     - 6ce9bab
+     - spg_engine
+     - sign-off, whole run with --record (SIGNOFF PASS; static drop 0.538% VDD, 0.529% VSS)
+     - +43.6
+     - 0
+     - +9.5
+     - no edge short of tracks
+     - 0
+     - 72,774 synthesized cells
+     - the run record Sign-off 7
+   * - tile stepping-B sign-off 7
+     - 6ce9bab
+     - spg_tile_b
+     - sign-off, whole run with --record (SIGNOFF PASS)
+     - +47.7
+     - 0
+     - +8.9
+     - not reported
+     - 0
+     - 73,203 placed cells
+     - the run record Sign-off 7
+   * - tile sign-off 7
+     - 6ce9bab
+     - spg_tile
+     - sign-off, whole run with --record (SIGNOFF PASS)
+     - +47.7
+     - 0
+     - +8.9
+     - not reported
+     - 0
+     - 73,203 placed cells
+     - the run record Sign-off 7
+   * - top grid g3
+     - 6ce9bab
+     - spg_engine
+     - route, with the new grid over the tiles (own drop 0.538% / 0.529% terminal, 0.687% / 0.691% instances)
+     - +5.5
+     - 0
+     - +9.5
+     - no edge short of tracks
+     - 0
+     - 120,074 placed cells
+     - the run record Top grid over the tiles 1
    * - top stepping-B release 1
      - ee19514
      - spg_engine_b

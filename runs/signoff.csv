@@ -4,37 +4,37 @@ spg_engine,bench_even_rows_products_per_kcycle,7223
 spg_engine,bench_lane_products_per_kcycle,974
 spg_engine,bench_window_end_ns,14473
 spg_engine,bench_window_start_ns,10911
-spg_engine,cell_area_um2,17915.5
+spg_engine,cell_area_um2,17957.3
 spg_engine,core_area_um2,217754
 spg_engine,die_area_um2,222128
 spg_engine,excepted_endpoints,551
 spg_engine,exceptions,16
-spg_engine,hold_slack_ns,0.007256
+spg_engine,hold_slack_ns,0.00952
 spg_engine,max_delays_ns,0.9
 spg_engine,period_ns,0.9
-spg_engine,power_mw,512.395
-spg_engine,setup_slack_ns,0.019101
+spg_engine,power_mw,512.356
+spg_engine,setup_slack_ns,0.043591
 spg_engine,synth_cells,72774
 spg_engine,timed_endpoints,92139
-spg_engine,wire_length_um,1.9635e+06
+spg_engine,wire_length_um,1.96318e+06
 spg_engine_b,bench_engine_products_per_kcycle,7799
 spg_engine_b,bench_even_rows_products_per_kcycle,7223
 spg_engine_b,bench_lane_products_per_kcycle,974
 spg_engine_b,bench_window_end_ns,14473
 spg_engine_b,bench_window_start_ns,10911
-spg_engine_b,cell_area_um2,17915.5
+spg_engine_b,cell_area_um2,17957.3
 spg_engine_b,core_area_um2,217754
 spg_engine_b,die_area_um2,222128
 spg_engine_b,excepted_endpoints,551
 spg_engine_b,exceptions,16
-spg_engine_b,hold_slack_ns,0.007256
+spg_engine_b,hold_slack_ns,0.007284
 spg_engine_b,max_delays_ns,0.9
 spg_engine_b,period_ns,0.9
-spg_engine_b,power_mw,512.402
-spg_engine_b,setup_slack_ns,0.019062
+spg_engine_b,power_mw,512.363
+spg_engine_b,setup_slack_ns,0.043482
 spg_engine_b,synth_cells,72683
 spg_engine_b,timed_endpoints,92187
-spg_engine_b,wire_length_um,1.96653e+06
+spg_engine_b,wire_length_um,1.96629e+06
 spg_tile,bench_engine_products_per_kcycle,7799
 spg_tile,bench_even_rows_products_per_kcycle,7223
 spg_tile,bench_lane_products_per_kcycle,974

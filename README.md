@@ -14,18 +14,17 @@ four, so it retires 8 products a cycle on a stream without bank conflicts.
 
 ## Status
 
-Release 1.0 is commit ee19514. The engine is **not signed off**: its release runs give SIGNOFF PASS for
-both steppings of the tile and SIGNOFF FAIL for both steppings of the top, where the static IR drop at the
-tiles is the only check that fails. Sign-off computes that drop with each tile's whole power at one
-terminal, a fault of the check that stands as a `tool:` row in `signoff/pending` for each stepping; a
-release run fails what is open. The project's own check of the drop stands in for it and passes (see
-below). The release run (run record Release 1) took a fresh clone of ee19514 with an empty build folder
-through `make THREADS=12 signoff RELEASE=1`: every level and stepping through the flow and its hand-off
-views in 18 minutes, then each configuration's whole sign-off run with sign-off 1.6d and `--release`,
-the tiles side by side and then the tops, and the project's own checks, in 3 hours 17 minutes in all.
-Every figure of these runs equals the recorded runs' of Sign-off 6 (commit 4f2fc41; the commits up to
-ee19514 change only make rules, documents and the recorded figures), and the hand-off folders it built equal those runs' but for the date stamps
-in the GDS headers (`make handoff-compare`).
+Release 1.1 is commit @REL@. Its layout is that of commit 6ce9bab, whose whole sign-off runs in one
+build (run record Sign-off 7) give SIGNOFF PASS for both steppings of both levels. Release 1.1 changes
+only the top's power grid over the tiles and its supply pins (run record Top grid over the tiles 1),
+stepping B of the top as made again on it, the project's own drop check and documents. The RTL, the tile,
+the outlines and every locked limit are release 1.0's. The release run of release 1.1, `make THREADS=12
+signoff RELEASE=1` from a clean checkout, has not yet been made, so release 1.1 is not yet signed off by a
+release run. Release 1.0 (commit ee19514, run record Release 1) failed sign-off's static drop at the top
+in both steppings, 4.88% on VDD and 4.96% on VSS against 2.0% at each tile's supply terminal, where the
+top's M7 straps stood up to 6.8 um of the tile's M6 pins away from the point at which sign-off draws a
+tile's current. The top's grid now stands a stack of vias over that point and a pair of M7 and M9 straps
+every 5.508 um over each tile, and the drop is 0.538% on VDD and 0.529% on VSS.
 
 Stepping B, the metal-only respin with both late changes, is made by the scripts in `eco/` on stepping A's
 routed databases; at both levels it is proved equal to the RTL with the stepping-B patches, moves no cell
@@ -34,35 +33,34 @@ items. RTL freeze is declared at commit 3553715: since then an RTL change needs 
 review or a failing test. The one change since is the stepping-B hooks of f284c3f (kept grant and
 missing-column buffers), which the design review's stepping-B item asks of stepping A. Stepping B changes
 the RTL only by the patches in `eco/`. The figures below come from the commits and runs that the table
-names; "release 1" is the run record Release 1 at ee19514.
+names; "Sign-off 7" is the run record of the whole runs at 6ce9bab.
 
 | target | specification | measured | commit and run |
 |---|---|---|---|
-| core clock, setup at SS (0.63 V, 100 C) | 900 ps, 27 ps uncertainty, 5% OCV | tile +47.7 ps, top +19.1 ps in both steppings (sign-off, both modes) | ee19514, release 1; the same in Sign-off 6 at 4f2fc41 |
-| hold at FF | 8 ps uncertainty | tile +8.9 ps, top +7.3 ps in both steppings (sign-off) | as above |
-| flat timing of the engine | setup at SS and hold at FF, both modes | func +28.5 / +9.3 ps, shift +674.0 / +9.3 ps | ee19514, release 1 (`make flat-timing`); the same in Closure 1 at 318411f |
-| clock-pin slew at TT | at most 60 ps | tile 24.6 ps, top 30.1 ps in both steppings (sign-off); project aim 55 ps | ee19514, release 1; 318411f, run record Closure 1 (aim) |
+| core clock, setup at SS (0.63 V, 100 C) | 900 ps, 27 ps uncertainty, 5% OCV | tile +47.7 ps, top +43.6 ps, stepping B's top +43.5 ps (sign-off, both modes) | 6ce9bab, Sign-off 7 |
+| hold at FF | 8 ps uncertainty | tile +8.9 ps, top +9.5 ps, stepping B's top +7.3 ps (sign-off) | as above |
+| flat timing of the engine | setup at SS and hold at FF, both modes | func +49.2 / +6.0 ps, shift +691.7 / +6.0 ps; the hold at FF is 3.3 ps below release 1.0's +9.3 ps (see Open items) | 6ce9bab, Sign-off 7 (`make flat-timing`) |
+| clock-pin slew at TT | at most 60 ps | tile 24.6 ps, top 31.8 ps in both steppings (sign-off); project aim 55 ps | 6ce9bab, Sign-off 7; 318411f, run record Closure 1 (aim) |
 | throughput | at least 950 products a lane per 1,000 cycles | 974 (`+test=workload`) | ee19514, release 1 (sign-off bench) |
 | size | 372,871 placed cells at `LANES` = 2 and 52 SRAMs, the planned size as the run record Sizing: LANES corrects it from 320,000 at 4 lanes (the top places 105,423 cells against its estimate of 32,000, and two lanes save 18% of a tile, not a third) | 372,871 placed cells at `LANES` = 2, 52 SRAMs | dd50018, run record Sizing: LANES |
 | tile outline and utilization | at most 24,200 um2, 62% | 24,172 um2; 64.9% of the core at final | 318411f, final report |
 | top outline, channels | at most 222,400 um2, about 2.2:1, at most 12 um | 699.0 x 317.8 um (2.199:1), 10.69 um | ee19514, release 1 (target checks) |
-| SLVT share | at most 32% of cells | tile 0.6%, top 2.4% | ee19514, release 1 (target checks) |
+| SLVT share | at most 32% of cells | tile 0.6%, top 3.1% | 6ce9bab, Sign-off 7 (target checks) |
 | routing layers | tile M1 to M6, top to M7 | signals on M2 to M6 and M2 to M7 | layout check in CI |
-| static IR drop | tile 1.0%, top 2.0% | tile 0.68% (sign-off); top 4.88% VDD and 4.96% VSS at the tiles' single terminals (sign-off, both steppings), 1.07% VDD and 0.95% VSS with the tiles' current spread over their pins (own check) | ee19514, release 1; 9278f26, run record Top IR drop 1 (own check) |
+| static IR drop | tile 1.0%, top 2.0% | tile 0.68% (sign-off); top 0.538% VDD and 0.529% VSS, 0.530% at every tile's terminal (sign-off, stepping A; stepping B 0.538% and 0.529%); 0.69% at the tiles' pins with their current under their instances, 1.37% with the tile's own drop (own check) | 6ce9bab, Sign-off 7; run record Top grid over the tiles 1 (own check) |
 | spare cells | 3% of tile cell area, 2% at the top, one group within 40 um | tile 3.24%, 31.4 um; top 2.34%, 32.7 um; after stepping B the tile keeps 2,222 of 2,248 and the top 2,482 of 2,546, an unused cell of every kind within 39.3 um | ee19514, release 1 (target checks); 4f2fc41, run record Sign-off 6 (after stepping B) |
 | spare tile pins | four, with a spare flop beside each | four, flops 1.8 to 1.9 um away | ee19514, release 1 (target checks) |
 | issue-check margin for stepping B | at least 60 ps at SS in stepping A | +108.5 ps; +89.5 ps after both stepping-B changes | 318411f and a364a69, run records Stepping B 3 and Sign-off 5 |
 | B-request latency | at most 7 cycles | 6 cycles uncontended | ee19514, release 1 (latency check) |
-| DRC and LVS | no class of error beyond a stock block's | both levels and steppings pass (sign-off) | ee19514, release 1 |
-| sign-off verdict | SIGNOFF PASS at every level | stepping A: tile SIGNOFF PASS; top SIGNOFF FAIL in the release run, the IR drop alone, which the recorded run gave as open under its `tool:` row | ee19514, release 1; 4f2fc41, Sign-off 6 (OPEN) |
-| sign-off verdict, stepping B | SIGNOFF PASS at every level | tile SIGNOFF PASS; top SIGNOFF FAIL in the release run, the IR drop alone, open under its `tool:` row in the recorded run | ee19514, release 1; 4f2fc41, Sign-off 6 (OPEN) |
+| DRC and LVS | no class of error beyond a stock block's | both levels and steppings pass (sign-off) | 6ce9bab, Sign-off 7 |
+| sign-off verdict | SIGNOFF PASS at every level | tile and top SIGNOFF PASS in recorded whole runs; release run not yet made | 6ce9bab, Sign-off 7 |
+| sign-off verdict, stepping B | SIGNOFF PASS at every level | tile SIGNOFF PASS, top SIGNOFF PASS in recorded whole runs; release run not yet made | 6ce9bab, Sign-off 7 |
 
 The static IR drop at the top is judged twice. Sign-off's check draws each tile's whole power at one
-terminal at the tile's centre, so its figure at the tiles is a fault of the check and stands in
-`signoff/pending` as a `tool:` row. The project's own check (`make ir-own`) spreads each tile's current over
-the tile's M6 supply pins and stands in for it: 1.07% on VDD and 0.95% on VSS at the top (limit 2.0%), and
-1.75% with the tile's own 0.68% added (limit 3.0%). The top's figures are the project's own, the tile's are
-sign-off's.
+terminal a net, joined to the centres of the tile's M6 pin shapes. The project's own check (`make -j2
+ir-own`) draws it both that way and from the pin shapes over the tile's own instances, where the row
+buffers put most of it near the tile's east and west edges: 0.69% at the top (limit 2.0%) and 1.37% with
+the tile's own 0.68% added (limit 3.0%).
 
 ## Documents
 
@@ -103,9 +101,10 @@ sign-off of each level on its placed layout. It ends with a line `N passed, N fa
 | `make LEVEL=spg_tile spares-left` (or `spg_engine`) | the level's spare cells by kind in stepping A and B: how many the change uses, how many are left, and the farthest point of the core from an unused one |
 | `make LEVEL=spg_tile base-layers-check` (or `spg_engine`) | the level's stepping-B GDS against stepping A's on every layer through M1 and in every cell placement; `make base-layers-test` must see it fail on a copy of the stepping-B tile with one cell moved |
 
-To rebuild and sign off release 1.0 from a clean checkout: check out ee19514, make `build` an empty folder
-(or a link to one), and run `make THREADS=12 signoff RELEASE=1`; without `RELEASE=1` the runs are
-`--record` runs, which renew `runs/signoff.csv`. One level and stepping at a time: `make LEVEL=spg_tile
+To rebuild and sign off a release from a clean checkout: check out its commit (release 1.1 as named under
+Status, release 1.0 at ee19514), make `build` an empty folder (or a link to one), and run `make
+THREADS=12 signoff RELEASE=1`; without `RELEASE=1` the runs are `--record` runs, which renew
+`runs/signoff.csv`. One level and stepping at a time: `make LEVEL=spg_tile
 STEPPING=a handoff-level` (`STEPPING=b` with the target `signoff-inputs` as well for stepping B), then
 `signoff run signoff/spg_tile.toml -D build=build` (`spg_tile_b.toml` for stepping B); the top's runs add
 `-D tile=build/spg_tile` (or `build/spg_tile_b`) and start after the tile's run has ended.
@@ -133,8 +132,16 @@ flow and is never committed.
 
 ## Open items
 
-- The top's static IR drop in sign-off's check (a `tool:` row, see Status). No grid change was made, since
-  the project's own check passes with margin.
+- The release run of release 1.1 (`make THREADS=12 signoff RELEASE=1` from a clean checkout) has not been
+  made. Its recorded whole runs pass at every level and stepping (run record Sign-off 7).
+- Flat timing of the engine gives hold at FF of +6.0 ps in the functional mode, 3.3 ps below release 1.0's
+  +9.3 ps, where the aim was to stay within 3 ps. The path is the read address port's output register
+  `u_axi_rd.u_address.out_data[6]` to `axi_rd_araddr[2]`, whose hold in sign-off's own timing of the
+  top is +42.3 ps. The flat check passes, and the difference between the two figures for that port is not
+  yet explained (run record Sign-off 7).
+- Beside u_tile3 the spine's grid leaves 17 VDD pieces of M7 only 32 nm wide at the east edge of the core,
+  and the grid script takes the tile's pin pitch of 5.4 um as a fixed number (design review G3 and G5).
+  Neither carries current or changes a figure, and both stay as released.
 - The surviving mutants of the tile's draw (lane 1's add-valid bit in the issue check's busy flag, and the
   reset of lane 0's add-valid register) are still not caught. Tests aimed at each stay in the bench, a third
   attempt with each mutant applied by hand and probed found no cycle in which the tile's outputs could
@@ -152,8 +159,8 @@ flow and is never committed.
   and the two spare NOR2 gates that could carry it as a metal-only change.
 - The flow's output-port slacks are 8 to 44 ps below sign-off's, for setup and hold, because its sessions
   hold two corners (run record Closure 1). Input-port slacks agree within 3.4 ps.
-- Release 1.0 does not sign the engine off: both tops' release runs fail the IR drop above, which the
-  recorded runs gave as open under its `tool:` rows (run record Release 1). The tiles' release runs pass.
+- Release 1.0 did not sign the engine off: both tops' release runs failed sign-off's static drop at the
+  tiles' terminals (run record Release 1). The tiles' release runs passed.
 - Release 1.0's GDS files carry the date of their build in their headers, so a GDS rebuilt from ee19514
   differs from the released one in those bytes; `make handoff-compare` allows exactly those and nothing
   else. After the release the GDS merge writes no dates (`scripts/merge_gds.py`): two merges of the
