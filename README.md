@@ -14,7 +14,7 @@ four, so it retires 8 products a cycle on a stream without bank conflicts.
 
 ## Status
 
-Release 1.1 is commit @REL@. Its layout is that of commit 6ce9bab, whose whole sign-off runs in one
+Release 1.1 is commit 1dd4a93. Its layout is that of commit 6ce9bab, whose whole sign-off runs in one
 build (run record Sign-off 7) give SIGNOFF PASS for both steppings of both levels. Release 1.1 changes
 only the top's power grid over the tiles and its supply pins (run record Top grid over the tiles 1),
 stepping B of the top as made again on it, the project's own drop check and documents. The RTL, the tile,
