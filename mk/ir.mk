@@ -32,3 +32,24 @@ $(addprefix ir-own-,$(IR_CASES)): ir-own-%:
 	  $(call run_view,scripts/ir_spread.tcl,$(IR_OUT)/$*/ir_spread.log); status=$$?; \
 	  grep -E '^(case|tile|top|layout|macro|ohms|sources|tiles|drop|current|PASS|FAIL) ' $(IR_OUT)/$*/ir_spread.log \
 	    || status=1; exit $$status
+
+# The top's grid script must stop on a tile abstract with one VDD pin shape 1 nm off the pitch, and define its
+# grid with the built abstract.
+GRID_PINS_TEST := $(BUILD_ROOT)/spg_engine/grid_pins_test
+
+.PHONY: grid-pins-test grid-pins-test-level
+
+grid-pins-test:
+	$(level_make) LEVEL=spg_engine grid-pins-test-level
+
+grid-pins-test-level: $(BUILD)/pdn.odb $(BLOCK_LEFS) tests/checks/shifted_tile_pin.py tests/checks/tile_pin_grid.tcl \
+  flow/spg_engine/pdn.tcl
+	@mkdir -p $(GRID_PINS_TEST)
+	tests/checks/shifted_tile_pin.py $(BLOCK_LEFS) $(GRID_PINS_TEST)/spg_tile.lef
+	IN_DEF=$(BUILD)/pdn.def GRID_TCL=flow/spg_engine/pdn.tcl \
+	  $(call run_pnr,tests/checks/tile_pin_grid.tcl,$(GRID_PINS_TEST)/built.log)
+	grep -E '^grid (defined|stopped)' $(GRID_PINS_TEST)/built.log | grep -q '^grid defined'
+	BLOCK_LEFS=$(GRID_PINS_TEST)/spg_tile.lef IN_DEF=$(BUILD)/pdn.def GRID_TCL=flow/spg_engine/pdn.tcl \
+	  $(call run_pnr,tests/checks/tile_pin_grid.tcl,$(GRID_PINS_TEST)/shifted.log)
+	grep -E '^grid (defined|stopped)' $(GRID_PINS_TEST)/shifted.log
+	grep -q '^grid stopped: .*off the pitch' $(GRID_PINS_TEST)/shifted.log

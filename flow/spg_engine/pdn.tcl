@@ -20,18 +20,48 @@ foreach tile $tiles {
   }
 }
 
-# lowest pin shape of each net, in the tile's own coordinates
-foreach pin {VDD VSS} {
-  set lowest {}
-  foreach box [[lindex [[$tile_master findMTerm $pin] getMPins] 0] getGeometry] {
-    if {$lowest eq "" || [$box yMin] < [$lowest yMin]} {
-      set lowest $box
+# The tile's supply pins are rows of one layer: every shape of both nets spans the same x, each net's shapes
+# stand at one pitch, and each VSS shape lies the same distance below a VDD shape, far enough for the M8 rows
+# to stand apart and close enough for them to fit in a pitch. Any other pattern stops the grid. Positions are
+# counted as twice the centres, in whole database units.
+proc pin_rows {master net dbu} {
+  set rows {}
+  foreach mpin [[$master findMTerm $net] getMPins] {
+    foreach box [$mpin getGeometry] {
+      lappend rows [list [expr {[$box yMin] + [$box yMax]}] [$box xMin] [$box xMax] [[$box getTechLayer] getName]]
     }
   }
-  set pin_y($pin) [expr {([$lowest yMin] + [$lowest yMax]) / 2.0 / $dbu}]
-  set pin_centre_x [expr {([$lowest xMin] + [$lowest xMax]) / 2.0 / $dbu}]
+  if {[llength $rows] < 2} {
+    error "the tile's $net pin has [llength $rows] shapes, and the grid needs rows at a pitch"
+  }
+  lsort -integer -index 0 $rows
 }
-set pin_pitch 5.4
+set rows_vdd [pin_rows $tile_master VDD $dbu]
+set rows_vss [pin_rows $tile_master VSS $dbu]
+if {[llength $rows_vdd] != [llength $rows_vss]} {
+  error "the tile has [llength $rows_vdd] VDD and [llength $rows_vss] VSS pin shapes"
+}
+set first_vdd [lindex $rows_vdd 0]
+set pin_pitch_2dbu [expr {[lindex $rows_vdd 1 0] - [lindex $first_vdd 0]}]
+set pair_gap_2dbu [expr {[lindex $first_vdd 0] - [lindex $rows_vss 0 0]}]
+foreach vdd $rows_vdd vss $rows_vss index [lsearch -all $rows_vdd *] {
+  if {[lrange $vdd 1 end] ne [lrange $first_vdd 1 end] || [lrange $vss 1 end] ne [lrange $first_vdd 1 end]} {
+    error "the tile's pin shapes at y [lindex $vdd 0] / [lindex $vss 0] differ in x span or layer from the first"
+  }
+  if {[lindex $vdd 0] - [lindex $first_vdd 0] != $index * $pin_pitch_2dbu || [lindex $vdd 0] - [lindex $vss 0] != $pair_gap_2dbu} {
+    error "the tile's pin pair [expr {$index + 1}] is off the pitch of [expr {$pin_pitch_2dbu / 2.0 / $dbu}] um or the pair gap of [expr {$pair_gap_2dbu / 2.0 / $dbu}] um"
+  }
+}
+set pin_pitch [expr {$pin_pitch_2dbu / 2.0 / $dbu}]
+set pin_y(VDD) [expr {[lindex $first_vdd 0] / 2.0 / $dbu}]
+set pin_y(VSS) [expr {[lindex $rows_vss 0 0] / 2.0 / $dbu}]
+set pin_centre_x [expr {([lindex $first_vdd 1] + [lindex $first_vdd 2]) / 2.0 / $dbu}]
+set row_width 0.48
+set row_overhang 0.08
+set row_spacing [expr {$pin_y(VDD) - $pin_y(VSS) + 2 * $row_overhang - $row_width}]
+if {$row_spacing <= 0 || $row_spacing + 2 * $row_width >= $pin_pitch} {
+  error "VSS pins [expr {$pair_gap_2dbu / 2.0 / $dbu}] um below VDD at a pitch of $pin_pitch um leave no room for the M8 rows"
+}
 
 # VDD strap of each pair 0.308 um west of the pins' centre and VSS 0.308 east of it
 set pair_offset [expr {fmod($pin_centre_x - 0.308, $pair_pitch)}]
@@ -60,8 +90,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name tile -macro -cells spg_tile -voltage_domains CORE -halo {0 0 0 0}
 add_pdn_stripe -grid tile -layer M7 -width 0.544 -spacing 0.072 -pitch $pair_pitch -offset $pair_offset \
   -starts_with POWER
-add_pdn_stripe -grid tile -layer M8 -width 0.48 -spacing [expr {$pin_y(VDD) - $pin_y(VSS) + 0.16 - 0.48}] \
-  -pitch $pin_pitch -offset [expr {fmod($pin_y(VSS) - 0.08, $pin_pitch)}] -starts_with GROUND
+add_pdn_stripe -grid tile -layer M8 -width $row_width -spacing $row_spacing \
+  -pitch $pin_pitch -offset [expr {fmod($pin_y(VSS) - $row_overhang, $pin_pitch)}] -starts_with GROUND
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid tile -layers {M7 M8}
 add_pdn_connect -grid tile -layers {M8 M9} -cut_pitch 0.114

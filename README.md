@@ -95,6 +95,7 @@ sign-off of each level on its placed layout. It ends with a line `N passed, N fa
 | `make flat-timing` | the routed top with its four tiles timed flat at SS and FF, in both modes |
 | `make clock-tree` | each level's clock trees at SS, TT and FF, with the worst clock-pin slew against a 55 ps aim at TT |
 | `make -j2 ir-own` | the top's static drop from the last sign-off runs' power in two cases: each tile drawn at one terminal a net, as sign-off draws it (`ir-own-terminal`), and each tile's current on the pin shapes over its own instances (`ir-own-instances`); `IR_DEF=FILE` judges another layout or a candidate grid from `scripts/grid_trial.tcl` |
+| `make grid-pins-test` | the top's grid script on the built grid stage: it must define its grid with the tile's abstract, and stop on a copy of the abstract with one VDD pin shape 1 nm off the pitch |
 | `make LEVEL=spg_engine spg_engine_b` | the top's stepping-B change on stepping A's routed top, with `spg_engine_b-equivalence` against the patched RTL and `spg_engine_b-timing` for the flag and clear paths |
 | `make LEVEL=spg_tile clock-wires-check` (or `spg_engine`) | every clock net of the level's stepping B against stepping A, segment by segment; `make clock-wires-test` must see it fail on a DEF with one clock segment moved |
 | `make LEVEL=spg_tile m1-cut-changes` (or `spg_engine`) | the nets whose V1 cuts stepping B changes, which the stepping-B configuration names under `[frozen]` |
