@@ -11,7 +11,7 @@ LEVEL_NETLIST := $(LEVEL_STA)/$(DESIGN).v
 LEVEL_SPEF := $(LEVEL_STA)/$(DESIGN).spef
 FLAT_DIR := $(STA_DIR)/flat/tile_$(call timing_source,spg_tile)_top_$(call timing_source,spg_engine)
 
-.PHONY: timing-views clock-tree-level flat-timing-run clock-tree flat-timing
+.PHONY: timing-views clock-tree-level flat-timing-run clock-tree flat-timing flat-port-reference-run flat-port-reference
 
 # ports whose registers are left out of the port register spread: test controls, scan data, and at the top
 # the resets, which reach only the reset synchronizers
@@ -54,16 +54,26 @@ TILE_MACRO_MASTERS := $(shell sed -n 's/^export MACRO_MASTERS := //p' flow/spg_t
 flat_timing_reports := $(foreach mode,func shift,$(foreach corner,$(STA_CORNERS),$(FLAT_DIR)/flat_$(mode)_$(corner).rpt))
 flat-timing-run: $(flat_timing_reports)
 
+flat_env = TOP_NETLIST=$(LEVEL_NETLIST) TOP_SPEF=$(LEVEL_SPEF) TILE_NETLIST=$(TILE_VIEWS).v TILE_SPEF=$(TILE_VIEWS).spef \
+  TILE_MACRO_MASTERS="$(TILE_MACRO_MASTERS)" TILE_MACRO_LIBS="$(foreach m,$(TILE_MACRO_MASTERS),$(LIB_DIR)/$(m).lib)"
 flat_sdc_func := $(SDC_FUNC)
 flat_sdc_shift := $(SDC_SHIFT)
 $(flat_timing_reports): $(FLAT_DIR)/flat_%.rpt: $(LEVEL_NETLIST) $(LEVEL_SPEF) $(TILE_VIEWS).v $(TILE_VIEWS).spef $(SDC_FUNC) \
     $(SDC_SHIFT) $(SDC_COMMON) scripts/flat_timing.tcl scripts/timing_common.tcl
 	@mkdir -p $(FLAT_DIR)/logs
-	CORNER=$(lastword $(subst _, ,$*)) FLAT_SDC=$(flat_sdc_$(firstword $(subst _, ,$*))) \
-	  TOP_NETLIST=$(LEVEL_NETLIST) TOP_SPEF=$(LEVEL_SPEF) TILE_NETLIST=$(TILE_VIEWS).v TILE_SPEF=$(TILE_VIEWS).spef \
-	  TILE_MACRO_MASTERS="$(TILE_MACRO_MASTERS)" TILE_MACRO_LIBS="$(foreach m,$(TILE_MACRO_MASTERS),$(LIB_DIR)/$(m).lib)" \
+	CORNER=$(lastword $(subst _, ,$*)) FLAT_SDC=$(flat_sdc_$(firstword $(subst _, ,$*))) $(flat_env) \
 	  REPORT=$@ PORT_SKIP="$(PORT_SKIP)" \
 	  $(call run_pnr,scripts/flat_timing.tcl,$(FLAT_DIR)/logs/flat_$*.log) || { tail -3 $(FLAT_DIR)/logs/flat_$*.log; exit 1; }
+
+# the chip ports timed flat against the mean arrival of all the engine's registers and of the top's alone
+port_reference_reports := $(foreach corner,$(STA_CORNERS),$(FLAT_DIR)/port_reference_func_$(corner).rpt)
+flat-port-reference-run: $(port_reference_reports)
+$(port_reference_reports): $(FLAT_DIR)/port_reference_func_%.rpt: $(LEVEL_NETLIST) $(LEVEL_SPEF) $(TILE_VIEWS).v \
+    $(TILE_VIEWS).spef $(SDC_FUNC) $(SDC_COMMON) scripts/flat_port_reference.tcl scripts/flat_load.tcl scripts/timing_common.tcl
+	@mkdir -p $(FLAT_DIR)/logs
+	CORNER=$* FLAT_SDC=$(SDC_FUNC) $(flat_env) REPORT=$@ \
+	  $(call run_pnr,scripts/flat_port_reference.tcl,$(FLAT_DIR)/logs/port_reference_func_$*.log) || \
+	  { tail -3 $(FLAT_DIR)/logs/port_reference_func_$*.log; exit 1; }
 
 clock-tree:
 	$(level_make) LEVEL=spg_tile timing-views clock-tree-level
@@ -74,3 +84,8 @@ flat-timing:
 	$(level_make) LEVEL=spg_tile timing-views
 	$(level_make) LEVEL=spg_engine timing-views flat-timing-run
 	STA_CORNERS="$(STA_CORNERS)" scripts/timing_summary.py flat $(FLAT_DIR)
+
+flat-port-reference:
+	$(level_make) LEVEL=spg_tile timing-views
+	$(level_make) LEVEL=spg_engine timing-views flat-port-reference-run
+	cat $(port_reference_reports)

@@ -1,25 +1,4 @@
-source scripts/timing_common.tcl
-set corner $::env(CORNER)
-
-read_timing_libraries [concat $::env(LIBS_$corner) $::env(MACRO_LIBS) $::env(TILE_MACRO_LIBS)]
-read_netlists $::env(DESIGN) [list $::env(TILE_NETLIST) $::env(TOP_NETLIST)]
-
-read_parasitics $::env(TOP_SPEF)
-set tiles [lsort [lmap cell [get_cells -filter "ref_name == $::env(SYNTH_BLACKBOXES)" *] { get_full_name $cell }]]
-if {[llength $tiles] != 4} {
-  error "expected four tile instances, found '$tiles'"
-}
-foreach tile $tiles {
-  read_parasitics $::env(TILE_SPEF) -path $tile
-}
-
-read_constraints $::env(FLAT_SDC)
-
-# The top's constraints derate only its own SRAMs. The tiles' SRAMs have typical views too, so they take
-# the same 10% as in the tile's own constraints.
-set tile_srams [get_lib_cells [lmap master $::env(TILE_MACRO_MASTERS) { string cat */ $master }]]
-set_timing_derate -early 0.90 -cell_delay $tile_srams
-set_timing_derate -late 1.10 -cell_delay $tile_srams
+source scripts/flat_load.tcl
 
 open_report $::env(REPORT)
 figure unannotated_drivers [check_annotation]
@@ -39,12 +18,6 @@ with_output_to_variable text [concat report_checks -path_delay min -group_path_c
 section hold_worst $text
 
 # register pins of the top and of each tile
-proc level_of {pin} {
-  set name [get_full_name $pin]
-  set at [string first / $name]
-  set head [string range $name 0 [expr {$at - 1}]]
-  expr {$head in $::tiles ? $head : "top"}
-}
 
 foreach kind {clock data} {
   foreach pin [all_registers -${kind}_pins] {

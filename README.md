@@ -93,6 +93,7 @@ sign-off of each level on its placed layout. It ends with a line `N passed, N fa
 | `make spg_engine_b-bench` | stepping B's RTL patches of `eco/` on a copy of the tree, with every bench run and the directed runs of both changes |
 | `make LEVEL=spg_tile STEPPING=b signoff-inputs` | the synthesis of the patched RTL and the design description that `signoff/spg_tile_b.toml` reads beside the hand-off views (likewise `spg_engine`) |
 | `make flat-timing` | the routed top with its four tiles timed flat at SS and FF, in both modes |
+| `make flat-port-reference` | the chip ports' setup and hold at SS and FF, timed flat with their budgets counted from the constraints' reference pin (the register nearest the mean clock arrival of all the engine's registers), from the register nearest the top's own mean, and from any clock pins that `REFERENCE_PINS` names |
 | `make clock-tree` | each level's clock trees at SS, TT and FF, with the worst clock-pin slew against a 55 ps aim at TT |
 | `make -j2 ir-own` | the top's static drop from the last sign-off runs' power in two cases: each tile drawn at one terminal a net, as sign-off draws it (`ir-own-terminal`), and each tile's current on the pin shapes over its own instances (`ir-own-instances`); `IR_DEF=FILE` judges another layout or a candidate grid from `scripts/grid_trial.tcl` |
 | `make grid-pins-test` | the top's grid script on the built grid stage: it must define its grid with the tile's abstract, and stop on a copy of the abstract with one VDD pin shape 1 nm off the pitch |
