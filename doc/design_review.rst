@@ -508,8 +508,11 @@ wiring is identical to stepping A's. The findings are these.
        pattern would misplace the M8 rows with no error. The script does stop on a tile off the pair
        pitch or not placed R0.
      - low
-     - Not fixed in release 1.1, whose tile is the released one. Listed under Open items.
-     - none
+     - Fixed after release 1.1 (commit 0e8f4b7). The script takes the pitch, the pair gap and the pins'
+       centre from every supply pin shape and stops on any other pattern. On release 1.1's routed top it
+       writes the same grid as before, byte for byte, so release 1.1's layout stands.
+     - ``make grid-pins-test``, which sees the grid defined with the built abstract and stopped on a copy
+       with one VDD shape 1 nm off the pitch
    * - G6
      - The plan called 0.401 ohm a square for M8 and M9 the kit's. The platform gives those layers no
        resistance, and sign-off sets them to M7's sheet resistance.

@@ -20,6 +20,17 @@ record of each run that decided something is in the file the last column names.
      - DRC
      - size (standard cells, or their area)
      - record
+   * - flat port hold 1
+     - 84386ea
+     - spg_engine with four spg_tile
+     - flat timing of the chip ports from three reference pins at FF, on the Sign-off 7 build
+     - not timed at SS
+     - not timed at SS
+     - +6.0 (+24.0 from the top's own mean)
+     - not reported
+     - 0
+     - four tiles and the top
+     - the run record Flat port hold 1
    * - top stepping-B sign-off 7
      - 6ce9bab
      - spg_engine_b

@@ -138,12 +138,15 @@ flow and is never committed.
   made. Its recorded whole runs pass at every level and stepping (run record Sign-off 7).
 - Flat timing of the engine gives hold at FF of +6.0 ps in the functional mode, 3.3 ps below release 1.0's
   +9.3 ps, where the aim was to stay within 3 ps. The path is the read address port's output register
-  `u_axi_rd.u_address.out_data[6]` to `axi_rd_araddr[2]`, whose hold in sign-off's own timing of the
-  top is +42.3 ps. The flat check passes, and the difference between the two figures for that port is not
-  yet explained (run record Sign-off 7).
-- Beside u_tile3 the spine's grid leaves 17 VDD pieces of M7 only 32 nm wide at the east edge of the core,
-  and the grid script takes the tile's pin pitch of 5.4 um as a fixed number (design review G3 and G5).
-  Neither carries current or changes a figure, and both stay as released.
+  `u_axi_rd.u_address.out_data[6]` to `axi_rd_araddr[2]`, which sign-off's own timing of the top gives
+  +42.3 ps. Of the 36.3 ps between the two, 18.5 ps are the reference register of the port budgets: flat
+  timing counts them from the mean clock arrival of all the engine's registers, the tiles' included, and
+  sign-off from the top's own (+24.5 ps flat from sign-off's reference pin, `make flat-port-reference`).
+  The rest fits sign-off taking that pin's early arrival with no reconvergence credit, where flat timing
+  takes the late one. Flat timing is the stricter and passes. Inside the tiles flat hold stays at +9.3 ps
+  (run record Flat port hold 1).
+- Beside u_tile3 the spine's grid leaves 17 VDD pieces of M7 only 32 nm wide at the east edge of the core
+  (design review G3). They carry no current and change no figure, and stay as released.
 - The surviving mutants of the tile's draw (lane 1's add-valid bit in the issue check's busy flag, and the
   reset of lane 0's add-valid register) are still not caught. Tests aimed at each stay in the bench, a third
   attempt with each mutant applied by hand and probed found no cycle in which the tile's outputs could
