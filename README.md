@@ -162,8 +162,10 @@ flow and is never committed.
   integration notes require `rst_n` low across a rising edge of `clk`. `+test=short_reset` fails, so the
   fault stands, and it is not among the runs that sign-off makes. The review gives the RTL fix of two gates
   and the two spare NOR2 gates that could carry it as a metal-only change.
-- The flow's output-port slacks are 8 to 44 ps below sign-off's, for setup and hold, because its sessions
-  hold two corners (run record Closure 1). Input-port slacks agree within 3.4 ps.
+- The flow's output-port slacks are 8 to 44 ps below sign-off's, for setup and hold (run record Closure 1).
+  That record put it down to the flow's sessions holding two corners, but flat timing, with one corner,
+  shows the same kind of difference, which fits the two timers taking the budget's reference pin at
+  opposite edges (run record Flat port hold 1). Input-port slacks agree within 3.4 ps.
 - Release 1.0 did not sign the engine off: both tops' release runs failed sign-off's static drop at the
   tiles' terminals (run record Release 1). The tiles' release runs passed.
 - Release 1.0's GDS files carry the date of their build in their headers, so a GDS rebuilt from ee19514
