@@ -386,8 +386,8 @@ Known limitations
 
 - Release 1.0 did not sign the engine off: its tops failed sign-off's static drop at the tiles' terminals
   (4.88% on VDD and 4.96% on VSS against 2.0%, run records Sign-off 6 and Release 1). Release 1.1 changes
-  the top's grid over the tiles and its supply pins, and its recorded runs (run record Sign-off 7) pass
-  at every level and stepping. Its release run from a clean checkout has not yet been made.
+  the top's grid over the tiles and its supply pins, and its release run from a clean checkout (run record
+  Release 2) gives SIGNOFF PASS at every level and stepping, as its recorded runs did (run record Sign-off 7).
 - Release 1.0 (commit ee19514) was judged by ``signoff run --release`` at both levels and steppings (run
   record Release 1): both tiles give SIGNOFF PASS, both tops SIGNOFF FAIL on the IR drop above alone,
   since a release run fails a check that stands open.

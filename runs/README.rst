@@ -20,6 +20,50 @@ record of each run that decided something is in the file the last column names.
      - DRC
      - size (standard cells, or their area)
      - record
+   * - top stepping-B release 2
+     - 1dd4a93
+     - spg_engine_b
+     - sign-off, whole run with --release (SIGNOFF PASS; static drop 0.538% VDD, 0.529% VSS)
+     - +43.5
+     - 0
+     - +7.3
+     - not reported
+     - 0
+     - 72,683 synthesized cells, 64 spare cells used
+     - the run record Release 2
+   * - top release 2
+     - 1dd4a93
+     - spg_engine
+     - sign-off, whole run with --release (SIGNOFF PASS; static drop 0.538% VDD, 0.529% VSS)
+     - +43.6
+     - 0
+     - +9.5
+     - no edge short of tracks
+     - 0
+     - 72,774 synthesized cells
+     - the run record Release 2
+   * - tile stepping-B release 2
+     - 1dd4a93
+     - spg_tile_b
+     - sign-off, whole run with --release (SIGNOFF PASS)
+     - +47.7
+     - 0
+     - +8.9
+     - not reported
+     - 0
+     - 73,203 placed cells
+     - the run record Release 2
+   * - tile release 2
+     - 1dd4a93
+     - spg_tile
+     - sign-off, whole run with --release (SIGNOFF PASS)
+     - +47.7
+     - 0
+     - +8.9
+     - not reported
+     - 0
+     - 73,203 placed cells
+     - the run record Release 2
    * - flat port hold 1
      - 84386ea
      - spg_engine with four spg_tile

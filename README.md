@@ -14,17 +14,18 @@ four, so it retires 8 products a cycle on a stream without bank conflicts.
 
 ## Status
 
-Release 1.1 is commit 1dd4a93. Its layout is that of commit 6ce9bab, whose whole sign-off runs in one
-build (run record Sign-off 7) give SIGNOFF PASS for both steppings of both levels. Release 1.1 changes
-only the top's power grid over the tiles and its supply pins (run record Top grid over the tiles 1),
-stepping B of the top as made again on it, the project's own drop check and documents. The RTL, the tile,
-the outlines and every locked limit are release 1.0's. The release run of release 1.1, `make THREADS=12
-signoff RELEASE=1` from a clean checkout, has not yet been made, so release 1.1 is not yet signed off by a
-release run. Release 1.0 (commit ee19514, run record Release 1) failed sign-off's static drop at the top
-in both steppings, 4.88% on VDD and 4.96% on VSS against 2.0% at each tile's supply terminal, where the
-top's M7 straps stood up to 6.8 um of the tile's M6 pins away from the point at which sign-off draws a
-tile's current. The top's grid now stands a stack of vias over that point and a pair of M7 and M9 straps
-every 5.508 um over each tile, and the drop is 0.538% on VDD and 0.529% on VSS.
+Release 1.1 is commit 1dd4a93, and it is signed off: its release run, `make THREADS=12 signoff RELEASE=1`
+from a clean checkout (run record Release 2), gives SIGNOFF PASS for both steppings of both levels, every
+figure equal to the recorded whole runs of commit 6ce9bab (run record Sign-off 7), and every own check
+passes. Release 1.1 changes only the top's power grid over the tiles and its supply pins (run record Top
+grid over the tiles 1), stepping B of the top as made again on it, the project's own drop check and
+documents. The RTL, the tile, the outlines and every locked limit are release 1.0's. Release 1.0 (commit
+ee19514, run record Release 1) failed sign-off's static drop at the top in both steppings, 4.88% on VDD
+and 4.96% on VSS against 2.0% at each tile's supply terminal, where the top's M7 straps stood up to 6.8 um
+of the tile's M6 pins away from the point at which sign-off draws a tile's current. The top's grid now
+stands a stack of vias over that point and a pair of M7 and M9 straps every 5.508 um over each tile, and
+the drop is 0.538% on VDD and 0.529% on VSS. Since release 1.1 the grid script reads the tile's pin pattern
+instead of taking its pitch as a number, and writes the same grid byte for byte (design review G5).
 
 Stepping B, the metal-only respin with both late changes, is made by the scripts in `eco/` on stepping A's
 routed databases; at both levels it is proved equal to the RTL with the stepping-B patches, moves no cell
@@ -53,8 +54,8 @@ names; "Sign-off 7" is the run record of the whole runs at 6ce9bab.
 | issue-check margin for stepping B | at least 60 ps at SS in stepping A | +108.5 ps; +89.5 ps after both stepping-B changes | 318411f and a364a69, run records Stepping B 3 and Sign-off 5 |
 | B-request latency | at most 7 cycles | 6 cycles uncontended | ee19514, release 1 (latency check) |
 | DRC and LVS | no class of error beyond a stock block's | both levels and steppings pass (sign-off) | 6ce9bab, Sign-off 7 |
-| sign-off verdict | SIGNOFF PASS at every level | tile and top SIGNOFF PASS in recorded whole runs; release run not yet made | 6ce9bab, Sign-off 7 |
-| sign-off verdict, stepping B | SIGNOFF PASS at every level | tile SIGNOFF PASS, top SIGNOFF PASS in recorded whole runs; release run not yet made | 6ce9bab, Sign-off 7 |
+| sign-off verdict | SIGNOFF PASS at every level | tile and top SIGNOFF PASS in the release run and in the recorded whole runs | 1dd4a93, Release 2; 6ce9bab, Sign-off 7 |
+| sign-off verdict, stepping B | SIGNOFF PASS at every level | tile and top SIGNOFF PASS in the release run and in the recorded whole runs | 1dd4a93, Release 2; 6ce9bab, Sign-off 7 |
 
 The static IR drop at the top is judged twice. Sign-off's check draws each tile's whole power at one
 terminal a net, joined to the centres of the tile's M6 pin shapes. The project's own check (`make -j2
@@ -134,8 +135,6 @@ flow and is never committed.
 
 ## Open items
 
-- The release run of release 1.1 (`make THREADS=12 signoff RELEASE=1` from a clean checkout) has not been
-  made. Its recorded whole runs pass at every level and stepping (run record Sign-off 7).
 - Flat timing of the engine gives hold at FF of +6.0 ps in the functional mode, 3.3 ps below release 1.0's
   +9.3 ps, where the aim was to stay within 3 ps. The path is the read address port's output register
   `u_axi_rd.u_address.out_data[6]` to `axi_rd_araddr[2]`, which sign-off's own timing of the top gives
