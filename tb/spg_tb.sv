@@ -547,12 +547,9 @@ module spg_tb;
     host.expect_read(REG_STATUS, 0, "STATUS after a core reset during an executed start");
   endtask
 
-  // a pulse inside one cycle gives the tiles the two reset cycles that the synchronizer and the reset pipeline
-  // give at least, and a pulse across one edge gives them three
-  task automatic short_reset_in_mid_row(bit across_edge);
+  // rand2 from its start to a random cycle after its second write beat, while the lanes add
+  task automatic run_rand2_to_mid_row();
     longint unsigned waited;
-    realtime start;
-    realtime length;
     load_case("rand2");
     program_case();
     start_job(traffic_ideal(4), 1);
@@ -563,6 +560,14 @@ module spg_tb;
         bench_error("rand2: no second write beat");
     end
     wait_cycles(rng.range(0, 16));
+  endtask
+
+  // a pulse inside one cycle gives the tiles the two reset cycles that the synchronizer and the reset pipeline
+  // give at least, and a pulse across one edge gives them three
+  task automatic short_reset_in_mid_row(bit across_edge);
+    realtime start;
+    realtime length;
+    run_rand2_to_mid_row();
     if (across_edge) begin
       start = any_time(0.05ns, 2 * clk_half - 0.1ns);
       length = 2 * clk_half - start + any_time(0.05ns, 2 * clk_half - 0.1ns);
@@ -577,9 +582,101 @@ module spg_tb;
     access_after_core_reset();
   endtask
 
-  // a pulse between two edges opens the AXI ports one cycle before the masters' own reset arrives; a listed miss
+  // a pulse that falls and rises inside the next window, at least 5 ps from either end of it
+  task automatic pulse_inside(realtime window, string where);
+    realtime fall = any_time(5ps, window - 10ps);
+    realtime length = any_time(5ps, window - fall - 5ps);
+    #(fall);
+    $display("[%t] core reset of %0.3f ns %s", $time, length / 1ns, where);
+    core_reset(length);
+  endtask
+
+  task automatic short_reset_in_low_phase();
+    run_rand2_to_mid_row();
+    @(negedge clk);
+    pulse_inside(clk_half, $sformatf("inside a low phase after %0d write beats", fabric.write_beats));
+    access_after_core_reset();
+  endtask
+
+  // the start's own register handshake is still open when the pulse ends, so the first access follows it
+  task automatic short_reset_at_first_read();
+    load_case("rand2");
+    program_case();
+    host.write(REG_STATUS, STATUS_DONE | STATUS_ERROR);
+    fabric.begin_job(traffic_ideal(4), 1);
+    fork
+      host.write(REG_CTRL, 1);
+      begin
+        wait (axi_rd_arvalid === 1'b1);
+        pulse_inside(2 * clk_half, "in the cycle of the job's first read address");
+      end
+    join
+    access_after_core_reset();
+  endtask
+
+  // a pulse in the cycle after a core reset in mid-row ends
+  task automatic short_reset_after_core_reset();
+    run_rand2_to_mid_row();
+    #(any_time(0ns, 0.8ns));
+    $display("[%t] core reset after %0d write beats", $time, fabric.write_beats);
+    core_reset(any_time(2ns, 40ns));
+    @(posedge clk);
+    pulse_inside(2 * clk_half, "in the first cycle after a core reset");
+    access_after_core_reset();
+  endtask
+
+  // a fall a few ps before and one a few ps after a rising edge stand for the two outcomes of a fall inside that
+  // edge's setup window. The pulse rises before the next edge.
+  task automatic short_reset_at_edge(bit after_edge);
+    realtime offset;
+    realtime rise;
+    run_rand2_to_mid_row();
+    @(posedge clk);
+    offset = any_time(1ps, 5ps);
+    rise = any_time(10ps, 2 * clk_half - 10ps);
+    #(2 * clk_half + (after_edge ? offset : -offset));
+    $display("[%t] core reset falling %0d ps %s a rising edge, rising %0d ps after it", $time, int'(offset / 1ps),
+             after_edge ? "after" : "before", int'(rise / 1ps));
+    core_reset(rise + (after_edge ? -offset : offset));
+    access_after_core_reset();
+  endtask
+
+  // the rest of the job registers and counters, after access_after_core_reset
+  task automatic expect_reset_values();
+    for (logic [11:0] address = REG_A_ROWPTR_LO; address <= REG_C_VAL_HI; address += 4)
+      host.expect_read(address, 0, "job register after a short core reset");
+    host.expect_read(REG_B_ROWS, 0, "B_ROWS after a short core reset");
+    host.expect_read(REG_C_NNZ, 0, "C_NNZ after a short core reset");
+    host.expect_read(REG_PRODUCTS, 0, "PRODUCTS after a short core reset");
+    host.expect_read(REG_TILE_FLAGS, 0, "TILE_FLAGS after a short core reset");
+    for (int tile = 0; tile < TILES; tile++)
+      host.expect_read(REG_TILE_BASE + 12'(16 * tile), 0, "TILE_PRODUCTS after a short core reset");
+  endtask
+
+  // short pulses, each followed by an access in the first register cycle after it and a whole job
   task automatic run_short_reset();
     short_reset_in_mid_row(0);
+    expect_reset_values();
+    run_case("rand2", traffic_ordinary());
+
+    short_reset_in_low_phase();
+    expect_reset_values();
+    run_case("rand2", traffic_ordinary());
+
+    short_reset_at_first_read();
+    expect_reset_values();
+    run_case("rand2", traffic_ordinary());
+
+    short_reset_after_core_reset();
+    expect_reset_values();
+    run_case("rand2", traffic_ordinary());
+
+    short_reset_at_edge(0);
+    expect_reset_values();
+    run_case("rand2", traffic_ordinary());
+
+    short_reset_at_edge(1);
+    expect_reset_values();
     run_case("rand2", traffic_ordinary());
   endtask
 

@@ -74,6 +74,53 @@ module spg_tb_axi_checker
   always @(negedge rst_n)
     reset_pulse = 1;
 
+  // every valid and ready stays low from the fall of rst_n until the masters leave reset, at the fourth rising
+  // edge after rst_n rises (two synchronizer flops, the reset pipeline's first register and the masters' own)
+  localparam int RELEASE_EDGES = 4;
+  int release_edges = 0;
+
+  function automatic bit opened_early();
+    if (!enable || (rst_n && release_edges >= RELEASE_EDGES))
+      return 0;
+    return axi_rd_arvalid !== 1'b0 || axi_wr_awvalid !== 1'b0 || axi_wr_wvalid !== 1'b0 || axi_rd_rready !== 1'b0 ||
+           axi_wr_bready !== 1'b0;
+  endfunction
+
+  function automatic void report_opened(bit at_edge);
+    string when;
+    if (!rst_n)
+      when = at_edge ? "at an edge while rst_n is low" : "while rst_n is low";
+    else if (at_edge)
+      when = $sformatf("at rising edge %0d after rst_n rose", release_edges + 1);
+    else
+      when = $sformatf("%0d rising edges after rst_n rose", release_edges);
+    bench_error($sformatf("AXI valid or ready %s, before the masters leave reset: %s", when,
+                          $sformatf("arvalid %b awvalid %b wvalid %b rready %b bready %b", axi_rd_arvalid,
+                                    axi_wr_awvalid, axi_wr_wvalid, axi_rd_rready, axi_wr_bready)));
+  endfunction
+
+  always @(negedge rst_n)
+    release_edges = 0;
+
+  always @(posedge clk) begin
+    if (opened_early())
+      report_opened(1);
+    if (rst_n && release_edges < RELEASE_EDGES)
+      release_edges++;
+  end
+
+  // a fall of rst_n in the same step as the first look can precede the port gates' update, so an open port
+  // must still be open 1 ps later
+  always @(negedge rst_n or posedge axi_rd_arvalid or posedge axi_wr_awvalid or posedge axi_wr_wvalid or
+           posedge axi_rd_rready or posedge axi_wr_bready) begin
+    #1ps;
+    if (opened_early()) begin
+      #1ps;
+      if (opened_early())
+        report_opened(0);
+    end
+  end
+
   function automatic void check_known(string name, logic value);
     if ($isunknown(value))
       bench_error($sformatf("%s is unknown after reset", name));
