@@ -2,7 +2,8 @@
 import json
 import sys
 
-source, tree, output = sys.argv[1:]
+source, tree, output = sys.argv[1:4]
+more_runs = sys.argv[4:]
 with open(source) as handle:
     design = json.load(handle)
 
@@ -14,6 +15,8 @@ for key in ("files", "inc", "data"):
 
 # the flag's directed run, which reads TILE_FLAGS as stepping B defines it
 design["bench"]["plusargs"].append("+test=column_flag +stepping=b")
+# a later stepping's own runs
+design["bench"]["plusargs"] += more_runs
 
 with open(output, "w") as handle:
     json.dump(design, handle, indent=2)
