@@ -2,17 +2,26 @@ LEVELS := spg_tile spg_engine
 LEVEL ?= spg_tile
 export THREADS ?= 4
 BUILD_ROOT ?= build
-# stepping B of a level is built in build/<level>_b/ from its ECO's routed database
+# stepping B of a level is built in build/<level>_b/ from its ECO's routed database, and stepping C of the
+# top in build/spg_engine_c/ from stepping B's
 STEPPING ?= a
-STEPPING_SUFFIX := $(if $(filter b,$(STEPPING)),_b)
+STEPPING_SUFFIX := $(if $(filter b c,$(STEPPING)),_$(STEPPING))
+CHANGED_STEPPING := $(filter b c,$(STEPPING))
 
 include flow/common.mk
 include tools/tools.mk
 include flow/$(LEVEL)/config.mk
 
 # Stepping B of a level with blocks takes the blocks' stepping-B views once they exist, and their stepping-A
-# views as built until then.
-BLOCK_SUFFIX := $(STEPPING_SUFFIX)
+# views as built until then. Stepping C changes the top alone and takes the tile of stepping B.
+ifeq ($(STEPPING),c)
+export BLOCK_LEFS := $(subst _c/abstract/,_b/abstract/,$(BLOCK_LEFS))
+export BLOCK_LIBS_SS := $(subst _c/abstract/,_b/abstract/,$(BLOCK_LIBS_SS))
+export BLOCK_LIBS_TT := $(subst _c/abstract/,_b/abstract/,$(BLOCK_LIBS_TT))
+export BLOCK_LIBS_FF := $(subst _c/abstract/,_b/abstract/,$(BLOCK_LIBS_FF))
+LEVEL_DEPS := $(BLOCK_LEFS) $(BLOCK_LIBS_SS)
+endif
+BLOCK_SUFFIX := $(if $(filter c,$(STEPPING)),_b,$(STEPPING_SUFFIX))
 ifeq ($(STEPPING)$(if $(SYNTH_BLACKBOXES),blocks),bblocks)
 ifeq ($(wildcard $(foreach block,$(SYNTH_BLACKBOXES),$(BUILD_ROOT)/$(block)_b/abstract/$(block).lef)),)
 BLOCK_SUFFIX :=
@@ -52,8 +61,8 @@ SETTINGS := $(RTL_FILES) | $(DIE_AREA) | $(CORE_AREA) | $(PLACE_DENSITY)
 # synthesis
 synth: $(BUILD)/synth.v
 
-# stepping B synthesizes the patched RTL instead, in mk/eco_b.mk
-ifneq ($(STEPPING),b)
+# steppings B and C synthesize the patched RTL instead, in mk/eco_b.mk and mk/eco_c.mk
+ifeq ($(CHANGED_STEPPING),)
 # the blocks' views are inputs too, so a rebuilt block whose views came out the same reruns nothing
 $(STAMPS)/synth.sha: $(RTL_FILES) FORCE $(LEVEL_DEPS)
 	$(call stamp,$@,$(RTL_FILES) $(SYNTH_FILES) $(BLOCK_LEFS) $(BLOCK_LIBS_SS),$(SETTINGS))
@@ -104,9 +113,9 @@ $(BUILD)/$(or $(output_$(1)),$(1).odb): $(STAMPS)/$(1).sha
 	@mkdir -p $(BUILD)/logs
 	IN_DB=$(BUILD)/$(previous_$(1)) OUT_DB=$$@ $(stage_env_$(1)) $$(call run_pnr,flow/$(1).tcl,$(BUILD)/logs/$(1).log)
 endef
-ifeq ($(STEPPING),b)
-# Stepping B takes only the final stage, on the routed database that its ECO wrote, so that nothing of
-# stepping A is built again.
+ifneq ($(CHANGED_STEPPING),)
+# Steppings B and C take only the final stage, on the routed database that their ECO wrote, so that nothing
+# of the stepping before is built again.
 $(BUILD)/final.odb: $(BUILD)/route.odb flow/final.tcl
 	@mkdir -p $(BUILD)/logs
 	IN_DB=$< OUT_DB=$@ $(stage_env_final) $(call run_pnr,flow/final.tcl,$(BUILD)/logs/final.log)
@@ -141,6 +150,9 @@ $(BUILD_ROOT)/%/final.gds: FORCE
 
 $(BUILD_ROOT)/%_b/final.gds: FORCE
 	$(level_make) LEVEL=$* STEPPING=b gds
+
+$(BUILD_ROOT)/%_c/final.gds: FORCE
+	$(level_make) LEVEL=$* STEPPING=c gds
 
 # timing and physical views of a hardened level, one session per corner
 ABSTRACT := $(BUILD)/abstract
@@ -208,17 +220,19 @@ route-check: $(BUILD)/route.odb
 # Hand-off views of every level: GDS, DEF, LEF, Liberty and SPEF a corner, netlist, and an SDC of each mode
 # that stands alone. ASAP7 has one set of extraction rules, so the three SPEF files of a level are the same
 # extraction. Stepping B of each level that has a change script in eco/ is made on stepping A's routed
-# database and handed off beside it.
+# database, and stepping C on stepping B's, and each is handed off beside the one before.
 HANDOFF := $(BUILD_ROOT)/handoff
 HANDOFF_LEVEL := $(HANDOFF)/$(LEVEL)$(STEPPING_SUFFIX)
 handoff:
 	for level in $(LEVELS); do $(level_make) LEVEL=$$level STEPPING=a handoff-level || exit 1; done
-	for level in $(LEVELS); do \
-	  if [ -f eco/$${level}_b.tcl ]; then \
-	    $(level_make) LEVEL=$$level STEPPING=b handoff-level || exit 1; \
-	  else \
-	    echo "$$level: no change script eco/$${level}_b.tcl, stepping B not handed off"; \
-	  fi; \
+	for stepping in b c; do \
+	  for level in $(LEVELS); do \
+	    if [ -f eco/$${level}_$$stepping.tcl ]; then \
+	      $(level_make) LEVEL=$$level STEPPING=$$stepping handoff-level || exit 1; \
+	    else \
+	      echo "$$level: no change script eco/$${level}_$$stepping.tcl, stepping $$stepping not handed off"; \
+	    fi; \
+	  done; \
 	done
 
 # the constraints of each mode with the reference register of every port budget written out

@@ -43,4 +43,8 @@ foreach pin [all_registers -data_pins] {
   }
 }
 set_false_path -from [get_ports {rst_n reg_rst_n}] -to $bypass_ends
+# beyond the bypass the outputs see the reset ports only through the asynchronous clear of the synchronizer
+# flops. its fall closes the AXI ports and drops reg_ack at once, while the fabric and the host are held in
+# reset by the same ports, so no transfer takes it. the release reaches the outputs only through the
+# synchronizers' clocked outputs and the reset pipeline, which are timed from their clocks.
 set_false_path -from [get_ports {rst_n reg_rst_n}] -to [all_outputs]

@@ -1,44 +1,10 @@
 source eco/timing.tcl
 
-# whole top
-foreach corner {SS FF} {
-  section "$corner setup"
-  report_checks -path_delay max -corner $corner -format end -group_path_count 1 -digits 1 >> $report
-  section "$corner hold"
-  report_checks -path_delay min -corner $corner -format end -group_path_count 1 -digits 1 >> $report
-}
-
-# slew against the library's limits, the worst pin and every pin over it
-foreach corner {SS FF} {
-  section "$corner max slew"
-  report_check_types -max_slew -corner $corner -digits 3 >> $report
-  report_check_types -max_slew -corner $corner -violators -digits 3 >> $report
-}
+report_level
 
 # the worst slew on each net that the change routed, over the corners loaded
 if {[info exists ::env(CHANGED_NETS)]} {
-  section "max slew of the changed nets"
-  set stream [open $::env(CHANGED_NETS)]
-  set names [split [string trim [read $stream]] \n]
-  close $stream
-  set lines {}
-  foreach name $names {
-    set worst 0.0
-    set worst_pin ""
-    foreach pin [get_pins -quiet -of_objects [get_nets -quiet $name]] {
-      set slew [get_property $pin slew_max]
-      if {$slew ne "" && $slew > $worst} {
-        set worst $slew
-        set worst_pin [get_full_name $pin]
-      }
-    }
-    lappend lines [list $worst $name $worst_pin]
-  }
-  set stream [open $report a]
-  foreach line [lsort -real -decreasing -index 0 $lines] {
-    puts $stream [format "%8.1f  %-44s %s" {*}$line]
-  }
-  close $stream
+  report_changed_slews $::env(CHANGED_NETS)
 }
 
 # spare flops by the register of the changed RTL that each holds

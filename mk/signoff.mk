@@ -1,6 +1,7 @@
 # Every level and stepping through the flow to its hand-off, and each one's whole sign-off run, the tiles
 # before the tops, then the project's own checks. A step that fails is listed and the next one still
-# runs, so that one run shows every miss. Stepping B is built and judged once its configuration exists.
+# runs, so that one run shows every miss. Steppings B and C are built and judged once their configurations
+# exist, stepping C after B.
 # threads of a top run, and of each of the two tile runs side by side
 SIGNOFF_JOBS ?= 8
 SIGNOFF_TILE_JOBS ?= 6
@@ -22,10 +23,10 @@ signoff_run = mkdir -p $(SIGNOFF_LOG); signoff run signoff/$(1).toml -D build=$(
   echo "$(1): $${verdict:-no verdict, see $(SIGNOFF_LOG)/signoff_$(1).log}"; \
   case "$$verdict" in "SIGNOFF PASS "*) ;; *) echo signoff_$(1) >> $(SIGNOFF_FAILED) ;; esac
 
-# stepping B of a level: $(1) level
-signoff_stepping_b = $(if $(wildcard signoff/$(1)_b.toml), \
-  $(call signoff_step,$(1)_b,$(level_make) LEVEL=$(1) STEPPING=b handoff-level signoff-inputs), \
-  echo "$(1)_b: no signoff/$(1)_b.toml, stepping B not built or judged")
+# a later stepping of a level: $(1) level, $(2) stepping
+signoff_stepping = $(if $(wildcard signoff/$(1)_$(2).toml), \
+  $(call signoff_step,$(1)_$(2),$(level_make) LEVEL=$(1) STEPPING=$(2) handoff-level signoff-inputs), \
+  echo "$(1)_$(2): no signoff/$(1)_$(2).toml, stepping $(2) not built or judged")
 
 # Every level and stepping is built first. The tiles' runs then go side by side, and the tops' one after
 # the other: a top's levels check takes the tile's verdict from the runs that have ended when the top's run
@@ -36,15 +37,20 @@ signoff:
 	rm -rf $(SIGNOFF_LOG)
 	+$(call signoff_step,spg_tile,$(level_make) LEVEL=spg_tile STEPPING=a handoff-level)
 	+$(call signoff_step,spg_engine,$(level_make) LEVEL=spg_engine STEPPING=a handoff-level)
-	+$(call signoff_stepping_b,spg_tile)
-	+$(call signoff_stepping_b,spg_engine)
+	+$(call signoff_stepping,spg_tile,b)
+	+$(call signoff_stepping,spg_engine,b)
+	+$(call signoff_stepping,spg_engine,c)
 	( $(call signoff_run,spg_tile,,$(SIGNOFF_TILE_JOBS)) ) & \
 	  $(if $(wildcard signoff/spg_tile_b.toml),( $(call signoff_run,spg_tile_b,,$(SIGNOFF_TILE_JOBS)) ) &) wait
 	$(call signoff_run,spg_engine,-D tile=$(BUILD_ROOT)/spg_tile)
 	$(if $(wildcard signoff/spg_engine_b.toml),$(call signoff_run,spg_engine_b,-D tile=$(BUILD_ROOT)/spg_tile_b))
+	$(if $(wildcard signoff/spg_engine_c.toml),$(call signoff_run,spg_engine_c,-D tile=$(BUILD_ROOT)/spg_tile_b))
 	$(call signoff_step,target_checks,$(MAKE) target-checks)
 	$(call signoff_step,flat_timing,$(MAKE) flat-timing)
 	+$(call signoff_step,handoff_spg_tile,$(level_make) LEVEL=spg_tile handoff-check)
 	+$(call signoff_step,handoff_spg_engine,$(level_make) LEVEL=spg_engine handoff-check)
+	+$(if $(wildcard signoff/spg_engine_c.toml),$(call signoff_step,stepping_c_checks,$(level_make) -k LEVEL=spg_engine \
+	  spg_engine_c-bench spg_engine_c-equivalence spg_engine_c-equivalence-test spg_engine_c-clock-wires-check \
+	  spg_engine_c-base-layers-check spg_engine_c-scan-check spg_engine_c-spares-left spg_engine_c-timing))
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "not signed off:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 	@echo "every level SIGNOFF PASS and every own check passed"
