@@ -32,4 +32,8 @@ while read -r instance register; do
   echo "equivalence: $instance checked as ${full#\\}"
 done < "$registers"
 
+# A register that synthesis of the changed RTL maps to another flop kind (with its reset folded into the
+# data path, say) keeps its name but not its suffix, and without the suffix the checker's hints miss it.
+python3 scripts/register_names.py "$hints/netlist.v" "$hints/synth.v"
+
 BUILD_DIR=$hints "$(dirname "$0")/check.sh" "$hints/netlist.v" "$work/proof"
