@@ -5,7 +5,7 @@ ECO_C_BENCH := $(BUILD_ROOT)/eco/stepping_c_bench
 SHORT_RESET_SEEDS := 1 2 3 4 5 6 7 8 9 10 11 12
 
 .PHONY: spg_engine_c-rtl spg_engine_c-bench spg_engine_c spg_engine_c-equivalence spg_engine_c-equivalence-test \
-        spg_engine_c-timing
+        spg_engine_c-timing spg_engine_c-reset-probes
 
 spg_engine_c-rtl: $(ECO_C_TREE)/.patched
 
@@ -31,6 +31,11 @@ spg_engine_c-bench: $(ECO_C_TREE)/.patched $(ECO_B_TREE)/.patched $(ECO_A_TREE)/
 	  fi; \
 	done; \
 	exit $$status
+
+# the reset probes of the design review's R30 to R33 on the fixed RTL, whose runt and test-mode probes are
+# listed misses that must still fail
+spg_engine_c-reset-probes: $(ECO_C_TREE)/.patched scripts/reset_probes.sh
+	scripts/reset_probes.sh $(ECO_C_TREE) $(ECO_C_BENCH)/probes
 
 STEPPING_C_DESIGN := $(STEPPING_B_DESIGNS)/spg_engine_c.json
 

@@ -50,7 +50,7 @@ signoff:
 	+$(call signoff_step,handoff_spg_tile,$(level_make) LEVEL=spg_tile handoff-check)
 	+$(call signoff_step,handoff_spg_engine,$(level_make) LEVEL=spg_engine handoff-check)
 	+$(if $(wildcard signoff/spg_engine_c.toml),$(call signoff_step,stepping_c_checks,$(level_make) -k LEVEL=spg_engine \
-	  spg_engine_c-bench spg_engine_c-equivalence spg_engine_c-equivalence-test spg_engine_c-clock-wires-check \
+	  spg_engine_c-bench spg_engine_c-reset-probes spg_engine_c-equivalence spg_engine_c-equivalence-test spg_engine_c-clock-wires-check \
 	  spg_engine_c-base-layers-check spg_engine_c-scan-check spg_engine_c-spares-left spg_engine_c-timing))
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "not signed off:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 	@echo "every level SIGNOFF PASS and every own check passed"
