@@ -7,7 +7,8 @@ was fixed as shown. Findings R1 to R15 come from that review, S1 to S6 from a se
 plan, R16 to R20 were found while the specification was written, R21 to R24 came from the rate runs,
 the layouts and flat timing, and R25 to R27 from tests written for the two mutants of the tile that
 survive the testbench. R28 gives the surviving mutants of the engine's own draw, the test that catches
-one of them and why the others change nothing that the bench can reach. Test cases are those of
+one of them and why the others change nothing that the bench can reach. R30 to R33 come from a review of
+the fix of R27, and G1 to G7 from a review of the top's grid. Test cases are those of
 tests/cases, and a run such as ``+test=slots`` is one of the testbench runs that sign-off makes (the
 specification, Test plan).
 
@@ -352,46 +353,92 @@ Later findings
        a write beat (2) with no job running, and in the other 5 the testbench sees a flush of 2 cycles. A
        pulse across a rising edge does not show it (``+test=core_reset``, seeds 1 to 12).
      - medium
-     - Not fixed. The interface and the integration notes require ``rst_n`` to be held low across at least
-       one rising edge of ``clk``.
+     - Fixed in stepping C of the top (release 1.2), and still open in steppings A and B, whose interface
+       requires ``rst_n`` to be held low across at least one rising edge of ``clk``.
 
-       The RTL fix is two gates in ``spg_engine``. The masters' ``port_enable`` becomes
-       ``core_reset_n && csr_rst_n``, so that a port opens only as the masters leave reset. The reset
-       pipeline's input becomes ``reset_stage && core_reset_n``, so that a pulse between two edges resets
-       the units and the tiles at three edges, as a pulse across one edge does. The port gate alone is not
-       enough. With it, 5 of the 12 seeds fail in the next job (``byte 0x00003c27bc of C written twice``).
-       The second gate on the tiles' reset alone, or on the write merge's alone, removes that failure in
-       those 5 seeds, and on the allocator's alone it does not. The state that survives the shorter reset
-       was not traced. With both gates in a scratch copy of the RTL, the 12 seeds of ``+test=short_reset``
-       pass, and so do the ten runs that sign-off makes, run the same way. Both gates take the asynchronous
-       fall of the synchronizer output at the next edge, as ``reset_stage`` does now, and a fall inside
-       that edge's setup window was not simulated.
+       The fix is two gates in ``spg_engine`` (``eco/spg_engine_c_reset.patch``, applied after stepping B's
+       patches). The masters' ``port_enable`` becomes ``core_reset_n && csr_rst_n``, so that a port opens
+       only as the masters leave reset. The reset pipeline's input becomes ``reset_stage && core_reset_n``,
+       so that every pipeline register takes the synchronizer's asynchronous fall at the first edge after
+       it.
 
-       Spare cells can carry the fix as two NOR2 gates wired above M1, with no register added. In the
-       routed top the inverter ``_075888_`` drives ``reset_stage``'s input and the masters' AND gates with
-       ``port_enable``, which spread over about 280 um of the north edge, and the inverter ``_087946_`` turns
-       ``reset_stage``'s inverted output into the input of ``csr_rst_n`` and of the AND with ``flush`` that
-       feeds the other pipeline registers. The first NOR2 takes ``csr_rst_n``'s inverted output and the
-       inverted synchronizer output (the test-mode multiplexer ``_075887_``), and takes over the AND gates
-       from ``_075888_``. The second takes ``reset_stage``'s inverted output and the same inverted
-       synchronizer output, and replaces ``_087946_``. Unused NOR2x2 spares lie 11.5 um and 11.7 um from
-       the two inverters (``spare_11_9_cell4`` and ``spare_11_11_cell4``, neither used by stepping B), and
-       the new inputs need wires of about 55 um and 63 um. These cells were read from the netlists and DEF
-       files of two builds of the current RTL whose top power grids differ from release 1.0's. The
-       inverters, the multiplexer and the two reset registers lie within 0.3 um of each other in the two
-       builds, and the spares are fixed. The release's own database was not read.
-       Not determined: the timing of the new paths (the AXI outputs' 360 ps budget from ``csr_rst_n``, and
-       hold into the pipeline registers), the first NOR2's drive over the port gates, a route that moves
-       no clock wire, and equivalence with the changed RTL.
+       The port gate alone is not enough, because a unit that registers a tile's output must not leave
+       reset before the tile's port registers are cleared, and the tile clears them two edges after
+       ``tile_rst_n`` (``rst_n_q`` and ``core_rst_n`` in ``spg_tile_ports``). Edges are counted from the
+       fall of ``rst_n``, E1 being the first rising edge after it. With the port gate alone a pulse between
+       two edges resets the top's units at E3 and E4 and the tiles at E5 and E6. At E3 tile 1's
+       ``drain_ready_q`` still holds the write merge's ready from before its reset, so the drain pops a beat
+       and ``u_tile1.u_ports.drain_valid`` is set at E4. The write merge, out of reset at E5, pushes that
+       beat into its queue for tile 1, where it waits for its tag. In the next job the merge takes it as the
+       first beat of the row with that tag (tag 2, 4 entries, not last, in all 5 failing seeds), the row is
+       written 4 entries too long, and its tail lands on the next row (entry 205, the first column index of
+       row 4, is byte ``0x00003c27bc``). A stale beat that ends its row closes the row early instead, and
+       the job hangs. The crossbar's request queues and the allocator's count registers take tile outputs
+       the same way, but no seed had a request or a count in that cycle. The second gate on the tiles alone
+       clears ``drain_valid`` at E4, and on the write merge alone it drops ``drain_ready`` at E2, so no beat
+       is popped. On the allocator alone it changes neither.
 
-       The change is not in release 1.1, which changes only the top's power grid. The
-       RTL, the tile, the outlines and every locked limit stay as released.
-     - ``+test=short_reset``, which is not among the runs that sign-off makes and has no make target. It
-       is run on the files of ``designs/spg_engine.json`` (design and bench) as ``tools/four_state_sim.sh
-       rtl spg_tb <work folder> <files> rtl/models/*.v tests/checks/cell_models.v +test=short_reset
-       +stepping=a +period_ns=0.9``, and ``+seed=N`` sets the seed. At seed 1 it fails with ``first
-       failure: bready low for 2 cycles in a flush, not 8`` and ``BENCH FAIL``. The simulator exits 0 on a
-       failing run, so the BENCH line gives the verdict.
+       .. list-table::
+          :header-rows: 1
+
+          * - pulse
+            - second gate
+            - reset edges of ``csr``, masters, dispatcher, fetcher, crossbar, allocator, write merge
+            - reset edges of the tiles
+            - ports open after
+          * - between two edges
+            - no
+            - E3, E4
+            - E5, E6
+            - E4
+          * - between two edges
+            - yes
+            - E2 to E4
+            - E4 to E6
+            - E4
+          * - across one edge
+            - no
+            - E3 to E5
+            - E5 to E7
+            - E5
+          * - across one edge
+            - yes
+            - E2 to E5
+            - E4 to E7
+            - E5
+
+       With the fix the top's units are in reset at the tiles' first reset edge in both cases, with no
+       edge to spare (R30). Stepping B's flag clear reaches the tiles two edges after their ranks are
+       reset in every case.
+
+       The synchronizer's flops hold 1 with 1 at their inputs when ``rst_n`` falls, so an edge at the fall
+       cannot change them and ``core_reset_n`` falls at a defined time. A fall inside the setup window of an
+       edge F leaves ``reset_stage`` and each pipeline register free to take either value at F. From F+1 on
+       they are all determined, because ``core_reset_n`` is low at F+1, and the value that ``reset_stage``
+       took at F has no reader, since the gate blocks it at F+1. A pipeline register that takes 0 gives its
+       unit the reset of a fall just before F (F+1 to F+4), and one that takes 1 that of a fall just after F
+       (F+2 to F+4). Every mix therefore resets every unit at F+2 to F+4 and the tiles at F+4 to F+6, as a
+       fall just after F does, and releases them at the same edges. Without the second gate only
+       ``reset_stage`` samples the fall, and its value 1 gives the two-edge reset that fails. A scratch copy
+       of the testbench that forced 12 sets of pipeline registers to 1 for the cycle after such an edge
+       passed over 12 seeds. Metastability itself was not simulated (R32).
+
+       Stepping C carries the fix with spare cells wired above M1 on stepping B's routed top
+       (``eco/spg_engine_c.tcl``, run record Stepping C 1). The masters' port logic takes the synchronizer
+       output both ways in that netlist, so each of its two true loads takes a gate of its own (the NOR2
+       ``spare_11_9_cell4`` beside the multiplexer, and the AO22 ``spare_11_13_cell16`` 108 um east, where
+       stepping B's inverter drove the write master's ports over a long wire), each inverted load a spare
+       inverter on the nearest gate's output, and ``csr_rst_n``'s flop a pair of spare inverters as
+       repeaters. An AO22 (``spare_11_11_cell16``) takes the pipeline's input. The layouts tried before this
+       one are in the run record.
+     - ``+test=short_reset``, among sign-off's runs of stepping C, and ``make spg_engine_c-bench``, which
+       runs it at seeds 1 to 12 on stepping C (all pass) and at seed 1 on the RTL of steppings A and B,
+       which must fail. There it fails with ``AXI valid or ready 2 rising edges after rst_n rose, before
+       the masters leave reset: arvalid 0 awvalid 0 wvalid 0 rready 1 bready 1``. The run is made of six
+       short pulses (in a high phase and in a low phase in mid-row, in the cycle of a job's first read
+       address, in the first cycle after a core reset ends, and falling 1 to 5 ps before and after a rising
+       edge), each followed by an access in the first register cycle, the job registers read at their
+       reset values and a whole job. The seed is ``+seed=N``.
    * - R28
      - Five mutants of the engine's own draw survive the bench at 318411f. 4 and 93 invert bits of the
        increment of ``u_csr.settle_count`` (``csr.sv``, lines 164 and 198), 9 holds bit 18 of
@@ -526,3 +573,72 @@ wiring is identical to stepping A's. The findings are these.
      - low
      - None needed.
      - run record Top grid over the tiles 1
+
+Review of the short-reset fix
+-----------------------------
+
+The fix of R27 was reviewed with only the requirements, the interface's reset section and the patch, by a
+reviewer with no part in it, who tried to break it with probe tests of its own: each reset alone in
+mid-traffic, an access in the first cycle after each reset, falls from 5 ps before to 5 ps after an edge,
+part of the reset pipeline forced to resolve the other way, both resets overlapping, a core reset during a
+job error's flush and during the row-buffer clear, test mode, and ``reg_rst_n`` alone. On stepping C every
+probe passed but the two of R30 and R31, and on stepping B they failed at the first pulse between two
+edges. The probes are in ``tests/checks/reset_probes`` and ``make spg_engine_c-reset-probes`` runs them.
+Sign-off's mutant check of stepping C draws from the patched RTL and leaves the four survivors of R28 (4,
+9, 104 and 105) and no other. The findings are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R30
+     - The crossbar, the allocator and the write merge take tile outputs, and a tile clears its port
+       registers two edges after its reset arrives, so those units need three reset edges. The fix gives
+       them exactly three, with no edge to spare. A runt on ``rst_n`` that clears only the synchronizer's
+       first flop gives two, and the next job fails (seed 1: ``rand0: job still busy after 58524
+       cycles``, seed 4: ``byte 0x00000038b8 of C written twice``). With every unit behind the pipeline
+       held in reset for exactly two edges four of six seeds fail, and for three edges all pass.
+     - medium
+     - Not fixed in stepping C. The interface requires a pulse that clears both flops of the
+       synchronizer. A later stepping could release those units no earlier than the tiles with two spare
+       flops on their reset.
+     - ``probe_runt``, a listed miss of ``make spg_engine_c-reset-probes`` (seeds 1, 3 and 4: ``crossbar out
+       of reset takes a request of tile 0, whose reset is pending``), and ``probe_length +edges=3``, which
+       passes
+   * - R31
+     - In test mode with ``scan_en`` low the synchronizer is bypassed, and a core reset across one edge
+       gives the units two reset edges, for the same cause as R30 (stepping C, seed 5: ``rand0: 51 memory
+       words differ from expect.hex``; stepping B, seed 1: ``write address taken while the write master is
+       in reset``).
+     - low
+     - Not fixed. Functional operation in test mode is not specified, and a capture cycle resets the
+       core through the scan flops.
+     - ``probe_test_mode``, a listed miss of ``make spg_engine_c-reset-probes`` (seeds 3 and 5)
+   * - R32
+     - Every register of the reset pipeline now takes the synchronizer's asynchronous fall, where only
+       ``reset_stage`` did. ``csr_rst_n`` drives ``access_valid`` into ``core_ack`` and ``core_rdata`` of the
+       register front end, which the core reset does not reset, and a metastable ``csr_rst_n`` has less
+       than a cycle to settle there. The functional constraints said that the reset ports reach only the
+       synchronizer flops.
+     - low
+     - The constraints and the stepping-C crossing reason now say that the outputs and the pipeline take
+       the fall through the synchronizer's clear, and why the false paths still hold. No failure was seen
+       in 256 falls with part of the pipeline forced the other way. The settling time of those flops was
+       not computed.
+     - ``probe_mix`` and ``probe_window``
+   * - R33
+     - The port gate of R27 changes no outcome that a simulation can reach once the pipeline gate is in.
+       A copy of stepping C without it passes ``+test=short_reset`` at all 12 seeds. With the pipeline gate
+       the masters' reset arrives at the edge after ``core_reset_n`` falls, and ``csr_rst_n`` and the masters'
+       reset rise at the same edge, so ``core_reset_n`` is low in every cycle in which ``csr_rst_n`` is low and
+       the masters still hold their state. A mutant that removes the gate would survive the bench.
+     - low
+     - None. The gate stays as R27 gives it, since it closes the ports by construction, whatever the
+       reset pipeline's length. Its paths are not the top's worst in sign-off, whose setup margin is
+       +43.4 ps against stepping B's +43.5 ps.
+     - none

@@ -18,7 +18,8 @@ its routed database (``build/<level>_b/route.odb``). That database then takes th
 the same views, and the engine's stepping B reads stepping B of the tile. ``make LEVEL=<level>
 STEPPING=b handoff-level`` writes one such folder. It has been run on the tile's stepping-B trial, whose
 final DEF places every component, fill included, where stepping A places it (the run record Hand-off 1).
-Each folder holds a ``SHA256SUMS`` of its files.
+Stepping C of the engine is made on stepping B's routed top in the same way and handed off into
+``build/handoff/spg_engine_c/``, with stepping B's tile. Each folder holds a ``SHA256SUMS`` of its files.
 
 .. list-table::
    :header-rows: 1
@@ -227,10 +228,12 @@ interface.
      - 0.9 ns from the pin to the synchronizer, no hold check
      - 5 ns to 60 ns (``+test=reg_reset``)
 
-``rst_n`` must be low across at least one rising edge of ``clk``. After a pulse that falls and rises between
-two edges, the AXI ports open again one cycle before the masters' own reset arrives through the reset
-pipeline, and both masters drive the abandoned job's valid, ready and payload for that cycle (design review R27,
-``+test=short_reset``). A low time across one edge and under two cycles was tested in ``+test=core_reset``.
+In steppings A and B ``rst_n`` must be low across at least one rising edge of ``clk``. After a pulse that
+falls and rises between two edges, the AXI ports open again one cycle before the masters' own reset arrives
+through the reset pipeline, and both masters drive the abandoned job's valid, ready and payload for that
+cycle (design review R27, ``+test=short_reset``). Stepping C takes such a pulse as it takes one across an
+edge, provided that the pulse clears both flops of the synchronizer (design review R30), and keeps every AXI
+valid and ready low until the fourth rising edge after ``rst_n`` rises. A low time across one edge and under two cycles was tested in ``+test=core_reset``.
 Shorter low times than the testbench applies have not been tested otherwise. After ``rst_n`` rises, each tile
 zeroes its row buffers for 128 cycles before it takes work, and ``STATUS.busy`` reads 1 until then. In
 ``test_mode`` both synchronizers are bypassed and the resets drive the reset nets directly.
@@ -381,6 +384,35 @@ every LVT kind within 39.3 um of every point of its core outside its SRAMs; the 
 issue-check group keep at least one of each kind. The top has used 64 of 2,546 and keeps 2,482 (``make
 spares-left``, the run record Sign-off 6, which lists them by kind).
 
+Stepping C
+----------
+
+Stepping C changes the top alone, on stepping B's routed top, with metal and vias above M1, and takes
+stepping B's tile and its views. It carries the short-reset fix of design review R27. No pin, outline,
+cell placement or clock wire changes against stepping B, and nothing through M1 changes against steppings
+B and A, so the chip's own layers and the tile stay as in stepping B. ``make LEVEL=spg_engine STEPPING=c
+handoff-level`` writes ``build/handoff/spg_engine_c/``, and ``make handoff`` writes it after stepping B.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - spares used
+     - source
+   * - AXI ports opened with ``csr_rst_n``
+     - ``spare_11_9_cell4`` (NOR2x2) beside the test-mode multiplexer for the read master's port gates,
+       ``spare_11_13_cell16`` (AO22x2) 108 um east for the write master's, two INVx4 (``spare_11_9_cell12``,
+       ``spare_11_13_cell12``) for the gates that take the inverted signal, and two INVx4
+       (``spare_10_11_cell13``, ``spare_11_11_cell12``) repeating ``csr_rst_n``
+     - the run record Stepping C 1 (equivalence proved, every clock net unchanged)
+   * - reset pipeline's input gated with the synchronizer output
+     - ``spare_11_11_cell16`` (AO22x2) beside ``reset_stage``
+     - as above
+
+After stepping C the top has used 71 of its 2,546 spare cells and keeps 2,475, with an unused spare of every
+kind within 34.3 um of every point of its core outside the tiles and macros (``make
+LEVEL=spg_engine spares-left``).
+
 Known limitations
 -----------------
 
@@ -394,8 +426,12 @@ Known limitations
 - Each GDS file of release 1.0 carries its build's date in its library and structure headers, so a GDS
   rebuilt from the same commit differs from the released one in those bytes alone. Later builds write no
   dates there, and a rebuilt GDS is equal byte for byte.
-- A core reset pulse must hold ``rst_n`` low across a rising edge of ``clk`` (see Resets). A shorter pulse
-  lets both AXI masters drive the abandoned job's valid, ready and payload outputs for one cycle.
+- Stepping C is signed off in a recorded whole run on the release 1.1 build (run record Stepping C 1). Its
+  release run from a clean checkout, with the other four configurations, has not been made, so it is not
+  yet part of a release.
+- In steppings A and B a core reset pulse must hold ``rst_n`` low across a rising edge of ``clk`` (see
+  Resets). A shorter pulse lets both AXI masters drive the abandoned job's valid, ready and payload outputs
+  for one cycle. Stepping C removes that limit for every pulse that clears both synchronizer flops.
 - ``spare_out[0]`` of each tile shows scan data during scan shift in stepping B, because the flag's spare
   flop stays in its scan chain. The top's spine registers are spare flops on the top's chains too, so the
   flag and its clear are not held during shift.

@@ -50,8 +50,12 @@ Clocks and resets
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``rst_n`` must be held low across at least one rising edge of ``clk``. The outcome of a shorter pulse, which
-falls and rises between two edges, is not specified (the Okushiri-SPG design review, R27).
+In stepping C a pulse on ``rst_n`` that clears both flops of the core reset synchronizer has the outcome of
+a pulse held across one rising edge of ``clk``, also when it falls and rises between two edges. A runt that
+clears only one of them is not covered (the Okushiri-SPG design review, R30). Every AXI
+valid and ready stays low from the fall of ``rst_n`` until the fourth rising edge after it rises, at which
+the masters leave reset. In steppings A and B ``rst_n`` must be held low across at least one rising edge of
+``clk``, and the outcome of a shorter pulse is not specified (the Okushiri-SPG design review, R27).
 
 While ``rst_n`` is low, no AXI channel is valid (``axi_rd_arvalid``, ``axi_wr_awvalid`` and
 ``axi_wr_wvalid`` are low) and none is ready (``axi_rd_rready`` and ``axi_wr_bready`` are low). A job in

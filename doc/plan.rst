@@ -1003,6 +1003,11 @@ sticky per-tile flag, set when a product's column has no bitmap bit. The flag le
 which is harmless because the flag is sticky and is read through the register handshake. The
 stepping-B script is tried on stepping A's routed database before stepping A is frozen.
 
+Stepping C changes the top alone, in the same way, on stepping B's routed top, and keeps stepping B's
+tile. It gates the AXI masters' ``port_enable`` with ``csr_rst_n`` and the reset pipeline's input with the
+synchronizer output (``core_reset_n``), so that a core reset pulse between two clock edges resets every
+unit at three edges, as one across an edge does (the design review, R27). Seven spares of the top carry it.
+
 The arbitration change was tried on the routed four-lane tile of commit f934b73 (the run record Stepping
 B 1: rotating bank arbitration tried on the routed tile). Synthesis folds the requests and the
 fixed-priority grants into the hazard and stall logic, so the change finds nothing to connect to unless
@@ -1246,10 +1251,16 @@ mid-burst with the fabric model reset with it, a core reset of a few cycles whil
 (during ``rand0``), an access in the first cycle after each reset, and AXI error responses (causes 1 and
 2). In every run ``axi_wr_bready`` must fall for exactly the eight cycles of a job error's flush, which
 holds the write master in reset, and a job must see one flush if it ends in error and none otherwise.
+In every run each AXI valid and ready must stay low from the fall of ``rst_n`` to the fourth rising edge
+of ``clk`` after it rises, at which the masters leave reset.
 
 Sign-off runs the testbench once for each of these plusargs. The cases of a run follow one another in one
-simulation without a reset between them. ``+test=short_reset`` is not among them: it resets the core with
-a pulse between two clock edges in mid-job and fails (the design review, R27).
+simulation without a reset between them. ``+test=short_reset`` resets the core with six pulses shorter than
+a cycle: in a high phase and in a low phase in mid-row, in the cycle of a job's first read address, in the
+first cycle after a core reset ends, and falling 1 to 5 ps before and after a rising edge. Each is followed
+by an access in the first register cycle, the job registers and counters read at their reset values, and a
+whole job. It is among sign-off's runs of stepping C alone, because steppings A and B fail it (the design
+review, R27).
 
 .. list-table::
    :header-rows: 1
@@ -1282,6 +1293,13 @@ a pulse between two clock edges in mid-job and fails (the design review, R27).
    * - ``+test=registers``
      - reset values, every register written and read back, unmapped and read-only addresses, writes and a
        start while busy, write-1-to-clear and ``CYCLES_SNAP``
+   * - ``+test=short_reset``
+     - stepping C only: the six short core resets above, each followed by an access, the job registers'
+       reset values and ``rand2``
+
+``make spg_engine_c-bench`` applies stepping B's patches and ``eco/spg_engine_c_reset.patch`` to a copy of
+the tree, runs every run of stepping B on it and ``+test=short_reset`` at seeds 1 to 12, and passes only if
+``+test=short_reset`` also fails on the RTL of steppings A and B.
 
 Two more runs test stepping B, and take ``+stepping=a`` or ``+stepping=b`` for the behaviour they expect.
 ``make spg_engine_b-bench`` applies the patches of ``eco/`` to a copy of the tree and runs every run above

@@ -20,6 +20,17 @@ record of each run that decided something is in the file the last column names.
      - DRC
      - size (standard cells, or their area)
      - record
+   * - top stepping-C 1
+     - 2799d78
+     - spg_engine_c
+     - sign-off, whole run with --record (SIGNOFF PASS; static drop 0.538% VDD, 0.529% VSS)
+     - +43.4
+     - 0
+     - +7.3
+     - not reported
+     - 0
+     - 7 spare cells used, 16 nets rerouted
+     - the run record Stepping C 1
    * - top stepping-B release 2
      - 1dd4a93
      - spg_engine_b

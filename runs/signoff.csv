@@ -35,6 +35,24 @@ spg_engine_b,setup_slack_ns,0.043482
 spg_engine_b,synth_cells,72683
 spg_engine_b,timed_endpoints,92187
 spg_engine_b,wire_length_um,1.96629e+06
+spg_engine_c,bench_engine_products_per_kcycle,7799
+spg_engine_c,bench_even_rows_products_per_kcycle,7223
+spg_engine_c,bench_lane_products_per_kcycle,974
+spg_engine_c,bench_window_end_ns,14473
+spg_engine_c,bench_window_start_ns,10911
+spg_engine_c,cell_area_um2,17957.3
+spg_engine_c,core_area_um2,217754
+spg_engine_c,die_area_um2,222128
+spg_engine_c,excepted_endpoints,586
+spg_engine_c,exceptions,16
+spg_engine_c,hold_slack_ns,0.007284
+spg_engine_c,max_delays_ns,0.9
+spg_engine_c,period_ns,0.9
+spg_engine_c,power_mw,512.363
+spg_engine_c,setup_slack_ns,0.043385
+spg_engine_c,synth_cells,72797
+spg_engine_c,timed_endpoints,92188
+spg_engine_c,wire_length_um,1.96647e+06
 spg_tile,bench_engine_products_per_kcycle,7799
 spg_tile,bench_even_rows_products_per_kcycle,7223
 spg_tile,bench_lane_products_per_kcycle,974

@@ -27,6 +27,16 @@ stands a stack of vias over that point and a pair of M7 and M9 straps every 5.50
 the drop is 0.538% on VDD and 0.529% on VSS. Since release 1.1 the grid script reads the tile's pin pattern
 instead of taking its pitch as a number, and writes the same grid byte for byte (design review G5).
 
+Stepping C, the second metal-only respin of the top, carries the short-reset fix of design review R27: a
+core reset pulse between two clock edges now resets every unit as one across an edge does, and no AXI port
+opens before the masters leave reset. `eco/spg_engine_c.tcl` makes it on stepping B's routed top with seven
+spare cells and 16 rerouted nets, and stepping C takes stepping B's tile. It is proved equal to the RTL with
+stepping B's and stepping C's patches, moves no cell and no clock wire, changes nothing through M1 against
+steppings B and A, and passes `+test=short_reset` at twelve seeds, which steppings A and B fail. Its
+recorded whole run on the build of release 1.1 gives SIGNOFF PASS, with `+test=short_reset` among its bench runs (run record Stepping C 1). Release
+1.2 is to be the commit whose release run from a clean checkout, `make THREADS=12 signoff RELEASE=1` over
+all five configurations, passes; that run has not been made yet.
+
 Stepping B, the metal-only respin with both late changes, is made by the scripts in `eco/` on stepping A's
 routed databases; at both levels it is proved equal to the RTL with the stepping-B patches, moves no cell
 and no clock wire, and changes nothing through M1. What is open stands in `signoff/pending` and under Open
@@ -40,6 +50,7 @@ names; "Sign-off 7" is the run record of the whole runs at 6ce9bab.
 |---|---|---|---|
 | core clock, setup at SS (0.63 V, 100 C) | 900 ps, 27 ps uncertainty, 5% OCV | tile +47.7 ps, top +43.6 ps, stepping B's top +43.5 ps (sign-off, both modes) | 6ce9bab, Sign-off 7 |
 | hold at FF | 8 ps uncertainty | tile +8.9 ps, top +9.5 ps, stepping B's top +7.3 ps (sign-off) | as above |
+| stepping C's top, setup and hold | no more than 3 ps below stepping B's | setup +43.4 ps, hold +7.3 ps (sign-off, both modes); its AXI outputs through the new gates +33.0 ps at SS in the flow, where stepping B's worst path is +35.9 ps | 2799d78, Stepping C 1 |
 | flat timing of the engine | setup at SS and hold at FF, both modes | func +49.2 / +6.0 ps, shift +691.7 / +6.0 ps; the hold at FF is 3.3 ps below release 1.0's +9.3 ps (see Open items) | 6ce9bab, Sign-off 7 (`make flat-timing`) |
 | clock-pin slew at TT | at most 60 ps | tile 24.6 ps, top 31.8 ps in both steppings (sign-off); project aim 55 ps | 6ce9bab, Sign-off 7; 318411f, run record Closure 1 (aim) |
 | throughput | at least 950 products a lane per 1,000 cycles | 974 (`+test=workload`) | ee19514, release 1 (sign-off bench) |
@@ -49,13 +60,14 @@ names; "Sign-off 7" is the run record of the whole runs at 6ce9bab.
 | SLVT share | at most 32% of cells | tile 0.6%, top 3.1% | 6ce9bab, Sign-off 7 (target checks) |
 | routing layers | tile M1 to M6, top to M7 | signals on M2 to M6 and M2 to M7 | layout check in CI |
 | static IR drop | tile 1.0%, top 2.0% | tile 0.68% (sign-off); top 0.538% VDD and 0.529% VSS, 0.530% at every tile's terminal (sign-off, stepping A; stepping B 0.538% and 0.529%); 0.69% at the tiles' pins with their current under their instances, 1.37% with the tile's own drop (own check) | 6ce9bab, Sign-off 7; run record Top grid over the tiles 1 (own check) |
-| spare cells | 3% of tile cell area, 2% at the top, one group within 40 um | tile 3.24%, 31.4 um; top 2.34%, 32.7 um; after stepping B the tile keeps 2,222 of 2,248 and the top 2,482 of 2,546, an unused cell of every kind within 39.3 um | ee19514, release 1 (target checks); 4f2fc41, run record Sign-off 6 (after stepping B) |
+| spare cells | 3% of tile cell area, 2% at the top, one group within 40 um | tile 3.24%, 31.4 um; top 2.34%, 32.7 um; after stepping B the tile keeps 2,222 of 2,248 and the top 2,482 of 2,546, an unused cell of every kind within 39.3 um; after stepping C the top keeps 2,475, within 34.3 um | ee19514, release 1 (target checks); 4f2fc41, run record Sign-off 6 (after stepping B); 2799d78, Stepping C 1 |
 | spare tile pins | four, with a spare flop beside each | four, flops 1.8 to 1.9 um away | ee19514, release 1 (target checks) |
 | issue-check margin for stepping B | at least 60 ps at SS in stepping A | +108.5 ps; +89.5 ps after both stepping-B changes | 318411f and a364a69, run records Stepping B 3 and Sign-off 5 |
 | B-request latency | at most 7 cycles | 6 cycles uncontended | ee19514, release 1 (latency check) |
 | DRC and LVS | no class of error beyond a stock block's | both levels and steppings pass (sign-off) | 6ce9bab, Sign-off 7 |
 | sign-off verdict | SIGNOFF PASS at every level | tile and top SIGNOFF PASS in the release run and in the recorded whole runs | 1dd4a93, Release 2; 6ce9bab, Sign-off 7 |
 | sign-off verdict, stepping B | SIGNOFF PASS at every level | tile and top SIGNOFF PASS in the release run and in the recorded whole runs | 1dd4a93, Release 2; 6ce9bab, Sign-off 7 |
+| sign-off verdict, stepping C | SIGNOFF PASS, with `+test=short_reset` among its runs | SIGNOFF PASS in a recorded whole run on the release 1.1 build; the release run is still to be made | 2799d78, Stepping C 1 |
 
 The static IR drop at the top is judged twice. Sign-off's check draws each tile's whole power at one
 terminal a net, joined to the centres of the tile's M6 pin shapes. The project's own check (`make -j2
@@ -99,18 +111,21 @@ sign-off of each level on its placed layout. It ends with a line `N passed, N fa
 | `make -j2 ir-own` | the top's static drop from the last sign-off runs' power in two cases: each tile drawn at one terminal a net, as sign-off draws it (`ir-own-terminal`), and each tile's current on the pin shapes over its own instances (`ir-own-instances`); `IR_DEF=FILE` judges another layout or a candidate grid from `scripts/grid_trial.tcl` |
 | `make grid-pins-test` | the top's grid script on the built grid stage: it must define its grid with the tile's abstract, and stop on a copy of the abstract with one VDD pin shape 1 nm off the pitch |
 | `make LEVEL=spg_engine spg_engine_b` | the top's stepping-B change on stepping A's routed top, with `spg_engine_b-equivalence` against the patched RTL and `spg_engine_b-timing` for the flag and clear paths |
-| `make LEVEL=spg_tile clock-wires-check` (or `spg_engine`) | every clock net of the level's stepping B against stepping A, segment by segment; `make clock-wires-test` must see it fail on a DEF with one clock segment moved |
+| `make LEVEL=spg_tile clock-wires-check` (or `spg_engine`) | every clock net of the level's stepping B against stepping A, segment by segment, and at the top stepping C's against stepping B; `make clock-wires-test` must see it fail on a DEF with one clock segment moved |
 | `make LEVEL=spg_tile m1-cut-changes` (or `spg_engine`) | the nets whose V1 cuts stepping B changes, which the stepping-B configuration names under `[frozen]` |
 | `make LEVEL=spg_tile spares-left` (or `spg_engine`) | the level's spare cells by kind in stepping A and B: how many the change uses, how many are left, and the farthest point of the core from an unused one |
-| `make LEVEL=spg_tile base-layers-check` (or `spg_engine`) | the level's stepping-B GDS against stepping A's on every layer through M1 and in every cell placement; `make base-layers-test` must see it fail on a copy of the stepping-B tile with one cell moved |
+| `make spg_engine_c-bench` | stepping B's and stepping C's patches on a copy of the tree, with every bench run of stepping B and `+test=short_reset` at seeds 1 to 12; the short-reset run must also fail on the RTL of steppings A and B |
+| `make LEVEL=spg_engine spg_engine_c` | stepping C's change on stepping B's routed top; `spg_engine_c-equivalence` proves it equal to the patched RTL (`spg_engine_c-equivalence-test` must see stepping B's top fail against it), `spg_engine_c-timing` times the changed paths, `spg_engine_c-scan-check` shifts every chain of stepping C, and `spg_engine_c-reset-probes` runs the reset probes of the design review's R30 to R33 |
+| `make LEVEL=spg_tile base-layers-check` (or `spg_engine`) | the level's stepping-B GDS against stepping A's on every layer through M1 and in every cell placement, and at the top stepping C's against steppings B and A; `make base-layers-test` must see it fail on a copy of the stepping-B tile with one cell moved |
 
-To rebuild and sign off a release from a clean checkout: check out its commit (release 1.1 as named under
-Status, release 1.0 at ee19514), make `build` an empty folder (or a link to one), and run `make
+To rebuild and sign off a release from a clean checkout: check out its commit (release 1.1 at 1dd4a93,
+release 1.0 at ee19514), make `build` an empty folder (or a link to one), and run `make
 THREADS=12 signoff RELEASE=1`; without `RELEASE=1` the runs are `--record` runs, which renew
 `runs/signoff.csv`. One level and stepping at a time: `make LEVEL=spg_tile
-STEPPING=a handoff-level` (`STEPPING=b` with the target `signoff-inputs` as well for stepping B), then
-`signoff run signoff/spg_tile.toml -D build=build` (`spg_tile_b.toml` for stepping B); the top's runs add
-`-D tile=build/spg_tile` (or `build/spg_tile_b`) and start after the tile's run has ended.
+STEPPING=a handoff-level` (`STEPPING=b` or `c` with the target `signoff-inputs` as well for a later
+stepping), then `signoff run signoff/spg_tile.toml -D build=build` (`spg_tile_b.toml` for stepping B); the
+top's runs add `-D tile=build/spg_tile` (or `build/spg_tile_b` for steppings B and C) and start after the
+tile's run has ended.
 
 The project needs the tools that `tools/README.rst` lists, the ASAP7 platform of OpenROAD-flow-scripts
 in `$FLOW_HOME`, Verilator, OpenROAD, KLayout, Python 3, and the machine's sign-off command `signoff`,
@@ -156,11 +171,17 @@ flow and is never committed.
   same cycle, upper bits of the fetcher's row-pointer address that are never read, and a write-merge data
   word while its strobes are low. The fourth, in the dispatcher's count of row-pointer beats, shows only in
   a job of more than four million rows. A fifth, a flush of 16 cycles, is now caught by the bench.
-- A core reset pulse that falls and rises between two clock edges lets both AXI masters drive the
-  abandoned job's valid, ready and payload outputs for one cycle (design review R27). The interface and the
-  integration notes require `rst_n` low across a rising edge of `clk`. `+test=short_reset` fails, so the
-  fault stands, and it is not among the runs that sign-off makes. The review gives the RTL fix of two gates
-  and the two spare NOR2 gates that could carry it as a metal-only change.
+- In steppings A and B a core reset pulse that falls and rises between two clock edges lets both AXI
+  masters drive the abandoned job's valid, ready and payload outputs for one cycle (design review R27). The
+  interface and the integration notes require `rst_n` low across a rising edge of `clk` for them, and
+  `+test=short_reset` fails on their RTL. Stepping C fixes it.
+- Stepping C gives the crossbar, the allocator and the write merge exactly the three reset edges they need
+  after a short pulse, so a runt that clears only the synchronizer's first flop, or a short reset in test
+  mode, can still leave stale tile outputs in them (design review R30 and R31, listed misses of the reset
+  probes). Every register of the reset pipeline now samples the asynchronous fall of the reset, and its
+  settling time into the register front end was not computed (R32). The port gate of R27 changes no outcome
+  that a simulation reaches, so a mutant that removes it would survive (R33).
+- Stepping C's release run from a clean checkout has not been made, so release 1.2 is not yet named.
 - The flow's output-port slacks are 8 to 44 ps below sign-off's, for setup and hold (run record Closure 1).
   That record put it down to the flow's sessions holding two corners, but flat timing, with one corner,
   shows the same kind of difference, which fits the two timers taking the budget's reference pin at
