@@ -689,6 +689,76 @@ def build_dense_row(generator):
     return case
 
 
+def tag_panel(case, generator):
+    """B rows 0 to 3: empty, 4 entries, 8 entries and every column."""
+    shapes = [[], [11, 300, 301, 900], list(range(2, 40, 5)), list(range(model.PANEL_COLS))]
+    for index, columns in enumerate(shapes):
+        case.b.set_row(index, columns, [moderate(generator) for _ in columns])
+
+
+def tag_row(case, generator, row, b_index):
+    case.add_a_row(row, [b_index], [moderate(generator)])
+
+
+def build_empty_row_tag(name, zero_count):
+    # row 63 selects the full B row, so its long symbolic phase holds back the offsets of rows 64 and 65
+    # while they drain, and row 64 has the tag of row 0, which is never drained
+    def builder(generator):
+        case = Case(name, 66, 4)
+        tag_panel(case, generator)
+        if zero_count:
+            tag_row(case, generator, 0, 0)
+        for row in range(1, 63):
+            tag_row(case, generator, row, 1)
+        for row, b_index in ((63, 3), (64, 2), (65, 1)):
+            tag_row(case, generator, row, b_index)
+        return case
+    return builder
+
+
+def build_stale_tag_first(generator):
+    case = Case("stale_tag_first", 8, 4)
+    tag_panel(case, generator)
+    tag_row(case, generator, 0, 1)
+    tag_row(case, generator, 1, 1)
+    for row in range(3, 8, 2):
+        tag_row(case, generator, row, 0)
+    return case
+
+
+def build_stale_tag_next(generator):
+    # rows 2 to 7 have the tags of the previous job's rows of count 0 and drain during row 1's symbolic phase
+    case = Case("stale_tag_next", 8, 4)
+    tag_panel(case, generator)
+    tag_row(case, generator, 0, 2)
+    tag_row(case, generator, 1, 3)
+    for row in range(2, 8):
+        tag_row(case, generator, row, 2)
+    return case
+
+
+def build_drain_rows(generator):
+    b_rows = 40
+    case = Case("drain_rows", 60, b_rows)
+    fill_b(case, generator, range(b_rows), (1, 8))
+    random_rows(case, generator, range(case.a.row_count), list(range(b_rows)), (1, 2))
+    return case
+
+
+def build_drain_brow_range(name):
+    def builder(generator):
+        b_rows = 60
+        case = Case(name, 120, b_rows)
+        fill_b(case, generator, range(b_rows), (1, 20))
+        random_rows(case, generator, range(case.a.row_count), list(range(b_rows)), (1, 6))
+        b_indices, values = case.a.rows[case.a.row_count - 1]
+        b_indices.insert(generator.randrange(len(b_indices) + 1), b_rows + 7)
+        values.append(moderate(generator))
+        case.expected_cause = model.CAUSE_BROW_RANGE
+        return case
+    return builder
+
+
 BUILDERS = collections.OrderedDict([
     ("workload", (1, build_workload)),
     ("rand0", (10, build_rand(0))),
@@ -707,6 +777,13 @@ BUILDERS = collections.OrderedDict([
     ("err_long_brow", (100, build_err_long_brow)),
     ("err_brow_range", (110, build_err_brow_range)),
     ("missing_column", (120, build_missing_column)),
+    ("empty_row_tag", (130, build_empty_row_tag("empty_row_tag", False))),
+    ("zero_count_tag", (131, build_empty_row_tag("zero_count_tag", True))),
+    ("stale_tag_first", (132, build_stale_tag_first)),
+    ("stale_tag_next", (133, build_stale_tag_next)),
+    ("drain_rows", (140, build_drain_rows)),
+    ("drain_brow_range0", (150, build_drain_brow_range("drain_brow_range0"))),
+    ("drain_brow_range1", (151, build_drain_brow_range("drain_brow_range1"))),
 ])
 
 

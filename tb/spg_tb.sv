@@ -5,6 +5,9 @@ module spg_tb;
   localparam int REG_CLK_HALF_PS = 10000;
   localparam realtime WATCHDOG = 10ms;
 
+  // a job that ends in error is flushed and its tiles cleared in a few hundred cycles after its last AXI transfer
+  localparam int ERROR_END_CYCLES = 5000;
+
   logic clk = 0;
   logic reg_clk = 0;
   logic rst_n = 0;
@@ -223,6 +226,11 @@ module spg_tb;
         fabric.describe();
         bench_error($sformatf("%s: job still busy after %0d cycles", case_name, limit));
       end
+      if (status[0] && !fabric.once_check && fabric.cycle - fabric.last_transfer_cycle > ERROR_END_CYCLES) begin
+        fabric.describe();
+        bench_error($sformatf("%s: job that may end in error still busy (STATUS 0x%08h) %0d cycles after its last AXI transfer",
+                              case_name, status, fabric.cycle - fabric.last_transfer_cycle));
+      end
       if (status[0])
         job_cycles[3] = job_cycles[2];
     end while (status[0]);
@@ -254,6 +262,7 @@ module spg_tb;
 
   task automatic check_job(logic [31:0] status, logic [31:0] expected_status);
     longint mismatches;
+    logic [31:0] cycles;
 
     if (status !== expected_status)
       bench_error($sformatf("%s: STATUS 0x%08h at the end of the job, expected 0x%08h", case_name, status,
@@ -271,6 +280,13 @@ module spg_tb;
       $display("[%t] %s: ended in error, STATUS 0x%08h", $time, case_name, status);
       return;
     end
+
+    // busy spans the job's first address and its last write response
+    host.read(REG_CYCLES, cycles);
+    if (fabric.first_address_cycle >= 0 && fabric.last_response_cycle >= 0 &&
+        longint'(cycles) < fabric.last_response_cycle - fabric.first_address_cycle)
+      bench_error($sformatf("%s: CYCLES %0d, but the first address and the last write response were %0d cycles apart",
+                            case_name, cycles, fabric.last_response_cycle - fabric.first_address_cycle));
 
     host.expect_read(REG_C_NNZ, summary[1], {case_name, " C_NNZ"});
     last_c_nnz = summary[1];
@@ -511,6 +527,46 @@ module spg_tb;
     run_case("rand0", traffic_ordinary());
     run_case("err_brow_range", traffic_ordinary());
     run_case("rand0", traffic_ordinary());
+  endtask
+
+  // rows of count 0 (an empty A row, then a row over an empty B row) whose tags return while a long row holds
+  // back the offsets, in the same job and in the next one
+  task automatic run_empty_row_tag();
+    run_cases('{"empty_row_tag", "zero_count_tag", "stale_tag_first", "stale_tag_next"}, traffic_ideal(8));
+  endtask
+
+  // a write error response 4 to 40 cycles after its address, so that the drain begins in every phase of the
+  // reads around it, with arready low for a few cycles then and without; the case runs again after each error
+  task automatic run_drain_read_push();
+    traffic_t traffic;
+    for (int stall = 4; stall >= 0; stall -= 4) begin
+      for (int delay = 4; delay <= 40; delay++) begin
+        traffic = traffic_ideal(2);
+        traffic.write_error_burst = 0;
+        traffic.write_error_resp = RESP_SLVERR;
+        traffic.write_error_delay = delay;
+        traffic.error_ar_stall = stall;
+        $display("[%t] write error response %0d cycles after its address, arready low for %0d cycles after it",
+                 $time, delay, stall);
+        run_injected("drain_rows", traffic, 2);
+        run_case("drain_rows", traffic_ideal(2));
+      end
+    end
+  endtask
+
+  // jobs that stop on a B row index out of range while C is being written, back to back and after a job
+  // without error, at read latencies from 10 out to 4 and 16 cycles so that the stop meets the write bursts in
+  // every phase
+  task automatic run_drain_write_push();
+    traffic_t traffic;
+    for (int step = 0; step < 13; step++) begin
+      traffic = traffic_ideal(step % 2 ? 10 - (step + 1) / 2 : 10 + step / 2);
+      traffic.write_latency_min = 2;
+      traffic.write_latency_max = 2;
+      $display("[%t] read latency %0d", $time, traffic.read_latency_min);
+      run_cases('{"drain_brow_range0", "drain_brow_range1", "drain_rows"}, traffic);
+    end
+    run_case("rand0", traffic);
   endtask
 
   // the first access after a core reset finds the job registers at their reset values
@@ -1129,6 +1185,9 @@ module spg_tb;
       "even_rows": run_stream("even_rows", "even_rows_products_per_kcycle", 0);
       "axi_extremes": run_axi_extremes();
       "errors": run_errors();
+      "empty_row_tag": run_empty_row_tag();
+      "drain_read_push": run_drain_read_push();
+      "drain_write_push": run_drain_write_push();
       "core_reset": run_core_reset();
       "short_reset": run_short_reset();
       "reg_reset": run_reg_reset();

@@ -42,6 +42,7 @@ module spg_tb_axi_fabric
     logic [7:0] beat;
     logic [31:0] serial;
     logic [31:0] ready_cycle;
+    logic [31:0] address_cycle;
   } burst_t;
 
   typedef struct packed {
@@ -79,6 +80,14 @@ module spg_tb_axi_fabric
   longint value_bytes = 0;
   longint read_error_cycle = -1;
   longint write_error_cycle = -1;
+  longint first_address_cycle = -1;
+  longint last_response_cycle = -1;
+  longint last_transfer_cycle = 0;
+  int unsigned ar_stall_until = 0;
+
+  // set when a job error's flush begins (bready falls), after which the job may move nothing
+  bit flushed = 0;
+  bit bready_seen = 0;
 
   int unsigned cycle = 0;
   realtime last_transfer = 0;
@@ -192,6 +201,11 @@ module spg_tb_axi_fabric
     value_bytes = 0;
     read_error_cycle = -1;
     write_error_cycle = -1;
+    first_address_cycle = -1;
+    last_response_cycle = -1;
+    last_transfer_cycle = cycle;
+    ar_stall_until = 0;
+    flushed = 0;
     for (int id = 0; id < 16; id++)
       read_beats[id] = 0;
     for (int word = 0; word < MEM_WORDS; word++)
@@ -362,6 +376,8 @@ module spg_tb_axi_fabric
       awready_q <= 0;
       wready_q <= 0;
       burst_beats = 0;
+      flushed = 0;
+      bready_seen = 0;
     end else begin
       bit r_taken;
       bit b_taken;
@@ -370,8 +386,16 @@ module spg_tb_axi_fabric
       r_taken = rvalid_q && axi_rd_rready === 1'b1;
       b_taken = bvalid_q && axi_wr_bready === 1'b1;
       if (r_taken || b_taken || (axi_rd_arvalid === 1'b1 && arready_q) || (axi_wr_awvalid === 1'b1 && awready_q) ||
-          (axi_wr_wvalid === 1'b1 && wready_q))
+          (axi_wr_wvalid === 1'b1 && wready_q)) begin
+        if (flushed)
+          bench_error($sformatf("AXI transfer after the job's flush: ar %b r %b aw %b w %b b %b",
+                                axi_rd_arvalid === 1'b1 && arready_q, r_taken, axi_wr_awvalid === 1'b1 && awready_q,
+                                axi_wr_wvalid === 1'b1 && wready_q, b_taken));
         last_transfer = $realtime;
+        last_transfer_cycle = cycle;
+      end
+      if (first_address_cycle < 0 && ((axi_rd_arvalid === 1'b1 && arready_q) || (axi_wr_awvalid === 1'b1 && awready_q)))
+        first_address_cycle = cycle;
 
       // read address
       if (axi_rd_arvalid === 1'b1 && arready_q) begin
@@ -389,10 +413,12 @@ module spg_tb_axi_fabric
         reads.push_back(burst);
         read_bursts++;
       end
-      arready_q <= rng.chance(traffic.ar_ready_pct) && reads.size() < traffic.read_outstanding_max;
+      arready_q <= rng.chance(traffic.ar_ready_pct) && reads.size() < traffic.read_outstanding_max && cycle >= ar_stall_until;
 
       // read data
       if (r_taken) begin
+        if (axi_rd_rresp != RESP_OKAY && read_error_cycle < 0 && write_error_cycle < 0)
+          ar_stall_until = cycle + traffic.error_ar_stall;
         if (axi_rd_rresp != RESP_OKAY && read_error_cycle < 0)
           read_error_cycle = cycle;
         read_beats[reads[read_index].id]++;
@@ -420,6 +446,7 @@ module spg_tb_axi_fabric
         burst.beat = 0;
         burst.serial = write_bursts;
         burst.ready_cycle = 0;
+        burst.address_cycle = cycle;
         writes.push_back(burst);
         write_bursts++;
       end
@@ -447,6 +474,9 @@ module spg_tb_axi_fabric
           response.id = writes[0].id;
           response.resp = traffic.write_error_burst == int'(writes[0].serial) ? traffic.write_error_resp : RESP_OKAY;
           response.ready_cycle = cycle + rng.range(traffic.write_latency_min, traffic.write_latency_max);
+          if (traffic.write_error_burst == int'(writes[0].serial) && traffic.write_error_delay >= 0)
+            response.ready_cycle = writes[0].address_cycle + traffic.write_error_delay > cycle ?
+                                   writes[0].address_cycle + traffic.write_error_delay : cycle;
           responses.push_back(response);
           writes.delete(0);
         end else begin
@@ -456,8 +486,11 @@ module spg_tb_axi_fabric
 
       // write response
       if (b_taken) begin
+        if (axi_wr_bresp != RESP_OKAY && write_error_cycle < 0 && read_error_cycle < 0)
+          ar_stall_until = cycle + traffic.error_ar_stall;
         if (axi_wr_bresp != RESP_OKAY && write_error_cycle < 0)
           write_error_cycle = cycle;
+        last_response_cycle = cycle;
         responses.delete(response_index);
       end
       if (!bvalid_q || b_taken) begin
@@ -471,6 +504,15 @@ module spg_tb_axi_fabric
           bvalid_q <= 0;
         end
       end
+
+      // the engine takes every read beat and write response that it owes before the flush resets its masters
+      if (bready_seen && axi_wr_bready === 1'b0 && job_open && !flushed) begin
+        flushed = 1;
+        if (outstanding() != 0)
+          bench_error($sformatf("flush began with %0d read bursts, %0d write bursts, %0d write beats and %0d responses outstanding",
+                                reads.size(), writes.size(), write_data.size(), responses.size()));
+      end
+      bready_seen = axi_wr_bready === 1'b1;
     end
   end
 

@@ -59,6 +59,10 @@ package spg_tb_pkg;
     logic [1:0] read_error_resp;
     int write_error_burst;
     logic [1:0] write_error_resp;
+    // the error burst's response at this many cycles after its address (-1 at the write latency), and
+    // arready held low for error_ar_stall cycles after the job's first error response
+    int write_error_delay;
+    int error_ar_stall;
   } traffic_t;
 
   function automatic traffic_t traffic_throttled(traffic_t t, int pct);
@@ -84,6 +88,8 @@ package spg_tb_pkg;
     t.read_error_resp = RESP_OKAY;
     t.write_error_burst = -1;
     t.write_error_resp = RESP_OKAY;
+    t.write_error_delay = -1;
+    t.error_ar_stall = 0;
     return t;
   endfunction
 
