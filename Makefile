@@ -2,26 +2,35 @@ LEVELS := spg_tile spg_engine
 LEVEL ?= spg_tile
 export THREADS ?= 4
 BUILD_ROOT ?= build
-# stepping B of a level is built in build/<level>_b/ from its ECO's routed database, and stepping C of the
-# top in build/spg_engine_c/ from stepping B's
+# Stepping B of a level is built in build/<level>_b/ from its ECO's routed database, and stepping C of the
+# top in build/spg_engine_c/ from stepping B's. Stepping D of the top is a new layout in build/spg_engine_d/
+# of the RTL with the patches of steppings B to D, and it is the top that is delivered, with stepping B's tile.
 STEPPING ?= a
-STEPPING_SUFFIX := $(if $(filter b c,$(STEPPING)),_$(STEPPING))
+STEPPING_SUFFIX := $(if $(filter b c d,$(STEPPING)),_$(STEPPING))
 CHANGED_STEPPING := $(filter b c,$(STEPPING))
+TILE_STEPPING := b
+TOP_STEPPING := d
 
 include flow/common.mk
 include tools/tools.mk
 include flow/$(LEVEL)/config.mk
 
 # Stepping B of a level with blocks takes the blocks' stepping-B views once they exist, and their stepping-A
-# views as built until then. Stepping C changes the top alone and takes the tile of stepping B.
-ifeq ($(STEPPING),c)
-export BLOCK_LEFS := $(subst _c/abstract/,_b/abstract/,$(BLOCK_LEFS))
-export BLOCK_LIBS_SS := $(subst _c/abstract/,_b/abstract/,$(BLOCK_LIBS_SS))
-export BLOCK_LIBS_TT := $(subst _c/abstract/,_b/abstract/,$(BLOCK_LIBS_TT))
-export BLOCK_LIBS_FF := $(subst _c/abstract/,_b/abstract/,$(BLOCK_LIBS_FF))
+# views as built until then. Steppings C and D change the top alone and take the tile of stepping B.
+ifneq ($(filter c d,$(STEPPING)),)
+export BLOCK_LEFS := $(subst _$(STEPPING)/abstract/,_b/abstract/,$(BLOCK_LEFS))
+export BLOCK_LIBS_SS := $(subst _$(STEPPING)/abstract/,_b/abstract/,$(BLOCK_LIBS_SS))
+export BLOCK_LIBS_TT := $(subst _$(STEPPING)/abstract/,_b/abstract/,$(BLOCK_LIBS_TT))
+export BLOCK_LIBS_FF := $(subst _$(STEPPING)/abstract/,_b/abstract/,$(BLOCK_LIBS_FF))
 LEVEL_DEPS := $(BLOCK_LEFS) $(BLOCK_LIBS_SS)
 endif
-BLOCK_SUFFIX := $(if $(filter c,$(STEPPING)),_b,$(STEPPING_SUFFIX))
+BLOCK_SUFFIX := $(if $(filter c d,$(STEPPING)),_b,$(STEPPING_SUFFIX))
+
+# stepping D reads its RTL from a patched copy of the tree, which mk/eco_d.mk keeps
+ECO_D_TREE := $(BUILD_ROOT)/eco/stepping_d
+ifeq ($(STEPPING),d)
+export RTL_FILES := $(addprefix $(ECO_D_TREE)/,$(RTL_FILES))
+endif
 ifeq ($(STEPPING)$(if $(SYNTH_BLACKBOXES),blocks),bblocks)
 ifeq ($(wildcard $(foreach block,$(SYNTH_BLACKBOXES),$(BUILD_ROOT)/$(block)_b/abstract/$(block).lef)),)
 BLOCK_SUFFIX :=
@@ -219,21 +228,14 @@ route-check: $(BUILD)/route.odb
 
 # Hand-off views of every level: GDS, DEF, LEF, Liberty and SPEF a corner, netlist, and an SDC of each mode
 # that stands alone. ASAP7 has one set of extraction rules, so the three SPEF files of a level are the same
-# extraction. Stepping B of each level that has a change script in eco/ is made on stepping A's routed
-# database, and stepping C on stepping B's, and each is handed off beside the one before.
+# extraction. The tile is handed off in stepping A and in stepping B, its metal-only change, and the top in
+# stepping D.
 HANDOFF := $(BUILD_ROOT)/handoff
 HANDOFF_LEVEL := $(HANDOFF)/$(LEVEL)$(STEPPING_SUFFIX)
 handoff:
-	for level in $(LEVELS); do $(level_make) LEVEL=$$level STEPPING=a handoff-level || exit 1; done
-	for stepping in b c; do \
-	  for level in $(LEVELS); do \
-	    if [ -f eco/$${level}_$$stepping.tcl ]; then \
-	      $(level_make) LEVEL=$$level STEPPING=$$stepping handoff-level || exit 1; \
-	    else \
-	      echo "$$level: no change script eco/$${level}_$$stepping.tcl, stepping $$stepping not handed off"; \
-	    fi; \
-	  done; \
-	done
+	$(level_make) LEVEL=spg_tile STEPPING=a handoff-level
+	$(level_make) LEVEL=spg_tile STEPPING=$(TILE_STEPPING) handoff-level
+	$(level_make) LEVEL=spg_engine STEPPING=$(TOP_STEPPING) handoff-level
 
 # the constraints of each mode with the reference register of every port budget written out
 HANDOFF_SDC := $(foreach mode,func shift,$(BUILD)/handoff_sdc/$(DESIGN)_$(mode).sdc)
@@ -311,12 +313,13 @@ handoff-compare-test: scripts/compare_handoff.py tests/checks/shifted_point.py
 level_variables := $(sort $(shell sed -n 's/^export \([A-Z_0-9]*\) .*/\1/p' flow/common.mk flow/*/config.mk))
 level_make = env $(addprefix -u ,$(level_variables)) $(MAKE)
 
-# every level through detailed routing, with its layout checks and the equivalence of its routed netlist,
-# then the project's target checks
+# the tile through detailed routing, its stepping-B views, and the delivered top through detailed routing,
+# with their layout checks and the equivalence of their routed netlists, then the project's target checks
 ci-flow:
 	status=0; \
-	$(level_make) -k LEVEL=spg_tile route check timing-check route-check abstract equivalence || status=1; \
-	$(level_make) -k LEVEL=spg_engine route check timing-check route-check equivalence || status=1; \
+	$(level_make) -k LEVEL=spg_tile route check timing-check route-check equivalence || status=1; \
+	$(level_make) -k LEVEL=spg_tile STEPPING=$(TILE_STEPPING) abstract || status=1; \
+	$(level_make) -k LEVEL=spg_engine STEPPING=$(TOP_STEPPING) route check timing-check route-check equivalence || status=1; \
 	$(MAKE) target-checks || status=1; \
 	exit $$status
 

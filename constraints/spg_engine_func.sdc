@@ -33,18 +33,27 @@ set_output_delay {*}$host -min 0 $reg_scan_out
 set_false_path -setup -from [get_ports scan_in*]
 set_false_path -setup -to [get_ports scan_out*]
 
-# with test_mode low the reset ports reach only the synchronizer flops, whose asynchronous pins keep the bound
-# of the common constraints. synthesis merges the test_mode bypass into the logic behind the synchronizers,
-# where case analysis cannot cut it, so the paths through the bypass are cut here.
-set bypass_ends {}
-foreach pin [all_registers -data_pins] {
-  if {[get_property $pin lib_pin_name] ni {RESETN SETN}} {
-    lappend bypass_ends $pin
+# With test_mode low the reset ports reach the registers only through the synchronizers' asynchronous
+# clears, and those paths keep the bound of the common constraints, which the timer follows only with the
+# clear arcs enabled. Synthesis merges the test_mode bypass into the gate behind each synchronizer, where case
+# analysis cannot cut it, so the paths that enter such a gate from a port through buffers and inverters alone
+# are cut here.
+set ::sta_preset_clear_arcs_enabled 1
+set bypass_pins {}
+set nets [get_nets {rst_n reg_rst_n}]
+while {[llength $nets]} {
+  set next_nets {}
+  foreach pin [get_pins -of_objects $nets -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $pin lib_pin_name] in {RESETN SETN}} {
+      continue
+    } elseif {[regexp {^(BUF|INV|HB)} [get_property $cell ref_name]]} {
+      set next_nets [concat $next_nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+    } else {
+      lappend bypass_pins $pin
+    }
   }
+  set nets $next_nets
 }
-set_false_path -from [get_ports {rst_n reg_rst_n}] -to $bypass_ends
-# beyond the bypass the outputs see the reset ports only through the asynchronous clear of the synchronizer
-# flops. its fall closes the AXI ports and drops reg_ack at once, while the fabric and the host are held in
-# reset by the same ports, so no transfer takes it. the release reaches the outputs only through the
-# synchronizers' clocked outputs and the reset pipeline, which are timed from their clocks.
+set_false_path -from [get_ports {rst_n reg_rst_n}] -through $bypass_pins
 set_false_path -from [get_ports {rst_n reg_rst_n}] -to [all_outputs]

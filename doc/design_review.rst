@@ -8,7 +8,8 @@ plan, R16 to R20 were found while the specification was written, R21 to R24 came
 the layouts and flat timing, and R25 to R27 from tests written for the two mutants of the tile that
 survive the testbench. R28 gives the surviving mutants of the engine's own draw, the test that catches
 one of them and why the others change nothing that the bench can reach. R30 to R33 come from a review of
-the fix of R27, and G1 to G7 from a review of the top's grid. Test cases are those of
+the fix of R27, R34 to R39 from two data faults of the top and the review of their fix, and G1 to G7 from
+a review of the top's grid. Test cases are those of
 tests/cases, and a run such as ``+test=slots`` is one of the testbench runs that sign-off makes (the
 specification, Test plan).
 
@@ -628,8 +629,8 @@ Sign-off's mutant check of stepping C draws from the patched RTL and leaves the 
      - low
      - The constraints and the stepping-C crossing reason now say that the outputs and the pipeline take
        the fall through the synchronizer's clear, and why the false paths still hold. No failure was seen
-       in 256 falls with part of the pipeline forced the other way. The settling time of those flops was
-       not computed.
+       in 256 falls with part of the pipeline forced the other way. Since R36 the paths through the clear
+       keep the one-period bound, but the settling time of those flops was not computed.
      - ``probe_mix`` and ``probe_window``
    * - R33
      - The port gate of R27 changes no outcome that a simulation can reach once the pipeline gate is in.
@@ -641,4 +642,76 @@ Sign-off's mutant check of stepping C draws from the patched RTL and leaves the 
      - None. The gate stays as R27 gives it, since it closes the ports by construction, whatever the
        reset pipeline's length. Its paths are not the top's worst in sign-off, whose setup margin is
        +43.4 ps against stepping B's +43.5 ps.
+     - none
+
+Drain and tag faults
+--------------------
+
+Steppings A to C of the top lose or misplace C data with legal input and report no error (R34, R35), and
+their functional constraints cut reset paths that the plan bounds (R36). Stepping D mends all three and is
+laid out anew. R37 to R39 were found while the fix was made and are not fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R34
+     - The write merge marks the tag of every offset that the allocator emits as known, a row of count 0
+       or with no entry too, and only a row that finishes writing clears it. Such a row never drains, so
+       its bit stays set until ``rst_n``, across jobs. A later row of that tag that drains while a long
+       symbolic phase holds back the prefix sum is placed at its window slot, which still holds its count
+       (``empty_row_tag``: row 64 written over entries 8 to 15, ``byte 0x000000397c of C written twice``).
+     - high
+     - Stepping D: the bit is set only for an offset without ``count_done_valid``, which the allocator
+       raises in the same cycle for a row of count 0. Every other per-tag state of the write merge, the
+       allocator and the dispatcher was checked for such rows and across job ends.
+     - ``+test=empty_row_tag``, which fails on stepping C
+   * - R35
+     - ``csr`` leaves the drain in the first cycle in which both masters report idle, but a request that
+       enters a master in that cycle is counted only from the next. The flush then resets a master with a
+       burst owed. On the read side the beats are offered to the next job, which hangs. On the write side
+       the late response wraps the 8-bit count to 255, so a later erroring job never leaves the drain and a
+       job without error ends before its last write response.
+     - high
+     - Stepping D: ``read_idle`` also needs no address push, and ``write_idle`` no burst address and no
+       data push. No other requester or master the flush resets can move traffic in a cycle that the drain
+       takes as idle (the dispatcher gates its requests with the abort, and the write merge opens no burst
+       or pointer beat under it).
+     - ``+test=drain_read_push`` and ``+test=drain_write_push``, which fail on stepping C, and the fabric
+       model's check in every run that nothing is outstanding when a flush begins
+   * - R36
+     - The functional constraints cut every path from ``rst_n`` and ``reg_rst_n`` to a register data pin,
+       with the reason that with ``test_mode`` low the ports reach only the synchronizer flops. Through
+       the synchronizers' clears they reach ``reset_stage``, the reset pipeline, the masters' registers
+       behind ``port_enable``, and the register front end, unbounded.
+     - medium
+     - The false path keeps only the paths that enter the test-mode bypass gate from a port, and the
+       paths through the clears keep the one-period bound of the common constraints, with the timer's
+       clear arcs enabled.
+     - sign-off timing of stepping D
+   * - R37
+     - ``known`` and ``held`` of the write merge are not cleared when a job starts. Since R34 both are 0 at
+       every job end, and a flush clears them, but a future path that left a bit set would carry it into
+       later jobs.
+     - low
+     - Not fixed.
+     - none
+   * - R38
+     - The 8-bit ``outstanding`` counts of both masters wrap without a check. A response or last beat with
+       nothing outstanding, which only a faulty fabric gives since R35, keeps the master from reporting
+       idle until a core reset.
+     - low
+     - Not fixed.
+     - none
+   * - R39
+     - Under the abort the fetcher drops a request that the read master has not taken, without a
+       handshake. The interface is internal and the master takes a request only on a push, so nothing
+       reaches AXI.
+     - low
+     - Not fixed.
      - none

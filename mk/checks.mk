@@ -20,8 +20,9 @@ spare-check:
 outline-check:
 	$(call layout_check,scripts/check_outline.tcl,outline_check)
 
-latency-check:
-	scripts/check_latency.sh tests/cases/rand0
+# the RTL checks take the delivered top's RTL
+latency-check: $(ECO_D_TREE)/.patched
+	scripts/check_latency.sh tests/cases/rand0 $(ECO_D_TREE)/rtl
 
 scan-netlist: $(SCAN_DIR)/$(LEVEL)/netlist.v
 
@@ -33,9 +34,9 @@ scan-check: scan-netlist
 	scripts/check_scan.sh $(LEVEL) $(SCAN_DIR)/$(LEVEL)/netlist.v \
 	  $(if $(filter spg_engine,$(LEVEL)),$(SCAN_DIR)/spg_tile/result.txt)
 
-xprop-check:
+xprop-check: $(ECO_D_TREE)/.patched
 	$(level_make) LEVEL=spg_tile scan-netlist
-	scripts/check_xprop.sh rtl $(SCAN_DIR)/spg_tile/netlist.v
+	scripts/check_xprop.sh $(ECO_D_TREE)/rtl $(SCAN_DIR)/spg_tile/netlist.v
 
 # The top's scan check reads the tile's result, so the tile goes first.
 # A miss that signoff/pending listed before the run is open, not failed.
@@ -44,7 +45,7 @@ target-checks:
 	cp signoff/pending build/checks/pending.before
 	status=0; \
 	{ $(level_make) -k LEVEL=spg_tile slvt-check spare-check scan-check || status=1; \
-	  $(level_make) -k LEVEL=spg_engine slvt-check spare-check outline-check scan-check || status=1; \
+	  $(level_make) -k LEVEL=spg_engine STEPPING=$(TOP_STEPPING) slvt-check spare-check outline-check scan-check || status=1; \
 	  $(level_make) -k latency-check xprop-check || status=1; } > build/checks/targets.log 2>&1; \
 	cat build/checks/targets.log; \
 	[ $$status -eq 0 ] || scripts/judge_targets.sh build/checks/targets.log build/checks/pending.before

@@ -1,5 +1,5 @@
 # the last netlist of a level's layout against its RTL
-EQUIV_DIR := $(BUILD_ROOT)/eq/$(LEVEL)
+EQUIV_DIR := $(BUILD_ROOT)/eq/$(LEVEL)$(STEPPING_SUFFIX)
 EQUIV_STAGE ?= route
 fault_port_spg_tile := stat_busy
 fault_port_spg_engine := axi_rd_arvalid

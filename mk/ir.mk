@@ -1,12 +1,12 @@
-# The top's static drop from the power of the last sign-off runs of both levels (make ir-own IR_SIGNOFF=DIR for
+# The delivered top's static drop from the power of the last sign-off runs of both levels (make ir-own IR_SIGNOFF=DIR for
 # runs kept elsewhere, IR_DEF=FILE for another layout or grid). The terminal case draws each tile at one
 # terminal a net, as sign-off does, and the instances case draws it from the pin shapes over its instances.
 IR_SIGNOFF ?= build/signoff
-IR_DEF ?= $(BUILD_ROOT)/spg_engine/final.def
-IR_TOP_POWER ?= $(IR_SIGNOFF)/spg_engine/power/instances.tsv
-IR_TILE_REPORT ?= $(IR_SIGNOFF)/spg_tile/report.json
-IR_TILE_POWER ?= $(IR_SIGNOFF)/spg_tile/power/instances.tsv
-IR_TILE_DEF ?= $(BUILD_ROOT)/spg_tile/final.def
+IR_DEF ?= $(BUILD_ROOT)/spg_engine_d/final.def
+IR_TOP_POWER ?= $(IR_SIGNOFF)/spg_engine_d/power/instances.tsv
+IR_TILE_REPORT ?= $(IR_SIGNOFF)/spg_tile_b/report.json
+IR_TILE_POWER ?= $(IR_SIGNOFF)/spg_tile_b/power/instances.tsv
+IR_TILE_DEF ?= $(BUILD_ROOT)/spg_tile_b/final.def
 IR_TILE_LIMITS ?= signoff/spg_tile.limits.toml
 IR_TILE_LEFS ?= $(foreach master,$(shell sed -n 's/^export MACRO_MASTERS := //p' flow/spg_tile/config.mk), \
                   $(PLATFORM_DIR)/lef/$(master).lef)

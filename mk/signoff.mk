@@ -1,7 +1,7 @@
-# Every level and stepping through the flow to its hand-off, and each one's whole sign-off run, the tiles
-# before the tops, then the project's own checks. A step that fails is listed and the next one still
-# runs, so that one run shows every miss. Steppings B and C are built and judged once their configurations
-# exist, stepping C after B.
+# Every delivered configuration through the flow to its hand-off, and each one's whole sign-off run, the
+# tiles before the top, then the project's own checks. A step that fails is listed and the next one still
+# runs, so that one run shows every miss. The tile is delivered in steppings A and B, and the top in stepping
+# D, a new layout with stepping B's tile; the top's steppings A to C are built only by hand.
 # threads of a top run, and of each of the two tile runs side by side
 SIGNOFF_JOBS ?= 8
 SIGNOFF_TILE_JOBS ?= 6
@@ -28,29 +28,23 @@ signoff_stepping = $(if $(wildcard signoff/$(1)_$(2).toml), \
   $(call signoff_step,$(1)_$(2),$(level_make) LEVEL=$(1) STEPPING=$(2) handoff-level signoff-inputs), \
   echo "$(1)_$(2): no signoff/$(1)_$(2).toml, stepping $(2) not built or judged")
 
-# Every level and stepping is built first. The tiles' runs then go side by side, and the tops' one after
-# the other: a top's levels check takes the tile's verdict from the runs that have ended when the top's run
-# starts (a top run that started beside its tile's failed it), and a top run needs most of the memory.
-# Only the build steps are marked to run under make -n, so that a dry run prints the flow's commands and
-# starts no sign-off run.
+# Every configuration is built first. The tiles' runs then go side by side, and the top's after them: its
+# levels check takes the tile's verdict from the runs that have ended when the top's run starts (a top run
+# that started beside its tile's failed it), and a top run needs most of the memory. Only the build steps
+# are marked to run under make -n, so that a dry run prints the flow's commands and starts no sign-off run.
 signoff:
 	rm -rf $(SIGNOFF_LOG)
 	+$(call signoff_step,spg_tile,$(level_make) LEVEL=spg_tile STEPPING=a handoff-level)
-	+$(call signoff_step,spg_engine,$(level_make) LEVEL=spg_engine STEPPING=a handoff-level)
 	+$(call signoff_stepping,spg_tile,b)
-	+$(call signoff_stepping,spg_engine,b)
-	+$(call signoff_stepping,spg_engine,c)
+	+$(call signoff_stepping,spg_engine,$(TOP_STEPPING))
 	( $(call signoff_run,spg_tile,,$(SIGNOFF_TILE_JOBS)) ) & \
-	  $(if $(wildcard signoff/spg_tile_b.toml),( $(call signoff_run,spg_tile_b,,$(SIGNOFF_TILE_JOBS)) ) &) wait
-	$(call signoff_run,spg_engine,-D tile=$(BUILD_ROOT)/spg_tile)
-	$(if $(wildcard signoff/spg_engine_b.toml),$(call signoff_run,spg_engine_b,-D tile=$(BUILD_ROOT)/spg_tile_b))
-	$(if $(wildcard signoff/spg_engine_c.toml),$(call signoff_run,spg_engine_c,-D tile=$(BUILD_ROOT)/spg_tile_b))
+	  ( $(call signoff_run,spg_tile_b,,$(SIGNOFF_TILE_JOBS)) ) & wait
+	$(call signoff_run,spg_engine_$(TOP_STEPPING),-D tile=$(BUILD_ROOT)/spg_tile_$(TILE_STEPPING))
 	$(call signoff_step,target_checks,$(MAKE) target-checks)
 	$(call signoff_step,flat_timing,$(MAKE) flat-timing)
 	+$(call signoff_step,handoff_spg_tile,$(level_make) LEVEL=spg_tile handoff-check)
-	+$(call signoff_step,handoff_spg_engine,$(level_make) LEVEL=spg_engine handoff-check)
-	+$(if $(wildcard signoff/spg_engine_c.toml),$(call signoff_step,stepping_c_checks,$(level_make) -k LEVEL=spg_engine \
-	  spg_engine_c-bench spg_engine_c-reset-probes spg_engine_c-equivalence spg_engine_c-equivalence-test spg_engine_c-clock-wires-check \
-	  spg_engine_c-base-layers-check spg_engine_c-scan-check spg_engine_c-spares-left spg_engine_c-timing))
+	+$(call signoff_step,handoff_spg_engine,$(level_make) LEVEL=spg_engine STEPPING=$(TOP_STEPPING) handoff-check)
+	+$(call signoff_step,stepping_d_checks,$(level_make) -k LEVEL=spg_engine STEPPING=$(TOP_STEPPING) \
+	  spg_engine_d-bench equivalence equivalence-fault)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "not signed off:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 	@echo "every level SIGNOFF PASS and every own check passed"

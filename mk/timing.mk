@@ -76,16 +76,16 @@ $(port_reference_reports): $(FLAT_DIR)/port_reference_func_%.rpt: $(LEVEL_NETLIS
 	  { tail -3 $(FLAT_DIR)/logs/port_reference_func_$*.log; exit 1; }
 
 clock-tree:
-	$(level_make) LEVEL=spg_tile timing-views clock-tree-level
-	$(level_make) LEVEL=spg_engine timing-views clock-tree-level
+	$(level_make) LEVEL=spg_tile STEPPING=$(TILE_STEPPING) timing-views clock-tree-level
+	$(level_make) LEVEL=spg_engine STEPPING=$(TOP_STEPPING) timing-views clock-tree-level
 	STA_CORNERS="$(STA_CORNERS)" scripts/timing_summary.py clock-tree $(call level_sta,spg_tile) $(call level_sta,spg_engine)
 
 flat-timing:
-	$(level_make) LEVEL=spg_tile timing-views
-	$(level_make) LEVEL=spg_engine timing-views flat-timing-run
+	$(level_make) LEVEL=spg_tile STEPPING=$(TILE_STEPPING) timing-views
+	$(level_make) LEVEL=spg_engine STEPPING=$(TOP_STEPPING) timing-views flat-timing-run
 	STA_CORNERS="$(STA_CORNERS)" scripts/timing_summary.py flat $(FLAT_DIR)
 
 flat-port-reference:
-	$(level_make) LEVEL=spg_tile timing-views
-	$(level_make) LEVEL=spg_engine timing-views flat-port-reference-run
+	$(level_make) LEVEL=spg_tile STEPPING=$(TILE_STEPPING) timing-views
+	$(level_make) LEVEL=spg_engine STEPPING=$(TOP_STEPPING) timing-views flat-port-reference-run
 	cat $(port_reference_reports)

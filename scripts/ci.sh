@@ -33,13 +33,17 @@ step model python3 model/test_model.py
 step cases make cases-check
 step designs make designs-check
 
-# the function checks take eight cores beside the flow's four
-step signoff-engine signoff run signoff/spg_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_engine -j 8 &
+# the function checks take eight cores beside the flow's four, on the delivered top's RTL
+engine_checks() {
+    make LEVEL=spg_engine STEPPING=d spg_engine_d-design &&
+        signoff run signoff/spg_engine_d.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_engine -j 8
+}
+step signoff-engine engine_checks &
 function_checks=$!
 step signoff-tile signoff run signoff/spg_tile.toml --only lock,design --out build/signoff/ci_tile
 step flow make ci-flow
 step early-tile signoff run signoff/spg_tile.toml --early build/spg_tile/place.def --out build/signoff/ci_tile_early -j 2
-step early-engine signoff run signoff/spg_engine.toml --early build/spg_engine/place.def --out build/signoff/ci_engine_early -j 2
+step early-engine signoff run signoff/spg_engine_d.toml --early build/spg_engine_d/place.def --out build/signoff/ci_engine_early -j 2
 wait $function_checks
 
 passed=0
