@@ -102,7 +102,9 @@ Register port
 The protocol is a four-phase handshake on ``reg_clk``. The host raises ``reg_req`` with the address, the
 direction and the write data, waits for ``reg_ack``, takes ``reg_req`` low, and waits for ``reg_ack`` to
 fall before it raises ``reg_req`` again. Accesses are executed one at a time in the order in which they
-are requested. The input and output delays of the register port are 10 ns of ``reg_clk``.
+are requested. ``reg_ack`` rises within 5 ``reg_clk`` cycles of ``reg_req`` while the core is out of reset
+(a request made during a core reset waits for it), and falls at the first ``reg_clk`` edge after
+``reg_req`` falls. The input and output delays of the register port are 10 ns of ``reg_clk``.
 
 Register map
 ~~~~~~~~~~~~
@@ -110,7 +112,7 @@ Register map
 Addresses are byte addresses. An address not listed reads 0, and a write to it has no effect. Registers
 marked RW can be written at any time. A job copies them when it starts, so a write while ``STATUS.busy``
 is 1 affects only the next job. A 40-bit base address is written as two registers. LO holds bits 31:0, and
-HI holds bits 39:32 in its bits 7:0.
+HI holds bits 39:32 in its bits 7:0. Bits 31:8 of a HI register read 0, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -141,8 +143,9 @@ HI holds bits 39:32 in its bits 7:0.
        ended in error, the lowest cause when two are found in one core cycle (1 an AXI read error
        response, 2 an AXI write error response, 3 a B row longer than 1,024 entries, 4 a B row index not
        below ``B_ROWS``). Writing 1 to bit 1 or 2 clears it, and clearing ``error`` clears ``cause``.
-       ``C_NNZ`` keeps the count of the last job that ended without error, and ``PRODUCTS`` is not defined
-       after a job that ends in error.
+       A start leaves ``done``, ``error`` and ``cause`` as they are. ``C_NNZ`` keeps the count of the last
+       job that ended without error. ``PRODUCTS`` and ``TILE_PRODUCTS[t]`` are not defined after a job that
+       ends in error.
    * - 0x010, 0x014
      - ``A_ROWPTR_LO``, ``_HI``
      - RW
@@ -192,28 +195,29 @@ HI holds bits 39:32 in its bits 7:0.
      - ``A_ROWS``
      - RW
      - 0
-     - rows of A (and of C), up to 2^24 - 1
+     - rows of A (and of C), up to 2^24 - 1. Bits 23:0 are kept, and bits 31:24 read 0.
    * - 0x064
      - ``B_ROWS``
      - RW
      - 0
-     - rows of B
+     - rows of B, all 32 bits kept
    * - 0x070
      - ``C_NNZ``
      - RO
      - 0
-     - entries of C written by the last job
+     - entries of C written by the last job. It changes only when a job ends without error.
    * - 0x080
      - ``PRODUCTS``
      - RO
      - 0
-     - products retired by all tiles since the last start. A read also copies ``CYCLES`` into
-       ``CYCLES_SNAP`` in the same core cycle.
+     - products retired by all tiles since the last start, modulo 2^32. A read also copies ``CYCLES``
+       into ``CYCLES_SNAP`` in the same core cycle.
    * - 0x084
      - ``CYCLES``
      - RO
      - 0
-     - core cycles since the last start, counting while ``busy``
+     - core cycles since the last start, modulo 2^32, counting while ``busy``. It counts from a start
+       only, not during the row-buffer clear after a core reset.
    * - 0x088
      - ``CYCLES_SNAP``
      - RO
@@ -233,7 +237,7 @@ HI holds bits 39:32 in its bits 7:0.
      - ``TILE_PRODUCTS[t]``
      - RO
      - 0
-     - products retired by tile t since the last start
+     - products retired by tile t since the last start, modulo 2^32
    * - 0x104 + 16t
      - ``TILE_STATUS[t]``
      - RO
@@ -251,7 +255,10 @@ may select the same B row more than once, and each entry counts.
 
 C's row i holds, in ascending column order, every column that appears in the B rows selected by A's row i,
 so an entry can be an exact zero (cancellation). ``C_ROWPTR[i]`` is the number of C entries of the rows
-before i, and ``C_ROWPTR[A_ROWS]`` is ``C_NNZ``.
+before i, and ``C_ROWPTR[A_ROWS]`` is ``C_NNZ``. A job must give C fewer than 2^32 entries.
+
+The arrays may overlap. Where a job writes a byte of C that it also reads as part of A or B, the order of
+the read and the write is free.
 
 Arithmetic
 ~~~~~~~~~~
@@ -333,7 +340,9 @@ AXI4 write port
      - write data handshake
    * - ``axi_wr_wdata[255:0]``, ``axi_wr_wstrb[31:0]``, ``axi_wr_wlast``
      - out
-     - write data. Bytes outside C's arrays are never strobed.
+     - write data. Bytes outside C's arrays are never strobed. In a job that ends in error, ``C_COL`` and
+       ``C_VAL`` are written only below entry ``A_ROWS`` x 1,024, and ``C_ROWPTR`` only in its ``A_ROWS``
+       + 1 words.
    * - ``axi_wr_bvalid``, ``axi_wr_bready``
      - in, out
      - write response handshake
@@ -580,7 +589,11 @@ Engine resources
    * - two rows of different tiles in one write beat
      - The beat is written so that every byte is written once, merged or with strobes.
    * - an error while other bursts are outstanding
-     - The engine takes every outstanding read beat and write response before ``busy`` falls.
+     - From two cycles after the error response (for a read, after its beat leaves the read queue) the
+       engine makes no new request. Up to two addresses a port that it made before then can still be
+       issued as the fabric takes them. Every write burst whose address or first data beat has been issued
+       is completed, and the engine takes every outstanding read beat and write response before ``busy``
+       falls.
 
 C entries are written in an order that is free. Every byte of C is written exactly once in a job that
 ends without error.

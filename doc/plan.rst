@@ -466,8 +466,11 @@ Errors
      - the dispatcher reads an A column index not below ``B_ROWS``
 
 The first error of a job sets ``cause``, the lowest cause on a tie in one cycle, and later errors of the
-job are ignored. The engine then issues no new AXI address, completes every write burst whose address it
-has sent, and takes every outstanding read beat and write response. ``csr`` then raises ``flush`` for
+job are ignored. From two cycles after the error response (for a read, after its beat leaves the read
+queue) the engine makes no new request. Up to two addresses a port that it made before then can still be
+issued as the fabric takes them, so with ``arready`` or ``awready`` held low one can first appear hundreds
+of cycles after the error. Every write burst whose address or first data beat has been issued is
+completed, and every outstanding read beat and write response is taken. ``csr`` then raises ``flush`` for
 eight cycles, which holds the tiles, both AXI masters, the dispatcher, fetcher, crossbar, allocator and
 write merge in reset through the reset pipeline. ``busy`` falls when eight more cycles have passed and
 every tile's ``arow_ready`` is high again, that is, when the tiles have finished zeroing, so that no
@@ -581,8 +584,7 @@ own. Every chain stays in one clock domain. The top's ``reg_clk`` flops form cha
 hold the top's ``clk`` flops. The four reset synchronizer flops are on no chain. No chain ends on the
 first stage of a synchronizer, so ``scan_out`` is never driven from a flop that samples an asynchronous
 signal. The ``clk`` chains of a level are balanced to within one flop when they are stitched by location
-after the first global placement (the tile's 15,555 flops in four chains, the top's ``clk`` flops in three
-and its 81 ``reg_clk`` flops on chain 19). In the tile the chain pins are on the north edge with the other
+after the first global placement. The integration notes (Test) give the built chains. In the tile the chain pins are on the north edge with the other
 ports, and in the top on the west edge.
 
 B request latency
@@ -680,7 +682,9 @@ its 470 A rows takes the eight B rows of one group, which gives C rows of 16 ent
 and 60,160 products. Lane i of group j takes rank ``LANES`` j + i, so the lanes never share an adder, and the
 next A entry returns to the same slots 16 / ``LANES`` cycles later (4 at four lanes, which the W2 register
 covers, and 8 at two). Crossbar conflicts between tiles depend on where the fetcher has placed the rows,
-so the throughput figure is taken over the steady-state window.
+so the throughput figure is taken over the steady-state window. The window lies between two reads of
+``PRODUCTS`` (with ``CYCLES_SNAP``), made when a fifth and when seven tenths of C's value bytes have been
+written, with read data and write responses 16 cycles after their address and every ready high.
 
 .. list-table::
    :header-rows: 1
@@ -859,7 +863,7 @@ and 63.9 ps (tile to top) at SS and hold by 20.9 ps at FF. The top's tree reache
 55 ps before the other tiles, and the tiles' timing views then overstated their insertion by 8 to 16 ps, so
 the tiles ran early against the top. The views are now written from the routed tile. The 450 ps at each
 tile port holds only if the top's tree balances the four tile pins against each other as well as against
-its own registers, and flat timing of the routed top has not been run.
+its own registers.
 
 Power grid and IR drop
 ----------------------
