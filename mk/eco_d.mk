@@ -2,7 +2,9 @@
 ECO_D_PATCHES := $(ECO_C_PATCHES) eco/spg_engine_d.patch
 ECO_D_BENCH := $(BUILD_ROOT)/eco/stepping_d_bench
 STEPPING_D_DESIGN := $(STEPPING_B_DESIGNS)/spg_engine_d.json
-STEPPING_D_RUNS := +test=short_reset +test=empty_row_tag +test=drain_read_push +test=drain_write_push
+# sign-off takes at most 12 bench runs, so the three runs of stepping D's mends go into one there
+STEPPING_D_RUNS := +test=short_reset +test=tags_and_drain
+STEPPING_D_MENDS := empty_row_tag drain_read_push drain_write_push
 
 .PHONY: spg_engine_d-rtl spg_engine_d-design spg_engine_d-bench
 
@@ -35,11 +37,11 @@ spg_engine_d-bench: $(ECO_D_TREE)/.patched $(ECO_C_TREE)/.patched
 	rm -rf $(ECO_D_BENCH)
 	status=0; \
 	scripts/eco_bench.sh $(ECO_D_TREE) $(ECO_D_BENCH)/d b all || status=1; \
-	for run in $(filter-out short_reset,$(patsubst +test=%,%,$(STEPPING_D_RUNS))); do \
+	for run in $(STEPPING_D_MENDS) tags_and_drain; do \
 	  scripts/eco_bench.sh $(ECO_D_TREE) $(ECO_D_BENCH)/d b $$run || status=1; \
 	done; \
 	SEEDS="$(SHORT_RESET_SEEDS)" scripts/eco_bench.sh $(ECO_D_TREE) $(ECO_D_BENCH)/d b short_reset || status=1; \
-	for run in $(filter-out short_reset,$(patsubst +test=%,%,$(STEPPING_D_RUNS))); do \
+	for run in $(STEPPING_D_MENDS); do \
 	  if scripts/eco_bench.sh $(ECO_C_TREE) $(ECO_D_BENCH)/c b $$run; then \
 	    echo "$$run passed on stepping C, whose fault it must find"; status=1; \
 	  else \

@@ -1188,6 +1188,11 @@ module spg_tb;
       "empty_row_tag": run_empty_row_tag();
       "drain_read_push": run_drain_read_push();
       "drain_write_push": run_drain_write_push();
+      "tags_and_drain": begin
+        run_empty_row_tag();
+        run_drain_read_push();
+        run_drain_write_push();
+      end
       "core_reset": run_core_reset();
       "short_reset": run_short_reset();
       "reg_reset": run_reg_reset();
