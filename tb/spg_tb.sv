@@ -1179,20 +1179,22 @@ module spg_tb;
 
     case (test)
       "workload": run_stream("workload", "engine_products_per_kcycle", 1);
-      "random": run_random();
+      "random": begin
+        run_random();
+        run_empty_row_tag();
+      end
       "batches": run_batches();
       "slots": run_slots();
       "even_rows": run_stream("even_rows", "even_rows_products_per_kcycle", 0);
       "axi_extremes": run_axi_extremes();
-      "errors": run_errors();
-      "empty_row_tag": run_empty_row_tag();
-      "drain_read_push": run_drain_read_push();
-      "drain_write_push": run_drain_write_push();
-      "tags_and_drain": begin
-        run_empty_row_tag();
+      "errors": begin
+        run_errors();
         run_drain_read_push();
         run_drain_write_push();
       end
+      "empty_row_tag": run_empty_row_tag();
+      "drain_read_push": run_drain_read_push();
+      "drain_write_push": run_drain_write_push();
       "core_reset": run_core_reset();
       "short_reset": run_short_reset();
       "reg_reset": run_reg_reset();
