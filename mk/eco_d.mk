@@ -2,9 +2,9 @@
 ECO_D_PATCHES := $(ECO_C_PATCHES) eco/spg_engine_d.patch
 ECO_D_BENCH := $(BUILD_ROOT)/eco/stepping_d_bench
 STEPPING_D_DESIGN := $(STEPPING_B_DESIGNS)/spg_engine_d.json
-# the runs of stepping D's mends, which +test=random and +test=errors take in as well, since sign-off takes
-# at most 12 bench runs
-STEPPING_D_RUNS := +test=short_reset
+# Sign-off takes at most 12 bench runs, so stepping D's runs of random cases and of errors take in the runs
+# of its mends.
+STEPPING_D_RUNS := +test=short_reset +test=random=random_and_empty_rows +test=errors=errors_and_drain
 STEPPING_D_MENDS := empty_row_tag drain_read_push drain_write_push
 
 .PHONY: spg_engine_d-rtl spg_engine_d-design spg_engine_d-bench
@@ -38,7 +38,7 @@ spg_engine_d-bench: $(ECO_D_TREE)/.patched $(ECO_C_TREE)/.patched
 	rm -rf $(ECO_D_BENCH)
 	status=0; \
 	scripts/eco_bench.sh $(ECO_D_TREE) $(ECO_D_BENCH)/d b all || status=1; \
-	for run in $(STEPPING_D_MENDS); do \
+	for run in $(STEPPING_D_MENDS) random_and_empty_rows errors_and_drain; do \
 	  scripts/eco_bench.sh $(ECO_D_TREE) $(ECO_D_BENCH)/d b $$run || status=1; \
 	done; \
 	SEEDS="$(SHORT_RESET_SEEDS)" scripts/eco_bench.sh $(ECO_D_TREE) $(ECO_D_BENCH)/d b short_reset || status=1; \

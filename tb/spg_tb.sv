@@ -1179,7 +1179,8 @@ module spg_tb;
 
     case (test)
       "workload": run_stream("workload", "engine_products_per_kcycle", 1);
-      "random": begin
+      "random": run_random();
+      "random_and_empty_rows": begin
         run_random();
         run_empty_row_tag();
       end
@@ -1187,7 +1188,8 @@ module spg_tb;
       "slots": run_slots();
       "even_rows": run_stream("even_rows", "even_rows_products_per_kcycle", 0);
       "axi_extremes": run_axi_extremes();
-      "errors": begin
+      "errors": run_errors();
+      "errors_and_drain": begin
         run_errors();
         run_drain_read_push();
         run_drain_write_push();
