@@ -33,12 +33,12 @@ set_output_delay {*}$host -min 0 $reg_scan_out
 set_false_path -setup -from [get_ports scan_in*]
 set_false_path -setup -to [get_ports scan_out*]
 
-# With test_mode low the reset ports reach the registers only through the synchronizers' asynchronous
-# clears, and those paths keep the bound of the common constraints, which the timer follows only with the
-# clear arcs enabled. Synthesis merges the test_mode bypass into the gate behind each synchronizer, where case
-# analysis cannot cut it, so the paths that enter such a gate from a port through buffers and inverters alone
-# are cut here.
+# with test_mode low the reset ports reach the registers only through the synchronizers' asynchronous
+# clears, and those paths keep the bound of the common constraints. the timer follows them only with its
+# clear arcs enabled.
 set ::sta_preset_clear_arcs_enabled 1
+
+# bypass gates, reached from a port through buffers and inverters alone
 set bypass_pins {}
 set nets [get_nets {rst_n reg_rst_n}]
 while {[llength $nets]} {
@@ -55,5 +55,11 @@ while {[llength $nets]} {
   }
   set nets $next_nets
 }
+# synthesis merges the test_mode bypass into the gate behind each synchronizer, where case analysis cannot
+# cut it, so the paths through that gate's port inputs are cut here
 set_false_path -from [get_ports {rst_n reg_rst_n}] -through $bypass_pins
+
+# through the clears the fall closes the AXI ports and drops reg_ack at once, while the fabric and the host
+# are held in reset by the same ports, so no transfer takes it. the release reaches the outputs only
+# through the synchronizers' clocked outputs and the reset pipeline, which are timed from their clocks.
 set_false_path -from [get_ports {rst_n reg_rst_n}] -to [all_outputs]
