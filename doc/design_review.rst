@@ -584,7 +584,9 @@ mid-traffic, an access in the first cycle after each reset, falls from 5 ps befo
 part of the reset pipeline forced to resolve the other way, both resets overlapping, a core reset during a
 job error's flush and during the row-buffer clear, test mode, and ``reg_rst_n`` alone. On stepping C every
 probe passed but the two of R30 and R31, and on stepping B they failed at the first pulse between two
-edges. The probes are in ``tests/checks/reset_probes`` and ``make spg_engine_c-reset-probes`` runs them.
+edges. The probes are in ``tests/checks/reset_probes``, and ``make spg_engine_d-reset-probes`` runs them on
+stepping D, where every probe passes but the same two. With the bench of stepping D, whose flush check
+finds R35, ``probe_flush`` fails on stepping C.
 Sign-off's mutant check of stepping C draws from the patched RTL and leaves the four survivors of R28 (4,
 9, 104 and 105) and no other. The findings are these.
 
@@ -605,10 +607,10 @@ Sign-off's mutant check of stepping C draws from the patched RTL and leaves the 
        cycles``, seed 4: ``byte 0x00000038b8 of C written twice``). With every unit behind the pipeline
        held in reset for exactly two edges four of six seeds fail, and for three edges all pass.
      - medium
-     - Not fixed in stepping C. The interface requires a pulse that clears both flops of the
+     - Not fixed in steppings C and D. The interface requires a pulse that clears both flops of the
        synchronizer. A later stepping could release those units no earlier than the tiles with two spare
        flops on their reset.
-     - ``probe_runt``, a listed miss of ``make spg_engine_c-reset-probes`` (seeds 1, 3 and 4: ``crossbar out
+     - ``probe_runt``, a listed miss of ``make spg_engine_d-reset-probes`` (seeds 1, 3 and 4: ``crossbar out
        of reset takes a request of tile 0, whose reset is pending``), and ``probe_length +edges=3``, which
        passes
    * - R31
@@ -619,7 +621,8 @@ Sign-off's mutant check of stepping C draws from the patched RTL and leaves the 
      - low
      - Not fixed. Functional operation in test mode is not specified, and a capture cycle resets the
        core through the scan flops.
-     - ``probe_test_mode``, a listed miss of ``make spg_engine_c-reset-probes`` (seeds 3 and 5)
+     - ``probe_test_mode``, a listed miss of ``make spg_engine_d-reset-probes`` (seeds 7, 9 and 16 with the
+       bench of stepping D, whose checks and fabric knobs moved the seeds that show it from 3 and 5)
    * - R32
      - Every register of the reset pipeline now takes the synchronizer's asynchronous fall, where only
        ``reset_stage`` did. ``csr_rst_n`` drives ``access_valid`` into ``core_ack`` and ``core_rdata`` of the

@@ -55,3 +55,8 @@ ifeq ($(STEPPING),d)
 # what signoff/spg_engine_d.toml reads beside the layout
 signoff-inputs: $(BUILD)/synth.v $(STEPPING_D_DESIGN)
 endif
+
+# the reset probes on stepping D's RTL, whose runt and test-mode probes are listed misses that must still fail
+.PHONY: spg_engine_d-reset-probes
+spg_engine_d-reset-probes: $(ECO_D_TREE)/.patched scripts/reset_probes.sh
+	scripts/reset_probes.sh $(ECO_D_TREE) $(ECO_D_BENCH)/probes

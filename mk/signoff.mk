@@ -45,6 +45,6 @@ signoff:
 	+$(call signoff_step,handoff_spg_tile,$(level_make) LEVEL=spg_tile handoff-check)
 	+$(call signoff_step,handoff_spg_engine,$(level_make) LEVEL=spg_engine STEPPING=$(TOP_STEPPING) handoff-check)
 	+$(call signoff_step,stepping_d_checks,$(level_make) -k LEVEL=spg_engine STEPPING=$(TOP_STEPPING) \
-	  spg_engine_d-bench equivalence equivalence-fault)
+	  spg_engine_d-bench spg_engine_d-reset-probes equivalence equivalence-fault)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "not signed off:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 	@echo "every level SIGNOFF PASS and every own check passed"

@@ -9,7 +9,7 @@ shift 2
 root=$(realpath "$(dirname "$0")/..")
 probes=$root/tests/checks/reset_probes
 
-# probe, outcome on stepping C, seeds, plusargs
+# probe, outcome on stepping D, seeds, plusargs
 # The two listed misses (design review R30 and R31) pass at seeds whose resets meet no tile output, so they run
 # at seeds that show them.
 expected="
@@ -23,7 +23,7 @@ probe_clear            pass 1,2,3
 probe_test_mode_short  pass 1,2,3 +test_mode
 probe_length           pass 1,2,3 +edges=3
 probe_runt             fail 1,3,4
-probe_test_mode        fail 3,5 +test_mode
+probe_test_mode        fail 7,9,16 +test_mode
 "
 
 selected=("$@")
