@@ -7,6 +7,9 @@ run_hook pre_repair
 
 # buffer the ports and fix slew, load and fanout
 buffer_ports
+if {[file exists $::env(LEVEL_DIR)/ports.tcl]} {
+  source $::env(LEVEL_DIR)/ports.tcl
+}
 repair_design
 repair_tie_fanout -separation 1 $::env(TIE_LO)/L
 repair_tie_fanout -separation 1 $::env(TIE_HI)/H
