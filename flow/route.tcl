@@ -10,7 +10,11 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 global_route -congestion_report_file [report_file route.congestion] -verbose
 estimate_parasitics -global_routing
 read_constraints_on_parasitics
-repair_timing -setup
+if {[info exists ::env(ROUTE_SETUP_MARGIN_PS)]} {
+  repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN_PS)
+} else {
+  repair_timing -setup
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 detailed_placement
 global_route -start_incremental

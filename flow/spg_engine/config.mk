@@ -58,5 +58,9 @@ export SCAN_STITCHED := 1
 export PLACE_DENSITY := 0.75
 export SETUP_TARGET_PS := -45
 
+# routing repair: the global-route estimate read a tile-to-crossbar path 3.4 ps better than sign-off's
+# extraction, which missed it by 2.7 ps
+export ROUTE_SETUP_MARGIN_PS := 10
+
 # pictures
 export IMAGE_DENSITY := 1
