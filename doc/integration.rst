@@ -11,15 +11,13 @@ interface and specification describe, and what it receives. Figures name the run
 Views
 -----
 
-``make handoff`` takes both levels through fill, the GDS merge and their abstracts, and copies the views
-of each level into ``build/handoff/spg_engine/`` and ``build/handoff/spg_tile/``. Stepping B of a level is
-handed off into ``build/handoff/spg_engine_b/`` and ``build/handoff/spg_tile_b/`` once its ECO has written
-its routed database (``build/<level>_b/route.odb``). That database then takes the final stage (fill) and
-the same views, and the engine's stepping B reads stepping B of the tile. ``make LEVEL=<level>
-STEPPING=b handoff-level`` writes one such folder. It has been run on the tile's stepping-B trial, whose
-final DEF places every component, fill included, where stepping A places it (the run record Hand-off 1).
-Stepping C of the engine is made on stepping B's routed top in the same way and handed off into
-``build/handoff/spg_engine_c/``, with stepping B's tile. Each folder holds a ``SHA256SUMS`` of its files.
+The engine is delivered in stepping D, a new layout of the top with stepping B's tile. ``make handoff``
+takes the tile through fill, the GDS merge and its abstract and copies its views into
+``build/handoff/spg_tile/``, makes the tile's stepping B on that routed database and hands it off into
+``build/handoff/spg_tile_b/``, and then takes the engine's stepping D through the flow and hands it off
+into ``build/handoff/spg_engine_d/``. ``make LEVEL=<level> STEPPING=<stepping> handoff-level`` writes one
+such folder. Each folder holds a ``SHA256SUMS`` of its files. Steppings A, B and C of the engine were
+handed off by release 1.1 and by commit 1c163d0 (see Known limitations).
 
 .. list-table::
    :header-rows: 1
@@ -60,17 +58,23 @@ with its extracted parasitics, at SS and FF together, the way the final stage re
 holds the mode's constraints and their common file in one file, with each call of the procedure replaced
 by the register that it chose, for example::
 
-   set core [list -clock clk -reference_pin [get_pins {u_fetcher.column_issue[4]$_DFFE_PP_/CLK}]]
+   set core [list -clock clk -reference_pin [get_pins {u_write_merge.g_input[2].u_queue.g_slot[3].slot_q[131]$_DFF_P_/CLK}]]
 
 It also sets the clocks propagated, since the netlist holds the routed tree. The chosen register belongs
 to one build and changes with the layout, so the SDC of a folder holds only for the netlist and SPEF beside
 it. Sign-off chooses its register one corner at a time and can take another one at FF than at SS.
 
+The engine's functional SDC sets OpenSTA's ``sta_preset_clear_arcs_enabled`` to 1, so that the bound of
+0.9 ns on ``rst_n`` and ``reg_rst_n`` also covers the paths through the synchronizers' asynchronous clears
+to the registers that the fall reaches. A timer without that variable must enable those arcs its own way.
+It finds the test-mode bypass gates by walking buffers and inverters from the two ports, and cuts the
+paths through their port inputs.
+
 ``make LEVEL=<level> handoff-check`` reads the folder's netlist, SPEF at SS and FF, and SDC in OpenSTA with
 the sign-off install hidden from the timer, and compares the slack with the final stage's report, within
 1 ps. The final stage times ``func`` with ``scan_en`` free, so the check frees it too before comparing.
 ``make LEVEL=<level> handoff-check-fault`` runs the check on a copy that holds the project's own
-constraints, which must fail. The results of the build of the run record Hand-off 1 are these.
+constraints, which must fail. The results of the build of the run record Stepping D 1 are these.
 
 .. list-table::
    :header-rows: 1
@@ -80,11 +84,11 @@ constraints, which must fail. The results of the build of the run record Hand-of
      - setup with ``scan_en`` free, hand-off and final stage (ps)
      - hold at FF, hand-off and final stage (ps)
      - ``shift``, setup and hold (ps)
-   * - ``spg_engine``
-     - +7.53
-     - +3.34 and +3.51
-     - +7.84 and +7.90
-     - +674.52, +10.52
+   * - ``spg_engine`` (stepping D)
+     - +11.66
+     - +11.66 and +10.80
+     - +10.00 and +9.99
+     - +638.97, +10.00
    * - ``spg_tile``
      - +38.89
      - +38.89 and +38.57
@@ -98,8 +102,9 @@ The AXI pins are on M5 along the north edge, spread evenly from 4.32 um inside t
 4.32 um short of its middle (read port) and from 4.32 um past the middle to 4.32 um short of the east
 end (write port). Within each port they stand from west to east in the order below, each bus from bit 0
 upwards. The order follows the port tables of the interface, and the router stop's pins must be in the
-same order. ``make LEVEL=spg_engine pin-order`` prints the pins of the final DEF edge by edge, and the
-order below is that of the build of the run record Hand-off 1.
+same order. ``make LEVEL=spg_engine STEPPING=d pin-order`` prints the pins of the final DEF edge by edge,
+and the order below is that of stepping D's build in the run record Stepping D 1, the same as in
+steppings A to C.
 
 .. list-table::
    :header-rows: 1
@@ -137,7 +142,7 @@ deliver each clock with a transition that the engine's input buffer takes (the p
 constraints is ``BUFx2_ASAP7_75t_R``), and it must count the insertion delay below into its own tree.
 
 The table gives the insertion delay from each clock pin to the registers' clock pins, and its spread
-(skew), from ``make clock-tree STA_CORNERS="SS TT FF"`` on the build of the run record Hand-off 1. A
+(skew), from ``make clock-tree STA_CORNERS="SS TT FF"`` on the build of the run record Stepping D 1. A
 tile's registers are counted from the engine's ``clk`` pin through the top's tree and the tile's own.
 
 .. list-table::
@@ -152,52 +157,51 @@ tile's registers are counted from the engine's ``clk`` pin through the top's tre
      - all registers, min to max (ps)
    * - ``clk``
      - SS
-     - 441.2, 458.8, 499.9
-     - 58.7
-     - 249.7 to 268.8
-     - 436.3 to 490.0
-     - 436.3 to 499.9
+     - 461.0, 484.2, 513.9
+     - 52.8
+     - 264.2 to 281.7
+     - 450.6 to 503.2
+     - 450.6 to 513.9
    * - ``clk``
      - TT
-     - 331.5, 343.5, 379.0
-     - 47.5
-     - 189.2 to 210.4
-     - 332.1 to 377.9
-     - 331.5 to 379.0
+     - 350.2, 368.5, 391.6
+     - 41.4
+     - 206.7 to 223.1
+     - 349.4 to 390.7
+     - 349.4 to 391.6
    * - ``clk``
      - FF
-     - 266.6, 278.7, 310.2
-     - 43.6
-     - 155.4 to 176.9
-     - 273.4 to 315.2
-     - 266.6 to 315.2
+     - 285.4, 303.0, 324.0
+     - 38.6
+     - 173.9 to 189.8
+     - 291.9 to 328.2
+     - 285.4 to 328.2
    * - ``reg_clk``
      - SS
-     - 196.1, 200.9, 201.8
-     - 5.6
+     - 152.3, 153.2, 153.9
+     - 1.6
      -
      -
-     - 196.1 to 201.8
+     - 152.3 to 153.9
    * - ``reg_clk``
      - TT
-     - 150.5, 153.0, 153.8
-     - 3.2
+     - 117.2, 118.2, 118.7
+     - 1.4
      -
      -
-     - 150.5 to 153.8
+     - 117.2 to 118.7
    * - ``reg_clk``
      - FF
-     - 124.8, 126.0, 126.8
-     - 2.1
+     - 97.0, 98.1, 98.8
+     - 1.8
      -
      -
-     - 124.8 to 126.8
+     - 97.0 to 98.8
 
-The tiles' registers add the tile's own insertion, 186 to 221 ps at SS, 143 to 168 ps at TT and 118 to
-138 ps at FF, to the arrival at each tile's clock pin. The registers of every port lie within 13.1 ps of
-the mean at each corner, against the 45 ps that sign-off allows. These are figures of the build of the
-run record Hand-off 1 and move with every layout. The run record Flat timing 2 gives the same figures
-at SS and FF for commit 72d3d65 (top 460.4 to 539.2 ps at SS).
+The tiles' registers add the tile's own insertion, 186 to 222 ps at SS, 143 to 168 ps at TT and 118 to
+139 ps at FF, to the arrival at each tile's clock pin. The registers of every port lie within 18.0 ps of
+the mean at each corner, against the 45 ps that sign-off allows. These are figures of stepping D's layout
+and move with every layout.
 
 Resets
 ------
@@ -220,18 +224,19 @@ interface.
      - at any time, without a clock edge. The AXI valid and ready outputs fall at once.
      - through a two-flop synchronizer on ``clk``, then two registers of the reset pipeline to the units
        and tiles
-     - 0.9 ns from the pin to the synchronizer (``set_max_delay -ignore_clock_latency``), no hold check
+     - 0.9 ns from the pin to the synchronizer, and in stepping D also through its clear to every
+       register that the fall reaches (``set_max_delay -ignore_clock_latency``), no hold check
      - 2 ns to 60 ns (``+test=core_reset``)
    * - ``reg_rst_n``
      - at any time, without a clock edge. ``reg_ack`` falls at once.
      - through a two-flop synchronizer on ``reg_clk``
-     - 0.9 ns from the pin to the synchronizer, no hold check
+     - 0.9 ns from the pin to the synchronizer, and in stepping D also through its clear, no hold check
      - 5 ns to 60 ns (``+test=reg_reset``)
 
 In steppings A and B ``rst_n`` must be low across at least one rising edge of ``clk``. After a pulse that
 falls and rises between two edges, the AXI ports open again one cycle before the masters' own reset arrives
 through the reset pipeline, and both masters drive the abandoned job's valid, ready and payload for that
-cycle (design review R27, ``+test=short_reset``). Stepping C takes such a pulse as it takes one across an
+cycle (design review R27, ``+test=short_reset``). Steppings C and D take such a pulse as they take one across an
 edge, provided that the pulse clears both flops of the synchronizer (design review R30), and keeps every AXI
 valid and ready low until the fourth rising edge after ``rst_n`` rises. A low time across one edge and under two cycles was tested in ``+test=core_reset``.
 Shorter low times than the testbench applies have not been tested otherwise. After ``rst_n`` rises, each tile
@@ -258,20 +263,20 @@ the chip.
      - value
      - source
    * - engine power in the sustained workload, at TT (0.7 V)
-     - 511.9 mW, of which 101.1 mW in each tile
-     - whole sign-off runs at 72d3d65 (``runs/signoff.csv``, the run record Sign-off 2)
+     - 511.5 mW, of which 101.0 mW in each tile
+     - whole sign-off runs of stepping D and of the tile (``runs/signoff.csv``, the run record Stepping D 1)
    * - current of each rail (``VDD`` in, ``VSS`` out)
      - 731 mA, 144 mA of it for each tile
      - the power above at 0.7 V
    * - static drop inside the tile
      - 0.68% (limit 1.0%)
-     - the run record Sign-off 2
+     - the run record Stepping D 1
    * - static drop of the top, each tile's current at one terminal a net
-     - 0.538% on VDD, 0.529% on VSS, 0.530% at every tile's terminal (limit 2.0%)
-     - the whole sign-off runs at 6ce9bab (run record Sign-off 7)
+     - 0.529% on VDD, 0.529% on VSS (limit 2.0%)
+     - the whole sign-off run of stepping D (run record Stepping D 1)
    * - static drop of the top, each tile's current under its own instances
      - 0.69% at the tiles' pins, 1.37% with the tile's own drop (limits 2.0% and 3.0%)
-     - ``make ir-own`` on the same layout (run record Top grid over the tiles 1)
+     - ``make ir-own`` on stepping A's layout with the same grid (run record Top grid over the tiles 1), not run on stepping D
 
 Power and drop of the SRAMs rest on their typical views and on the power that the limits give each macro,
 so both are estimates. Sign-off draws each tile's current at one terminal a net, joined to the centres of
@@ -284,7 +289,7 @@ Test
 
 In test mode (``test_mode`` at 1) the reset synchronizers are bypassed, so scan controls both resets. In
 the ``shift`` mode every port has 40% of the 10 ns period for its input or output delay. The chains shift
-at 100 MHz. The lengths are those of the stitch reports of the build of the run record Hand-off 1.
+at 100 MHz. The lengths are those of the stitch reports of the tile and of stepping D's top.
 
 .. list-table::
    :header-rows: 1
@@ -297,13 +302,9 @@ at 100 MHz. The lengths are those of the stitch reports of the build of the run 
      - ``clk``
      - 3,481
      - 34.8 us
-   * - 16 and 17
+   * - 16 to 18
      - ``clk``
-     - 7,157
-     - 71.6 us
-   * - 18
-     - ``clk``
-     - 7,158
+     - 7,164
      - 71.6 us
    * - 19
      - ``reg_clk``
@@ -311,7 +312,7 @@ at 100 MHz. The lengths are those of the stitch reports of the build of the run 
      - 0.8 us
 
 Every scan flop inverts, since ASAP7's scan flop has only an inverted output, so a chain of an odd number
-of flops delivers its data inverted. Chain 18 delivers it as it entered, and every other chain inverted. ``make LEVEL=spg_engine scan-check`` shifts a pattern through every
+of flops delivers its data inverted. Chains 16 to 18 deliver it as it entered, and every other chain inverted. ``make LEVEL=spg_engine scan-check`` shifts a pattern through every
 chain of the placed netlist and checks each length and polarity, and it passed on that build. The four
 reset synchronizer flops are on no chain, and no chain ends on the first stage of a synchronizer.
 
@@ -326,7 +327,7 @@ The register map is given in the interface. One register differs between the ste
    * - address
      - name
      - stepping A
-     - stepping B
+     - steppings B to D
    * - 0x0F0
      - ``TILE_FLAGS``
      - reads 0, and a write has no effect (the register decoder has no entry there)
@@ -413,6 +414,18 @@ After stepping C the top has used 71 of its 2,546 spare cells and keeps 2,475, w
 kind within 34.3 um of every point of its core outside the tiles and macros (``make
 LEVEL=spg_engine spares-left``).
 
+Stepping D
+----------
+
+Stepping D is a new layout of the top, from synthesis to fill, of the RTL of steppings B and C with the
+mends of design review R34 to R36, and it takes stepping B's tile and its views. The outline, the pins and
+their order, the supply pins and the grid script are those of steppings A to C. Every cell, wire and spare
+of the top is placed anew, so every layer of the top changes, while the tile's GDS is stepping B's.
+``make LEVEL=spg_engine STEPPING=d handoff-level`` writes ``build/handoff/spg_engine_d/``. The spares of the
+top are unused, as in stepping A. Its register map and resets are those of stepping C, and an error drain
+and rows of count 0 behave as the interface states (the runs ``+test=empty_row_tag``,
+``+test=drain_read_push`` and ``+test=drain_write_push``, which steppings A to C fail).
+
 Known limitations
 -----------------
 
@@ -426,12 +439,17 @@ Known limitations
 - Each GDS file of release 1.0 carries its build's date in its library and structure headers, so a GDS
   rebuilt from the same commit differs from the released one in those bytes alone. Later builds write no
   dates there, and a rebuilt GDS is equal byte for byte.
-- Stepping C is signed off in a recorded whole run on the release 1.1 build (run record Stepping C 1). Its
-  release run from a clean checkout, with the other four configurations, has not been made, so it is not
-  yet part of a release.
+- Steppings A to C of the engine lose or misplace C data with legal input: a row of count 0 leaves its tag
+  marked as placed, and a later row of that tag is written at the wrong place, and a job error's drain
+  can flush a master with a burst owed, after which a later job hangs or ends before its last write
+  response (design review R34 and R35). They are not delivered. Stepping C was signed off in a recorded
+  whole run (run record Stepping C 1) but was never part of a release.
+- Stepping D is signed off in recorded whole runs of the tile's steppings A and B and of its own (run
+  record Stepping D 1). Its release run from a clean checkout has not been made, so it is not yet part of
+  a release.
 - In steppings A and B a core reset pulse must hold ``rst_n`` low across a rising edge of ``clk`` (see
   Resets). A shorter pulse lets both AXI masters drive the abandoned job's valid, ready and payload outputs
-  for one cycle. Stepping C removes that limit for every pulse that clears both synchronizer flops.
-- ``spare_out[0]`` of each tile shows scan data during scan shift in stepping B, because the flag's spare
-  flop stays in its scan chain. The top's spine registers are spare flops on the top's chains too, so the
-  flag and its clear are not held during shift.
+  for one cycle. Steppings C and D remove that limit for every pulse that clears both synchronizer flops.
+- ``spare_out[0]`` of each tile shows scan data during scan shift in steppings B to D, because the flag's
+  spare flop stays in its scan chain. The top's spine registers are on the top's chains too (spare flops
+  in steppings B and C), so the flag and its clear are not held during shift.

@@ -50,9 +50,9 @@ Clocks and resets
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In stepping C a pulse on ``rst_n`` that clears both flops of the core reset synchronizer has the outcome of
-a pulse held across one rising edge of ``clk``, also when it falls and rises between two edges. A runt that
-clears only one of them is not covered (the Okushiri-SPG design review, R30). Every AXI
+In steppings C and D a pulse on ``rst_n`` that clears both flops of the core reset synchronizer has the
+outcome of a pulse held across one rising edge of ``clk``, also when it falls and rises between two edges. A
+runt that clears only one of them is not covered (the Okushiri-SPG design review, R30). Every AXI
 valid and ready stays low from the fall of ``rst_n`` until the fourth rising edge after it rises, at which
 the masters leave reset. In steppings A and B ``rst_n`` must be held low across at least one rising edge of
 ``clk``, and the outcome of a shorter pulse is not specified (the Okushiri-SPG design review, R27).
@@ -227,7 +227,7 @@ HI holds bits 39:32 in its bits 7:0. Bits 31:8 of a HI register read 0, and writ
      - ``TILE_FLAGS``
      - RO, W1C
      - 0
-     - Reads 0 in stepping A. In stepping B bit t (3:0) is set when tile t finds a product whose column has
+     - Reads 0 in stepping A. In steppings B to D bit t (3:0) is set when tile t finds a product whose column has
        no bit in its row's bitmap, and writing 1 to it clears it. A product found in core cycle n shows in a
        read that the core performs in cycle n + 3 or later. A write performed in cycle m clears the flag of
        every product found up to cycle m + 3, one found later sets it again, and reads from cycle m + 7 on

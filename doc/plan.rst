@@ -1012,6 +1012,11 @@ tile. It gates the AXI masters' ``port_enable`` with ``csr_rst_n`` and the reset
 synchronizer output (``core_reset_n``), so that a core reset pulse between two clock edges resets every
 unit at three edges, as one across an edge does (the design review, R27). Seven spares of the top carry it.
 
+Stepping D is the top laid out anew from the RTL of steppings B and C with two more mends, and it keeps
+stepping B's tile. The write merge marks a tag as placed only for a row that will drain (R34), and each AXI
+master reports idle only in a cycle in which nothing enters it (R35). Its functional constraints bound the
+reset ports' paths through the synchronizers' clears (R36). It is the stepping that is delivered.
+
 The arbitration change was tried on the routed four-lane tile of commit f934b73 (the run record Stepping
 B 1: rotating bank arbitration tried on the routed tile). Synthesis folds the requests and the
 fixed-priority grants into the hazard and stall logic, so the change finds nothing to connect to unless
@@ -1263,8 +1268,14 @@ simulation without a reset between them. ``+test=short_reset`` resets the core w
 a cycle: in a high phase and in a low phase in mid-row, in the cycle of a job's first read address, in the
 first cycle after a core reset ends, and falling 1 to 5 ps before and after a rising edge. Each is followed
 by an access in the first register cycle, the job registers and counters read at their reset values, and a
-whole job. It is among sign-off's runs of stepping C alone, because steppings A and B fail it (the design
-review, R27).
+whole job. It is among sign-off's runs of steppings C and D alone, because steppings A and B fail it (the
+design review, R27). Three runs test the mends of stepping D, which stepping C fails. Since sign-off takes
+at most 12 runs, stepping D's sign-off runs ``+test=random_and_empty_rows`` (``+test=random``, then
+``+test=empty_row_tag``) in place of ``+test=random``, and ``+test=errors_and_drain`` (``+test=errors``,
+then ``+test=drain_read_push`` and ``+test=drain_write_push``) in place of ``+test=errors``. In every run the fabric model also fails a job whose flush begins with a read burst,
+write burst, write beat or response outstanding, or which moves anything on AXI after it, and a job that
+ends without error before its last write response (``CYCLES`` shorter than the span from its first
+address to that response).
 
 .. list-table::
    :header-rows: 1
@@ -1298,12 +1309,23 @@ review, R27).
      - reset values, every register written and read back, unmapped and read-only addresses, writes and a
        start while busy, write-1-to-clear and ``CYCLES_SNAP``
    * - ``+test=short_reset``
-     - stepping C only: the six short core resets above, each followed by an access, the job registers'
-       reset values and ``rand2``
+     - steppings C and D only: the six short core resets above, each followed by an access, the job
+       registers' reset values and ``rand2``
+   * - ``+test=empty_row_tag``
+     - ``empty_row_tag`` and ``zero_count_tag`` (a row of count 0 at tag 0, row 63 on a
+       B row of 1,024 entries, and row 64 on a B row of 8 that drains before its offset), then
+       ``stale_tag_first`` and ``stale_tag_next`` in one run, at read latency 8
+   * - ``+test=drain_read_push``
+     - ``drain_rows`` with SLVERR on the first write response 4 to 40 cycles after its
+       address, with ``arready`` low for 4 cycles after it and without, each followed by the case again
+   * - ``+test=drain_write_push``
+     - ``drain_brow_range0``, ``drain_brow_range1`` (cause 4 while C is written) and
+       ``drain_rows`` back to back at read latencies 4 to 16, then ``rand0``
 
-``make spg_engine_c-bench`` applies stepping B's patches and ``eco/spg_engine_c_reset.patch`` to a copy of
-the tree, runs every run of stepping B on it and ``+test=short_reset`` at seeds 1 to 12, and passes only if
-``+test=short_reset`` also fails on the RTL of steppings A and B.
+``make spg_engine_d-bench`` applies the patches of steppings B, C and D to a copy of the tree, runs every
+run above on it and ``+test=short_reset`` at seeds 1 to 12, and passes only if the three runs of stepping D
+fail on the RTL of stepping C. ``make spg_engine_c-bench`` does the same for stepping C, with
+``+test=short_reset`` failing on the RTL of steppings A and B.
 
 Two more runs test stepping B, and take ``+stepping=a`` or ``+stepping=b`` for the behaviour they expect.
 ``make spg_engine_b-bench`` applies the patches of ``eco/`` to a copy of the tree and runs every run above

@@ -20,6 +20,17 @@ record of each run that decided something is in the file the last column names.
      - DRC
      - size (standard cells, or their area)
      - record
+   * - top stepping-D 1
+     - 007c9e5
+     - spg_engine_d
+     - sign-off, whole run with --record (SIGNOFF PASS; static drop 0.529% VDD, 0.529% VSS)
+     - +12.8
+     - 0
+     - +10.0
+     - not reported
+     - 0
+     - 72,835 synthesized cells
+     - the run record Stepping D 1
    * - top stepping-C 1
      - 2799d78
      - spg_engine_c
