@@ -233,12 +233,10 @@ interface.
      - 0.9 ns from the pin to the synchronizer, and in stepping D also through its clear, no hold check
      - 5 ns to 60 ns (``+test=reg_reset``)
 
-In steppings A and B ``rst_n`` must be low across at least one rising edge of ``clk``. After a pulse that
-falls and rises between two edges, the AXI ports open again one cycle before the masters' own reset arrives
-through the reset pipeline, and both masters drive the abandoned job's valid, ready and payload for that
-cycle (design review R27, ``+test=short_reset``). Steppings C and D take such a pulse as they take one across an
-edge, provided that the pulse clears both flops of the synchronizer (design review R30), and keeps every AXI
-valid and ready low until the fourth rising edge after ``rst_n`` rises. A low time across one edge and under two cycles was tested in ``+test=core_reset``.
+``rst_n`` may fall and rise between two edges of ``clk``, provided that the pulse clears both flops of
+the synchronizer (design review R30). Every AXI valid and ready then stays low until the fourth rising
+edge after ``rst_n`` rises, as after a pulse across an edge. A low time across one edge and under two
+cycles was tested in ``+test=core_reset``.
 Shorter low times than the testbench applies have not been tested otherwise. After ``rst_n`` rises, each tile
 zeroes its row buffers for 128 cycles before it takes work, and ``STATUS.busy`` reads 1 until then. In
 ``test_mode`` both synchronizers are bypassed and the resets drive the reset nets directly.
@@ -424,7 +422,7 @@ of the top is placed anew, so every layer of the top changes, while the tile's G
 ``make LEVEL=spg_engine STEPPING=d handoff-level`` writes ``build/handoff/spg_engine_d/``. The spares of the
 top are unused, as in stepping A. Its register map and resets are those of stepping C, and an error drain
 and rows of count 0 behave as the interface states (the runs ``+test=empty_row_tag``,
-``+test=drain_read_push`` and ``+test=drain_write_push``, which steppings A to C fail).
+``+test=drain_read_push`` and ``+test=drain_write_push``).
 
 Known limitations
 -----------------
@@ -439,17 +437,18 @@ Known limitations
 - Each GDS file of release 1.0 carries its build's date in its library and structure headers, so a GDS
   rebuilt from the same commit differs from the released one in those bytes alone. Later builds write no
   dates there, and a rebuilt GDS is equal byte for byte.
-- Steppings A to C of the engine lose or misplace C data with legal input: a row of count 0 leaves its tag
-  marked as placed, and a later row of that tag is written at the wrong place, and a job error's drain
-  can flush a master with a burst owed, after which a later job hangs or ends before its last write
-  response (design review R34 and R35). They are not delivered. Stepping C was signed off in a recorded
+- Steppings A to C of the engine are not delivered. Each loses or misplaces C data with legal input: a row
+  of count 0 leaves its tag marked as placed, and a later row of that tag is written at the wrong place,
+  and a job error's drain can flush a master with a burst owed, after which a later job hangs or ends
+  before its last write response (design review R34 and R35). In steppings A and B a core reset pulse must
+  also hold ``rst_n`` low across a rising edge of ``clk``: a shorter pulse lets both AXI masters drive the
+  abandoned job's valid, ready and payload outputs for one cycle (R27). The bench's
+  ``+test=empty_row_tag``, ``+test=drain_read_push`` and ``+test=drain_write_push`` fail on the RTL of
+  steppings A to C, and ``+test=short_reset`` on that of A and B. Stepping C was signed off in a recorded
   whole run (run record Stepping C 1) but was never part of a release.
 - Stepping D is signed off in recorded whole runs of the tile's steppings A and B and of its own (run
   record Stepping D 1). Its release run from a clean checkout has not been made, so it is not yet part of
   a release.
-- In steppings A and B a core reset pulse must hold ``rst_n`` low across a rising edge of ``clk`` (see
-  Resets). A shorter pulse lets both AXI masters drive the abandoned job's valid, ready and payload outputs
-  for one cycle. Steppings C and D remove that limit for every pulse that clears both synchronizer flops.
 - ``spare_out[0]`` of each tile shows scan data during scan shift in steppings B to D, because the flag's
   spare flop stays in its scan chain. The top's spine registers are on the top's chains too (spare flops
   in steppings B and C), so the flag and its clear are not held during shift.

@@ -102,8 +102,9 @@ Register port
 The protocol is a four-phase handshake on ``reg_clk``. The host raises ``reg_req`` with the address, the
 direction and the write data, waits for ``reg_ack``, takes ``reg_req`` low, and waits for ``reg_ack`` to
 fall before it raises ``reg_req`` again. Accesses are executed one at a time in the order in which they
-are requested. ``reg_ack`` rises within 5 ``reg_clk`` cycles of ``reg_req`` while the core is out of reset
-(a request made during a core reset waits for it), and falls at the first ``reg_clk`` edge after
+are requested. ``reg_ack`` rises within 5 ``reg_clk`` cycles of ``reg_req`` while the core is out of reset,
+or within 8 for a request raised in the first three ``reg_clk`` cycles after ``reg_rst_n`` rises (a
+request made during a core reset waits for it), and falls at the first ``reg_clk`` edge after
 ``reg_req`` falls. The input and output delays of the register port are 10 ns of ``reg_clk``.
 
 Register map

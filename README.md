@@ -14,21 +14,19 @@ four, so it retires 8 products a cycle on a stream without bank conflicts.
 
 ## Status
 
-The engine is delivered in stepping D: the top laid out anew from the RTL of steppings B and C with the
-mends of two data faults and of the reset constraints (design review R34 to R36), with stepping B's tile.
-A row of count 0 no longer leaves its tag marked as placed, which misplaced a later row of that tag, and
-a job error's drain no longer flushes an AXI master that took a request in the drain's first cycle, which
-lost beats and responses. The functional constraints now bound the reset ports' paths through the
-synchronizers' clears, which they had cut. Recorded whole runs of the tile in steppings A and B and of stepping D's top give SIGNOFF PASS, and every
-own check passes (run record Stepping D 1, commit 007c9e5). Release 2.0 is to be the commit whose release run
-from a clean checkout (`make THREADS=12 signoff RELEASE=1`) passes; that run has not been made yet.
+The engine is delivered in stepping D: stepping B's tile and a top laid out anew from the RTL of `rtl/`
+with the patches of steppings B to D. The write merge marks a tag as placed only for a row that has
+entries, an AXI master counts as idle for a job error's drain only in a cycle that pushes no request,
+and the functional constraints bound the reset ports' paths through the synchronizers' clears at 0.9 ns
+(design review R34 to R36). Recorded whole runs of the tile in steppings A and B and of
+stepping D's top give SIGNOFF PASS, and every own check passes (run record Stepping D 1, commit 007c9e5).
+Release 2.0 is to be the commit whose release run from a clean checkout (`make THREADS=12 signoff
+RELEASE=1`) passes; that run has not been made yet.
 
-Steppings A to C of the top have both data faults, and `make signoff`, `make handoff` and CI no longer
-build or judge them. Release 1.1 (commit 1dd4a93, run record Release 2) delivered steppings A and B of both
-levels, signed off. Stepping C, a metal-only change of stepping B's top with the short-reset fix of design
-review R27, was signed off in a recorded whole run (run record Stepping C 1) but never in a release run.
-Its fix is part of stepping D. The change scripts of the top's steppings B and C (`eco/spg_engine_b.tcl`,
-`eco/spg_engine_c.tcl`, with `mk/eco_b.mk` and `mk/eco_c.mk`) stay in the tree and run at commit 1c163d0.
+Release 1.1 (commit 1dd4a93, run record Release 2) delivered steppings A and B of both levels. Steppings
+A to C of the top are not delivered, and `make signoff`, `make handoff` and CI build only stepping D; their
+faults stand in the integration notes (Known limitations), and their change scripts (`eco/spg_engine_b.tcl`,
+`eco/spg_engine_c.tcl`, with `mk/eco_b.mk` and `mk/eco_c.mk`) run at commit 1c163d0.
 
 The tile is as released in 1.1: stepping A's layout and stepping B, its metal-only respin, made by
 `eco/spg_tile_b.tcl` on it, proved equal to the RTL with the stepping-B patches, with no cell and no clock
@@ -156,12 +154,6 @@ flow and is never committed.
   same cycle, upper bits of the fetcher's row-pointer address that are never read, and a write-merge data
   word while its strobes are low. The fourth, in the dispatcher's count of row-pointer beats, shows only in
   a job of more than four million rows. A fifth, a flush of 16 cycles, is now caught by the bench.
-- Steppings A to C of the top, which are no longer delivered, misplace a row whose tag a row of count 0
-  left marked, and can flush a master with a burst owed after a job error (design review R34 and R35). In
-  steppings A and B a core reset pulse that falls and rises between two clock edges also lets both AXI
-  masters drive the abandoned job's outputs for one cycle (R27). The bench's `+test=empty_row_tag`,
-  `+test=drain_read_push`, `+test=drain_write_push` and `+test=short_reset` fail on their RTL. Stepping D
-  carries every fix.
 - The write merge does not clear its per-tag state when a job starts, the masters' 8-bit outstanding
   counts wrap without a check, and under a job error the fetcher drops a request that the read master has
   not taken without a handshake on that internal interface (design review R37 to R39, low, not fixed).
