@@ -541,8 +541,8 @@ wiring is identical to stepping A's. The findings are these.
      - 17 VDD pieces of M7 only 32 nm wide stand at the east edge of the core beside u_tile3, each with a
        single row of V6 cuts onto a stub of M6. They pass the deck and carry nothing.
      - low
-     - Not fixed in release 1.1: clipping the spine's M7 at the core edge changes the grid of a released
-       region for no electrical gain. Listed under Open items.
+     - Not fixed in release 1.1 or stepping D, which has the same 17 pieces: clipping the spine's M7 at
+       the core edge changes the grid of a released region for no electrical gain. Listed under Open items.
      - none
    * - G4
      - The supply pins moved from 32 straps a net, 1.6 um at 21.6 um, to 126 a net, 0.48 um at 5.508 um,

@@ -274,7 +274,7 @@ the chip.
      - the whole sign-off run of stepping D (run record Stepping D 1)
    * - static drop of the top, each tile's current under its own instances
      - 0.69% at the tiles' pins, 1.37% with the tile's own drop (limits 2.0% and 3.0%)
-     - ``make ir-own`` on stepping A's layout with the same grid (run record Top grid over the tiles 1), not run on stepping D
+     - ``make ir-own`` on stepping D's layout (run record Stepping D 1)
 
 Power and drop of the SRAMs rest on their typical views and on the power that the limits give each macro,
 so both are estimates. Sign-off draws each tile's current at one terminal a net, joined to the centres of

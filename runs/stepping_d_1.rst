@@ -156,6 +156,26 @@ On a clean clone of 007c9e5, which changes the flow after it, ``make ci-flow`` a
 both levels passed; the sign-off command's function checks of the engine were not run again there, since
 the RTL, the testbench and the design description are those of d218dd8.
 
+Own drop check and grid search
+------------------------------
+
+Later, at commit 4e6da45, which changes only documents against 680cb7f, ``make ir-own IR_THREADS=4`` ran
+on this build's final DEF and its sign-off power (the two cases one after the other, about 11 minutes
+each). Both passed::
+
+   PASS  spg_engine_ir_terminal: static drop of the top with each tile drawn at its terminal 0.529 % (at most 2.0 %)
+   PASS  spg_engine_ir_top: static drop of the top with each tile's current under its instances 0.691 % (at most 2.0 %)
+   PASS  spg_engine_ir_rail: top drop at a tile's pins plus the tile's own drop 1.369 % (at most 3.0 %)
+
+The terminal case equals sign-off's 0.529% on each rail. The instances case reads 0.687% on VDD and 0.691%
+on VSS, against 0.69% and 1.37% on stepping A's layout with the same grid (run record Top grid over the
+tiles 1).
+
+The M7 special wires of the final DEF were searched for pieces narrower than 100 nm, by a few lines of
+Python at the command line that turn each segment into a rectangle from its width. There are 384 M7
+pieces (203 VDD, 181 VSS), and 17 are narrow: VDD pieces of 32 x 4,608 nm at x = 696.704 to 696.736 um,
+one every 8.64 um from y = 3.48 um, the same pieces as design review G3 gives for stepping A.
+
 Not run
 -------
 

@@ -60,8 +60,7 @@ The static IR drop at the top is judged twice. Sign-off's check draws each tile'
 terminal a net, joined to the centres of the tile's M6 pin shapes. The project's own check (`make -j2
 ir-own`) draws it both that way and from the pin shapes over the tile's own instances, where the row
 buffers put most of it near the tile's east and west edges: 0.69% at the top (limit 2.0%) and 1.37% with
-the tile's own 0.68% added (limit 3.0%), on stepping A's layout with the same grid. It was not run on
-stepping D.
+the tile's own 0.68% added (limit 3.0%), on stepping D's layout (run record Stepping D 1).
 
 ## Documents
 
@@ -142,8 +141,8 @@ flow and is never committed.
 ## Open items
 
 - Beside u_tile3 the spine's grid leaves 17 VDD pieces of M7 only 32 nm wide at the east edge of the core
-  (design review G3). They carry no current and change no figure. Stepping D's grid comes from the same
-  script and outline, and was not searched for them again.
+  (design review G3), in stepping D as in stepping A (run record Stepping D 1). They carry no current and
+  change no figure.
 - The surviving mutants of the tile's draw (lane 1's add-valid bit in the issue check's busy flag, and the
   reset of lane 0's add-valid register) are still not caught. Tests aimed at each stay in the bench, a third
   attempt with each mutant applied by hand and probed found no cycle in which the tile's outputs could
