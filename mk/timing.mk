@@ -11,7 +11,8 @@ LEVEL_NETLIST := $(LEVEL_STA)/$(DESIGN).v
 LEVEL_SPEF := $(LEVEL_STA)/$(DESIGN).spef
 FLAT_DIR := $(STA_DIR)/flat/tile_$(call timing_source,spg_tile)_top_$(call timing_source,spg_engine)
 
-.PHONY: timing-views clock-tree-level flat-timing-run clock-tree flat-timing flat-port-reference-run flat-port-reference
+.PHONY: timing-views clock-tree-level flat-timing-run clock-tree flat-timing flat-port-reference-run flat-port-reference \
+  reset-settling-run reset-settling
 
 # ports whose registers are left out of the port register spread: test controls, scan data, and at the top
 # the resets, which reach only the reset synchronizers
@@ -75,6 +76,20 @@ $(port_reference_reports): $(FLAT_DIR)/port_reference_func_%.rpt: $(LEVEL_NETLIS
 	  $(call run_pnr,scripts/flat_port_reference.tcl,$(FLAT_DIR)/logs/port_reference_func_$*.log) || \
 	  { tail -3 $(FLAT_DIR)/logs/port_reference_func_$*.log; exit 1; }
 
+# the settling time of each register that samples the core reset synchronizer's asynchronous fall, timed flat
+RESET_SYNC_REGISTER := u_core_reset.second_stage$$_DFF_PN0_
+# the register front end's core side, which the core reset leaves as it is
+KEPT_REGISTERS := u_reg_front.core_ack* u_reg_front.core_rdata*
+reset_settling_report := $(FLAT_DIR)/reset_settling_func_SS.rpt
+reset-settling-run: $(reset_settling_report)
+$(reset_settling_report): $(LEVEL_NETLIST) $(LEVEL_SPEF) $(TILE_VIEWS).v $(TILE_VIEWS).spef $(SDC_FUNC) $(SDC_COMMON) \
+    scripts/reset_settling.tcl scripts/flat_load.tcl scripts/timing_common.tcl
+	@mkdir -p $(FLAT_DIR)/logs
+	CORNER=SS FLAT_SDC=$(SDC_FUNC) $(flat_env) REPORT=$@ RESET_SYNC_REGISTER='$(RESET_SYNC_REGISTER)' \
+	  KEPT_REGISTERS='$(KEPT_REGISTERS)' \
+	  $(call run_pnr,scripts/reset_settling.tcl,$(FLAT_DIR)/logs/reset_settling_func_SS.log) || \
+	  { tail -3 $(FLAT_DIR)/logs/reset_settling_func_SS.log; exit 1; }
+
 clock-tree:
 	$(level_make) LEVEL=spg_tile STEPPING=$(TILE_STEPPING) timing-views clock-tree-level
 	$(level_make) LEVEL=spg_engine STEPPING=$(TOP_STEPPING) timing-views clock-tree-level
@@ -84,6 +99,11 @@ flat-timing:
 	$(level_make) LEVEL=spg_tile STEPPING=$(TILE_STEPPING) timing-views
 	$(level_make) LEVEL=spg_engine STEPPING=$(TOP_STEPPING) timing-views flat-timing-run
 	STA_CORNERS="$(STA_CORNERS)" scripts/timing_summary.py flat $(FLAT_DIR)
+
+reset-settling:
+	$(level_make) LEVEL=spg_tile STEPPING=$(TILE_STEPPING) timing-views
+	$(level_make) LEVEL=spg_engine STEPPING=$(TOP_STEPPING) timing-views reset-settling-run
+	grep -E '^(figure|settling) ' $(reset_settling_report)
 
 flat-port-reference:
 	$(level_make) LEVEL=spg_tile STEPPING=$(TILE_STEPPING) timing-views

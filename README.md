@@ -97,6 +97,7 @@ layouts. It ends with a line `N passed, N failed`.
 | `make LEVEL=spg_tile STEPPING=b signoff-inputs` | the synthesis of the patched RTL and the design description that `signoff/spg_tile_b.toml` reads beside the hand-off views (likewise `LEVEL=spg_engine STEPPING=d`) |
 | `make flat-timing` | the routed top with its four tiles timed flat at SS and FF, in both modes |
 | `make flat-port-reference` | the chip ports' setup and hold at SS and FF, timed flat with their budgets counted from the constraints' reference pin (the register nearest the mean clock arrival of all the engine's registers), from the register nearest the top's own mean, and from any clock pins that `REFERENCE_PINS` names |
+| `make reset-settling` | the settling time at SS of each register that samples the core reset synchronizer's asynchronous fall, timed flat, with every path and with the synchronizer's output at its reset value, and into the register front end's core side |
 | `make clock-tree` | each level's clock trees at SS, TT and FF, with the worst clock-pin slew against a 55 ps aim at TT |
 | `make -j2 ir-own` | the top's static drop from the last sign-off runs' power in two cases: each tile drawn at one terminal a net, as sign-off draws it (`ir-own-terminal`), and each tile's current on the pin shapes over its own instances (`ir-own-instances`); `IR_DEF=FILE` judges another layout or a candidate grid from `scripts/grid_trial.tcl` |
 | `make grid-pins-test` | the top's grid script on the built grid stage: it must define its grid with the tile's abstract, and stop on a copy of the abstract with one VDD pin shape 1 nm off the pitch |
