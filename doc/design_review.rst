@@ -633,7 +633,10 @@ Sign-off's mutant check of stepping C draws from the patched RTL and leaves the 
      - The constraints and the stepping-C crossing reason now say that the outputs and the pipeline take
        the fall through the synchronizer's clear, and why the false paths still hold. No failure was seen
        in 256 falls with part of the pipeline forced the other way. Since R36 the paths through the clear
-       keep the one-period bound, but the settling time of those flops was not computed.
+       keep the one-period bound. Timed flat at SS, with the synchronizer's output at its reset value,
+       the 30 registers that sample it have at least 133.1 ps to settle, and 231.2 ps into ``core_ack``
+       and ``core_rdata`` (run record Reset settling 1). The library gives no metastability constant, so
+       no failure rate is computed.
      - ``probe_mix`` and ``probe_window``
    * - R33
      - The port gate of R27 changes no outcome that a simulation can reach once the pipeline gate is in.

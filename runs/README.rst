@@ -20,6 +20,17 @@ record of each run that decided something is in the file the last column names.
      - DRC
      - size (standard cells, or their area)
      - record
+   * - reset settling 1
+     - 4ed9eb9
+     - spg_engine_d with four spg_tile_b
+     - settling time at SS of the 30 registers that sample the core reset's fall, timed flat on the Stepping D 1 build
+     - +133.1 with the synchronizer's output held (+66.7 over every path)
+     - not reported
+     - not timed at FF
+     - not reported
+     - 0
+     - four tiles and the top
+     - the run record Reset settling 1
    * - top stepping-D 1
      - 007c9e5
      - spg_engine_d

@@ -160,8 +160,9 @@ flow and is never committed.
 - Steppings C and D give the crossbar, the allocator and the write merge exactly the three reset edges they need
   after a short pulse, so a runt that clears only the synchronizer's first flop, or a short reset in test
   mode, can still leave stale tile outputs in them (design review R30 and R31, listed misses of the reset
-  probes). Every register of the reset pipeline now samples the asynchronous fall of the reset, and its
-  settling time into the register front end was not computed (R32). The port gate of R27 changes no outcome
+  probes). Every register of the reset pipeline samples the asynchronous fall of the reset, and has at least
+  231.2 ps at SS to settle into the register front end; no failure rate is computed, since the cell library
+  gives no metastability constant (R32, run record Reset settling 1). The port gate of R27 changes no outcome
   that a simulation reaches, so a mutant that removes it would survive (R33).
 - Stepping D's release run from a clean checkout has not been made, so release 2.0 is not yet named.
   Stepping C never had one, and release 1.2 was not named.
