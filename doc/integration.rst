@@ -16,7 +16,8 @@ takes the tile through fill, the GDS merge and its abstract and copies its views
 ``build/handoff/spg_tile/``, makes the tile's stepping B on that routed database and hands it off into
 ``build/handoff/spg_tile_b/``, and then takes the engine's stepping D through the flow and hands it off
 into ``build/handoff/spg_engine_d/``. ``make LEVEL=<level> STEPPING=<stepping> handoff-level`` writes one
-such folder. Each folder holds a ``SHA256SUMS`` of its files. Steppings A, B and C of the engine were
+such folder. Each folder holds a ``SHA256SUMS`` of its files. Release 2.0, commit 4e6da45, delivers these
+three folders, and the run record Release 3 gives their GDS checksums. Steppings A, B and C of the engine were
 handed off by release 1.1 and by commit 1c163d0 (see Known limitations).
 
 .. list-table::
@@ -446,9 +447,6 @@ Known limitations
   ``+test=empty_row_tag``, ``+test=drain_read_push`` and ``+test=drain_write_push`` fail on the RTL of
   steppings A to C, and ``+test=short_reset`` on that of A and B. Stepping C was signed off in a recorded
   whole run (run record Stepping C 1) but was never part of a release.
-- Stepping D is signed off in recorded whole runs of the tile's steppings A and B and of its own (run
-  record Stepping D 1). Its release run from a clean checkout has not been made, so it is not yet part of
-  a release.
 - ``spare_out[0]`` of each tile shows scan data during scan shift in steppings B to D, because the flag's
   spare flop stays in its scan chain. The top's spine registers are on the top's chains too (spare flops
   in steppings B and C), so the flag and its clear are not held during shift.

@@ -20,6 +20,39 @@ record of each run that decided something is in the file the last column names.
      - DRC
      - size (standard cells, or their area)
      - record
+   * - top stepping-D release 3
+     - 4e6da45
+     - spg_engine_d
+     - sign-off, whole run with --release (SIGNOFF PASS; static drop 0.529% VDD, 0.529% VSS)
+     - +12.8
+     - 0
+     - +10.0
+     - not reported
+     - 0
+     - 72,835 synthesized cells
+     - the run record Release 3
+   * - tile stepping-B release 3
+     - 4e6da45
+     - spg_tile_b
+     - sign-off, whole run with --release (SIGNOFF PASS)
+     - +47.7
+     - 0
+     - +8.9
+     - not reported
+     - 0
+     - 73,203 placed cells
+     - the run record Release 3
+   * - tile release 3
+     - 4e6da45
+     - spg_tile
+     - sign-off, whole run with --release (SIGNOFF PASS)
+     - +47.7
+     - 0
+     - +8.9
+     - not reported
+     - 0
+     - 73,203 placed cells
+     - the run record Release 3
    * - reset settling 1
      - 4ed9eb9
      - spg_engine_d with four spg_tile_b

@@ -179,5 +179,5 @@ one every 8.64 um from y = 3.48 um, the same pieces as design review G3 gives fo
 Not run
 -------
 
-The release run of the three configurations from a clean checkout was not made, so no release names
-stepping D. Steppings A to C of the top were not built or judged again.
+The release run of the three configurations from a clean checkout was not made here; it was made later
+at 4e6da45 (run record Release 3). Steppings A to C of the top were not built or judged again.

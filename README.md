@@ -18,10 +18,10 @@ The engine is delivered in stepping D: stepping B's tile and a top laid out anew
 with the patches of steppings B to D. The write merge marks a tag as placed only for a row that has
 entries, an AXI master counts as idle for a job error's drain only in a cycle that pushes no request,
 and the functional constraints bound the reset ports' paths through the synchronizers' clears at 0.9 ns
-(design review R34 to R36). Recorded whole runs of the tile in steppings A and B and of
-stepping D's top give SIGNOFF PASS, and every own check passes (run record Stepping D 1, commit 007c9e5).
-Release 2.0 is to be the commit whose release run from a clean checkout (`make THREADS=12 signoff
-RELEASE=1`) passes; that run has not been made yet.
+(design review R34 to R36). Release 2.0 is commit 4e6da45. Its release run from a clean checkout
+(`make THREADS=12 signoff RELEASE=1`, run record Release 3) gives SIGNOFF PASS for the tile in steppings A
+and B and for stepping D's top, with every figure as in the recorded runs of Stepping D 1 (layout of
+007c9e5), and every own check passes.
 
 Release 1.1 (commit 1dd4a93, run record Release 2) delivered steppings A and B of both levels. Steppings
 A to C of the top are not delivered, and `make signoff`, `make handoff` and CI build only stepping D; their
@@ -53,7 +53,7 @@ figures below come from the commits and runs that the table names.
 | issue-check margin for stepping B | at least 60 ps at SS in stepping A | +108.5 ps; +89.5 ps after both stepping-B changes | 318411f and a364a69, run records Stepping B 3 and Sign-off 5 |
 | B-request latency | at most 7 cycles | 6 cycles uncontended | Stepping D 1 (latency check) |
 | DRC and LVS | no class of error beyond a stock block's | the tile in both steppings and stepping D's top pass (sign-off) | Stepping D 1 |
-| sign-off verdict | SIGNOFF PASS at every level | the tile in steppings A and B and stepping D's top SIGNOFF PASS in recorded whole runs; the release run is still to be made | Stepping D 1 |
+| sign-off verdict, release 2.0 | SIGNOFF PASS at every level | the tile in steppings A and B and stepping D's top SIGNOFF PASS in the release run, as in the recorded runs | 4e6da45, Release 3; Stepping D 1 |
 | sign-off verdict, release 1.1 | SIGNOFF PASS at every level | both steppings of both levels SIGNOFF PASS in the release run | 1dd4a93, Release 2 |
 
 The static IR drop at the top is judged twice. Sign-off's check draws each tile's whole power at one
@@ -109,8 +109,8 @@ layouts. It ends with a line `N passed, N failed`.
 | `make LEVEL=spg_engine spg_engine_c` (at commit 1c163d0) | stepping C's change on stepping B's routed top; `spg_engine_c-equivalence` proves it equal to the patched RTL (`spg_engine_c-equivalence-test` must see stepping B's top fail against it), `spg_engine_c-timing` times the changed paths, `spg_engine_c-scan-check` shifts every chain of stepping C, and `spg_engine_c-reset-probes` runs the reset probes of the design review's R30 to R33 |
 | `make LEVEL=spg_tile base-layers-check` (or `spg_engine` at commit 1c163d0) | the level's stepping-B GDS against stepping A's on every layer through M1 and in every cell placement, and at the top stepping C's against steppings B and A; `make base-layers-test` must see it fail on a copy of the stepping-B tile with one cell moved |
 
-To rebuild and sign off a release from a clean checkout: check out its commit (release 1.1 at 1dd4a93,
-release 1.0 at ee19514), make `build` an empty folder (or a link to one), and run `make
+To rebuild and sign off a release from a clean checkout: check out its commit (release 2.0 at 4e6da45,
+release 1.1 at 1dd4a93, release 1.0 at ee19514), make `build` an empty folder (or a link to one), and run `make
 THREADS=12 signoff RELEASE=1`; without `RELEASE=1` the runs are `--record` runs, which renew
 `runs/signoff.csv`. One level and stepping at a time: `make LEVEL=spg_tile
 STEPPING=a handoff-level` (`STEPPING=b` with the target `signoff-inputs` as well for the tile's stepping B,
@@ -164,8 +164,6 @@ flow and is never committed.
   231.2 ps at SS to settle into the register front end; no failure rate is computed, since the cell library
   gives no metastability constant (R32, run record Reset settling 1). The port gate of R27 changes no outcome
   that a simulation reaches, so a mutant that removes it would survive (R33).
-- Stepping D's release run from a clean checkout has not been made, so release 2.0 is not yet named.
-  Stepping C never had one, and release 1.2 was not named.
 - The flow's output-port slacks are 8 to 44 ps below sign-off's, for setup and hold (run record Closure 1).
   That record put it down to the flow's sessions holding two corners, but flat timing, with one corner,
   shows the same kind of difference, which fits the two timers taking the budget's reference pin at
