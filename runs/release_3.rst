@@ -121,6 +121,9 @@ The GDS files of release 2.0 (SHA-256):
    f7454d424f3a274cd3bf66c1682bc3e6d403295bbef0baf314ec64a76c4f79c2  spg_tile_b/spg_tile.gds
    67db8b4929194ef8876c7976e645a0695b56725aa538b06e0f64cc6eb361b193  spg_engine_d/spg_engine.gds
 
+The continuous-integration checks (``make ci``) passed on a clean clone of 4a888ac, which adds the reset
+settling report and documents to 4e6da45: 8 passed, 0 failed, in 29 minutes.
+
 Left out
 --------
 
